@@ -1,0 +1,10 @@
+include = "signoff/spc_top.limits.toml"
+design  = "design.json"
+
+[files]
+synth = "build/spc_top/results/1_synth.v"
+odb   = "build/spc_top/results/6_final.odb"
+gds   = "build/spc_top/results/6_final.gds"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
