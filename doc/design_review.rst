@@ -1,0 +1,183 @@
+=========================
+Rapakivi-SPC Design Review
+=========================
+
+1 Scope
+=======
+
+The architecture plan was reviewed before design work against the
+customer's requirements, by working concrete cases through it: area and
+pin counts against the floorplan, timing budgets across boundaries and
+corners, the clock and power plans, and the design's own hazards. A second
+review of the plan against the requirements added six cases (S1 to S6).
+Every finding below was taken into the specification. The test column
+names the testbench run (``+test=NAME``) or the flow run that shows the
+fix.
+
+2 Findings
+==========
+
+The findings are listed below with their failing case, severity, fix and
+the test or run that covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - With north and south partitions in the same orientation, each
+       ``tpl_*`` pin of a north copy sits one partition height above the
+       same pin of the south copy, so all 262 broadcast nets cross the die's
+       mid-line in the strips and spine. About 550 vertical tracks are
+       usable there against 480 or more nets with the segment buses.
+     - serious
+     - Orientations N, FS, S and FN, so the pin groups of north and south
+       copies face each other at mid-height. ``dout1`` of SRAM rows 2 and
+       3 is captured in a 120 um middle channel, strips are 150 um wide and
+       top logic stays off the mid-height band. The floorplan document
+       counts tracks for both cuts.
+     - Top global route with no overflow; the CI floorplan check of
+       orientations and pin sides.
+   * - R2
+     - At eight slots the candidate register is reloaded in the cycle after
+       the sixteenth row, but winner and fit run later and need the
+       candidate's anchor, crossing and drift times, so every segment at
+       full rate would mix two candidates.
+     - serious
+     - The slot hands its histogram and fit fields to a queue in the
+       winner in its last row cycle.
+     - ``workload``: one candidate per crossing per station, t0 and
+       position compared with the reference model.
+   * - R3
+     - A hit kept 32 cycles after its time is gone before its window
+       closes, which happens 32 cycles plus link delay plus write cycles
+       after the crossing. Early drift bins were lost, and 32 entries fill
+       at one hit per cycle.
+     - serious
+     - A hit is freed once the window of its own crossing has been built.
+       The buffer has 40 entries and a full buffer lowers ``hit_ready``.
+     - ``bins`` (bins 0 and 31 at the largest link delay) and ``burst``
+       (one hit per cycle).
+   * - R4
+     - Subtracting {orbit, bx} pairs across the orbit boundary gave 544
+       crossings for a 12-crossing drift, losing the last 16 crossings of
+       every orbit, and the orbit field could not be realigned after
+       ``rst_n`` alone.
+     - serious
+     - No orbit field. Ages and bins are computed modulo 3,564, the six
+       spare bits carry a SEC-DED code, and hits are discarded until the
+       first window close after reset.
+     - ``wrap`` (crossings 3,548 to 3,563 and the wrap) and ``reset_clk``.
+   * - R5
+     - Per-station window offsets that differ by six cycles made the ranker
+       compare crossing N of one station with N-3 of another, and latency
+       measured from an early last hit exceeded 40 cycles.
+     - serious
+     - One window offset at the top. Every station closes the same
+       crossing in the same cycle, and latency counts from the last cycle
+       at which a hit of the window can arrive.
+     - ``latency`` (``FIGURE latency_cycles``) and ``workload`` with all
+       four stations ranked together.
+   * - R6
+     - With each end of a toggle handshake reset only by its own pin,
+       ``ring_rst_n`` after an odd number of commands made the ``clk``
+       side execute stale data, and ``rst_n`` alone replayed the last
+       command.
+     - serious
+     - Either reset clears both ends, each released through its own
+       synchronizer. The all-zero command is a no-op, and each reset lasts
+       at least 400 ns.
+     - ``resets``: each reset alone and both together, asserted in every
+       cycle of a transfer between clocks, from a random start.
+   * - R7
+     - After ``rst_n`` alone the ``clk`` copies of the configuration were
+       defaults for about 40 cycles while segments were sent. After
+       ``ring_rst_n`` alone the defaults were pushed into the running
+       domain, and at power-up the default set held random SRAM contents.
+     - serious
+     - No set is active after reset, so ``tpl_valid`` is low and no slot
+       votes. A station discards hits until it has its configuration.
+       After ``ring_rst_n`` alone the ``clk`` copies are kept.
+     - ``reset_clk`` and ``reset_ring``, each with an access in the first
+       cycle after the reset ends.
+   * - R8
+     - Reset synchronizer flops sit in the scan chains, so a 0 shifted into
+       a second stage reset the whole domain during shift.
+     - serious
+     - In test mode every reset synchronizer passes its pin straight
+       through.
+     - Scan shift simulation through every chain.
+   * - R9
+     - The unit estimates add to about 17,000 cells at eight slots, and
+       scan flops bring the planned partition to 95 to 108% of its 50%
+       budget.
+     - serious
+     - The first synthesis counts cells and sets the slot count within 8
+       to 10. The partition outline is derived from the measured
+       utilization at RTL freeze.
+     - First synthesis record and placed utilization in runs/.
+   * - S1
+     - A hit whose crossing number can never be reached (3,564 to 4,095)
+       or lies far ahead keeps its buffer entry. Forty of them block the
+       station for good.
+     - serious
+     - A hit more than 20 crossings ahead of the next window, or with a
+       crossing or cell out of range, is dropped and counted. A break in
+       the ``win_bx`` sequence flushes the buffer.
+     - ``range``.
+   * - S2
+     - With a keep-first rule on equal quality, the laterality that a bin
+       keeps depends on the row at which the slot's sweep started, so the
+       same hits give different results in different crossings.
+     - serious
+     - On equal quality the numerically lower laterality code is kept,
+       among the four templates of a row and against the stored one.
+     - ``range`` (two templates of equal quality and slope in different
+       rows).
+   * - S3
+     - ``rst_n`` asserted during a port 0 write can clear the SRAM address
+       flops around a clock edge while write enable is still sampled, and
+       write into another set.
+     - serious
+     - Flops that drive SRAM pins have no asynchronous reset. Chip selects
+       are turned off two cycles after the assertion through a
+       synchronizer and the other pins are cleared two cycles later.
+     - ``resets`` checks the stored sets after a reset during a write. A
+       zero-delay simulation cannot show the hazard itself.
+   * - S4
+     - With no defined anchor, a three-layer track ties for "most layers"
+       at several anchors, and templates prepared for one reading never
+       match under another.
+     - serious
+     - The anchor is the lowest present layer's hit. Ties and the choice
+       within a layer are fixed in the interface manual, section 4.2.
+     - ``range`` (a track missing layer 0, and two hits in one layer).
+   * - S5
+     - SRAM writes sent over the ring during ``rst_n`` alone were accepted
+       by the ring node and lost in the reset command handshake.
+     - serious
+     - Command frames are refused while the handshake is in reset, and a
+       command lost to a reset sets STATUS.cancelled.
+     - ``range`` and ``reset_clk``.
+   * - S6
+     - After reset port 1 still read ``{set, row}`` every cycle, so loading
+       the first set met port 1 reads on the same addresses.
+     - moderate
+     - Port 1 stays deselected until a set has been selected and applied.
+     - ``range`` (first set load with no set active).
+
+3 Not taken
+===========
+
+Two reviews computed the 6.2 ns output budget from the clock pin, which
+with the planned insertion delay left no time for the output register.
+The budgets count from the mean clock arrival at the registers instead, so
+the insertion delay does not enter them. The integration notes publish
+that arrival at each corner, and output registers sit beside their pins.
+This is covered by the slack and budgets of ``seg_*`` and ``hit*_ready`` at
+sign-off and by flat timing.

@@ -1,0 +1,260 @@
+// ============================================================================
+// spc_hit_buffer.sv
+// Forty-entry hit buffer with pairwise proximity bits
+// ============================================================================
+
+module spc_hit_buffer (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+
+  input  logic          close,
+  input  logic          close_successor,
+  input  logic [5:0]    window_tag,
+
+  input  logic          insert_store,
+  input  logic [1:0]    insert_layer,
+  input  logic [6:0]    insert_cell,
+  input  logic [4:0]    insert_fine,
+  input  logic [5:0]    insert_match_tag,
+  input  logic [5:0]    insert_tag,
+
+  output logic [5:0]    free_count,
+  output logic [5:0]    flush_count,
+
+  output logic [39:0]   entry_in_window,
+  output logic [79:0]   entry_layer,
+  output logic [279:0]  entry_cell,
+  output logic [239:0]  entry_tag,
+  output logic [199:0]  entry_fine,
+  output logic [1599:0] near
+);
+
+  localparam int ENTRIES = 40;
+  localparam int PAIRS   = ENTRIES * (ENTRIES - 1) / 2;
+
+  function automatic int pair_index(input int high, input int low);
+    return high * (high - 1) / 2 + low;
+  endfunction
+
+  // ==========================================================================
+  // Entry state
+  // ==========================================================================
+
+  logic [ENTRIES-1:0] valid;
+  logic [ENTRIES-1:0] superseded;
+  logic [1:0]         dying [ENTRIES];
+
+  logic [1:0] hit_layer [ENTRIES];
+  logic [6:0] hit_cell  [ENTRIES];
+  logic [5:0] hit_tag   [ENTRIES];
+  logic [4:0] hit_fine  [ENTRIES];
+
+  always_comb begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      entry_layer[2*k +: 2] = hit_layer[k];
+      entry_cell[7*k +: 7]  = hit_cell[k];
+      entry_tag[6*k +: 6]   = hit_tag[k];
+      entry_fine[5*k +: 5]  = hit_fine[k];
+    end
+  end
+
+  // ==========================================================================
+  // Allocation
+  // ==========================================================================
+
+  logic [ENTRIES-1:0] allocate;
+  logic [ENTRIES-1:0] write;
+
+  always_comb begin
+    logic found;
+    found    = 1'b0;
+    allocate = '0;
+    for (int k = 0; k < ENTRIES; k++) begin
+      if (!found && !valid[k]) begin
+        found       = 1'b1;
+        allocate[k] = 1'b1;
+      end
+    end
+  end
+
+  assign write = insert_store ? allocate : '0;
+
+  always_comb begin
+    free_count = 6'd0;
+    for (int k = 0; k < ENTRIES; k++) begin
+      free_count = free_count + 6'(!valid[k]);
+    end
+  end
+
+  // ==========================================================================
+  // New hit against stored entries
+  // ==========================================================================
+
+  logic [ENTRIES-1:0] close_to_new;
+  logic [ENTRIES-1:0] same_crossing;
+  logic               flush;
+
+  assign flush = close && !close_successor;
+
+  always_comb begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      logic signed [7:0] distance;
+      logic              new_lower;
+      logic              stored_lower;
+      distance     = signed'({1'b0, hit_cell[k]}) - signed'({1'b0, insert_cell});
+      new_lower    = (insert_layer < hit_layer[k]) && !insert_layer[1];
+      stored_lower = (hit_layer[k] < insert_layer) && !hit_layer[k][1];
+      close_to_new[k] = !write[k]
+                     && ((new_lower && (distance >= -8'sd4) && (distance <= 8'sd3))
+                      || (stored_lower && (distance >= -8'sd3) && (distance <= 8'sd4)));
+      same_crossing[k] = !flush && valid[k] && (dying[k] == 2'd0) && !superseded[k]
+                      && (hit_layer[k] == insert_layer) && (hit_cell[k] == insert_cell)
+                      && (hit_tag[k] == insert_match_tag);
+    end
+  end
+
+  // Two hits of one cell and crossing are both stored, and the one with the
+  // larger fine time is marked superseded, so that every remaining pair in
+  // one cell differs in crossing and the builder never compares fine times.
+  logic [4:0] stored_fine;
+  logic       duplicate;
+  logic       new_earlier;
+
+  always_comb begin
+    stored_fine = 5'd0;
+    for (int k = 0; k < ENTRIES; k++) begin
+      stored_fine |= same_crossing[k] ? hit_fine[k] : 5'd0;
+    end
+  end
+
+  assign duplicate   = |same_crossing;
+  assign new_earlier = insert_fine < stored_fine;
+
+  // ==========================================================================
+  // Window membership
+  // ==========================================================================
+
+  logic [ENTRIES-1:0] expire;
+
+  always_comb begin
+    for (int k = 0; k < ENTRIES; k++) begin
+      logic [5:0] distance;
+      distance = hit_tag[k] - window_tag;
+      entry_in_window[k] = valid[k] && (dying[k] == 2'd0) && !superseded[k]
+                        && (distance[5:4] == 2'b00);
+      expire[k] = close && close_successor && valid[k] && (dying[k] == 2'd0)
+               && (distance == 6'd0);
+    end
+  end
+
+  always_comb begin
+    flush_count = 6'd0;
+    for (int k = 0; k < ENTRIES; k++) begin
+      flush_count = flush_count + 6'(flush && valid[k] && (dying[k] == 2'd0));
+    end
+  end
+
+  // ==========================================================================
+  // Entry flags
+  // ==========================================================================
+
+  // An expired entry stays valid for two more cycles because the builder
+  // reads its fields until the fourth edge after the close.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      valid      <= '0;
+      superseded <= '0;
+      for (int k = 0; k < ENTRIES; k++) begin
+        dying[k] <= 2'd0;
+      end
+    end else begin
+      for (int k = 0; k < ENTRIES; k++) begin
+        if (write[k]) begin
+          valid[k]      <= 1'b1;
+          superseded[k] <= duplicate && !new_earlier;
+          dying[k]      <= 2'd0;
+        end else if (flush) begin
+          valid[k]      <= 1'b0;
+          superseded[k] <= 1'b0;
+          dying[k]      <= 2'd0;
+        end else begin
+          if (dying[k] == 2'd1) begin
+            valid[k] <= 1'b0;
+          end
+          if (expire[k]) begin
+            dying[k] <= 2'd2;
+          end else if (dying[k] != 2'd0) begin
+            dying[k] <= dying[k] - 2'd1;
+          end
+          if (insert_store && same_crossing[k] && new_earlier) begin
+            superseded[k] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Entry fields
+  // ==========================================================================
+
+  for (genvar k = 0; k < ENTRIES; k++) begin : g_entry
+    logic entry_clk;
+
+    spc_clock_gate u_entry_gate (
+      .clk         (clk),
+      .enable      (write[k]),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    logic [19:0] fields;
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        fields <= 20'd0;
+      end else begin
+        fields <= {insert_layer, insert_cell, insert_tag, insert_fine};
+      end
+    end
+
+    assign hit_layer[k] = fields[19:18];
+    assign hit_cell[k]  = fields[17:11];
+    assign hit_tag[k]   = fields[10:5];
+    assign hit_fine[k]  = fields[4:0];
+  end
+
+  // ==========================================================================
+  // Proximity bits
+  // ==========================================================================
+
+  // One bit per unordered pair, set when the two hits could form a layer
+  // pair of one candidate. The bit is rewritten whenever either entry is.
+  logic [PAIRS-1:0] pair_near;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pair_near <= '0;
+    end else begin
+      for (int high = 1; high < ENTRIES; high++) begin
+        for (int low = 0; low < high; low++) begin
+          if (write[high] || write[low]) begin
+            pair_near[pair_index(high, low)] <= close_to_new[high] || close_to_new[low];
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    near = '0;
+    for (int high = 1; high < ENTRIES; high++) begin
+      for (int low = 0; low < high; low++) begin
+        near[ENTRIES*high+low] = pair_near[pair_index(high, low)];
+        near[ENTRIES*low+high] = pair_near[pair_index(high, low)];
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,296 @@
+// ============================================================================
+// spc_hit_input.sv
+// Hit port, SEC-DED correction, window tracking, classification
+// ============================================================================
+
+module spc_hit_input (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  // Hit port
+  input  logic        hit_valid,
+  output logic        hit_ready,
+  input  logic [31:0] hit_data,
+
+  // Window close pins
+  input  logic        win_close,
+  input  logic [11:0] win_bx,
+
+  input  logic        cfg_ready,
+  input  logic        cfg_enable,
+  input  logic [5:0]  free_count,
+
+  // Window state
+  output logic        close,
+  output logic        close_successor,
+  output logic [11:0] window_bx,
+  output logic [5:0]  window_tag,
+
+  // Buffer insertion
+  output logic        insert_store,
+  output logic [1:0]  insert_layer,
+  output logic [6:0]  insert_cell,
+  output logic [4:0]  insert_fine,
+  output logic [5:0]  insert_match_tag,
+  output logic [5:0]  insert_tag,
+
+  // Counter events
+  output logic        event_accepted,
+  output logic        event_corrected,
+  output logic        event_uncorrectable,
+  output logic        event_late,
+  output logic        event_out_of_range,
+  output logic        event_discarded
+);
+
+  localparam logic [11:0] LAST_BX = 12'd3563;
+
+  // Crossings from next to bx, modulo 3564
+  function automatic logic [11:0] crossings_ahead(input logic [11:0] bx, input logic [11:0] next);
+    logic [12:0] difference;
+    difference = {1'b0, bx} - {1'b0, next};
+    return difference[12] ? (difference[11:0] + 12'd3564) : difference[11:0];
+  endfunction
+
+  function automatic logic [11:0] successor(input logic [11:0] bx);
+    return (bx == LAST_BX) ? 12'd0 : (bx + 12'd1);
+  endfunction
+
+  // ==========================================================================
+  // Window close register and crossing tracking
+  // ==========================================================================
+
+  logic [11:0] next_bx;
+  logic [5:0]  next_tag;
+  logic        seen;
+  logic        track_clk;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close     <= 1'b0;
+      window_bx <= 12'd0;
+    end else begin
+      close     <= win_close;
+      window_bx <= win_bx;
+    end
+  end
+
+  spc_clock_gate u_track_gate (
+    .clk         (clk),
+    .enable      (close),
+    .test_enable (scan_en),
+    .gated_clk   (track_clk)
+  );
+
+  // next_tag numbers the crossings locally, modulo 64, and is what the
+  // buffer stores instead of bx. It steps once per close, so a stored tag
+  // stays valid across the orbit wrap.
+  always_ff @(posedge track_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      next_bx  <= 12'd0;
+      next_tag <= 6'd0;
+      seen     <= 1'b0;
+    end else begin
+      next_bx  <= successor(window_bx);
+      next_tag <= next_tag + 6'd1;
+      seen     <= 1'b1;
+    end
+  end
+
+  assign close_successor = seen && (window_bx == next_bx);
+  assign window_tag      = next_tag;
+
+  logic        flush_now;
+  logic [11:0] next_now;
+  logic [5:0]  tag_now;
+
+  assign flush_now = close && !close_successor;
+  assign next_now  = close ? successor(window_bx) : next_bx;
+  assign tag_now   = close ? (next_tag + 6'd1) : next_tag;
+
+  // ==========================================================================
+  // Port register
+  // ==========================================================================
+
+  logic        transfer;
+  logic        port_valid;
+  logic [31:0] port_data;
+  logic        port_clk;
+
+  assign transfer = hit_valid && hit_ready;
+
+  spc_clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (transfer),
+    .test_enable (scan_en),
+    .gated_clk   (port_clk)
+  );
+
+  always_ff @(posedge port_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_data <= 32'd0;
+    end else begin
+      port_data <= hit_data;
+    end
+  end
+
+  // ==========================================================================
+  // Ready
+  // ==========================================================================
+
+  // Every hit already taken is counted as needing an entry, so a hit that
+  // is transferred always finds one when it reaches the buffer.
+  logic       stage_a_valid;
+  logic       stage_b_valid;
+  logic [2:0] pending;
+
+  assign pending = 3'(port_valid) + 3'(stage_a_valid) + 3'(stage_b_valid) + 3'(transfer);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      port_valid <= 1'b0;
+      hit_ready  <= 1'b0;
+    end else begin
+      port_valid <= transfer;
+      hit_ready  <= (free_count > 6'(pending));
+    end
+  end
+
+  // ==========================================================================
+  // SEC-DED correction
+  // ==========================================================================
+
+  localparam int POSITION [26] = '{ 3,  5,  6,  7,  9, 10, 11, 12, 13, 14, 15, 17, 18,
+                                   19, 20, 21, 22, 23, 24, 25, 26, 27, 28, 29, 30, 31};
+
+  logic [4:0]  syndrome;
+  logic        parity;
+  logic [25:0] corrected;
+
+  always_comb begin
+    syndrome = port_data[30:26];
+    for (int i = 0; i < 26; i++) begin
+      for (int j = 0; j < 5; j++) begin
+        if (POSITION[i][j]) begin
+          syndrome[j] = syndrome[j] ^ port_data[i];
+        end
+      end
+    end
+  end
+
+  assign parity = ^port_data;
+
+  always_comb begin
+    for (int i = 0; i < 26; i++) begin
+      corrected[i] = port_data[i] ^ (parity && (syndrome == 5'(POSITION[i])));
+    end
+  end
+
+  // ==========================================================================
+  // Stage A: corrected hit
+  // ==========================================================================
+
+  logic [25:0] stage_a_hit;
+  logic        stage_a_single;
+  logic        stage_a_double;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_a_valid  <= 1'b0;
+      stage_a_hit    <= 26'd0;
+      stage_a_single <= 1'b0;
+      stage_a_double <= 1'b0;
+    end else begin
+      stage_a_valid  <= port_valid;
+      stage_a_hit    <= corrected;
+      stage_a_single <= parity;
+      stage_a_double <= !parity && (syndrome != 5'd0);
+    end
+  end
+
+  assign event_corrected = stage_a_valid && stage_a_single;
+
+  // Distance to the next window as known now. A successor close in the
+  // next cycle moves the window and the local tag together, so the tag
+  // computed here stays right and only the range checks shift by one.
+  logic [11:0] ahead;
+  logic        out_of_range_a;
+
+  assign ahead          = crossings_ahead(stage_a_hit[16:5], next_now);
+  assign out_of_range_a = (stage_a_hit[16:5] > LAST_BX) || (stage_a_hit[23:17] > 7'd95);
+
+  // ==========================================================================
+  // Stage B: classification and insertion
+  // ==========================================================================
+
+  logic [25:0] stage_b_hit;
+  logic        stage_b_double;
+  logic        stage_b_out_of_range;
+  logic        hold_store;
+  logic        hold_late;
+  logic        step_store;
+  logic        step_late;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_b_valid        <= 1'b0;
+      stage_b_hit          <= 26'd0;
+      stage_b_double       <= 1'b0;
+      stage_b_out_of_range <= 1'b0;
+      insert_match_tag     <= 6'd0;
+      hold_store           <= 1'b0;
+      hold_late            <= 1'b0;
+      step_store           <= 1'b0;
+      step_late            <= 1'b0;
+    end else begin
+      stage_b_valid        <= stage_a_valid;
+      stage_b_hit          <= stage_a_hit;
+      stage_b_double       <= stage_a_double;
+      stage_b_out_of_range <= out_of_range_a;
+      insert_match_tag     <= tag_now + ahead[5:0];
+      hold_store           <= (ahead <= 12'd20);
+      hold_late            <= (ahead >= 12'd1782);
+      step_store           <= (ahead >= 12'd1) && (ahead <= 12'd21);
+      step_late            <= (ahead == 12'd0) || (ahead >= 12'd1783);
+    end
+  end
+
+  // After a close that breaks the sequence the hit is measured afresh
+  logic [11:0] ahead_new;
+  logic        station_ready;
+  logic        store;
+  logic        late;
+
+  assign ahead_new     = crossings_ahead(stage_b_hit[16:5], next_now);
+  assign station_ready = cfg_ready && (seen || close) && cfg_enable;
+
+  always_comb begin
+    if (flush_now) begin
+      store = (ahead_new <= 12'd20);
+      late  = (ahead_new >= 12'd1782);
+    end else if (close) begin
+      store = step_store;
+      late  = step_late;
+    end else begin
+      store = hold_store;
+      late  = hold_late;
+    end
+  end
+
+  assign event_discarded     = stage_b_valid && !station_ready;
+  assign event_uncorrectable = stage_b_valid && station_ready && stage_b_double;
+  assign event_out_of_range  = stage_b_valid && station_ready && !stage_b_double
+                            && (stage_b_out_of_range || (!store && !late));
+  assign event_late          = stage_b_valid && station_ready && !stage_b_double
+                            && !stage_b_out_of_range && late;
+  assign event_accepted      = insert_store;
+
+  assign insert_store = stage_b_valid && station_ready && !stage_b_double
+                     && !stage_b_out_of_range && store;
+  assign insert_layer = stage_b_hit[25:24];
+  assign insert_cell  = stage_b_hit[23:17];
+  assign insert_fine  = stage_b_hit[4:0];
+  assign insert_tag   = flush_now ? (tag_now + ahead_new[5:0]) : insert_match_tag;
+
+endmodule

@@ -1,0 +1,128 @@
+// ============================================================================
+// spc_segment_fit.sv
+// Mean-timer t0 and track position of a candidate
+// ============================================================================
+
+module spc_segment_fit (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+
+  input  logic [70:0]       fit,
+  input  logic              fit_first,
+  input  logic              fit_second,
+
+  output logic [11:0]       bx,
+  output logic [3:0]        present,
+  output logic [11:0]       offset,
+  output logic [6:0]        anchor,
+  output logic              anchor_layer,
+  output logic signed [9:0] t0,
+  output logic [12:0]       position_right,
+  output logic [12:0]       position_left
+);
+
+  // ==========================================================================
+  // t0 from the weighted drift times
+  // ==========================================================================
+
+  // Candidate layout: bx [70:59], anchor [58:52], present [51:48],
+  // offset [47:36] (3 bits per layer), drift [35:0] (9 bits per layer)
+  logic [8:0] drift_time [4];
+
+  always_comb begin
+    for (int layer = 0; layer < 4; layer++) begin
+      drift_time[layer] = fit[9*layer +: 9];
+    end
+  end
+
+  // Absent layers carry a zero drift time, so the plain total holds each
+  // present layer once. Four layers add 2 (t1 + t2) for weights 1, 3, 3, 1,
+  // and three layers add the middle one again for weights 1, 2, 1.
+  logic        four_layers;
+  logic [10:0] total;
+  logic [8:0]  middle;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [11:0] weighted;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [8:0]  mean;
+  logic signed [9:0] t0_next;
+
+  assign four_layers = &fit[51:48];
+  assign total       = 11'(drift_time[0]) + 11'(drift_time[1]) + 11'(drift_time[2]) + 11'(drift_time[3]);
+  assign middle      = (fit[48] && fit[49]) ? drift_time[1] : drift_time[2];
+  assign weighted    = four_layers ? (12'(total) + {2'(0), drift_time[1], 1'b0} + {2'(0), drift_time[2], 1'b0})
+                                   : (12'(total) + 12'(middle));
+  assign mean        = four_layers ? weighted[11:3] : weighted[10:2];
+  assign t0_next     = signed'({1'b0, mean}) - 10'sd256;
+
+  logic t0_clk;
+
+  spc_clock_gate u_t0_gate (
+    .clk         (clk),
+    .enable      (fit_first),
+    .test_enable (scan_en),
+    .gated_clk   (t0_clk)
+  );
+
+  logic signed [9:0] t0_held;
+
+  always_ff @(posedge t0_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      t0_held <= '0;
+    end else begin
+      t0_held <= t0_next;
+    end
+  end
+
+  // ==========================================================================
+  // Position
+  // ==========================================================================
+
+  logic               layer_of_anchor;
+  logic signed [10:0] anchor_drift;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [8:0]         limited;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [4:0]         distance;
+  logic [12:0]        base;
+
+  assign layer_of_anchor = !fit[48];
+  assign anchor_drift    = signed'({2'b00, layer_of_anchor ? drift_time[1] : drift_time[0]})
+                         - 11'(t0_held);
+  assign limited         = anchor_drift[10] ? 9'd0 : (anchor_drift[9] ? 9'd511 : anchor_drift[8:0]);
+  assign distance        = limited[8:4];
+  assign base            = {fit[58:52], 6'd0} + (layer_of_anchor ? 13'd64 : 13'd32);
+
+  logic common_clk;
+
+  spc_clock_gate u_common_gate (
+    .clk         (clk),
+    .enable      (fit_second),
+    .test_enable (scan_en),
+    .gated_clk   (common_clk)
+  );
+
+  always_ff @(posedge common_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bx             <= 12'd0;
+      present        <= 4'd0;
+      offset         <= 12'd0;
+      anchor         <= 7'd0;
+      anchor_layer   <= 1'b0;
+      t0             <= '0;
+      position_right <= 13'd0;
+      position_left  <= 13'd0;
+    end else begin
+      bx             <= fit[70:59];
+      present        <= fit[51:48];
+      offset         <= fit[47:36];
+      anchor         <= fit[58:52];
+      anchor_layer   <= layer_of_anchor;
+      t0             <= t0_held;
+      position_right <= base + 13'(distance);
+      position_left  <= base - 13'(distance);
+    end
+  end
+
+endmodule
