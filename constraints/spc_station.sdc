@@ -1,0 +1,178 @@
+# ==============================================================================
+# spc_station.sdc  station partition constraints, modes func and shift
+# ==============================================================================
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+# Sign-off sets SIGNOFF_MODE to func or shift. The implementation flow sets
+# nothing and gets the functional clocks with test_mode and scan_en left free,
+# so that shift paths, the ring flops on clk included, get hold repair too.
+
+if {[info exists ::SIGNOFF_MODE]} {
+  set sdc_mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set sdc_mode $::env(SIGNOFF_MODE)
+} else {
+  set sdc_mode flow
+}
+
+if {$sdc_mode ni {func shift flow}} {
+  error "spc_station.sdc: unknown mode $sdc_mode"
+}
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+set main_period [expr {$sdc_mode eq "shift" ? 40.0 : 12.475}]
+set ring_period 100.0
+
+create_clock -name clk      -period $main_period [get_ports clk]
+create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
+
+set_clock_uncertainty -setup 0.37 [all_clocks]
+set_clock_uncertainty -hold  0.05 [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Test controls
+# ------------------------------------------------------------------------------
+
+# Functional mode: the ring flops run on ring_clk and the scan muxes pass D.
+if {$sdc_mode eq "func"} {
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# Shift mode: the clock mux puts the ring flops on clk, and every reset
+# synchronizer passes its pin through.
+if {$sdc_mode eq "shift"} {
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports scan_en]
+}
+
+# ------------------------------------------------------------------------------
+# On-chip variation
+# ------------------------------------------------------------------------------
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# ------------------------------------------------------------------------------
+# Drivers and loads
+# ------------------------------------------------------------------------------
+# Timing views are written with WRITE_TIMING_VIEWS=1 and no drivers, because
+# write_timing_model would fold the clock driver into every arc.
+
+set clock_ports [get_ports {clk ring_clk}]
+set data_inputs [all_inputs -no_clocks]
+
+if {![info exists ::env(WRITE_TIMING_VIEWS)] || !$::env(WRITE_TIMING_VIEWS)} {
+  set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X $clock_ports
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4    -pin X $data_inputs
+}
+
+set_load 0.020 [all_outputs]
+
+# ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+# Budgets count from the mean clock arrival at the station's registers.
+
+source /opt/signoff/sdc.tcl
+
+set main_arrival [at_mean_arrival clk]
+set ring_arrival [at_mean_arrival ring_clk]
+
+# hit link (clk)
+set hit_inputs [get_ports {hit_valid hit_data[*]}]
+set_input_delay  {*}$main_arrival -max 7.2 $hit_inputs
+set_input_delay  {*}$main_arrival -min 0.0 $hit_inputs
+set_output_delay {*}$main_arrival -max 7.8 [get_ports hit_ready]
+set_output_delay {*}$main_arrival -min 0.0 [get_ports hit_ready]
+
+# template broadcast (clk)
+set template_inputs [get_ports {tpl_valid tpl_generation tpl_row_index[*] tpl_row[*]}]
+set_input_delay  {*}$main_arrival -max 6.0 $template_inputs
+set_input_delay  {*}$main_arrival -min 0.0 $template_inputs
+
+# window close (clk)
+set window_inputs [get_ports {win_close win_bx[*]}]
+set_input_delay  {*}$main_arrival -max 6.0 $window_inputs
+set_input_delay  {*}$main_arrival -min 0.0 $window_inputs
+
+# segments (clk)
+set segment_outputs [get_ports {seg_valid seg_data[*]}]
+set_output_delay {*}$main_arrival -max 6.0 $segment_outputs
+set_output_delay {*}$main_arrival -min 0.0 $segment_outputs
+
+# scan chains (clk), 40% of the period each way
+set scan_budget [expr {0.4 * $main_period}]
+set_input_delay  {*}$main_arrival -max $scan_budget [get_ports {scan_in[*]}]
+set_input_delay  {*}$main_arrival -min 0.0          [get_ports {scan_in[*]}]
+set_output_delay {*}$main_arrival -max $scan_budget [get_ports {scan_out[*]}]
+set_output_delay {*}$main_arrival -min 0.0          [get_ports {scan_out[*]}]
+
+# configuration ring (ring_clk, and clk in shift mode)
+set ring_inputs  [get_ports {ring_in_frame ring_in_data[*]}]
+set ring_outputs [get_ports {ring_out_frame ring_out_data[*]}]
+if {$sdc_mode eq "shift"} {
+  set ring_side_arrival $main_arrival
+  set_input_delay  {*}$main_arrival -max $scan_budget $ring_inputs
+  set_input_delay  {*}$main_arrival -min 0.0          $ring_inputs
+  set_output_delay {*}$main_arrival -max $scan_budget $ring_outputs
+  set_output_delay {*}$main_arrival -min 0.0          $ring_outputs
+} else {
+  set ring_side_arrival $ring_arrival
+  set_input_delay  {*}$ring_arrival -max 40.0 $ring_inputs
+  set_input_delay  {*}$ring_arrival -min 0.0  $ring_inputs
+  set_output_delay {*}$ring_arrival -max 70.0 $ring_outputs
+  set_output_delay {*}$ring_arrival -min 0.0  $ring_outputs
+}
+
+# ------------------------------------------------------------------------------
+# Crossings between clk and ring_clk
+# ------------------------------------------------------------------------------
+
+# Every transfer is a toggle handshake whose data is held until the far side
+# has synchronized the toggle. Toggle and data are bounded to one clk period,
+# so their skew stays below the two synchronizer stages, and have no hold.
+set_max_delay 12.475 -ignore_clock_latency -from [get_clocks clk]      -to [get_clocks ring_clk]
+set_max_delay 12.475 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk]      -to [get_clocks ring_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
+
+# ------------------------------------------------------------------------------
+# Resets
+# ------------------------------------------------------------------------------
+
+set_input_delay {*}$main_arrival      0.0 [get_ports rst_n]
+set_input_delay {*}$ring_side_arrival 0.0 [get_ports ring_rst_n]
+
+# rst_n and ring_rst_n assert asynchronously. They reach the reset
+# synchronizers, the far end of each handshake through a synchronizer, and
+# every flop in test mode. They are bounded to one clk period from the pin and
+# have no hold.
+set reset_ports [get_ports {rst_n ring_rst_n}]
+set_max_delay 12.475 -ignore_clock_latency -from $reset_ports
+set_false_path -hold -from $reset_ports
+
+# ------------------------------------------------------------------------------
+# Flow only
+# ------------------------------------------------------------------------------
+
+if {$sdc_mode eq "flow"} {
+  set test_controls [get_ports {test_mode scan_en}]
+  set_input_delay {*}$main_arrival -max 6.0 $test_controls
+  set_input_delay {*}$main_arrival -min 0.0 $test_controls
+
+  # Both are constant in each sign-off mode. Their trees are left unpadded.
+  set_false_path -hold -from $test_controls
+
+  # With test_mode free the ring node also runs on clk, but its ports are
+  # sampled and driven on ring_clk only.
+  set_false_path -from $ring_inputs -to [get_clocks clk]
+  set_false_path -from [get_clocks clk] -to $ring_outputs
+}

@@ -1,0 +1,7 @@
+# ==============================================================================
+# placement_padding.tcl  keeps conb_1 off its neighbours
+# ==============================================================================
+
+# A tie cell abutting some cells (o21ai_0, and3_1) breaks npc.2, so each tie
+# cell gets one free site on both sides before every legalization.
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

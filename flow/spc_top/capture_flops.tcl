@@ -1,0 +1,132 @@
+# ------------------------------------------------------------------------------
+#  capture_flops.tcl  dout1 capture flops beside their SRAM pins
+# ------------------------------------------------------------------------------
+
+# Port 1 data is valid half a cycle after the read, so each capture flop is
+# placed in the channel facing its SRAM's dout1 pins before the scan chains
+# are ordered. The flops stay FIRM through global placement and are released
+# afterwards, so that repair and legalization can still move them.
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set halo  [expr {round(5.0 * $dbu)}]
+
+# Flop reached from a net through at most two single-output gates
+proc capture_flop {net depth} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        if {[$master isSequential]} {
+            return $inst
+        }
+        if {$depth > 0} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set found [capture_flop [$output getNet] [expr {$depth - 1}]]
+                    if {$found ne ""} {
+                        return $found
+                    }
+                }
+            }
+        }
+    }
+    return ""
+}
+
+# Fixed cells (taps) already in each row, as x intervals
+set obstacles {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ni {FIRM FIXED LOCKED}} {
+        continue
+    }
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    dict lappend obstacles [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+set placed_count 0
+foreach sram [$block getInsts] {
+    if {[[$sram getMaster] getName] ne "sky130_sram_1kbyte_1rw1r_32x256_8"} {
+        continue
+    }
+    set sram_box [$sram getBBox]
+    set faces_north [expr {[$sram getOrient] eq "R0"}]
+
+    # Flops by the x of the pin that feeds them
+    set flops {}
+    foreach iterm [$sram getITerms] {
+        if {![string match "dout1*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set flop [capture_flop [$iterm getNet] 2]
+        if {$flop eq ""} {
+            utl::warn FLW 931 "[$sram getName]/[[$iterm getMTerm] getName] reaches no flop"
+            continue
+        }
+        lappend flops [list [lindex [$iterm getAvgXY] 1] $flop]
+    }
+    set flops [lsort -integer -index 0 $flops]
+
+    # Rows in the channel, nearest the pins first
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] < [$sram_box xMin] || [$box xMin] > [$sram_box xMax]} {
+            continue
+        }
+        if {$faces_north && [$box yMin] >= [$sram_box yMax] + $halo} {
+            lappend rows [list [expr {[$box yMin] - [$sram_box yMax]}] $row]
+        } elseif {!$faces_north && [$box yMax] <= [$sram_box yMin] - $halo} {
+            lappend rows [list [expr {[$sram_box yMin] - [$box yMax]}] $row]
+        }
+    }
+    set rows [lmap entry [lsort -integer -index 0 $rows] {lindex $entry 1}]
+
+    # Left to right along each row, skipping taps and flops placed before
+    set row_index 0
+    set cursor [$sram_box xMin]
+    foreach entry $flops {
+        lassign $entry pin_x flop
+        set width [[$flop getMaster] getWidth]
+        while {1} {
+            if {$row_index >= [llength $rows]} {
+                utl::error FLW 932 "no room for the capture flops of [$sram getName]"
+            }
+            set row [lindex $rows $row_index]
+            set row_box [$row getBBox]
+            set site [[$row getSite] getWidth]
+            set x [expr {max($cursor, $pin_x - $width / 2)}]
+            set x [expr {[$row_box xMin] + int(ceil(($x - [$row_box xMin]) / double($site))) * $site}]
+            set row_y [$row_box yMin]
+            if {[dict exists $obstacles $row_y]} {
+                foreach interval [lsort -integer -index 0 [dict get $obstacles $row_y]] {
+                    lassign $interval low high
+                    if {$x < $high && $x + $width > $low} {
+                        set x [expr {[$row_box xMin] + int(ceil(($high - [$row_box xMin]) / double($site))) * $site}]
+                    }
+                }
+            }
+            if {$x + $width <= [$sram_box xMax]} {
+                break
+            }
+            incr row_index
+            set cursor [$sram_box xMin]
+        }
+        $flop setOrient [$row getOrient]
+        $flop setLocation $x [$row_box yMin]
+        $flop setPlacementStatus FIRM
+        dict lappend obstacles [$row_box yMin] [list $x [expr {$x + $width}]]
+        set cursor [expr {$x + $width}]
+        incr placed_count
+    }
+}
+
+utl::info FLW 933 "$placed_count dout1 capture flops placed beside their SRAMs"

@@ -1,0 +1,76 @@
+# ------------------------------------------------------------------------------
+#  config.mk  ORFS settings of the spc_top level
+# ------------------------------------------------------------------------------
+
+TOP_FLOW_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+include $(TOP_FLOW_DIR)/../common/common.mk
+
+TOP_VIEWS   ?= $(SPC_ROOT)/build/spc_top/views
+STATION_DIR ?= $(SPC_ROOT)/build/spc_station/results
+
+# ------------------------------------------------------------------------------
+#  Design
+# ------------------------------------------------------------------------------
+
+export DESIGN_NAME     = spc_top
+export DESIGN_NICKNAME = spc_top
+export VERILOG_FILES  ?= $(addprefix $(SPC_ROOT)/,$(shell grep -Ev '^\s*(#|//|$$)' $(SPC_ROOT)/rtl/top.f))
+export SDC_FILE       ?= $(SPC_ROOT)/constraints/spc_top.sdc
+export SYNTH_BLACKBOXES = spc_station
+
+# ------------------------------------------------------------------------------
+#  Macros
+# ------------------------------------------------------------------------------
+
+SRAM_NAME = sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_LIB  = $(TOP_VIEWS)/$(SRAM_NAME)_TT_1p8V_25C.lib
+
+export ADDITIONAL_LEFS      = $(TOP_VIEWS)/$(SRAM_NAME).lef $(STATION_DIR)/spc_station.lef
+export ADDITIONAL_LIBS      = $(SRAM_LIB) $(STATION_DIR)/spc_station_slow.lib
+export ADDITIONAL_SLOW_LIBS = $(SRAM_LIB) $(STATION_DIR)/spc_station_slow.lib
+export ADDITIONAL_FAST_LIBS = $(SRAM_LIB) $(STATION_DIR)/spc_station_fast.lib
+export ADDITIONAL_GDS       = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_NAME).gds
+
+# ------------------------------------------------------------------------------
+#  Floorplan
+# ------------------------------------------------------------------------------
+
+# Die from the partition abstract, core inset by one row and three sites so
+# that no rail or tap reaches past the die edge
+export DIE_AREA           := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl $(STATION_DIR)/spc_station.lef)
+export CORE_AREA          := $(shell tclsh $(TOP_FLOW_DIR)/outline.tcl $(STATION_DIR)/spc_station.lef 1.38 2.72)
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/floorplan.tcl
+export TAPCELL_TCL         = $(TOP_FLOW_DIR)/tapcell.tcl
+export PDN_TCL             = $(TOP_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(TOP_FLOW_DIR)/supply_pins.tcl
+
+# The reset synchronizer drives about 2,000 flops unbuffered until
+# repair_design, and the floorplan's sizing pass never ends on that path.
+# Synthesis buffers are removed there instead.
+export REMOVE_ABC_BUFFERS  = 1
+
+# ------------------------------------------------------------------------------
+#  Placement
+# ------------------------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL  = $(TOP_FLOW_DIR)/pins.tcl
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/capture_flops.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/release_flops.tcl
+export PLACE_DENSITY         = 0.55
+
+# The macros leave the top mostly long nets over blocked layers, which the
+# placer's congestion model reads as 75% overflowed tiles; its inflation
+# loop then diverged (GPL-0305). Congestion is judged at global route.
+export GPL_ROUTABILITY_DRIVEN = 0
+
+# Port and repair buffers can land over a partition, up to 470 um from the
+# nearest row, so legalization may move a cell that far
+export DETAIL_PLACEMENT_ARGS = -max_displacement {1100 400}
+
+# ------------------------------------------------------------------------------
+#  Routing
+# ------------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = met1
+export MAX_ROUTING_LAYER = met5

@@ -1,0 +1,151 @@
+# ==============================================================================
+# station.mk  spc_station flow, stage by stage
+# ==============================================================================
+# Each stage depends on a digest of its inputs, which is rewritten only when
+# their content changes, so an edit restarts the flow at the first stage that
+# reads the edited file.
+
+STATION_MAKE    := $(abspath $(lastword $(MAKEFILE_LIST)))
+STATION_ROOT    := $(abspath $(dir $(STATION_MAKE))/..)
+STATION_BUILD   ?= $(STATION_ROOT)/build/spc_station
+STATION_CONFIG  := $(STATION_ROOT)/flow/spc_station/config.mk
+STATION_COMMON  := $(STATION_ROOT)/flow/common
+STATION_SDC     := $(STATION_ROOT)/constraints/spc_station.sdc
+STATION_LIST    ?= $(STATION_ROOT)/rtl/station.f
+STATION_RESULTS := $(STATION_BUILD)/results
+STATION_STAMPS  := $(STATION_BUILD)/stamps
+STATION_CORES   := 8
+STATION_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+STATION_RTL ?= $(addprefix $(STATION_ROOT)/,$(shell grep -v -e '^[[:space:]]*$$' -e '^[[:space:]]*//' -e '^[[:space:]]*\#' $(STATION_LIST) 2>/dev/null))
+
+# The flow gets its settings on its own command line. MAKEFLAGS is cleared so
+# that the caller's command-line variables do not reach it.
+STATION_ORFS = MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(STATION_CONFIG) \
+  VERILOG_FILES="$(STATION_RTL)" \
+  NUM_CORES=$(STATION_CORES) \
+  WORK_HOME=$(STATION_BUILD) \
+  RESULTS_DIR=$(STATION_RESULTS) \
+  LOG_DIR=$(STATION_BUILD)/logs \
+  REPORTS_DIR=$(STATION_BUILD)/reports \
+  OBJECTS_DIR=$(STATION_BUILD)/objects \
+  $(STATION_SETTINGS)
+
+STATION_OPENROAD = openroad -no_init -no_splash -exit -threads $(STATION_CORES)
+
+# ------------------------------------------------------------------------------
+# Input digests
+# ------------------------------------------------------------------------------
+
+STATION_SETUP = $(STATION_CONFIG) $(wildcard $(STATION_COMMON)/*.mk)
+
+STATION_NETLIST_INPUTS   = $(STATION_LIST) $(STATION_RTL) $(STATION_SETUP) $(STATION_COMMON)/keep_wrappers.tcl
+STATION_SYNTH_INPUTS     = $(STATION_RESULTS)/1_2_yosys.v $(STATION_SDC) $(STATION_SETUP)
+STATION_FLOORPLAN_INPUTS = $(STATION_RESULTS)/1_synth.odb $(STATION_RESULTS)/1_synth.sdc $(STATION_SETUP) \
+  $(STATION_COMMON)/scan_swap.tcl $(wildcard $(STATION_ROOT)/flow/spc_station/*.tcl)
+STATION_GLOBAL_INPUTS    = $(STATION_RESULTS)/2_floorplan.odb $(STATION_RESULTS)/2_floorplan.sdc $(STATION_SETUP) \
+  $(STATION_COMMON)/scan_stitch.tcl $(STATION_COMMON)/scan_queries.tcl $(STATION_COMMON)/connect_supplies.tcl
+STATION_PLACE_INPUTS     = $(STATION_RESULTS)/3_3_place_gp.odb $(STATION_SETUP) $(STATION_COMMON)/placement_padding.tcl \
+  $(STATION_COMMON)/connect_supplies.tcl
+
+define station_digest
+$(STATION_STAMPS)/$(1).sha256: $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(3) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call station_digest,netlist,,$(STATION_NETLIST_INPUTS)))
+$(eval $(call station_digest,synth,$(STATION_RESULTS)/1_2_yosys.v,$(STATION_SYNTH_INPUTS)))
+$(eval $(call station_digest,floorplan,$(STATION_RESULTS)/1_synth.odb,$(STATION_FLOORPLAN_INPUTS)))
+$(eval $(call station_digest,global_place,$(STATION_RESULTS)/2_floorplan.odb,$(STATION_GLOBAL_INPUTS)))
+$(eval $(call station_digest,place,$(STATION_RESULTS)/3_3_place_gp.odb,$(STATION_PLACE_INPUTS)))
+
+.PHONY: FORCE
+FORCE:
+
+# ------------------------------------------------------------------------------
+# Stages
+# ------------------------------------------------------------------------------
+
+$(STATION_RESULTS)/1_2_yosys.v: $(STATION_STAMPS)/netlist.sha256
+	@test -n "$(strip $(STATION_RTL))" || { echo "station: $(STATION_LIST) lists no RTL"; exit 1; }
+	$(STATION_ORFS) do-yosys-canonicalize do-yosys
+
+$(STATION_RESULTS)/1_synth.odb: $(STATION_STAMPS)/synth.sha256
+	cp $(STATION_SDC) $(STATION_RESULTS)/1_2_yosys.sdc
+	$(STATION_ORFS) do-1_synth
+
+$(STATION_RESULTS)/2_floorplan.odb: $(STATION_STAMPS)/floorplan.sha256
+	$(STATION_ORFS) do-floorplan
+
+$(STATION_RESULTS)/3_3_place_gp.odb: $(STATION_STAMPS)/global_place.sha256
+	$(STATION_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(STATION_RESULTS)/3_place.odb: $(STATION_STAMPS)/place.sha256
+	$(STATION_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+.PHONY: station-synth station-floorplan station-global-place station-place
+station-synth:        $(STATION_RESULTS)/1_synth.odb
+station-floorplan:    $(STATION_RESULTS)/2_floorplan.odb
+station-global-place: $(STATION_RESULTS)/3_3_place_gp.odb
+station-place:        $(STATION_RESULTS)/3_place.odb
+
+# ------------------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------------------
+
+# Outline at 50% starting utilization, scan flops counted
+.PHONY: station-outline
+station-outline: $(STATION_RESULTS)/1_synth.odb
+	STATION_DB=$< $(STATION_OPENROAD) $(STATION_ROOT)/flow/spc_station/outline.tcl
+
+# Worst paths after detailed placement, slow corner
+.PHONY: station-timing
+station-timing: $(STATION_RESULTS)/3_place.odb
+	FLOW_DB=$< FLOW_SDC=$(STATION_SDC) LIBERTY="$(STATION_LIBERTY)" REPORT_DIR=$(STATION_BUILD)/timing \
+	  $(STATION_OPENROAD) $(STATION_COMMON)/report_paths.tcl
+
+# Placed layout picture
+STATION_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
+
+.PHONY: station-picture
+station-picture: $(STATION_RESULTS)/3_place.odb
+	FLOW_DB=$< DEF_FILE=$(STATION_BUILD)/spc_station_place.def $(STATION_OPENROAD) $(STATION_COMMON)/write_def.tcl
+	klayout -zz -r $(STATION_COMMON)/picture.py -rd def_file=$(STATION_BUILD)/spc_station_place.def \
+	  -rd lef_files="$(STATION_LEFS)" -rd picture=$(STATION_BUILD)/spc_station_place.png -rd width=900
+
+# ------------------------------------------------------------------------------
+# Checks
+# ------------------------------------------------------------------------------
+
+STATION_CHECK_SETTINGS = FLOW_DB=$(STATION_RESULTS)/3_3_place_gp.odb \
+  FLOOR_DB=$(STATION_RESULTS)/2_floorplan.odb \
+  LIMITS=$(STATION_ROOT)/signoff/spc_station.limits.toml \
+  MAX_ROUTING_LAYER=met4 SCAN_CHAINS=4 START_UTILIZATION=50
+
+STATION_CHECK_SCRIPT = $(STATION_OPENROAD) $(STATION_ROOT)/scripts/check_floorplan.tcl
+
+# Floorplan and scan targets on the placed partition
+.PHONY: station-check
+station-check: $(STATION_RESULTS)/3_3_place_gp.odb
+	$(STATION_CHECK_SETTINGS) $(STATION_CHECK_SCRIPT)
+
+# The check must fail on a deliberately bad setting
+.PHONY: station-check-fails
+station-check-fails: $(STATION_RESULTS)/3_3_place_gp.odb
+	@if env $(STATION_CHECK_SETTINGS) $$(cat $(STATION_ROOT)/tests/cases/check_floorplan_bad.env) $(STATION_CHECK_SCRIPT); then \
+	  echo "station-check-fails: the floorplan check passed a bad setting"; exit 1; \
+	else \
+	  echo "station-check-fails: the floorplan check failed as expected"; \
+	fi
+
+# Continuous integration: through global placement, then the constraints in
+# each mode, macros, supplies and the floorplan targets
+.PHONY: station-ci
+station-ci: $(STATION_RESULTS)/3_3_place_gp.odb station-check station-check-fails
+	for mode in flow func shift; do \
+	  CHECK_MODE=$$mode FLOW_DB=$< FLOW_SDC=$(STATION_SDC) LIBERTY="$(STATION_LIBERTY)" \
+	    $(STATION_OPENROAD) $(STATION_COMMON)/flow_checks.tcl || exit 1; \
+	done

@@ -1,0 +1,45 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------
+# ci.sh : landing checks, one line of verdict per step
+# ------------------------------------------------------------------
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name  ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 25 "$log" | sed 's/^/      /'
+    fi
+}
+
+# function
+step top_function     signoff run signoff/spc_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top_function -j 8
+step station_function signoff run signoff/spc_station.toml --only lock,design,bench --out build/ci/signoff_station_function -j 8
+
+# flow of the partition through global placement
+step station_place    make station-ci
+
+# constraints and taps
+step station_early    signoff run signoff/spc_station.toml --early build/spc_station/results/3_3_place_gp.odb --out build/ci/signoff_station_early -j 8
+step top_early        signoff run signoff/spc_top.toml --early build/spc_top/results/1_synth.v --out build/ci/signoff_top_early -j 8
+
+# floorplan and scan targets
+step floorplan_check  make check-floorplan
+
+echo
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
