@@ -362,10 +362,10 @@ broadcast to all stations with ``tpl_valid`` high, ``tpl_row_index`` and
 
 A set select command takes effect at the next row 0, from which the new set
 is read. ``tpl_generation`` toggles at that row. A deselect command takes
-effect in the same way.
+effect in the same way and also toggles ``tpl_generation``.
 
-Port 0 serves the ring. A write into the active set, or into a set that is
-selected but not yet applied, is refused and counted. Reads may address any
+Port 0 serves the ring. A write into the active set is refused and
+counted. Reads may address any
 set. So the two ports never meet on one address with a write.
 
 The flops that drive the SRAM pins have no asynchronous reset. At
@@ -433,7 +433,10 @@ command is a no-op and is forwarded unchanged.
 Writes marked *command* below are passed to the ``clk`` domain over one
 toggle handshake per node, in ring order. While a command is in flight
 (STATUS.busy) or while the handshake is in reset, a further command frame is
-forwarded with ``refused`` set and has no effect. A command whose response
+forwarded with ``refused`` set and has no effect. A command keeps its node
+busy for up to five ``ring_clk`` cycles after the frame's last byte, so a
+host leaves at least five idle cycles between two command frames to one
+node. A set select stays busy until the set is applied at row 0. A command whose response
 comes back clears STATUS.busy and updates STATUS.error and RDATA. A command
 taken but lost to a reset of either domain sets STATUS.cancelled, which
 stays set until written with a 1.
@@ -547,7 +550,8 @@ listed below.
 ==================================================  ===================================================
 Meeting                                             Outcome
 ==================================================  ===================================================
-Ring write into the active or pending set           refused, counted, STATUS.error set, data unchanged
+Ring write into the active set                      refused, counted, STATUS.error set, data unchanged
+Ring write while a set select is pending            refused as busy, since the select holds the node
 Set change while slots run                          slots that see both sets discard their candidate
 Port 0 and port 1 on one address                    only as two reads, which is allowed
 Hit offered to a full buffer                        ``hit_ready`` low, the hit waits

@@ -8,3 +8,15 @@ gds   = "build/spc_top/results/6_final.gds"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/spc_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/spc_top.sdc"]

@@ -1,0 +1,1766 @@
+// ============================================================================
+// spc_tb.sv
+// Self-checking top-level testbench of spc_top
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module spc_tb;
+
+  import spc_model_pkg::*;
+
+  // ==========================================================================
+  // Clocks, resets and run control
+  // ==========================================================================
+
+  real    clk_period  = 12.475;
+  real    ring_period = 100.0;
+  string  test_name   = "workload";
+  longint watchdog_ns = 1_000_000;
+
+  logic clk        = 0;
+  logic ring_clk   = 0;
+  logic rst_n      = 1;
+  logic ring_rst_n = 1;
+
+  longint cycle      = 0;
+  longint ring_cycle = 0;
+
+  bit checks_on       = 0;
+  bit ring_recovering = 0;
+  int errors          = 0;
+  int fail_limit      = 30;
+
+  always @(posedge ring_clk)
+    ring_cycle++;
+
+  // A run stops at 200 errors so that a broken design does not hold up the mutant runs
+  function automatic void fail(string reason);
+    errors++;
+    if (errors <= fail_limit)
+      $display("BENCH FAIL %s (at %0.3f ns, clk edge %0d)", reason, $realtime, cycle);
+    if (errors >= 200) begin
+      $display("BENCH FAIL %0d errors, run stopped", errors);
+      $finish;
+    end
+  endfunction
+
+  function automatic void note(string text);
+    $display("[%0.1f ns] %s", $realtime, text);
+  endfunction
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic [3:0]        hit_valid = '0;
+  logic [3:0][31:0]  hit_data  = '0;
+  logic [3:0]        hit_ready;
+  logic              bc0 = 0;
+  logic [1:0]        seg_valid;
+  logic [159:0]      seg_data;
+  logic              ring_in_frame = 0;
+  logic [7:0]        ring_in_data  = '0;
+
+  // Pin drive from the sequencer
+  // Combinational logic is not woken by a write from a class method in
+  // the simulator, so the sequencer sets these and a module process drives
+  // the pins.
+  logic       ring_in_frame_next = 0;
+  logic [7:0] ring_in_data_next  = '0;
+  logic       rst_n_next         = 1;
+  logic       ring_rst_n_next    = 1;
+  event       pins_changed;
+
+  always @(pins_changed) begin
+    ring_in_frame = ring_in_frame_next;
+    ring_in_data  = ring_in_data_next;
+    rst_n         = rst_n_next;
+    ring_rst_n    = ring_rst_n_next;
+  end
+
+  logic              ring_out_frame;
+  logic [7:0]        ring_out_data;
+  logic [19:0]       scan_out;
+
+  spc_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .hit0_valid     (hit_valid[0]),
+    .hit1_valid     (hit_valid[1]),
+    .hit2_valid     (hit_valid[2]),
+    .hit3_valid     (hit_valid[3]),
+    .hit0_ready     (hit_ready[0]),
+    .hit1_ready     (hit_ready[1]),
+    .hit2_ready     (hit_ready[2]),
+    .hit3_ready     (hit_ready[3]),
+    .hit0_data      (hit_data[0]),
+    .hit1_data      (hit_data[1]),
+    .hit2_data      (hit_data[2]),
+    .hit3_data      (hit_data[3]),
+    .bc0            (bc0),
+    .seg_valid      (seg_valid),
+    .seg_data       (seg_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_in_data   (ring_in_data),
+    .ring_out_frame (ring_out_frame),
+    .ring_out_data  (ring_out_data),
+    .test_mode      (1'b0),
+    .scan_en        (1'b0),
+    .scan_in        (20'd0),
+    .scan_out       (scan_out)
+  );
+
+  // ==========================================================================
+  // Interface assertions
+  // ==========================================================================
+
+  for (genvar s = 0; s < 4; s++) begin : g_hit_port
+    hold_until_ready : assert property (@(posedge clk) disable iff (!checks_on)
+        hit_valid[s] && !hit_ready[s] |=> hit_valid[s] && $stable(hit_data[s]))
+      else fail($sformatf("hit%0d_valid or hit%0d_data changed before the transfer", s, s));
+
+    ready_low_in_reset : assert property (@(posedge clk) disable iff (!checks_on)
+        !rst_n |-> !hit_ready[s])
+      else fail($sformatf("hit%0d_ready high while rst_n is asserted", s));
+  end
+
+  // Frames are exactly seven bytes long
+  ring_in_not_longer : assert property (@(posedge ring_clk) disable iff (!checks_on)
+      ring_in_frame && $past(ring_in_frame, 1) && $past(ring_in_frame, 2) && $past(ring_in_frame, 3) &&
+      $past(ring_in_frame, 4) && $past(ring_in_frame, 5) && $past(ring_in_frame, 6) |=> !ring_in_frame)
+    else fail("ring_in_frame longer than seven bytes");
+
+  ring_in_not_shorter : assert property (@(posedge ring_clk) disable iff (!checks_on)
+      $fell(ring_in_frame) |-> $past(ring_in_frame, 2) && $past(ring_in_frame, 3) && $past(ring_in_frame, 4) &&
+      $past(ring_in_frame, 5) && $past(ring_in_frame, 6) && $past(ring_in_frame, 7))
+    else fail("ring_in_frame shorter than seven bytes");
+
+  ring_out_not_longer : assert property (@(posedge ring_clk) disable iff (!checks_on || ring_recovering)
+      ring_out_frame && $past(ring_out_frame, 1) && $past(ring_out_frame, 2) && $past(ring_out_frame, 3) &&
+      $past(ring_out_frame, 4) && $past(ring_out_frame, 5) && $past(ring_out_frame, 6) |=> !ring_out_frame)
+    else fail("ring_out_frame longer than seven bytes");
+
+  ring_out_not_shorter : assert property (@(posedge ring_clk) disable iff (!checks_on || ring_recovering)
+      $fell(ring_out_frame) |-> $past(ring_out_frame, 2) && $past(ring_out_frame, 3) && $past(ring_out_frame, 4) &&
+      $past(ring_out_frame, 5) && $past(ring_out_frame, 6) && $past(ring_out_frame, 7))
+    else fail("ring_out_frame shorter than seven bytes");
+
+  ring_quiet_in_reset : assert property (@(posedge ring_clk) disable iff (!checks_on)
+      !ring_rst_n |-> !ring_out_frame)
+    else fail("ring_out_frame high while ring_rst_n is asserted");
+
+  // ==========================================================================
+  // Reference model state
+  // ==========================================================================
+
+  spc_station_model station[4];
+  spc_sram_model    sram;
+
+  // clk-domain copies as the design should hold them
+  int     link_delay  = 8;
+  bit     aligned     = 0;
+  longint align_edge  = 0;
+  longint bc0_edge    = -1;
+  longint top_counter[5];
+
+  // Active template set and the set change in progress
+  typedef struct {
+    longint start_edge;
+    longint end_edge;
+    int     old_set;
+    int     new_set;
+  } set_change_t;
+
+  int          active_set     = NO_SET;
+  set_change_t set_change     = '{start_edge: -1, end_edge: -1, old_set: NO_SET, new_set: NO_SET};
+  logic [63:0] set_cache[16][64];
+  bit          set_cached[16];
+
+  // ==========================================================================
+  // Expected segments
+  // ==========================================================================
+
+  typedef struct {
+    bit          valid[4];
+    logic [79:0] data[4];
+    int          lost[4];
+    int          station_segments[4];
+    int          sent;
+    int          mirrors;
+    int          overflow;
+  } outcome_t;
+
+  typedef struct {
+    int         crossing;
+    longint     close_edge;
+    candidate_t cand[4];
+  } closed_t;
+
+  closed_t  closed[$];
+  closed_t  showing;
+  outcome_t choices[$];
+  bit       showing_valid = 0;
+  int       worst_latency  = -1;
+  int       ranked_total   = 0;
+  int       first_candidate[4];
+  int       last_candidate[4];
+
+  function automatic void model_reset_clk();
+    foreach (station[s]) begin
+      station[s].reset();
+    end
+    foreach (top_counter[i])
+      top_counter[i] = 0;
+    aligned       = 0;
+    active_set    = NO_SET;
+    set_change    = '{start_edge: -1, end_edge: -1, old_set: NO_SET, new_set: NO_SET};
+    closed.delete();
+    showing_valid = 0;
+  endfunction
+
+  function automatic void get_set(int set, output logic [63:0] tpl[64]);
+    if (!set_cached[set]) begin
+      sram.template_set(set, set_cache[set]);
+      set_cached[set] = 1;
+    end
+    tpl = set_cache[set];
+  endfunction
+
+  // Template sets that a crossing's sweep may have seen
+  function automatic void sets_for(longint close_edge, ref int options[$]);
+    options.delete();
+    if (set_change.start_edge < 0 || close_edge + 30 < set_change.start_edge) begin
+      options.push_back(set_change.start_edge < 0 ? active_set : set_change.old_set);
+      return;
+    end
+    if (set_change.end_edge >= 0 && close_edge > set_change.end_edge + 2) begin
+      options.push_back(set_change.new_set);
+      return;
+    end
+    options.push_back(set_change.old_set);
+    options.push_back(set_change.new_set);
+    if (set_change.old_set != NO_SET && set_change.new_set != NO_SET)
+      options.push_back(NO_SET);
+  endfunction
+
+  function automatic void build_choices(closed_t entry);
+    int       options[$];
+    segment_t best[4][$];
+    segment_t second[4][$];
+    int       lost[4][$];
+    int       pick[4];
+    int       combos = 1;
+
+    sets_for(entry.close_edge, options);
+    choices.delete();
+    for (int s = 0; s < 4; s++) begin
+      foreach (options[o]) begin
+        segment_t b = '{valid: 0, default: 0};
+        segment_t m = '{valid: 0, default: 0};
+        if (entry.cand[s].valid && options[o] != NO_SET) begin
+          logic [63:0] tpl[64];
+          get_set(options[o], tpl);
+          spc_rules::classify(entry.cand[s], tpl, station[s].second_enable, station[s].min_quality, b, m);
+        end
+        best[s].push_back(b);
+        second[s].push_back(m);
+        lost[s].push_back(entry.cand[s].valid && options[o] == NO_SET);
+        if (!entry.cand[s].valid)
+          break;
+      end
+      combos *= best[s].size();
+    end
+
+    for (int combo = 0; combo < combos; combo++) begin
+      int       rest = combo;
+      segment_t b[4];
+      segment_t m[4];
+      bit [3:0] layers[4];
+      segment_t ranked[4];
+      outcome_t result;
+      for (int s = 0; s < 4; s++) begin
+        pick[s]   = rest % best[s].size();
+        rest      = rest / best[s].size();
+        b[s]      = best[s][pick[s]];
+        m[s]      = second[s][pick[s]];
+        layers[s] = entry.cand[s].present;
+        result.lost[s] = lost[s][pick[s]];
+        result.station_segments[s] = b[s].valid + m[s].valid;
+      end
+      spc_rules::rank_crossing(b, m, layers, ranked, result.sent, result.mirrors, result.overflow);
+      for (int r = 0; r < 4; r++) begin
+        result.valid[r] = ranked[r].valid;
+        result.data[r]  = ranked[r].data;
+      end
+      choices.push_back(result);
+    end
+  endfunction
+
+  function automatic string segment_text(bit valid, logic [79:0] data);
+    if (!valid)
+      return "none";
+    return $sformatf("bx %0d st %0d sec %0d q %0d lat %h lay %b slope %0d votes %0d off %h anchor %0d pos %0d t0 %0d",
+                     data[79:68], data[67:66], data[65], data[64:61], data[60:57], data[56:53],
+                     data[52:49], data[48:42], data[41:30], data[29:23], data[22:10], $signed(data[9:0]));
+  endfunction
+
+  // Compare one output cycle against the outcomes still possible
+  function automatic void check_ranks(int first_rank);
+    outcome_t keep[$];
+    foreach (choices[i]) begin
+      bit same = 1;
+      for (int k = 0; k < 2; k++) begin
+        int r = first_rank + k;
+        if (seg_valid[k] !== choices[i].valid[r])
+          same = 0;
+        else if (seg_valid[k] && seg_data[80*k +: 80] !== choices[i].data[r])
+          same = 0;
+      end
+      if (same)
+        keep.push_back(choices[i]);
+    end
+    if (keep.size() == 0) begin
+      fail($sformatf("crossing %0d ranks %0d and %0d differ from the model", showing.crossing,
+                     first_rank + 1, first_rank + 2));
+      for (int k = 0; k < 2; k++) begin
+        $display("    seen     rank %0d: %s", first_rank + k + 1, segment_text(seg_valid[k], seg_data[80*k +: 80]));
+        $display("    expected rank %0d: %s", first_rank + k + 1,
+                 segment_text(choices[0].valid[first_rank + k], choices[0].data[first_rank + k]));
+      end
+      keep.push_back(choices[0]);
+    end
+    choices = keep;
+  endfunction
+
+  function automatic void finish_crossing();
+    outcome_t result = choices[0];
+    for (int s = 0; s < 4; s++) begin
+      if (result.lost[s])
+        station[s].count(CNT_LOST);
+      station[s].count(CNT_SEGMENTS, result.station_segments[s]);
+    end
+    top_counter[TOP_SEGMENTS] += result.sent;
+    top_counter[TOP_MIRROR]   += result.mirrors;
+    top_counter[TOP_OVERFLOW] += result.overflow;
+    ranked_total              += result.sent;
+  endfunction
+
+  // Latency of every segment seen, from the last arrival edge of its crossing's window
+  function automatic void measure_latency(longint at_edge);
+    for (int k = 0; k < 2; k++) begin
+      int     bx;
+      int     newest;
+      int     crossing;
+      int     latency;
+      if (seg_valid[k] !== 1'b1 || !aligned)
+        continue;
+      bx       = int'(seg_data[80*k+68 +: 12]);
+      newest   = int'((at_edge - align_edge - 35 - link_delay) / 2);
+      crossing = newest - (((newest - bx) % ORBIT) + ORBIT) % ORBIT;
+      latency  = int'(at_edge - (align_edge + 2 * crossing + 32 + link_delay));
+      if (latency > worst_latency)
+        worst_latency = latency;
+      if (latency > 40)
+        fail($sformatf("segment of crossing %0d after %0d cycles, over the limit of 40", bx, latency));
+    end
+  endfunction
+
+  // ==========================================================================
+  // Hit stimulus state
+  // ==========================================================================
+
+  typedef struct {
+    longint      due;
+    logic [31:0] word;
+    int          tag;
+  } hit_entry_t;
+
+  hit_entry_t hit_queue[4][$];
+  bit         offering[4];
+  bit         taken[4];
+  logic       ready_seen[4];
+  int         offer_tag[4];
+  longint     stalls[4];
+  longint     transfers[4];
+  longint     tag_edge[int];
+
+  string station_counter_name[9] = '{"accepted", "corrected", "uncorrectable", "late", "out_of_range",
+                                     "discarded", "candidates", "lost", "segments"};
+  string top_counter_name[5]     = '{"realign", "segments", "mirror", "overflow", "refused"};
+
+  // Offset patterns shared by tracks and templates
+  int pattern[8][4] = '{'{0, 0, 0, 0}, '{0, 1, 1, 2}, '{0, -1, -1, -2}, '{0, 0, 1, 1},
+                        '{0, 0, -1, -1}, '{0, 1, 2, 3}, '{0, -1, -2, -3}, '{0, 1, 0, 1}};
+
+  // ==========================================================================
+  // clk domain model, stimulus and checks
+  // ==========================================================================
+
+  // hit_ready is taken from the preceding falling edge, so the transfer does not depend on
+  // whether the netlist's flop models update before or after this process.
+  always @(posedge clk) begin
+    cycle++;
+    for (int s = 0; s < 4; s++)
+      if (rst_n && hit_valid[s] && ready_seen[s]) begin
+        station[s].transfer(cycle, hit_data[s]);
+        taken[s] = 1;
+        transfers[s]++;
+        if (offer_tag[s] != 0)
+          tag_edge[offer_tag[s]] = cycle;
+      end
+  end
+
+  always @(negedge clk) begin
+    longint next_edge;
+    longint first_close;
+
+    next_edge   = cycle + 1;
+    first_close = align_edge + 35 + link_delay;
+
+    if (!rst_n) begin
+      model_reset_clk();
+    end else begin
+
+      // Window close
+      if (aligned && next_edge >= first_close && (next_edge - first_close) % 2 == 0) begin
+        closed_t entry;
+        bit      any;
+        any              = 0;
+        entry.crossing   = int'((next_edge - align_edge - 35 - link_delay) / 2);
+        entry.close_edge = next_edge;
+        for (int s = 0; s < 4; s++) begin
+          entry.cand[s] = station[s].close_window(entry.crossing);
+          if (entry.cand[s].valid) begin
+            station[s].count(CNT_CANDIDATES);
+            if (first_candidate[s] < 0)
+              first_candidate[s] = entry.crossing;
+            last_candidate[s] = entry.crossing;
+            any = 1;
+          end
+        end
+        if (any)
+          closed.push_back(entry);
+      end
+
+      // Hit judgement
+      for (int s = 0; s < 4; s++)
+        station[s].judge(next_edge);
+    end
+
+    // Segment outputs
+    if (showing_valid && next_edge == showing.close_edge + 33) begin
+      check_ranks(2);
+      finish_crossing();
+      showing_valid = 0;
+    end else if (closed.size() > 0 && next_edge == closed[0].close_edge + 32) begin
+      showing       = closed.pop_front();
+      showing_valid = 1;
+      build_choices(showing);
+      check_ranks(0);
+    end else if (checks_on && seg_valid !== 2'b00) begin
+      fail($sformatf("unexpected segment %s", segment_text(seg_valid[0], seg_data[79:0])));
+    end
+
+    if (rst_n)
+      measure_latency(next_edge);
+
+    // Bunch-crossing zero
+    bc0 = (next_edge == bc0_edge);
+    if (bc0 && rst_n) begin
+      if (!aligned) begin
+        aligned    = 1;
+        align_edge = next_edge;
+      end else if ((next_edge - align_edge) % (2 * ORBIT) != 0) begin
+        top_counter[TOP_REALIGN]++;
+        align_edge = next_edge;
+      end
+    end
+
+    // Hit ports
+    for (int s = 0; s < 4; s++) begin
+      if (offering[s] && taken[s])
+        offering[s] = 0;
+      taken[s] = 0;
+      if (!offering[s] && hit_queue[s].size() > 0 && hit_queue[s][0].due <= next_edge) begin
+        hit_entry_t entry;
+        entry        = hit_queue[s].pop_front();
+        offering[s]  = 1;
+        hit_data[s]  = entry.word;
+        offer_tag[s] = entry.tag;
+      end
+      hit_valid[s]  = offering[s];
+      ready_seen[s] = hit_ready[s];
+      if (offering[s] && rst_n && !hit_ready[s])
+        stalls[s]++;
+    end
+  end
+
+  // ==========================================================================
+  // Ring driver and monitor
+  // ==========================================================================
+
+  typedef struct {
+    logic [7:0] b[7];
+    longint     start;
+  } frame_t;
+
+  frame_t     ring_returns[$];
+  logic [7:0] collect[$];
+  longint     collect_start = 0;
+  int         ring_tag      = 1;
+
+  always @(negedge ring_clk) begin
+    if (!ring_rst_n) begin
+      collect.delete();
+    end else if (ring_out_frame === 1'b1) begin
+      if (collect.size() == 0)
+        collect_start = ring_cycle + 1;
+      collect.push_back(ring_out_data);
+    end else if (collect.size() > 0) begin
+      if (collect.size() == 7) begin
+        frame_t f;
+        foreach (f.b[i])
+          f.b[i] = collect[i];
+        f.start = collect_start;
+        ring_returns.push_back(f);
+      end else begin
+        if (!ring_recovering)
+          fail($sformatf("ring_out frame of %0d bytes", collect.size()));
+      end
+      collect.delete();
+    end
+  end
+
+  // ==========================================================================
+  // Ring access, template store and runs
+  // ==========================================================================
+
+  class spc_sequencer;
+
+    // ------------------------------------------------------------------------
+    // Hit stimulus
+    // ------------------------------------------------------------------------
+
+    function automatic void queue_hit(int s, longint due, logic [31:0] word, int tag = 0);
+      int place = hit_queue[s].size();
+      while (place > 0 && hit_queue[s][place-1].due > due)
+        place--;
+      hit_queue[s].insert(place, '{due: due, word: word, tag: tag});
+    endfunction
+
+    // Natural arrival edge of a hit of an absolute crossing
+    function automatic longint arrival(int crossing, int fine);
+      return align_edge + 2 * crossing + link_delay + 1 + (fine >> 4);
+    endfunction
+
+    function automatic void queue_track_hit(int s, int layer, int cell_number, int crossing, int drift,
+                                            int tag = 0);
+      int bx   = crossing + (drift >> 5);
+      int fine = drift & 31;
+      queue_hit(s, arrival(bx, fine), spc_rules::hit_word(layer, cell_number, bx % ORBIT, fine), tag);
+    endfunction
+
+    function automatic int current_crossing();
+      return int'((cycle - align_edge) / 2);
+    endfunction
+
+    function automatic longint close_edge_of(int crossing);
+      return align_edge + 2 * crossing + 35 + link_delay;
+    endfunction
+
+    // Track of four (or three) layers anchored on layer 0
+    function automatic void queue_track(int s, int crossing, int cell_number, int shape,
+                                        int base, int spread, bit [3:0] layers = 4'hF);
+      for (int layer = 0; layer < 4; layer++) begin
+        int drift = base + $urandom_range(spread);
+        if (!layers[layer])
+          continue;
+        if (drift > 511)
+          drift = 511;
+        queue_track_hit(s, layer, cell_number + pattern[shape][layer], crossing, drift);
+      end
+    endfunction
+
+    function automatic bit hits_idle();
+      for (int s = 0; s < 4; s++)
+        if (hit_queue[s].size() > 0 || offering[s])
+          return 0;
+      return 1;
+    endfunction
+
+    task automatic ring_send(logic [7:0] bytes[7], output longint start);
+      @(negedge ring_clk);
+      start = ring_cycle + 1;
+      for (int i = 0; i < 7; i++) begin
+        ring_in_frame_next = 1; -> pins_changed;
+        ring_in_data_next = bytes[i]; -> pins_changed;
+        @(negedge ring_clk);
+      end
+      ring_in_frame_next = 0; -> pins_changed;
+      ring_in_data_next = '0; -> pins_changed;
+    endtask
+
+    function automatic void make_frame(int hop, int address, int op, logic [31:0] data,
+                                       output logic [7:0] bytes[7]);
+      bytes[0] = 8'(hop);
+      bytes[1] = 8'(address);
+      bytes[2] = {2'b00, 4'(ring_tag), 2'(op)};
+      bytes[3] = data[7:0];
+      bytes[4] = data[15:8];
+      bytes[5] = data[23:16];
+      bytes[6] = data[31:24];
+      ring_tag = ring_tag % 15 + 1;
+    endfunction
+
+    // Returned frame header and ring latency
+    function automatic void check_return(logic [7:0] sent[7], longint start, frame_t back);
+      if (back.b[0] != 8'(sent[0] - 5) || back.b[1] != sent[1] || back.b[2][5:0] != sent[2][5:0])
+        fail($sformatf("ring frame returned as %h %h %h for %h %h %h", back.b[0], back.b[1], back.b[2],
+                       sent[0], sent[1], sent[2]));
+      if (back.start != start + 6)
+        fail($sformatf("ring frame returned after %0d ring cycles, expected 6", back.start - start));
+    endfunction
+
+    task automatic ring_access(int hop, int address, int op, logic [31:0] data,
+                               output logic [7:0] command, output logic [31:0] value, output bit returned);
+      logic [7:0] bytes[7];
+      longint     start;
+      make_frame(hop, address, op, data, bytes);
+      ring_returns.delete();
+      ring_send(bytes, start);
+      returned = 0;
+      command  = '0;
+      value    = '0;
+      for (int i = 0; i < 40 && ring_returns.size() == 0; i++)
+        @(negedge ring_clk);
+      if (ring_returns.size() == 0)
+        return;
+      returned = 1;
+      begin
+        frame_t back = ring_returns.pop_front();
+        check_return(bytes, start, back);
+        command = back.b[2];
+        value   = {back.b[6], back.b[5], back.b[4], back.b[3]};
+      end
+    endtask
+
+    task automatic reg_read(int node, int address, output logic [31:0] value);
+      logic [7:0] command;
+      bit         returned;
+      ring_access(node, address, 1, '0, command, value, returned);
+      if (!returned)
+        fail($sformatf("read of node %0d address %0d did not return", node, address));
+      else if (!command[7] || command[6])
+        fail($sformatf("read of node %0d address %0d returned command %h", node, address, command));
+    endtask
+
+    task automatic reg_write(int node, int address, logic [31:0] value);
+      logic [7:0]  command;
+      logic [31:0] back;
+      bit          returned;
+      ring_access(node, address, 2, value, command, back, returned);
+      if (!returned)
+        fail($sformatf("write of node %0d address %0d did not return", node, address));
+      else if (!command[7] || command[6])
+        fail($sformatf("write of node %0d address %0d returned command %h", node, address, command));
+    endtask
+
+    task automatic wait_not_busy(int node, output logic [31:0] status);
+      for (int poll = 0; poll < 12; poll++) begin
+        reg_read(node, 2, status);
+        if (!status[0])
+          return;
+      end
+      fail($sformatf("node %0d stays busy", node));
+    endtask
+
+    // A command frame refused while the node is busy is sent again
+    task automatic command(int node, int address, logic [31:0] value, output logic [31:0] status);
+      logic [7:0]  back_command;
+      logic [31:0] back;
+      bit          returned;
+      status = '0;
+      for (int attempt = 0; attempt < 12; attempt++) begin
+        ring_access(node, address, 2, value, back_command, back, returned);
+        if (returned && back_command[7] && !back_command[6]) begin
+          wait_not_busy(node, status);
+          return;
+        end
+        repeat (4) @(negedge ring_clk);
+      end
+      fail($sformatf("command to node %0d address %0d never taken", node, address));
+    endtask
+
+    task automatic read_counter(int node, int number, output longint value);
+      logic [31:0] status;
+      logic [31:0] data;
+      command(node, node == 0 ? 8 : 3, number, status);
+      if (status[1])
+        fail($sformatf("counter %0d of node %0d read with STATUS.error", number, node));
+      reg_read(node, node == 0 ? 6 : 4, data);
+      value = data[15:0];
+    endtask
+
+    // Timing tasks take no string or queue by value. The compiled coroutine frees such
+    // arguments twice at -O1, which aborts the run.
+    task automatic expect_counter(int node, int number, longint expected);
+      longint value;
+      read_counter(node, number, value);
+      if (value != expected)
+        fail($sformatf("%s counter of node %0d is %0d, expected %0d",
+                       node == 0 ? top_counter_name[number] : station_counter_name[number], node, value, expected));
+    endtask
+
+    function automatic int counter_mask(int numbers[$]);
+      int mask = 0;
+      foreach (numbers[i])
+        mask |= 1 << numbers[i];
+      return mask;
+    endfunction
+
+    task automatic expect_station_counters(int s, int mask);
+      for (int number = 0; number < 9; number++)
+        if (mask[number])
+          expect_counter(s + 1, number, station[s].counter[number]);
+    endtask
+
+    task automatic expect_top_counters(int mask);
+      for (int number = 0; number < 5; number++)
+        if (mask[number])
+          expect_counter(0, number, top_counter[number]);
+    endtask
+
+    // ========================================================================
+    // Template store access
+    // ========================================================================
+
+    function automatic logic [31:0] sram_address(int sram_index, int set, int row);
+      return {21'd0, 3'(sram_index), 4'(set), 4'(row)};
+    endfunction
+
+    // SRAM_WRITE frames go out without waiting for their return. A refused frame restarts the
+    // load from its own word, because SRAM_ADDR advances only on a command that was taken.
+    task automatic load_set(int set, logic [63:0] tpl[64]);
+      int first = 0;
+      int gap   = 5;
+      while (first < 128) begin
+        logic [7:0] bytes[7];
+        longint     start[$];
+        logic [7:0] sent[$][7];
+        int         refused_at = -1;
+        reg_write(0, 3, sram_address(first % 8, set, first / 8));
+        ring_returns.delete();
+        for (int word = first; word < 128; word++) begin
+          longint at;
+          make_frame(0, 4, 2, spc_sram_model::row_word(tpl, word / 8, word % 8), bytes);
+          ring_send(bytes, at);
+          start.push_back(at);
+          sent.push_back(bytes);
+          repeat (gap - 1) @(negedge ring_clk);
+        end
+        for (int i = 0; i < 40 && ring_returns.size() < 128 - first; i++)
+          @(negedge ring_clk);
+        if (ring_returns.size() != 128 - first) begin
+          fail($sformatf("template load of set %0d lost frames", set));
+          return;
+        end
+        for (int word = first; word < 128; word++) begin
+          frame_t back = ring_returns.pop_front();
+          check_return(sent[word - first], start[word - first], back);
+          if (refused_at < 0 && (!back.b[2][7] || back.b[2][6]))
+            refused_at = word;
+        end
+        if (refused_at < 0)
+          break;
+        first = refused_at;
+        gap++;
+      end
+      for (int word = 0; word < 128; word++)
+        sram.write(word % 8, set * 16 + word / 8, spc_sram_model::row_word(tpl, word / 8, word % 8));
+      set_cached[set] = 0;
+      begin
+        logic [31:0] status;
+        reg_read(0, 2, status);
+        if (status[1])
+          fail($sformatf("template load of set %0d ended with STATUS.error", set));
+      end
+    endtask
+
+    task automatic select_set(int set, bit deselect = 0);
+      logic [31:0] status;
+      int          target = deselect ? NO_SET : set;
+      set_change = '{start_edge: cycle, end_edge: -1, old_set: active_set, new_set: target};
+      command(0, 7, {27'd0, deselect, 4'(set)}, status);
+      set_change.end_edge = cycle;
+      active_set = target;
+      if (status[1])
+        fail($sformatf("set select %0d ended with STATUS.error", set));
+    endtask
+
+    // Offset patterns with random bins, sparse care masks and mirror pairs
+    function automatic void random_set(output logic [63:0] tpl[64]);
+      for (int t = 0; t < 64; t++) begin
+        int offset[4];
+        int bin[4];
+        int care[4];
+        int shape   = t % 8;
+        int lat     = $urandom_range(15);
+        int quality = $urandom_range(15, 1);
+        for (int layer = 0; layer < 4; layer++) begin
+          offset[layer] = pattern[shape][layer];
+          bin[layer]    = $urandom_range(31);
+          care[layer]   = ($urandom_range(3) == 0) ? 5'b10000 : 5'b00000;
+        end
+        if (t % 16 == 8)
+          lat = int'(~tpl[t-8][55:52]) & 15;
+        if (t % 29 == 5)
+          quality = 0;
+        tpl[t] = spc_rules::make_template(offset, bin, care, lat, $urandom_range(15), quality);
+      end
+    endfunction
+
+    // ========================================================================
+    // Run steps
+    // ========================================================================
+
+    task automatic wait_edges(int count);
+      repeat (count) @(negedge clk);
+    endtask
+
+    task automatic wait_configured();
+      logic [31:0] status;
+      for (int node = 0; node < 5; node++) begin
+        int poll = 0;
+        do begin
+          reg_read(node, 2, status);
+          poll++;
+        end while (!status[3] && poll < 20);
+        if (!status[3])
+          fail($sformatf("node %0d never reports STATUS.configured", node));
+      end
+      for (int s = 0; s < 4; s++)
+        station[s].configured = 1;
+    endtask
+
+    task automatic send_bc0();
+      bc0_edge = cycle + 4;
+      wait_edges(6);
+    endtask
+
+    task automatic set_link_delay(int value);
+      reg_write(0, 1, value);
+      repeat (20) @(negedge ring_clk);
+      link_delay = value;
+    endtask
+
+    task automatic set_config(int s, logic [7:0] value);
+      reg_write(s + 1, 1, value);
+      repeat (20) @(negedge ring_clk);
+      station[s].set_config(value);
+    endtask
+
+    task automatic wait_drained();
+      int guard = 0;
+      while ((!hits_idle() || closed.size() > 0 || showing_valid) && guard < 20000) begin
+        wait_edges(1);
+        guard++;
+      end
+      if (!hits_idle())
+        fail($sformatf("hits still waiting: %0d %0d %0d %0d queued, first due %0d, hit_ready %b",
+                       hit_queue[0].size(), hit_queue[1].size(), hit_queue[2].size(), hit_queue[3].size(),
+                       hit_queue[0].size() > 0 ? hit_queue[0][0].due : 0,
+                       hit_ready));
+      wait_edges(80);
+    endtask
+
+    // Power-up: both resets together, configuration copy, alignment
+    task automatic power_up(int delay = 8, int reset_ns = 500);
+      // An asynchronous reset acts on its falling edge in simulation. Both
+      // resets start high for four ring cycles, so the reset synchronizers'
+      // outputs rise before they fall again.
+      rst_n_next = 1; -> pins_changed;
+      ring_rst_n_next = 1; -> pins_changed;
+      repeat (4) @(negedge ring_clk);
+      rst_n_next = 0; -> pins_changed;
+      ring_rst_n_next = 0; -> pins_changed;
+      #(reset_ns);
+      rst_n_next = 1; -> pins_changed;
+      #7.1;
+      ring_rst_n_next = 1; -> pins_changed;
+      repeat (4) @(negedge ring_clk);
+      checks_on = 1;
+      wait_configured();
+      if (delay != 8)
+        set_link_delay(delay);
+      send_bc0();
+    endtask
+
+    // Steady traffic: a track every three crossings in every station
+    task automatic traffic(int first_crossing, int crossings, bit [3:0] stations = 4'hF,
+                           int spread = 127, int base_range = 192);
+      for (int crossing = first_crossing; crossing < first_crossing + crossings; crossing++)
+        for (int s = 0; s < 4; s++) begin
+          if (!stations[s] || (crossing + s) % 3 != 0)
+            continue;
+          queue_track(s, crossing, $urandom_range(91, 4), $urandom_range(7), $urandom_range(base_range),
+                      spread, ($urandom_range(5) == 0) ? 4'b1011 : 4'hF);
+        end
+    endtask
+
+    task automatic standard_start(int delay = 8, int set = 3);
+      logic [63:0] tpl[64];
+      power_up(delay);
+      random_set(tpl);
+      load_set(set, tpl);
+      select_set(set);
+    endtask
+
+    task automatic print_latency();
+      if (worst_latency >= 0)
+        $display("FIGURE latency_cycles %0d", worst_latency);
+    endtask
+
+    // ========================================================================
+    // Runs
+    // ========================================================================
+
+    // ---------------------------------------------------------------- workload
+    task automatic run_workload();
+      longint count_before[4];
+      longint count_after[4];
+      real    lowest = 1.0e9;
+      int     first;
+
+      standard_start();
+      for (int s = 0; s < 4; s++)
+        read_counter(s + 1, CNT_CANDIDATES, count_before[s]);
+      foreach (first_candidate[s]) begin
+        first_candidate[s]           = -1;
+      end
+
+      first = current_crossing() + 4;
+      traffic(first, 100);
+      wait_drained();
+
+      for (int s = 0; s < 4; s++) begin
+        real per_crossing;
+        int  span = last_candidate[s] - first_candidate[s] + 1;
+        read_counter(s + 1, CNT_CANDIDATES, count_after[s]);
+        if (first_candidate[s] < 0 || span < 64) begin
+          fail($sformatf("station %0d had candidates in only %0d crossings", s, span));
+          continue;
+        end
+        per_crossing = real'(count_after[s] - count_before[s]) / real'(span);
+        note($sformatf("station %0d: %0d candidates over %0d crossings", s, count_after[s] - count_before[s], span));
+        if (per_crossing < lowest)
+          lowest = per_crossing;
+        expect_station_counters(s, counter_mask('{CNT_ACCEPTED, CNT_LOST, CNT_SEGMENTS, CNT_LATE}));
+      end
+      expect_top_counters(counter_mask('{TOP_SEGMENTS, TOP_MIRROR, TOP_OVERFLOW, TOP_REALIGN}));
+      $display("FIGURE candidates_per_bx %0.3f", lowest);
+      note($sformatf("ranked segments sent %0d", ranked_total));
+    endtask
+
+    // ----------------------------------------------------------------- latency
+    task automatic run_latency();
+      logic [63:0] tpl[64];
+      int          crossing;
+      int          checked = 0;
+
+      power_up(0);
+      for (int s = 0; s < 4; s++)
+        set_config(s, 8'h07);
+      random_set(tpl);
+      for (int t = 0; t < 4; t++) begin
+        int offset[4] = '{0, 0, 0, 0};
+        int zero[4]   = '{0, 0, 0, 0};
+        tpl[t] = spc_rules::make_template(offset, zero, zero, t, 2 + t, 5 + t);
+      end
+      load_set(5, tpl);
+      select_set(5);
+
+      // Isolated tracks whose layer-3 hit arrives in the last cycle of the window
+      crossing = current_crossing() + 4;
+      for (int round = 0; round < 4; round++) begin
+        for (int s = 0; s < 4; s++) begin
+          int cell_number = 10 + 20 * s + round;
+          queue_track_hit(s, 0, cell_number, crossing, $urandom_range(100));
+          queue_track_hit(s, 1, cell_number, crossing, $urandom_range(200, 100));
+          queue_track_hit(s, 2, cell_number, crossing, $urandom_range(300, 200));
+          queue_track_hit(s, 3, cell_number, crossing, $urandom_range(511, 496), 100 + 4 * round + s);
+        end
+        crossing += 24;
+      end
+      wait_drained();
+
+      crossing -= 4 * 24;
+      for (int round = 0; round < 4; round++, crossing += 24)
+        for (int s = 0; s < 4; s++) begin
+          int tag = 100 + 4 * round + s;
+          if (!tag_edge.exists(tag))
+            fail($sformatf("last hit of crossing %0d never transferred", crossing));
+          else if (tag_edge[tag] != close_edge_of(crossing) - 3)
+            fail($sformatf("last hit of crossing %0d transferred at edge %0d, wanted %0d", crossing,
+                           tag_edge[tag], close_edge_of(crossing) - 3));
+          else
+            checked++;
+        end
+      if (worst_latency != 36)
+        fail($sformatf("latency %0d cycles, the manual gives 36", worst_latency));
+      note($sformatf("%0d last-cycle hits placed", checked));
+    endtask
+
+    // -------------------------------------------------------------------- wrap
+    task automatic run_wrap();
+      int first;
+      standard_start();
+
+      // Run up to crossing 3,530 of the first orbit
+      while (current_crossing() < 3530)
+        wait_edges(16);
+      bc0_edge = align_edge + 2 * ORBIT;
+      first = current_crossing() + 4;
+      traffic(first, 3564 + 40 - first);
+
+      // Late and wrapped hits across the boundary
+      for (int s = 0; s < 4; s++) begin
+        queue_track_hit(s, 2, 50, 3560, 500);
+        queue_track_hit(s, 0, 60, 3563, 20);
+        queue_hit(s, arrival(3570, 0), spc_rules::hit_word(1, 70, 3545, 0));
+      end
+      wait_drained();
+      if (top_counter[TOP_REALIGN] != 0)
+        fail("bc0 one orbit later was counted as a realign");
+      for (int s = 0; s < 4; s++)
+        expect_station_counters(s, counter_mask('{CNT_ACCEPTED, CNT_LATE, CNT_CANDIDATES,
+                                                  CNT_SEGMENTS, CNT_OUT_OF_RANGE}));
+      expect_top_counters(counter_mask('{TOP_REALIGN, TOP_SEGMENTS}));
+    endtask
+
+    // -------------------------------------------------------------------- bins
+    task automatic run_bins();
+      logic [63:0] tpl[64];
+      int          crossing;
+
+      power_up(63);
+      for (int s = 0; s < 4; s++)
+        set_config(s, 8'h07);
+      random_set(tpl);
+      for (int t = 0; t < 8; t++) begin
+        int offset[4] = '{0, 0, 0, 0};
+        int bin[4]    = '{0, 8, 16, 31};
+        int care[4]   = '{31, 0, 0, 31};
+        if (t >= 4)
+          bin = '{1, 8, 16, 30};
+        tpl[t] = spc_rules::make_template(offset, bin, care, t, t, 15 - t);
+      end
+      load_set(2, tpl);
+      select_set(2);
+
+      crossing = current_crossing() + 4;
+      for (int round = 0; round < 6; round++, crossing += 20)
+        for (int s = 0; s < 4; s++) begin
+          int cell_number = 30 + 10 * s;
+          queue_track_hit(s, 0, cell_number, crossing, $urandom_range(15));
+          queue_track_hit(s, 1, cell_number, crossing, $urandom_range(300, 100));
+          queue_track_hit(s, 2, cell_number, crossing, $urandom_range(400, 200));
+          queue_track_hit(s, 3, cell_number, crossing, $urandom_range(511, 496));
+        end
+      wait_drained();
+      for (int s = 0; s < 4; s++)
+        expect_station_counters(s, counter_mask('{CNT_ACCEPTED, CNT_CANDIDATES, CNT_SEGMENTS}));
+      if (ranked_total < 24)
+        fail($sformatf("only %0d segments in the bin run", ranked_total));
+    endtask
+
+    // ------------------------------------------------------------------- burst
+    task automatic run_burst();
+      int first;
+      standard_start();
+      first = current_crossing() + 4;
+
+      // Station 0 gets two on-time hits in every crossing
+      for (int crossing = first; crossing < first + 250; crossing++) begin
+        int center = 20 + (crossing / 16) % 60;
+        for (int half = 0; half < 2; half++) begin
+          int layer = (2 * crossing + half) % 4;
+          queue_hit(0, arrival(crossing, 16 * half),
+                    spc_rules::hit_word(layer, center + $urandom_range(3), crossing % ORBIT, 16 * half + $urandom_range(15)));
+        end
+      end
+      traffic(first, 250, 4'b1110);
+      wait_drained();
+      if (stalls[0] != 0)
+        fail($sformatf("hit0_ready low for %0d cycles in the burst", stalls[0]));
+      note($sformatf("station 0 took %0d hits", transfers[0]));
+      expect_station_counters(0, counter_mask('{CNT_ACCEPTED, CNT_LATE, CNT_CANDIDATES, CNT_SEGMENTS}));
+    endtask
+
+    // ------------------------------------------------------------------ secded
+    task automatic run_secded();
+      int crossing;
+      standard_start();
+      crossing = current_crossing() + 4;
+
+      // One flipped bit per track hit, then two flipped bits
+      for (int position = 0; position < 40; position++) begin
+        int s           = position % 4;
+        int cell_number = $urandom_range(80, 8);
+        int layer_error = $urandom_range(3);
+        for (int layer = 0; layer < 4; layer++) begin
+          int drift = $urandom_range(300) + 40 * layer;
+          int bx    = crossing + (drift >> 5);
+          logic [31:0] word = spc_rules::hit_word(layer, cell_number + pattern[1][layer], bx % ORBIT, drift & 31);
+          if (layer == layer_error) begin
+            if (position < 32)
+              word[position] = ~word[position];
+            else
+              word ^= (32'h1 << (position - 32)) | (32'h1 << (position - 20));
+          end
+          queue_hit(s, arrival(bx, drift & 31), word);
+        end
+        crossing += 5;
+      end
+      wait_drained();
+      for (int s = 0; s < 4; s++)
+        expect_station_counters(s, counter_mask('{CNT_CORRECTED, CNT_UNCORRECTABLE, CNT_ACCEPTED,
+                                                  CNT_CANDIDATES, CNT_SEGMENTS}));
+    endtask
+
+    // --------------------------------------------------------------- setchange
+    task automatic run_setchange();
+      logic [63:0] tpl[64];
+      int          first;
+
+      power_up();
+      random_set(tpl);
+      load_set(1, tpl);
+      random_set(tpl);
+      load_set(2, tpl);
+      select_set(1);
+
+      first = current_crossing() + 4;
+      traffic(first, 320);
+      wait_edges(120);
+      select_set(2);
+      note($sformatf("set 2 applied between edges %0d and %0d", set_change.start_edge, set_change.end_edge));
+      wait_edges(120);
+      select_set(0, 1);
+      note($sformatf("deselect applied between edges %0d and %0d", set_change.start_edge, set_change.end_edge));
+      wait_drained();
+      for (int s = 0; s < 4; s++)
+        expect_station_counters(s, counter_mask('{CNT_ACCEPTED, CNT_CANDIDATES}));
+    endtask
+
+    // -------------------------------------------------------------------- ring
+    task automatic run_ring();
+      logic [31:0] value;
+      logic [31:0] status;
+      logic [7:0]  back_command;
+      bit          returned;
+      logic [63:0] tpl[64];
+
+      power_up();
+
+      // Identity and read-write registers
+      reg_read(0, 0, value);
+      if (value != 32'h53504354)
+        fail($sformatf("top ID %h", value));
+      for (int s = 0; s < 4; s++) begin
+        reg_read(s + 1, 0, value);
+        if (value != 32'h53504353)
+          fail($sformatf("station %0d ID %h", s, value));
+        reg_read(s + 1, 1, value);
+        if (value[7:0] != 8'h05)
+          fail($sformatf("station %0d CONFIG reset value %h", s, value));
+        reg_write(s + 1, 1, 8'h30 + s);
+        reg_read(s + 1, 1, value);
+        if (value[7:0] != 8'h30 + s)
+          fail($sformatf("station %0d CONFIG read back %h", s, value));
+        reg_write(s + 1, 1, 8'h05);
+        reg_read(s + 1, 9, value);
+        if (value != 0)
+          fail($sformatf("station %0d unused address reads %h", s, value));
+        reg_write(s + 1, 0, 32'h12345678);
+        reg_read(s + 1, 0, value);
+        if (value != 32'h53504353)
+          fail($sformatf("station %0d ID changed by a write to %h", s, value));
+      end
+      reg_read(0, 1, value);
+      if (value[5:0] != 6'd8)
+        fail($sformatf("CONTROL reset value %h", value));
+      reg_write(0, 1, 21);
+      reg_read(0, 1, value);
+      if (value[5:0] != 6'd21)
+        fail($sformatf("CONTROL read back %h", value));
+      reg_write(0, 1, 8);
+      reg_write(0, 0, 32'h0);
+      reg_read(0, 0, value);
+      if (value != 32'h53504354)
+        fail("top ID changed by a write");
+      reg_read(0, 12, value);
+      if (value != 0)
+        fail($sformatf("top unused address reads %h", value));
+
+      // Frames past the last node come back untouched
+      ring_access(7, 1, 1, 32'hCAFE0001, back_command, value, returned);
+      if (!returned || back_command[7:6] != 2'b00 || value != 32'hCAFE0001)
+        fail("frame with hop 7 was changed by a node");
+
+      // SRAM words through port 0, with SRAM_ADDR advancing
+      reg_write(0, 3, sram_address(6, 9, 3));
+      reg_read(0, 3, value);
+      if (value[10:0] != sram_address(6, 9, 3))
+        fail($sformatf("SRAM_ADDR read back %h", value));
+      for (int i = 0; i < 4; i++)
+        command(0, 4, 32'hA5000000 + i, status);
+      reg_read(0, 3, value);
+      if (value[10:0] != sram_address(2, 9, 4))
+        fail($sformatf("SRAM_ADDR after four writes is %h", value));
+      reg_write(0, 3, sram_address(6, 9, 3));
+      for (int i = 0; i < 4; i++) begin
+        command(0, 5, 0, status);
+        reg_read(0, 6, value);
+        if (value != 32'hA5000000 + i)
+          fail($sformatf("SRAM word %0d read back %h", i, value));
+      end
+      sram.write(6, 9 * 16 + 3, 32'hA5000000);
+      sram.write(7, 9 * 16 + 3, 32'hA5000001);
+      sram.write(0, 9 * 16 + 4, 32'hA5000002);
+      sram.write(1, 9 * 16 + 4, 32'hA5000003);
+
+      // Writes into the active set are refused
+      random_set(tpl);
+      load_set(4, tpl);
+      select_set(4);
+      reg_write(0, 3, sram_address(3, 4, 7));
+      command(0, 4, 32'hDEADBEEF, status);
+      if (!status[1])
+        fail("write into the active set did not set STATUS.error");
+      top_counter[TOP_REFUSED]++;
+      expect_top_counters(counter_mask('{TOP_REFUSED}));
+      reg_write(0, 3, sram_address(3, 4, 7));
+      command(0, 5, 0, status);
+      if (status[1])
+        fail("STATUS.error not cleared by a read that succeeds");
+      reg_read(0, 6, value);
+      if (value != spc_sram_model::row_word(tpl, 7, 3))
+        fail($sformatf("active set word changed to %h", value));
+
+      // Unused counter numbers
+      command(0, 8, 13, status);
+      if (!status[1])
+        fail("unused top counter number did not set STATUS.error");
+      command(2, 3, 11, status);
+      if (!status[1])
+        fail("unused station counter number did not set STATUS.error");
+      command(2, 3, CNT_ACCEPTED, status);
+      if (status[1])
+        fail("STATUS.error not cleared by a counter read");
+
+      // Command frame while busy. The ring clock is raised to 400 MHz for this step so that the
+      // second frame arrives before the handshake of the first can return.
+      begin
+        logic [7:0] first_frame[7];
+        logic [7:0] second_frame[7];
+        longint     start;
+        real        saved = ring_period;
+        ring_period = 2.5;
+        repeat (20) @(negedge ring_clk);
+        make_frame(1, 3, 2, CNT_ACCEPTED, first_frame);
+        make_frame(1, 3, 2, 14, second_frame);
+        ring_returns.delete();
+        ring_send(first_frame, start);
+        ring_send(second_frame, start);
+        repeat (40) @(negedge ring_clk);
+        if (ring_returns.size() != 2)
+          fail($sformatf("%0d of two command frames returned", ring_returns.size()));
+        else begin
+          if (!ring_returns[0].b[2][7] || ring_returns[0].b[2][6])
+            fail("first command frame not taken");
+          if (ring_returns[1].b[2][7] || !ring_returns[1].b[2][6])
+            fail($sformatf("command frame while busy returned command %h", ring_returns[1].b[2]));
+        end
+        ring_period = saved;
+        repeat (4) @(negedge ring_clk);
+        wait_not_busy(1, status);
+        if (status[1])
+          fail("refused command frame had an effect on STATUS.error");
+        reg_read(1, 4, value);
+        if (value != 0)
+          fail($sformatf("RDATA after the refused frame is %h", value));
+      end
+    endtask
+
+    // --------------------------------------------------------------- reset_clk
+    task automatic run_reset_clk();
+      logic [31:0] value;
+      logic [31:0] status;
+      logic [7:0]  back_command;
+      bit          returned;
+      int          first;
+
+      standard_start();
+      for (int s = 0; s < 4; s++)
+        set_config(s, 8'h17);
+      first = current_crossing() + 4;
+      traffic(first, 150);
+      wait_edges(200);
+
+      // rst_n alone in mid-traffic
+      note("rst_n asserted");
+      #3.1;
+      rst_n_next = 0; -> pins_changed;
+      for (int s = 0; s < 4; s++)
+        hit_queue[s].delete();
+      reg_read(1, 1, value);
+      if (value[7:0] != 8'h17)
+        fail($sformatf("CONFIG lost in rst_n: %h", value));
+      ring_access(2, 3, 2, CNT_ACCEPTED, back_command, value, returned);
+      if (!returned || !back_command[6] || back_command[7])
+        fail($sformatf("command frame during rst_n returned %h", back_command));
+      reg_read(0, 2, status);
+      if (status[3])
+        fail("top STATUS.configured stays set during rst_n");
+      wait_edges(3);
+
+      // Hits offered in the first cycle after the release
+      @(posedge clk);
+      #2.0;
+      rst_n_next = 1; -> pins_changed;
+      for (int s = 0; s < 4; s++)
+        queue_hit(s, cycle + 1, spc_rules::hit_word(0, 40, 100, 3));
+      wait_edges(40);
+      for (int s = 0; s < 4; s++)
+        if (offering[s])
+          fail($sformatf("hit%0d_ready stays low after rst_n", s));
+
+      wait_configured();
+      for (int s = 0; s < 4; s++)
+        expect_station_counters(s, counter_mask('{CNT_DISCARDED, CNT_ACCEPTED}));
+
+      // Same templates after the reselect, since the SRAMs keep their contents
+      select_set(3);
+      send_bc0();
+      first = current_crossing() + 4;
+      traffic(first, 80);
+      wait_drained();
+      for (int s = 0; s < 4; s++)
+        expect_station_counters(s, counter_mask('{CNT_ACCEPTED, CNT_CANDIDATES, CNT_SEGMENTS,
+                                                  CNT_DISCARDED}));
+      expect_top_counters(counter_mask('{TOP_SEGMENTS}));
+    endtask
+
+    // -------------------------------------------------------------- reset_ring
+    task automatic run_reset_ring();
+      logic [31:0] value;
+      logic [31:0] status;
+      logic [7:0]  back_command;
+      bit          returned;
+      int          first;
+
+      power_up(5);
+      begin
+        logic [63:0] tpl[64];
+        random_set(tpl);
+        load_set(6, tpl);
+        select_set(6);
+      end
+      for (int s = 0; s < 4; s++)
+        set_config(s, 8'h17);
+      first = current_crossing() + 4;
+      traffic(first, 160);
+      wait_edges(150);
+
+      // ring_rst_n alone while a frame is on the ring
+      fork
+        begin
+          logic [7:0] bytes[7];
+          longint     start;
+          make_frame(0, 0, 1, 0, bytes);
+          ring_send(bytes, start);
+        end
+        begin
+          repeat (4) @(negedge ring_clk);
+          #17.3;
+          ring_recovering = 1;
+          ring_rst_n_next = 0; -> pins_changed;
+        end
+      join
+      #(500);
+      @(posedge ring_clk);
+      #1.0;
+      ring_rst_n_next = 1; -> pins_changed;
+
+      // Frame in the first ring cycle after the release
+      ring_access(0, 0, 1, 0, back_command, value, returned);
+      if (returned && (!back_command[7] || value != 32'h53504354))
+        fail($sformatf("frame after ring_rst_n returned %h %h", back_command, value));
+      repeat (20) @(negedge ring_clk);
+      ring_recovering = 0;
+
+      reg_read(0, 0, value);
+      if (value != 32'h53504354)
+        fail("ring not working after ring_rst_n");
+      reg_read(0, 1, value);
+      if (value[5:0] != 6'd8)
+        fail($sformatf("CONTROL after ring_rst_n is %h", value));
+      for (int s = 0; s < 4; s++) begin
+        reg_read(s + 1, 1, value);
+        if (value[7:0] != 8'h05)
+          fail($sformatf("station %0d CONFIG after ring_rst_n is %h", s, value));
+        reg_read(s + 1, 2, status);
+        if (!status[3] || status[0])
+          fail($sformatf("station %0d STATUS after ring_rst_n is %h", s, status));
+      end
+      wait_drained();
+
+      // The clk domain kept its copies; a new write replaces them
+      for (int s = 0; s < 4; s++) begin
+        expect_station_counters(s, counter_mask('{CNT_ACCEPTED, CNT_CANDIDATES, CNT_SEGMENTS}));
+        set_config(s, 8'h13);
+      end
+      first = current_crossing() + 4;
+      traffic(first, 60);
+      wait_drained();
+      for (int s = 0; s < 4; s++)
+        expect_station_counters(s, counter_mask('{CNT_ACCEPTED, CNT_CANDIDATES, CNT_SEGMENTS}));
+    endtask
+
+    // ------------------------------------------------------------------ resets
+    // One SRAM write per trial, with a reset asserted at a swept point of its handshake
+    task automatic reset_trial(int kind, real delay_ns, int trial);
+      logic [7:0]  bytes[7];
+      logic [31:0] status;
+      logic [31:0] read_status;
+      logic [31:0] value;
+      logic [31:0] old_word   = 32'h11110000 + trial;
+      logic [31:0] new_word   = 32'h22220000 + trial;
+      int          row        = trial % 16;
+      int          sram_index = (trial / 16) % 8;
+      longint      start;
+      bit          taken      = 0;
+      bit          refused    = 0;
+
+      // Known old value
+      reg_write(0, 3, sram_address(sram_index, 14, row));
+      command(0, 4, old_word, status);
+      reg_write(0, 3, sram_address(sram_index, 14, row));
+      ring_returns.delete();
+
+      fork
+        begin
+          make_frame(0, 4, 2, new_word, bytes);
+          ring_send(bytes, start);
+        end
+        begin
+          #(delay_ns);
+          if (kind != 1)
+            rst_n_next = 0; -> pins_changed;
+          if (kind != 0) begin
+            ring_recovering = 1;
+            ring_rst_n_next = 0; -> pins_changed;
+          end
+          #400;
+          if (kind != 0)
+            ring_rst_n_next = 1; -> pins_changed;
+          #0.7;
+          if (kind != 1)
+            rst_n_next = 1; -> pins_changed;
+        end
+      join
+      repeat (30) @(negedge ring_clk);
+      if (ring_returns.size() > 0) begin
+        taken   = ring_returns[0].b[2][7];
+        refused = ring_returns[0].b[2][6];
+      end
+      ring_recovering = 0;
+
+      // Recovery and outcome
+      wait_not_busy(0, status);
+      reg_write(0, 3, sram_address(sram_index, 14, row));
+      command(0, 5, 0, read_status);
+      reg_read(0, 6, value);
+      if (value != old_word && value != new_word)
+        fail($sformatf("trial %0d: SRAM word is %h, neither old nor new", trial, value));
+      if (refused && value != old_word)
+        fail($sformatf("trial %0d: refused write changed the SRAM", trial));
+      if (kind == 0 && taken && !status[2] && value != new_word)
+        fail($sformatf("trial %0d: write taken before rst_n silently lost", trial));
+      if (status[2])
+        reg_write(0, 2, 32'h4);
+      reg_read(0, 2, status);
+      if (status[2] || status[0])
+        fail($sformatf("trial %0d: STATUS %h after clearing", trial, status));
+    endtask
+
+    task automatic run_resets();
+      logic [31:0] status;
+      int          trial = 0;
+      int          first;
+
+      // Random state before the first reset at minimum length
+      rst_n_next = 0; -> pins_changed;
+      ring_rst_n_next = 0; -> pins_changed;
+      #400;
+      rst_n_next = 1; -> pins_changed;
+      #3.7;
+      ring_rst_n_next = 1; -> pins_changed;
+      checks_on  = 1;
+      for (int i = 0; i < 60; i++)
+        queue_hit(i % 4, cycle + i, $urandom());
+      repeat (10) @(negedge ring_clk);
+      for (int s = 0; s < 4; s++)
+        reg_write(s + 1, 1, $urandom_range(255));
+      reg_write(0, 1, $urandom_range(63));
+      bc0_edge = cycle + 7;
+      wait_edges(20);
+      #2.9;
+      rst_n_next = 0; -> pins_changed;
+      ring_rst_n_next = 0; -> pins_changed;
+      #400;
+      ring_rst_n_next = 1; -> pins_changed;
+      #5.3;
+      rst_n_next = 1; -> pins_changed;
+      for (int s = 0; s < 4; s++)
+        hit_queue[s].delete();
+      wait_edges(60);
+      wait_configured();
+      wait_edges(40);
+      for (int s = 0; s < 4; s++)
+        if (offering[s])
+          fail($sformatf("hit%0d_ready stays low after both resets", s));
+      for (int s = 0; s < 4; s++)
+        expect_station_counters(s, counter_mask('{CNT_ACCEPTED, CNT_LOST, CNT_SEGMENTS}));
+
+      // Swept assertion points for each reset alone and both together. The frame ends seven
+      // ring cycles after it starts and the node stays busy for up to five more.
+      for (int kind = 0; kind < 3; kind++) begin
+        int  points = (kind == 0) ? 16 : (kind == 1) ? 10 : 8;
+        real step   = (kind == 0) ? 3.5 * clk_period :
+                      (kind == 1) ? 1.3 * ring_period : 0.8 * ring_period;
+        real offset = (kind == 1) ? 0.0 : 5.5 * ring_period;
+        for (int point = 0; point < points; point++) begin
+          reset_trial(kind, offset + point * step + 1.3, trial);
+          trial++;
+        end
+      end
+
+      // Hits and candidates after the sweep, with no set selected
+      wait_configured();
+      send_bc0();
+      first = current_crossing() + 4;
+      traffic(first, 40);
+      wait_drained();
+      for (int s = 0; s < 4; s++)
+        expect_station_counters(s, counter_mask('{CNT_ACCEPTED, CNT_CANDIDATES, CNT_LOST}));
+      note($sformatf("%0d reset trials", trial));
+    endtask
+
+    // ------------------------------------------------------------------- range
+    task automatic run_range();
+      logic [63:0] tpl[64];
+      logic [31:0] status;
+      logic [31:0] value;
+      int          crossing;
+      int          next;
+
+      power_up();
+
+      // No set active: candidates are given to slots and lost
+      crossing = current_crossing() + 4;
+      traffic(crossing, 30);
+      wait_drained();
+      for (int s = 0; s < 4; s++) begin
+        if (station[s].counter[CNT_LOST] != station[s].counter[CNT_CANDIDATES] ||
+            station[s].counter[CNT_LOST] == 0)
+          fail("model: candidates without a set were not all lost");
+        expect_station_counters(s, counter_mask('{CNT_CANDIDATES, CNT_LOST, CNT_SEGMENTS}));
+      end
+
+      // First set load with no set active, including equal-quality templates
+      random_set(tpl);
+      for (int t = 0; t < 6; t++) begin
+        int offset[4] = '{0, 1, 1, 2};
+        int zero[4]   = '{0, 0, 0, 0};
+        int lat[6]    = '{9, 3, 12, 6, 5, 10};
+        int slope[6]  = '{4, 4, 4, 7, 9, 9};
+        tpl[8 * t + 1] = spc_rules::make_template(offset, zero, zero, lat[t], slope[t], 13);
+      end
+      load_set(0, tpl);
+      expect_top_counters(counter_mask('{TOP_REFUSED}));
+      select_set(0);
+
+      // Anchor tie rules
+      crossing = current_crossing() + 4;
+      for (int s = 0; s < 4; s++) begin
+        // Layer 0 against layer 1 anchors of three layers
+        queue_track_hit(s, 0, 20, crossing, 100);
+        queue_track_hit(s, 2, 20, crossing, 140);
+        queue_track_hit(s, 3, 21, crossing, 160);
+        queue_track_hit(s, 1, 60, crossing, 120);
+        queue_track_hit(s, 2, 61, crossing, 150);
+        queue_track_hit(s, 3, 62, crossing, 170);
+      end
+      crossing += 20;
+      for (int s = 0; s < 4; s++) begin
+        // Two layer-0 anchors of four layers, lower cell wins
+        for (int layer = 0; layer < 4; layer++) begin
+          queue_track_hit(s, layer, 70 + pattern[1][layer], crossing, 60 + 20 * layer);
+          queue_track_hit(s, layer, 30 + pattern[1][layer], crossing, 80 + 20 * layer);
+        end
+      end
+      crossing += 20;
+      for (int s = 0; s < 4; s++) begin
+        // Equal distance picks the lower cell, a repeated cell the smaller time
+        queue_track_hit(s, 0, 40, crossing, 90);
+        queue_track_hit(s, 1, 41, crossing, 110);
+        queue_track_hit(s, 1, 39, crossing, 120);
+        queue_track_hit(s, 2, 41, crossing, 200);
+        queue_track_hit(s, 2, 41, crossing, 130);
+        queue_track_hit(s, 3, 42, crossing, 150);
+        queue_track_hit(s, 0, 40, crossing, 70);
+      end
+      crossing += 20;
+      traffic(crossing, 40);
+      wait_drained();
+
+      // Hits dropped for range, then ordinary traffic
+      next = current_crossing() + 2;
+      for (int s = 0; s < 4; s++) begin
+        for (int i = 0; i < 40; i++)
+          queue_hit(s, cycle + 2, spc_rules::hit_word(i % 4, 30, (next + 30 + i) % ORBIT, 5));
+        queue_hit(s, cycle + 2, spc_rules::hit_word(1, 30, 4000, 5));
+        queue_hit(s, cycle + 2, spc_rules::hit_word(1, 100, next % ORBIT, 5));
+        queue_hit(s, cycle + 2, spc_rules::hit_word(2, 30, (next + ORBIT - 40) % ORBIT, 5));
+      end
+      stalls[0] = 0;
+      crossing = current_crossing() + 30;
+      traffic(crossing, 40);
+      wait_drained();
+      if (stalls[0] > 0)
+        note($sformatf("hit0_ready low for %0d cycles during the dropped hits", stalls[0]));
+      for (int s = 0; s < 4; s++)
+        expect_station_counters(s, counter_mask('{CNT_OUT_OF_RANGE, CNT_LATE, CNT_ACCEPTED,
+                                                  CNT_CANDIDATES, CNT_SEGMENTS}));
+
+      // SRAM write during rst_n alone
+      reg_write(0, 3, sram_address(5, 12, 2));
+      command(0, 4, 32'h0BADF00D, status);
+      reg_write(0, 3, sram_address(5, 12, 2));
+      rst_n_next = 0; -> pins_changed;
+      wait_edges(10);
+      begin
+        logic [7:0] back_command;
+        bit         returned;
+        ring_access(0, 4, 2, 32'h600DF00D, back_command, value, returned);
+        #(400);
+        rst_n_next = 1; -> pins_changed;
+        wait_configured();
+        wait_not_busy(0, status);
+        reg_write(0, 3, sram_address(5, 12, 2));
+        command(0, 5, 0, value);
+        reg_read(0, 6, value);
+        if (!returned)
+          fail("SRAM write frame during rst_n did not return");
+        else if (back_command[6]) begin
+          if (value != 32'h0BADF00D)
+            fail("refused SRAM write during rst_n changed the word");
+        end else if (!status[2] && value != 32'h600DF00D)
+          fail("SRAM write during rst_n taken but silently lost");
+      end
+    endtask
+
+  endclass
+
+  // ==========================================================================
+  // Sequencer
+  // ==========================================================================
+
+  spc_sequencer sequencer;
+
+  initial begin
+    int clk_ps;
+    int clk_high_ps;
+
+    // Run options and clocks
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("period_ns=%f", clk_period));
+    void'($value$plusargs("ring_ns=%f", ring_period));
+    void'($value$plusargs("fail_limit=%d", fail_limit));
+    clk_ps      = int'(clk_period * 1000.0);
+    clk_high_ps = clk_ps / 2;
+    fork
+      forever begin
+        #(real'(clk_ps - clk_high_ps) / 1000.0) clk = 1;
+        #(real'(clk_high_ps) / 1000.0) clk = 0;
+      end
+      begin
+        // Ring clock starts off the clk grid so the two stay asynchronous
+        #3.3;
+        forever begin
+          #(ring_period / 2.0) ring_clk = ~ring_clk;
+        end
+      end
+    join_none
+
+    // Model and stimulus state
+    sram = new();
+    foreach (station[s]) begin
+      station[s]         = new();
+      first_candidate[s] = -1;
+      last_candidate[s]  = -1;
+      offering[s]        = 0;
+      taken[s]           = 0;
+      ready_seen[s]      = 0;
+      offer_tag[s]       = 0;
+      stalls[s]          = 0;
+      transfers[s]       = 0;
+    end
+    foreach (set_cached[i])
+      set_cached[i] = 0;
+    foreach (top_counter[i])
+      top_counter[i] = 0;
+
+    note($sformatf("run %s, clk %0.3f ns, ring_clk %0.1f ns", test_name, clk_period, ring_period));
+    if (test_name == "resets")
+      watchdog_ns = 2_000_000;
+    fork
+      begin
+        #(watchdog_ns * 1.0);
+        fail("watchdog expired");
+        $display("BENCH FAIL %0d errors", errors);
+        $finish;
+      end
+    join_none
+
+    sequencer = new();
+    case (test_name)
+      "workload"   : sequencer.run_workload();
+      "latency"    : sequencer.run_latency();
+      "wrap"       : sequencer.run_wrap();
+      "bins"       : sequencer.run_bins();
+      "burst"      : sequencer.run_burst();
+      "secded"     : sequencer.run_secded();
+      "setchange"  : sequencer.run_setchange();
+      "ring"       : sequencer.run_ring();
+      "reset_clk"  : sequencer.run_reset_clk();
+      "reset_ring" : sequencer.run_reset_ring();
+      "resets"     : sequencer.run_resets();
+      "range"      : sequencer.run_range();
+      default      : fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    sequencer.print_latency();
+    $display("FIGURE cycles %0d", cycle);
+    if (errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors", errors);
+    $finish;
+  end
+
+endmodule
