@@ -349,7 +349,9 @@ crossing in turn, so that the stations sample it for crossing ``N`` at edge
 The last hit of crossing ``N``'s window is therefore the one transferred at
 edge ``E + 2N + 32 + D``, the last edge of crossing ``N + 15`` delayed by
 ``D`` cycles of link. All four stations close the same crossing at the same
-edge.
+edge. The first window closed after alignment is the one sampled at edge
+``E + 2`` or ``E + 3``, whichever fits the formula, so the windows of the
+last crossings of the previous orbit are closed too.
 
 5.2 Template store
 ------------------

@@ -209,7 +209,7 @@ package spc_model_pkg;
         position -= drift >> 4;
 
       // Fields
-      seg[79:68] = 12'(cand.crossing % ORBIT);
+      seg[79:68] = 12'((cand.crossing % ORBIT + ORBIT) % ORBIT);
       seg[67:66] = 2'b00;
       seg[65]    = second;
       seg[64:61] = 4'(quality);

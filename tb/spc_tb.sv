@@ -418,7 +418,9 @@ module spc_tb;
     longint first_close;
 
     next_edge   = cycle + 1;
-    first_close = align_edge + 35 + link_delay;
+    // Windows close from the first edge after alignment whose parity fits,
+    // so the first crossings closed belong to the previous orbit.
+    first_close = align_edge + 2 + ((33 + link_delay) % 2);
 
     if (!rst_n) begin
       model_reset_clk();
