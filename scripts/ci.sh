@@ -30,15 +30,15 @@ step() {
 step top_function     signoff run signoff/spc_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top_function -j 8
 step station_function signoff run signoff/spc_station.toml --only lock,design,bench --out build/ci/signoff_station_function -j 8
 
-# flow of the partition through global placement
+# partition through global placement, with the floorplan and scan targets
 step station_place    make station-ci
 
 # constraints and taps
 step station_early    signoff run signoff/spc_station.toml --early build/spc_station/results/3_3_place_gp.odb --out build/ci/signoff_station_early -j 8
-step top_early        signoff run signoff/spc_top.toml --early build/spc_top/results/1_synth.v --out build/ci/signoff_top_early -j 8
 
-# floorplan and scan targets
-step floorplan_check  make check-floorplan
+# top synthesis and its constraints
+step top_synth        make top-synth
+step top_early        signoff run signoff/spc_top.toml --early build/spc_top/results/1_2_yosys.v --out build/ci/signoff_top_early -j 8
 
 echo
 echo "ci: $passed passed, $failed failed"

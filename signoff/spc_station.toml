@@ -2,7 +2,7 @@ include = "signoff/spc_station.limits.toml"
 design  = "designs/spc_station.json"
 
 [files]
-synth = "build/spc_station/results/1_synth.v"
+synth = "build/spc_station/results/1_2_yosys.v"
 odb   = "build/spc_station/results/6_final.odb"
 gds   = "build/spc_station/results/6_final.gds"
 

@@ -2,7 +2,7 @@ include = "signoff/spc_top.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/spc_top/results/1_synth.v"
+synth = "build/spc_top/results/1_2_yosys.v"
 odb   = "build/spc_top/results/6_final.odb"
 gds   = "build/spc_top/results/6_final.gds"
 

@@ -106,8 +106,25 @@ module spc_candidate_builder (
   assign first_active = any_four ? group_four : (any_zero ? group_zero : group_one);
   assign first_layer  = !any_four && !any_zero;
 
+  // Lowest anchor cell, one bit per step, the two top bits here
+  logic [ENTRIES-1:0] top_active [3];
+  logic [6:5]         top_cell;
+
+  always_comb begin
+    top_active[0] = first_active;
+    for (int step = 0; step < 2; step++) begin
+      logic [ENTRIES-1:0] zero_bit;
+      for (int j = 0; j < ENTRIES; j++) begin
+        zero_bit[j] = top_active[step][j] && !hit_cell[j][6-step];
+      end
+      top_cell[6-step]   = !(|zero_bit);
+      top_active[step+1] = (|zero_bit) ? zero_bit : top_active[step];
+    end
+  end
+
   logic               stage_1_valid;
   logic [ENTRIES-1:0] stage_1_active;
+  logic [6:5]         stage_1_cell;
   logic               stage_1_layer;
   logic [ENTRIES-1:0] stage_1_window;
   logic [11:0]        stage_1_bx;
@@ -135,12 +152,14 @@ module spc_candidate_builder (
   always_ff @(posedge stage_1_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_1_active <= '0;
+      stage_1_cell   <= 2'd0;
       stage_1_layer  <= 1'b0;
       stage_1_window <= '0;
       stage_1_bx     <= 12'd0;
       stage_1_tag    <= 6'd0;
     end else begin
-      stage_1_active <= first_active;
+      stage_1_active <= top_active[2];
+      stage_1_cell   <= top_cell;
       stage_1_layer  <= first_layer;
       stage_1_window <= entry_in_window;
       stage_1_bx     <= window_bx;
@@ -149,34 +168,22 @@ module spc_candidate_builder (
   end
 
   // ==========================================================================
-  // Stage 2: lowest anchor cell, two bits per step
+  // Stage 2: lowest anchor cell, remaining bits
   // ==========================================================================
 
-  logic [ENTRIES-1:0] cell_active [5];
+  logic [ENTRIES-1:0] cell_active [6];
   logic [6:0]         lowest_cell;
 
   always_comb begin
-    cell_active[0] = stage_1_active;
-    for (int step = 0; step < 4; step++) begin
-      logic [3:0] present_digit;
-      logic [1:0] chosen;
-      present_digit = 4'd0;
+    cell_active[0]   = stage_1_active;
+    lowest_cell[6:5] = stage_1_cell;
+    for (int step = 0; step < 5; step++) begin
+      logic [ENTRIES-1:0] zero_bit;
       for (int j = 0; j < ENTRIES; j++) begin
-        logic [7:0] padded;
-        padded = {hit_cell[j], 1'b0};
-        present_digit[padded[7-2*step -: 2]] |= cell_active[step][j];
+        zero_bit[j] = cell_active[step][j] && !hit_cell[j][4-step];
       end
-      chosen = present_digit[0] ? 2'd0 : (present_digit[1] ? 2'd1 : (present_digit[2] ? 2'd2 : 2'd3));
-      if (step < 3) begin
-        lowest_cell[6-2*step -: 2] = chosen;
-      end else begin
-        lowest_cell[0] = chosen[1];
-      end
-      for (int j = 0; j < ENTRIES; j++) begin
-        logic [7:0] padded;
-        padded = {hit_cell[j], 1'b0};
-        cell_active[step+1][j] = cell_active[step][j] && (padded[7-2*step -: 2] == chosen);
-      end
+      lowest_cell[4-step] = !(|zero_bit);
+      cell_active[step+1] = (|zero_bit) ? zero_bit : cell_active[step];
     end
   end
 
@@ -184,7 +191,6 @@ module spc_candidate_builder (
   logic [ENTRIES-1:0] stage_2_active;
   logic [6:0]         stage_2_cell;
   logic               stage_2_layer;
-  logic [ENTRIES-1:0] stage_2_window;
   logic [11:0]        stage_2_bx;
   logic [5:0]         stage_2_tag;
   logic               stage_2_clk;
@@ -209,14 +215,12 @@ module spc_candidate_builder (
       stage_2_active <= '0;
       stage_2_cell   <= 7'd0;
       stage_2_layer  <= 1'b0;
-      stage_2_window <= '0;
       stage_2_bx     <= 12'd0;
       stage_2_tag    <= 6'd0;
     end else begin
-      stage_2_active <= cell_active[4];
+      stage_2_active <= cell_active[5];
       stage_2_cell   <= lowest_cell;
       stage_2_layer  <= stage_1_layer;
-      stage_2_window <= stage_1_window;
       stage_2_bx     <= stage_1_bx;
       stage_2_tag    <= stage_1_tag;
     end
@@ -225,6 +229,9 @@ module spc_candidate_builder (
   // ==========================================================================
   // Stage 3: nearest cell per upper layer, earliest anchor hit
   // ==========================================================================
+
+  // Stage 1 and stage 2 registers are also read one stage later. Closes are
+  // at least two cycles apart, so neither has been reloaded by then.
 
   // Rank of a cell offset: 0, -1, +1, -2, +2, -3, +3, -4
   logic [ENTRIES-1:0] upper_candidate;
@@ -235,7 +242,7 @@ module spc_candidate_builder (
       logic signed [7:0] offset;
       offset = signed'({1'b0, hit_cell[j]}) - signed'({1'b0, stage_2_cell});
       rank[j] = offset[7] ? 3'(-(offset <<< 1) - 8'sd1) : 3'(offset <<< 1);
-      upper_candidate[j] = stage_2_window[j]
+      upper_candidate[j] = stage_1_window[j]
                         && (offset >= -8'sd4) && (offset <= 8'sd3)
                         && (hit_layer[j] > {1'b0, stage_2_layer});
     end
@@ -270,6 +277,7 @@ module spc_candidate_builder (
 
   // The anchor cell may hold hits of several crossings, never two of one
   logic [ENTRIES-1:0] anchor_active [6];
+  logic [3:0]         anchor_crossing;
 
   always_comb begin
     anchor_active[0] = stage_2_active;
@@ -280,6 +288,9 @@ module spc_candidate_builder (
         logic [4:0] key;
         key = time_key(hit_tag[j], stage_2_tag[5:4]);
         any_zero_bit |= anchor_active[step][j] && !key[4-step];
+      end
+      if (step > 0) begin
+        anchor_crossing[4-step] = !any_zero_bit;
       end
       for (int j = 0; j < ENTRIES; j++) begin
         logic [4:0] key;
@@ -294,10 +305,7 @@ module spc_candidate_builder (
   logic [ENTRIES-1:0] stage_3_anchor;
   logic [3:0]         stage_3_present;
   logic [8:0]         stage_3_rank;
-  logic [6:0]         stage_3_cell;
-  logic               stage_3_layer;
-  logic [11:0]        stage_3_bx;
-  logic [5:0]         stage_3_tag;
+  logic [3:0]         stage_3_crossing;
   logic               stage_3_clk;
 
   spc_clock_gate u_stage_3_gate (
@@ -317,24 +325,18 @@ module spc_candidate_builder (
 
   always_ff @(posedge stage_3_clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_3_pick    <= '0;
-      stage_3_anchor  <= '0;
-      stage_3_present <= 4'd0;
-      stage_3_rank    <= 9'd0;
-      stage_3_cell    <= 7'd0;
-      stage_3_layer   <= 1'b0;
-      stage_3_bx      <= 12'd0;
-      stage_3_tag     <= 6'd0;
+      stage_3_pick     <= '0;
+      stage_3_anchor   <= '0;
+      stage_3_present  <= 4'd0;
+      stage_3_rank     <= 9'd0;
+      stage_3_crossing <= 4'd0;
     end else begin
-      stage_3_pick    <= rank_active[3];
-      stage_3_anchor  <= anchor_active[5];
-      stage_3_present <= {upper_present[3], upper_present[2],
-                          upper_present[1] || stage_2_layer, !stage_2_layer};
-      stage_3_rank    <= {best_rank[3], best_rank[2], best_rank[1]};
-      stage_3_cell    <= stage_2_cell;
-      stage_3_layer   <= stage_2_layer;
-      stage_3_bx      <= stage_2_bx;
-      stage_3_tag     <= stage_2_tag;
+      stage_3_pick     <= rank_active[3];
+      stage_3_anchor   <= anchor_active[5];
+      stage_3_present  <= {upper_present[3], upper_present[2],
+                           upper_present[1] || stage_2_layer, !stage_2_layer};
+      stage_3_rank     <= {best_rank[3], best_rank[2], best_rank[1]};
+      stage_3_crossing <= anchor_crossing;
     end
   end
 
@@ -342,7 +344,9 @@ module spc_candidate_builder (
   // Stage 4: earliest hit per upper layer and candidate fields
   // ==========================================================================
 
+  // The key bits found on the way give each layer's crossing
   logic [ENTRIES-1:0] pick_active [6];
+  logic [3:0]         pick_crossing [4];
 
   always_comb begin
     pick_active[0] = stage_3_pick;
@@ -351,14 +355,19 @@ module spc_candidate_builder (
       any_zero_bit = 4'd0;
       for (int j = 0; j < ENTRIES; j++) begin
         logic [4:0] key;
-        key = time_key(hit_tag[j], stage_3_tag[5:4]);
+        key = time_key(hit_tag[j], stage_2_tag[5:4]);
         if (pick_active[step][j] && !key[4-step]) begin
           any_zero_bit[hit_layer[j]] = 1'b1;
         end
       end
+      if (step > 0) begin
+        for (int L = 0; L < 4; L++) begin
+          pick_crossing[L][4-step] = !any_zero_bit[L];
+        end
+      end
       for (int j = 0; j < ENTRIES; j++) begin
         logic [4:0] key;
-        key = time_key(hit_tag[j], stage_3_tag[5:4]);
+        key = time_key(hit_tag[j], stage_2_tag[5:4]);
         pick_active[step+1][j] = pick_active[step][j] && !(key[4-step] && any_zero_bit[hit_layer[j]]);
       end
     end
@@ -373,25 +382,24 @@ module spc_candidate_builder (
 
   always_comb begin
     candidate_next = '0;
-    candidate_next[70:59] = stage_3_bx;
-    candidate_next[58:52] = stage_3_cell;
+    candidate_next[70:59] = stage_2_bx;
+    candidate_next[58:52] = stage_2_cell;
     candidate_next[51:48] = stage_3_present;
     for (int L = 0; L < 4; L++) begin
       logic [3:0] crossing;
       logic [4:0] fine_time;
       logic [2:0] layer_rank;
-      crossing  = 4'd0;
+      crossing  = ((L == 0) || ((L == 1) && stage_2_layer)) ? stage_3_crossing : pick_crossing[L];
       fine_time = 5'd0;
       for (int j = 0; j < ENTRIES; j++) begin
         if (chosen[j] && (hit_layer[j] == 2'(L))) begin
-          crossing  |= hit_tag[j][3:0];
           fine_time |= hit_fine[j];
         end
       end
       layer_rank = (L == 0) ? 3'd0 : stage_3_rank[3*(L-1) +: 3];
       if (stage_3_present[L]) begin
-        candidate_next[9*L +: 9] = {crossing - stage_3_tag[3:0], fine_time};
-        if ((L != 0) && ((L != 1) || !stage_3_layer)) begin
+        candidate_next[9*L +: 9] = {crossing - stage_2_tag[3:0], fine_time};
+        if ((L != 0) && ((L != 1) || !stage_2_layer)) begin
           candidate_next[36+3*L +: 3] = layer_rank[0] ? (3'd0 - 3'((layer_rank + 3'd1) >> 1))
                                                       : 3'(layer_rank >> 1);
         end

@@ -43,7 +43,7 @@ module spc_hit_buffer (
 
   logic [ENTRIES-1:0] valid;
   logic [ENTRIES-1:0] superseded;
-  logic [1:0]         dying [ENTRIES];
+  logic [ENTRIES-1:0] dying;
 
   logic [1:0] hit_layer [ENTRIES];
   logic [6:0] hit_cell  [ENTRIES];
@@ -105,10 +105,9 @@ module spc_hit_buffer (
       distance     = signed'({1'b0, hit_cell[k]}) - signed'({1'b0, insert_cell});
       new_lower    = (insert_layer < hit_layer[k]) && !insert_layer[1];
       stored_lower = (hit_layer[k] < insert_layer) && !hit_layer[k][1];
-      close_to_new[k] = !write[k]
-                     && ((new_lower && (distance >= -8'sd4) && (distance <= 8'sd3))
+      close_to_new[k] = ((new_lower && (distance >= -8'sd4) && (distance <= 8'sd3))
                       || (stored_lower && (distance >= -8'sd3) && (distance <= 8'sd4)));
-      same_crossing[k] = !flush && valid[k] && (dying[k] == 2'd0) && !superseded[k]
+      same_crossing[k] = !flush && valid[k] && !dying[k] && !superseded[k]
                       && (hit_layer[k] == insert_layer) && (hit_cell[k] == insert_cell)
                       && (hit_tag[k] == insert_match_tag);
     end
@@ -141,9 +140,9 @@ module spc_hit_buffer (
     for (int k = 0; k < ENTRIES; k++) begin
       logic [5:0] distance;
       distance = hit_tag[k] - window_tag;
-      entry_in_window[k] = valid[k] && (dying[k] == 2'd0) && !superseded[k]
+      entry_in_window[k] = valid[k] && !dying[k] && !superseded[k]
                         && (distance[5:4] == 2'b00);
-      expire[k] = close && close_successor && valid[k] && (dying[k] == 2'd0)
+      expire[k] = close && close_successor && valid[k] && !dying[k]
                && (distance == 6'd0);
     end
   end
@@ -151,7 +150,7 @@ module spc_hit_buffer (
   always_comb begin
     flush_count = 6'd0;
     for (int k = 0; k < ENTRIES; k++) begin
-      flush_count = flush_count + 6'(flush && valid[k] && (dying[k] == 2'd0));
+      flush_count = flush_count + 6'(flush && valid[k] && !dying[k]);
     end
   end
 
@@ -159,33 +158,44 @@ module spc_hit_buffer (
   // Entry flags
   // ==========================================================================
 
-  // An expired entry stays valid for two more cycles because the builder
-  // reads its fields until the fourth edge after the close.
+  // An expired entry stays valid until the third edge after its close
+  // because the builder reads its fields until the fourth. The release is
+  // timed from the close itself, as closes are at least two cycles apart.
+  logic close_delay_1;
+  logic close_delay_2;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      close_delay_1 <= 1'b0;
+      close_delay_2 <= 1'b0;
+    end else begin
+      close_delay_1 <= close;
+      close_delay_2 <= close_delay_1;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid      <= '0;
       superseded <= '0;
-      for (int k = 0; k < ENTRIES; k++) begin
-        dying[k] <= 2'd0;
-      end
+      dying      <= '0;
     end else begin
       for (int k = 0; k < ENTRIES; k++) begin
         if (write[k]) begin
           valid[k]      <= 1'b1;
           superseded[k] <= duplicate && !new_earlier;
-          dying[k]      <= 2'd0;
+          dying[k]      <= 1'b0;
         end else if (flush) begin
           valid[k]      <= 1'b0;
           superseded[k] <= 1'b0;
-          dying[k]      <= 2'd0;
+          dying[k]      <= 1'b0;
         end else begin
-          if (dying[k] == 2'd1) begin
+          if (dying[k] && close_delay_2) begin
             valid[k] <= 1'b0;
+            dying[k] <= 1'b0;
           end
           if (expire[k]) begin
-            dying[k] <= 2'd2;
-          end else if (dying[k] != 2'd0) begin
-            dying[k] <= dying[k] - 2'd1;
+            dying[k] <= 1'b1;
           end
           if (insert_store && same_crossing[k] && new_earlier) begin
             superseded[k] <= 1'b1;
@@ -230,7 +240,8 @@ module spc_hit_buffer (
   // ==========================================================================
 
   // One bit per unordered pair, set when the two hits could form a layer
-  // pair of one candidate. The bit is rewritten whenever either entry is.
+  // pair of one candidate. The bit is rewritten whenever either entry is,
+  // and at most one entry is written per cycle.
   logic [PAIRS-1:0] pair_near;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -239,9 +250,11 @@ module spc_hit_buffer (
     end else begin
       for (int high = 1; high < ENTRIES; high++) begin
         for (int low = 0; low < high; low++) begin
-          if (write[high] || write[low]) begin
-            pair_near[pair_index(high, low)] <= close_to_new[high] || close_to_new[low];
-          end
+          case ({write[high], write[low]})
+            2'b01:   pair_near[pair_index(high, low)] <= close_to_new[high];
+            2'b10:   pair_near[pair_index(high, low)] <= close_to_new[low];
+            default: pair_near[pair_index(high, low)] <= pair_near[pair_index(high, low)];
+          endcase
         end
       end
     end

@@ -17,13 +17,17 @@ module spc_slot (
   input  logic [3:0]   quality_nonzero,
   input  logic [15:0]  order_select,
   input  logic [31:0]  order_key,
-  input  logic [63:0]  slope_mask,
+  input  logic [15:0]  group_slope,
+  input  logic [15:0]  group_member,
+  input  logic [31:0]  bin_group,
+  input  logic [15:0]  bin_touched,
 
   output logic         free,
   output logic         done,
   output logic         done_ok,
   output logic [70:0]  fit,
-  output logic [239:0] histogram
+  output logic [239:0] histogram,
+  output logic [15:0]  bin_valid
 );
 
   // ==========================================================================
@@ -163,17 +167,26 @@ module spc_slot (
     end
   end
 
-  // Bin b holds {votes[6:0], quality[3:0], ~lat[3:0]} at [15b+14:15b]
-  logic [239:0] histogram_next;
+  // Bin b holds {votes[6:0], quality[3:0], ~lat[3:0]} at [15b+14:15b] and
+  // is zero while bin_valid[b] is low. The first row only clears the valid
+  // bits, so a bin is read through its valid bit.
+  logic [14:0] group_next [4];
+  logic [14:0] bin_entry [16];
 
   always_comb begin
     for (int b = 0; b < 16; b++) begin
-      logic [3:0] hits;
-      logic [2:0] increment;
-      logic [7:0] best_new;
-      logic [6:0] votes;
-      logic [7:0] best;
-      hits      = ranked & slope_mask[4*b +: 4];
+      bin_entry[b] = histogram[15*b +: 15];
+    end
+  end
+
+  always_comb begin
+    for (int g = 0; g < 4; g++) begin
+      logic [3:0]  hits;
+      logic [2:0]  increment;
+      logic [7:0]  best_new;
+      logic [14:0] stored;
+      logic        stored_valid;
+      hits      = ranked & group_member[4*g +: 4];
       increment = 3'(hits[0]) + 3'(hits[1]) + 3'(hits[2]) + 3'(hits[3]);
       best_new  = 8'd0;
       for (int position = 3; position >= 0; position--) begin
@@ -181,27 +194,44 @@ module spc_slot (
           best_new = order_key[8*position +: 8];
         end
       end
-      votes = compare_first ? 7'd0 : histogram[15*b+8 +: 7];
-      best  = compare_first ? 8'd0 : histogram[15*b +: 8];
-      histogram_next[15*b+8 +: 7] = votes + 7'(increment);
-      histogram_next[15*b +: 8]   = (best_new > best) ? best_new : best;
+      stored       = bin_entry[group_slope[4*g +: 4]];
+      stored_valid = bin_valid[group_slope[4*g +: 4]] && !compare_first;
+      if (!stored_valid) begin
+        stored = 15'd0;
+      end
+      group_next[g][14:8] = stored[14:8] + 7'(increment);
+      group_next[g][7:0]  = (best_new > stored[7:0]) ? best_new : stored[7:0];
     end
   end
 
-  logic histogram_clk;
+  for (genvar b = 0; b < 16; b++) begin : g_bin
+    logic bin_clk;
 
-  spc_clock_gate u_histogram_gate (
-    .clk         (clk),
-    .enable      (compare_valid),
-    .test_enable (scan_en),
-    .gated_clk   (histogram_clk)
-  );
+    spc_clock_gate u_bin_gate (
+      .clk         (clk),
+      .enable      (compare_valid && bin_touched[b]),
+      .test_enable (scan_en),
+      .gated_clk   (bin_clk)
+    );
 
-  always_ff @(posedge histogram_clk or negedge rst_n) begin
+    logic [14:0] entry;
+
+    always_ff @(posedge bin_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry <= 15'd0;
+      end else begin
+        entry <= group_next[bin_group[2*b +: 2]];
+      end
+    end
+
+    assign histogram[15*b +: 15] = entry;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      histogram <= '0;
-    end else begin
-      histogram <= histogram_next;
+      bin_valid <= '0;
+    end else if (compare_valid) begin
+      bin_valid <= (compare_first ? 16'd0 : bin_valid) | bin_touched;
     end
   end
 

@@ -220,7 +220,10 @@ module spc_station (
   logic [3:0]   quality_nonzero;
   logic [15:0]  order_select;
   logic [31:0]  order_key;
-  logic [63:0]  slope_mask;
+  logic [15:0]  group_slope;
+  logic [15:0]  group_member;
+  logic [31:0]  bin_group;
+  logic [15:0]  bin_touched;
 
   spc_template_port u_template_port (
     .clk             (clk),
@@ -234,13 +237,17 @@ module spc_station (
     .quality_nonzero (quality_nonzero),
     .order_select    (order_select),
     .order_key       (order_key),
-    .slope_mask      (slope_mask)
+    .group_slope     (group_slope),
+    .group_member    (group_member),
+    .bin_group       (bin_group),
+    .bin_touched     (bin_touched)
   );
 
   logic [SLOTS-1:0]     slot_done;
   logic [SLOTS-1:0]     slot_done_ok;
   logic [SLOTS*71-1:0]  slot_fit;
   logic [SLOTS*240-1:0] slot_histogram;
+  logic [SLOTS*16-1:0]  slot_bin_valid;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     spc_slot u_slot (
@@ -255,12 +262,16 @@ module spc_station (
       .quality_nonzero (quality_nonzero),
       .order_select    (order_select),
       .order_key       (order_key),
-      .slope_mask      (slope_mask),
+      .group_slope     (group_slope),
+      .group_member    (group_member),
+      .bin_group       (bin_group),
+      .bin_touched     (bin_touched),
       .free            (slot_free[s]),
       .done            (slot_done[s]),
       .done_ok         (slot_done_ok[s]),
       .fit             (slot_fit[71*s +: 71]),
-      .histogram       (slot_histogram[240*s +: 240])
+      .histogram       (slot_histogram[240*s +: 240]),
+      .bin_valid       (slot_bin_valid[16*s +: 16])
     );
   end
 
@@ -287,6 +298,7 @@ module spc_station (
     .slot_done_ok      (slot_done_ok),
     .slot_fit          (slot_fit),
     .slot_histogram    (slot_histogram),
+    .slot_bin_valid    (slot_bin_valid),
     .cfg_min_quality   (cfg_min_quality),
     .cfg_second_enable (cfg_second_enable),
     .fit               (fit),
@@ -362,16 +374,27 @@ module spc_station (
   assign increment[7] = 6'(event_no_slot) + 6'(|(slot_done & ~slot_done_ok));
   assign increment[8] = 6'(seg_valid);
 
+  // Increments are registered first, which keeps the flush count and the
+  // window checks out of the counter adders. Counts lag by one cycle.
   for (genvar i = 0; i < 9; i++) begin : g_counter
     logic        counter_clk;
+    logic [5:0]  step;
     logic [15:0] count;
     logic [16:0] sum;
 
-    assign sum = 17'(count) + 17'(increment[i]);
+    always_ff @(posedge clk or negedge reset_n) begin
+      if (!reset_n) begin
+        step <= 6'd0;
+      end else begin
+        step <= increment[i];
+      end
+    end
+
+    assign sum = 17'(count) + 17'(step);
 
     spc_clock_gate u_counter_gate (
       .clk         (clk),
-      .enable      (increment[i] != 6'd0),
+      .enable      (step != 6'd0),
       .test_enable (scan_en),
       .gated_clk   (counter_clk)
     );

@@ -20,7 +20,10 @@ module spc_template_port (
   // Vote stage, one cycle later
   output logic [15:0]  order_select,
   output logic [31:0]  order_key,
-  output logic [63:0]  slope_mask
+  output logic [15:0]  group_slope,
+  output logic [15:0]  group_member,
+  output logic [31:0]  bin_group,
+  output logic [15:0]  bin_touched
 );
 
   // ==========================================================================
@@ -45,8 +48,8 @@ module spc_template_port (
   // Template order by quality, then laterality
   // ==========================================================================
 
-  // The four templates of a row are ranked once here, so that every slot
-  // finds the best template of a bin with a priority pick on its own votes.
+  // The four templates of a row are ranked and grouped by slope once here,
+  // so that every slot updates at most four bins with a priority pick.
   logic [7:0] key   [4];
   logic [3:0] slope [4];
   logic [1:0] rank  [4];
@@ -73,24 +76,53 @@ module spc_template_port (
     end
   end
 
+  logic [3:0]  ranked_slope [4];
+  logic [3:0]  leader;
   logic [15:0] select_next;
   logic [31:0] key_next;
-  logic [63:0] mask_next;
+  logic [15:0] slope_next;
+  logic [15:0] member_next;
+  logic [31:0] group_next;
+  logic [15:0] touched_next;
 
   always_comb begin
     select_next = '0;
     key_next    = '0;
-    mask_next   = '0;
     for (int position = 0; position < 4; position++) begin
+      ranked_slope[position] = 4'd0;
       for (int k = 0; k < 4; k++) begin
         if (rank[k] == 2'(position)) begin
-          select_next[4*position+k]   = 1'b1;
-          key_next[8*position +: 8]  |= key[k];
-          for (int b = 0; b < 16; b++) begin
-            if (slope[k] == 4'(b)) begin
-              mask_next[4*b+position] = 1'b1;
-            end
-          end
+          select_next[4*position+k]  = 1'b1;
+          key_next[8*position +: 8] |= key[k];
+          ranked_slope[position]    |= slope[k];
+        end
+      end
+    end
+  end
+
+  // One group per slope present in the row, led by its best template
+  always_comb begin
+    member_next  = '0;
+    group_next   = '0;
+    touched_next = '0;
+    for (int g = 0; g < 4; g++) begin
+      slope_next[4*g +: 4] = ranked_slope[g];
+      leader[g] = 1'b1;
+      for (int q = 0; q < g; q++) begin
+        if (ranked_slope[q] == ranked_slope[g]) begin
+          leader[g] = 1'b0;
+        end
+      end
+    end
+    // Counting down leaves each bin with the group of its leader
+    for (int g = 3; g >= 0; g--) begin
+      for (int q = g; q < 4; q++) begin
+        member_next[4*g+q] = leader[g] && (ranked_slope[q] == ranked_slope[g]);
+      end
+      for (int b = 0; b < 16; b++) begin
+        if (ranked_slope[g] == 4'(b)) begin
+          group_next[2*b +: 2] = 2'(g);
+          touched_next[b]      = 1'b1;
         end
       end
     end
@@ -104,11 +136,17 @@ module spc_template_port (
     if (!rst_n) begin
       order_select <= '0;
       order_key    <= '0;
-      slope_mask   <= '0;
+      group_slope  <= '0;
+      group_member <= '0;
+      bin_group    <= '0;
+      bin_touched  <= '0;
     end else begin
       order_select <= select_next;
       order_key    <= key_next;
-      slope_mask   <= mask_next;
+      group_slope  <= slope_next;
+      group_member <= member_next;
+      bin_group    <= group_next;
+      bin_touched  <= touched_next;
     end
   end
 

@@ -14,6 +14,7 @@ module spc_winner #(
   input  logic [SLOTS-1:0]     slot_done_ok,
   input  logic [SLOTS*71-1:0]  slot_fit,
   input  logic [SLOTS*240-1:0] slot_histogram,
+  input  logic [SLOTS*16-1:0]  slot_bin_valid,
 
   input  logic [3:0]           cfg_min_quality,
   input  logic                 cfg_second_enable,
@@ -152,11 +153,19 @@ module spc_winner #(
   // ==========================================================================
 
   logic [239:0] histogram;
+  logic [15:0]  bin_valid;
 
   always_comb begin
     histogram = '0;
+    bin_valid = '0;
     for (int s = 0; s < SLOTS; s++) begin
       histogram |= select_2[s] ? slot_histogram[240*s +: 240] : 240'd0;
+      bin_valid |= select_2[s] ? slot_bin_valid[16*s +: 16] : 16'd0;
+    end
+    for (int b = 0; b < 16; b++) begin
+      if (!bin_valid[b]) begin
+        histogram[15*b+8 +: 7] = 7'd0;
+      end
     end
   end
 

@@ -143,13 +143,13 @@ module spc_template_store (
   // Port 0 access
   // ==========================================================================
 
-  logic       write_ok;
-  logic       port0_access;
-  logic [7:0] port0_enable_n;
-  logic       port0_write_n;
-  logic [7:0] port0_address;
+  logic        write_ok;
+  logic        port0_access;
+  logic [7:0]  port0_enable_n;
+  logic        port0_write_n;
+  logic [7:0]  port0_address;
   logic [31:0] port0_write_data;
-  logic       port0_clk;
+  logic        port0_clk;
 
   assign write_refused = write_valid && set_active && (command_address[7:4] == active_set);
   assign write_ok      = write_valid && !write_refused;
