@@ -67,15 +67,14 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */sky130_sram_1kbyte_1r
 # ------------------------------------------------------------------------------
 # Drivers, loads and slew
 # ------------------------------------------------------------------------------
-# Timing views are written with WRITE_TIMING_VIEWS=1 and no drivers, because
+# The chip's clock buffer drives clk, and a buf_4 every other input. Timing
+# views are written with WRITE_TIMING_VIEWS=1 and no drivers, because
 # write_timing_model would fold the clock driver into every arc.
 
-set clock_ports [get_ports {clk ring_clk}]
-set data_inputs [all_inputs -no_clocks]
-
 if {![info exists ::env(WRITE_TIMING_VIEWS)] || !$::env(WRITE_TIMING_VIEWS)} {
-  set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X $clock_ports
-  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4    -pin X $data_inputs
+  set_driving_cell -lib_cell sky130_fd_sc_hd__clkbuf_8 -pin X [get_ports clk]
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4    -pin X [get_ports ring_clk]
+  set_driving_cell -lib_cell sky130_fd_sc_hd__buf_4    -pin X [all_inputs -no_clocks]
 }
 
 set_load 0.020 [all_outputs]

@@ -38,29 +38,33 @@ STATION_OPENROAD = openroad -no_init -no_splash -exit -threads $(STATION_CORES)
 # Input digests
 # ------------------------------------------------------------------------------
 
-STATION_SETUP = $(STATION_CONFIG) $(wildcard $(STATION_COMMON)/*.mk)
+# A stage reads the sections of the settings up to its own, so an edit to
+# the placement settings does not restart synthesis.
+STATION_SETTINGS_FILES = $(STATION_CONFIG) $(STATION_COMMON)/common.mk
+station_settings_to = for file in $(STATION_SETTINGS_FILES); do sed -n '1,/^\# $(1)$$/p' $$file; done
 
-STATION_NETLIST_INPUTS   = $(STATION_LIST) $(STATION_RTL) $(STATION_SETUP) $(STATION_COMMON)/keep_wrappers.tcl
-STATION_SYNTH_INPUTS     = $(STATION_RESULTS)/1_2_yosys.v $(STATION_SDC) $(STATION_SETUP)
-STATION_FLOORPLAN_INPUTS = $(STATION_RESULTS)/1_synth.odb $(STATION_RESULTS)/1_synth.sdc $(STATION_SETUP) \
-  $(STATION_COMMON)/scan_swap.tcl $(wildcard $(STATION_ROOT)/flow/spc_station/*.tcl)
-STATION_GLOBAL_INPUTS    = $(STATION_RESULTS)/2_floorplan.odb $(STATION_RESULTS)/2_floorplan.sdc $(STATION_SETUP) \
+STATION_NETLIST_INPUTS   = $(STATION_LIST) $(STATION_RTL) $(STATION_COMMON)/keep_wrappers.tcl
+STATION_SYNTH_INPUTS     = $(STATION_RESULTS)/1_2_yosys.v $(STATION_SDC)
+STATION_FLOORPLAN_INPUTS = $(STATION_RESULTS)/1_synth.odb $(STATION_RESULTS)/1_synth.sdc \
+  $(STATION_COMMON)/scan_swap.tcl $(STATION_ROOT)/flow/spc_station/pins.tcl $(STATION_ROOT)/flow/spc_station/pdn.tcl
+STATION_GLOBAL_INPUTS    = $(STATION_RESULTS)/2_floorplan.odb $(STATION_RESULTS)/2_floorplan.sdc \
   $(STATION_COMMON)/scan_stitch.tcl $(STATION_COMMON)/scan_queries.tcl $(STATION_COMMON)/connect_supplies.tcl
-STATION_PLACE_INPUTS     = $(STATION_RESULTS)/3_3_place_gp.odb $(STATION_SETUP) $(STATION_COMMON)/placement_padding.tcl \
+STATION_PLACE_INPUTS     = $(STATION_RESULTS)/3_3_place_gp.odb $(STATION_COMMON)/placement_padding.tcl \
   $(STATION_COMMON)/connect_supplies.tcl
 
+# $(1) stage, $(2) prerequisite, $(3) input files, $(4) last settings section
 define station_digest
 $(STATION_STAMPS)/$(1).sha256: $(2) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(3) > $$@.new
+	@{ sha256sum $(3); $$(call station_settings_to,$(4)) | sha256sum; } > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-$(eval $(call station_digest,netlist,,$(STATION_NETLIST_INPUTS)))
-$(eval $(call station_digest,synth,$(STATION_RESULTS)/1_2_yosys.v,$(STATION_SYNTH_INPUTS)))
-$(eval $(call station_digest,floorplan,$(STATION_RESULTS)/1_synth.odb,$(STATION_FLOORPLAN_INPUTS)))
-$(eval $(call station_digest,global_place,$(STATION_RESULTS)/2_floorplan.odb,$(STATION_GLOBAL_INPUTS)))
-$(eval $(call station_digest,place,$(STATION_RESULTS)/3_3_place_gp.odb,$(STATION_PLACE_INPUTS)))
+$(eval $(call station_digest,netlist,,$(STATION_NETLIST_INPUTS),Floorplan))
+$(eval $(call station_digest,synth,$(STATION_RESULTS)/1_2_yosys.v,$(STATION_SYNTH_INPUTS),Floorplan))
+$(eval $(call station_digest,floorplan,$(STATION_RESULTS)/1_synth.odb,$(STATION_FLOORPLAN_INPUTS),Placement))
+$(eval $(call station_digest,global_place,$(STATION_RESULTS)/2_floorplan.odb,$(STATION_GLOBAL_INPUTS),Clock tree))
+$(eval $(call station_digest,place,$(STATION_RESULTS)/3_3_place_gp.odb,$(STATION_PLACE_INPUTS),Clock tree))
 
 .PHONY: FORCE
 FORCE:
@@ -77,8 +81,11 @@ $(STATION_RESULTS)/1_synth.odb: $(STATION_STAMPS)/synth.sha256
 	cp $(STATION_SDC) $(STATION_RESULTS)/1_2_yosys.sdc
 	$(STATION_ORFS) do-1_synth
 
+# The floorplan's own timing repair runs before placement, on wire-load
+# estimates of unbuffered nets with thousands of loads, and only loops. A
+# margin of -100 ns ends it at once; placement repairs with real wires.
 $(STATION_RESULTS)/2_floorplan.odb: $(STATION_STAMPS)/floorplan.sha256
-	$(STATION_ORFS) do-floorplan
+	$(STATION_ORFS) SETUP_SLACK_MARGIN=-100 do-floorplan
 
 $(STATION_RESULTS)/3_3_place_gp.odb: $(STATION_STAMPS)/global_place.sha256
 	$(STATION_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp

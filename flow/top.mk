@@ -10,9 +10,17 @@ TOP_SIGNATURE := $(TOP_BUILD)/signatures
 TOP_VIEWS     := $(TOP_BUILD)/views
 TOP_CORES     := 6
 
-TOP_RTL_FILES   ?= $(addprefix $(TOP_REPO)/,$(shell grep -Ev '^\s*(\#|//|$$)' $(TOP_REPO)/rtl/top.f 2>/dev/null))
+# The partition enters synthesis as its Liberty view only. With its RTL
+# read too, yosys-slang gives the blackbox a parameter for each genvar and
+# the hierarchy check stops.
+TOP_RTL_FILES   ?= $(filter-out %/spc_station.sv,$(addprefix $(TOP_REPO)/,$(shell grep -Ev '^\s*(\#|//|$$)' $(TOP_REPO)/rtl/top.f 2>/dev/null)))
 TOP_SDC         ?= $(TOP_REPO)/constraints/spc_top.sdc
-TOP_STATION_DIR ?= $(TOP_REPO)/build/spc_station/results
+TOP_STATION_RUN := $(TOP_REPO)/build/spc_station/results
+TOP_ABSTRACT    := $(TOP_BUILD)/station_abstract
+
+# The partition's own abstract once its flow has written one, else the
+# abstract of its placed database (make top-station-abstract)
+TOP_STATION_DIR ?= $(if $(wildcard $(TOP_STATION_RUN)/spc_station.lef),$(TOP_STATION_RUN),$(TOP_ABSTRACT))
 
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT  ?= /opt/pdk
@@ -34,12 +42,22 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 TOP_SRAM_VIEWS  = $(TOP_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
                   $(TOP_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
 TOP_STATION     = $(addprefix $(TOP_STATION_DIR)/spc_station,.lef _typ.lib _slow.lib _fast.lib)
-TOP_SYNTH_IN    = $(TOP_FLOW)/config.mk $(TOP_COMMON) $(TOP_RTL_FILES) $(TOP_SDC) $(TOP_SRAM_VIEWS) $(TOP_STATION)
-TOP_COMMON      = $(wildcard $(TOP_REPO)/flow/common/*.mk $(TOP_REPO)/flow/common/*.tcl)
-TOP_FLOORPLAN_IN = $(TOP_RESULTS)/1_synth.odb $(TOP_FLOW)/config.mk $(TOP_COMMON) \
+TOP_COMMON      = $(TOP_REPO)/flow/common
+TOP_VIEW_FILES  = $(TOP_SRAM_VIEWS) $(TOP_STATION)
+TOP_SYNTH_IN    = $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk $(TOP_COMMON)/keep_wrappers.tcl \
+                  $(TOP_RTL_FILES) $(TOP_SDC) $(TOP_VIEW_FILES)
+TOP_FLOORPLAN_IN = $(TOP_RESULTS)/1_synth.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk \
+                  $(TOP_COMMON)/scan_swap.tcl $(TOP_VIEW_FILES) \
                   $(addprefix $(TOP_FLOW)/,outline.tcl floorplan.tcl tapcell.tcl pdn.tcl supply_pins.tcl)
-TOP_PLACE_IN    = $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/config.mk $(TOP_COMMON) \
+TOP_PLACE_IN    = $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk \
+                  $(addprefix $(TOP_COMMON)/,scan_stitch.tcl scan_queries.tcl connect_supplies.tcl \
+                  placement_padding.tcl) $(TOP_VIEW_FILES) \
                   $(addprefix $(TOP_FLOW)/,capture_flops.tcl pins.tcl release_flops.tcl)
+TOP_CTS_IN      = $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk \
+                  $(TOP_COMMON)/placement_padding.tcl $(TOP_COMMON)/post_cts.tcl $(TOP_VIEW_FILES) \
+                  $(TOP_SDC) $(TOP_FLOW)/htree.tcl
+TOP_GRT_IN      = $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk \
+                  $(TOP_COMMON)/global_route.tcl $(TOP_COMMON)/placement_padding.tcl $(TOP_VIEW_FILES)
 
 # Rewrites a signature only when the hash of its inputs changed, so a
 # stage restarts on new content and never on a bare time stamp
@@ -49,7 +67,7 @@ define top_signature
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: top-views top-synth top-floorplan top-place top-check top-check-fails top-picture top-clean FORCE
+.PHONY: top-views top-station-abstract top-synth top-floorplan top-place top-cts top-grt top-timing top-check top-check-fails top-picture top-clean FORCE
 
 # ------------------------------------------------------------------------------
 #  SRAM views
@@ -59,6 +77,36 @@ top-views: $(TOP_SRAM_VIEWS)
 
 $(TOP_SRAM_VIEWS) &: $(TOP_FLOW)/sram_views.tcl
 	tclsh $(TOP_FLOW)/sram_views.tcl $(PDK_ROOT) $(TOP_VIEWS)
+
+# ------------------------------------------------------------------------------
+#  Partition abstract
+# ------------------------------------------------------------------------------
+
+# The abstract is taken after a clock tree of the partition's own, without
+# timing repair. Taken from placement, its clock pin carried the whole
+# unbuffered clock net (4.04 pF), and the top's tap buffer took 4.1 ns on it.
+# Each corner is written in a session of its own: with both loaded, the fast
+# view gets the slow clock-to-output and hides hold misses at the top. The
+# partition's SDC is read again without drivers, which write_timing_model
+# would fold into every arc. write_abstract_lef leaves out SYMMETRY, which
+# the mirrored copies need.
+TOP_ABSTRACT_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(TOP_REPO)/flow/spc_station/config.mk \
+	NUM_CORES=$(TOP_CORES) \
+	RESULTS_DIR=$(TOP_ABSTRACT) LOG_DIR=$(TOP_ABSTRACT)/logs \
+	REPORTS_DIR=$(TOP_ABSTRACT)/reports OBJECTS_DIR=$(TOP_ABSTRACT)/objects
+
+top-station-abstract: $(TOP_ABSTRACT)/spc_station.lef
+
+$(TOP_ABSTRACT)/spc_station.lef: $(TOP_STATION_RUN)/3_place.odb
+	@mkdir -p $(TOP_ABSTRACT)
+	cp $(TOP_STATION_RUN)/3_place.odb $(TOP_STATION_RUN)/3_place.sdc $(TOP_ABSTRACT)/
+	$(TOP_ABSTRACT_ORFS) SKIP_CTS_REPAIR_TIMING=1 POST_CTS_TCL= do-4_1_cts do-4_cts
+	cp $(TOP_REPO)/constraints/spc_station.sdc $(TOP_ABSTRACT)/4_cts.sdc
+	$(TOP_ABSTRACT_ORFS) ABSTRACT_SOURCE=4_cts WRITE_TIMING_VIEWS=1 CORNERS=slow do-generate_abstract
+	$(TOP_ABSTRACT_ORFS) ABSTRACT_SOURCE=4_cts WRITE_TIMING_VIEWS=1 CORNERS=fast do-generate_abstract
+	sed -i 's/^\(\s*\)SIZE \(.*\)$$/\1SIZE \2\n\1SYMMETRY X Y ;/' $(TOP_ABSTRACT)/spc_station.lef
+	cp $(TOP_ABSTRACT)/spc_station_slow.lib $(TOP_ABSTRACT)/spc_station_typ.lib
 
 # ------------------------------------------------------------------------------
 #  Synthesis
@@ -97,6 +145,30 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_SIGNATURE)/place
 	$(TOP_ORFS) do-place
 
 # ------------------------------------------------------------------------------
+#  Clock tree
+# ------------------------------------------------------------------------------
+
+top-cts: $(TOP_RESULTS)/4_cts.odb
+
+$(TOP_SIGNATURE)/cts: FORCE | $(TOP_RESULTS)/3_place.odb
+	$(call top_signature,$(TOP_CTS_IN))
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_SIGNATURE)/cts
+	$(TOP_ORFS) do-cts
+
+# ------------------------------------------------------------------------------
+#  Global route
+# ------------------------------------------------------------------------------
+
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
+
+$(TOP_SIGNATURE)/grt: FORCE | $(TOP_RESULTS)/4_cts.odb
+	$(call top_signature,$(TOP_GRT_IN))
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_SIGNATURE)/grt
+	$(TOP_ORFS) do-5_1_grt
+
+# ------------------------------------------------------------------------------
 #  Checks and cleanup
 # ------------------------------------------------------------------------------
 
@@ -117,6 +189,15 @@ top-check-fails: $(TOP_CHECK_DB)
 	else \
 		echo "top-check-fails: the floorplan check failed as expected"; \
 	fi
+
+# Worst paths at ss_100C_1v60, mode func, placement parasitics
+TOP_SLOW_LIBERTY = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	$(TOP_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib $(TOP_STATION_DIR)/spc_station_slow.lib
+
+top-timing: $(TOP_RESULTS)/3_place.odb
+	LIBERTY="$(TOP_SLOW_LIBERTY)" FLOW_DB=$< FLOW_SDC=$(TOP_SDC) REPORT_DIR=$(TOP_BUILD)/timing \
+		FLOW_HOME=$(FLOW_HOME) openroad -no_init -no_splash -exit -threads $(TOP_CORES) \
+		$(TOP_REPO)/flow/common/report_paths.tcl
 
 # Placed layout picture
 top-picture: $(TOP_RESULTS)/3_place.odb

@@ -152,6 +152,8 @@ if {$column_ok} {
         set c23 [expr {[lindex $rows 2 0] - [lindex $rows 1 1]}]
         set c34 [expr {[lindex $rows 3 0] - [lindex $rows 2 1]}]
         set middle [expr {([lindex $rows 2 0] + [lindex $rows 1 1]) / 2}]
+        set band_low [lindex $rows 1 1]
+        set band_high [lindex $rows 2 0]
         if {$c12 < $outer_channel_min || $c34 < $outer_channel_min
                 || $c23 < $middle_channel || $c23 > $middle_channel + $grid_pitch
                 || abs($middle - $die_height / 2) > $grid_pitch} {
@@ -164,21 +166,23 @@ result $column_ok sram_columns [join [lsort -unique $channel_detail] ", "]
 
 # No macro overlaps another or leaves the die
 set boxes {}
-set overlap_ok 1
+set outside 0
+set overlaps 0
 foreach inst [concat [dict values $stations] $srams] {
     lassign [box_um [$inst getBBox]] x1 y1 x2 y2
     if {$x1 < $die_x1 || $y1 < $die_y1 || $x2 > $die_x2 || $y2 > $die_y2} {
-        set overlap_ok 0
+        incr outside
     }
     foreach other $boxes {
         lassign $other ox1 oy1 ox2 oy2
         if {$x1 < $ox2 && $ox1 < $x2 && $y1 < $oy2 && $oy1 < $y2} {
-            set overlap_ok 0
+            incr overlaps
         }
     }
     lappend boxes [list $x1 $y1 $x2 $y2]
 }
-result $overlap_ok macro_overlap "12 macros inside the die, none overlapping"
+result [expr {$outside == 0 && $overlaps == 0}] macro_overlap \
+    "$outside macros outside the die, $overlaps overlapping pairs"
 
 # ------------------------------------------------------------------------------
 #  Keep-outs
@@ -207,9 +211,11 @@ result [expr {$covered >= 2}] channel_keepout "$covered of 2 partition channels 
 result [expr {[llength $soft] >= 1}] band_keepout "[llength $soft] soft blockages"
 
 # Standard cells off the macros and hard blockages, and only buffers and
-# capture flops in the mid-height band
-set band_low [expr {$die_height / 2 - $middle_channel / 2 - $grid_pitch}]
-set band_high [expr {$die_height / 2 + $middle_channel / 2 + $grid_pitch}]
+# capture flops in the mid-height band (C23 across the column)
+if {![info exists band_low]} {
+    set band_low [expr {$die_height / 2 - $middle_channel / 2}]
+    set band_high [expr {$die_height / 2 + $middle_channel / 2}]
+}
 set inside_macro 0
 set inside_hard 0
 set band_logic 0
@@ -252,33 +258,55 @@ result [expr {$inside_hard == 0}] cells_in_channels "$inside_hard cells in a har
 result [expr {$band_logic <= 20}] mid_band_logic \
     "$band_logic logic cells in the mid-height band (at most 20) [join $band_example { }]"
 
-# Capture flops beside the dout1 pins
+# Capture flops beside the dout1 pins, through at most two buffers
+proc capture_loads {net depth} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        if {[$master isSequential]} {
+            lappend found $inst
+        } elseif {$depth > 0} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend found {*}[capture_loads [$output getNet] [expr {$depth - 1}]]
+                }
+            }
+        }
+    }
+    return $found
+}
+
 set far 0
 set flops 0
+set farthest 0.0
 foreach sram $srams {
     foreach iterm [$sram getITerms] {
         if {![string match "dout1*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
             continue
         }
         lassign [$iterm getAvgXY] ok pin_x pin_y
-        foreach load [[$iterm getNet] getITerms] {
-            set inst [$load getInst]
-            if {$inst eq $sram || ![$load isInputSignal]} {
-                continue
-            }
-            if {![[$inst getMaster] isSequential]} {
-                continue
-            }
+        foreach inst [capture_loads [$iterm getNet] 2] {
             incr flops
-            lassign [$inst getLocation] x y
-            if {hypot($x - $pin_x, $y - $pin_y) / 1000.0 > $capture_distance} {
+            set box [$inst getBBox]
+            set distance [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $pin_x,
+                                      ([$box yMin] + [$box yMax]) / 2.0 - $pin_y) / 1000.0}]
+            set farthest [expr {max($farthest, $distance)}]
+            if {$distance > $capture_distance} {
                 incr far
             }
         }
     }
 }
-result [expr {$flops >= 200 && $far == 0}] capture_flops \
-    "$flops flops on dout1, $far farther than $capture_distance um"
+result [expr {$flops == 256 && $far == 0}] capture_flops \
+    [format "%d flops on dout1, %d farther than %.0f um (farthest %.1f um)" \
+        $flops $far $capture_distance $farthest]
 
 # ------------------------------------------------------------------------------
 #  Strip utilization
@@ -318,9 +346,10 @@ foreach {region area} $regions {
 # ------------------------------------------------------------------------------
 
 # Usable tracks of the given layers across a cut, where no macro blocks
-# them within reach of the line and no supply strap sits on them
+# them within reach of the line and no supply strap sits on them. A
+# vertical cut line is crossed by horizontal tracks and the reverse.
 set usable_fraction 0.8
-set cut_margin      150.0
+set cut_margin       65.0
 set net_share       0.8
 
 proc strap_intervals {layer_name vertical} {
@@ -335,9 +364,9 @@ proc strap_intervals {layer_name vertical} {
                     continue
                 }
                 if {$vertical} {
-                    lappend intervals [list [um [$wire xMin]] [um [$wire xMax]] [um [$wire yMin]] [um [$wire yMax]]]
-                } else {
                     lappend intervals [list [um [$wire yMin]] [um [$wire yMax]] [um [$wire xMin]] [um [$wire xMax]]]
+                } else {
+                    lappend intervals [list [um [$wire xMin]] [um [$wire xMax]] [um [$wire yMin]] [um [$wire yMax]]]
                 }
             }
         }
@@ -393,8 +422,9 @@ proc open_intervals {low high macros} {
     return $open
 }
 
-# Nets with pins on both sides of a line
-proc crossing_nets {vertical position} {
+# Nets with pins on both sides of a band, short of it on one and past it on
+# the other
+proc crossing_nets {vertical low high} {
     set count 0
     foreach net [[ord::get_db_block] getNets] {
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK}} {
@@ -408,7 +438,8 @@ proc crossing_nets {vertical position} {
                 continue
             }
             set value [expr {($vertical ? $x : $y) / 1000.0}]
-            if {$value < $position} { set below 1 } else { set above 1 }
+            if {$value < $low} { set below 1 }
+            if {$value > $high} { set above 1 }
         }
         foreach bterm [$net getBTerms] {
             lassign [$bterm getFirstPinLocation] ok x y
@@ -416,7 +447,8 @@ proc crossing_nets {vertical position} {
                 continue
             }
             set value [expr {($vertical ? $x : $y) / 1000.0}]
-            if {$value < $position} { set below 1 } else { set above 1 }
+            if {$value < $low} { set below 1 }
+            if {$value > $high} { set above 1 }
         }
         if {$below && $above} {
             incr count
@@ -425,8 +457,8 @@ proc crossing_nets {vertical position} {
     return $count
 }
 
-# Mid-height cut: vertical layers, open only where no macro lies within
-# reach above or below the line
+# Mid-height cut: nets from below C23 to above it, on vertical layers in
+# the passages where no macro reaches into C23
 set middle_y [expr {$die_height / 2}]
 set near {}
 foreach area $boxes {
@@ -441,12 +473,12 @@ foreach layer {met2 met4} {
     incr tracks [cut_tracks $layer $open $middle_y 0]
 }
 set usable [expr {int($usable_fraction * $tracks)}]
-set crossing [crossing_nets 0 $middle_y]
+set crossing [crossing_nets 0 [expr {$middle_y - $cut_margin}] [expr {$middle_y + $cut_margin}]]
 result [expr {$crossing <= $net_share * $usable}] mid_height_cut \
     "$crossing nets cross, $usable usable met2 and met4 tracks in [llength $open] passages"
 
-# Column cut through the middle of each SRAM column: horizontal layers,
-# met3 in the channels and met5 over the SRAMs
+# Column cut: nets from west of an SRAM column to east of it, on met3 in
+# the channels and on met5 over the SRAMs
 foreach x [list [expr {$left_x + 479.78 / 2}] [expr {$right_x + 479.78 / 2}]] {
     set covering {}
     foreach area $boxes {
@@ -459,9 +491,9 @@ foreach x [list [expr {$left_x + 479.78 / 2}] [expr {$right_x + 479.78 / 2}]] {
     set tracks [expr {[cut_tracks met3 $channels $x 1]
                       + [cut_tracks met5 [list [list $die_y1 $die_y2]] $x 1]}]
     set usable [expr {int($usable_fraction * $tracks)}]
-    set crossing [crossing_nets 1 $x]
+    set crossing [crossing_nets 1 [expr {$x - 479.78 / 2}] [expr {$x + 479.78 / 2}]]
     result [expr {$crossing <= $net_share * $usable}] column_cut_[expr {$x < $die_width / 2 ? "west" : "east"}] \
-        [format "%d nets cross x = %.0f um, %d usable met3 and met5 tracks" $crossing $x $usable]
+        [format "%d nets cross the column at x = %.0f um, %d usable met3 and met5 tracks" $crossing $x $usable]
 }
 
 # ------------------------------------------------------------------------------
@@ -547,8 +579,9 @@ foreach obstruction [$station_master getObstructions] {
     set station_top [expr {max($station_top, [[$obstruction getTechLayer] getRoutingLevel])}]
 }
 set station_limit [[[ord::get_db_tech] findLayer $station_layer] getRoutingLevel]
+set station_top_name [[[ord::get_db_tech] findRoutingLayer $station_top] getName]
 result [expr {[llength $layer_misses] == 0 && $station_top <= $station_limit}] routing_layers \
-    "ports up to $top_layer ([llength $layer_misses] above), partition up to routing level $station_top"
+    "ports up to $top_layer ([llength $layer_misses] above), partition up to $station_top_name"
 
 if {[info exists ::env(CHECK_CONFIG)]} {
     set channel_file [open $::env(CHECK_CONFIG) r]

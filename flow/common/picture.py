@@ -6,10 +6,13 @@ import pya
 
 options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = lef_files.split()
+options.lefdef_config.produce_cell_outlines = True
+options.lefdef_config.macro_resolution_mode = 1
 
 view = pya.LayoutView()
 view.load_layout(def_file, options, True)
-view.set_config("background-color", "white")
+view.set_config("background-color", "#ffffff")
+view.set_config("drawing-workers", "0")
 layout = view.active_cellview().layout()
 top = view.active_cellview().cell
 

@@ -28,11 +28,11 @@ export ABC_CLOCK_PERIOD_IN_PS  = 12475
 # Floorplan
 # ------------------------------------------------------------------------------
 # The outline gives 50% utilization to the first synthesized netlist with its
-# scan flops (make station-outline). Height over width is kept near 1.9 so that
-# two partitions and their channel span the die height.
+# scan flops, in the shape that keeps the die 1.2 times wider than tall
+# (make station-outline).
 
-export DIE_AREA          = 0 0 500.48 946.56
-export CORE_AREA         = 4.60 5.44 495.88 941.12
+export DIE_AREA          = 0 0 931.04 1305.60
+export CORE_AREA         = 4.60 5.44 926.44 1300.16
 export FOOTPRINT_TCL     = $(STATION_FLOW)/pins.tcl
 export PDN_TCL           = $(STATION_FLOW)/pdn.tcl
 export MIN_ROUTING_LAYER = met1

@@ -2,11 +2,14 @@
 # outline.tcl  partition outline at 50% starting utilization
 # ==============================================================================
 # Every flop is counted at the area of its scan twin, since the scan swap
-# comes after the floorplan. The height keeps 1.89 times the width, so that
-# two partitions and their 40 um channel span the die height.
+# comes after the floorplan. The shape follows the die, which is 1.2 times
+# wider than tall: two partitions and the 1,319.56 um central column span its
+# width, two partitions and the 40 um channel its height.
 
 set utilization 0.50
-set aspect      1.89
+set die_ratio   1.2
+set column      1319.56
+set channel     40.0
 set site_width  0.46
 set row_height  2.72
 set margin_x    [expr {10 * $site_width}]
@@ -17,9 +20,8 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-set area   0.0
-set flops  0
-set counts {}
+set area  0.0
+set flops 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[regexp {^(sky130_fd_sc_hd__)(e?df[a-z]+_\d+)$} [$master getName] -> prefix kind]} {
@@ -32,14 +34,22 @@ foreach inst [$block getInsts] {
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-set core  [expr {$area / $utilization}]
-set width [expr {ceil(sqrt($core / $aspect) / $site_width) * $site_width}]
-set rows  [expr {int(ceil($core / $width / $row_height))}]
-set height [expr {$rows * $row_height}]
+# Fewest rows whose core, at the die's ratio, holds the cells at 50%
+for {set rows 1} {1} {incr rows} {
+  set height [expr {$rows * $row_height}]
+  set outline_height [expr {$height + 2 * $margin_y}]
+  set outline_width  [expr {($die_ratio * (2 * $outline_height + $channel) - $column) / 2}]
+  set width [expr {ceil(($outline_width - 2 * $margin_x) / $site_width) * $site_width}]
+  if {$width > 0 && $width * $height * $utilization >= $area} break
+}
 
-puts [format "cells             %d, of which %d flops" [llength [$block getInsts]] $flops]
-puts [format "cell area         %.0f um2 with scan flops" $area]
-puts [format "core              %.2f x %.2f um (%d rows), %.1f%% utilization" $width $height $rows \
+set die_width  [expr {2 * ($width + 2 * $margin_x) + $column}]
+set die_height [expr {2 * ($height + 2 * $margin_y) + $channel}]
+
+puts [format "cells       %d, of which %d flops" [llength [$block getInsts]] $flops]
+puts [format "cell area   %.0f um2 with scan flops" $area]
+puts [format "core        %.2f x %.2f um (%d rows), %.1f%% utilization" $width $height $rows \
   [expr {100.0 * $area / $width / $height}]]
+puts [format "die         %.0f x %.0f um" $die_width $die_height]
 puts [format "DIE_AREA  = 0 0 %.2f %.2f" [expr {$width + 2 * $margin_x}] [expr {$height + 2 * $margin_y}]]
 puts [format "CORE_AREA = %.2f %.2f %.2f %.2f" $margin_x $margin_y [expr {$width + $margin_x}] [expr {$height + $margin_y}]]

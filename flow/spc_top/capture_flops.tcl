@@ -10,6 +10,7 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 set halo  [expr {round(5.0 * $dbu)}]
+set reach [expr {round(40.0 * $dbu)}]
 
 # Flop reached from a net through at most two single-output gates
 proc capture_flop {net depth} {
@@ -90,22 +91,34 @@ foreach sram [$block getInsts] {
     }
     set rows [lmap entry [lsort -integer -index 0 $rows] {lindex $entry 1}]
 
-    # Left to right along each row, skipping taps and flops placed before
-    set row_index 0
-    set cursor [$sram_box xMin]
+    # Enough rows to keep every flop within reach of its pin, the flops
+    # dealt to them in turn and packed left to right clear of the taps
+    set first_pin [lindex $flops 0 0]
+    set last_pin  [lindex $flops end 0]
+    set total_width 0
+    foreach entry $flops {
+        incr total_width [[[lindex $entry 1] getMaster] getWidth]
+    }
+    set span [expr {$last_pin - $first_pin + 2 * $reach}]
+    set row_count [expr {max(1, int(ceil($total_width / double($span))))}]
+    set cursor [lrepeat [llength $rows] [$sram_box xMin]]
+
+    set index 0
     foreach entry $flops {
         lassign $entry pin_x flop
         set width [[$flop getMaster] getWidth]
+        set row_index [expr {$index % $row_count}]
+        incr index
         while {1} {
             if {$row_index >= [llength $rows]} {
                 utl::error FLW 932 "no room for the capture flops of [$sram getName]"
             }
             set row [lindex $rows $row_index]
             set row_box [$row getBBox]
-            set site [[$row getSite] getWidth]
-            set x [expr {max($cursor, $pin_x - $width / 2)}]
-            set x [expr {[$row_box xMin] + int(ceil(($x - [$row_box xMin]) / double($site))) * $site}]
             set row_y [$row_box yMin]
+            set site [[$row getSite] getWidth]
+            set x [expr {max([lindex $cursor $row_index], $pin_x - $width / 2)}]
+            set x [expr {[$row_box xMin] + int(ceil(($x - [$row_box xMin]) / double($site))) * $site}]
             if {[dict exists $obstacles $row_y]} {
                 foreach interval [lsort -integer -index 0 [dict get $obstacles $row_y]] {
                     lassign $interval low high
@@ -114,17 +127,16 @@ foreach sram [$block getInsts] {
                     }
                 }
             }
-            if {$x + $width <= [$sram_box xMax]} {
+            if {$x + $width <= min([$row_box xMax], [$sram_box xMax] + $reach)} {
                 break
             }
-            incr row_index
-            set cursor [$sram_box xMin]
+            incr row_index $row_count
         }
         $flop setOrient [$row getOrient]
-        $flop setLocation $x [$row_box yMin]
+        $flop setLocation $x $row_y
         $flop setPlacementStatus FIRM
-        dict lappend obstacles [$row_box yMin] [list $x [expr {$x + $width}]]
-        set cursor [expr {$x + $width}]
+        dict lappend obstacles $row_y [list $x [expr {$x + $width}]]
+        lset cursor $row_index [expr {$x + $width}]
         incr placed_count
     }
 }

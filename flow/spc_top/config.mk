@@ -13,10 +13,12 @@ STATION_DIR ?= $(SPC_ROOT)/build/spc_station/results
 #  Design
 # ------------------------------------------------------------------------------
 
-export DESIGN_NAME     = spc_top
-export DESIGN_NICKNAME = spc_top
-export VERILOG_FILES  ?= $(addprefix $(SPC_ROOT)/,$(shell grep -Ev '^\s*(#|//|$$)' $(SPC_ROOT)/rtl/top.f))
-export SDC_FILE       ?= $(SPC_ROOT)/constraints/spc_top.sdc
+# The partition enters synthesis as its Liberty view alone
+export DESIGN_NAME      = spc_top
+export DESIGN_NICKNAME  = spc_top
+export VERILOG_FILES   ?= $(filter-out %/spc_station.sv,$(addprefix $(SPC_ROOT)/,$(shell grep -Ev '^\s*(#|//|$$)' $(SPC_ROOT)/rtl/top.f)))
+export SDC_FILE        ?= $(SPC_ROOT)/constraints/spc_top.sdc
+export CONSTRAINTS_FILE = $(SDC_FILE)
 export SYNTH_BLACKBOXES = spc_station
 
 # ------------------------------------------------------------------------------
@@ -54,19 +56,28 @@ export REMOVE_ABC_BUFFERS  = 1
 #  Placement
 # ------------------------------------------------------------------------------
 
-export PRE_IO_PLACEMENT_TCL  = $(TOP_FLOW_DIR)/pins.tcl
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/capture_flops.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/release_flops.tcl
-export PLACE_DENSITY         = 0.55
+export PRE_IO_PLACEMENT_TCL         = $(TOP_FLOW_DIR)/pins.tcl
+export POST_GLOBAL_PLACE_TCL        = $(TOP_FLOW_DIR)/release_flops.tcl
+export PLACE_DENSITY                = 0.55
 
-# The macros leave the top mostly long nets over blocked layers, which the
-# placer's congestion model reads as 75% overflowed tiles; its inflation
-# loop then diverged (GPL-0305). Congestion is judged at global route.
+# The macros leave the top mostly long nets over blocked layers. The
+# placer's congestion model read three quarters of the tiles as overflowed
+# and its inflation loop diverged (GPL-0305), so congestion is judged at
+# global route instead.
 export GPL_ROUTABILITY_DRIVEN = 0
 
-# Port and repair buffers can land over a partition, up to 470 um from the
-# nearest row, so legalization may move a cell that far
+# Port and repair buffers can land over a partition, up to about 900 um
+# from the nearest row, so legalization may move a cell that far
 export DETAIL_PLACEMENT_ARGS = -max_displacement {1100 400}
+
+# ------------------------------------------------------------------------------
+#  Clock tree
+# ------------------------------------------------------------------------------
+
+# The main clock's H-tree is built by script. The tree builder works only
+# below its fifth branch and on ring_clk, with CTS_ARGS set by the script.
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/htree.tcl
 
 # ------------------------------------------------------------------------------
 #  Routing

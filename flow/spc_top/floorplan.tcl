@@ -3,7 +3,6 @@
 # ------------------------------------------------------------------------------
 
 set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
 
 proc um {value} {
     return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -116,7 +115,7 @@ proc snap_top {top direction} {
     return [expr {$steps * $pitch + $offset}]
 }
 
-# Rows counted from the south; rows 2 and 3 face dout1 into C23
+# Rows counted from the south, rows 2 and 3 facing dout1 into C23
 set row2_top [snap_top [expr {$middle_y - $middle_channel / 2.0}] nearest]
 set row3_bottom [expr {$row2_top + $middle_channel}]
 set row3_top [snap_top [expr {$row3_bottom + $sram_height}] up]
@@ -167,9 +166,14 @@ add_blockage $east_x $station_height $die_width $north_y hard
 set column_east [expr {$station_width + $column_width}]
 add_blockage $station_width $row2_top $column_east $row3_bottom soft
 
-# C12 and C34 stay clear for the dout1 capture flops and their buffers
-foreach {low high} [list $row1_top [dict get $row_bottom 2] \
-                         $row3_top [dict get $row_bottom 4]] {
-    add_blockage $left_x $low [expr {$left_x + $sram_width}] $high soft
-    add_blockage $right_x $low [expr {$right_x + $sram_width}] $high soft
+# Between the SRAMs of a column only the capture flops may sit, in the rows
+# next to the dout1 pins. A cell further in can reach the strips only around
+# an SRAM, and such detours overflowed global routing across the column.
+set capture_depth 16.0
+foreach {low high} [list \
+        [expr {$row1_top + $capture_depth}] [dict get $row_bottom 2] \
+        [expr {$row2_top + $capture_depth}] [expr {$row3_bottom - $capture_depth}] \
+        $row3_top [expr {[dict get $row_bottom 4] - $capture_depth}]] {
+    add_blockage $left_x $low [expr {$left_x + $sram_width}] $high hard
+    add_blockage $right_x $low [expr {$right_x + $sram_width}] $high hard
 }

@@ -44,7 +44,7 @@ set best_clearance -1
 for {set track 0} {$track < 9} {incr track} {
     set offset [expr {1.7 + 3.4 * $track - $core_y}]
     while {$offset < 0} {
-        set offset [expr {$offset + 3.4 * 9}]
+        set offset [expr {$offset + $strap_pitch / 2}]
     }
     set clearance 1e9
     for {set y [expr {$core_y + $offset}]} {$y < $die_height} {set y [expr {$y + $strap_pitch / 2}]} {
@@ -72,8 +72,8 @@ add_pdn_connect -grid core -layers {met4 met5}
 #  Macro grids
 # ------------------------------------------------------------------------------
 
-# Partition supply pins are on met4 and SRAM rings on met3 and met4; the
-# met5 straps above join both with vias only
+# Partition supply pins are on met4 and SRAM rings on met3 and met4, and
+# the met5 straps above join both with vias only
 define_pdn_grid -name station -macro -cells spc_station -voltage_domains CORE \
     -halo {0 0 0 0} -grid_over_boundary
 add_pdn_connect -grid station -layers {met4 met5}

@@ -114,8 +114,9 @@ set met5_offset 1.70
 #  South edge
 # ------------------------------------------------------------------------------
 
-# Hit links run north in the strip beside their partitions, station 0 and 3
-# nearest the die edges
+# Hit links run north in the strip beside their partitions. The southern
+# station of each pair sits next to the partition edge, so the northern
+# station's links pass outside its pin group.
 foreach side {west east} low [list $west_edge $sram_right] high [list $sram_left $east_edge] {
     set names {}
     foreach index {0 1 2 3} {
@@ -124,9 +125,6 @@ foreach side {west east} low [list $west_edge $sram_right] high [list $sram_left
         }
         lappend names {*}[ports_matching hit${index}_valid] \
             {*}[ports_matching hit${index}_ready] {*}[ports_matching hit${index}_data*]
-    }
-    if {$side eq "east"} {
-        set names [lreverse $names]
     }
     place_on_edge $names south met2 \
         [spread [llength $names] [expr {$low + 10}] [expr {$high - 10}] $met2_pitch $met2_offset]
@@ -178,8 +176,9 @@ foreach side {west middle east} low [list $west_edge $sram_left $sram_right] \
 #  East edge
 # ------------------------------------------------------------------------------
 
-# Segment outputs leave on met5 over the east partitions, on the tracks
-# that the supply straps leave free
+# Segment outputs leave on met5 over the south-east partition, below the
+# mid-height band where the output registers sit, on the tracks that the
+# supply straps leave free
 set straps {}
 foreach net [$block getNets] {
     if {![$net isSpecial]} {
@@ -198,10 +197,7 @@ foreach net [$block getNets] {
 
 set clearance 2.4
 set free_tracks {}
-for {set y $met5_offset} {$y < $die_height - 2.0} {set y [expr {$y + $met5_pitch}]} {
-    if {$y > $channel_low - 2 && $y < $channel_high + 2} {
-        continue
-    }
+for {set y $met5_offset} {$y < $channel_low - 40} {set y [expr {$y + $met5_pitch}]} {
     set blocked 0
     foreach strap $straps {
         if {$y > [lindex $strap 0] - $clearance && $y < [lindex $strap 1] + $clearance} {

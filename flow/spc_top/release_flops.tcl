@@ -14,3 +14,5 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 utl::info FLW 934 "$released capture flops released"
+
+source $::env(FLOW_COMMON)/connect_supplies.tcl

@@ -10,9 +10,12 @@ read_db $::env(GOOD_DB)
 set block [ord::get_db_block]
 
 set station [$block findInst u_station_1]
-set box [$station getBBox]
+set x [[$station getBBox] xMin]
+set y [[$station getBBox] yMin]
+$station setPlacementStatus PLACED
 $station setOrient R0
-$station setLocation [$box xMin] [$box yMin]
+$station setLocation $x $y
+$station setPlacementStatus FIRM
 
 set die [$block getDieArea]
 foreach bpin [[$block findBTerm {seg_data[0]}] getBPins] {

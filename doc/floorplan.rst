@@ -1,0 +1,546 @@
+=======================
+Rapakivi-SPC Floorplan
+=======================
+
+1 Design
+========
+
+The top level ``spc_top`` is a rectangle of 3,071.24 x 2,558.72 um. The
+four ``spc_station`` partitions fill its corners, and a central column
+between them holds the eight template SRAMs and the top's own logic. Every
+partition copy keeps its pin group at the inner corner next to the
+horizontal channel at mid-height, so the template broadcast, the hit links
+and the segment buses all meet in a band about 120 um high around the
+die's mid-line. The clock enters at the south-west corner, hit links on the
+south edge, segments leave on the east edge and the ring enters and returns
+on the west edge.
+
+The flow scripts are ``flow/spc_top/*.tcl``. They place every object by
+query (partitions by instance name, SRAMs by master, capture flops by the
+``dout1`` nets), so they follow the partition outline when it changes.
+``make top-check`` holds a placed database to the rules of section 10.
+
+2 Outline
+=========
+
+The partition outline comes from the ``spc_station`` flow, which sizes it
+for 50% starting utilization of the first synthesized netlist with its scan
+flops. The top outline is derived from it and from the fixed width of the
+central column. The column is built from the items below, from west to
+east.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Item
+     - Width (um)
+     - Purpose
+   * - West strip
+     - 150.00
+     - hit links of stations 0 and 1, broadcast to the west pin groups,
+       ring node
+   * - SRAM column L
+     - 479.78
+     - SRAMs 0 to 3
+   * - Spine
+     - 60.00
+     - clock trunk, window and row control
+   * - SRAM column R
+     - 479.78
+     - SRAMs 4 to 7
+   * - East strip
+     - 150.00
+     - hit links of stations 2 and 3, mirror filter, ranker, output
+       registers
+   * - Column
+     - 1,319.56
+     -
+
+The die follows from two partitions across the column and two partitions
+above each other with the 40 um channel between them. The figures in the
+table below are for the current partition of 875.84 x 1,259.36 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - Die width
+     - 2 x 875.84 + 1,319.56
+     - 3,071.24 um
+   * - Die height
+     - 2 x 1,259.36 + 40.00
+     - 2,558.72 um
+   * - Aspect ratio
+     - width / height
+     - 1.200
+   * - Core
+     - die inset by 1.38 um (3 sites) and 2.72 um (1 row)
+     - 3,068.48 x 2,553.28 um
+   * - Macro area
+     - 4 partitions and 8 SRAMs
+     - 76% of the core
+
+The core is inset so that no rail or tap reaches past the die edge. The
+partitions and SRAMs are placed through odb, because the partitions touch
+the die edge outside the last whole row. ``flow/spc_top/outline.tcl``
+computes both boxes from the partition LEF, so a new partition size only
+needs a new abstract.
+
+3 Partitions
+============
+
+The copies are mirrored and never rotated, as their one abstract allows
+(LEF ``SYMMETRY X Y``). In the R0 abstract every signal pin is on the east
+edge, the clock at its middle and the interface group at its north end.
+The placement below puts each group at the inner corner beside the
+mid-height channel and each clock pin at the middle of the inner edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 16 18 24 24
+
+   * - Instance
+     - Corner
+     - Orientation
+     - Origin (um)
+     - Clock pin (um)
+   * - ``u_station_0``
+     - south-west
+     - N (R0)
+     - 0, 0
+     - 875.84, 629.34
+   * - ``u_station_1``
+     - north-west
+     - FS (MX)
+     - 0, 1,299.36
+     - 875.84, 1,929.38
+   * - ``u_station_2``
+     - north-east
+     - S (R180)
+     - 2,195.40, 1,299.36
+     - 2,195.40, 1,929.38
+   * - ``u_station_3``
+     - south-east
+     - FN (MY)
+     - 2,195.40, 0
+     - 2,195.40, 629.34
+
+The channel between north and south copies is 40 um, the widest that the
+specification allows for a plain channel. It holds no cells (hard
+blockage, rows removed) and carries only the west pins and the wires
+between the pin groups of each pair.
+
+4 SRAM columns
+==============
+
+Each column holds four SRAMs of 479.78 x 397.5 um, numbered rows 1 to 4
+from the south. Port 1 (``dout1``, ``clk1``) is on the top edge of the R0
+macro and port 0 on its bottom edge. Rows 1 and 2 are placed R0 and rows 3
+and 4 MX, so rows 2 and 3 face their ``dout1`` pins into the middle
+channel C23, rows 1 and 4 into C12 and C34, and port 0 faces the other
+side of each row.
+
+The router has reached the SRAM pins cleanly only where the top edge of
+the macro lies 0.8 to 1.5 um above a multiple of 6.9 um (2.5 and 3.6 um
+overflowed). Every top edge is therefore snapped to 6.9 k + 1.1 um. C23 is
+centred on the die's mid-line within one grid step, and C12 and C34 are
+the smallest grid-conforming channels of at least 60 um. The resulting
+rows are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 20 20 30
+
+   * - Row
+     - Orientation
+     - Bottom (um)
+     - Top (um)
+     - Facing channel
+   * - 1
+     - R0
+     - 362.60
+     - 760.10
+     - C12 (``dout1``), south strip (port 0)
+   * - 2
+     - R0
+     - 824.90
+     - 1,222.40
+     - C23 (``dout1``), C12 (port 0)
+   * - 3
+     - MX
+     - 1,342.40
+     - 1,739.90
+     - C23 (``dout1``), C34 (port 0)
+   * - 4
+     - MX
+     - 1,804.70
+     - 2,202.20
+     - C34 (``dout1``), north strip (port 0)
+
+This gives C12 and C34 of 64.8 um, C23 of 120.0 um (1,222.4 to 1,342.4 um,
+3.04 um above the mid-line), a south strip of 362.6 um and a north strip of
+356.5 um across the column. The column spans x = 875.84 to 2,195.40 um,
+with SRAM column L from 1,025.84 um and column R from 1,565.62 um. SRAM
+``n`` of ``u_template_store`` goes to column L for n = 0 to 3 and to column
+R for n = 4 to 7, in row ``n mod 4 + 1``.
+
+The 256 ``dout1`` capture flops are placed by ``capture_flops.tcl`` in the
+first three rows of the channel facing each SRAM, dealt to the rows in pin
+order so that each stays within 40 um of its pin, clear of the taps, and
+before the scan chains are ordered. Read data is valid half a cycle after
+the falling edge, and these flops then drive the broadcast for a full
+cycle. They are fixed through global placement and released before repair
+and legalization.
+
+5 Keep-outs
+===========
+
+The keep-outs below hold the top's logic away from the macros and from the
+mid-height band, where the broadcast needs the tracks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - Area
+     - Kind
+     - Reason
+   * - 5 um around every macro
+     - row cut
+     - pin access along the SRAM and partition edges, no short rows
+   * - Partition channels (x 0 to 875.84 and 2,195.40 to 3,071.24)
+     - hard, rows removed
+     - wires between pin groups and the west pins only
+   * - Mid-height band over the strips and the spine
+     - soft
+     - broadcast buffers only, no logic clusters at the pin groups
+   * - C12, C23 and C34 under each SRAM column, beyond 16 um from the
+       ``dout1`` edges
+     - hard, rows removed
+     - only the capture flops sit between the SRAMs of a column
+
+A cell between the SRAMs of a column can reach the strips only around an
+SRAM, so the channels keep just the three rows of capture flops next to
+each ``dout1`` edge. Rows shorter than 14 um are removed, since they could
+not hold a tap. The placer's congestion mode is off
+(``GPL_ROUTABILITY_DRIVEN = 0``). With the macros covering most of the
+core, its model read three quarters of all tiles as overflowed and
+diverged. Congestion is judged at global route.
+
+6 Pins
+======
+
+Each signal port is placed by ``pins.tcl`` on its edge, on layers that the
+partitions leave free. The groups are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 34 10 44
+
+   * - Edge
+     - Ports
+     - Layer
+     - Position
+   * - South
+     - ``hit0_*``, ``hit1_*``
+     - met2
+     - under the west strip, station 0 next to the partition edge
+   * - South
+     - ``hit2_*``, ``hit3_*``
+     - met2
+     - under the east strip, station 3 next to the partition edge
+   * - South
+     - ``bc0``
+     - met2
+     - under the spine
+   * - South
+     - ``clk``
+     - met5
+     - x = 5.1 um, at the south-west corner
+   * - West
+     - ``ring_*``, ``rst_n``
+     - met3
+     - in the channel between stations 0 and 1, every second track
+   * - North
+     - ``scan_in``, ``scan_out`` of stations 0 and 1
+     - met2
+     - over the west strip
+   * - North
+     - ``scan_in``, ``scan_out`` of stations 2 and 3
+     - met2
+     - over the east strip
+   * - North
+     - ``test_mode``, ``scan_en``, top chains
+     - met2
+     - over the spine
+   * - East
+     - ``seg_valid[1:0]``, ``seg_data[159:0]``
+     - met5
+     - spread from the south corner to 40 um below the partition channel,
+       on the met5 tracks free of supply straps
+
+The clock and segment pins sit over a partition, which blocks met1 to met4,
+so they use met5. The chip's clock buffer is expected beside the clock pin.
+Port buffers of the west and east pins are legalized into the strips, up to
+900 um from their pins, and detailed placement is allowed that
+displacement.
+
+7 Routing capacity
+==================
+
+The broadcast (256 ``tpl_row`` nets and 6 control nets) fans out from the
+capture flops to all four pin groups, and the segment buses of the west
+partitions cross the column to the ranker. Two cuts bound the routing: the
+mid-height cut (y = 1,279.36 um), which vertical wires can cross only in the
+strips and the spine, and the column cut through the middle of each SRAM
+column, which horizontal wires can cross only on met3 in the channels and
+on met5 over the SRAMs.
+
+Usable tracks are the layer tracks in the open passages, less those under
+supply straps, at 80%. A net crosses a cut when it has pins on both sides
+of the band that the cut runs through (C23 for the mid-height cut, an SRAM
+column for the column cut), and the check allows crossing nets up to 80% of
+the usable tracks. The counts below are from the placed top with the
+partition abstract of 875.84 x 1,259.36 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 30 16 16 16
+
+   * - Cut
+     - Layers and passages
+     - Usable tracks
+     - Nets crossing
+     - Share
+   * - Mid-height
+     - met2, met4 in two strips and the spine
+     - 857
+     - 1,106
+     - 129%
+   * - Column L
+     - met3 in the channels, met5
+     - 1,539
+     - 482
+     - 31%
+   * - Column R
+     - met3 in the channels, met5
+     - 1,318
+     - 503
+     - 38%
+
+The column cuts have room to spare, but the mid-height cut is over its
+capacity, and the top does not route globally (run 04). Each strip carries
+the broadcast to both pin groups beside it (256 nets), the hit links and
+segment bus of its north partition, and the east strip also the mirror
+filter and the ranker, which draw the segment buses of all four partitions.
+About 600 nets cross the mid-height band in the east strip, whose 150 um
+give about 380 usable tracks. The floorplan must change before the outline
+is frozen. The candidates are a wider east strip and the mirror filter and
+ranker moved into the south strip under the SRAM columns, which holds
+almost no logic now.
+
+8 Power grid
+============
+
+The partitions have met1 rails and met4 straps, and their supply pins are
+those met4 straps. The top adds the layers listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 16 54
+
+   * - Layer
+     - Width (um)
+     - Pitch (um)
+     - Extent
+   * - met1
+     - 0.48
+     - 2.72
+     - rails in every row of the strips and channels
+   * - met4
+     - 1.60
+     - 27.14
+     - strips, spine and channels, cut at the macros
+   * - met5
+     - 3.20
+     - 61.20
+     - whole die, VDD and VSS 30.6 um apart, ends on the west and east
+       edges
+
+The met5 straps cross the partitions (met4 pins) and the SRAMs (met4
+``vccd1`` and ``vssd1`` stripes at their east and west edges) and join
+them in macro grids with vias only. The strap offset is chosen on the met5
+track grid as far as possible from every macro edge (3.7 um at present),
+because a strap that ends on a macro edge gets no via to the met4 beside
+it. Where a channel is left without a strap of one net, pdngen adds one.
+
+The top is fed only at the ends of its met5 straps, 84 pins for each net
+(5 um long, on the west and east edges), where the chip's core ring meets
+them. A strap fed from both ends with a uniform load drops I R / 8 at its
+middle. The estimate below puts about 490 mW in the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Load
+     - Power (mW)
+     - Basis
+   * - Eight SRAMs
+     - 64
+     - 8 mW each, as the specification sets
+   * - Four partitions
+     - 400
+     - 100 mW each for about 86,000 cells at 80.16 MHz (estimate)
+   * - Top logic
+     - 25
+     - estimate
+   * - Total
+     - 489
+     - 272 mA at 1.8 V
+
+With 42 straps per net, each carries 6.5 mA over 27.4 ohm (3,071 um of met5
+at 0.0285 ohm per square and 3.2 um width), so the drop at mid-die is about
+22 mV, 1.2% of 1.8 V, against the 2% given to the top. The partitions'
+own drop below their met4 pins counts against their 1%. The estimate rests
+on the partition power, which is not yet measured, and sign-off's IR
+analysis from the strap ends replaces it.
+
+9 Clock H-tree plan
+===================
+
+The main clock reaches the four partition clock pins through a
+symmetrical H, built by ``flow/spc_top/htree.tcl`` before the tree builder
+runs. The partition clock pins lie at (875.84, 629.34) um and its mirror
+images, so all four are 659.78 um from the die centre (1,535.62, 1,279.36)
+in x and 650.02 um in y. Each tap buffer sits 8 um from its pin, in the
+strip. The segments are listed below, from the clock pin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 40 10 16 16
+
+   * - Segment
+     - Route
+     - Layer
+     - Length (um)
+     - Buffers
+   * - Entry
+     - clock pin over the south-west partition to the south strip
+     - met5
+     - 1,059
+     - 1
+   * - Trunk, south
+     - east along the south strip (y = 181.3 um) to the spine
+     - met5
+     - 652
+     - 1
+   * - Trunk, spine
+     - up the spine to the die centre in C23
+     - met4
+     - 1,098
+     - 1
+   * - H, horizontal
+     - centre west and east along C23 to each strip
+     - met5
+     - 652 each
+     - 1 each
+   * - H, vertical
+     - up and down each strip beside the partition edge
+     - met4
+     - 650 each
+     - 1 each (tap)
+
+Trunk and H use ``clkbuf_16``, one every 1,100 um at most, and the taps
+``clkbuf_8``. The entry leg crosses the partition, which has no row for a
+buffer, and is driven by the chip's clock buffer beside the pin. At
+ss_100C_1v60 the pin and the six stages to a tap take 0.40, 0.53, 0.52,
+0.66, 0.73 and 0.43 ns. Every arm from the
+centre has the same wire and the same buffers, so the tap arrivals differ
+only by placement and local variation, within the 100 ps that the
+specification sets. The layers above are the plan. The router takes the
+clock nets on met3 to met5, and which layer each leg gets is not forced.
+
+A fifth branch leaves the centre for the top's own flops, clock gates and
+SRAMs. It ends in a ``buf_16`` root, below which the tree builder builds an
+ordinary tree, and ``htree.tcl`` can put ``clkdlybuf4s50_2`` delay cells
+(about 0.95 ns each at ss_100C_1v60) ahead of the root. The branch must
+bring the top's flops to the mean arrival of the partitions' flops, which
+follow a tap by the partition's own insertion (1.61 to 2.51 ns at
+ss_100C_1v60 in the current abstract). The top's gated tree already adds
+that much below the root, so no delay cell is used at present. The root is
+a plain buffer because the tree builder skips a net that a clock buffer
+already drives (CTS-0105). The tree builder keeps its tree clear of the
+macros and gives it no double-width rule. ``ring_clk`` gets an ordinary
+tree.
+
+The arrivals measured on the placed top (placement parasitics) are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Sinks
+     - ss_100C_1v60 (ns)
+     - Target
+   * - Partition clock pins (taps)
+     - 3.50, spread under 1 ps
+     - within 100 ps
+   * - Partition flops (tap and partition insertion)
+     - 5.11 to 6.01
+     - at most 6.0
+   * - Top flops
+     - TOPFLOPS
+     - at most 6.0, skew 0.8
+   * - SRAM clock pins
+     - SRAMCLK
+     - with the capture flops
+
+10 Floorplan check
+==================
+
+``scripts/check_floorplan_top.tcl`` reads a placed database and fails on
+any rule below. ``make top-check`` runs it on ``3_place.odb``, and
+``make top-check-fails`` runs it on a copy with a partition unmirrored and
+a segment pin moved to the north edge, where it must fail.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - Check
+     - Rule
+   * - Outline
+     - column of 1,319.56 um, aspect ratio 1.15 to 1.25, partition channel
+       at most 40 um
+   * - Orientation
+     - stations 0 to 3 in N, FS, S and FN at their corners and fixed, SRAM
+       rows R0, R0, MX, MX
+   * - SRAM grid
+     - top edges 0.8 to 1.5 um above a multiple of 6.9 um, C23 of 120 um
+       (at most one grid step more) centred within one step, C12 and C34 of
+       at least 60 um, strips of 150 um and a spine of 60 um
+   * - Keep-outs
+     - hard blockage over both partition channels, no cell on a macro or
+       in a hard blockage, at most 20 logic cells (other than buffers,
+       inverters and flops) in C23 across the column
+   * - Capture flops
+     - every flop on a ``dout1`` net within 60 um of its pin
+   * - Utilization
+     - cell area at most 65% of the row area in each strip and the spine
+   * - Cuts
+     - crossing nets at most 80% of the usable tracks (section 7)
+   * - Pins
+     - every signal port on its edge (section 6), ``clk`` within 20 um of
+       the south-west corner
+   * - Layers
+     - ports up to met5, partition pins and obstructions up to met4,
+       ``MAX_ROUTING_LAYER = met5``
+   * - Supply
+     - VDD and VSS pins only on met5 at the west and east edges, every
+       macro supply pin connected
