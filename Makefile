@@ -18,3 +18,4 @@ test:
 
 -include flow/station.mk
 -include flow/top.mk
+-include flow/checks.mk

@@ -67,24 +67,32 @@ check-scan: check-scan-station
 # Station
 # ------------------------------------------------------------------------------
 # The trace is kept until the database changes. Its stamp is written only
-# when every chain was found whole.
+# when every chain was found whole. The database is not a prerequisite, so
+# that a make file which also holds the flow's rules never rebuilds it here.
 
 SCAN_STATION_DB  ?= $(call newest,$(CHECKS_STATION_RESULTS)/3_place.odb $(CHECKS_STATION_RESULTS)/3_3_place_gp.odb)
 SCAN_STATION_DIR  = $(CHECKS_BUILD)/scan/spc_station
+SCAN_STAMP        = $(SCAN_STATION_DIR)/traced
 
-$(SCAN_STATION_DIR)/traced: $(SCAN_STATION_DB) $(SCAN_TRACER)
-	rm -rf $(@D) && mkdir -p $(@D)
-	$(call scan_trace,$(@D),SCAN_DB=$(SCAN_STATION_DB) SCAN_CHAINS=4)
-	touch $@
+.PHONY: scan-station-trace
+scan-station-trace:
+	@test -f $(SCAN_STATION_DB) || { echo "check-scan: $(SCAN_STATION_DB) is missing"; exit 1; }
+	@if [ $(SCAN_STAMP) -nt $(SCAN_STATION_DB) ] && [ $(SCAN_STAMP) -nt $(SCAN_TRACER) ]; then \
+	  echo "check-scan: trace of $(SCAN_STATION_DB) is current"; \
+	else \
+	  rm -rf $(SCAN_STATION_DIR) && mkdir -p $(SCAN_STATION_DIR) && \
+	  ($(call scan_trace,$(SCAN_STATION_DIR),SCAN_DB=$(SCAN_STATION_DB) SCAN_CHAINS=4)) && \
+	  touch $(SCAN_STAMP); \
+	fi
 
-check-scan-station: $(SCAN_STATION_DIR)/traced
+check-scan-station: scan-station-trace
 	$(call scan_simulate,$(SCAN_STATION_DIR),$(SCAN_STATION_DIR)/netlist.v)
 
 # One SCD pin tied low in a copy of the station netlist. The shift simulation
 # and the trace must both fail on it.
 SCAN_BROKEN_DIR = $(CHECKS_BUILD)/scan/broken
 
-check-scan-fails: $(SCAN_STATION_DIR)/traced
+check-scan-fails: scan-station-trace
 	rm -rf $(SCAN_BROKEN_DIR) && mkdir -p $(SCAN_BROKEN_DIR)/trace
 	tclsh $(SCAN_BREAK) $(SCAN_STATION_DIR)/netlist.v $(SCAN_BROKEN_DIR)/netlist.v
 	cp $(SCAN_STATION_DIR)/scan_chains.svh $(SCAN_STATION_DIR)/scan_dut.svh $(SCAN_BROKEN_DIR)/
@@ -108,7 +116,8 @@ SCAN_TOP_DB      ?= $(call newest,$(CHECKS_TOP_RESULTS)/3_place.odb $(CHECKS_TOP
 SCAN_TOP_STATION ?= $(SCAN_STATION_DIR)/netlist.v
 SCAN_TOP_DIR      = $(CHECKS_BUILD)/scan/spc_top
 
-check-scan-top: $(SCAN_STATION_DIR)/traced $(SRAM_MODEL)
+check-scan-top: scan-station-trace $(SRAM_MODEL)
+	@test -f $(SCAN_TOP_DB) || { echo "check-scan-top: $(SCAN_TOP_DB) is missing"; exit 1; }
 	rm -rf $(SCAN_TOP_DIR) && mkdir -p $(SCAN_TOP_DIR)
 	NETLIST_DB=$(SCAN_TOP_DB) NETLIST_FILE=$(SCAN_TOP_DIR)/spc_top_blocks.v \
 	  $(CHECKS_OPENROAD) $(CHECKS_ROOT)/scripts/scan/write_netlist.tcl > $(SCAN_TOP_DIR)/write.log 2>&1
@@ -148,7 +157,7 @@ check-fourstate-top: $(SRAM_MODEL)
 
 # The stitched station netlist, where scan_out is driven by the last flop of
 # each chain rather than tied low
-check-fourstate-stitched: $(SCAN_STATION_DIR)/traced
+check-fourstate-stitched: scan-station-trace
 	rm -rf $(CHECKS_BUILD)/fourstate/spc_station_stitched
 	$(call fourstate_simulate,$(CHECKS_BUILD)/fourstate/spc_station_stitched,$(SCAN_STATION_DIR)/netlist.v)
 

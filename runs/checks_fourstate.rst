@@ -61,7 +61,8 @@ sample is at 6.2 ns. The station's report reads::
 In the synthesized netlists ``scan_out`` is tied low, because scan flops are
 put in after the floorplan. The stitched station netlist was therefore run
 too. There each ``scan_out`` is the output of the last flop of its chain,
-and it was known in every sample.
+and it was known in every sample. It was known as well in the stitched
+netlist of 11:03.
 
 3 Failure case
 ==============

@@ -60,10 +60,38 @@ The report ends with::
     chains: 4 chains traced in spc_station
     SCAN PASS: 4 chains, 3134 cycles at 40 ns
 
+The flow wrote a new database at 11:03 (6,278 scan flops, chains of 1,569
+and 1,570 flops). The check and its failure case were run on it again, with
+the same outcome.
+
 2.2 Top
 -------
 
-TOP_RESULTS
+The top database is ``build/spc_top/results/3_place.odb`` (10:39), linked
+with the station netlist of section 2.1. The trace found 20 chains and
+26,849 scan flops, all of them on a chain. The results are summarized below.
+
+=========  ==============  =======  ========  ======
+Chains     Flops           Latches  Compared  Errors
+=========  ==============  =======  ========  ======
+0 to 15    1,535 to 1,536  8        1612      0
+16, 17     569 each        4        1612      0
+18         569             0        1612      0
+19         570             0        1612      0
+=========  ==============  =======  ========  ======
+
+Chains 0 to 15 are the four station copies of section 2.1, in the order
+``u_station_0`` to ``u_station_3``. The latch counts are totals over the
+chains of a row.
+
+The report ends with::
+
+    chains: 20 chains traced in spc_top
+    SCAN PASS: 20 chains, 3150 cycles at 40 ns
+
+The SRAM pins are driven by scanned flops, so chip select and write enable
+toggle during shift. The SRAM model printed 7,842 warnings of a write and a
+read at one address in the same cycle. The check does not judge this.
 
 3 Failure Case
 ==============
@@ -98,21 +126,21 @@ when one is missing::
 The trace of the station is kept in ``build/checks/scan/spc_station`` until
 its database changes. The times are listed below.
 
-===================  ======================  =========
-Target               Cells simulated         Time
-===================  ======================  =========
-``check-scan``       station                 TIME_STATION
-``check-scan-fails`` station, twice          TIME_FAILS
-``check-scan-top``   top and four stations   TIME_TOP
-===================  ======================  =========
+====================  ======================  ============
+Target                Netlist simulated       Time
+====================  ======================  ============
+``check-scan``        station                 about 3 min
+``check-scan-fails``  station copy            about 3 min
+``check-scan-top``    top and four stations   about 22 min
+====================  ======================  ============
 
 5 Not Checked
 =============
 
 The following were not covered:
 
-* shift timing: hold on the scan paths and the lockup latches' phase, since
-  gates have no delay and the clock tree is ideal
+* shift timing, that is hold on the scan paths and the phase of the lockup
+  latches, because gates have no delay and the clock tree is ideal
 * capture cycles with ``scan_en`` low, and ATPG patterns
 * netlists after the clock tree and after routing
 * whether a chain ends on the first stage of a synchronizer

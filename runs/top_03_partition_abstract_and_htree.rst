@@ -40,7 +40,7 @@ func).
      - 3.50 at all four
    * - Top registers, ss_100C_1v60 (ns)
      - up to 9.8
-     - 4.1 to 6.1
+     - about 1.6 to 6.10
    * - SRAM clock pins, ss_100C_1v60 (ns)
      - not read
      - 1.46 to 1.57
@@ -59,10 +59,11 @@ inside the 100 ps that the specification allows. The partitions' flops
 follow at 5.11 to 6.01 ns, at the 6.0 ns insertion limit because of the
 partition's own 0.90 ns spread. Two faults remain and are open:
 
-* The top's own flops spread from 4.1 to 6.1 ns. The tree builder gives
-  each gated net behind a clock gate a tree of its own, and the gated trees
-  sit two levels deeper than the ungated one. The worst top flop is over
-  the 6.0 ns insertion limit and the spread is over the 0.8 ns skew limit.
+* The top's own flops spread from about 1.6 to 6.1 ns. The tree builder
+  gives each net behind a clock gate a tree of its own, and the gated trees
+  sit about two levels deeper than the ungated one. The worst top flop is
+  over the 6.0 ns insertion limit and the spread is far over the 0.8 ns
+  skew limit.
 * The tree builder puts the SRAM clock pins and the clock gates on a
   separate shallow tree for macros, so the SRAMs are clocked about 2.5 ns
   before their capture flops. Timing passes with that skew, but the plan

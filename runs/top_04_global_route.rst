@@ -51,6 +51,11 @@ the router's total overflow after one round of repair for each.
      - 494,861
      - no
 
+The final placement holds 15,220 cells of 167,552 um2 besides the taps. It
+meets setup at ss_100C_1v60 in mode func with 0.95 ns to spare at
+placement (ideal clocks) and 0.56 ns after the clock tree, and hold after
+the tree by 0.03 ns with 344 hold buffers (placement parasitics).
+
 The region moved 6,557 cells away from the segment buses, which then ran
 the length of the strips, and the legalizer could not place the tree's
 buffers inside it (DPL-0036), so it was removed.
