@@ -36,9 +36,9 @@ step station_place    make station-ci
 # constraints and taps
 step station_early    signoff run signoff/spc_station.toml --early build/spc_station/results/3_3_place_gp.odb --out build/ci/signoff_station_early -j 8
 
-# top synthesis and its constraints
-step top_synth        make top-synth
-step top_early        signoff run signoff/spc_top.toml --early build/spc_top/results/1_2_yosys.v --out build/ci/signoff_top_early -j 8
+# top netlist with the partition as a black box, and its constraints
+step top_netlist      bash scripts/early/top_netlist.sh
+step top_early        signoff run signoff/spc_top.toml --early build/early/spc_top.v --out build/ci/signoff_top_early -j 8
 
 echo
 echo "ci: $passed passed, $failed failed"

@@ -10,6 +10,38 @@ gds   = "build/spc_top/results/6_final.gds"
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 
 # ------------------------------------------------------------------
+# Port budgets the specification leaves to the project
+# ------------------------------------------------------------------
+
+# scan chains, 40% of the period each way in both modes
+[[timing.port]]
+name      = ["scan_in*"]
+input_ns  = [0.0, 4.99]
+
+[[timing.port]]
+name      = ["scan_out*"]
+output_ns = [0.0, 4.99]
+
+# every other port keeps its functional budget in shift mode
+[[timing.port]]
+name      = ["hit*", "bc0"]
+modes     = ["shift"]
+input_ns  = [0.0, 5.6]
+output_ns = [0.0, 6.2]
+
+[[timing.port]]
+name      = ["seg_*"]
+modes     = ["shift"]
+output_ns = [0.0, 6.2]
+
+# the ring runs on clk in shift mode
+[[timing.port]]
+name      = ["ring_in_*", "ring_out_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
 
@@ -20,3 +52,13 @@ sdc  = ["constraints/spc_top.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/spc_top.sdc"]
+
+# ------------------------------------------------------------------
+# Hardened partition
+# ------------------------------------------------------------------
+
+[[macro]]
+name = "spc_station"
+lef  = "build/spc_station/results/spc_station.lef"
+gds  = "build/spc_station/results/6_final.gds"
+lib  = { slow = "build/spc_station/results/spc_station_slow.lib", typical = "build/spc_station/results/spc_station_typ.lib", fast = "build/spc_station/results/spc_station_fast.lib" }
