@@ -7,6 +7,65 @@ odb   = "build/spc_station/results/6_final.odb"
 gds   = "build/spc_station/results/6_final.gds"
 
 # ------------------------------------------------------------------
+# Partition port budgets, derived in the budgets document
+# ------------------------------------------------------------------
+
+# hit link, straight from the top's south pins through buffers
+[[timing.port]]
+name      = ["hit_valid", "hit_data*"]
+input_ns  = [0.0, 7.2]
+
+[[timing.port]]
+name      = ["hit_ready"]
+output_ns = [0.0, 7.8]
+
+# template broadcast and window close from top flops
+[[timing.port]]
+name      = ["tpl_*", "win_*"]
+input_ns  = [0.0, 6.0]
+
+# segments to the top's input registers
+[[timing.port]]
+name      = ["seg_*"]
+output_ns = [0.0, 6.0]
+
+# scan chains, 40% of the period each way
+[[timing.port]]
+name      = ["scan_in*"]
+input_ns  = [0.0, 4.99]
+
+[[timing.port]]
+name      = ["scan_out*"]
+output_ns = [0.0, 4.99]
+
+# configuration ring, on ring_clk in operation and on clk in shift mode
+[[timing.port]]
+name      = ["ring_in_*"]
+modes     = ["func"]
+input_ns  = [0.0, 40.0]
+
+[[timing.port]]
+name      = ["ring_out_*"]
+modes     = ["func"]
+output_ns = [0.0, 70.0]
+
+[[timing.port]]
+name      = ["ring_in_*", "ring_out_*"]
+modes     = ["shift"]
+input_ns  = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+
+# the top's clock tree and buffers
+[[timing.port]]
+name   = ["clk", "ring_clk"]
+driver = "sky130_fd_sc_hd__clkbuf_8"
+
+[[timing.port]]
+name    = ["*"]
+driver  = "sky130_fd_sc_hd__buf_4"
+load_ff = 20
+
+# ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
 
