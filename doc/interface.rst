@@ -34,7 +34,7 @@ Layers, cells per layer        4, 96
 Hit buffer                     40 entries per station
 Slots per station (SLOTS)      8
 Templates                      64 per set, 4 per row, 16 rows, 16 sets
-Latency                        36 cycles (limit 40)
+Latency                        38 cycles (limit 40)
 Segments                       up to 2 per station, 4 ranked per crossing
 Minimum reset length           400 ns (4 ``ring_clk`` and 33 ``clk`` cycles)
 =============================  ==========================================
@@ -329,7 +329,7 @@ segments of one candidate use the same ``t0``.
 
 Let ``W_N`` be the edge at which the station samples ``win_close`` for
 crossing ``N``. The best segment of ``N``'s candidate is sampled by the top
-at edge ``W_N + 27`` and the second at ``W_N + 28``, each with ``seg_valid``
+at edge ``W_N + 29`` and the second at ``W_N + 30``, each with ``seg_valid``
 high. ``seg_valid`` is low in either cycle when there is no such segment.
 
 5 Top function
@@ -396,7 +396,7 @@ Segments past the fourth are counted in ``overflow``.
 
 Latency runs from the edge at which the last hit of crossing ``N``'s window
 can be transferred (``E + 2N + 32 + D``) to the edge at which the last of
-the crossing's ranked segments is sampled at ``seg_*``. It is 36 cycles at
+the crossing's ranked segments is sampled at ``seg_*``. It is 38 cycles at
 every value of ``D``, against a limit of 40.
 
 6 Configuration ring

@@ -51,10 +51,11 @@ records whether the two can share a candidate. At the window close only
 these bits, the window flags and the chosen anchor's offsets are
 evaluated.
 
-A buffered hit keeps the number of crossings by which it is ahead of the
-next window (0 to 20) rather than its crossing number. The value is
-decremented at each window close, so the window test is a comparison with
-15 and no modulo arithmetic is needed per entry.
+A buffered hit keeps a 6-bit tag of its crossing, taken from a local
+crossing count, rather than the 12-bit crossing number. Window membership,
+the late test and the choice of the earliest hit then need only short
+comparisons, and the window flags of every entry are registered one cycle
+before each close.
 
 2.2 Top level
 -------------
@@ -79,7 +80,7 @@ only, so the window timing seen by a station does not depend on the top.
 3 Pipeline and latency
 ======================
 
-The latency of 36 cycles is split as below. It counts from the edge at
+The latency of 38 cycles is split as below. It counts from the edge at
 which the last hit of a crossing's window can be transferred to the edge at
 which the last of that crossing's ranked segments is sampled at the
 outputs.
@@ -88,13 +89,13 @@ outputs.
 Step                                                   Cycles
 =====================================================  ======
 Hit port register, decode, buffer write                3
-Window close, candidate build, dispatch                5
+Window close, candidate build, dispatch                7
 Template sweep and compare register                    17
 Winner and fit                                         4
 Partition output register, second segment              2
 Top input register, mirror filter, ranking             4
 Output register, second output cycle                   1
-Total                                                  36
+Total                                                  38
 =====================================================  ======
 
 At eight slots and one candidate per crossing every slot is busy all the

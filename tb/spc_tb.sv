@@ -70,6 +70,8 @@ module spc_tb;
   logic [7:0] ring_in_data_next  = '0;
   logic       rst_n_next         = 1;
   logic       ring_rst_n_next    = 1;
+  logic       test_mode_next     = 0;
+  logic       test_mode          = 0;
   event       pins_changed;
 
   always @(pins_changed) begin
@@ -77,6 +79,7 @@ module spc_tb;
     ring_in_data  = ring_in_data_next;
     rst_n         = rst_n_next;
     ring_rst_n    = ring_rst_n_next;
+    test_mode     = test_mode_next;
   end
 
   logic              ring_out_frame;
@@ -107,7 +110,7 @@ module spc_tb;
     .ring_in_data   (ring_in_data),
     .ring_out_frame (ring_out_frame),
     .ring_out_data  (ring_out_data),
-    .test_mode      (1'b0),
+    .test_mode      (test_mode),
     .scan_en        (1'b0),
     .scan_in        (20'd0),
     .scan_out       (scan_out)
@@ -158,6 +161,12 @@ module spc_tb;
 
   spc_station_model station[4];
   spc_sram_model    sram;
+
+  // Edges from the window close (W_N) to the best segment at the station and
+  // to ranks 1 and 2 at the top, and the latency from the last hit
+  localparam int STATION_SEGMENT = 29;
+  localparam int RANKED_SEGMENT  = STATION_SEGMENT + 5;
+  localparam int LATENCY         = RANKED_SEGMENT + 4;
 
   // clk-domain copies as the design should hold them
   int     link_delay  = 8;
@@ -232,7 +241,7 @@ module spc_tb;
   // Template sets that a crossing's sweep may have seen
   function automatic void sets_for(longint close_edge, ref int options[$]);
     options.delete();
-    if (set_change.start_edge < 0 || close_edge + 30 < set_change.start_edge) begin
+    if (set_change.start_edge < 0 || close_edge + STATION_SEGMENT + 3 < set_change.start_edge) begin
       options.push_back(set_change.start_edge < 0 ? active_set : set_change.old_set);
       return;
     end
@@ -453,11 +462,11 @@ module spc_tb;
     end
 
     // Segment outputs
-    if (showing_valid && next_edge == showing.close_edge + 33) begin
+    if (showing_valid && next_edge == showing.close_edge + RANKED_SEGMENT + 1) begin
       check_ranks(2);
       finish_crossing();
       showing_valid = 0;
-    end else if (closed.size() > 0 && next_edge == closed[0].close_edge + 32) begin
+    end else if (closed.size() > 0 && next_edge == closed[0].close_edge + RANKED_SEGMENT) begin
       showing       = closed.pop_front();
       showing_valid = 1;
       build_choices(showing);
@@ -706,6 +715,70 @@ module spc_tb;
       value = data[15:0];
     endtask
 
+    // Two COUNTER frames back to back. The ring clock is raised to 400 MHz for this step so that
+    // the second frame arrives before the handshake of the first can return.
+    task automatic refused_while_busy(int node, int first_number, int second_number);
+      logic [7:0]  first_frame[7];
+      logic [7:0]  second_frame[7];
+      logic [31:0] status;
+      logic [31:0] value;
+      longint      start;
+      real         saved   = ring_period;
+      int          address = (node == 0) ? 8 : 3;
+      int          last    = (node == 0) ? 4 : 8;
+
+      ring_period = 2.5;
+      repeat (20) @(negedge ring_clk);
+      make_frame(node, address, 2, first_number, first_frame);
+      make_frame(node, address, 2, second_number, second_frame);
+      ring_returns.delete();
+      ring_send(first_frame, start);
+      ring_send(second_frame, start);
+      repeat (40) @(negedge ring_clk);
+      if (ring_returns.size() != 2)
+        fail($sformatf("%0d of two command frames to node %0d returned", ring_returns.size(), node));
+      else begin
+        if (!ring_returns[0].b[2][7] || ring_returns[0].b[2][6])
+          fail($sformatf("first command frame to node %0d not taken", node));
+        if (ring_returns[1].b[2][7] || !ring_returns[1].b[2][6])
+          fail($sformatf("command frame to busy node %0d returned command %h", node, ring_returns[1].b[2]));
+      end
+      ring_period = saved;
+      repeat (4) @(negedge ring_clk);
+
+      wait_not_busy(node, status);
+      if (status[1] != (first_number > last))
+        fail($sformatf("node %0d STATUS.error is %0d after counter %0d and a refused frame for %0d",
+                       node, status[1], first_number, second_number));
+      if (first_number <= last) begin
+        longint expected = (node == 0) ? top_counter[first_number] : station[node-1].counter[first_number];
+        reg_read(node, (node == 0) ? 6 : 4, value);
+        if (value[15:0] != expected)
+          fail($sformatf("node %0d RDATA is %h after counter %0d and a refused frame", node, value,
+                         first_number));
+      end
+    endtask
+
+    // A CONFIG or CONTROL write and its copy leave STATUS.error and RDATA alone
+    task automatic keeps_result(int node);
+      logic [31:0] status;
+      logic [31:0] result;
+      logic [31:0] value;
+      int          rdata = (node == 0) ? 6 : 4;
+
+      reg_read(node, 2, status);
+      reg_read(node, rdata, result);
+      reg_read(node, 1, value);
+      reg_write(node, 1, value);
+      repeat (20) @(negedge ring_clk);
+      reg_read(node, 2, value);
+      if (value[1] != status[1])
+        fail($sformatf("node %0d STATUS.error changed from %0d by a configuration write", node, status[1]));
+      reg_read(node, rdata, value);
+      if (value != result)
+        fail($sformatf("node %0d RDATA changed from %h to %h by a configuration write", node, result, value));
+    endtask
+
     // Timing tasks take no string or queue by value. The compiled coroutine frees such
     // arguments twice at -O1, which aborts the run.
     task automatic expect_counter(int node, int number, longint expected);
@@ -822,6 +895,47 @@ module spc_tb;
           quality = 0;
         tpl[t] = spc_rules::make_template(offset, bin, care, lat, $urandom_range(15), quality);
       end
+    endfunction
+
+    // Drift bins of the near-miss candidates. Both these and their complement hold a bin below 2,
+    // so with require4 set only the window of the track's own crossing has all four layers.
+    int near_bins[4] = '{1, 30, 22, 11};
+
+    // Rows 0 to 9 hold, at every template position, one template for each pair of cared bits
+    // (layer L bit b, layer L + 2 bit b). Each misses the near_bins candidate in the first bit
+    // alone and its complement in the second alone, so no template of these rows ever votes.
+    // Row 10 holds the votes that are seen: both exact candidates, a match-all mirror and a
+    // second bin for the complement only.
+    function automatic void near_miss_set(output logic [63:0] tpl[64]);
+      int zero[4]       = '{0, 0, 0, 0};
+      int full[4]       = '{31, 31, 31, 31};
+      int complement[4];
+
+      foreach (complement[layer])
+        complement[layer] = 31 - near_bins[layer];
+
+      for (int row = 0; row < 10; row++)
+        for (int k = 0; k < 4; k++) begin
+          int bin[4]  = near_bins;
+          int care[4] = zero;
+          int layer   = row / 5;
+          int bit_pos = row % 5;
+          care[layer]     = 1 << bit_pos;
+          care[layer + 2] = 1 << bit_pos;
+          bin[layer]     ^= 1 << bit_pos;
+          tpl[4 * row + k] = spc_rules::make_template(zero, bin, care, 0, 5, 15);
+        end
+
+      tpl[40] = spc_rules::make_template(zero, near_bins, full, 4'b0011, 5, 6);
+      tpl[41] = spc_rules::make_template(zero, complement, full, 4'b0011, 5, 6);
+      tpl[42] = spc_rules::make_template(zero, zero, zero, 4'b1100, 9, 4);
+      tpl[43] = spc_rules::make_template(zero, complement, full, 4'b1000, 11, 4);
+
+      // Other offsets, and empty templates that would match everything
+      for (int t = 44; t < 56; t++)
+        tpl[t] = spc_rules::make_template(pattern[1 + t % 7], zero, zero, t % 16, t % 16, 1 + t % 15);
+      for (int t = 56; t < 64; t++)
+        tpl[t] = spc_rules::make_template(zero, zero, zero, t % 16, t % 16, 0);
     endfunction
 
     // ========================================================================
@@ -1010,8 +1124,8 @@ module spc_tb;
           else
             checked++;
         end
-      if (worst_latency != 36)
-        fail($sformatf("latency %0d cycles, the manual gives 36", worst_latency));
+      if (worst_latency != LATENCY)
+        fail($sformatf("latency %0d cycles, the manual gives %0d", worst_latency, LATENCY));
       note($sformatf("%0d last-cycle hits placed", checked));
     endtask
 
@@ -1076,6 +1190,29 @@ module spc_tb;
         expect_station_counters(s, counter_mask('{CNT_ACCEPTED, CNT_CANDIDATES, CNT_SEGMENTS}));
       if (ranked_total < 24)
         fail($sformatf("only %0d segments in the bin run", ranked_total));
+
+      // Near-miss templates and mirror pairs. Candidates of the bins in near_bins and of their
+      // complement visit every slot, and each station runs its own second-segment setting.
+      near_miss_set(tpl);
+      load_set(9, tpl);
+      select_set(9);
+      set_config(0, 8'h07);
+      set_config(1, 8'h57);
+      set_config(2, 8'h07);
+      set_config(3, 8'h03);
+      crossing = current_crossing() + 4;
+      for (int round = 0; round < 16; round++, crossing += 20)
+        for (int s = 0; s < 4; s++)
+          for (int layer = 0; layer < 4; layer++) begin
+            int bin = (round < 8) ? near_bins[layer] : 31 - near_bins[layer];
+            queue_track_hit(s, layer, 20 + 10 * s + round, crossing, 16 * bin + $urandom_range(15));
+          end
+      wait_drained();
+      for (int s = 0; s < 4; s++)
+        expect_station_counters(s, counter_mask('{CNT_ACCEPTED, CNT_CANDIDATES, CNT_SEGMENTS}));
+      expect_top_counters(counter_mask('{TOP_SEGMENTS, TOP_MIRROR, TOP_OVERFLOW}));
+      if (top_counter[TOP_MIRROR] < 16)
+        fail($sformatf("only %0d mirrors in the bin run", top_counter[TOP_MIRROR]));
     endtask
 
     // ------------------------------------------------------------------- burst
@@ -1084,21 +1221,28 @@ module spc_tb;
       standard_start();
       first = current_crossing() + 4;
 
-      // Station 0 gets two on-time hits in every crossing
-      for (int crossing = first; crossing < first + 250; crossing++) begin
-        int center = 20 + (crossing / 16) % 60;
-        for (int half = 0; half < 2; half++) begin
-          int layer = (2 * crossing + half) % 4;
-          queue_hit(0, arrival(crossing, 16 * half),
-                    spc_rules::hit_word(layer, center + $urandom_range(3), crossing % ORBIT, 16 * half + $urandom_range(15)));
+      // Every station gets two on-time hits in every crossing. Stations 1 to 3 take random layers
+      // and split their hits between two groups of cells twelve apart, so that stored pairs are
+      // both near and far and upper layers often arrive first.
+      for (int crossing = first; crossing < first + 250; crossing++)
+        for (int s = 0; s < 4; s++) begin
+          int center = 20 + (crossing / 16 + 13 * s) % 60;
+          for (int half = 0; half < 2; half++) begin
+            int layer       = (s == 0) ? (2 * crossing + half) % 4 : $urandom_range(3);
+            int cell_number = center + $urandom_range(3) + ((s > 0 && $urandom_range(1)) ? 12 : 0);
+            queue_hit(s, arrival(crossing, 16 * half),
+                      spc_rules::hit_word(layer, cell_number, crossing % ORBIT, 16 * half + $urandom_range(15)));
+          end
         end
-      end
-      traffic(first, 250, 4'b1110);
       wait_drained();
-      if (stalls[0] != 0)
-        fail($sformatf("hit0_ready low for %0d cycles in the burst", stalls[0]));
-      note($sformatf("station 0 took %0d hits", transfers[0]));
-      expect_station_counters(0, counter_mask('{CNT_ACCEPTED, CNT_LATE, CNT_CANDIDATES, CNT_SEGMENTS}));
+      for (int s = 0; s < 4; s++) begin
+        if (stalls[s] != 0)
+          fail($sformatf("hit%0d_ready low for %0d cycles in the burst", s, stalls[s]));
+        note($sformatf("station %0d took %0d hits", s, transfers[s]));
+        expect_station_counters(s, counter_mask('{CNT_ACCEPTED, CNT_LATE, CNT_CANDIDATES, CNT_LOST,
+                                                  CNT_SEGMENTS}));
+      end
+      expect_top_counters(counter_mask('{TOP_SEGMENTS, TOP_MIRROR, TOP_OVERFLOW}));
     endtask
 
     // ------------------------------------------------------------------ secded
@@ -1263,37 +1407,14 @@ module spc_tb;
       if (status[1])
         fail("STATUS.error not cleared by a counter read");
 
-      // Command frame while busy. The ring clock is raised to 400 MHz for this step so that the
-      // second frame arrives before the handshake of the first can return.
-      begin
-        logic [7:0] first_frame[7];
-        logic [7:0] second_frame[7];
-        longint     start;
-        real        saved = ring_period;
-        ring_period = 2.5;
-        repeat (20) @(negedge ring_clk);
-        make_frame(1, 3, 2, CNT_ACCEPTED, first_frame);
-        make_frame(1, 3, 2, 14, second_frame);
-        ring_returns.delete();
-        ring_send(first_frame, start);
-        ring_send(second_frame, start);
-        repeat (40) @(negedge ring_clk);
-        if (ring_returns.size() != 2)
-          fail($sformatf("%0d of two command frames returned", ring_returns.size()));
-        else begin
-          if (!ring_returns[0].b[2][7] || ring_returns[0].b[2][6])
-            fail("first command frame not taken");
-          if (ring_returns[1].b[2][7] || !ring_returns[1].b[2][6])
-            fail($sformatf("command frame while busy returned command %h", ring_returns[1].b[2]));
-        end
-        ring_period = saved;
-        repeat (4) @(negedge ring_clk);
-        wait_not_busy(1, status);
-        if (status[1])
-          fail("refused command frame had an effect on STATUS.error");
-        reg_read(1, 4, value);
-        if (value != 0)
-          fail($sformatf("RDATA after the refused frame is %h", value));
+      // Command frames while busy at every node, the first with a used counter number and then
+      // with an unused one, so that a refused frame that took effect shows in STATUS.error
+      for (int node = 0; node < 5; node++) begin
+        int used   = (node == 0) ? TOP_REFUSED : CNT_ACCEPTED;
+        int unused = (node == 0) ? 13 : 14;
+        refused_while_busy(node, used, unused);
+        refused_while_busy(node, unused, used);
+        keeps_result(node);
       end
     endtask
 
@@ -1354,6 +1475,29 @@ module spc_tb;
         expect_station_counters(s, counter_mask('{CNT_ACCEPTED, CNT_CANDIDATES, CNT_SEGMENTS,
                                                   CNT_DISCARDED}));
       expect_top_counters(counter_mask('{TOP_SEGMENTS}));
+
+      // Test mode, with scan_en held low. Every reset synchronizer passes rst_n straight
+      // through, so hit_ready falls with the pin and the empty buffers take hits from the
+      // first edge after the release.
+      wait_edges(10);
+      test_mode_next = 1; -> pins_changed;
+      wait_edges(10);
+      #3.1;
+      rst_n_next = 0; -> pins_changed;
+      #1.0;
+      if (hit_ready !== 4'b0000)
+        fail($sformatf("hit_ready is %b just after rst_n in test mode", hit_ready));
+      #(400);
+      @(posedge clk);
+      #2.0;
+      rst_n_next = 1; -> pins_changed;
+      @(negedge clk);
+      @(negedge clk);
+      if (hit_ready !== 4'b1111)
+        fail($sformatf("hit_ready is %b after the first edge out of rst_n in test mode", hit_ready));
+      wait_edges(10);
+      test_mode_next = 0; -> pins_changed;
+      wait_edges(10);
     endtask
 
     // -------------------------------------------------------------- reset_ring

@@ -13,7 +13,7 @@ module spc_candidate_builder (
   input  logic          close,
   input  logic          close_successor,
   input  logic [11:0]   window_bx,
-  input  logic [5:0]    window_tag,
+  input  logic [3:0]    window_tag,
 
   input  logic [39:0]   entry_in_window,
   input  logic [79:0]   entry_layer,
@@ -47,22 +47,17 @@ module spc_candidate_builder (
     end
   end
 
-  // Order of the crossing within the window: the window spans at most two
-  // 16-crossing quarters of the tag range, so one bit places the quarter.
-  function automatic logic [4:0] time_key(input logic [5:0] entry, input logic [1:0] quarter);
-    return {entry[5:4] != quarter, entry[3:0]};
-  endfunction
+  // Every stage register holds for two cycles because closes are at least
+  // two cycles apart, so a stage also reads the registers of the stage
+  // before the previous one instead of copying them.
 
   // ==========================================================================
-  // Stage 1: layer count per anchor, best count and anchor layer
+  // Stage 1: layer count per anchor
   // ==========================================================================
 
   logic [ENTRIES-1:0] in_layer [1:3];
   logic [ENTRIES-1:0] count_four;
   logic [ENTRIES-1:0] count_three;
-  logic [ENTRIES-1:0] group_four;
-  logic [ENTRIES-1:0] group_zero;
-  logic [ENTRIES-1:0] group_one;
 
   always_comb begin
     for (int L = 1; L <= 3; L++) begin
@@ -90,49 +85,17 @@ module spc_candidate_builder (
     end
   end
 
-  logic [ENTRIES-1:0] qualified;
-  logic               any_four;
-  logic               any_zero;
-  logic [ENTRIES-1:0] first_active;
-  logic               first_layer;
-
-  assign qualified  = entry_in_window & (cfg_require4 ? count_four : (count_three | count_four));
-  assign group_four = qualified & count_four;
-  assign group_zero = qualified & ~count_four & layer_is[0];
-  assign group_one  = qualified & layer_is[1];
-  assign any_four   = |group_four;
-  assign any_zero   = |group_zero;
-
-  assign first_active = any_four ? group_four : (any_zero ? group_zero : group_one);
-  assign first_layer  = !any_four && !any_zero;
-
-  // Lowest anchor cell, one bit per step, the two top bits here
-  logic [ENTRIES-1:0] top_active [3];
-  logic [6:5]         top_cell;
-
-  always_comb begin
-    top_active[0] = first_active;
-    for (int step = 0; step < 2; step++) begin
-      logic [ENTRIES-1:0] zero_bit;
-      for (int j = 0; j < ENTRIES; j++) begin
-        zero_bit[j] = top_active[step][j] && !hit_cell[j][6-step];
-      end
-      top_cell[6-step]   = !(|zero_bit);
-      top_active[step+1] = (|zero_bit) ? zero_bit : top_active[step];
-    end
-  end
-
-  logic               stage_1_valid;
-  logic [ENTRIES-1:0] stage_1_active;
-  logic [6:5]         stage_1_cell;
-  logic               stage_1_layer;
-  logic [ENTRIES-1:0] stage_1_window;
-  logic [11:0]        stage_1_bx;
-  logic [5:0]         stage_1_tag;
-  logic               build;
-  logic               stage_1_clk;
+  logic build;
 
   assign build = close && close_successor;
+
+  logic               stage_1_valid;
+  logic [ENTRIES-1:0] stage_1_qualified;
+  logic [ENTRIES-1:0] stage_1_four;
+  logic [ENTRIES-1:0] stage_1_window;
+  logic [11:0]        stage_1_bx;
+  logic [3:0]         stage_1_tag;
+  logic               stage_1_clk;
 
   spc_clock_gate u_stage_1_gate (
     .clk         (clk),
@@ -145,54 +108,80 @@ module spc_candidate_builder (
     if (!rst_n) begin
       stage_1_valid <= 1'b0;
     end else begin
-      stage_1_valid <= build && (|qualified);
+      stage_1_valid <= build;
     end
   end
 
   always_ff @(posedge stage_1_clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_1_active <= '0;
-      stage_1_cell   <= 2'd0;
-      stage_1_layer  <= 1'b0;
-      stage_1_window <= '0;
-      stage_1_bx     <= 12'd0;
-      stage_1_tag    <= 6'd0;
+      stage_1_qualified <= '0;
+      stage_1_four      <= '0;
+      stage_1_window    <= '0;
+      stage_1_bx        <= 12'd0;
+      stage_1_tag       <= 4'd0;
     end else begin
-      stage_1_active <= top_active[2];
-      stage_1_cell   <= top_cell;
-      stage_1_layer  <= first_layer;
-      stage_1_window <= entry_in_window;
-      stage_1_bx     <= window_bx;
-      stage_1_tag    <= window_tag;
+      stage_1_qualified <= entry_in_window & (cfg_require4 ? count_four : (count_three | count_four));
+      stage_1_four      <= count_four;
+      stage_1_window    <= entry_in_window;
+      stage_1_bx        <= window_bx;
+      stage_1_tag       <= window_tag;
     end
   end
 
   // ==========================================================================
-  // Stage 2: lowest anchor cell, remaining bits
+  // Stage 2: anchor group, lowest anchor cell upper bits
   // ==========================================================================
 
-  logic [ENTRIES-1:0] cell_active [6];
-  logic [6:0]         lowest_cell;
+  logic [ENTRIES-1:0] group_four;
+  logic [ENTRIES-1:0] group_zero;
+  logic [ENTRIES-1:0] group_one;
+  logic               any_four;
+  logic               any_zero;
+  logic               anchor_layer;
+  logic [ENTRIES-1:0] group_active;
+
+  assign group_four   = stage_1_qualified & stage_1_four;
+  assign group_zero   = stage_1_qualified & ~stage_1_four & layer_is[0];
+  assign group_one    = stage_1_qualified & layer_is[1];
+  assign any_four     = |group_four;
+  assign any_zero     = |group_zero;
+  assign anchor_layer = !any_four && !any_zero;
+  assign group_active = any_four ? group_four : (any_zero ? group_zero : group_one);
+
+  // Cells run to 95, so the upper bits take six values
+  logic [5:0]         high_any;
+  logic [5:0]         high_first;
+  logic [ENTRIES-1:0] high_active;
+  logic [2:0]         high_cell;
 
   always_comb begin
-    cell_active[0]   = stage_1_active;
-    lowest_cell[6:5] = stage_1_cell;
-    for (int step = 0; step < 5; step++) begin
-      logic [ENTRIES-1:0] zero_bit;
+    for (int v = 0; v < 6; v++) begin
+      logic [ENTRIES-1:0] match;
       for (int j = 0; j < ENTRIES; j++) begin
-        zero_bit[j] = cell_active[step][j] && !hit_cell[j][4-step];
+        match[j] = group_active[j] && (hit_cell[j][6:4] == 3'(v));
       end
-      lowest_cell[4-step] = !(|zero_bit);
-      cell_active[step+1] = (|zero_bit) ? zero_bit : cell_active[step];
+      high_any[v] = |match;
+    end
+    for (int v = 0; v < 6; v++) begin
+      high_first[v] = high_any[v] && !(|(high_any & ((6'd1 << v) - 6'd1)));
+    end
+    high_cell = 3'd0;
+    for (int v = 0; v < 6; v++) begin
+      high_cell |= high_first[v] ? 3'(v) : 3'd0;
+    end
+    for (int j = 0; j < ENTRIES; j++) begin
+      high_active[j] = 1'b0;
+      for (int v = 0; v < 6; v++) begin
+        high_active[j] |= group_active[j] && high_first[v] && (hit_cell[j][6:4] == 3'(v));
+      end
     end
   end
 
   logic               stage_2_valid;
   logic [ENTRIES-1:0] stage_2_active;
-  logic [6:0]         stage_2_cell;
+  logic [2:0]         stage_2_high;
   logic               stage_2_layer;
-  logic [11:0]        stage_2_bx;
-  logic [5:0]         stage_2_tag;
+  logic [ENTRIES-1:0] stage_2_upper;
   logic               stage_2_clk;
 
   spc_clock_gate u_stage_2_gate (
@@ -206,106 +195,61 @@ module spc_candidate_builder (
     if (!rst_n) begin
       stage_2_valid <= 1'b0;
     end else begin
-      stage_2_valid <= stage_1_valid;
+      stage_2_valid <= stage_1_valid && (|stage_1_qualified);
     end
   end
 
   always_ff @(posedge stage_2_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_2_active <= '0;
-      stage_2_cell   <= 7'd0;
+      stage_2_high   <= 3'd0;
       stage_2_layer  <= 1'b0;
-      stage_2_bx     <= 12'd0;
-      stage_2_tag    <= 6'd0;
+      stage_2_upper  <= '0;
     end else begin
-      stage_2_active <= cell_active[5];
-      stage_2_cell   <= lowest_cell;
-      stage_2_layer  <= stage_1_layer;
-      stage_2_bx     <= stage_1_bx;
-      stage_2_tag    <= stage_1_tag;
+      stage_2_active <= high_active;
+      stage_2_high   <= high_cell;
+      stage_2_layer  <= anchor_layer;
+      for (int j = 0; j < ENTRIES; j++) begin
+        stage_2_upper[j] <= stage_1_window[j] && (hit_layer[j] > {1'b0, anchor_layer});
+      end
     end
   end
 
   // ==========================================================================
-  // Stage 3: nearest cell per upper layer, earliest anchor hit
+  // Stage 3: lowest anchor cell, lower four bits
   // ==========================================================================
 
-  // Stage 1 and stage 2 registers are also read one stage later. Closes are
-  // at least two cycles apart, so neither has been reloaded by then.
-
-  // Rank of a cell offset: 0, -1, +1, -2, +2, -3, +3, -4
-  logic [ENTRIES-1:0] upper_candidate;
-  logic [2:0]         rank [ENTRIES];
+  logic [15:0]        low_any;
+  logic [15:0]        low_first;
+  logic [ENTRIES-1:0] low_active;
+  logic [3:0]         low_cell;
 
   always_comb begin
+    for (int v = 0; v < 16; v++) begin
+      logic [ENTRIES-1:0] match;
+      for (int j = 0; j < ENTRIES; j++) begin
+        match[j] = stage_2_active[j] && (hit_cell[j][3:0] == 4'(v));
+      end
+      low_any[v] = |match;
+    end
+    for (int v = 0; v < 16; v++) begin
+      low_first[v] = low_any[v] && !(|(low_any & ((16'd1 << v) - 16'd1)));
+    end
+    low_cell = 4'd0;
+    for (int v = 0; v < 16; v++) begin
+      low_cell |= low_first[v] ? 4'(v) : 4'd0;
+    end
     for (int j = 0; j < ENTRIES; j++) begin
-      logic signed [7:0] offset;
-      offset = signed'({1'b0, hit_cell[j]}) - signed'({1'b0, stage_2_cell});
-      rank[j] = offset[7] ? 3'(-(offset <<< 1) - 8'sd1) : 3'(offset <<< 1);
-      upper_candidate[j] = stage_1_window[j]
-                        && (offset >= -8'sd4) && (offset <= 8'sd3)
-                        && (hit_layer[j] > {1'b0, stage_2_layer});
-    end
-  end
-
-  logic [ENTRIES-1:0] rank_active [4];
-  logic [2:0]         best_rank [1:3];
-  logic [3:1]         upper_present;
-
-  always_comb begin
-    for (int L = 1; L <= 3; L++) begin
-      upper_present[L] = |(upper_candidate & layer_is[L]);
-    end
-    rank_active[0] = upper_candidate;
-    for (int step = 0; step < 3; step++) begin
-      logic [3:1] any_zero_bit;
-      any_zero_bit = 3'd0;
-      for (int j = 0; j < ENTRIES; j++) begin
-        if (rank_active[step][j] && !rank[j][2-step] && (hit_layer[j] != 2'd0)) begin
-          any_zero_bit[hit_layer[j]] = 1'b1;
-        end
-      end
-      for (int L = 1; L <= 3; L++) begin
-        best_rank[L][2-step] = !any_zero_bit[L];
-      end
-      for (int j = 0; j < ENTRIES; j++) begin
-        rank_active[step+1][j] = rank_active[step][j]
-                              && !(rank[j][2-step] && (hit_layer[j] != 2'd0) && any_zero_bit[hit_layer[j]]);
-      end
-    end
-  end
-
-  // The anchor cell may hold hits of several crossings, never two of one
-  logic [ENTRIES-1:0] anchor_active [6];
-  logic [3:0]         anchor_crossing;
-
-  always_comb begin
-    anchor_active[0] = stage_2_active;
-    for (int step = 0; step < 5; step++) begin
-      logic any_zero_bit;
-      any_zero_bit = 1'b0;
-      for (int j = 0; j < ENTRIES; j++) begin
-        logic [4:0] key;
-        key = time_key(hit_tag[j], stage_2_tag[5:4]);
-        any_zero_bit |= anchor_active[step][j] && !key[4-step];
-      end
-      if (step > 0) begin
-        anchor_crossing[4-step] = !any_zero_bit;
-      end
-      for (int j = 0; j < ENTRIES; j++) begin
-        logic [4:0] key;
-        key = time_key(hit_tag[j], stage_2_tag[5:4]);
-        anchor_active[step+1][j] = anchor_active[step][j] && !(key[4-step] && any_zero_bit);
-      end
+      low_active[j] = stage_2_active[j] && low_first[hit_cell[j][3:0]];
     end
   end
 
   logic               stage_3_valid;
-  logic [ENTRIES-1:0] stage_3_pick;
   logic [ENTRIES-1:0] stage_3_anchor;
-  logic [3:0]         stage_3_present;
-  logic [8:0]         stage_3_rank;
-  logic [3:0]         stage_3_crossing;
+  logic [6:0]         stage_3_cell;
+  logic               stage_3_layer;
+  logic [11:0]        stage_3_bx;
+  logic [3:0]         stage_3_tag;
   logic               stage_3_clk;
 
   spc_clock_gate u_stage_3_gate (
@@ -325,81 +269,264 @@ module spc_candidate_builder (
 
   always_ff @(posedge stage_3_clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_3_pick     <= '0;
-      stage_3_anchor   <= '0;
-      stage_3_present  <= 4'd0;
-      stage_3_rank     <= 9'd0;
-      stage_3_crossing <= 4'd0;
+      stage_3_anchor <= '0;
+      stage_3_cell   <= 7'd0;
+      stage_3_layer  <= 1'b0;
+      stage_3_bx     <= 12'd0;
+      stage_3_tag    <= 4'd0;
     end else begin
-      stage_3_pick     <= rank_active[3];
-      stage_3_anchor   <= anchor_active[5];
-      stage_3_present  <= {upper_present[3], upper_present[2],
-                           upper_present[1] || stage_2_layer, !stage_2_layer};
-      stage_3_rank     <= {best_rank[3], best_rank[2], best_rank[1]};
-      stage_3_crossing <= anchor_crossing;
+      stage_3_anchor <= low_active;
+      stage_3_cell   <= {stage_2_high, low_cell};
+      stage_3_layer  <= stage_2_layer;
+      stage_3_bx     <= stage_1_bx;
+      stage_3_tag    <= stage_1_tag;
     end
   end
 
   // ==========================================================================
-  // Stage 4: earliest hit per upper layer and candidate fields
+  // Stage 4: cell offsets of the upper layers, entry capture
   // ==========================================================================
 
-  // The key bits found on the way give each layer's crossing
-  logic [ENTRIES-1:0] pick_active [6];
-  logic [3:0]         pick_crossing [4];
+  // Rank of a cell offset: 0, -1, +1, -2, +2, -3, +3, -4
+  logic [ENTRIES-1:0] upper_near;
+  logic [2:0]         rank [ENTRIES];
+
+  // The offset is taken from the lower four cell bits only, with the upper
+  // three bits compared for equal, one above or one below, which keeps the
+  // carry chain to five bits.
+  always_comb begin
+    for (int j = 0; j < ENTRIES; j++) begin
+      logic signed [4:0] low_offset;
+      logic              same_high;
+      logic              high_above;
+      logic              high_below;
+      low_offset = signed'({1'b0, hit_cell[j][3:0]}) - signed'({1'b0, stage_3_cell[3:0]});
+      same_high  = (hit_cell[j][6:4] == stage_3_cell[6:4]);
+      high_above = (hit_cell[j][6:4] == (stage_3_cell[6:4] + 3'd1));
+      high_below = ((hit_cell[j][6:4] + 3'd1) == stage_3_cell[6:4]);
+      rank[j] = low_offset[2] ? {~low_offset[1:0], 1'b1} : {low_offset[1:0], 1'b0};
+      upper_near[j] = stage_2_upper[j]
+                   && ((same_high && (low_offset >= -5'sd4) && (low_offset <= 5'sd3))
+                    || (high_above && (low_offset <= -5'sd13))
+                    || (high_below && (low_offset >= 5'sd12)));
+    end
+  end
+
+  logic [7:0] rank_any   [1:3];
+  logic [7:0] rank_first [1:3];
 
   always_comb begin
-    pick_active[0] = stage_3_pick;
-    for (int step = 0; step < 5; step++) begin
-      logic [3:0] any_zero_bit;
-      any_zero_bit = 4'd0;
-      for (int j = 0; j < ENTRIES; j++) begin
-        logic [4:0] key;
-        key = time_key(hit_tag[j], stage_2_tag[5:4]);
-        if (pick_active[step][j] && !key[4-step]) begin
-          any_zero_bit[hit_layer[j]] = 1'b1;
+    for (int L = 1; L <= 3; L++) begin
+      for (int r = 0; r < 8; r++) begin
+        logic [ENTRIES-1:0] match;
+        for (int j = 0; j < ENTRIES; j++) begin
+          match[j] = upper_near[j] && layer_is[L][j] && (rank[j] == 3'(r));
         end
+        rank_any[L][r] = |match;
       end
-      if (step > 0) begin
-        for (int L = 0; L < 4; L++) begin
-          pick_crossing[L][4-step] = !any_zero_bit[L];
-        end
-      end
-      for (int j = 0; j < ENTRIES; j++) begin
-        logic [4:0] key;
-        key = time_key(hit_tag[j], stage_2_tag[5:4]);
-        pick_active[step+1][j] = pick_active[step][j] && !(key[4-step] && any_zero_bit[hit_layer[j]]);
+      for (int r = 0; r < 8; r++) begin
+        rank_first[L][r] = rank_any[L][r] && !(|(rank_any[L] & ((8'd1 << r) - 8'd1)));
       end
     end
   end
+
+  logic               stage_4_valid;
+  logic [ENTRIES-1:0] stage_4_near;
+  logic [2:0]         stage_4_rank [ENTRIES];
+  logic [23:0]        stage_4_rank_first;
+  logic [6:0]         stage_4_cell;
+  logic               stage_4_layer;
+  logic [11:0]        stage_4_bx;
+  logic               stage_4_clk;
+
+  spc_clock_gate u_stage_4_gate (
+    .clk         (clk),
+    .enable      (stage_3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage_4_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_4_valid <= 1'b0;
+    end else begin
+      stage_4_valid <= stage_3_valid;
+    end
+  end
+
+  always_ff @(posedge stage_4_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_4_near       <= '0;
+      stage_4_rank_first <= 24'd0;
+      stage_4_cell       <= 7'd0;
+      stage_4_layer      <= 1'b0;
+      stage_4_bx         <= 12'd0;
+      for (int j = 0; j < ENTRIES; j++) begin
+        stage_4_rank[j] <= 3'd0;
+      end
+    end else begin
+      stage_4_near       <= upper_near;
+      stage_4_rank_first <= {rank_first[3], rank_first[2], rank_first[1]};
+      stage_4_cell       <= stage_3_cell;
+      stage_4_layer      <= stage_3_layer;
+      stage_4_bx         <= stage_3_bx;
+      for (int j = 0; j < ENTRIES; j++) begin
+        stage_4_rank[j] <= rank[j];
+      end
+    end
+  end
+
+  // The buffer may free and rewrite an entry from the fourth edge after the
+  // close on, so the fields the later stages need are captured here.
+  logic [1:0] held_layer    [ENTRIES];
+  logic [3:0] held_crossing [ENTRIES];
+  logic [4:0] held_fine     [ENTRIES];
+
+  always_ff @(posedge stage_4_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int j = 0; j < ENTRIES; j++) begin
+        held_layer[j]    <= 2'd0;
+        held_crossing[j] <= 4'd0;
+        held_fine[j]     <= 5'd0;
+      end
+    end else begin
+      for (int j = 0; j < ENTRIES; j++) begin
+        held_layer[j]    <= hit_layer[j];
+        held_crossing[j] <= hit_tag[j][3:0] - stage_3_tag;
+        held_fine[j]     <= hit_fine[j];
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Stage 5: nearest cell per upper layer, earliest crossing upper bits
+  // ==========================================================================
+
+  logic [ENTRIES-1:0] held_layer_is [4];
+  logic [ENTRIES-1:0] rank_is [8];
+  logic [2:0]         best_rank [1:3];
+  logic [ENTRIES-1:0] pick;
+
+  always_comb begin
+    for (int j = 0; j < ENTRIES; j++) begin
+      for (int L = 0; L < 4; L++) begin
+        held_layer_is[L][j] = (held_layer[j] == 2'(L));
+      end
+      for (int r = 0; r < 8; r++) begin
+        rank_is[r][j] = (stage_4_rank[j] == 3'(r));
+      end
+    end
+    for (int L = 1; L <= 3; L++) begin
+      best_rank[L] = 3'd0;
+      for (int r = 0; r < 8; r++) begin
+        best_rank[L] |= stage_4_rank_first[8*(L-1) + r] ? 3'(r) : 3'd0;
+      end
+    end
+    pick = '0;
+    for (int L = 1; L <= 3; L++) begin
+      for (int r = 0; r < 8; r++) begin
+        pick |= (stage_4_rank_first[8*(L-1) + r] ? held_layer_is[L] : '0) & rank_is[r];
+      end
+    end
+    pick &= stage_4_near;
+  end
+
+  // One layer's chosen hits share a cell and differ in crossing, so a
+  // search over the crossing bits leaves one hit per layer.
+  function automatic logic [ENTRIES+3:0] earliest_step(input logic [ENTRIES-1:0] active, input logic [1:0] bit_index);
+    logic [ENTRIES-1:0] one_bit;
+    logic [3:0]         any_zero_bit;
+    logic [ENTRIES-1:0] remaining;
+    for (int j = 0; j < ENTRIES; j++) begin
+      one_bit[j] = held_crossing[j][bit_index];
+    end
+    for (int L = 0; L < 4; L++) begin
+      any_zero_bit[L] = |(active & ~one_bit & held_layer_is[L]);
+    end
+    remaining = active;
+    for (int L = 0; L < 4; L++) begin
+      remaining &= ~(one_bit & held_layer_is[L] & {ENTRIES{any_zero_bit[L]}});
+    end
+    return {~any_zero_bit, remaining};
+  endfunction
+
+  logic [ENTRIES+3:0] step_3;
+  logic [ENTRIES+3:0] step_2;
+
+  assign step_3 = earliest_step(pick | stage_3_anchor, 2'd3);
+  assign step_2 = earliest_step(step_3[ENTRIES-1:0], 2'd2);
+
+  logic               stage_5_valid;
+  logic [ENTRIES-1:0] stage_5_active;
+  logic [7:0]         stage_5_crossing;
+  logic [3:0]         stage_5_present;
+  logic [8:0]         stage_5_rank;
+  logic               stage_5_clk;
+
+  spc_clock_gate u_stage_5_gate (
+    .clk         (clk),
+    .enable      (stage_4_valid),
+    .test_enable (scan_en),
+    .gated_clk   (stage_5_clk)
+  );
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_5_valid <= 1'b0;
+    end else begin
+      stage_5_valid <= stage_4_valid;
+    end
+  end
+
+  always_ff @(posedge stage_5_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      stage_5_active   <= '0;
+      stage_5_crossing <= 8'd0;
+      stage_5_present  <= 4'd0;
+      stage_5_rank     <= 9'd0;
+    end else begin
+      stage_5_active <= step_2[ENTRIES-1:0];
+      for (int L = 0; L < 4; L++) begin
+        stage_5_crossing[2*L +: 2] <= {step_3[ENTRIES+L], step_2[ENTRIES+L]};
+      end
+      stage_5_present <= {|stage_4_rank_first[23:16], |stage_4_rank_first[15:8], (|stage_4_rank_first[7:0]) || stage_4_layer,
+                          !stage_4_layer};
+      stage_5_rank    <= {best_rank[3], best_rank[2], best_rank[1]};
+    end
+  end
+
+  // ==========================================================================
+  // Stage 6: earliest crossing, lower two bits, and candidate fields
+  // ==========================================================================
+
+  logic [ENTRIES+3:0] step_1;
+  logic [ENTRIES+3:0] step_0;
+
+  assign step_1 = earliest_step(stage_5_active, 2'd1);
+  assign step_0 = earliest_step(step_1[ENTRIES-1:0], 2'd0);
 
   // Candidate layout: bx [70:59], anchor [58:52], present [51:48],
   // offset [47:36] (3 bits per layer), drift [35:0] (9 bits per layer)
-  logic [ENTRIES-1:0] chosen;
-  logic [70:0]        candidate_next;
-
-  assign chosen = pick_active[5] | stage_3_anchor;
+  logic [70:0] candidate_next;
 
   always_comb begin
     candidate_next = '0;
-    candidate_next[70:59] = stage_2_bx;
-    candidate_next[58:52] = stage_2_cell;
-    candidate_next[51:48] = stage_3_present;
+    candidate_next[70:59] = stage_4_bx;
+    candidate_next[58:52] = stage_4_cell;
+    candidate_next[51:48] = stage_5_present;
     for (int L = 0; L < 4; L++) begin
-      logic [3:0] crossing;
       logic [4:0] fine_time;
       logic [2:0] layer_rank;
-      crossing  = ((L == 0) || ((L == 1) && stage_2_layer)) ? stage_3_crossing : pick_crossing[L];
       fine_time = 5'd0;
       for (int j = 0; j < ENTRIES; j++) begin
-        if (chosen[j] && (hit_layer[j] == 2'(L))) begin
-          fine_time |= hit_fine[j];
+        if (step_0[j] && held_layer_is[L][j]) begin
+          fine_time |= held_fine[j];
         end
       end
-      layer_rank = (L == 0) ? 3'd0 : stage_3_rank[3*(L-1) +: 3];
-      if (stage_3_present[L]) begin
-        candidate_next[9*L +: 9] = {crossing - stage_2_tag[3:0], fine_time};
-        if ((L != 0) && ((L != 1) || !stage_2_layer)) begin
+      layer_rank = (L == 0) ? 3'd0 : stage_5_rank[3*(L-1) +: 3];
+      if (stage_5_present[L]) begin
+        candidate_next[9*L +: 9] = {stage_5_crossing[2*L +: 2], step_1[ENTRIES+L], step_0[ENTRIES+L], fine_time};
+        if ((L != 0) && ((L != 1) || !stage_4_layer)) begin
           candidate_next[36+3*L +: 3] = layer_rank[0] ? (3'd0 - 3'((layer_rank + 3'd1) >> 1))
                                                       : 3'(layer_rank >> 1);
         end
@@ -411,7 +538,7 @@ module spc_candidate_builder (
 
   spc_clock_gate u_output_gate (
     .clk         (clk),
-    .enable      (stage_3_valid),
+    .enable      (stage_5_valid),
     .test_enable (scan_en),
     .gated_clk   (output_clk)
   );
@@ -420,7 +547,7 @@ module spc_candidate_builder (
     if (!rst_n) begin
       candidate_valid <= 1'b0;
     end else begin
-      candidate_valid <= stage_3_valid;
+      candidate_valid <= stage_5_valid;
     end
   end
 

@@ -12,6 +12,7 @@ module spc_hit_buffer (
   input  logic          close_successor,
   input  logic [5:0]    window_tag,
 
+  input  logic          insert_write,
   input  logic          insert_store,
   input  logic [1:0]    insert_layer,
   input  logic [6:0]    insert_cell,
@@ -66,19 +67,19 @@ module spc_hit_buffer (
   logic [ENTRIES-1:0] allocate;
   logic [ENTRIES-1:0] write;
 
+  // First free entry, with a prefix OR of the free flags below each entry
   always_comb begin
-    logic found;
-    found    = 1'b0;
-    allocate = '0;
-    for (int k = 0; k < ENTRIES; k++) begin
-      if (!found && !valid[k]) begin
-        found       = 1'b1;
-        allocate[k] = 1'b1;
+    logic [ENTRIES-1:0] free_below;
+    free_below = {~valid[ENTRIES-2:0], 1'b0};
+    for (int span = 1; span < ENTRIES; span = 2 * span) begin
+      for (int k = ENTRIES - 1; k >= span; k--) begin
+        free_below[k] = free_below[k] | free_below[k-span];
       end
     end
+    allocate = ~valid & ~free_below;
   end
 
-  assign write = insert_store ? allocate : '0;
+  assign write = insert_write ? allocate : '0;
 
   always_comb begin
     free_count = 6'd0;
@@ -134,25 +135,48 @@ module spc_hit_buffer (
   // Window membership
   // ==========================================================================
 
+  // The window checks against the tag of the next close are registered a
+  // cycle ahead, so the close cycle starts from flops. A close is never
+  // followed by another in the next cycle, so the flags loaded during a close
+  // cycle, which still see the old tag, are never used.
+  function automatic logic [1:0] window_position(input logic [5:0] tag, input logic [5:0] next);
+    logic [5:0] distance;
+    distance = tag - next;
+    return {distance[5:4] == 2'b00, distance == 6'd0};
+  endfunction
+
+  logic [ENTRIES-1:0] in_range;
+  logic [ENTRIES-1:0] at_front;
+  logic [1:0]         insert_position;
+
+  assign insert_position = window_position(insert_match_tag, window_tag);
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_range <= '0;
+      at_front <= '0;
+    end else begin
+      for (int k = 0; k < ENTRIES; k++) begin
+        {in_range[k], at_front[k]} <= write[k] ? insert_position : window_position(hit_tag[k], window_tag);
+      end
+    end
+  end
+
+  logic [ENTRIES-1:0] live;
   logic [ENTRIES-1:0] expire;
+  logic [5:0]         live_count;
 
   always_comb begin
+    live       = valid & ~dying;
+    live_count = 6'd0;
     for (int k = 0; k < ENTRIES; k++) begin
-      logic [5:0] distance;
-      distance = hit_tag[k] - window_tag;
-      entry_in_window[k] = valid[k] && !dying[k] && !superseded[k]
-                        && (distance[5:4] == 2'b00);
-      expire[k] = close && close_successor && valid[k] && !dying[k]
-               && (distance == 6'd0);
+      live_count = live_count + 6'(live[k]);
     end
   end
 
-  always_comb begin
-    flush_count = 6'd0;
-    for (int k = 0; k < ENTRIES; k++) begin
-      flush_count = flush_count + 6'(flush && valid[k] && !dying[k]);
-    end
-  end
+  assign entry_in_window = live & ~superseded & in_range;
+  assign expire          = (close && close_successor) ? (live & at_front) : '0;
+  assign flush_count     = flush ? live_count : 6'd0;
 
   // ==========================================================================
   // Entry flags
@@ -182,7 +206,7 @@ module spc_hit_buffer (
     end else begin
       for (int k = 0; k < ENTRIES; k++) begin
         if (write[k]) begin
-          valid[k]      <= 1'b1;
+          valid[k]      <= insert_store;
           superseded[k] <= duplicate && !new_earlier;
           dying[k]      <= 1'b0;
         end else if (flush) begin
@@ -197,7 +221,7 @@ module spc_hit_buffer (
           if (expire[k]) begin
             dying[k] <= 1'b1;
           end
-          if (insert_store && same_crossing[k] && new_earlier) begin
+          if (insert_write && same_crossing[k] && new_earlier) begin
             superseded[k] <= 1'b1;
           end
         end

@@ -28,6 +28,7 @@ module spc_hit_input (
   output logic [5:0]  window_tag,
 
   // Buffer insertion
+  output logic        insert_write,
   output logic        insert_store,
   output logic [1:0]  insert_layer,
   output logic [6:0]  insert_cell,
@@ -46,15 +47,53 @@ module spc_hit_input (
 
   localparam logic [11:0] LAST_BX = 12'd3563;
 
-  // Crossings from next to bx, modulo 3564
-  function automatic logic [11:0] crossings_ahead(input logic [11:0] bx, input logic [11:0] next);
-    logic [12:0] difference;
-    difference = {1'b0, bx} - {1'b0, next};
-    return difference[12] ? (difference[11:0] + 12'd3564) : difference[11:0];
-  endfunction
-
   function automatic logic [11:0] successor(input logic [11:0] bx);
     return (bx == LAST_BX) ? 12'd0 : (bx + 12'd1);
+  endfunction
+
+  // Carry-select subtraction split at bit 6, so that the close-to-insert
+  // path holds two six-bit borrow chains side by side instead of one of 13
+  function automatic logic signed [12:0] difference(input logic [11:0] minuend, input logic [11:0] subtrahend);
+    logic [6:0] low;
+    logic [6:0] high;
+    logic [6:0] high_borrow;
+    low         = {1'b0, minuend[5:0]} - {1'b0, subtrahend[5:0]};
+    high        = {1'b0, minuend[11:6]} - {1'b0, subtrahend[11:6]};
+    high_borrow = {1'b0, minuend[11:6]} + ~{1'b0, subtrahend[11:6]};
+    return signed'({low[6] ? high_borrow : high, low[5:0]});
+  endfunction
+
+  // The checks below take distance = bx - base, where base is the crossing
+  // of the last close. Working from the closed crossing rather than its
+  // successor keeps the increment and the modulo correction off the path.
+  // A close in the next cycle moves the base by one (step).
+  function automatic logic between(input logic signed [12:0] distance, input logic signed [12:0] low, input logic signed [12:0] high);
+    return (distance >= low) && (distance <= high);
+  endfunction
+
+  function automatic logic stored(input logic signed [12:0] distance);
+    return between(distance, 1, 21) || between(distance, -3563, -3543);
+  endfunction
+
+  function automatic logic dropped_late(input logic signed [12:0] distance);
+    return (distance >= 13'sd1783) || between(distance, -1781, 0);
+  endfunction
+
+  function automatic logic step_stored(input logic signed [12:0] distance);
+    return between(distance, 2, 22) || between(distance, -3562, -3542);
+  endfunction
+
+  function automatic logic step_dropped_late(input logic signed [12:0] distance);
+    return (distance == 13'sd1) || (distance >= 13'sd1784) || between(distance, -1780, 0);
+  endfunction
+
+  // Local tag of bx from the tag of the base crossing. A stored hit lies
+  // behind its base only across the orbit wrap, which is when the base is
+  // in the upper half of the orbit and bx in the lower, and the wrap adds
+  // 3564, or 44 modulo 64. Tags of hits that are not stored are never used.
+  function automatic logic [5:0] local_tag(input logic [5:0] base_tag, input logic [5:0] bx, input logic [5:0] base,
+                                           input logic wrap);
+    return base_tag + (bx - base) + (wrap ? 6'd44 : 6'd0);
   endfunction
 
   // ==========================================================================
@@ -62,6 +101,7 @@ module spc_hit_input (
   // ==========================================================================
 
   logic [11:0] next_bx;
+  logic [11:0] last_bx;
   logic [5:0]  next_tag;
   logic        seen;
   logic        track_clk;
@@ -89,10 +129,12 @@ module spc_hit_input (
   always_ff @(posedge track_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_bx  <= 12'd0;
+      last_bx  <= 12'd0;
       next_tag <= 6'd0;
       seen     <= 1'b0;
     end else begin
       next_bx  <= successor(window_bx);
+      last_bx  <= window_bx;
       next_tag <= next_tag + 6'd1;
       seen     <= 1'b1;
     end
@@ -102,12 +144,12 @@ module spc_hit_input (
   assign window_tag      = next_tag;
 
   logic        flush_now;
-  logic [11:0] next_now;
-  logic [5:0]  tag_now;
+  logic [11:0] base_bx;
+  logic [5:0]  base_tag;
 
   assign flush_now = close && !close_successor;
-  assign next_now  = close ? successor(window_bx) : next_bx;
-  assign tag_now   = close ? (next_tag + 6'd1) : next_tag;
+  assign base_bx   = close ? window_bx : last_bx;
+  assign base_tag  = close ? next_tag : (next_tag - 6'd1);
 
   // ==========================================================================
   // Port register
@@ -211,13 +253,13 @@ module spc_hit_input (
 
   assign event_corrected = stage_a_valid && stage_a_single;
 
-  // Distance to the next window as known now. A successor close in the
-  // next cycle moves the window and the local tag together, so the tag
-  // computed here stays right and only the range checks shift by one.
-  logic [11:0] ahead;
-  logic        out_of_range_a;
+  // A successor close in the next cycle moves the window and the local tag
+  // together, so the tag computed here stays right and only the range
+  // checks shift by one crossing.
+  logic signed [12:0] distance_a;
+  logic               out_of_range_a;
 
-  assign ahead          = crossings_ahead(stage_a_hit[16:5], next_now);
+  assign distance_a     = difference(stage_a_hit[16:5], base_bx);
   assign out_of_range_a = (stage_a_hit[16:5] > LAST_BX) || (stage_a_hit[23:17] > 7'd95);
 
   // ==========================================================================
@@ -248,27 +290,28 @@ module spc_hit_input (
       stage_b_hit          <= stage_a_hit;
       stage_b_double       <= stage_a_double;
       stage_b_out_of_range <= out_of_range_a;
-      insert_match_tag     <= tag_now + ahead[5:0];
-      hold_store           <= (ahead <= 12'd20);
-      hold_late            <= (ahead >= 12'd1782);
-      step_store           <= (ahead >= 12'd1) && (ahead <= 12'd21);
-      step_late            <= (ahead == 12'd0) || (ahead >= 12'd1783);
+      insert_match_tag     <= local_tag(base_tag, stage_a_hit[10:5], base_bx[5:0],
+                                                base_bx[11] && !stage_a_hit[16]);
+      hold_store           <= stored(distance_a);
+      hold_late            <= dropped_late(distance_a);
+      step_store           <= step_stored(distance_a);
+      step_late            <= step_dropped_late(distance_a);
     end
   end
 
   // After a close that breaks the sequence the hit is measured afresh
-  logic [11:0] ahead_new;
-  logic        station_ready;
-  logic        store;
-  logic        late;
+  logic signed [12:0] distance_b;
+  logic               station_ready;
+  logic               store;
+  logic               late;
 
-  assign ahead_new     = crossings_ahead(stage_b_hit[16:5], next_now);
+  assign distance_b    = difference(stage_b_hit[16:5], window_bx);
   assign station_ready = cfg_ready && (seen || close) && cfg_enable;
 
   always_comb begin
     if (flush_now) begin
-      store = (ahead_new <= 12'd20);
-      late  = (ahead_new >= 12'd1782);
+      store = stored(distance_b);
+      late  = dropped_late(distance_b);
     end else if (close) begin
       store = step_store;
       late  = step_late;
@@ -286,11 +329,18 @@ module spc_hit_input (
                             && !stage_b_out_of_range && late;
   assign event_accepted      = insert_store;
 
+  // A hit in a flush cycle is written whatever its new distance, and the
+  // distance only decides the valid flag of the entry. This keeps the 13-bit
+  // subtraction out of the allocation and the pair bits.
+  assign insert_write = stage_b_valid && station_ready && !stage_b_double && !stage_b_out_of_range
+                     && (flush_now || (close ? step_store : hold_store));
   assign insert_store = stage_b_valid && station_ready && !stage_b_double
                      && !stage_b_out_of_range && store;
   assign insert_layer = stage_b_hit[25:24];
   assign insert_cell  = stage_b_hit[23:17];
   assign insert_fine  = stage_b_hit[4:0];
-  assign insert_tag   = flush_now ? (tag_now + ahead_new[5:0]) : insert_match_tag;
+  assign insert_tag   = flush_now ? local_tag(next_tag, stage_b_hit[10:5], window_bx[5:0],
+                                                          window_bx[11] && !stage_b_hit[16])
+                                : insert_match_tag;
 
 endmodule

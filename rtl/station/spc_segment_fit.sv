@@ -9,6 +9,7 @@ module spc_segment_fit (
   input  logic              scan_en,
 
   input  logic [70:0]       fit,
+  input  logic [39:0]       fit_drift,
   input  logic              fit_first,
   input  logic              fit_second,
 
@@ -27,32 +28,38 @@ module spc_segment_fit (
   // ==========================================================================
 
   // Candidate layout: bx [70:59], anchor [58:52], present [51:48],
-  // offset [47:36] (3 bits per layer), drift [35:0] (9 bits per layer)
+  // offset [47:36] (3 bits per layer), drift [35:0] (9 bits per layer).
+  // fit_drift holds the present bits and drift times of the next candidate.
   logic [8:0] drift_time [4];
+  logic [8:0] early_time [4];
 
   always_comb begin
     for (int layer = 0; layer < 4; layer++) begin
       drift_time[layer] = fit[9*layer +: 9];
+      early_time[layer] = fit_drift[9*layer +: 9];
     end
   end
 
   // Absent layers carry a zero drift time, so the plain total holds each
   // present layer once. Four layers add 2 (t1 + t2) for weights 1, 3, 3, 1,
-  // and three layers add the middle one again for weights 1, 2, 1.
+  // and three layers add the middle one again for weights 1, 2, 1. The
+  // extra terms are selected first so that all six operands form one sum.
   logic        four_layers;
-  logic [10:0] total;
-  logic [8:0]  middle;
+  logic        middle_one;
+  logic [11:0] extra_1;
+  logic [11:0] extra_2;
   /* verilator lint_off UNUSEDSIGNAL */
   logic [11:0] weighted;
   /* verilator lint_on UNUSEDSIGNAL */
   logic [8:0]  mean;
   logic signed [9:0] t0_next;
 
-  assign four_layers = &fit[51:48];
-  assign total       = 11'(drift_time[0]) + 11'(drift_time[1]) + 11'(drift_time[2]) + 11'(drift_time[3]);
-  assign middle      = (fit[48] && fit[49]) ? drift_time[1] : drift_time[2];
-  assign weighted    = four_layers ? (12'(total) + {2'(0), drift_time[1], 1'b0} + {2'(0), drift_time[2], 1'b0})
-                                   : (12'(total) + 12'(middle));
+  assign four_layers = &fit_drift[39:36];
+  assign middle_one  = fit_drift[36] && fit_drift[37];
+  assign extra_1     = four_layers ? {2'd0, early_time[1], 1'b0} : (middle_one ? 12'(early_time[1]) : 12'd0);
+  assign extra_2     = four_layers ? {2'd0, early_time[2], 1'b0} : (middle_one ? 12'd0 : 12'(early_time[2]));
+  assign weighted    = 12'(early_time[0]) + 12'(early_time[1]) + 12'(early_time[2]) + 12'(early_time[3])
+                     + extra_1 + extra_2;
   assign mean        = four_layers ? weighted[11:3] : weighted[10:2];
   assign t0_next     = signed'({1'b0, mean}) - 10'sd256;
 

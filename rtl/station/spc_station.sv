@@ -93,6 +93,7 @@ module spc_station (
   logic [5:0]  free_count;
   logic [5:0]  flush_count;
 
+  logic        insert_write;
   logic        insert_store;
   logic [1:0]  insert_layer;
   logic [6:0]  insert_cell;
@@ -123,6 +124,7 @@ module spc_station (
     .close_successor     (close_successor),
     .window_bx           (window_bx),
     .window_tag          (window_tag),
+    .insert_write        (insert_write),
     .insert_store        (insert_store),
     .insert_layer        (insert_layer),
     .insert_cell         (insert_cell),
@@ -151,6 +153,7 @@ module spc_station (
     .close            (close),
     .close_successor  (close_successor),
     .window_tag       (window_tag),
+    .insert_write     (insert_write),
     .insert_store     (insert_store),
     .insert_layer     (insert_layer),
     .insert_cell      (insert_cell),
@@ -182,7 +185,7 @@ module spc_station (
     .close           (close),
     .close_successor (close_successor),
     .window_bx       (window_bx),
-    .window_tag      (window_tag),
+    .window_tag      (window_tag[3:0]),
     .entry_in_window (entry_in_window),
     .entry_layer     (entry_layer),
     .entry_cell      (entry_cell),
@@ -280,6 +283,7 @@ module spc_station (
   // ==========================================================================
 
   logic [70:0] fit;
+  logic [39:0] fit_drift;
   logic        fit_first;
   logic        fit_second;
   logic        result_valid;
@@ -302,6 +306,7 @@ module spc_station (
     .cfg_min_quality   (cfg_min_quality),
     .cfg_second_enable (cfg_second_enable),
     .fit               (fit),
+    .fit_drift         (fit_drift),
     .fit_first         (fit_first),
     .fit_second        (fit_second),
     .result_valid      (result_valid),
@@ -325,6 +330,7 @@ module spc_station (
     .rst_n          (reset_n),
     .scan_en        (scan_en),
     .fit            (fit),
+    .fit_drift      (fit_drift),
     .fit_first      (fit_first),
     .fit_second     (fit_second),
     .bx             (segment_bx),

@@ -21,6 +21,7 @@ module spc_winner #(
 
   // Fit fields of the candidate in the pipeline
   output logic [70:0]          fit,
+  output logic [39:0]          fit_drift,
   output logic                 fit_first,
   output logic                 fit_second,
 
@@ -144,8 +145,12 @@ module spc_winner #(
     end
   end
 
-  assign fit        = queue[valid_3 ? entry_3 : entry_4];
-  assign fit_first  = valid_3;
+  // The fit takes t0 from the present bits and drift times two cycles
+  // ahead of the position, which keeps the queue select short. A queue entry
+  // holds until the capture after next.
+  assign fit        = queue[entry_4];
+  assign fit_drift  = {queue[entry_2][51:48], queue[entry_2][35:0]};
+  assign fit_first  = valid_2;
   assign fit_second = valid_4;
 
   // ==========================================================================
@@ -252,6 +257,25 @@ module spc_winner #(
 
   assign {best_next, second_next} = merge(half[0], half[1], half[2], half[3]);
 
+  // Segment checks on the four inputs, selected as the merge selects, so
+  // that the quality compare runs beside the key compares
+  logic [3:0] half_ok;
+  logic       best_ok_next;
+  logic       second_ok_next;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      half_ok[i] = (half[i][18:12] != 7'd0) && (half[i][11:8] >= cfg_min_quality);
+    end
+    if (no_worse(half[0][18:4], half[2][18:4])) begin
+      best_ok_next   = half_ok[0];
+      second_ok_next = no_worse(half[1][18:4], half[2][18:4]) ? half_ok[1] : half_ok[2];
+    end else begin
+      best_ok_next   = half_ok[2];
+      second_ok_next = no_worse(half[0][18:4], half[3][18:4]) ? half_ok[0] : half_ok[3];
+    end
+  end
+
   logic level_3_clk;
 
   spc_clock_gate u_level_3_gate (
@@ -269,10 +293,9 @@ module spc_winner #(
       second_ok <= 1'b0;
     end else begin
       best      <= best_next;
-      best_ok   <= (best_next[18:12] != 7'd0) && (best_next[11:8] >= cfg_min_quality);
+      best_ok   <= best_ok_next;
       second    <= second_next;
-      second_ok <= cfg_second_enable && (second_next[18:12] != 7'd0)
-                && (second_next[11:8] >= cfg_min_quality);
+      second_ok <= cfg_second_enable && second_ok_next;
     end
   end
 

@@ -107,19 +107,19 @@ module spc_bx_counter (
   // Segment framing
   // ==========================================================================
 
-  // The stations return the best segment of a window 28 cycles after the
+  // The stations return the best segment of a window 30 cycles after the
   // win_close load edge. segment_first is high in the cycle before the top
   // samples it.
-  logic [26:0] window_delay;
+  logic [28:0] window_delay;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      window_delay <= 27'd0;
+      window_delay <= 29'd0;
     end else begin
-      window_delay <= {window_delay[25:0], win_close};
+      window_delay <= {window_delay[27:0], win_close};
     end
   end
 
-  assign segment_first = window_delay[26];
+  assign segment_first = window_delay[28];
 
 endmodule
