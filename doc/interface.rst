@@ -353,6 +353,12 @@ edge. The first window closed after alignment is the one sampled at edge
 ``E + 2`` or ``E + 3``, whichever fits the formula, so the windows of the
 last crossings of the previous orbit are closed too.
 
+A write of CONTROL.link_delay while aligned takes effect one cycle at a
+time. Lowering ``D`` by ``k`` skips ``k`` crossings without a close, so every
+station sees a break in ``win_bx`` and flushes its buffer. Raising ``D`` by
+``k`` holds the closes for ``k`` cycles, so the next ``k`` crossings see up to
+``k`` cycles more latency. The host writes ``D`` before the first ``bc0``.
+
 5.2 Template store
 ------------------
 

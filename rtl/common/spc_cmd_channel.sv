@@ -60,14 +60,10 @@ module spc_cmd_channel #(
     .gated_clk   (request_clk)
   );
 
-  // The hold register clears with the ring reset, so a toggle seen at the
-  // clock end as the ring end resets carries the all-zero no-op.
-  always_ff @(posedge request_clk or negedge ring_reset_n) begin
-    if (!ring_reset_n) begin
-      request_hold <= '0;
-    end else begin
-      request_hold <= request_data;
-    end
+  // The hold register has no reset. Cleared by a ring reset, it would
+  // change under a command that the clock end is executing in that cycle.
+  always_ff @(posedge request_clk) begin
+    request_hold <= request_data;
   end
 
   // The response toggle passes one more stage after its synchronizer, so
@@ -142,8 +138,21 @@ module spc_cmd_channel #(
     end
   end
 
+  // The command executes one cycle after its toggle is seen, and only while
+  // clk_up is still high. A toggle made by a ring reset is seen at most one
+  // cycle before clk_up falls, so it never executes the held command again.
+  logic request_event;
+
+  always_ff @(posedge clk or negedge clk_reset_n) begin
+    if (!clk_reset_n) begin
+      request_event <= 1'b0;
+    end else begin
+      request_event <= clk_up && (request_sync ^ request_seen);
+    end
+  end
+
   assign command_data  = request_hold;
-  assign command_valid = clk_up && (request_sync ^ request_seen) && (request_hold != '0);
+  assign command_valid = clk_up && request_event && (request_hold != '0);
 
   logic                      reply_clk;
   logic [RESPONSE_WIDTH-1:0] response_hold;

@@ -155,20 +155,24 @@ module spc_template_store (
   assign write_ok      = write_valid && !write_refused;
   assign port0_access  = write_ok || read_valid;
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 8; i++) begin
-      port0_enable_n[i] <= !(port0_access && pins_enabled && (command_address[10:8] == i[2:0]));
-    end
-  end
+  // Every port 0 pin loads on one gated edge, and the gate stays open until
+  // the pins are idle again, so a reset at that edge cannot pair a new chip
+  // select with an old write enable, address or data.
+  logic port0_busy;
+
+  assign port0_busy = (port0_enable_n != 8'hFF) || !port0_write_n;
 
   spc_clock_gate u_port0_gate (
     .clk         (clk),
-    .enable      (port0_access || !pins_cleared_n),
+    .enable      (port0_access || port0_busy || !pins_cleared_n),
     .test_enable (scan_en),
     .gated_clk   (port0_clk)
   );
 
   always_ff @(posedge port0_clk) begin
+    for (int i = 0; i < 8; i++) begin
+      port0_enable_n[i] <= !(port0_access && pins_enabled && (command_address[10:8] == i[2:0]));
+    end
     port0_write_n    <= !(write_ok && pins_cleared_n);
     port0_address    <= pins_cleared_n ? command_address[7:0] : 8'd0;
     port0_write_data <= pins_cleared_n ? command_data : 32'd0;
