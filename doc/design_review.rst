@@ -171,7 +171,91 @@ the test or run that covers them.
      - Port 1 stays deselected until a set has been selected and applied.
      - ``range`` (first set load with no set active).
 
-3 Not taken
+3 Review of later changes
+=========================
+
+The changes made after the first synthesis were reviewed in the same way:
+the two extra builder stages and the latency of 38 cycles, the first
+windows after alignment, the partition of about 2.6 times the planned area
+with the die grown to match, and the ring and SRAM reset rules as built.
+The findings are listed below with their state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - State
+   * - C1
+     - The partition's synthesized netlist holds about 86,000 logic cells
+       against a ceiling of 48,000, and its trial global route needed 135%
+       of the tracks at 50% utilization.
+     - fatal
+     - Cut the slots and the candidate builder, then derive the outline
+       again from the frozen netlist.
+     - Open. The cell count and the routing stand as open items.
+   * - C2
+     - About 1,100 nets cross the die's mid-height cut against 857 usable
+       tracks in the strips and spine, whatever the die size, because the
+       strips do not grow with it.
+     - serious
+     - Widen both strips (about 300 um) and reshape the partition to keep
+       the die at 1.2:1, or cut the nets that cross.
+     - Open. The top's global route overflows.
+   * - C3
+     - At the larger die the H-tree spine needs another buffer, so
+       partition flops are clocked at about 6.5 ns against 6.0 ns, and the
+       partition's own tree spreads 0.9 ns against the 0.8 ns skew limit.
+     - serious
+     - Space the trunk buffers by slew and limit the partition's own
+       insertion and spread.
+     - Open. Insertion and skew stand as open items.
+   * - C4
+     - A ring reset a few ns before the clock edge that ends a command's
+       cycle cleared the held command data under the executing clock end,
+       so a mixed SRAM write could reach the active set.
+     - serious
+     - The held data has no reset, and the clock end runs a command one
+       cycle after its toggle, only while it still sees the ring out of
+       reset.
+     - Fixed in the command handshake. ``resets`` sweeps the reset over a
+       command; the edge race itself is not visible in a zero-delay run.
+   * - C5
+     - ``rst_n`` at the edge that ends a command cycle could select an SRAM
+       while its write enable, address and data were left from the last
+       write.
+     - moderate
+     - Every port 0 pin loads on one gated edge that stays open until the
+       pins are idle, so write enable returns high after each access.
+     - Fixed in the template store. Same coverage as C4.
+   * - C6
+     - The first 16 windows closed after alignment or after a flush are
+       built from hits of which some were discarded before the station was
+       ready, so their segments can rest on fewer layers than the track
+       has.
+     - moderate
+     - Close those windows but build no candidate for them, and state it in
+       the interface manual.
+     - Open. The model follows the RTL, so the testbench cannot show it.
+   * - C7
+     - A link delay write while aligned skipped crossings (lowering) or
+       stretched latency past 40 cycles (raising by three or more), and the
+       manual said neither.
+     - moderate
+     - State the outcome and have the host write the delay before ``bc0``.
+     - Fixed in the interface manual, section 5.1.
+   * - C8
+     - Latency (38 against 40) and peak buffer occupancy (38 against the 39
+       that keeps ``hit_ready`` high) each have one stage of margin.
+     - moderate
+     - Record the margins and time the netlist before freezing.
+     - Recorded here. The placed station meets 12.475 ns within 0.63 ns
+       with the two extra stages.
+
+4 Not taken
 ===========
 
 Two reviews computed the 6.2 ns output budget from the clock pin, which
