@@ -6,6 +6,11 @@ synth = "build/spc_station/results/1_2_yosys.v"
 odb   = "build/spc_station/results/6_final.odb"
 gds   = "build/spc_station/results/6_final.gds"
 
+# The partition is tested where it stands, in the top's testbench, whose
+# SRAMs need their model
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+
 # ------------------------------------------------------------------
 # Partition port budgets, derived in the budgets document
 # ------------------------------------------------------------------
