@@ -88,9 +88,9 @@ set ring_arrival [at_mean_arrival ring_clk]
 
 # hit link (clk)
 set hit_inputs [get_ports {hit_valid hit_data[*]}]
-set_input_delay  {*}$main_arrival -max 7.2 $hit_inputs
+set_input_delay  {*}$main_arrival -max 7.6 $hit_inputs
 set_input_delay  {*}$main_arrival -min 0.0 $hit_inputs
-set_output_delay {*}$main_arrival -max 7.8 [get_ports hit_ready]
+set_output_delay {*}$main_arrival -max 8.2 [get_ports hit_ready]
 set_output_delay {*}$main_arrival -min 0.0 [get_ports hit_ready]
 
 # template broadcast (clk)

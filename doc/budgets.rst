@@ -50,25 +50,26 @@ repeater, and 0.3 ns for a port buffer.
 3 Placements
 ============
 
-The die is about 2,320 x 1,930 um with the partitions at its corners and the
-central column between them. The four copies differ only in how far their
-pin group lies from the top's logic. The longest route of each interface is
-listed below.
+The partition outline of 983.48 x 1,349.12 um gives a die of about
+3,287 x 2,738 um, with the partitions at its corners and the central column
+between them. The four copies differ only in how far their pin group lies
+from the top's logic. The longest hit route of each copy is listed below.
 
 ===========  ===========  ===================  ===========  ===========
 Station      Orientation  Pin group            Faces        Longest hit
 ===========  ===========  ===================  ===========  ===========
-0 (SW)       N            y 662 to 945 um      west strip   1.25 mm
-1 (NW)       FS           y 985 to 1,268 um    west strip   1.60 mm
-2 (NE)       S            y 985 to 1,268 um    east strip   1.60 mm
-3 (SE)       FN           y 662 to 945 um      east strip   1.25 mm
+0 (SW)       N            y 1,066 to 1,344 um  west strip   1.65 mm
+1 (NW)       FS           y 1,395 to 1,672 um  west strip   1.97 mm
+2 (NE)       S            y 1,395 to 1,672 um  east strip   1.97 mm
+3 (SE)       FN           y 1,066 to 1,344 um  east strip   1.65 mm
 ===========  ===========  ===================  ===========  ===========
 
 The template row is captured beside the SRAM outputs in the central column
 and reaches the farthest pin group after at most 2.0 mm, from row 1 or 4 of
-the opposite SRAM column. Window close comes from the top's crossing counter
-over a similar distance. Segments from the west copies cross the column to
-the top's input registers in the east strip, at most 1.6 mm.
+the opposite SRAM column. The column does not grow with the partitions.
+Window close comes from the top's crossing counter over a similar distance.
+Segments from the west copies cross the column to the top's input registers
+in the east strip, at most 1.6 mm.
 
 4 Budgets
 =========
@@ -80,8 +81,8 @@ left of its share.
 ===========================  ======  ======  =========  ========  ======
 Ports                        Kind    Budget  Partition  Top need  Margin
 ===========================  ======  ======  =========  ========  ======
-``hit_valid``, ``hit_data``  input   7.2 ns  4.9 ns     6.8 ns    0.4 ns
-``hit_ready``                output  7.8 ns  4.3 ns     7.4 ns    0.4 ns
+``hit_valid``, ``hit_data``  input   7.6 ns  4.5 ns     7.0 ns    0.6 ns
+``hit_ready``                output  8.2 ns  3.9 ns     7.6 ns    0.6 ns
 ``tpl_*``                    input   6.0 ns  6.1 ns     2.6 ns    3.4 ns
 ``win_close``, ``win_bx``    input   6.0 ns  6.1 ns     2.6 ns    3.4 ns
 ``seg_valid``, ``seg_data``  output  6.0 ns  6.1 ns     1.5 ns    4.5 ns
@@ -90,9 +91,10 @@ Ports                        Kind    Budget  Partition  Top need  Margin
 The hit link passes the top without a register, so its top need includes
 the 5.6 ns input delay at the top's south pins, and ``hit_ready`` the 6.2 ns
 output delay there. Each of these interfaces meets a register at the
-partition pin, so the partition share, at least 4.3 ns, holds a port buffer,
-a clock-to-output or set-up time and the wire to the pin with room to spare.
-The larger margins stay with the top, whose wires cross the die.
+partition pin, so the partition share, at least 3.9 ns, holds a port buffer,
+a clock-to-output or set-up time and the wire to the pin. The exception is
+``hit_valid``, which passes ten cells of the buffer's occupancy count before
+the ``hit_ready`` register and meets its 4.5 ns by 0.08 ns after placement. The larger margins stay with the top, whose wires cross the die.
 
 5 Ring and Scan
 ===============

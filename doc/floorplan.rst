@@ -338,10 +338,11 @@ the broadcast to both pin groups beside it (256 nets), the hit links and
 segment bus of its north partition, and the east strip also the mirror
 filter and the ranker, which draw the segment buses of all four partitions.
 About 600 nets cross the mid-height band in the east strip, whose 150 um
-give about 380 usable tracks. The floorplan must change before the outline
-is frozen. The candidates are a wider east strip and the mirror filter and
-ranker moved into the south strip under the SRAM columns, which holds
-almost no logic now.
+give about 380 usable tracks. A 300 um east strip brings the cut to 83%
+and cuts the routing overflow by a quarter, but breaks the aspect ratio and
+does not make the top routable. Most of the remaining overflow lies over
+the SRAM columns and the east partitions. The floorplan must change before
+the outline is frozen.
 
 8 Power grid
 ============
@@ -458,8 +459,8 @@ strip. The segments are listed below, from the clock pin.
 Trunk and H use ``clkbuf_16``, one every 1,100 um at most, and the taps
 ``clkbuf_8``. The entry leg crosses the partition, which has no row for a
 buffer, and is driven by the chip's clock buffer beside the pin. At
-ss_100C_1v60 the pin and the six stages to a tap take 0.40, 0.53, 0.52,
-0.66, 0.73 and 0.43 ns. Every arm from the
+ss_100C_1v60 the pin and the five stages to a tap take 0.45, 0.59, 0.58,
+0.73, 0.73 and 0.43 ns, 3.50 ns in all. Every arm from the
 centre has the same wire and the same buffers, so the tap arrivals differ
 only by placement and local variation, within the 100 ps that the
 specification sets. The layers above are the plan. The router takes the
@@ -479,7 +480,11 @@ macros and gives it no double-width rule. ``ring_clk`` gets an ordinary
 tree.
 
 The arrivals measured on the placed top (placement parasitics) are listed
-below.
+below. The taps meet their target. The top's own flops do not, because the
+tree builder gives every net behind a clock gate a tree of its own and puts
+the clock gates and SRAM clock pins on a separate tree for macros, so
+gated flops sit about two levels deeper than the rest and the SRAMs are
+clocked about 1.5 ns before their capture flops.
 
 .. list-table::
    :header-rows: 1
@@ -495,11 +500,11 @@ below.
      - 5.11 to 6.01
      - at most 6.0
    * - Top flops
-     - TOPFLOPS
+     - 3.95 to 6.49
      - at most 6.0, skew 0.8
    * - SRAM clock pins
-     - SRAMCLK
-     - with the capture flops
+     - 3.5 to 4.0
+     - with the capture flops (about 5.2)
 
 10 Floorplan check
 ==================

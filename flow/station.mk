@@ -19,9 +19,12 @@ STATION_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc
 
 STATION_RTL ?= $(addprefix $(STATION_ROOT)/,$(shell grep -v -e '^[[:space:]]*$$' -e '^[[:space:]]*//' -e '^[[:space:]]*\#' $(STATION_LIST) 2>/dev/null))
 
-# The flow gets its settings on its own command line. MAKEFLAGS is cleared so
-# that the caller's command-line variables do not reach it.
-STATION_ORFS = MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The flow gets its settings on its own command line, STATION_SETTINGS adds
+# trial ones. MAKEFLAGS is cleared so that the caller's command-line
+# variables do not reach it. A lock on the build folder makes a second run
+# there wait instead of writing the same databases.
+STATION_ORFS = mkdir -p $(STATION_BUILD) && flock $(STATION_BUILD)/.flow.lock \
+  env MAKEFLAGS= $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(STATION_CONFIG) \
   VERILOG_FILES="$(STATION_RTL)" \
   NUM_CORES=$(STATION_CORES) \
@@ -51,6 +54,8 @@ STATION_GLOBAL_INPUTS    = $(STATION_RESULTS)/2_floorplan.odb $(STATION_RESULTS)
   $(STATION_COMMON)/scan_stitch.tcl $(STATION_COMMON)/scan_queries.tcl $(STATION_COMMON)/connect_supplies.tcl
 STATION_PLACE_INPUTS     = $(STATION_RESULTS)/3_3_place_gp.odb $(STATION_COMMON)/placement_padding.tcl \
   $(STATION_COMMON)/connect_supplies.tcl
+STATION_CTS_INPUTS       = $(STATION_RESULTS)/3_place.odb $(STATION_SDC) $(STATION_COMMON)/placement_padding.tcl \
+  $(STATION_COMMON)/post_cts.tcl
 
 # $(1) stage, $(2) prerequisite, $(3) input files, $(4) last settings section
 define station_digest
@@ -65,6 +70,7 @@ $(eval $(call station_digest,synth,$(STATION_RESULTS)/1_2_yosys.v,$(STATION_SYNT
 $(eval $(call station_digest,floorplan,$(STATION_RESULTS)/1_synth.odb,$(STATION_FLOORPLAN_INPUTS),Placement))
 $(eval $(call station_digest,global_place,$(STATION_RESULTS)/2_floorplan.odb,$(STATION_GLOBAL_INPUTS),Clock tree))
 $(eval $(call station_digest,place,$(STATION_RESULTS)/3_3_place_gp.odb,$(STATION_PLACE_INPUTS),Clock tree))
+$(eval $(call station_digest,cts,$(STATION_RESULTS)/3_place.odb,$(STATION_CTS_INPUTS),Global route))
 
 .PHONY: FORCE
 FORCE:
@@ -90,14 +96,21 @@ $(STATION_RESULTS)/2_floorplan.odb: $(STATION_STAMPS)/floorplan.sha256
 $(STATION_RESULTS)/3_3_place_gp.odb: $(STATION_STAMPS)/global_place.sha256
 	$(STATION_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
+# Placement ends with the flow's optional setup repair, whose database
+# replaces the detailed placement as 3_place.odb.
 $(STATION_RESULTS)/3_place.odb: $(STATION_STAMPS)/place.sha256
-	$(STATION_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(STATION_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place.sdc do-3_6_place_repair_timing
+	cp $(STATION_RESULTS)/3_6_place_repair_timing.odb $@
 
-.PHONY: station-synth station-floorplan station-global-place station-place
+$(STATION_RESULTS)/4_cts.odb: $(STATION_STAMPS)/cts.sha256
+	$(STATION_ORFS) do-4_1_cts do-4_cts
+
+.PHONY: station-synth station-floorplan station-global-place station-place station-cts
 station-synth:        $(STATION_RESULTS)/1_synth.odb
 station-floorplan:    $(STATION_RESULTS)/2_floorplan.odb
 station-global-place: $(STATION_RESULTS)/3_3_place_gp.odb
 station-place:        $(STATION_RESULTS)/3_place.odb
+station-cts:          $(STATION_RESULTS)/4_cts.odb
 
 # ------------------------------------------------------------------------------
 # Reports
@@ -139,12 +152,17 @@ STATION_CHECK_SCRIPT = $(STATION_OPENROAD) $(STATION_ROOT)/scripts/check_floorpl
 station-check: $(STATION_RESULTS)/3_3_place_gp.odb
 	$(STATION_CHECK_SETTINGS) $(STATION_CHECK_SCRIPT)
 
-# The check must fail on a deliberately bad setting
+# The check must fail on a deliberately bad setting, and for that reason
 .PHONY: station-check-fails
 station-check-fails: $(STATION_RESULTS)/3_3_place_gp.odb
-	@if env $(STATION_CHECK_SETTINGS) $$(cat $(STATION_ROOT)/tests/cases/check_floorplan_bad.env) $(STATION_CHECK_SCRIPT); then \
+	@mkdir -p $(STATION_BUILD)/checks
+	@if env $(STATION_CHECK_SETTINGS) $$(cat $(STATION_ROOT)/tests/cases/check_floorplan_bad.env) \
+	    $(STATION_CHECK_SCRIPT) > $(STATION_BUILD)/checks/bad_setting.log 2>&1; then \
 	  echo "station-check-fails: the floorplan check passed a bad setting"; exit 1; \
+	elif ! grep -q '^FAIL routing' $(STATION_BUILD)/checks/bad_setting.log; then \
+	  echo "station-check-fails: the floorplan check failed for another reason"; exit 1; \
 	else \
+	  grep '^FAIL' $(STATION_BUILD)/checks/bad_setting.log; \
 	  echo "station-check-fails: the floorplan check failed as expected"; \
 	fi
 

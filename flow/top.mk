@@ -35,8 +35,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	RESULTS_DIR=$(TOP_RESULTS) \
 	LOG_DIR=$(TOP_BUILD)/logs \
 	REPORTS_DIR=$(TOP_BUILD)/reports \
-	OBJECTS_DIR=$(TOP_BUILD)/objects \
-	$(TOP_ORFS_ARGS)
+	OBJECTS_DIR=$(TOP_BUILD)/objects
 
 # Inputs of each stage, hashed by content
 TOP_SRAM_VIEWS  = $(TOP_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
@@ -85,8 +84,8 @@ $(TOP_SRAM_VIEWS) &: $(TOP_FLOW)/sram_views.tcl
 # The abstract is taken after a clock tree of the partition's own, without
 # timing repair. Taken from placement, its clock pin carried the whole
 # unbuffered clock net (4.04 pF), and the top's tap buffer took 4.1 ns on it.
-# Each corner is written in a session of its own: with both loaded, the fast
-# view gets the slow clock-to-output and hides hold misses at the top. The
+# Each corner is written in a session of its own, because with both loaded
+# the fast view gets the slow clock-to-output and hides hold misses. The
 # partition's SDC is read again without drivers, which write_timing_model
 # would fold into every arc. write_abstract_lef leaves out SYMMETRY, which
 # the mirrored copies need.

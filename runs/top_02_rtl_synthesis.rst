@@ -1,6 +1,6 @@
-=================================================
+===================================================
 spc_top run 02: the RTL through floorplan and place
-=================================================
+===================================================
 
 The first RTL of the top was run against a stand-in partition abstract of
 500.48 x 946.56 um. Two faults stopped it before placement, and the

@@ -40,10 +40,7 @@ func).
      - 3.50 at all four
    * - Top registers, ss_100C_1v60 (ns)
      - up to 9.8
-     - about 1.6 to 6.10
-   * - SRAM clock pins, ss_100C_1v60 (ns)
-     - not read
-     - 1.46 to 1.57
+     - up to 6.10
    * - Setup WNS / TNS, ss, func (ns)
      - -3.15 / -27.0
      - +0.915 / 0
@@ -59,15 +56,15 @@ inside the 100 ps that the specification allows. The partitions' flops
 follow at 5.11 to 6.01 ns, at the 6.0 ns insertion limit because of the
 partition's own 0.90 ns spread. Two faults remain and are open:
 
-* The top's own flops spread from about 1.6 to 6.1 ns. The tree builder
-  gives each net behind a clock gate a tree of its own, and the gated trees
-  sit about two levels deeper than the ungated one. The worst top flop is
-  over the 6.0 ns insertion limit and the spread is far over the 0.8 ns
-  skew limit.
+* The top's own flops spread over more than 2 ns (3.95 to 6.49 ns in the
+  final run). The tree builder gives each net behind a clock gate a tree of
+  its own, and the gated trees sit about two levels deeper than the
+  ungated one. The worst top flop is over the 6.0 ns insertion limit and
+  the spread is far over the 0.8 ns skew limit.
 * The tree builder puts the SRAM clock pins and the clock gates on a
-  separate shallow tree for macros, so the SRAMs are clocked about 2.5 ns
-  before their capture flops. Timing passes with that skew, but the plan
-  balances them.
+  separate tree for macros, so the SRAMs are clocked about 1.5 ns before
+  their capture flops (3.5 to 4.0 ns against 5.2 ns). Timing passes with
+  that skew, but the plan balances them.
 
 The flow's own report, which leaves ``scan_en`` and ``test_mode`` free with
 a 6.0 ns input delay at the 12.475 ns period, shows a setup WNS of -3.82 ns.

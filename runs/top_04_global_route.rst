@@ -50,6 +50,9 @@ the router's total overflow after one round of repair for each.
        clock tree)
      - 494,861
      - no
+   * - East strip of 300 um, die 3,221.24 um wide (no clock tree)
+     - 98,358
+     - no, outline
 
 The final placement holds 15,220 cells of 167,552 um2 besides the taps. It
 meets setup at ss_100C_1v60 in mode func with 0.95 ns to spare at
@@ -65,7 +68,12 @@ mid-height cut against 857 usable tracks in the two strips and the spine,
 and about 600 of them reach the east strip, whose 150 um give about 380.
 The broadcast to both pin groups beside each strip (256 nets), the north
 partitions' hit links and segment buses, and the mirror filter and ranker
-meet there. The top is not routable with 150 um strips. A wider east strip
-was not tried, since it changes the outline. Detailed routing and the DRC
-count were not reached, and the overflow map comes from a report that the
-router cuts at 20,000 cells.
+meet there. A 300 um east strip cut the overflow by a quarter against the
+same placement flow (132,098) and brought the mid-height cut to 83% of its
+tracks, but broke the 1.2 aspect ratio (1.259) and still left 98,358. In
+every variant most of the reported overflow lies in cells of no capacity
+over the SRAM columns and the east partitions, so the router is forcing
+wires across macros rather than finding room around them. The top is not
+routable with this floorplan, and the cause is not yet fully found.
+Detailed routing and the DRC count were not reached, and the overflow map
+comes from a report that the router cuts at 20,000 cells.

@@ -51,6 +51,11 @@ export POST_GLOBAL_PLACE_TCL         = $(FLOW_COMMON)/connect_supplies.tcl
 export PRE_DETAIL_PLACE_TCL          = $(FLOW_COMMON)/placement_padding.tcl
 export POST_DETAIL_PLACE_TCL         = $(FLOW_COMMON)/connect_supplies.tcl
 
+# The stock placement repairs slew and load only. Setup repair after detailed
+# placement sizes the paths that global placement left short.
+export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(FLOW_COMMON)/placement_padding.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(FLOW_COMMON)/connect_supplies.tcl
+
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------

@@ -29,9 +29,9 @@ close $summary
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 3 \
   > $::env(REPORT_DIR)/paths.txt
 
-# The module instance that holds a cell
-proc unit_of {name} {
-  if {[regexp {^(.*)[./][^./]+$} $name -> unit]} { return $unit }
+# The station unit that holds a pin: the first level of kept hierarchy
+proc unit_of {pin} {
+  if {[regexp {^([^/]+)/.*/} $pin -> unit]} { return $unit }
   return top
 }
 
@@ -49,7 +49,7 @@ foreach end [find_timing_paths -path_delay max -group_path_count 100000 -endpoin
   }
   set start  [get_full_name [get_property $end startpoint]]
   set finish [get_full_name [get_property $end endpoint]]
-  set key [list [unit_of [regsub {/[^/]+$} $start {}]] [unit_of [regsub {/[^/]+$} $finish {}]]]
+  set key [list [unit_of $start] [unit_of $finish]]
   set slack [get_property $end slack]
   set depth [llength [lsort -unique $cells]]
   if {![dict exists $pairs $key] || $slack < [lindex [dict get $pairs $key] 1]} {

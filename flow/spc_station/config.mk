@@ -31,8 +31,8 @@ export ABC_CLOCK_PERIOD_IN_PS  = 12475
 # scan flops, in the shape that keeps the die 1.2 times wider than tall
 # (make station-outline).
 
-export DIE_AREA          = 0 0 931.04 1305.60
-export CORE_AREA         = 4.60 5.44 926.44 1300.16
+export DIE_AREA          = 0 0 983.48 1349.12
+export CORE_AREA         = 4.60 5.44 978.88 1343.68
 export FOOTPRINT_TCL     = $(STATION_FLOW)/pins.tcl
 export PDN_TCL           = $(STATION_FLOW)/pdn.tcl
 export MIN_ROUTING_LAYER = met1
