@@ -595,6 +595,11 @@ module spc_tb;
       end
     endfunction
 
+    function automatic void fill_entries(int s, int count, int bx);
+      for (int i = 0; i < count; i++)
+        queue_hit(s, cycle, spc_rules::hit_word(3, i, bx % ORBIT, i));
+    endfunction
+
     function automatic bit hits_idle();
       for (int s = 0; s < 4; s++)
         if (hit_queue[s].size() > 0 || offering[s])
@@ -1193,6 +1198,7 @@ module spc_tb;
 
       // Near-miss templates and mirror pairs. Candidates of the bins in near_bins and of their
       // complement visit every slot, and each station runs its own second-segment setting.
+      // Successive tracks are five cells apart so that no window mixes two of them.
       near_miss_set(tpl);
       load_set(9, tpl);
       select_set(9);
@@ -1205,7 +1211,7 @@ module spc_tb;
         for (int s = 0; s < 4; s++)
           for (int layer = 0; layer < 4; layer++) begin
             int bin = (round < 8) ? near_bins[layer] : 31 - near_bins[layer];
-            queue_track_hit(s, layer, 20 + 10 * s + round, crossing, 16 * bin + $urandom_range(15));
+            queue_track_hit(s, layer, 20 + 10 * s + 5 * (round % 2), crossing, 16 * bin + $urandom_range(15));
           end
       wait_drained();
       for (int s = 0; s < 4; s++)
@@ -1222,14 +1228,14 @@ module spc_tb;
       first = current_crossing() + 4;
 
       // Every station gets two on-time hits in every crossing. Stations 1 to 3 take random layers
-      // and split their hits between two groups of cells twelve apart, so that stored pairs are
-      // both near and far and upper layers often arrive first.
+      // and cells spread over ten, so that stored pairs are both near and far, offsets reach -4
+      // and upper layers often arrive first.
       for (int crossing = first; crossing < first + 250; crossing++)
         for (int s = 0; s < 4; s++) begin
           int center = 20 + (crossing / 16 + 13 * s) % 60;
           for (int half = 0; half < 2; half++) begin
             int layer       = (s == 0) ? (2 * crossing + half) % 4 : $urandom_range(3);
-            int cell_number = center + $urandom_range(3) + ((s > 0 && $urandom_range(1)) ? 12 : 0);
+            int cell_number = center + $urandom_range((s == 0) ? 3 : 9);
             queue_hit(s, arrival(crossing, 16 * half),
                       spc_rules::hit_word(layer, cell_number, crossing % ORBIT, 16 * half + $urandom_range(15)));
           end
@@ -1736,6 +1742,12 @@ module spc_tb;
         int slope[6]  = '{4, 4, 4, 7, 9, 9};
         tpl[8 * t + 1] = spc_rules::make_template(offset, zero, zero, lat[t], slope[t], 13);
       end
+      begin
+        int offset[4] = '{0, -1, 1, 2};
+        int zero[4]   = '{0, 0, 0, 0};
+        tpl[2] = spc_rules::make_template(offset, zero, zero, 6, 11, 14);
+        tpl[3] = spc_rules::make_template(zero, zero, zero, 5, 4, 9);
+      end
       load_set(0, tpl);
       expect_top_counters(counter_mask('{TOP_REFUSED}));
       select_set(0);
@@ -1768,7 +1780,16 @@ module spc_tb;
         queue_track_hit(s, 2, 41, crossing, 200);
         queue_track_hit(s, 2, 41, crossing, 130);
         queue_track_hit(s, 3, 42, crossing, 150);
+        queue_track_hit(s, 3, 42, crossing, 145);
         queue_track_hit(s, 0, 40, crossing, 70);
+      end
+      crossing += 20;
+      for (int s = 0; s < 4; s++) begin
+        // Upper layers five cells below a later anchor are absent, so no layer count reaches 3
+        queue_track_hit(s, 1, 55, crossing, 40);
+        queue_track_hit(s, 2, 55, crossing, 60);
+        queue_track_hit(s, 0, 60, crossing, 300);
+        queue_track_hit(s, 3, 60, crossing, 400);
       end
       crossing += 20;
       traffic(crossing, 40);
@@ -1792,6 +1813,54 @@ module spc_tb;
       for (int s = 0; s < 4; s++)
         expect_station_counters(s, counter_mask('{CNT_OUT_OF_RANGE, CNT_LATE, CNT_ACCEPTED,
                                                   CNT_CANDIDATES, CNT_SEGMENTS}));
+
+      // Hits placed in given buffer entries. The buffer fills from its lowest free entry, so
+      // layer-3 hits in cells below 26, which take part in no candidate, are stored first and
+      // the hits that follow go to the entries after them. All are due at once.
+      crossing = current_crossing() - 8;
+      for (int s = 0; s < 4; s++) begin
+        fill_entries(s, 3, crossing + 7);
+        // Two hits of one cell and crossing in entries 3 and 4, the later one second
+        queue_hit(s, cycle, spc_rules::hit_word(0, 40, crossing % ORBIT, 6));
+        queue_hit(s, cycle, spc_rules::hit_word(0, 40, crossing % ORBIT, 26));
+        queue_hit(s, cycle, spc_rules::hit_word(1, 40, (crossing + 1) % ORBIT, 9));
+        queue_hit(s, cycle, spc_rules::hit_word(2, 40, (crossing + 2) % ORBIT, 17));
+        queue_hit(s, cycle, spc_rules::hit_word(3, 40, (crossing + 3) % ORBIT, 3));
+      end
+      wait_drained();
+
+      crossing = current_crossing() - 1;
+      for (int s = 0; s < 4; s++) begin
+        fill_entries(s, 26, crossing);
+        // Upper layers five cells below a later anchor, from entry 26 on, against a
+        // three-layer anchor in a higher cell
+        queue_hit(s, cycle, spc_rules::hit_word(1, 55, crossing % ORBIT, 5));
+        queue_hit(s, cycle, spc_rules::hit_word(2, 55, crossing % ORBIT, 10));
+        queue_hit(s, cycle, spc_rules::hit_word(0, 60, (crossing + 1) % ORBIT, 4));
+        queue_hit(s, cycle, spc_rules::hit_word(3, 60, (crossing + 2) % ORBIT, 20));
+        queue_hit(s, cycle, spc_rules::hit_word(0, 80, crossing % ORBIT, 12));
+        queue_hit(s, cycle, spc_rules::hit_word(1, 80, (crossing + 1) % ORBIT, 7));
+        queue_hit(s, cycle, spc_rules::hit_word(2, 80, (crossing + 1) % ORBIT, 25));
+      end
+      wait_drained();
+      for (int s = 0; s < 4; s++)
+        expect_station_counters(s, counter_mask('{CNT_ACCEPTED, CNT_LATE, CNT_OUT_OF_RANGE, CNT_CANDIDATES,
+                                                  CNT_SEGMENTS}));
+
+      // A bc0 that moves the alignment breaks the crossing sequence while hits fill entries 0
+      // to 27, and every stored hit is flushed
+      crossing = current_crossing();
+      for (int s = 0; s < 4; s++)
+        fill_entries(s, 28, crossing);
+      wait_edges(33);
+      send_bc0();
+      wait_drained();
+      for (int s = 0; s < 4; s++)
+        expect_station_counters(s, counter_mask('{CNT_ACCEPTED, CNT_DISCARDED, CNT_CANDIDATES}));
+      expect_top_counters(counter_mask('{TOP_REALIGN}));
+      if (top_counter[TOP_REALIGN] != 1 || station[0].counter[CNT_DISCARDED] < 28)
+        fail($sformatf("model: %0d realigns and %0d hits flushed", top_counter[TOP_REALIGN],
+                       station[0].counter[CNT_DISCARDED]));
 
       // SRAM write during rst_n alone
       reg_write(0, 3, sram_address(5, 12, 2));

@@ -527,7 +527,8 @@ module spc_candidate_builder (
       if (stage_5_present[L]) begin
         candidate_next[9*L +: 9] = {stage_5_crossing[2*L +: 2], step_1[ENTRIES+L], step_0[ENTRIES+L], fine_time};
         if ((L != 0) && ((L != 1) || !stage_4_layer)) begin
-          candidate_next[36+3*L +: 3] = layer_rank[0] ? (3'd0 - 3'((layer_rank + 3'd1) >> 1))
+          // Rank 7 is offset -4, so the rank is widened before the increment
+          candidate_next[36+3*L +: 3] = layer_rank[0] ? 3'(4'd0 - (({1'b0, layer_rank} + 4'd1) >> 1))
                                                       : 3'(layer_rank >> 1);
         end
       end
