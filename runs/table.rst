@@ -1,0 +1,129 @@
+=====================
+Rapakivi-SPC Run Table
+=====================
+
+1 Runs
+======
+
+Every flow run that decided something is listed below with the stage it
+reached. Timing is read at ss_100C_1v60 in mode ``func`` with scan flops,
+clock gates, 5% derates and 0.37 ns of set-up uncertainty. Hold before the
+clock tree is read with ideal clocks and means little. Overflow is the
+total of a global route after one round of repair. Area is every placed
+cell, taps included, without macros. Each run has its own record in this
+folder, named in the first column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 16 9 9 9 9 6 10
+
+   * - Run (record)
+     - Netlist, commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - station P1 (station_02)
+     - first RTL, bb74322
+     - detailed placement
+     - -11.23
+     - not kept
+     - not kept
+     - not run
+     - --
+     - 640,313
+   * - station P2 (station_02)
+     - area pass, before 3f75357
+     - detailed placement
+     - -9.52
+     - -1,659.8
+     - +0.318
+     - 309,092
+     - --
+     - 687,164
+   * - station P3 (station_02)
+     - 3f75357
+     - detailed placement
+     - -10.90
+     - -1,614.3
+     - +0.321
+     - 340,059
+     - --
+     - 689,499
+   * - station P4 (station_02)
+     - 63df1f0, six builder stages
+     - detailed placement
+     - -0.630
+     - -22.0
+     - +0.328
+     - not run
+     - --
+     - 712,103
+   * - station P5 (station_02)
+     - 63df1f0, repair after placement
+     - placement with repair
+     - -0.052
+     - -0.2
+     - +0.334
+     - see record
+     - --
+     - 712,261
+   * - station P6 (station_03_final_rtl)
+     - d5695fc, flow 651be0f
+     - placement with repair
+     - -0.055
+     - -0.1
+     - +0.331
+     - not run
+     - --
+     - 703,835
+   * - top 01 (top_01)
+     - stand-in netlist
+     - detailed placement
+     - not read
+     - --
+     - --
+     - not run
+     - --
+     - 57,000
+   * - top 02 (top_02)
+     - RTL, stand-in abstract
+     - detailed placement
+     - +1.05
+     - 0
+     - not read
+     - not run
+     - --
+     - not read
+   * - top 03 (top_03)
+     - RTL, abstract of P3
+     - clock tree
+     - +0.915
+     - 0
+     - +0.029
+     - 148,389
+     - --
+     - not read
+   * - top 04 (top_04)
+     - RTL, abstract of P3
+     - clock tree, global route
+     - +0.56
+     - 0
+     - +0.03
+     - 141,592
+     - --
+     - 167,552
+   * - top 05 (top_05_final_placement)
+     - d5695fc, abstract of P6
+     - detailed placement
+     - +1.069
+     - 0
+     - +0.497
+     - not run
+     - --
+     - 185,130
+
+No run has reached detailed routing, so no DRC count exists yet.
