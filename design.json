@@ -80,7 +80,8 @@
   "spec": "doc/interface.rst",
   "model": "model/spc_model_pkg.sv",
   "macros": [
-    "sky130_sram_1kbyte_1rw1r_32x256_8"
+    "sky130_sram_1kbyte_1rw1r_32x256_8",
+    "spc_station"
   ],
   "platform": "sky130hd",
   "flow": {
