@@ -239,7 +239,8 @@ The findings are listed below with their state.
      - moderate
      - Close those windows but build no candidate for them, and state it in
        the interface manual.
-     - Open. The model follows the RTL, so the testbench cannot show it.
+     - Fixed in the station and the interface manual, section 4.2. Without
+       the rule ``reset_clk``, ``resets`` and ``range`` fail.
    * - C7
      - A link delay write while aligned skipped crossings (lowering) or
        stretched latency past 40 cycles (raising by three or more), and the

@@ -250,7 +250,10 @@ buffer does not fill and ``hit_ready`` stays high.
 -------------
 
 At each window close the station builds at most one candidate from the
-hits in the window.
+hits in the window. It builds none at the first close after ``rst_n``, at a
+close that breaks the ``win_bx`` sequence, or at the 15 closes that follow
+either, because those windows can miss hits that were discarded or
+flushed.
 
 A candidate is anchored on one hit ``a`` of layer 0 or 1. A layer
 ``L > layer(a)`` is *present* when the window holds a hit of layer ``L``

@@ -368,6 +368,7 @@ package spc_model_pkg;
     bit  configured    = 0;
     bit  closed_once   = 0;
     int  last_closed   = 0;
+    int  settling      = 0;
     longint counter[9];
 
     stored_hit_t  buffer[$];
@@ -381,6 +382,7 @@ package spc_model_pkg;
       configured  = 0;
       closed_once = 0;
       last_closed = 0;
+      settling    = 0;
       buffer.delete();
       pending.delete();
       foreach (counter[i])
@@ -466,10 +468,12 @@ package spc_model_pkg;
       end
       cand.crossing = crossing;
 
-      // Flush on a break in the crossing sequence
-      if (closed_once && crossing % ORBIT != (last_closed + 1) % ORBIT) begin
+      // Flush on a break in the crossing sequence. The first close and the
+      // 15 after a break build no candidate.
+      if (!closed_once || crossing % ORBIT != (last_closed + 1) % ORBIT) begin
         count(CNT_DISCARDED, buffer.size());
         buffer.delete();
+        settling = 16;
       end
 
       // Window contents, one hit per cell
@@ -495,6 +499,10 @@ package spc_model_pkg;
 
       last_closed = crossing;
       closed_once = 1;
+      if (settling > 0) begin
+        settling--;
+        return cand;
+      end
 
       // Anchor
       need = require4 ? 4 : 3;

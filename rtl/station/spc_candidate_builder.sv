@@ -10,8 +10,7 @@ module spc_candidate_builder (
 
   input  logic          cfg_require4,
 
-  input  logic          close,
-  input  logic          close_successor,
+  input  logic          close_build,
   input  logic [11:0]   window_bx,
   input  logic [3:0]    window_tag,
 
@@ -87,7 +86,7 @@ module spc_candidate_builder (
 
   logic build;
 
-  assign build = close && close_successor;
+  assign build = close_build;
 
   logic               stage_1_valid;
   logic [ENTRIES-1:0] stage_1_qualified;

@@ -24,6 +24,7 @@ module spc_hit_input (
   // Window state
   output logic        close,
   output logic        close_successor,
+  output logic        close_build,
   output logic [11:0] window_bx,
   output logic [5:0]  window_tag,
 
@@ -142,6 +143,22 @@ module spc_hit_input (
 
   assign close_successor = seen && (window_bx == next_bx);
   assign window_tag      = next_tag;
+
+  // The 15 windows after a flush, the first close included, may miss hits
+  // that were discarded or flushed, so they build no candidate.
+  logic [3:0] settle;
+
+  always_ff @(posedge track_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      settle <= 4'd0;
+    end else if (!close_successor) begin
+      settle <= 4'd15;
+    end else if (settle != 4'd0) begin
+      settle <= settle - 4'd1;
+    end
+  end
+
+  assign close_build = close && close_successor && (settle == 4'd0);
 
   logic        flush_now;
   logic [11:0] base_bx;

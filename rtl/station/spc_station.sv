@@ -88,6 +88,7 @@ module spc_station (
 
   logic        close;
   logic        close_successor;
+  logic        close_build;
   logic [11:0] window_bx;
   logic [5:0]  window_tag;
   logic [5:0]  free_count;
@@ -122,6 +123,7 @@ module spc_station (
     .free_count          (free_count),
     .close               (close),
     .close_successor     (close_successor),
+    .close_build         (close_build),
     .window_bx           (window_bx),
     .window_tag          (window_tag),
     .insert_write        (insert_write),
@@ -182,8 +184,7 @@ module spc_station (
     .rst_n           (reset_n),
     .scan_en         (scan_en),
     .cfg_require4    (cfg_require4),
-    .close           (close),
-    .close_successor (close_successor),
+    .close_build     (close_build),
     .window_bx       (window_bx),
     .window_tag      (window_tag[3:0]),
     .entry_in_window (entry_in_window),
