@@ -18,8 +18,8 @@ pipelined the builder.
 2 Cells by Unit
 ===============
 
-The cells and area of each unit are listed below, against the estimates of
-the architecture plan. Scan flops are not yet swapped in.
+The cells and area of each unit are listed below, against the estimates
+made when the station was planned. Scan flops are not yet swapped in.
 
 =========================  ======  ========  =========  =======  =======
 Unit                       Copies  Estimate  First RTL  3f75357  63df1f0

@@ -75,7 +75,7 @@ clocks. Six runs decided something. The run table below lists them.
      - -0.052
      - -0.2
      - +0.334
-     - OVERFLOW5
+     - 416,010
      - not routed
      - 712,261
 
@@ -114,9 +114,9 @@ The worst paths of each group run as follows.
   window tag is compared with every buffer entry's tag in ``u_hit_buffer``
   (a ``maj3`` carry chain), and the result feeds the layer count per anchor
   in the builder's stage 1 within the same cycle. It arrives at 22.7 ns,
-  against 11.8 ns required. The entry-in-window flags need their own register in the hit
-  buffer, and the builder's stage 1 needs another cut between the layer
-  count and the best count.
+  against 11.8 ns required. The entry-in-window flags need their own
+  register in the hit buffer, and the builder's stage 1 needs another cut
+  between the layer count and the best count.
 - ``u_builder/stage_2_tag[5]`` to ``u_builder/candidate[10]``: 72 cells in
   one stage, the pick of the hit nearest the anchor in each layer. This
   stage needs at least two cycles.
@@ -178,14 +178,16 @@ all. P3 gave::
 
 The overflow is spread over the whole core, with no tile of 186 x 261 um
 under 1,600. The wires need 8.4 m in 1.2 mm2, which is 83% of every track
-on met1 to met4 before any adjustment. No placement setting recovers that.
-The wire length has to come down with the cell count, or the partition has
-to grow to about 35% utilization.
+on met1 to met4 before any adjustment. P5 is no better, with 9.1 m of wire
+in 1.3 mm2, again 83% of every track, and a total overflow of 416,010. No
+placement setting recovers that. The wire length has to come down with the
+cell count, or the partition has to grow to about 35% utilization.
 
 4 Flow Changes
 ==============
 
-These runs changed the flow in six places.
+These runs, and the trials of the flow on the real ring node before them,
+changed the flow in six places.
 
 - The floorplan's own timing repair ran for minutes without progress on the
   unplaced netlist, whose nets with thousands of loads read -92 ns through

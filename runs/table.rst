@@ -68,7 +68,7 @@ folder, named in the first column.
      - -0.052
      - -0.2
      - +0.334
-     - see record
+     - 416,010
      - --
      - 712,261
    * - station P6 (station_03_final_rtl)
