@@ -31,7 +31,7 @@ measured figure.
 | Latency, last hit to last ranked segment | at most 40 cycles | 38 cycles | bench `latency`, 4ebe432 | closed |
 | Candidates per crossing, lowest station | at least 1.0 | 1.000 | bench `workload`, 4ebe432 | closed |
 | Line and branch coverage | 90% | pass | `signoff --only coverage`, fc1bfa7 and 5221fb7 | closed |
-| Mutants caught, all / control | 85% / 70% | RESULT_MUTANTS | RESULT_MUTANTS_RUN | RESULT_MUTANTS_STATE |
+| Mutants caught, all / control | 85% / 70% | 26 of 30 (87%) / 15 of 20 (75%) | `signoff --only mutants`, 4ebe432 (function_mutants) | closed |
 | Cells per station, synthesized | about 16,000, ceiling 48,000 logic cells | 93,117 cells, about 86,000 logic | station_01, d5695fc | open |
 | Partition outline at 50% starting utilization | derived | 983.48 x 1,349.12 um, placed at 54% | station_03, d5695fc | not frozen |
 | Station placed WNS, ss_100C_1v60 | -0.62 ns or better | -0.055 ns (2 endpoints) | station_03, d5695fc | closed at placement |
@@ -116,6 +116,8 @@ Every open item also stands in `signoff/pending` with its figure.
 - **During scan shift the SRAM chip selects are driven by scanned flops**,
   so shift can read and write the SRAMs. The template sets must be loaded
   again after a scan test.
+- **Nine mutants survive** the testbench, within the bars. Their reasons
+  are in run record function_mutants.
 - **Gate-level simulation and equivalence** wait for the final netlists.
   The scan shift simulation (four chains of about 1,570 flops, two lockup
   latches) and the four-state reset simulation pass on the placed and
