@@ -9,7 +9,7 @@ Rapakivi-SPC Integration Notes
 sky130hd cells. It routes up to met5 and is fed at the ends of its met5
 straps on the die edges, where the chip's core ring meets them. The figures
 in these notes come from the placed top of run top_05 and the partition of
-run station_03. The block is not yet routed or signed off, so every figure
+run station_04. The block is not yet routed or signed off, so every figure
 that depends on routing is an estimate or missing, as marked.
 
 2 Clocks and resets

@@ -9,7 +9,7 @@ The partition was taken through floorplan, scan swap, stitching, global and
 detailed placement by ``make station-place``, and timed by
 ``make station-timing`` in mode ``func`` at ss_100C_1v60 with scan flops,
 clock gates, 5% derates and 0.37 ns of set-up uncertainty, with ideal
-clocks. Six runs decided something. The run table below lists them.
+clocks. Seven runs decided something. The run table below lists them.
 
 .. list-table::
    :header-rows: 1
@@ -78,6 +78,15 @@ clocks. Six runs decided something. The run table below lists them.
      - 416,010
      - not routed
      - 712,261
+   * - P6
+     - 4ebe432, area script, 983.48 x 1,349.12, with setup repair
+     - placement with repair
+     - -0.051
+     - -0.2
+     - +0.327
+     - not run
+     - not routed
+     - 708,000
 
 Hold is read with ideal clocks and means little before the tree. Area is
 every placed cell, taps included. In P3 it is 58% of the core, against 52%
@@ -87,8 +96,11 @@ sized up and buffered the failing paths.
 P1 to P3 missed the target of -0.62 ns by about 10 ns, for logic depth in
 the candidate builder and the hit buffer. Commit 63df1f0 pipelined the
 builder, and P4 came within 10 ps of the target. P5 adds the flow's setup
-repair after detailed placement and ends at -0.052 ns. The partition does
-not route in any run, which lies in the RTL's size.
+repair after detailed placement and ends at -0.052 ns. P6 is the same flow
+on the RTL of 4ebe432, which fixed the builder's function. It starts at
+50.1% in the outline of 63df1f0, and its seven failing endpoints all lie
+inside ``u_builder``, from ``held_layer`` to ``candidate`` through 39 cells.
+The partition does not route in any run, which lies in the RTL's size.
 
 2 Worst Paths
 =============
@@ -218,20 +230,21 @@ lock on the build folder for each stage.
 5 Checks
 ========
 
-On the P5 database, ``flow_checks.tcl`` passed in modes ``flow``, ``func``
-and ``shift``. ``check_floorplan.tcl`` found the four chains of 1,774 and
-1,775 flops complete, four lockup latches where chains 2 and 3 enter and
-leave the ring clock tree, the eight synchronizers stitched whole, every pin
+On the P5 and P6 databases, ``flow_checks.tcl`` passed in modes ``flow``, ``func``
+and ``shift``. ``check_floorplan.tcl`` found the four chains complete (1,774
+to 1,776 flops), lockup latches wherever a chain enters or leaves the ring
+clock tree (four in P5, two in P6), the eight synchronizers stitched whole, every pin
 on the east edge with ``clk`` at its middle, and the routing layers and
 supply pins on met4. It failed P2, whose RTL had grown to 55% starting
 utilization in the outline of P1, and the first CI run on 63df1f0 at 54.5%
-in the outline of 3f75357, and passed P3 and P5 at 49.9%. Fed
+in the outline of 3f75357, and passed P3 and P5 at 49.9% and P6 at 50.1%. Fed
 ``MAX_ROUTING_LAYER=met5`` from ``tests/cases/check_floorplan_bad.env``, it
 failed P3 as it should. With the port budgets of the budgets document in its
 configuration, ``signoff run --early`` passed lock, sdc, constrained,
 exceptions and taps on the P2 and P5 databases.
 
-``make station-ci`` ran through global placement in 17 minutes.
+``make station-ci`` ran through global placement in 17 minutes, and took
+41 s for its checks on P6, whose stages were up to date.
 
 Not run: clock tree, detailed routing, DRC, hold with a built tree, the
 fast corner and sign-off timing. The global routes of section 3 were trials

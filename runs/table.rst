@@ -71,8 +71,17 @@ folder, named in the first column.
      - 416,010
      - --
      - 712,261
-   * - station P6 (station_03_final_rtl)
-     - d5695fc, flow 651be0f
+   * - station P6 (station_02)
+     - 4ebe432, repair after placement
+     - placement with repair
+     - -0.051
+     - -0.2
+     - +0.327
+     - not run
+     - --
+     - 708,000
+   * - station 04 (station_04_abstract_source)
+     - d5695fc, repair after placement
      - placement with repair
      - -0.055
      - -0.1
@@ -80,6 +89,15 @@ folder, named in the first column.
      - not run
      - --
      - 703,835
+   * - station 03 (station_03_clock_tree)
+     - 4ebe432, P6 with a stock tree
+     - clock tree with repair
+     - +0.002
+     - 0.00
+     - +0.290
+     - not run
+     - --
+     - see record
    * - top 01 (top_01)
      - stand-in netlist
      - detailed placement
@@ -117,7 +135,7 @@ folder, named in the first column.
      - --
      - 167,552
    * - top 05 (top_05_final_placement)
-     - d5695fc, abstract of P6
+     - d5695fc, abstract of station 04
      - detailed placement
      - +1.069
      - 0

@@ -3,7 +3,7 @@ spc_top run 05: placement on the final partition
 =====================================================
 
 The top was placed with the RTL of commit d5695fc and the abstract of the
-partition's run 03, written from a clock tree built on a copy of that
+partition's run 04, written from a clock tree built on a copy of that
 placement (``make top-station-abstract``), one corner per session. The die
 follows the partition outline of 983.48 x 1,349.12 um and is
 3,286.52 x 2,738.24 um (1.200:1). ``make top-timing`` read the placed top at

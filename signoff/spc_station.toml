@@ -18,11 +18,11 @@ name = "sky130_sram_1kbyte_1rw1r_32x256_8"
 # hit link, straight from the top's south pins through buffers
 [[timing.port]]
 name      = ["hit_valid", "hit_data*"]
-input_ns  = [0.0, 7.2]
+input_ns  = [0.0, 7.6]
 
 [[timing.port]]
 name      = ["hit_ready"]
-output_ns = [0.0, 7.8]
+output_ns = [0.0, 8.2]
 
 # template broadcast and window close from top flops
 [[timing.port]]

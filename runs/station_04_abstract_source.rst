@@ -1,11 +1,12 @@
-=================================================
-spc_station run 03: placement of the final RTL
-=================================================
+=====================================================
+spc_station run 04: placement behind the top's abstract
+=====================================================
 
-The partition was taken again from synthesis to placement with the RTL of
-commit d5695fc (six builder stages, held command data without reset, SRAM
+The partition was taken from synthesis to placement in the main build
+folder with the RTL of commit d5695fc (six builder stages, held command data without reset, SRAM
 port 0 pins grouped) and the flow of commit 651be0f, which repairs setup
-after detailed placement. ``make station-timing`` read it in mode ``func``
+after detailed placement, and its abstract was written for the top's run
+05. ``make station-timing`` read it in mode ``func``
 at ss_100C_1v60 with scan flops, clock gates, 5% derates and 0.37 ns of
 set-up uncertainty, with ideal clocks::
 
@@ -25,7 +26,7 @@ The figures before and after the builder's pipeline change are listed
 below.
 
 =====================  ============  ==============
-Figure                 Run P3        This run (P6)
+Figure                 Run P3        This run
 =====================  ============  ==============
 Setup WNS (ns)         -10.90        -0.055
 Setup TNS (ns)         -1,614.3      -0.1
@@ -39,5 +40,5 @@ Utilization            --            54%
 The target of -0.62 ns at placement is met. Global routing of this
 database was not run. The trial route of the similar P5 database is in the
 record of run 02 and does not route at this utilization, which the design
-review lists as finding C1. The commit 5221fb7 that follows changes one
-offset expression in the builder and was not placed again.
+review lists as finding C1. Run 02's P6 placed the later RTL of commit
+4ebe432 in the same flow at -0.051 ns.

@@ -33,8 +33,8 @@ measured figure.
 | Line and branch coverage | 90% | pass | `signoff --only coverage`, fc1bfa7 and 5221fb7 | closed |
 | Mutants caught, all / control | 85% / 70% | 26 of 30 (87%) / 15 of 20 (75%) | `signoff --only mutants`, 4ebe432 (function_mutants) | closed |
 | Cells per station, synthesized | about 16,000, ceiling 48,000 logic cells | 93,117 cells, about 86,000 logic | station_01, d5695fc | open |
-| Partition outline at 50% starting utilization | derived | 983.48 x 1,349.12 um, placed at 54% | station_03, d5695fc | not frozen |
-| Station placed WNS, ss_100C_1v60 | -0.62 ns or better | -0.055 ns (2 endpoints) | station_03, d5695fc | closed at placement |
+| Partition outline at 50% starting utilization | derived | 983.48 x 1,349.12 um, starts at 50.1%, placed at 54% | station_02 P6, 4ebe432 | not frozen |
+| Station placed WNS, ss_100C_1v60 | -0.62 ns or better | -0.051 ns (7 endpoints) | station_02 P6, 4ebe432 | closed at placement |
 | Top placed WNS, ss_100C_1v60 | -0.62 ns or better | +1.069 ns | top_05, d5695fc | closed at placement |
 | Tap arrival spread | 100 ps | under 1 ps (placement parasitics) | top_04, e9346d1 | estimate |
 | Insertion delay to any flop or SRAM | 6.0 ns | 6.49 ns (top flops) | top_04, e9346d1 | open |
