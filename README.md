@@ -32,7 +32,7 @@ measured figure.
 | Candidates per crossing, lowest station | at least 1.0 | 1.000 | bench `workload`, 4ebe432 | closed |
 | Line and branch coverage | 90% | pass | `signoff --only coverage`, fc1bfa7 and 5221fb7 | closed |
 | Mutants caught, all / control | 85% / 70% | 26 of 30 (87%) / 15 of 20 (75%) | `signoff --only mutants`, 4ebe432 (function_mutants) | closed |
-| Cells per station, synthesized | about 16,000, ceiling 48,000 logic cells | 93,117 cells, about 86,000 logic | station_01, d5695fc | open |
+| Cells per station, synthesized | about 16,000, ceiling 48,000 logic cells | 93,294 cells, 86,287 logic | station_01, 63df1f0 | open |
 | Partition outline at 50% starting utilization | derived | 983.48 x 1,349.12 um, starts at 50.1%, placed at 54% | station_02 P6, 4ebe432 | not frozen |
 | Station placed WNS, ss_100C_1v60 | -0.62 ns or better | -0.051 ns (7 endpoints) | station_02 P6, 4ebe432 | closed at placement |
 | Top placed WNS, ss_100C_1v60 | -0.62 ns or better | +1.069 ns | top_05, d5695fc | closed at placement |
@@ -63,6 +63,8 @@ and runs the early constraint checks of both levels. Other targets:
 | `make station-place`, `station-timing`, `station-picture` | partition flow to detailed placement, worst paths, picture |
 | `make top-place`, `top-cts`, `top-grt`, `top-timing` | top flow stages (needs the partition's abstract) |
 | `make checks` | scan shift through every chain and the four-state reset simulation |
+| `make` | both levels through placement, then `make views` |
+| `make views` | the hand-off views that exist so far; stops with an error, since GDS and SPEF need routing |
 
 Each flow stage writes its database under `build/` and is redone only when
 the content of its inputs changes. `build/` may be a link to a cache folder.
@@ -98,8 +100,8 @@ Every open item also stands in `signoff/pending` with its figure.
   measurements that need extracted parasitics (flat timing across both
   levels, tap spread, insertion delay, skew, hold-buffer area, IR drop) are
   not made yet.
-- **The partition is about six times the planned cell count** (93,117
-  cells against about 16,000, and about 86,000 logic cells against the
+- **The partition is about six times the planned cell count** (93,294
+  cells against about 16,000, and 86,287 logic cells against the
   sign-off ceiling of 48,000). The slots and the candidate builder take most
   of it. At 50% starting utilization the partition is 983 x 1,349 um, and a
   trial global route of a similar placement needed 135% of the tracks
