@@ -6,10 +6,10 @@ export TMPDIR := /tmp
 
 VIEWS := build/views
 
-.PHONY: all ci test views
+.PHONY: all ci test views signoff signoff-station signoff-top
 
-# both levels through placement, then the views that exist so far
-all: station-place top-place views
+# both levels to GDS, then the hand-off views
+all: views
 
 # landing checks (the README's test command)
 ci:
@@ -19,20 +19,39 @@ ci:
 test:
 	signoff run signoff/spc_top.toml --only lock,design,bench --out build/signoff/test -j 8
 
-# Hand-off views. The abstract and timing views come from the partition's
-# placement with its own clock tree. GDS and SPEF need routed databases,
-# which neither level has yet, so the target stops there with an error.
-views: top-station-abstract top-place
+# Hand-off views: partition abstract, Liberty and GDS, top GDS, both final
+# netlists, the flow's extracted SPEF and the constraints
+views: station-views top-final
 	mkdir -p $(VIEWS)
-	cp build/spc_top/station_abstract/spc_station.lef $(VIEWS)/
-	cp build/spc_top/station_abstract/spc_station_slow.lib $(VIEWS)/
-	cp build/spc_top/station_abstract/spc_station_fast.lib $(VIEWS)/
-	cp build/spc_station/results/1_2_yosys.v $(VIEWS)/spc_station_synth.v
-	cp build/spc_top/results/1_2_yosys.v $(VIEWS)/spc_top_synth.v
-	cp constraints/spc_station.sdc constraints/spc_top.sdc $(VIEWS)/
-	@echo "views: no GDS or SPEF yet, because neither level is routed"
-	@exit 1
+	cp build/spc_station/views/spc_station.lef $(VIEWS)/
+	cp build/spc_station/views/spc_station_slow.lib build/spc_station/views/spc_station_typ.lib \
+	   build/spc_station/views/spc_station_fast.lib $(VIEWS)/
+	cp build/spc_station/results/6_final.gds $(VIEWS)/spc_station.gds
+	cp build/spc_station/results/6_final.v $(VIEWS)/spc_station.v
+	cp build/spc_station/results/6_final.spef $(VIEWS)/spc_station.spef
+	cp build/spc_top/results/6_final.gds $(VIEWS)/spc_top.gds
+	cp build/spc_top/results/6_final.v $(VIEWS)/spc_top.v
+	cp build/spc_top/results/6_final.spef $(VIEWS)/spc_top.spef
+	cp constraints/spc_station.sdc constraints/spc_top.sdc flow/spc_top/htree.tcl $(VIEWS)/
+
+# Sign-off of every level from this checkout, the partition first, then the
+# project's own checks. Every step runs, and the target fails if any failed.
+signoff-station: station-views
+	signoff run signoff/spc_station.toml --out build/signoff/spc_station -j 8
+
+signoff-top: views
+	signoff run signoff/spc_top.toml --out build/signoff/spc_top -j 8
+
+signoff:
+	status=0; \
+	$(MAKE) signoff-station || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) own-checks || status=1; \
+	$(MAKE) own-checks-fails || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
 
 -include flow/station.mk
 -include flow/top.mk
 -include flow/checks.mk
+-include flow/own_checks.mk

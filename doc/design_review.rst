@@ -177,7 +177,8 @@ the test or run that covers them.
 The changes made after the first synthesis were reviewed in the same way:
 the two extra builder stages and the latency of 38 cycles, the first
 windows after alignment, the partition of about 2.6 times the planned area
-with the die grown to match, and the ring and SRAM reset rules as built.
+with the die grown to match, the ring and SRAM reset rules as built, and
+the lower starting utilization that routing needed.
 The findings are listed below with their state.
 
 .. list-table::
@@ -255,6 +256,17 @@ The findings are listed below with their state.
      - Record the margins and time the netlist before freezing.
      - Recorded here. The placed station meets 12.475 ns within 0.63 ns
        with the two extra stages.
+   * - C9
+     - The partition's global route still overflowed at 35% and at 30%
+       starting utilization with the netlist of C1, and with met1 and met2
+       reserved at 60% and 45% it overflowed at 25% too.
+     - serious
+     - Derive the outline at 25%, reserve a third of met1 and met2, and
+       grow the die with the partition. The cells of C1 must come down
+       before the outline can return to 50%.
+     - Open. The partition routes globally with no overflow at 25%
+       (run station_05), and its starting utilization stands as an open
+       item.
 
 4 Not taken
 ===========

@@ -14,7 +14,8 @@ STATION_SDC     := $(STATION_ROOT)/constraints/spc_station.sdc
 STATION_LIST    ?= $(STATION_ROOT)/rtl/station.f
 STATION_RESULTS := $(STATION_BUILD)/results
 STATION_STAMPS  := $(STATION_BUILD)/stamps
-STATION_CORES   := 8
+STATION_CORES   := 4
+STATION_ROUTE_CORES := 8
 STATION_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
 STATION_RTL ?= $(addprefix $(STATION_ROOT)/,$(shell grep -v -e '^[[:space:]]*$$' -e '^[[:space:]]*//' -e '^[[:space:]]*\#' $(STATION_LIST) 2>/dev/null))
@@ -56,6 +57,10 @@ STATION_PLACE_INPUTS     = $(STATION_RESULTS)/3_3_place_gp.odb $(STATION_COMMON)
   $(STATION_COMMON)/connect_supplies.tcl
 STATION_CTS_INPUTS       = $(STATION_RESULTS)/3_place.odb $(STATION_SDC) $(STATION_COMMON)/placement_padding.tcl \
   $(STATION_COMMON)/post_cts.tcl
+STATION_GRT_INPUTS       = $(STATION_RESULTS)/4_cts.odb $(STATION_COMMON)/global_route.tcl \
+  $(STATION_COMMON)/antennas.tcl $(STATION_COMMON)/placement_padding.tcl
+STATION_ROUTE_INPUTS     = $(STATION_RESULTS)/5_1_grt.odb
+STATION_FINAL_INPUTS     = $(STATION_RESULTS)/5_route.odb
 
 # $(1) stage, $(2) prerequisite, $(3) input files, $(4) last settings section
 define station_digest
@@ -71,6 +76,9 @@ $(eval $(call station_digest,floorplan,$(STATION_RESULTS)/1_synth.odb,$(STATION_
 $(eval $(call station_digest,global_place,$(STATION_RESULTS)/2_floorplan.odb,$(STATION_GLOBAL_INPUTS),Clock tree))
 $(eval $(call station_digest,place,$(STATION_RESULTS)/3_3_place_gp.odb,$(STATION_PLACE_INPUTS),Clock tree))
 $(eval $(call station_digest,cts,$(STATION_RESULTS)/3_place.odb,$(STATION_CTS_INPUTS),Global route))
+$(eval $(call station_digest,grt,$(STATION_RESULTS)/4_cts.odb,$(STATION_GRT_INPUTS),Detailed route))
+$(eval $(call station_digest,route,$(STATION_RESULTS)/5_1_grt.odb,$(STATION_ROUTE_INPUTS),Finishing))
+$(eval $(call station_digest,final,$(STATION_RESULTS)/5_route.odb,$(STATION_FINAL_INPUTS),End))
 
 .PHONY: FORCE
 FORCE:
@@ -105,12 +113,62 @@ $(STATION_RESULTS)/3_place.odb: $(STATION_STAMPS)/place.sha256
 $(STATION_RESULTS)/4_cts.odb: $(STATION_STAMPS)/cts.sha256
 	$(STATION_ORFS) do-4_1_cts do-4_cts
 
+# The repair after global routing works on the worst tenth of the failing
+# endpoints. On all of them it ran for over ten minutes without moving the
+# worst slack, which lies in the candidate builder's logic depth.
+$(STATION_RESULTS)/5_1_grt.odb: $(STATION_STAMPS)/grt.sha256
+	$(STATION_ORFS) TNS_END_PERCENT=10 do-5_1_grt
+
+# Detailed routing alone takes the larger thread count
+$(STATION_RESULTS)/5_route.odb: $(STATION_STAMPS)/route.sha256
+	$(STATION_ORFS) NUM_CORES=$(STATION_ROUTE_CORES) do-5_2_route
+	$(STATION_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Fill, the flow's final report with its own extraction, then the GDS
+$(STATION_RESULTS)/6_final.gds: $(STATION_STAMPS)/final.sha256
+	$(STATION_ORFS) do-finish
+	$(STATION_ORFS) do-gds
+
 .PHONY: station-synth station-floorplan station-global-place station-place station-cts
+.PHONY: station-grt station-route station-final
 station-synth:        $(STATION_RESULTS)/1_synth.odb
 station-floorplan:    $(STATION_RESULTS)/2_floorplan.odb
 station-global-place: $(STATION_RESULTS)/3_3_place_gp.odb
 station-place:        $(STATION_RESULTS)/3_place.odb
 station-cts:          $(STATION_RESULTS)/4_cts.odb
+station-grt:          $(STATION_RESULTS)/5_1_grt.odb
+station-route:        $(STATION_RESULTS)/5_route.odb
+station-final:        $(STATION_RESULTS)/6_final.gds
+
+# ------------------------------------------------------------------------------
+# Abstract and timing views
+# ------------------------------------------------------------------------------
+# The views come from the final database and the flow's extracted SPEF,
+# in a folder of their own. Each corner is written in a session of its own,
+# because with both loaded the fast view gets the slow clock-to-output and
+# hides hold misses at the top. The SDC is read without drivers, which
+# write_timing_model would fold into every arc. write_abstract_lef leaves
+# out SYMMETRY, which the mirrored copies need, and gives the inputs no
+# antenna gate area, so top nets into them would pass check_antennas and
+# still break the rule in the GDS.
+
+STATION_VIEWS = $(STATION_BUILD)/views
+
+STATION_VIEWS_ORFS = $(STATION_ORFS) RESULTS_DIR=$(STATION_VIEWS) LOG_DIR=$(STATION_VIEWS)/logs \
+  REPORTS_DIR=$(STATION_VIEWS)/reports ABSTRACT_SOURCE=6_final WRITE_TIMING_VIEWS=1
+
+$(STATION_VIEWS)/spc_station.lef: $(STATION_RESULTS)/6_final.gds $(STATION_SDC)
+	@mkdir -p $(STATION_VIEWS)
+	cp $(STATION_RESULTS)/6_final.odb $(STATION_RESULTS)/6_final.spef $(STATION_VIEWS)/
+	cp $(STATION_SDC) $(STATION_VIEWS)/6_final.sdc
+	$(STATION_VIEWS_ORFS) CORNERS=slow do-generate_abstract
+	$(STATION_VIEWS_ORFS) CORNERS=fast do-generate_abstract
+	$(STATION_VIEWS_ORFS) CORNERS=typ do-generate_abstract
+	sed -i 's/^\(\s*\)SIZE \(.*\)$$/\1SIZE \2\n\1SYMMETRY X Y ;/' $(STATION_VIEWS)/spc_station.lef
+	sed -i 's/^\(\s*\)DIRECTION INPUT ;$$/&\n\1ANTENNAGATEAREA 0.06 ;/' $(STATION_VIEWS)/spc_station.lef
+
+.PHONY: station-views
+station-views: $(STATION_VIEWS)/spc_station.lef
 
 # ------------------------------------------------------------------------------
 # Reports
@@ -143,7 +201,8 @@ station-picture: $(STATION_RESULTS)/3_place.odb
 STATION_CHECK_SETTINGS = FLOW_DB=$(STATION_RESULTS)/3_3_place_gp.odb \
   FLOOR_DB=$(STATION_RESULTS)/2_floorplan.odb \
   LIMITS=$(STATION_ROOT)/signoff/spc_station.limits.toml \
-  MAX_ROUTING_LAYER=met4 SCAN_CHAINS=4 START_UTILIZATION=50
+  MAX_ROUTING_LAYER=met4 SCAN_CHAINS=4 START_UTILIZATION=50 \
+  PENDING=$(STATION_ROOT)/signoff/pending
 
 STATION_CHECK_SCRIPT = $(STATION_OPENROAD) $(STATION_ROOT)/scripts/check_floorplan.tcl
 

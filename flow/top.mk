@@ -18,9 +18,11 @@ TOP_SDC         ?= $(TOP_REPO)/constraints/spc_top.sdc
 TOP_STATION_RUN := $(TOP_REPO)/build/spc_station/results
 TOP_ABSTRACT    := $(TOP_BUILD)/station_abstract
 
-# The partition's own abstract once its flow has written one, else the
-# abstract of its placed database (make top-station-abstract)
-TOP_STATION_DIR ?= $(if $(wildcard $(TOP_STATION_RUN)/spc_station.lef),$(TOP_STATION_RUN),$(TOP_ABSTRACT))
+# The partition's views from its routed database once its flow has written
+# them, else the abstract of its placed database (make top-station-abstract)
+TOP_STATION_VIEWS := $(TOP_REPO)/build/spc_station/views
+TOP_STATION_DIR ?= $(if $(wildcard $(TOP_STATION_VIEWS)/spc_station.lef),$(TOP_STATION_VIEWS),$(TOP_ABSTRACT))
+TOP_STATION_GDS ?= $(TOP_STATION_RUN)/6_final.gds
 
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT  ?= /opt/pdk
@@ -30,6 +32,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	NUM_CORES=$(TOP_CORES) \
 	TOP_VIEWS=$(TOP_VIEWS) \
 	STATION_DIR=$(TOP_STATION_DIR) \
+	STATION_GDS=$(TOP_STATION_GDS) \
 	VERILOG_FILES="$(TOP_RTL_FILES)" \
 	SDC_FILE=$(TOP_SDC) \
 	RESULTS_DIR=$(TOP_RESULTS) \
@@ -54,9 +57,11 @@ TOP_PLACE_IN    = $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/config.mk $(TOP_COM
                   $(addprefix $(TOP_FLOW)/,capture_flops.tcl pins.tcl release_flops.tcl)
 TOP_CTS_IN      = $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk \
                   $(TOP_COMMON)/placement_padding.tcl $(TOP_COMMON)/post_cts.tcl $(TOP_VIEW_FILES) \
-                  $(TOP_SDC) $(TOP_FLOW)/htree.tcl
+                  $(TOP_SDC) $(TOP_FLOW)/htree.tcl $(TOP_FLOW)/pre_cts.tcl
 TOP_GRT_IN      = $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk \
                   $(TOP_COMMON)/global_route.tcl $(TOP_COMMON)/placement_padding.tcl $(TOP_VIEW_FILES)
+TOP_ROUTE_IN    = $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk
+TOP_FINAL_IN    = $(TOP_RESULTS)/5_route.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk $(TOP_STATION_GDS)
 
 # Rewrites a signature only when the hash of its inputs changed, so a
 # stage restarts on new content and never on a bare time stamp
@@ -66,7 +71,7 @@ define top_signature
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: top-views top-station-abstract top-synth top-floorplan top-place top-cts top-grt top-timing top-check top-check-fails top-picture top-clean FORCE
+.PHONY: top-views top-station-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final top-timing top-check top-check-fails top-picture top-clean FORCE
 
 # ------------------------------------------------------------------------------
 #  SRAM views
@@ -104,8 +109,9 @@ $(TOP_ABSTRACT)/spc_station.lef: $(TOP_STATION_RUN)/3_place.odb
 	cp $(TOP_REPO)/constraints/spc_station.sdc $(TOP_ABSTRACT)/4_cts.sdc
 	$(TOP_ABSTRACT_ORFS) ABSTRACT_SOURCE=4_cts WRITE_TIMING_VIEWS=1 CORNERS=slow do-generate_abstract
 	$(TOP_ABSTRACT_ORFS) ABSTRACT_SOURCE=4_cts WRITE_TIMING_VIEWS=1 CORNERS=fast do-generate_abstract
+	$(TOP_ABSTRACT_ORFS) ABSTRACT_SOURCE=4_cts WRITE_TIMING_VIEWS=1 CORNERS=typ do-generate_abstract
 	sed -i 's/^\(\s*\)SIZE \(.*\)$$/\1SIZE \2\n\1SYMMETRY X Y ;/' $(TOP_ABSTRACT)/spc_station.lef
-	cp $(TOP_ABSTRACT)/spc_station_slow.lib $(TOP_ABSTRACT)/spc_station_typ.lib
+	sed -i 's/^\(\s*\)DIRECTION INPUT ;$$/&\n\1ANTENNAGATEAREA 0.06 ;/' $(TOP_ABSTRACT)/spc_station.lef
 
 # ------------------------------------------------------------------------------
 #  Synthesis
@@ -166,6 +172,30 @@ $(TOP_SIGNATURE)/grt: FORCE | $(TOP_RESULTS)/4_cts.odb
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_SIGNATURE)/grt
 	$(TOP_ORFS) do-5_1_grt
+
+# ------------------------------------------------------------------------------
+#  Detailed route, fill, final report and GDS
+# ------------------------------------------------------------------------------
+
+top-route: $(TOP_RESULTS)/5_route.odb
+
+$(TOP_SIGNATURE)/route: FORCE | $(TOP_RESULTS)/5_1_grt.odb
+	$(call top_signature,$(TOP_ROUTE_IN))
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_SIGNATURE)/route
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The GDS takes the partition's and the SRAMs' layouts in place of their
+# abstracts
+top-final: $(TOP_RESULTS)/6_final.gds
+
+$(TOP_SIGNATURE)/final: FORCE | $(TOP_RESULTS)/5_route.odb
+	$(call top_signature,$(TOP_FINAL_IN))
+
+$(TOP_RESULTS)/6_final.gds: $(TOP_SIGNATURE)/final
+	@test -f $(TOP_STATION_GDS) || { echo "top-final: $(TOP_STATION_GDS) is missing"; exit 1; }
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
 
 # ------------------------------------------------------------------------------
 #  Checks and cleanup

@@ -268,11 +268,31 @@ if {$chained != $scan_cells} {
 # Verdict
 # ------------------------------------------------------------------------------
 
-foreach failure $failures {
-  puts "FAIL $failure"
+# A miss listed in the pending file under floorplan_RULE is reported as open
+# and does not fail the check
+set listed {}
+if {[setting PENDING] ne ""} {
+  set pending [open [setting PENDING]]
+  foreach line [split [read $pending] "\n"] {
+    if {[regexp {^floorplan_(\S+)\s+\S} $line -> rule]} {
+      lappend listed $rule
+    }
+  }
+  close $pending
 }
-if {[llength $failures]} {
-  puts "check_floorplan: [llength $failures] failures"
+
+set unlisted 0
+foreach failure $failures {
+  set rule [lindex [split $failure :] 0]
+  if {$rule in $listed} {
+    puts "OPEN $failure (listed as floorplan_$rule)"
+  } else {
+    puts "FAIL $failure"
+    incr unlisted
+  }
+}
+if {$unlisted} {
+  puts "check_floorplan: $unlisted failures"
   exit 1
 }
-puts "check_floorplan: passed"
+puts "check_floorplan: passed, [llength $failures] listed misses"

@@ -1,6 +1,9 @@
 include = "signoff/spc_station.limits.toml"
 design  = "designs/spc_station.json"
 
+# 93,000 cells a copy: every tool gets three times its stock time-out
+patience = 3
+
 [files]
 synth = "build/spc_station/results/1_2_yosys.v"
 odb   = "build/spc_station/results/6_final.odb"

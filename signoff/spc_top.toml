@@ -1,6 +1,9 @@
 include = "signoff/spc_top.limits.toml"
 design  = "design.json"
 
+# four partitions of 93,000 cells: every tool gets four times its stock time-out
+patience = 4
+
 [files]
 synth = "build/spc_top/results/1_2_yosys.v"
 odb   = "build/spc_top/results/6_final.odb"
@@ -59,6 +62,6 @@ sdc  = ["constraints/spc_top.sdc"]
 
 [[macro]]
 name = "spc_station"
-lef  = "build/spc_station/results/spc_station.lef"
+lef  = "build/spc_station/views/spc_station.lef"
 gds  = "build/spc_station/results/6_final.gds"
-lib  = { slow = "build/spc_station/results/spc_station_slow.lib", typical = "build/spc_station/results/spc_station_typ.lib", fast = "build/spc_station/results/spc_station_fast.lib" }
+lib  = { slow = "build/spc_station/views/spc_station_slow.lib", typical = "build/spc_station/views/spc_station_typ.lib", fast = "build/spc_station/views/spc_station_fast.lib" }

@@ -73,3 +73,10 @@ export HOLD_SLACK_MARGIN      = 0.03
 # ------------------------------------------------------------------------------
 
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_COMMON)/global_route.tcl
+
+# ------------------------------------------------------------------------------
+# Views
+# ------------------------------------------------------------------------------
+# The typical corner is loaded only to write a partition's typical view.
+
+export TYP_LIB_FILES = $(CELL_LIBERTY_DIR)/sky130_fd_sc_hd__tt_025C_1v80.lib $(ADDITIONAL_TYP_LIBS)

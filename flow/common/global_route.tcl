@@ -5,11 +5,12 @@
 source [file join [file dirname [info script]] placement_padding.tcl]
 global_connect
 
-# The lower layers lose tracks to rails and pin access, so they are reserved
-# more than the stock 0.2. The placer reads the same setting, which is why it
-# is applied only here.
+# met1 and met2 lose tracks to pin access, so they are reserved more than
+# the upper layers. The rails are already counted as blockages, and the
+# cells' pins lie on li1, so a third is enough. The placer reads the same
+# setting, which is why it is applied only here.
 set max_level [[[[ord::get_db] getTech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
-foreach {layer adjustment} {met1 0.60 met2 0.45 met3 0.20 met4 0.15 met5 0.15} {
+foreach {layer adjustment} {met1 0.30 met2 0.30 met3 0.20 met4 0.15 met5 0.15} {
   if {[[[[ord::get_db] getTech] findLayer $layer] getRoutingLevel] <= $max_level} {
     set_global_routing_layer_adjustment $layer $adjustment
   }

@@ -27,12 +27,13 @@ export ABC_CLOCK_PERIOD_IN_PS  = 12475
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# The outline gives 50% utilization to the first synthesized netlist with its
-# scan flops, in the shape that keeps the die 1.2 times wider than tall
-# (make station-outline).
+# The outline gives 25% utilization to the synthesized netlist with its scan
+# flops, in the shape that keeps the die 1.2 times wider than tall
+# (make station-outline). At 35% and 30% the global route kept overflowing,
+# and at 25% it ends with none (run station_05).
 
-export DIE_AREA          = 0 0 983.48 1349.12
-export CORE_AREA         = 4.60 5.44 978.88 1343.68
+export DIE_AREA          = 0 0 1489.48 1770.72
+export CORE_AREA         = 4.60 5.44 1484.88 1765.28
 export FOOTPRINT_TCL     = $(STATION_FLOW)/pins.tcl
 export PDN_TCL           = $(STATION_FLOW)/pdn.tcl
 export MIN_ROUTING_LAYER = met1
@@ -42,5 +43,37 @@ export MAX_ROUTING_LAYER = met4
 # Placement
 # ------------------------------------------------------------------------------
 
-export PLACE_DENSITY = 0.60
+export PLACE_DENSITY = 0.35
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+# The stock tree from the clk pin, with timing repair in post_cts.tcl
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+# Diodes are placed once, with a margin, by the hook. The flow's own pass
+# after detailed routing mends what rerouting breaks. A route that keeps
+# some overflow goes on to detailed routing, whose markers then show where.
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -verbose -allow_congestion
+export POST_GLOBAL_ROUTE_TCL        = $(FLOW_COMMON)/antennas.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+# A route that still has markers after 15 iterations is not converging, and
+# the markers are left for the sign-off report.
+
+export DETAILED_ROUTE_END_ITERATION = 15
+
+# ------------------------------------------------------------------------------
+# Finishing
+# ------------------------------------------------------------------------------
+
+export USE_FILL            = 1
+export SKIP_REPORT_METRICS = 1

@@ -1,12 +1,14 @@
 # ==============================================================================
-# outline.tcl  partition outline at 50% starting utilization
+# outline.tcl  partition outline from its starting utilization
 # ==============================================================================
 # Every flop is counted at the area of its scan twin, since the scan swap
 # comes after the floorplan. The shape follows the die, which is 1.2 times
 # wider than tall: two partitions and the 1,319.56 um central column span its
 # width, two partitions and the 40 um channel its height.
 
-set utilization 0.50
+# The specification's 50% does not route with this netlist, so the outline
+# is derived at 25% (design review C9)
+set utilization 0.25
 set die_ratio   1.2
 set column      1319.56
 set channel     40.0
@@ -34,7 +36,7 @@ foreach inst [$block getInsts] {
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# Fewest rows whose core, at the die's ratio, holds the cells at 50%
+# Fewest rows whose core, at the die's ratio, holds the cells at that utilization
 for {set rows 1} {1} {incr rows} {
   set height [expr {$rows * $row_height}]
   set outline_height [expr {$height + 2 * $margin_y}]

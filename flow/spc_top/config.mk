@@ -32,7 +32,9 @@ export ADDITIONAL_LEFS      = $(TOP_VIEWS)/$(SRAM_NAME).lef $(STATION_DIR)/spc_s
 export ADDITIONAL_LIBS      = $(SRAM_LIB) $(STATION_DIR)/spc_station_slow.lib
 export ADDITIONAL_SLOW_LIBS = $(SRAM_LIB) $(STATION_DIR)/spc_station_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_LIB) $(STATION_DIR)/spc_station_fast.lib
-export ADDITIONAL_GDS       = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_NAME).gds
+STATION_GDS ?= $(SPC_ROOT)/build/spc_station/results/6_final.gds
+
+export ADDITIONAL_GDS       = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(SRAM_NAME).gds $(STATION_GDS)
 
 # ------------------------------------------------------------------------------
 #  Floorplan
@@ -77,7 +79,7 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1100 400}
 
 # The main clock's H-tree is built by script. The tree builder works only
 # below its fifth branch and on ring_clk, with CTS_ARGS set by the script.
-export PRE_CTS_TCL = $(TOP_FLOW_DIR)/htree.tcl
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 
 # ------------------------------------------------------------------------------
 #  Routing
@@ -85,3 +87,24 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/htree.tcl
 
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
+
+# ------------------------------------------------------------------------------
+#  Global route
+# ------------------------------------------------------------------------------
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
+export POST_GLOBAL_ROUTE_TCL        = $(FLOW_COMMON)/antennas.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
+
+# ------------------------------------------------------------------------------
+#  Detailed route
+# ------------------------------------------------------------------------------
+
+export DETAILED_ROUTE_END_ITERATION = 15
+
+# ------------------------------------------------------------------------------
+#  Finishing
+# ------------------------------------------------------------------------------
+
+export USE_FILL            = 1
+export SKIP_REPORT_METRICS = 1
