@@ -165,8 +165,11 @@ if {$sdc_mode eq "flow"} {
   set_input_delay {*}$main_arrival -max 6.0 $test_controls
   set_input_delay {*}$main_arrival -min 0.0 $test_controls
 
-  # Both are constant in each sign-off mode. Their trees are left unpadded.
-  set_false_path -hold -from $test_controls
+  # Both are constant in each sign-off mode, so no path from them is timed
+  # here. Timed from their pins, their die-wide trees missed the clock gates'
+  # test enables by up to 4.6 ns after the clock tree (run top_06), and the
+  # repair only added buffers.
+  set_false_path -from $test_controls
 
   # With test_mode free the ring node also runs on clk, but its ports are
   # sampled and driven on ring_clk only.

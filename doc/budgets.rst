@@ -50,18 +50,18 @@ repeater, and 0.3 ns for a port buffer.
 3 Placements
 ============
 
-The partition outline of 983.48 x 1,349.12 um gives a die of about
-3,287 x 2,738 um, with the partitions at its corners and the central column
+The partition outline of 1,489.48 x 1,770.72 um gives a die of
+4,298.52 x 3,581.44 um, with the partitions at its corners and the central column
 between them. The four copies differ only in how far their pin group lies
 from the top's logic. The longest hit route of each copy is listed below.
 
 ===========  ===========  ===================  ===========  ===========
 Station      Orientation  Pin group            Faces        Longest hit
 ===========  ===========  ===================  ===========  ===========
-0 (SW)       N            y 1,066 to 1,344 um  west strip   1.65 mm
-1 (NW)       FS           y 1,395 to 1,672 um  west strip   1.97 mm
-2 (NE)       S            y 1,395 to 1,672 um  east strip   1.97 mm
-3 (SE)       FN           y 1,066 to 1,344 um  east strip   1.65 mm
+0 (SW)       N            y 1,487 to 1,765 um  west strip   2.07 mm
+1 (NW)       FS           y 1,817 to 2,095 um  west strip   2.40 mm
+2 (NE)       S            y 1,817 to 2,095 um  east strip   2.40 mm
+3 (SE)       FN           y 1,487 to 1,765 um  east strip   2.07 mm
 ===========  ===========  ===================  ===========  ===========
 
 The template row is captured beside the SRAM outputs in the central column
@@ -81,8 +81,8 @@ left of its share.
 ===========================  ======  ======  =========  ========  ======
 Ports                        Kind    Budget  Partition  Top need  Margin
 ===========================  ======  ======  =========  ========  ======
-``hit_valid``, ``hit_data``  input   7.6 ns  4.5 ns     7.0 ns    0.6 ns
-``hit_ready``                output  8.2 ns  3.9 ns     7.6 ns    0.6 ns
+``hit_valid``, ``hit_data``  input   7.6 ns  4.5 ns     7.2 ns    0.4 ns
+``hit_ready``                output  8.2 ns  3.9 ns     7.8 ns    0.4 ns
 ``tpl_*``                    input   6.0 ns  6.1 ns     2.6 ns    3.4 ns
 ``win_close``, ``win_bx``    input   6.0 ns  6.1 ns     2.6 ns    3.4 ns
 ``seg_valid``, ``seg_data``  output  6.0 ns  6.1 ns     1.5 ns    4.5 ns

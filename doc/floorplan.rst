@@ -5,7 +5,7 @@ Rapakivi-SPC Floorplan
 1 Design
 ========
 
-The top level ``spc_top`` is a rectangle of 3,071.24 x 2,558.72 um. The
+The top level ``spc_top`` is a rectangle of 4,298.52 x 3,581.44 um. The
 four ``spc_station`` partitions fill its corners, and a central column
 between them holds the eight template SRAMs and the top's own logic. Every
 partition copy keeps its pin group at the inner corner next to the
@@ -24,8 +24,9 @@ query (partitions by instance name, SRAMs by master, capture flops by the
 =========
 
 The partition outline comes from the ``spc_station`` flow, which sizes it
-for 50% starting utilization of the first synthesized netlist with its scan
-flops. The top outline is derived from it and from the fixed width of the
+for 25% starting utilization of the synthesized netlist with its scan
+flops. The specification asks for 50%, but this netlist routes globally
+only at 25% (design review C9). The top outline is derived from it and from the fixed width of the
 central column. The column is built from the items below, from west to
 east.
 
@@ -59,7 +60,7 @@ east.
 
 The die follows from two partitions across the column and two partitions
 above each other with the 40 um channel between them. The figures in the
-table below are for the current partition of 875.84 x 1,259.36 um.
+table below are for the current partition of 1,489.48 x 1,770.72 um.
 
 .. list-table::
    :header-rows: 1
@@ -69,20 +70,20 @@ table below are for the current partition of 875.84 x 1,259.36 um.
      - Derivation
      - Value
    * - Die width
-     - 2 x 875.84 + 1,319.56
-     - 3,071.24 um
+     - 2 x 1,489.48 + 1,319.56
+     - 4,298.52 um
    * - Die height
-     - 2 x 1,259.36 + 40.00
-     - 2,558.72 um
+     - 2 x 1,770.72 + 40.00
+     - 3,581.44 um
    * - Aspect ratio
      - width / height
      - 1.200
    * - Core
      - die inset by 1.38 um (3 sites) and 2.72 um (1 row)
-     - 3,068.48 x 2,553.28 um
+     - 4,295.48 x 3,574.08 um
    * - Macro area
      - 4 partitions and 8 SRAMs
-     - 76% of the core
+     - 79% of the core
 
 The core is inset so that no rail or tap reaches past the die edge. The
 partitions and SRAMs are placed through odb, because the partitions touch
@@ -112,22 +113,22 @@ mid-height channel and each clock pin at the middle of the inner edge.
      - south-west
      - N (R0)
      - 0, 0
-     - 875.84, 629.34
+     - 1,489.48, 884.87
    * - ``u_station_1``
      - north-west
      - FS (MX)
-     - 0, 1,299.36
-     - 875.84, 1,929.38
+     - 0, 1,810.72
+     - 1,489.48, 2,696.27
    * - ``u_station_2``
      - north-east
      - S (R180)
-     - 2,195.40, 1,299.36
-     - 2,195.40, 1,929.38
+     - 2,809.04, 1,810.72
+     - 2,809.04, 2,696.27
    * - ``u_station_3``
      - south-east
      - FN (MY)
-     - 2,195.40, 0
-     - 2,195.40, 629.34
+     - 2,809.04, 0
+     - 2,809.04, 884.87
 
 The channel between north and south copies is 40 um, the widest that the
 specification allows for a plain channel. It holds no cells (hard
@@ -162,29 +163,29 @@ rows are listed below.
      - Facing channel
    * - 1
      - R0
-     - 362.60
-     - 760.10
+     - 873.20
+     - 1,270.70
      - C12 (``dout1``), south strip (port 0)
    * - 2
      - R0
-     - 824.90
-     - 1,222.40
+     - 1,335.50
+     - 1,733.00
      - C23 (``dout1``), C12 (port 0)
    * - 3
      - MX
-     - 1,342.40
-     - 1,739.90
+     - 1,853.00
+     - 2,250.50
      - C23 (``dout1``), C34 (port 0)
    * - 4
      - MX
-     - 1,804.70
-     - 2,202.20
+     - 2,315.30
+     - 2,712.80
      - C34 (``dout1``), north strip (port 0)
 
-This gives C12 and C34 of 64.8 um, C23 of 120.0 um (1,222.4 to 1,342.4 um,
-3.04 um above the mid-line), a south strip of 362.6 um and a north strip of
-356.5 um across the column. The column spans x = 875.84 to 2,195.40 um,
-with SRAM column L from 1,025.84 um and column R from 1,565.62 um. SRAM
+This gives C12 and C34 of 64.8 um, C23 of 120.0 um (1,733.0 to 1,853.0 um,
+2.28 um above the mid-line), a south strip of 873.2 um and a north strip of
+868.6 um across the column. The column spans x = 1,489.48 to 2,809.04 um,
+with SRAM column L from 1,639.48 um and column R from 2,179.26 um. SRAM
 ``n`` of ``u_template_store`` goes to column L for n = 0 to 3 and to column
 R for n = 4 to 7, in row ``n mod 4 + 1``.
 
@@ -212,7 +213,7 @@ mid-height band, where the broadcast needs the tracks.
    * - 5 um around every macro
      - row cut
      - pin access along the SRAM and partition edges, no short rows
-   * - Partition channels (x 0 to 875.84 and 2,195.40 to 3,071.24)
+   * - Partition channels (x 0 to 1,489.48 and 2,809.04 to 4,298.52)
      - hard, rows removed
      - wires between pin groups and the west pins only
    * - Mid-height band over the strips and the spine

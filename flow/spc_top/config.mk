@@ -93,6 +93,12 @@ export MAX_ROUTING_LAYER = met5
 # ------------------------------------------------------------------------------
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
+
+# Over the SRAM column and the partitions only met5 is free, and it runs
+# east to west, so the first pass leaves about 40,000 overflow that more
+# iterations do not remove (design review C2). The route goes on with it,
+# so that detailed routing and sign-off show where it lands.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL        = $(FLOW_COMMON)/antennas.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
