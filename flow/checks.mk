@@ -70,7 +70,7 @@ check-scan: check-scan-station
 # when every chain was found whole. The database is not a prerequisite, so
 # that a make file which also holds the flow's rules never rebuilds it here.
 
-SCAN_STATION_DB  ?= $(call newest,$(CHECKS_STATION_RESULTS)/3_place.odb $(CHECKS_STATION_RESULTS)/3_3_place_gp.odb)
+SCAN_STATION_DB  ?= $(call newest,$(CHECKS_STATION_RESULTS)/6_final.odb $(CHECKS_STATION_RESULTS)/3_place.odb $(CHECKS_STATION_RESULTS)/3_3_place_gp.odb)
 SCAN_STATION_DIR  = $(CHECKS_BUILD)/scan/spc_station
 SCAN_STAMP        = $(SCAN_STATION_DIR)/traced
 
@@ -112,7 +112,7 @@ check-scan-fails: scan-station-trace
 # together with the stitched station netlist, so that the 16 partition chains
 # are traced and shifted through the partitions.
 
-SCAN_TOP_DB      ?= $(call newest,$(CHECKS_TOP_RESULTS)/3_place.odb $(CHECKS_TOP_RESULTS)/3_3_place_gp.odb)
+SCAN_TOP_DB      ?= $(call newest,$(CHECKS_TOP_RESULTS)/6_final.odb $(CHECKS_TOP_RESULTS)/3_place.odb $(CHECKS_TOP_RESULTS)/3_3_place_gp.odb)
 SCAN_TOP_STATION ?= $(SCAN_STATION_DIR)/netlist.v
 SCAN_TOP_DIR      = $(CHECKS_BUILD)/scan/spc_top
 
@@ -132,8 +132,8 @@ check-scan-top: scan-station-trace $(SRAM_MODEL)
 FOURSTATE_BENCH = $(CHECKS_ROOT)/scripts/fourstate/fourstate_tb.sv
 FOURSTATE_BREAK = $(CHECKS_ROOT)/tests/cases/fourstate_break.tcl
 
-FOURSTATE_STATION_NETLIST ?= $(firstword $(wildcard $(CHECKS_STATION_RESULTS)/1_synth.v) $(CHECKS_STATION_RESULTS)/1_2_yosys.v)
-FOURSTATE_TOP_NETLIST     ?= $(firstword $(wildcard $(CHECKS_TOP_RESULTS)/1_synth.v) $(CHECKS_TOP_RESULTS)/1_2_yosys.v)
+FOURSTATE_STATION_NETLIST ?= $(firstword $(wildcard $(CHECKS_STATION_RESULTS)/6_final.v $(CHECKS_STATION_RESULTS)/1_synth.v) $(CHECKS_STATION_RESULTS)/1_2_yosys.v)
+FOURSTATE_TOP_NETLIST     ?= $(firstword $(wildcard $(CHECKS_TOP_RESULTS)/6_final.v $(CHECKS_TOP_RESULTS)/1_synth.v) $(CHECKS_TOP_RESULTS)/1_2_yosys.v)
 
 # Reset simulation: $(1) folder, $(2) netlists and models, $(3) defines
 fourstate_simulate = mkdir -p $(1) && $(ICARUS) $(3) -s fourstate_tb -o $(1)/fourstate.vvp $(CELL_MODELS) $(2) $(FOURSTATE_BENCH) \
@@ -178,4 +178,4 @@ check-fourstate-fails:
 # ==============================================================================
 
 .PHONY: checks
-checks: check-scan check-scan-fails check-fourstate check-fourstate-fails check-fourstate-stitched
+checks: check-scan check-scan-top check-scan-fails check-fourstate check-fourstate-fails check-fourstate-stitched

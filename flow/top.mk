@@ -57,9 +57,10 @@ TOP_PLACE_IN    = $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/config.mk $(TOP_COM
                   $(addprefix $(TOP_FLOW)/,capture_flops.tcl pins.tcl release_flops.tcl)
 TOP_CTS_IN      = $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk \
                   $(TOP_COMMON)/placement_padding.tcl $(TOP_COMMON)/post_cts.tcl $(TOP_VIEW_FILES) \
-                  $(TOP_SDC) $(TOP_FLOW)/htree.tcl $(TOP_FLOW)/pre_cts.tcl
+                  $(TOP_SDC) $(TOP_FLOW)/htree.tcl $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/legalize_reach.tcl
 TOP_GRT_IN      = $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk \
-                  $(TOP_COMMON)/global_route.tcl $(TOP_COMMON)/placement_padding.tcl $(TOP_VIEW_FILES)
+                  $(TOP_COMMON)/global_route.tcl $(TOP_COMMON)/placement_padding.tcl $(TOP_VIEW_FILES) \
+                  $(TOP_COMMON)/antennas.tcl $(TOP_FLOW)/pre_global_route.tcl $(TOP_FLOW)/legalize_reach.tcl
 TOP_ROUTE_IN    = $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk
 TOP_FINAL_IN    = $(TOP_RESULTS)/5_route.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk $(TOP_STATION_GDS)
 
@@ -170,8 +171,11 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_SIGNATURE)/grt: FORCE | $(TOP_RESULTS)/4_cts.odb
 	$(call top_signature,$(TOP_GRT_IN))
 
+# The repair after global routing is skipped. After the tree 2,290 endpoints
+# failed, the worst by 4.3 ns on reset pins, which sizing cannot mend, and
+# the repair ran for over half an hour on them (run top_06).
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_SIGNATURE)/grt
-	$(TOP_ORFS) do-5_1_grt
+	$(TOP_ORFS) SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt
 
 # ------------------------------------------------------------------------------
 #  Detailed route, fill, final report and GDS
@@ -182,8 +186,13 @@ top-route: $(TOP_RESULTS)/5_route.odb
 $(TOP_SIGNATURE)/route: FORCE | $(TOP_RESULTS)/5_1_grt.odb
 	$(call top_signature,$(TOP_ROUTE_IN))
 
+# The first pass stops detailed routing after three iterations, as the
+# partition's does, and leaves the markers of the overflowed global route to
+# sign-off. These settings override those of config.mk.
+TOP_ROUTE_SETTINGS = DETAILED_ROUTE_END_ITERATION=3 SKIP_ANTENNA_REPAIR_POST_DRT=1
+
 $(TOP_RESULTS)/5_route.odb: $(TOP_SIGNATURE)/route
-	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) $(TOP_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The GDS takes the partition's and the SRAMs' layouts in place of their
 # abstracts

@@ -66,10 +66,14 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 # ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
-# A route that still has markers after 15 iterations is not converging, and
-# the markers are left for the sign-off report.
+# The first pass at 25% left 109,865 markers after the first iteration,
+# 77,194 after the second and 72,009 after the third, at ten minutes each
+# (run station_06). The route stops after three iterations, and the markers
+# are left for sign-off to report. Diode repair after it would start the
+# iterations again, so the diodes placed after global routing stand alone.
 
-export DETAILED_ROUTE_END_ITERATION = 15
+export DETAILED_ROUTE_END_ITERATION = 3
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ------------------------------------------------------------------------------
 # Finishing

@@ -92,6 +92,7 @@ export MAX_ROUTING_LAYER = met5
 #  Global route
 # ------------------------------------------------------------------------------
 
+export PRE_GLOBAL_ROUTE_TCL         = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # Over the SRAM column and the partitions only met5 is free, and it runs
