@@ -194,6 +194,12 @@ station-picture: $(STATION_RESULTS)/3_place.odb
 	klayout -zz -r $(STATION_COMMON)/picture.py -rd def_file=$(STATION_BUILD)/spc_station_place.def \
 	  -rd lef_files="$(STATION_LEFS)" -rd picture=$(STATION_BUILD)/spc_station_place.png -rd width=900
 
+# Routed layout picture
+.PHONY: station-route-picture
+station-route-picture: $(STATION_RESULTS)/6_final.gds
+	klayout -zz -r $(STATION_COMMON)/picture.py -rd def_file=$(STATION_RESULTS)/6_final.def \
+	  -rd lef_files="$(STATION_LEFS)" -rd picture=$(STATION_BUILD)/spc_station_route.png -rd width=900
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------

@@ -72,7 +72,7 @@ define top_signature
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: top-views top-station-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final top-timing top-check top-check-fails top-picture top-clean FORCE
+.PHONY: top-views top-station-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final top-timing top-check top-check-fails top-picture top-route-picture top-clean FORCE
 
 # ------------------------------------------------------------------------------
 #  SRAM views
@@ -186,10 +186,11 @@ top-route: $(TOP_RESULTS)/5_route.odb
 $(TOP_SIGNATURE)/route: FORCE | $(TOP_RESULTS)/5_1_grt.odb
 	$(call top_signature,$(TOP_ROUTE_IN))
 
-# The first pass stops detailed routing after three iterations, as the
-# partition's does, and leaves the markers of the overflowed global route to
-# sign-off. These settings override those of config.mk.
-TOP_ROUTE_SETTINGS = DETAILED_ROUTE_END_ITERATION=3 SKIP_ANTENNA_REPAIR_POST_DRT=1
+# The first pass stops detailed routing after its first iteration, which
+# took 25 minutes and left about 1.2 million markers of the overflowed
+# global route (run top_06). The markers are left to sign-off. These
+# settings override those of config.mk.
+TOP_ROUTE_SETTINGS = DETAILED_ROUTE_END_ITERATION=0 SKIP_ANTENNA_REPAIR_POST_DRT=1
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_SIGNATURE)/route
 	$(TOP_ORFS) $(TOP_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -201,10 +202,15 @@ top-final: $(TOP_RESULTS)/6_final.gds
 $(TOP_SIGNATURE)/final: FORCE | $(TOP_RESULTS)/5_route.odb
 	$(call top_signature,$(TOP_FINAL_IN))
 
+# Metal fill stays out, as at the partition: the stock flow streams it to
+# the wrong GDS layers, and sign-off's DRC does not read it. This setting
+# overrides that of config.mk.
+TOP_FINAL_SETTINGS = USE_FILL=0
+
 $(TOP_RESULTS)/6_final.gds: $(TOP_SIGNATURE)/final
 	@test -f $(TOP_STATION_GDS) || { echo "top-final: $(TOP_STATION_GDS) is missing"; exit 1; }
-	$(TOP_ORFS) do-finish
-	$(TOP_ORFS) do-gds
+	$(TOP_ORFS) $(TOP_FINAL_SETTINGS) do-finish
+	$(TOP_ORFS) $(TOP_FINAL_SETTINGS) do-gds
 
 # ------------------------------------------------------------------------------
 #  Checks and cleanup
@@ -240,6 +246,11 @@ top-timing: $(TOP_RESULTS)/3_place.odb
 # Placed layout picture
 top-picture: $(TOP_RESULTS)/3_place.odb
 	LAYOUT_DB=$< LAYOUT_PNG=$(TOP_BUILD)/spc_top_place.png openroad -no_init -no_splash -exit \
+		$(TOP_REPO)/scripts/layout_png.tcl
+
+# Routed layout picture
+top-route-picture: $(TOP_RESULTS)/6_final.gds
+	LAYOUT_DB=$(TOP_RESULTS)/6_final.odb LAYOUT_PNG=$(TOP_BUILD)/spc_top_route.png openroad -no_init -no_splash -exit \
 		$(TOP_REPO)/scripts/layout_png.tcl
 
 top-clean:

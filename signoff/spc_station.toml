@@ -84,3 +84,55 @@ sdc  = ["constraints/spc_station.sdc"]
 [[mode]]
 name = "shift"
 sdc  = ["constraints/spc_station.sdc"]
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+# the sustained workload with the ring at its signed-off 100 ns
+[power]
+workload = "test=workload +ring_ns=100"
+
+# ------------------------------------------------------------------
+# Scan and structure
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the other"
+
+[[allow]]
+what   = "constant_output"
+names  = ["seg_data[66]", "seg_data[67]"]
+reason = "the station field of a segment is zero at the partition and filled in by the top"
+
+[[allow]]
+what   = "unread_input"
+names  = ["tpl_row_index"]
+reason = "a slot counts its own 16 rows from whichever row it starts on, so the partition needs no row number"
+
+# ------------------------------------------------------------------
+# Crossings between clk and ring_clk
+# ------------------------------------------------------------------
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.cfg_ready", "u_ring.u_channel.request_toggle", "u_ring.u_channel.response_toggle"]
+reason = "toggles of the command handshake and the configuration-ready flag, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.u_channel.command_data", "u_ring.u_channel.response_data"]
+reason = "command and reply words are held until the far side has synchronized the toggle that announces them"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+reason = "each reset is released through a synchronizer in every domain it clears, the far end of each handshake included"

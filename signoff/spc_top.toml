@@ -65,3 +65,26 @@ name = "spc_station"
 lef  = "build/spc_station/views/spc_station.lef"
 gds  = "build/spc_station/results/6_final.gds"
 lib  = { slow = "build/spc_station/views/spc_station_slow.lib", typical = "build/spc_station/views/spc_station_typ.lib", fast = "build/spc_station/views/spc_station_fast.lib" }
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+
+# the sustained workload with the ring at its signed-off 100 ns
+[power]
+workload = "test=workload +ring_ns=100"
+
+# ------------------------------------------------------------------
+# Scan and structure
+# ------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock tree to the other"

@@ -79,5 +79,7 @@ export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 # Finishing
 # ------------------------------------------------------------------------------
 
-export USE_FILL            = 1
+# Metal fill stays out: the stock flow streams it to the wrong GDS layers,
+# and sign-off's DRC does not read it.
+export USE_FILL            = 0
 export SKIP_REPORT_METRICS = 1

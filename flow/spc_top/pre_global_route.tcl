@@ -19,23 +19,15 @@ if {[info commands ::global_route_stock] eq ""} {
     }
 }
 
-# The H-tree's nets are dont_touch, and diode repair stops on them
-# (ODB-0373). They are released for the repair alone, so that their long
-# met5 wires get diodes too, and held again after it.
+# Diode repair is left out of the top's first pass. On this route it found
+# 2,483 violations, and the diodes it placed beside the capture flops in
+# the full rows between the SRAMs could not be legalized (DPL-0036 on
+# g_capture[4].captured[15], run top_06). Its own legalization does not take
+# the reach above. The violations are left to sign-off.
 if {[info commands ::repair_antennas_stock] eq ""} {
     rename ::repair_antennas ::repair_antennas_stock
     proc ::repair_antennas {args} {
-        set held {}
-        foreach net [[ord::get_db_block] getNets] {
-            if {[$net isDoNotTouch]} {
-                $net setDoNotTouch 0
-                lappend held $net
-            }
-        }
-        set result [::repair_antennas_stock {*}$args]
-        foreach net $held {
-            $net setDoNotTouch 1
-        }
-        return $result
+        utl::warn FLW 950 "diode repair is left out of the top's first pass"
+        return 0
     }
 }
