@@ -296,7 +296,7 @@ displacement.
 The broadcast (256 ``tpl_row`` nets and 6 control nets) fans out from the
 capture flops to all four pin groups, and the segment buses of the west
 partitions cross the column to the ranker. Two cuts bound the routing: the
-mid-height cut (y = 1,279.36 um), which vertical wires can cross only in the
+mid-height cut (y = 1,790.72 um), which vertical wires can cross only in the
 strips and the spine, and the column cut through the middle of each SRAM
 column, which horizontal wires can cross only on met3 in the channels and
 on met5 over the SRAMs.
@@ -305,8 +305,8 @@ Usable tracks are the layer tracks in the open passages, less those under
 supply straps, at 80%. A net crosses a cut when it has pins on both sides
 of the band that the cut runs through (C23 for the mid-height cut, an SRAM
 column for the column cut), and the check allows crossing nets up to 80% of
-the usable tracks. The counts below are from the placed top with the
-partition abstract of 875.84 x 1,259.36 um.
+the usable tracks. The counts below are from the placed top of run top_06,
+with the partition of 1,489.48 x 1,770.72 um.
 
 .. list-table::
    :header-rows: 1
@@ -319,22 +319,22 @@ partition abstract of 875.84 x 1,259.36 um.
      - Share
    * - Mid-height
      - met2, met4 in two strips and the spine
-     - 857
-     - 1,106
-     - 129%
+     - 861
+     - 1,160
+     - 135%
    * - Column L
      - met3 in the channels, met5
-     - 1,539
-     - 482
-     - 31%
+     - 2,904
+     - 181
+     - 6%
    * - Column R
      - met3 in the channels, met5
-     - 1,318
-     - 503
-     - 38%
+     - 2,904
+     - 228
+     - 8%
 
 The column cuts have room to spare, but the mid-height cut is over its
-capacity, and the top does not route globally (run 04). Each strip carries
+capacity, and the top does not route globally (runs top_04 and top_06). Each strip carries
 the broadcast to both pin groups beside it (256 nets), the hit links and
 segment bus of its north partition, and the east strip also the mirror
 filter and the ranker, which draw the segment buses of all four partitions.
@@ -405,9 +405,10 @@ middle. The estimate below puts about 490 mW in the top.
      - 489
      - 272 mA at 1.8 V
 
-With 42 straps per net, each carries 6.5 mA over 27.4 ohm (3,071 um of met5
-at 0.0285 ohm per square and 3.2 um width), so the drop at mid-die is about
-22 mV, 1.2% of 1.8 V, against the 2% given to the top. The partitions'
+With 58 straps per net on the die of run top_06, each carries 4.7 mA over
+38.3 ohm (4,299 um of met5 at 0.0285 ohm per square and 3.2 um width), so
+the drop at mid-die is about 23 mV, 1.3% of 1.8 V, against the 2% given to
+the top. The partitions'
 own drop below their met4 pins counts against their 1%. The estimate rests
 on the partition power, which is not yet measured, and sign-off's IR
 analysis from the strap ends replaces it.
@@ -417,9 +418,10 @@ analysis from the strap ends replaces it.
 
 The main clock reaches the four partition clock pins through a
 symmetrical H, built by ``flow/spc_top/htree.tcl`` before the tree builder
-runs. The partition clock pins lie at (875.84, 629.34) um and its mirror
-images, so all four are 659.78 um from the die centre (1,535.62, 1,279.36)
-in x and 650.02 um in y. Each tap buffer sits 8 um from its pin, in the
+runs. The partition clock pins lie at (1,489.48, 884.87) um and its mirror
+images, so all four are 659.78 um from the die centre (2,149.26, 1,790.72)
+in x and 905.85 um in y. The segments and buffers below are those of run
+top_06. Each tap buffer sits 8 um from its pin, in the
 strip. The segments are listed below, from the clock pin.
 
 .. list-table::
@@ -432,20 +434,20 @@ strip. The segments are listed below, from the clock pin.
      - Length (um)
      - Buffers
    * - Entry
-     - clock pin over the south-west partition to the south strip
+     - clock pin over the south-west partition to the west strip
      - met5
-     - 1,059
+     - 1,924
      - 1
    * - Trunk, south
-     - east along the south strip (y = 181.3 um) to the spine
+     - east along the south strip (y = 435.2 um) to the spine
      - met5
-     - 652
+     - 650
      - 1
    * - Trunk, spine
      - up the spine to the die centre in C23
      - met4
-     - 1,098
-     - 1
+     - 1,357
+     - 2
    * - H, horizontal
      - centre west and east along C23 to each strip
      - met5
@@ -454,14 +456,15 @@ strip. The segments are listed below, from the clock pin.
    * - H, vertical
      - up and down each strip beside the partition edge
      - met4
-     - 650 each
+     - 906 each
      - 1 each (tap)
 
 Trunk and H use ``clkbuf_16``, one every 1,100 um at most, and the taps
 ``clkbuf_8``. The entry leg crosses the partition, which has no row for a
-buffer, and is driven by the chip's clock buffer beside the pin. At
-ss_100C_1v60 the pin and the five stages to a tap take 0.45, 0.59, 0.58,
-0.73, 0.73 and 0.43 ns, 3.50 ns in all. Every arm from the
+buffer, and is driven by the chip's clock buffer beside the pin. On the
+smaller die of run top_04, at ss_100C_1v60, the pin and the five stages to
+a tap took 0.45, 0.59, 0.58, 0.73, 0.73 and 0.43 ns, 3.50 ns in all. The
+larger die adds a spine buffer and longer legs. Every arm from the
 centre has the same wire and the same buffers, so the tap arrivals differ
 only by placement and local variation, within the 100 ps that the
 specification sets. The layers above are the plan. The router takes the
@@ -480,8 +483,10 @@ already drives (CTS-0105). The tree builder keeps its tree clear of the
 macros and gives it no double-width rule. ``ring_clk`` gets an ordinary
 tree.
 
-The arrivals measured on the placed top (placement parasitics) are listed
-below. The taps meet their target. The top's own flops do not, because the
+The arrivals measured on the placed top of run top_04, on the smaller die
+with placement parasitics, are listed below. The arrivals on the routed
+top, from extracted parasitics, are those of the project's clock check in
+run top_07. The taps meet their target. The top's own flops do not, because the
 tree builder gives every net behind a clock gate a tree of its own and puts
 the clock gates and SRAM clock pins on a separate tree for macros, so
 gated flops sit about two levels deeper than the rest and the SRAMs are

@@ -143,5 +143,44 @@ folder, named in the first column.
      - not run
      - --
      - 185,130
+   * - station 05 (station_05_routability)
+     - 4ebe432 netlist, 25% outline
+     - clock tree, global route with repair
+     - -0.420
+     - -44.2
+     - +0.029
+     - 0
+     - --
+     - 696,544
+   * - station 06 (station_06_first_route)
+     - 4ebe432 netlist, 25% outline
+     - detailed route (4 iterations), GDS, sign-off
+     - -1.067
+     - see record
+     - +0.020
+     - 0
+     - 14,188
+     - 800,647
+   * - top 06 (top_06_larger_die)
+     - 4ebe432, abstract of station 05
+     - clock tree, global route
+     - -4.313
+     - -212.8
+     - not read
+     - 164,382
+     - --
+     - not read
+   * - top 07 (top_07_first_route)
+     - 4ebe432, abstract of station 05
+     - detailed route (1 iteration), GDS, sign-off
+     - TOP_WNS
+     - TOP_TNS
+     - TOP_HOLD
+     - 164,382
+     - TOP_DRC
+     - TOP_AREA
 
-No run has reached detailed routing, so no DRC count exists yet.
+Slack in the last rows comes from different sources: station 05 is read by
+the flow after its repair at global route, station 06 and top 07 by the
+sign-off command with extracted parasitics, and top 06 by the flow after
+the clock tree. DRC counts the sign-off command's router markers.

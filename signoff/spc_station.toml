@@ -91,7 +91,7 @@ sdc  = ["constraints/spc_station.sdc"]
 
 # the sustained workload with the ring at its signed-off 100 ns
 [power]
-workload = "test=workload +ring_ns=100"
+workload = "+test=workload +ring_ns=100"
 
 # ------------------------------------------------------------------
 # Scan and structure

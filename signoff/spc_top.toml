@@ -72,7 +72,7 @@ lib  = { slow = "build/spc_station/views/spc_station_slow.lib", typical = "build
 
 # the sustained workload with the ring at its signed-off 100 ns
 [power]
-workload = "test=workload +ring_ns=100"
+workload = "+test=workload +ring_ns=100"
 
 # ------------------------------------------------------------------
 # Scan and structure
