@@ -5,12 +5,12 @@ Rapakivi-SPC Integration Notes
 1 Block
 =======
 
-``spc_top`` is a hard block of about 3,287 x 2,738 um in sky130 with the
+``spc_top`` is a hard block of 4,298.52 x 3,581.44 um in sky130 with the
 sky130hd cells. It routes up to met5 and is fed at the ends of its met5
-straps on the die edges, where the chip's core ring meets them. The figures
-in these notes come from the placed top of run top_05 and the partition of
-run station_04. The block is not yet routed or signed off, so every figure
-that depends on routing is an estimate or missing, as marked.
+straps on the die edges, where the chip's core ring meets them. The block
+has been routed once, with the route unfinished, and is not signed off
+(runs station_06 and top_07). Figures that rest on that route are marked
+as first-pass figures.
 
 2 Clocks and resets
 ===================

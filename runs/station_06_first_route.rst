@@ -75,6 +75,24 @@ configuration now has those entries. The density fill of the database
 was missing from the GDS, because the stock flow streams it to the wrong
 layers, and is now left out.
 
+The partition was judged a second time with that configuration. Lock,
+design, bench, coverage, equivalence, the comparison with the RTL,
+structure, crossings, gatesim, placement, grid, parasitics, corners and
+the constraint checks then passed, and the mutants caught 21 of 30 and 7 of
+20. A run of the power and IR checks alone, with the workload's ring at
+100 ns, gave the figures below.
+
+==========================  =====================
+Figure                      Value
+==========================  =====================
+Power, tt_025C_1v80         34.1 mW
+of which clock              15.0 mW
+Static IR drop              0.39 mV (0.02%)
+==========================  =====================
+
+The power is a third of the 100 mW that the floorplan document assumed
+for a partition.
+
 4 Open
 ======
 

@@ -173,12 +173,12 @@ folder, named in the first column.
    * - top 07 (top_07_first_route)
      - 4ebe432, abstract of station 05
      - detailed route (1 iteration), GDS, sign-off
-     - TOP_WNS
-     - TOP_TNS
-     - TOP_HOLD
+     - -4.126
+     - -107.4
+     - -0.594
      - 164,382
      - TOP_DRC
-     - TOP_AREA
+     - 187,834
 
 Slack in the last rows comes from different sources: station 05 is read by
 the flow after its repair at global route, station 06 and top 07 by the

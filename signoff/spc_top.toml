@@ -88,3 +88,36 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock tree to the other"
+
+# ------------------------------------------------------------------
+# Crossings between clk and ring_clk
+# ------------------------------------------------------------------
+
+# The partitions are timed as macros that take both clocks, so their ring
+# and reset pins show as crossings. Inside, each partition releases its
+# resets through its own synchronizers, and its sign-off checks them.
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "ring_rst_n"]
+to     = ["u_station_*.rst_n", "u_station_*.ring_rst_n"]
+reason = "each partition releases both resets through its own synchronizers, which its own sign-off checks"
+
+[[crossing]]
+scheme = "other"
+from   = ["u_station_*.ring_out_frame", "u_station_*.ring_out_data"]
+reason = "ring bytes pass from node to node on ring_clk, which the partition's timing view does not name at these pins"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_top_ring.configured", "u_top_ring.u_channel.request_toggle", "u_top_ring.u_channel.response_toggle"]
+reason = "toggles of the command handshake and the configured flag, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_top_ring.u_channel.command_data", "u_top_ring.u_channel.response_data"]
+reason = "command and reply words are held until the far side has synchronized the toggle that announces them"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "ring_rst_n"]
+reason = "each reset is released through a synchronizer in every domain it clears, the far end of each handshake included"

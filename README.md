@@ -12,39 +12,42 @@ removes mirror solutions and sends the best four segments of each crossing.
 Its clock reaches the partitions through a scripted H-tree, and a
 configuration ring runs on its own clock.
 
-![Placed top level: four partitions around the SRAM column](runs/spc_top_place.png)
+![Routed top level: four partitions around the SRAM column](runs/spc_top_route.png)
 
-The picture shows the placed top level of run top_05 (commit 2b5a045). The
-placed partition is in `runs/spc_station_place.png`.
+The picture shows the routed top level of run top_07. The routed partition
+of run station_06 is in `runs/spc_station_route.png`.
 
 ## Status
 
-The design is **not signed off**. Both levels are synthesized and placed at
-full size, the testbench passes on the RTL, and the top has a clock tree
-and a first global route. Routing, GDS and the full sign-off run have not
-been reached. The table below gives each target against its latest
-measured figure.
+The design is **not signed off**. Both levels have been taken through
+detailed routing to GDS at full size in a first pass, and the sign-off
+command has judged every check of both levels in both modes. The routes
+are unfinished: detailed routing was stopped after a few iterations, so
+routing, DRC, LVS and antennas fail, and the partition had to grow to 25%
+starting utilization before it would route at all. The table below gives
+each target against its latest measured figure.
 
-| Target | Limit | Measured | Run, commit | State |
+| Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Testbench on RTL, 12 runs | all pass | all pass | `make test`, 4ebe432 | closed |
-| Latency, last hit to last ranked segment | at most 40 cycles | 38 cycles | bench `latency`, 4ebe432 | closed |
-| Candidates per crossing, lowest station | at least 1.0 | 1.000 | bench `workload`, 4ebe432 | closed |
-| Line and branch coverage | 90% | pass | `signoff --only coverage`, fc1bfa7 and 5221fb7 | closed |
-| Mutants caught, all / control | 85% / 70% | 26 of 30 (87%) / 15 of 20 (75%) | `signoff --only mutants`, 4ebe432 (function_mutants) | closed |
-| Cells per station, synthesized | about 16,000, ceiling 48,000 logic cells | 93,294 cells, 86,287 logic | station_01, 63df1f0 | open |
-| Partition outline at 50% starting utilization | derived | 983.48 x 1,349.12 um, starts at 50.1%, placed at 54% | station_02 P6, 4ebe432 | not frozen |
-| Station placed WNS, ss_100C_1v60 | -0.62 ns or better | -0.051 ns (7 endpoints) | station_02 P6, 4ebe432 | closed at placement |
-| Top placed WNS, ss_100C_1v60 | -0.62 ns or better | +1.069 ns | top_05, d5695fc | closed at placement |
-| Tap arrival spread | 100 ps | under 1 ps (placement parasitics) | top_04, e9346d1 | estimate |
-| Insertion delay to any flop or SRAM | 6.0 ns | 6.49 ns (top flops) | top_04, e9346d1 | open |
-| Skew across main-clock flops | 0.8 ns | 2.55 ns (top flops) | top_04, e9346d1 | open |
-| Top global route overflow | 0 | 141,592 | top_04, e9346d1 | open |
-| Hold buffers | under 8% of cell area | not measured | | open |
-| Static IR drop, top / partition | 2% / 1% | not measured | | open |
-| DRC, LVS, antennas | clean | not reached | | open |
-| Flat timing across both levels | setup ss, hold ss and ff | not measured | | open |
-| Sign-off (`signoff run`) | SIGNOFF PASS | not run beyond function and early checks | | open |
+| Testbench on RTL, 12 runs | all pass | all pass | station_06 (sign-off `bench`) | closed |
+| Latency, last hit to last ranked segment | at most 40 cycles | 38 cycles | station_06 (`bench`) | closed |
+| Candidates per crossing, lowest station | at least 1.0 | 1.000 | station_06 (`bench`) | closed |
+| Line and branch coverage | 90% | 99.3% / 98.3% | station_06 (`coverage`) | closed |
+| Mutants caught, partition draw, all / control | 85% / 70% | 63% / 35% | station_06 (`mutants`) | open |
+| Logic cells per station | ceiling 48,000 (about 16,000 planned) | 85,558 | station_06 (`size`) | open |
+| Partition starting utilization | 50% | 25.1% (placed 32.4%) | station_05, station_06 | open |
+| Partition setup WNS, ss_100C_1v60 | 0 | -1.067 ns (749 endpoints) | station_06 (`slack`) | open |
+| Partition hold WNS, ff_n40C_1v95 | 0 | +0.020 ns | station_06 (`slack`) | closed |
+| Partition router markers / DRC / LVS shorts | 0 / 0 / 0 | 14,188 / 3,396 / 954 | station_06 | open |
+| Top setup WNS, ss_100C_1v60 | 0 | -4.126 ns (63 endpoints), hold -0.594 ns | top_07 (`slack`) | open |
+| Top global route overflow | 0 | 164,382 | top_06 | open |
+| Tap arrival spread | 100 ps | 136 ps (ss), 44 ps (ff) | `make own-checks` on top_07 (checks_own_first_pass) | open |
+| Insertion delay to any flop or SRAM | 6.0 ns | 9.619 ns (ss) | `make own-checks` on top_07 | open |
+| Skew across main-clock flops | 0.8 ns | 4.141 ns (ss) | `make own-checks` on top_07 | open |
+| Hold buffers | under 8% of cell area | 0.73% partition, 1.97% top | `make own-checks` on station_06 and top_07 | closed |
+| Flat timing, setup ss, hold ss and ff | 0 | setup -4.126 ns, hold -0.877 ns (ss), -0.407 ns (ff); top to partition hold -0.477 ns | `make own-checks` on station_06 and top_07 | open |
+| Static IR drop, top / partition | 2% / 1% | not computed / 0.02% (34.1 mW) | top_07 / station_06 (`power`, `ir`) | open |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL at both levels | station_06, top_07 | open |
 
 ## Building and testing
 
@@ -60,11 +63,12 @@ and runs the early constraint checks of both levels. Other targets:
 | Target | What it does |
 |---|---|
 | `make test` | the testbench through `signoff run --only lock,design,bench` |
-| `make station-place`, `station-timing`, `station-picture` | partition flow to detailed placement, worst paths, picture |
-| `make top-place`, `top-cts`, `top-grt`, `top-timing` | top flow stages (needs the partition's abstract) |
-| `make checks` | scan shift through every chain and the four-state reset simulation |
-| `make` | both levels through placement, then `make views` |
-| `make views` | the hand-off views that exist so far; stops with an error, since GDS and SPEF need routing |
+| `make station-place`, `station-grt`, `station-route`, `station-final`, `station-views` | partition flow stage by stage, to GDS and its abstract and timing views |
+| `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | top flow stages (needs the partition's views) |
+| `make views` (also `make`) | both levels to GDS, then the hand-off views in `build/views` |
+| `make signoff` | both levels to GDS, `signoff run` at each level, the project's own checks and `make checks` |
+| `make own-checks` | flat timing across both levels, clock figures, hold-buffer area, utilization and channels, from the sign-off runs' outputs |
+| `make checks` | scan shift through every chain of both levels and the four-state reset simulation |
 
 Each flow stage writes its database under `build/` and is redone only when
 the content of its inputs changes. `build/` may be a link to a cache folder.
@@ -89,38 +93,33 @@ The documents are in `doc/`, the run records in `runs/`.
 | Rapakivi-SPC Design Review | review findings with their fixes and covering tests |
 | Rapakivi-SPC Partition Budgets | partition port budgets for all four placements |
 | Rapakivi-SPC Floorplan | outlines, channels, SRAM grid, track counts, power grid, H-tree |
+| Rapakivi-SPC Integration Notes | what the chip must provide at the block's pins |
 
 ## Open items
 
 Every open item also stands in `signoff/pending` with its figure.
 
-- **No level is routed.** There is no GDS, SPEF or final netlist, so the
-  sign-off command has run only its function checks (lock, design, bench,
-  coverage, mutants) and its early constraint checks. The project's own
-  measurements that need extracted parasitics (flat timing across both
-  levels, tap spread, insertion delay, skew, hold-buffer area, IR drop) are
-  not made yet.
-- **The partition is about six times the planned cell count** (93,294
-  cells against about 16,000, and 86,287 logic cells against the
-  sign-off ceiling of 48,000). The slots and the candidate builder take most
-  of it. At 50% starting utilization the partition is 983 x 1,349 um, and a
-  trial global route of a similar placement needed 135% of the tracks
-  (design review C1).
-- **The top does not route.** 1,085 nets cross the mid-height cut against
-  857 usable tracks, and the global route of run top_04 overflowed by
-  141,592 (design review C2).
-- **The clock misses its limits at the larger die.** The top's own flops
-  were clocked at up to 6.49 ns and spread over 2.55 ns (run top_04,
-  placement parasitics), and the partition's own tree spreads 0.9 ns
-  (design review C3).
+- **The routes are unfinished.** Detailed routing stopped after four
+  iterations at the partition and one at the top, so both levels fail
+  routing, DRC, LVS and antennas. The top's global route keeps 164,382
+  overflow, because only met5 (east to west) crosses the SRAM column and
+  the partitions (design review C2).
+- **The partition is about five times the planned cell count** (85,558
+  logic cells against the ceiling of 48,000 and the 16,000 planned), and
+  routes only at 25% starting utilization against the specification's
+  50% (design review C1 and C9). The die has grown to
+  4,298.52 x 3,581.44 um with it.
+- **Timing misses.** The partition misses setup by 1.07 ns from the hit
+  buffer into the candidate builder, and the clock trees exceed insertion,
+  skew and slew limits at the larger die (design review C3).
+- **The testbench is weak against the partition's own mutants** (19 of 30
+  and 7 of 20 caught), in the hit buffer's pairing, the builder's held
+  registers and the slot dispatch.
 - **The RTL and the outline are not frozen**, so the die area is not yet a
-  limit.
+  limit and coverage is not in CI.
 - **During scan shift the SRAM chip selects are driven by scanned flops**,
   so shift can read and write the SRAMs. The template sets must be loaded
   again after a scan test.
-- **Nine mutants survive** the testbench, within the bars. Their reasons
-  are in run record function_mutants.
-- **Gate-level simulation and equivalence** wait for the final netlists.
-  The scan shift simulation (four chains of about 1,570 flops, two lockup
-  latches) and the four-state reset simulation pass on the placed and
-  synthesized netlists (runs checks_scan and checks_fourstate).
+- **Diode repair is left out of the top's first pass**, because the diodes
+  beside the capture flops could not be legalized in the full rows between
+  the SRAMs.
