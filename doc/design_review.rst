@@ -205,7 +205,9 @@ The findings are listed below with their state.
      - serious
      - Widen both strips (about 300 um) and reshape the partition to keep
        the die at 1.2:1, or cut the nets that cross.
-     - Open. The top's global route overflows.
+     - Open. On the die of the 25% partition 1,160 nets cross against 861
+       tracks, and the top's global route keeps 164,382 overflow
+       (runs top_06 and top_07).
    * - C3
      - At the larger die the H-tree spine needs another buffer, so
        partition flops are clocked at about 6.5 ns against 6.0 ns, and the
@@ -213,7 +215,9 @@ The findings are listed below with their state.
      - serious
      - Space the trunk buffers by slew and limit the partition's own
        insertion and spread.
-     - Open. Insertion and skew stand as open items.
+     - Open. From extracted parasitics at ss_100C_1v60 the insertion is
+       9.62 ns, the skew 4.14 ns and the tap spread 136 ps (run top_07,
+       project clock check).
    * - C4
      - A ring reset a few ns before the clock edge that ends a command's
        cycle cleared the held command data under the executing clock end,

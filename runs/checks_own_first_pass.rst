@@ -73,7 +73,39 @@ Partition starting utilization  25.07%                       50%
 Channel between partitions      40.00 um (both)              40 um
 ==============================  ===========================  ===========
 
-5 Not Run
+5 Scan and Four-State on the Final Netlists
+===========================================
+
+``make checks`` now reads the final databases and netlists. The results
+are listed below.
+
+==============================  =========================================
+Check                           Result
+==============================  =========================================
+Partition chains, traced        4 chains of 1,775 and 1,776 flops, two
+                                lockup latches
+Partition scan shift            pass, 3,614 cycles at 40 ns
+Top chains, traced              fail: 4,969 scan enables inside the
+                                partitions trace to an undriven net in the
+                                linked top netlist
+Four-state reset, partition     pass
+Four-state reset, top           pass
+Broken chain                    both the trace and the shift fail, as
+                                they must
+Open reset pin                  the four-state check fails, as it must
+==============================  =========================================
+
+Two of the project's scripts needed mending for the final netlists. The
+tracer did not know ``bufbuf`` cells, which repair put on the partition's
+scan enable, and the open-pin case cut the first reset pin of the file,
+which in a flat netlist is not the synchronizer's, so the four-state check
+passed it. The tracer now passes through ``bufbuf`` and the case finds the
+synchronizer's first stage by name. The top's trace failure was not
+resolved. The partition alone traces cleanly, and sign-off's structure
+check finds no undriven net in the top, so the linked netlist that the
+tracer builds is the first suspect. The top's scan shift was not run.
+
+6 Not Run
 =========
 
 Clock slew is not measured by the project, since the SDC limits no clock

@@ -10,8 +10,12 @@ set file [open $source]
 set text [read $file]
 close $file
 
+# A hierarchical netlist has the synchronizer as a module, a flat one as
+# instances named after it
 set start 0
 if {[regexp -indices {\nmodule [^(]*spc_reset_sync} $text found]} {
+  set start [lindex $found 0]
+} elseif {[regexp -indices {\\u_reset_sync/stage_1\$\S*\s+\(} $text found]} {
   set start [lindex $found 0]
 }
 if {![regexp -indices -start $start {\.RESET_B\(([^()]*)\)} $text -> pin]} {

@@ -120,6 +120,14 @@ Every open item also stands in `signoff/pending` with its figure.
 - **During scan shift the SRAM chip selects are driven by scanned flops**,
   so shift can read and write the SRAMs. The template sets must be loaded
   again after a scan test.
+- **The top's final netlist fails gate-level simulation from one random
+  start** (seed2 of sign-off's `gatesim`): a `ring_out` frame appears
+  during the first reset in every run. The RTL and the synthesized netlist
+  pass from the same starts (run top_07).
+- **Hold fails across the top-to-partition boundary** by 0.477 ns at
+  `win_close`, the exposure that the specification names, and the H-tree
+  buffers of the top are on no supply net, so the top's IR drop was not
+  computed (run top_07).
 - **Diode repair is left out of the top's first pass**, because the diodes
   beside the capture flops could not be legalized in the full rows between
   the SRAMs.
