@@ -24,15 +24,16 @@ synchronously and each side of every handshake must see the other's reset.
 Port budgets count from the mean clock arrival at the block's registers,
 not from the clock pin. The chip should clock its own registers on the hit
 links, ``bc0`` and the segment outputs to match that arrival. The arrival
-is listed below. It was read on the top of run top_04 with its H-tree and
-placement parasitics only, so it is an estimate.
+below was read by the sign-off command on the first routed top (run
+top_07), whose tree misses its limits, so it will move.
 
-=============  ==========================================================
+=============  =====================================
 Corner         Mean arrival at the block's registers
-=============  ==========================================================
-ss_100C_1v60   about 5.5 ns (taps at 3.50 ns, partition flops 5.11 to 6.01 ns)
-ff_n40C_1v95   not read yet
-=============  ==========================================================
+=============  =====================================
+ss_100C_1v60   7.25 ns
+tt_025C_1v80   4.01 ns
+ff_n40C_1v95   2.59 ns
+=============  =====================================
 
 3 Port budgets
 ==============

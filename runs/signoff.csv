@@ -14,3 +14,19 @@ spc_station,setup_slack_ns,-1.06707
 spc_station,synth_cells,92528
 spc_station,timed_endpoints,43157
 spc_station,wire_length_um,7.87557e+06
+spc_top,bench_candidates_per_bx,1
+spc_top,bench_cycles,9892
+spc_top,bench_latency_cycles,38
+spc_top,cell_area_um2,187834
+spc_top,core_area_um2,1.53524e+07
+spc_top,die_area_um2,1.53949e+07
+spc_top,excepted_endpoints,4902
+spc_top,exceptions,10
+spc_top,hold_slack_ns,-0.594183
+spc_top,max_delays_ns,12.475
+spc_top,period_ns,12.475
+spc_top,power_mw,107.711
+spc_top,setup_slack_ns,-4.12591
+spc_top,synth_cells,10156
+spc_top,timed_endpoints,17282
+spc_top,wire_length_um,4.60636e+06

@@ -177,7 +177,7 @@ folder, named in the first column.
      - -107.4
      - -0.594
      - 164,382
-     - TOP_DRC
+     - 38,497
      - 187,834
 
 Slack in the last rows comes from different sources: station 05 is read by

@@ -60,9 +60,15 @@ electrical                      3,755 slew and 326 capacitance pins over at
 grid                            44 supply pins of the H-tree buffers on no net
 ir                              not computed, for the same buffers
 antenna                         2,118 nets
-routing                         markers on every metal and cut layer
+routing                         38,497 markers of sign-off's checker, on every
+                                metal and cut layer
+drc                             83,135 markers of the KLayout deck
 lvs                             211 shorts, and wires against the inner met1 of
-                                the SRAMs and partitions at their edges
+                                the SRAMs (23,606) and partitions (10,494) at
+                                their edges
+mutants                         90% of the draw and 75% of the control draw
+power                           107.7 mW at tt_025C_1v80, of which 88.8 mW
+                                in the SRAMs and partitions (estimate)
 macros                          the partition's LEF differs from the abstract
                                 that the layout was made with in 7 layers
 ==============================  ==================================================

@@ -33,7 +33,8 @@ each target against its latest measured figure.
 | Latency, last hit to last ranked segment | at most 40 cycles | 38 cycles | station_06 (`bench`) | closed |
 | Candidates per crossing, lowest station | at least 1.0 | 1.000 | station_06 (`bench`) | closed |
 | Line and branch coverage | 90% | 99.3% / 98.3% | station_06 (`coverage`) | closed |
-| Mutants caught, partition draw, all / control | 85% / 70% | 63% / 35% | station_06 (`mutants`) | open |
+| Mutants caught, top draw, all / control | 85% / 70% | pass | top_07 (`mutants`) | closed |
+| Mutants caught, partition draw, all / control | 85% / 70% | 70% / 35% (21 of 30, 7 of 20) | station_06 (`mutants`) | open |
 | Logic cells per station | ceiling 48,000 (about 16,000 planned) | 85,558 | station_06 (`size`) | open |
 | Partition starting utilization | 50% | 25.1% (placed 32.4%) | station_05, station_06 | open |
 | Partition setup WNS, ss_100C_1v60 | 0 | -1.067 ns (749 endpoints) | station_06 (`slack`) | open |
@@ -41,9 +42,12 @@ each target against its latest measured figure.
 | Partition router markers / DRC / LVS shorts | 0 / 0 / 0 | 14,188 / 3,396 / 954 | station_06 | open |
 | Top setup WNS, ss_100C_1v60 | 0 | -4.126 ns (63 endpoints), hold -0.594 ns | top_07 (`slack`) | open |
 | Top global route overflow | 0 | 164,382 | top_06 | open |
+| Top router markers / DRC / LVS shorts | 0 / 0 / 0 | 38,497 / 83,135 / 211 | top_07 | open |
 | Tap arrival spread | 100 ps | 136 ps (ss), 44 ps (ff) | `make own-checks` on top_07 (checks_own_first_pass) | open |
 | Insertion delay to any flop or SRAM | 6.0 ns | 9.619 ns (ss) | `make own-checks` on top_07 | open |
 | Skew across main-clock flops | 0.8 ns | 4.141 ns (ss) | `make own-checks` on top_07 | open |
+| Scan shift through every chain | all chains shift | partition: 4 chains pass; top: 20 chains do not trace | `make checks` (checks_own_first_pass) | open |
+| Four-state reset, no unknown control output | none | none at either level | `make checks` | closed |
 | Hold buffers | under 8% of cell area | 0.73% partition, 1.97% top | `make own-checks` on station_06 and top_07 | closed |
 | Flat timing, setup ss, hold ss and ff | 0 | setup -4.126 ns, hold -0.877 ns (ss), -0.407 ns (ff); top to partition hold -0.477 ns | `make own-checks` on station_06 and top_07 | open |
 | Static IR drop, top / partition | 2% / 1% | not computed / 0.02% (34.1 mW) | top_07 / station_06 (`power`, `ir`) | open |
