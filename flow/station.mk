@@ -36,6 +36,8 @@ STATION_ORFS = mkdir -p $(STATION_BUILD) && flock $(STATION_BUILD)/.flow.lock \
   OBJECTS_DIR=$(STATION_BUILD)/objects \
   $(STATION_SETTINGS)
 
+include $(STATION_ROOT)/flow/common/mapping.mk
+
 STATION_OPENROAD = openroad -no_init -no_splash -exit -threads $(STATION_CORES)
 
 # ------------------------------------------------------------------------------
@@ -47,7 +49,7 @@ STATION_OPENROAD = openroad -no_init -no_splash -exit -threads $(STATION_CORES)
 STATION_SETTINGS_FILES = $(STATION_CONFIG) $(STATION_COMMON)/common.mk
 station_settings_to = for file in $(STATION_SETTINGS_FILES); do sed -n '1,/^\# $(1)$$/p' $$file; done
 
-STATION_NETLIST_INPUTS   = $(STATION_LIST) $(STATION_RTL) $(STATION_COMMON)/keep_wrappers.tcl
+STATION_NETLIST_INPUTS   = $(STATION_LIST) $(STATION_RTL) $(STATION_COMMON)/keep_wrappers.tcl $(MAPPING_SCRIPT)
 STATION_SYNTH_INPUTS     = $(STATION_RESULTS)/1_2_yosys.v $(STATION_SDC)
 STATION_FLOORPLAN_INPUTS = $(STATION_RESULTS)/1_synth.odb $(STATION_RESULTS)/1_synth.sdc \
   $(STATION_COMMON)/scan_swap.tcl $(STATION_ROOT)/flow/spc_station/pins.tcl $(STATION_ROOT)/flow/spc_station/pdn.tcl
@@ -89,7 +91,8 @@ FORCE:
 
 $(STATION_RESULTS)/1_2_yosys.v: $(STATION_STAMPS)/netlist.sha256
 	@test -n "$(strip $(STATION_RTL))" || { echo "station: $(STATION_LIST) lists no RTL"; exit 1; }
-	$(STATION_ORFS) do-yosys-canonicalize do-yosys
+	$(call mapping_scripts,$(STATION_BUILD)/scripts)
+	$(STATION_ORFS) SCRIPTS_DIR=$(STATION_BUILD)/scripts do-yosys-canonicalize do-yosys
 
 $(STATION_RESULTS)/1_synth.odb: $(STATION_STAMPS)/synth.sha256
 	cp $(STATION_SDC) $(STATION_RESULTS)/1_2_yosys.sdc
@@ -150,7 +153,8 @@ station-final:        $(STATION_RESULTS)/6_final.gds
 # write_timing_model would fold into every arc. write_abstract_lef leaves
 # out SYMMETRY, which the mirrored copies need, and gives the inputs no
 # antenna gate area, so top nets into them would pass check_antennas and
-# still break the rule in the GDS.
+# still break the rule in the GDS. Its obstructions are widened to the
+# outline, as in the top's abstract of the placed partition.
 
 STATION_VIEWS = $(STATION_BUILD)/views
 
@@ -166,6 +170,7 @@ $(STATION_VIEWS)/spc_station.lef: $(STATION_RESULTS)/6_final.gds $(STATION_SDC)
 	$(STATION_VIEWS_ORFS) CORNERS=typ do-generate_abstract
 	sed -i 's/^\(\s*\)SIZE \(.*\)$$/\1SIZE \2\n\1SYMMETRY X Y ;/' $(STATION_VIEWS)/spc_station.lef
 	sed -i 's/^\(\s*\)DIRECTION INPUT ;$$/&\n\1ANTENNAGATEAREA 0.06 ;/' $(STATION_VIEWS)/spc_station.lef
+	tclsh $(STATION_ROOT)/flow/common/abstract_outline.tcl $(STATION_VIEWS)/spc_station.lef
 
 .PHONY: station-views
 station-views: $(STATION_VIEWS)/spc_station.lef

@@ -29,11 +29,12 @@ export ABC_CLOCK_PERIOD_IN_PS  = 12475
 # ------------------------------------------------------------------------------
 # The outline gives 25% utilization to the synthesized netlist with its scan
 # flops, in the shape that keeps the die 1.2 times wider than tall
-# (make station-outline). At 35% and 30% the global route kept overflowing,
-# and at 25% it ends with none (run station_05).
+# (make station-outline). With the netlist of run station_07 the global
+# route after placement still overflowed at 50%, 40% and 33% (58,265,
+# 47,374 and 31,085 gcell overflows), so the outline stays at 25%.
 
-export DIE_AREA          = 0 0 1489.48 1770.72
-export CORE_AREA         = 4.60 5.44 1484.88 1765.28
+export DIE_AREA          = 0 0 1349.18 1653.76
+export CORE_AREA         = 4.60 5.44 1344.58 1648.32
 export FOOTPRINT_TCL     = $(STATION_FLOW)/pins.tcl
 export PDN_TCL           = $(STATION_FLOW)/pdn.tcl
 export MIN_ROUTING_LAYER = met1
@@ -66,13 +67,12 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 # ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
-# The first pass at 25% left 109,865 markers after the first iteration,
-# 77,194 after the second and 72,009 after the third, at ten minutes each
-# (run station_06). The route stops after three iterations, and the markers
-# are left for sign-off to report. Diode repair after it would start the
-# iterations again, so the diodes placed after global routing stand alone.
+# The first pass stopped after four iterations with 15,354 markers, the
+# count still falling fast (run station_06). The route now runs up to 16
+# iterations. Diode repair after it would start the iterations again, so
+# the diodes placed after global routing stand alone.
 
-export DETAILED_ROUTE_END_ITERATION = 3
+export DETAILED_ROUTE_END_ITERATION = 15
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ------------------------------------------------------------------------------
