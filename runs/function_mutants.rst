@@ -39,3 +39,51 @@ Survivor                                               Reason
 
 The ``pair_near`` and dispatch survivors are weaknesses of the testbench
 and are left open.
+
+Partition draw
+==============
+
+``signoff run signoff/spc_station.toml`` draws its own mutants from the
+partition's modules. On the testbench of run station_06 it caught 21 of 30
+and 7 of 20, with most survivors in the hit buffer. The testbench now
+drives the buffer entry by entry inside the existing runs, since the bench
+holds at most twelve runs:
+
+- ``range`` puts the anchor of a three-layer track in every entry 0 to 38,
+  with duplicate hits whose fine times differ in bits 3 and 4, and a probe
+  hit exactly at the window's close edge. It covers the pairing of all 780
+  entry pairs with the higher entry written last and 711 with the lower
+  entry written last. It fills all 40 entries and checks that a 41st hit
+  waits for the close, and that a hit sent into a buffer with room is
+  taken on its due edge.
+- ``latency`` sends the last layer of a track 6 down to 1 edges before its
+  window closes, and checks which join the window and which are counted
+  late.
+- ``reset_clk`` reads station 0's identity over the ring in test mode,
+  where the ring runs on ``clk``.
+
+The same command with ``--only lock,design,bench,mutants`` on the
+testbench of this change caught 29 of 30 and 17 of 20 (bars 26 and 14),
+with every run passing; ``range`` now takes 3.6 s and the twelve runs about
+23 s. The four survivors and the reason no legal input reaches them are
+listed below.
+
+=====================================================  ==============================================
+Survivor                                               Reason
+=====================================================  ==============================================
+slot 5 ``free`` stuck at 1 (28)                        window closes are at least two cycles apart and a
+                                                       sweep takes 16, so the slot after the last one
+                                                       loaded is always free again
+dispatch step bit stuck at 1 (109)                     for the same reason the round-robin search never
+                                                       goes past its first step
+ring node ``position <= 6`` stuck at 1 (95)            the position reaches 7 only when the frame marker
+                                                       stays high for over seven cycles, and frames are
+                                                       exactly seven bytes
+slot 0 ``compare_valid`` stuck at 1 (111)              the extra histogram updates come after the winner
+                                                       has read the histogram, and the next sweep's first
+                                                       row clears it (reasoned from the RTL, not
+                                                       simulated)
+=====================================================  ==============================================
+
+The pairs that no test places (69 of 780 with the lower entry written
+last) are a known gap of the testbench.

@@ -130,13 +130,13 @@ module spc_tb;
       else fail($sformatf("hit%0d_ready high while rst_n is asserted", s));
   end
 
-  // Frames are exactly seven bytes long
-  ring_in_not_longer : assert property (@(posedge ring_clk) disable iff (!checks_on)
+  // Frames are exactly seven bytes long. In test mode the ring takes its bytes on clk.
+  ring_in_not_longer : assert property (@(posedge ring_clk) disable iff (!checks_on || test_mode)
       ring_in_frame && $past(ring_in_frame, 1) && $past(ring_in_frame, 2) && $past(ring_in_frame, 3) &&
       $past(ring_in_frame, 4) && $past(ring_in_frame, 5) && $past(ring_in_frame, 6) |=> !ring_in_frame)
     else fail("ring_in_frame longer than seven bytes");
 
-  ring_in_not_shorter : assert property (@(posedge ring_clk) disable iff (!checks_on)
+  ring_in_not_shorter : assert property (@(posedge ring_clk) disable iff (!checks_on || test_mode)
       $fell(ring_in_frame) |-> $past(ring_in_frame, 2) && $past(ring_in_frame, 3) && $past(ring_in_frame, 4) &&
       $past(ring_in_frame, 5) && $past(ring_in_frame, 6) && $past(ring_in_frame, 7))
     else fail("ring_in_frame shorter than seven bytes");
@@ -523,8 +523,14 @@ module spc_tb;
   longint     collect_start = 0;
   int         ring_tag      = 1;
 
+  // Before the first ring reset the ring holds whatever it powered up with
+  bit ring_reset_seen = 0;
+
+  always @(negedge ring_rst_n)
+    ring_reset_seen = 1;
+
   always @(negedge ring_clk) begin
-    if (!ring_rst_n) begin
+    if (!ring_rst_n || !ring_reset_seen) begin
       collect.delete();
     end else if (ring_out_frame === 1'b1) begin
       if (collect.size() == 0)
@@ -1045,6 +1051,408 @@ module spc_tb;
     endtask
 
     // ========================================================================
+    // Buffer placement
+    // ========================================================================
+
+    // The buffer writes a hit into its lowest free entry, which the rounds below use to put
+    // hits of station 0 into chosen entries. A track here is an anchor and two upper layers
+    // in one cell, so its candidate needs both proximity bits of the anchor.
+    int track_layers[4][3] = '{'{0, 1, 2}, '{0, 1, 3}, '{0, 2, 3}, '{1, 2, 3}};
+
+    // Decisive pairs, [0] higher entry written last, [1] lower entry written last
+    bit     pair_tested[2][40][40];
+    longint planned_edge[int];
+    int     placement_tag = 1000;
+
+    // Oldest open window for a hit transferred at edge t
+    function automatic int open_crossing(longint t);
+      return int'((t - align_edge - 33 - link_delay) / 2) + 1;
+    endfunction
+
+    // Stored, and in the window of this crossing
+    function automatic bit joins(longint t, int crossing);
+      return crossing >= open_crossing(t) && crossing <= open_crossing(t) + 20 &&
+             t <= close_edge_of(crossing) - 3;
+    endfunction
+
+    function automatic int first_close_after(longint from_edge);
+      int crossing = open_crossing(from_edge - 3);
+      while (close_edge_of(crossing) < from_edge)
+        crossing++;
+      return crossing;
+    endfunction
+
+    // A hit marked on_time goes into a buffer that has not freed anything since it was
+    // empty and holds fewer than 40 hits, so hit_ready must be high at its due edge
+    function automatic void place_hit(longint due, int layer, int cell_number, int crossing, int fine,
+                                      bit on_time = 1);
+      placement_tag++;
+      if (on_time)
+        planned_edge[placement_tag] = due;
+      queue_hit(0, due, spc_rules::hit_word(layer, cell_number, crossing % ORBIT, fine), placement_tag);
+    endfunction
+
+    function automatic void check_placed();
+      foreach (planned_edge[tag])
+        if (!tag_edge.exists(tag) || tag_edge[tag] != planned_edge[tag])
+          fail($sformatf("hit due at edge %0d not taken then, hit_ready low with room in the buffer",
+                         planned_edge[tag]));
+      planned_edge.delete();
+    endfunction
+
+    // Filler cells near no anchor
+    function automatic void far_cells(int anchors[$], ref int cells[$]);
+      cells.delete();
+      for (int c = 0; c < 96; c++) begin
+        bit near = 0;
+        foreach (anchors[i])
+          if (c >= anchors[i] - 4 && c <= anchors[i] + 3)
+            near = 1;
+        if (!near)
+          cells.push_back(c);
+      end
+    endfunction
+
+    function automatic void place_filler(longint due, int crossing, int cells[$], bit on_time = 1);
+      place_hit(due, $urandom_range(3, 2), cells[$urandom_range(cells.size() - 1)], crossing,
+                $urandom_range(31), on_time);
+    endfunction
+
+    task automatic wait_until(longint until_edge);
+      while (cycle < until_edge)
+        wait_edges(1);
+    endtask
+
+    // Partners of an anchor, untested pairs first
+    function automatic int pick_partners(int anchor, int direction, int crossing, longint start,
+                                         int low, int high, int owner[40], output int pick[2]);
+      int order[$];
+      int score[2] = '{-1, -1};
+      pick = '{-1, -1};
+      for (int p = low; p <= high; p++)
+        order.push_back(p);
+      order.shuffle();
+      foreach (order[n]) begin
+        int x = order[n];
+        int s;
+        if (x == anchor || owner[x] >= 0 || !joins(start + x, crossing))
+          continue;
+        s = !pair_tested[direction][(x > anchor) ? x : anchor][(x > anchor) ? anchor : x];
+        if (s > score[0]) begin
+          pick[1]  = pick[0];
+          score[1] = score[0];
+          pick[0]  = x;
+          score[0] = s;
+        end else if (s > score[1]) begin
+          pick[1]  = x;
+          score[1] = s;
+        end
+      end
+      return (pick[1] < 0) ? -1 : score[0] + score[1];
+    endfunction
+
+    // -------------------------------------------------------------- ascending
+    // All hits go out back to back into an empty buffer, so the higher entry of each pair is
+    // written last. Track i lies 9 cells above track i - 1 and in crossing fill + i, whose
+    // window holds no lower track, so that window's candidate is track i.
+    task automatic ascending_round(int tracks);
+      longint start = cycle + 4;
+      int     fill  = first_close_after(start + 41);
+      int     base  = $urandom_range(92 - 9 * (tracks - 1), 4);
+      int     owner[40];
+      int     kind[16];
+      int     anchors[$];
+      int     cells[$];
+
+      if (fill > open_crossing(start) + 20) begin
+        fail("ascending round: filler crossing out of reach");
+        return;
+      end
+      foreach (owner[p])
+        owner[p] = -1;
+
+      for (int i = 0; i < tracks; i++) begin
+        int best_score = -1;
+        int best[3];
+        int order[$];
+        for (int p = 0; p < 40; p++)
+          order.push_back(p);
+        order.shuffle();
+        foreach (order[n]) begin
+          int a = order[n];
+          int pick[2];
+          int score;
+          if (owner[a] >= 0 || !joins(start + a, fill + i))
+            continue;
+          score = pick_partners(a, 0, fill + i, start, 0, 39, owner, pick);
+          if (score > best_score) begin
+            best_score = score;
+            best       = '{a, pick[0], pick[1]};
+          end
+        end
+        if (best_score < 0) begin
+          fail($sformatf("ascending round: no room for track %0d", i));
+          return;
+        end
+        // A layer 1 anchor would lose to any later layer 0 anchor, so only the last may have one
+        kind[i] = $urandom_range((i == tracks - 1) ? 3 : 2);
+        for (int role = 0; role < 3; role++)
+          owner[best[role]] = 3 * i + role;
+        for (int role = 1; role < 3; role++)
+          pair_tested[0][(best[role] > best[0]) ? best[role] : best[0]]
+                        [(best[role] > best[0]) ? best[0] : best[role]] = 1;
+        anchors.push_back(base + 9 * i);
+      end
+
+      far_cells(anchors, cells);
+      for (int p = 0; p < 40; p++) begin
+        int i = owner[p] / 3;
+        if (owner[p] < 0)
+          place_filler(start + p, fill, cells);
+        else
+          place_hit(start + p, track_layers[kind[i]][owner[p] % 3], anchors[i], fill + i, $urandom_range(31));
+      end
+      wait_until(close_edge_of(fill + tracks - 1) + 6);
+      check_placed();
+    endtask
+
+    // ----------------------------------------------------------------- refill
+    // Partners go into entries above their anchors and early fillers into the rest. Once the
+    // early window closes, anchors and new fillers take the freed entries in rising order,
+    // so the lower entry of each pair is written last.
+    task automatic refill_round(int tracks, int size);
+      longint start        = cycle + 4;
+      int     early        = first_close_after(start + size + 1);
+      longint refill;
+      int     base         = $urandom_range(92 - 9 * (tracks - 1), 4);
+      int     owner[40];
+      int     kind[16];
+      int     crossing[16];
+      int     anchors[$];
+      int     cells[$];
+      int     last_anchor  = -1;
+      int     hold;
+      int     written      = 0;
+
+      if (early < open_crossing(start + size - 1))
+        early = open_crossing(start + size - 1);
+      if (early > open_crossing(start) + 20) begin
+        fail("refill round: early crossing out of reach");
+        return;
+      end
+      // A full buffer holds hit_ready low until the freed entries are counted
+      refill = close_edge_of(early) + 1 + ((size > 36) ? 4 : 0);
+      foreach (owner[p])
+        owner[p] = -1;
+
+      for (int i = 0; i < tracks; i++) begin
+        int best_score = -1;
+        int best[3];
+        int best_crossing;
+        for (int a = last_anchor + 1; a < size; a++) begin
+          int pick[2];
+          int score;
+          int below = 0;
+          int at;
+          if (owner[a] >= 0)
+            continue;
+          for (int p = 0; p < a; p++)
+            below += (owner[p] < 0 || owner[p] % 3 == 0);
+          at = (i == 0) ? early + 1 : crossing[i-1] + 1;
+          while (close_edge_of(at) - 3 < refill + below + 1)
+            at++;
+          score = pick_partners(a, 1, at, start, a + 1, size - 1, owner, pick);
+          if (score > best_score) begin
+            best_score    = score;
+            best          = '{a, pick[0], pick[1]};
+            best_crossing = at;
+          end
+        end
+        if (best_score < 0)
+          break;
+        kind[i]     = $urandom_range((i == tracks - 1) ? 3 : 2);
+        crossing[i] = best_crossing;
+        last_anchor = best[0];
+        for (int role = 0; role < 3; role++)
+          owner[best[role]] = 3 * i + role;
+        for (int role = 1; role < 3; role++)
+          pair_tested[1][best[role]][best[0]] = 1;
+        anchors.push_back(base + 9 * anchors.size());
+      end
+      if (anchors.size() == 0) begin
+        fail("refill round: no track placed");
+        return;
+      end
+
+      // Partners and early fillers
+      far_cells(anchors, cells);
+      for (int p = 0; p < size; p++) begin
+        int i = owner[p] / 3;
+        if (owner[p] < 0 || owner[p] % 3 == 0)
+          place_filler(start + p, early, cells);
+        else
+          place_hit(start + p, track_layers[kind[i]][owner[p] % 3], anchors[i], crossing[i], $urandom_range(31));
+      end
+
+      // Anchors and new fillers
+      for (int p = 0; p <= last_anchor; p++)
+        written += (owner[p] < 0 || owner[p] % 3 == 0);
+      hold = first_close_after(refill + written + 2);
+      written = 0;
+      for (int p = 0; p <= last_anchor; p++) begin
+        int     i   = owner[p] / 3;
+        longint due = close_edge_of(early) + 1 + written;
+        if (owner[p] >= 0 && owner[p] % 3 != 0)
+          continue;
+        if (owner[p] < 0)
+          place_filler(due, hold, cells, 0);
+        else
+          place_hit(due, track_layers[kind[i]][0], anchors[i], crossing[i], $urandom_range(31), 0);
+        written++;
+      end
+      wait_until(close_edge_of(crossing[anchors.size() - 1] > hold ? crossing[anchors.size() - 1] : hold) + 6);
+      check_placed();
+    endtask
+
+    // ------------------------------------------------------------------ entry
+    // Entry k takes an anchor, followed by its upper layer, a duplicate of each, and a second
+    // upper layer. The earlier duplicate comes first in one pair and second in the other,
+    // and the fine times differ in bits 3 and 4. A probe sent at the close edge must not
+    // land in these entries before the builder has taken their fields.
+    task automatic entry_round(int k, int pass);
+      longint start   = cycle + 4;
+      int     role[40];
+      int     fine[5];
+      int     layer[5];
+      // Anchor cells in all six groups of 16
+      int     group   = (k + 4 * pass) % 6;
+      int     anchor  = 16 * group + (7 * k + 5 * pass) % 12 + 2;
+      int     anchors[$];
+      int     cells[$];
+      int     size    = 0;
+      int     crossing;
+
+      foreach (role[p])
+        role[p] = -1;
+      if (k <= 34) begin
+        for (int r = 0; r < 5; r++)
+          role[k + r] = r;
+      end else begin
+        int places[$];
+        for (int p = k + 1; p <= 38; p++)
+          places.push_back(p);
+        for (int p = k - 1; p >= 0; p--)
+          places.push_back(p);
+        role[k]         = 0;
+        role[places[0]] = 1;
+        role[places[1]] = 4;
+      end
+      foreach (role[p])
+        if (role[p] >= 0)
+          size = p + 1;
+      layer = '{0, 1, 0, 1, 2 + k % 2};
+      if (pass == 0)
+        fine = '{3, 26, 10, 7, $urandom_range(31)};
+      else
+        fine = '{24, 4, 17, 13, $urandom_range(31)};
+
+      crossing = first_close_after(start + size + 2);
+      if (crossing < open_crossing(start + size - 1))
+        crossing = open_crossing(start + size - 1);
+      if (crossing > open_crossing(start) + 20) begin
+        fail("entry round: crossing out of reach");
+        return;
+      end
+      anchors.push_back(anchor);
+      far_cells(anchors, cells);
+      for (int p = 0; p < size; p++)
+        if (role[p] < 0)
+          place_filler(start + p, crossing, cells);
+        else
+          place_hit(start + p, layer[role[p]], anchor, crossing, fine[role[p]]);
+      place_hit(close_edge_of(crossing), 3, cells[$urandom_range(cells.size() - 1)], crossing + 2,
+                $urandom_range(31));
+      wait_until(close_edge_of(crossing + 2) + 6);
+      check_placed();
+    endtask
+
+    task automatic entry_sweep();
+      wait_drained();
+      for (int pass = 0; pass < 2; pass++)
+        for (int k = 0; k < 39; k++)
+          entry_round(k, pass);
+    endtask
+
+    // --------------------------------------------------------------- capacity
+    // Forty hits back to back fill the buffer. The fortieth completes track A at the last
+    // edge of its window. The forty-first completes track B and must wait for that close.
+    task automatic capacity_check();
+      int     anchors[$];
+      int     cells[$];
+      int     full;
+      int     later;
+      longint start;
+
+      wait_drained();
+      full  = open_crossing(cycle + 8) + 20;
+      start = close_edge_of(full) - 42;
+      later = full + 5;
+      anchors = '{20 + $urandom_range(9), 60 + $urandom_range(9)};
+      far_cells(anchors, cells);
+      for (int p = 0; p < 40; p++) begin
+        case (p)
+          0, 1, 39 : place_hit(start + p, (p == 39) ? 2 : p, anchors[0], full, $urandom_range(31));
+          30, 31   : place_hit(start + p, p - 30, anchors[1], later, $urandom_range(31));
+          default  : place_filler(start + p, full, cells);
+        endcase
+      end
+      place_hit(start + 40, 2, anchors[1], later, $urandom_range(31), 0);
+      wait_until(close_edge_of(later) + 6);
+      check_placed();
+      if (!joins(start + 39, full) || joins(start + 40, full))
+        fail("capacity check: fortieth hit not at the last edge of its window");
+      if (!tag_edge.exists(placement_tag) || tag_edge[placement_tag] < close_edge_of(full))
+        fail("hit taken into a full buffer");
+    endtask
+
+    function automatic int untested(int direction, output int top);
+      int count = 0;
+      top = 0;
+      for (int high = 1; high < 40; high++)
+        for (int low = 0; low < high; low++)
+          if (!pair_tested[direction][high][low]) begin
+            count++;
+            top = high;
+          end
+      return count;
+    endfunction
+
+    // Both write orders of every pair, within a round limit
+    task automatic pair_sweep();
+      int top;
+      int rounds = 0;
+      wait_drained();
+      while (untested(0, top) > 0 && rounds < 80) begin
+        ascending_round(9);
+        rounds++;
+      end
+      note($sformatf("ascending rounds %0d, pairs untested %0d", rounds, untested(0, top)));
+      rounds = 0;
+      while (untested(1, top) > 0 && rounds < 80) begin
+        int pairs[$];
+        int high;
+        for (int h = 1; h < 40; h++)
+          for (int l = 0; l < h; l++)
+            if (!pair_tested[1][h][l])
+              pairs.push_back(h);
+        high = pairs[$urandom_range(pairs.size() - 1)];
+        refill_round(9, (high < 12) ? 12 : high + 1);
+        rounds++;
+      end
+      note($sformatf("refill rounds %0d, pairs untested %0d", rounds, untested(1, top)));
+    endtask
+
+    // ========================================================================
     // Runs
     // ========================================================================
 
@@ -1129,6 +1537,31 @@ module spc_tb;
           else
             checked++;
         end
+      // Last layer from six edges before the close to one before. It joins the window up to
+      // the third edge and is late after that. Tracks are 17 crossings apart, one per window.
+      crossing = current_crossing() + 4;
+      for (int lead = 6; lead >= 1; lead--, crossing += 17)
+        for (int s = 0; s < 4; s++) begin
+          int cell_number = 10 + 20 * s + lead;
+          queue_track_hit(s, 0, cell_number, crossing, $urandom_range(31));
+          queue_track_hit(s, 1, cell_number, crossing, $urandom_range(31));
+          queue_track_hit(s, 2, cell_number, crossing, $urandom_range(31));
+          queue_hit(s, close_edge_of(crossing) - lead,
+                    spc_rules::hit_word(3, cell_number, crossing % ORBIT, $urandom_range(31)), 200 + 4 * lead + s);
+        end
+      wait_drained();
+      crossing -= 6 * 17;
+      for (int lead = 6; lead >= 1; lead--, crossing += 17)
+        for (int s = 0; s < 4; s++) begin
+          int tag = 200 + 4 * lead + s;
+          if (!tag_edge.exists(tag) || tag_edge[tag] != close_edge_of(crossing) - lead)
+            fail($sformatf("hit %0d edges before the close of crossing %0d not transferred on time", lead,
+                           crossing));
+        end
+      for (int s = 0; s < 4; s++)
+        expect_station_counters(s, counter_mask('{CNT_ACCEPTED, CNT_LATE, CNT_OUT_OF_RANGE, CNT_CANDIDATES,
+                                                  CNT_SEGMENTS}));
+
       if (worst_latency != LATENCY)
         fail($sformatf("latency %0d cycles, the manual gives %0d", worst_latency, LATENCY));
       note($sformatf("%0d last-cycle hits placed", checked));
@@ -1424,6 +1857,38 @@ module spc_tb;
       end
     endtask
 
+    // Station 0 ID read with the ring on clk
+    task automatic test_mode_frame();
+      logic [7:0] bytes[7];
+      logic [7:0] back[$];
+      int         seen_at = -1;
+
+      ring_recovering = 1;
+      make_frame(1, 0, 1, 0, bytes);
+      for (int n = 0; n < 24; n++) begin
+        @(negedge clk);
+        if (ring_out_frame === 1'b1) begin
+          if (seen_at < 0)
+            seen_at = n;
+          back.push_back(ring_out_data);
+        end
+        ring_in_frame_next = (n < 7); -> pins_changed;
+        ring_in_data_next = (n < 7) ? bytes[n] : 8'h00; -> pins_changed;
+      end
+      ring_recovering = 0;
+
+      if (back.size() != 7)
+        fail($sformatf("test-mode frame returned with %0d bytes", back.size()));
+      else begin
+        if (seen_at != 6)
+          fail($sformatf("test-mode frame returned after %0d clk cycles, expected 6", seen_at));
+        if (back[0] != 8'(bytes[0] - 5) || back[1] != bytes[1] || back[2] != {2'b10, bytes[2][5:0]})
+          fail($sformatf("test-mode frame returned as %h %h %h", back[0], back[1], back[2]));
+        if ({back[6], back[5], back[4], back[3]} != 32'h53504353)
+          fail($sformatf("test-mode read of station 0 ID returned %h", {back[6], back[5], back[4], back[3]}));
+      end
+    endtask
+
     // --------------------------------------------------------------- reset_clk
     task automatic run_reset_clk();
       logic [31:0] value;
@@ -1502,6 +1967,7 @@ module spc_tb;
       if (hit_ready !== 4'b1111)
         fail($sformatf("hit_ready is %b after the first edge out of rst_n in test mode", hit_ready));
       wait_edges(10);
+      test_mode_frame();
       test_mode_next = 0; -> pins_changed;
       wait_edges(10);
     endtask
@@ -1846,6 +2312,14 @@ module spc_tb;
       for (int s = 0; s < 4; s++)
         expect_station_counters(s, counter_mask('{CNT_ACCEPTED, CNT_LATE, CNT_OUT_OF_RANGE, CNT_CANDIDATES,
                                                   CNT_SEGMENTS}));
+
+      // Buffer entries, proximity pairs and a full buffer
+      entry_sweep();
+      pair_sweep();
+      capacity_check();
+      wait_drained();
+      expect_station_counters(0, counter_mask('{CNT_ACCEPTED, CNT_LATE, CNT_OUT_OF_RANGE, CNT_CANDIDATES,
+                                                CNT_LOST, CNT_SEGMENTS}));
 
       // A bc0 that moves the alignment breaks the crossing sequence while hits fill entries 0
       // to 27, and every stored hit is flushed
