@@ -27,6 +27,8 @@ TOP_STATION_GDS ?= $(TOP_STATION_RUN)/6_final.gds
 FLOW_HOME ?= /opt/orfs/flow
 PDK_ROOT  ?= /opt/pdk
 
+include $(TOP_REPO)/flow/common/mapping.mk
+
 TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
 	NUM_CORES=$(TOP_CORES) \
@@ -46,7 +48,7 @@ TOP_SRAM_VIEWS  = $(TOP_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
 TOP_STATION     = $(addprefix $(TOP_STATION_DIR)/spc_station,.lef _typ.lib _slow.lib _fast.lib)
 TOP_COMMON      = $(TOP_REPO)/flow/common
 TOP_VIEW_FILES  = $(TOP_SRAM_VIEWS) $(TOP_STATION)
-TOP_SYNTH_IN    = $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk $(TOP_COMMON)/keep_wrappers.tcl \
+TOP_SYNTH_IN    = $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk $(TOP_COMMON)/keep_wrappers.tcl $(MAPPING_SCRIPT) \
                   $(TOP_RTL_FILES) $(TOP_SDC) $(TOP_VIEW_FILES)
 TOP_FLOORPLAN_IN = $(TOP_RESULTS)/1_synth.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk \
                   $(TOP_COMMON)/scan_swap.tcl $(TOP_VIEW_FILES) \
@@ -54,7 +56,7 @@ TOP_FLOORPLAN_IN = $(TOP_RESULTS)/1_synth.odb $(TOP_FLOW)/config.mk $(TOP_COMMON
 TOP_PLACE_IN    = $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk \
                   $(addprefix $(TOP_COMMON)/,scan_stitch.tcl scan_queries.tcl connect_supplies.tcl \
                   placement_padding.tcl) $(TOP_VIEW_FILES) \
-                  $(addprefix $(TOP_FLOW)/,capture_flops.tcl pins.tcl release_flops.tcl)
+                  $(addprefix $(TOP_FLOW)/,capture_flops.tcl capture_copies.tcl pins.tcl release_flops.tcl)
 TOP_CTS_IN      = $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk \
                   $(TOP_COMMON)/placement_padding.tcl $(TOP_COMMON)/post_cts.tcl $(TOP_VIEW_FILES) \
                   $(TOP_SDC) $(TOP_FLOW)/htree.tcl $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/legalize_reach.tcl
@@ -113,6 +115,7 @@ $(TOP_ABSTRACT)/spc_station.lef: $(TOP_STATION_RUN)/3_place.odb
 	$(TOP_ABSTRACT_ORFS) ABSTRACT_SOURCE=4_cts WRITE_TIMING_VIEWS=1 CORNERS=typ do-generate_abstract
 	sed -i 's/^\(\s*\)SIZE \(.*\)$$/\1SIZE \2\n\1SYMMETRY X Y ;/' $(TOP_ABSTRACT)/spc_station.lef
 	sed -i 's/^\(\s*\)DIRECTION INPUT ;$$/&\n\1ANTENNAGATEAREA 0.06 ;/' $(TOP_ABSTRACT)/spc_station.lef
+	tclsh $(TOP_REPO)/flow/common/abstract_outline.tcl $(TOP_ABSTRACT)/spc_station.lef
 
 # ------------------------------------------------------------------------------
 #  Synthesis
@@ -124,7 +127,9 @@ $(TOP_SIGNATURE)/synth: FORCE | $(TOP_SRAM_VIEWS)
 	$(call top_signature,$(TOP_SYNTH_IN))
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_SIGNATURE)/synth
-	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(call mapping_scripts,$(TOP_BUILD)/scripts)
+	$(TOP_ORFS) SCRIPTS_DIR=$(TOP_BUILD)/scripts do-yosys-canonicalize do-yosys
+	$(TOP_ORFS) do-1_synth
 
 # ------------------------------------------------------------------------------
 #  Floorplan, macros, taps and power grid
@@ -171,11 +176,12 @@ top-grt: $(TOP_RESULTS)/5_1_grt.odb
 $(TOP_SIGNATURE)/grt: FORCE | $(TOP_RESULTS)/4_cts.odb
 	$(call top_signature,$(TOP_GRT_IN))
 
-# The repair after global routing is skipped. After the tree 2,290 endpoints
-# failed, the worst by 4.3 ns on reset pins, which sizing cannot mend, and
-# the repair ran for over half an hour on them (run top_06).
+# The repair after global routing works on the worst tenth of the failing
+# endpoints, as the partition's does. Run top_06 skipped it, when 2,290
+# endpoints failed by up to 4.3 ns on reset pins; after the tree of run
+# top_08 the worst is -1.84 ns and hold misses by 0.67 ns.
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_SIGNATURE)/grt
-	$(TOP_ORFS) SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt
+	$(TOP_ORFS) TNS_END_PERCENT=10 do-5_1_grt
 
 # ------------------------------------------------------------------------------
 #  Detailed route, fill, final report and GDS
@@ -186,11 +192,11 @@ top-route: $(TOP_RESULTS)/5_route.odb
 $(TOP_SIGNATURE)/route: FORCE | $(TOP_RESULTS)/5_1_grt.odb
 	$(call top_signature,$(TOP_ROUTE_IN))
 
-# The first pass stops detailed routing after its first iteration, which
-# took 25 minutes and left about 1.2 million markers of the overflowed
-# global route (run top_06). The markers are left to sign-off. These
-# settings override those of config.mk.
-TOP_ROUTE_SETTINGS = DETAILED_ROUTE_END_ITERATION=0 SKIP_ANTENNA_REPAIR_POST_DRT=1
+# Detailed routing stops after four iterations. The first pass stopped
+# after one, which took 30 minutes and left 1.7 million markers over a
+# global route with 164,382 overflow (run top_07). The markers are left to
+# sign-off. These settings override those of config.mk.
+TOP_ROUTE_SETTINGS = DETAILED_ROUTE_END_ITERATION=3 SKIP_ANTENNA_REPAIR_POST_DRT=1
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_SIGNATURE)/route
 	$(TOP_ORFS) $(TOP_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

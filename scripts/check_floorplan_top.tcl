@@ -31,11 +31,12 @@ proc box_um {box} {
 #  Targets
 # ------------------------------------------------------------------------------
 
-set strip_width       150.0
-set spine_width        60.0
+set west_strip_width  150.0
+set east_strip_width  220.0
+set spine_width       120.0
 set channel_max        40.0
-set middle_channel    120.0
-set outer_channel_min  60.0
+set middle_channel    240.0
+set outer_channel_min 120.0
 set aspect_low          1.15
 set aspect_high         1.25
 set grid_pitch          6.9
@@ -90,7 +91,7 @@ set column_width   [expr {$die_width - 2 * $station_width}]
 set channel        [expr {$die_height - 2 * $station_height}]
 set aspect         [expr {$die_width / $die_height}]
 
-result [expr {abs($column_width - (2 * $strip_width + $spine_width + 2 * 479.78)) < 0.5}] \
+result [expr {abs($column_width - ($west_strip_width + $east_strip_width + $spine_width + 2 * 479.78)) < 0.5}] \
     outline [format "die %.2f x %.2f um, column %.2f um" $die_width $die_height $column_width]
 result [expr {$aspect >= $aspect_low && $aspect <= $aspect_high}] aspect [format "%.3f" $aspect]
 result [expr {$channel > 0 && $channel <= $channel_max + 0.01}] partition_channel \
@@ -134,7 +135,7 @@ if {$column_ok} {
     set west_strip [expr {$left_x - $station_width}]
     set spine [expr {$right_x - $left_x - 479.78}]
     set east_strip [expr {$die_width - $station_width - $right_x - 479.78}]
-    result [expr {abs($west_strip - $strip_width) < 0.5 && abs($east_strip - $strip_width) < 0.5
+    result [expr {abs($west_strip - $west_strip_width) < 0.5 && abs($east_strip - $east_strip_width) < 0.5
                   && abs($spine - $spine_width) < 0.5}] strips \
         [format "west %.2f, spine %.2f, east %.2f um" $west_strip $spine $east_strip]
     foreach x [list $left_x $right_x] {
@@ -293,6 +294,10 @@ foreach sram $srams {
         }
         lassign [$iterm getAvgXY] ok pin_x pin_y
         foreach inst [capture_loads [$iterm getNet] 2] {
+            # The copies for the far partitions are placed freely and timed
+            if {[string match *_far [$inst getName]]} {
+                continue
+            }
             incr flops
             set box [$inst getBBox]
             set distance [expr {hypot(([$box xMin] + [$box xMax]) / 2.0 - $pin_x,
@@ -349,7 +354,7 @@ foreach {region area} $regions {
 # them within reach of the line and no supply strap sits on them. A
 # vertical cut line is crossed by horizontal tracks and the reverse.
 set usable_fraction 0.8
-set cut_margin       65.0
+set cut_margin       [expr {$middle_channel / 2 + 5.0}]
 set net_share       0.8
 
 proc strap_intervals {layer_name vertical} {

@@ -91,12 +91,16 @@ place_fixed [dict get $stations 3] $east_x  0        MY
 #  SRAM columns
 # ------------------------------------------------------------------------------
 
-set strip_width     150.0
-set middle_channel  120.0
-set outer_channel    60.0
+# The east strip holds the mirror filter and ranker and takes every segment
+# bus, and C23 and the spine carried the worst overflow of run top_08, so
+# they are wider than the plan's 150, 120 and 60 um.
+set west_strip_width 150.0
+set east_strip_width 220.0
+set middle_channel   240.0
+set outer_channel    120.0
 
-set left_x  [expr {$station_width + $strip_width}]
-set right_x [expr {$die_width - $station_width - $strip_width - $sram_width}]
+set left_x  [expr {$station_width + $west_strip_width}]
+set right_x [expr {$die_width - $station_width - $east_strip_width - $sram_width}]
 set spine_width [expr {$right_x - $left_x - $sram_width}]
 
 # SRAM top edges sit 1.1 um above a multiple of 6.9 um, where the dout1

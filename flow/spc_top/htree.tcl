@@ -161,6 +161,8 @@ foreach inst [$block getInsts] {
         }
     }
 }
+# Supplies first, because global_connect passes over dont_touch cells
+global_connect
 set_dont_touch [get_cells $htree_insts]
 set_dont_touch [get_nets $htree_nets]
 

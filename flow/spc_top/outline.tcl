@@ -4,8 +4,9 @@
 # ------------------------------------------------------------------------------
 
 # Column and channel sizes
-set strip_width     150.0
-set spine_width      60.0
+set west_strip      150.0
+set east_strip      220.0
+set spine_width     120.0
 set sram_width      479.78
 set channel_height   40.0
 
@@ -25,7 +26,7 @@ if {![regexp {MACRO\s+spc_station\s.*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)} $lef -> s
 }
 
 # Die from two partitions across, the column between them and the channel
-set column_width [expr {2 * $strip_width + 2 * $sram_width + $spine_width}]
+set column_width [expr {$west_strip + $east_strip + 2 * $sram_width + $spine_width}]
 set die_width    [expr {2 * $station_width + $column_width}]
 set die_height   [expr {2 * $station_height + $channel_height}]
 

@@ -5,6 +5,11 @@
 source [file join [file dirname [info script]] .. common global_route.tcl]
 source [file join [file dirname [info script]] legalize_reach.tcl]
 
+# The top's rows are sparse (6% to 25% of the strips), so its cells need
+# fewer met1 and met2 tracks for pin access than a partition's.
+set_global_routing_layer_adjustment met1 0.15
+set_global_routing_layer_adjustment met2 0.15
+
 # The flow ends each incremental route without -allow_congestion, so the
 # route of the overflowed top stops there (GRT-0116) after the main route
 # has been allowed its overflow. The incremental routes get the same

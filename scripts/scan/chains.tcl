@@ -81,9 +81,10 @@ proc scan_loads {net} {
   return [list $loads $ports]
 }
 
-# The port or cell that drives a net, through buffers
+# The port or cell that drives a net, through buffers. The top's scan enable
+# alone passes about 30 buffers across the die before it enters a partition.
 proc net_source {net} {
-  for {set depth 0} {$net ne "NULL" && $depth < 32} {incr depth} {
+  for {set depth 0} {$net ne "NULL" && $depth < 1000} {incr depth} {
     foreach bterm [$net getBTerms] {
       if {[$bterm getIoType] eq "INPUT"} { return "port [$bterm getName]" }
     }
