@@ -197,7 +197,10 @@ The findings are listed below with their state.
      - fatal
      - Cut the slots and the candidate builder, then derive the outline
        again from the frozen netlist.
-     - Open. The cell count and the routing stand as open items.
+     - Fixed in synthesis. The flow's ABC area script built most of each
+       slot from small NAND gates. With ABC's choice mapping the same RTL
+       maps to 45,393 logic cells in 17% less area (run station_07). The
+       routing stands as item C9.
    * - C2
      - About 1,100 nets cross the die's mid-height cut against 857 usable
        tracks in the strips and spine, whatever the die size, because the
@@ -205,9 +208,12 @@ The findings are listed below with their state.
      - serious
      - Widen both strips (about 300 um) and reshape the partition to keep
        the die at 1.2:1, or cut the nets that cross.
-     - Open. On the die of the 25% partition 1,160 nets cross against 861
-       tracks, and the top's global route keeps 164,382 overflow
-       (runs top_06 and top_07).
+     - Open. Each capture flop now has a copy for the partitions across
+       the mid-line, and the east strip (220 um), spine (120 um) and SRAM
+       channels (C23 240 um, C12 and C34 120 um) are wider. The cut holds
+       806 nets against 1,168 tracks, but the global route keeps about
+       80,000 overflow over SRAM row 2 and the south-east partition
+       (run top_08).
    * - C3
      - At the larger die the H-tree spine needs another buffer, so
        partition flops are clocked at about 6.5 ns against 6.0 ns, and the
@@ -268,9 +274,10 @@ The findings are listed below with their state.
      - Derive the outline at 25%, reserve a third of met1 and met2, and
        grow the die with the partition. The cells of C1 must come down
        before the outline can return to 50%.
-     - Open. The partition routes globally with no overflow at 25%
-       (run station_05), and its starting utilization stands as an open
-       item.
+     - Open. With the smaller netlist of C1 the global route still
+       overflowed at 50%, 40% and 33% (run station_07). At 25% it ends
+       with 1,165 overflow after 30 iterations (run station_08), and the
+       starting utilization stands as an open item.
 
 4 Not taken
 ===========

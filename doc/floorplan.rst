@@ -5,12 +5,12 @@ Rapakivi-SPC Floorplan
 1 Design
 ========
 
-The top level ``spc_top`` is a rectangle of 4,298.52 x 3,581.44 um. The
+The top level ``spc_top`` is a rectangle of 4,147.92 x 3,347.52 um. The
 four ``spc_station`` partitions fill its corners, and a central column
 between them holds the eight template SRAMs and the top's own logic. Every
 partition copy keeps its pin group at the inner corner next to the
 horizontal channel at mid-height, so the template broadcast, the hit links
-and the segment buses all meet in a band about 120 um high around the
+and the segment buses all meet in a band about 240 um high around the
 die's mid-line. The clock enters at the south-west corner, hit links on the
 south edge, segments leave on the east edge and the ring enters and returns
 on the west edge.
@@ -26,9 +26,9 @@ query (partitions by instance name, SRAMs by master, capture flops by the
 The partition outline comes from the ``spc_station`` flow, which sizes it
 for 25% starting utilization of the synthesized netlist with its scan
 flops. The specification asks for 50%, but this netlist routes globally
-only at 25% (design review C9). The top outline is derived from it and from the fixed width of the
-central column. The column is built from the items below, from west to
-east.
+only at 25% (design review C9). The top outline is derived from it and from
+the fixed width of the central column. The column is built from the items
+below, from west to east.
 
 .. list-table::
    :header-rows: 1
@@ -45,22 +45,27 @@ east.
      - 479.78
      - SRAMs 0 to 3
    * - Spine
-     - 60.00
-     - clock trunk, window and row control
+     - 120.00
+     - clock trunk, window and row control, SRAM port 0
    * - SRAM column R
      - 479.78
      - SRAMs 4 to 7
    * - East strip
-     - 150.00
+     - 220.00
      - hit links of stations 2 and 3, mirror filter, ranker, output
        registers
    * - Column
-     - 1,319.56
+     - 1,449.56
      -
+
+The plan's column was 1,319.56 um, with strips of 150 um and a 60 um spine.
+The east strip takes every segment bus and the spine every SRAM's port 0,
+and with the narrower column both overflowed in global routing (run
+top_08), so they were widened.
 
 The die follows from two partitions across the column and two partitions
 above each other with the 40 um channel between them. The figures in the
-table below are for the current partition of 1,489.48 x 1,770.72 um.
+table below are for the current partition of 1,349.18 x 1,653.76 um.
 
 .. list-table::
    :header-rows: 1
@@ -70,26 +75,28 @@ table below are for the current partition of 1,489.48 x 1,770.72 um.
      - Derivation
      - Value
    * - Die width
-     - 2 x 1,489.48 + 1,319.56
-     - 4,298.52 um
+     - 2 x 1,349.18 + 1,449.56
+     - 4,147.92 um
    * - Die height
-     - 2 x 1,770.72 + 40.00
-     - 3,581.44 um
+     - 2 x 1,653.76 + 40.00
+     - 3,347.52 um
    * - Aspect ratio
      - width / height
-     - 1.200
+     - 1.239
    * - Core
      - die inset by 1.38 um (3 sites) and 2.72 um (1 row)
-     - 4,295.48 x 3,574.08 um
+     - 4,145.16 x 3,342.08 um
    * - Macro area
      - 4 partitions and 8 SRAMs
-     - 79% of the core
+     - 75% of the core
 
-The core is inset so that no rail or tap reaches past the die edge. The
-partitions and SRAMs are placed through odb, because the partitions touch
-the die edge outside the last whole row. ``flow/spc_top/outline.tcl``
-computes both boxes from the partition LEF, so a new partition size only
-needs a new abstract.
+The partition was shaped for the plan's column, so the die is 1.239 times
+wider than tall instead of 1.2. The outline is shaped again for the present
+column when it is frozen. The core is inset so that no rail or tap reaches
+past the die edge. The partitions and SRAMs are placed through odb, because
+the partitions touch the die edge outside the last whole row.
+``flow/spc_top/outline.tcl`` computes both boxes from the partition LEF, so
+a new partition size only needs a new abstract.
 
 3 Partitions
 ============
@@ -113,22 +120,22 @@ mid-height channel and each clock pin at the middle of the inner edge.
      - south-west
      - N (R0)
      - 0, 0
-     - 1,489.48, 884.87
+     - 1,349.18, 826.54
    * - ``u_station_1``
      - north-west
      - FS (MX)
-     - 0, 1,810.72
-     - 1,489.48, 2,696.27
+     - 0, 1,693.76
+     - 1,349.18, 2,520.98
    * - ``u_station_2``
      - north-east
      - S (R180)
-     - 2,809.04, 1,810.72
-     - 2,809.04, 2,696.27
+     - 2,798.74, 1,693.76
+     - 2,798.74, 2,520.98
    * - ``u_station_3``
      - south-east
      - FN (MY)
-     - 2,809.04, 0
-     - 2,809.04, 884.87
+     - 2,798.74, 0
+     - 2,798.74, 826.54
 
 The channel between north and south copies is 40 um, the widest that the
 specification allows for a plain channel. It holds no cells (hard
@@ -148,9 +155,10 @@ side of each row.
 The router has reached the SRAM pins cleanly only where the top edge of
 the macro lies 0.8 to 1.5 um above a multiple of 6.9 um (2.5 and 3.6 um
 overflowed). Every top edge is therefore snapped to 6.9 k + 1.1 um. C23 is
-centred on the die's mid-line within one grid step, and C12 and C34 are
-the smallest grid-conforming channels of at least 60 um. The resulting
-rows are listed below.
+centred on the die's mid-line within one grid step and at least 240 um
+high, and C12 and C34 are the smallest grid-conforming channels of at
+least 120 um. The plan's 120 um and 60 um channels overflowed in global
+routing (run top_08). The resulting rows are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -163,18 +171,18 @@ rows are listed below.
      - Facing channel
    * - 1
      - R0
-     - 873.20
-     - 1,270.70
+     - 638.60
+     - 1,036.10
      - C12 (``dout1``), south strip (port 0)
    * - 2
      - R0
-     - 1,335.50
-     - 1,733.00
+     - 1,156.10
+     - 1,553.60
      - C23 (``dout1``), C12 (port 0)
    * - 3
      - MX
-     - 1,853.00
-     - 2,250.50
+     - 1,797.80
+     - 2,195.30
      - C23 (``dout1``), C34 (port 0)
    * - 4
      - MX
@@ -182,10 +190,10 @@ rows are listed below.
      - 2,712.80
      - C34 (``dout1``), north strip (port 0)
 
-This gives C12 and C34 of 64.8 um, C23 of 120.0 um (1,733.0 to 1,853.0 um,
-2.28 um above the mid-line), a south strip of 873.2 um and a north strip of
-868.6 um across the column. The column spans x = 1,489.48 to 2,809.04 um,
-with SRAM column L from 1,639.48 um and column R from 2,179.26 um. SRAM
+This gives C12 and C34 of 120.0 um, C23 of 244.2 um (1,553.6 to 1,797.8 um,
+1.94 um above the mid-line), a south strip of 638.6 um and a north strip of
+634.7 um across the column. The column spans x = 1,349.18 to 2,798.74 um,
+with SRAM column L from 1,499.18 um and column R from 2,098.96 um. SRAM
 ``n`` of ``u_template_store`` goes to column L for n = 0 to 3 and to column
 R for n = 4 to 7, in row ``n mod 4 + 1``.
 
@@ -196,6 +204,14 @@ before the scan chains are ordered. Read data is valid half a cycle after
 the falling edge, and these flops then drive the broadcast for a full
 cycle. They are fixed through global placement and released before repair
 and legalization.
+
+Each capture flop drives only the two partitions on its own side of the
+die's mid-line. ``capture_copies.tcl`` gives it a copy, named with the
+suffix ``_far``, that drives the other two, and global placement puts the
+copy between its SRAM pin and those pin groups. The broadcast then crosses
+the mid-height band once in ``dout1`` wires inside C23 instead of once per
+strip on each of its 256 bits. The copies' data paths keep over 5 ns of
+setup slack after global routing (run top_08).
 
 5 Keep-outs
 ===========
@@ -213,7 +229,7 @@ mid-height band, where the broadcast needs the tracks.
    * - 5 um around every macro
      - row cut
      - pin access along the SRAM and partition edges, no short rows
-   * - Partition channels (x 0 to 1,489.48 and 2,809.04 to 4,298.52)
+   * - Partition channels (x 0 to 1,349.18 and 2,798.74 to 4,147.92)
      - hard, rows removed
      - wires between pin groups and the west pins only
    * - Mid-height band over the strips and the spine
@@ -296,7 +312,7 @@ displacement.
 The broadcast (256 ``tpl_row`` nets and 6 control nets) fans out from the
 capture flops to all four pin groups, and the segment buses of the west
 partitions cross the column to the ranker. Two cuts bound the routing: the
-mid-height cut (y = 1,790.72 um), which vertical wires can cross only in the
+mid-height cut (y = 1,673.76 um), which vertical wires can cross only in the
 strips and the spine, and the column cut through the middle of each SRAM
 column, which horizontal wires can cross only on met3 in the channels and
 on met5 over the SRAMs.
@@ -305,8 +321,8 @@ Usable tracks are the layer tracks in the open passages, less those under
 supply straps, at 80%. A net crosses a cut when it has pins on both sides
 of the band that the cut runs through (C23 for the mid-height cut, an SRAM
 column for the column cut), and the check allows crossing nets up to 80% of
-the usable tracks. The counts below are from the placed top of run top_06,
-with the partition of 1,489.48 x 1,770.72 um.
+the usable tracks. The counts below are from the placed top of run top_08
+(trial T2), with the partition of 1,349.18 x 1,653.76 um.
 
 .. list-table::
    :header-rows: 1
@@ -319,31 +335,29 @@ with the partition of 1,489.48 x 1,770.72 um.
      - Share
    * - Mid-height
      - met2, met4 in two strips and the spine
-     - 861
-     - 1,160
-     - 135%
+     - 1,168
+     - 806
+     - 69%
    * - Column L
      - met3 in the channels, met5
-     - 2,904
-     - 181
-     - 6%
+     - 2,212
+     - 655
+     - 30%
    * - Column R
      - met3 in the channels, met5
-     - 2,904
-     - 228
-     - 8%
+     - 2,594
+     - 913
+     - 35%
 
-The column cuts have room to spare, but the mid-height cut is over its
-capacity, and the top does not route globally (runs top_04 and top_06). Each strip carries
-the broadcast to both pin groups beside it (256 nets), the hit links and
-segment bus of its north partition, and the east strip also the mirror
-filter and the ranker, which draw the segment buses of all four partitions.
-About 600 nets cross the mid-height band in the east strip, whose 150 um
-give about 380 usable tracks. A 300 um east strip brings the cut to 83%
-and cuts the routing overflow by a quarter, but breaks the aspect ratio and
-does not make the top routable. Most of the remaining overflow lies over
-the SRAM columns and the east partitions. The floorplan must change before
-the outline is frozen.
+On the previous die (run top_06) 1,160 nets crossed the mid-height cut
+against 861 tracks, because every broadcast bit reached a north and a south
+pin group from one flop and so crossed in both strips. With the capture
+copies of section 4 and the wider spine and east strip every cut is within
+its share. The global route still keeps about 80,000 overflow (run top_08),
+over SRAM row 2 at the spine and at the east edge of column R, and over the
+south-east partition, where the segment outputs run east on met5. The
+floorplan must change further before the outline is frozen (design review
+C2).
 
 8 Power grid
 ============
@@ -418,10 +432,11 @@ analysis from the strap ends replaces it.
 
 The main clock reaches the four partition clock pins through a
 symmetrical H, built by ``flow/spc_top/htree.tcl`` before the tree builder
-runs. The partition clock pins lie at (1,489.48, 884.87) um and its mirror
-images, so all four are 659.78 um from the die centre (2,149.26, 1,790.72)
-in x and 905.85 um in y. The segments and buffers below are those of run
-top_06. Each tap buffer sits 8 um from its pin, in the
+runs. The partition clock pins lie at (1,349.18, 826.54) um and its mirror
+images, so all four are 724.78 um from the die centre (2,073.96, 1,673.76)
+in x and 847.22 um in y. The segments and buffers below are those of run
+top_06, on its die of 4,298.52 x 3,581.44 um; the script builds the same
+H on the present die. Each tap buffer sits 8 um from its pin, in the
 strip. The segments are listed below, from the clock pin.
 
 .. list-table::
@@ -527,21 +542,23 @@ a segment pin moved to the north edge, where it must fail.
    * - Check
      - Rule
    * - Outline
-     - column of 1,319.56 um, aspect ratio 1.15 to 1.25, partition channel
+     - column of 1,449.56 um, aspect ratio 1.15 to 1.25, partition channel
        at most 40 um
    * - Orientation
      - stations 0 to 3 in N, FS, S and FN at their corners and fixed, SRAM
        rows R0, R0, MX, MX
    * - SRAM grid
-     - top edges 0.8 to 1.5 um above a multiple of 6.9 um, C23 of 120 um
+     - top edges 0.8 to 1.5 um above a multiple of 6.9 um, C23 of 240 um
        (at most one grid step more) centred within one step, C12 and C34 of
-       at least 60 um, strips of 150 um and a spine of 60 um
+       at least 120 um, a west strip of 150 um, a spine of 120 um and an
+       east strip of 220 um
    * - Keep-outs
      - hard blockage over both partition channels, no cell on a macro or
        in a hard blockage, at most 20 logic cells (other than buffers,
        inverters and flops) in C23 across the column
    * - Capture flops
-     - every flop on a ``dout1`` net within 60 um of its pin
+     - every flop on a ``dout1`` net within 60 um of its pin, the copies
+       for the far partitions (section 4) aside
    * - Utilization
      - cell area at most 65% of the row area in each strip and the spine
    * - Cuts

@@ -116,11 +116,11 @@ $(STATION_RESULTS)/3_place.odb: $(STATION_STAMPS)/place.sha256
 $(STATION_RESULTS)/4_cts.odb: $(STATION_STAMPS)/cts.sha256
 	$(STATION_ORFS) do-4_1_cts do-4_cts
 
-# The repair after global routing works on the worst tenth of the failing
-# endpoints. On all of them it ran for over ten minutes without moving the
-# worst slack, which lies in the candidate builder's logic depth.
+# The repair after global routing is skipped. After the design repair its
+# incremental route ran for over 50 minutes on a route with 1,165 overflow
+# (run station_08), so timing rests on the repair after the clock tree.
 $(STATION_RESULTS)/5_1_grt.odb: $(STATION_STAMPS)/grt.sha256
-	$(STATION_ORFS) TNS_END_PERCENT=10 do-5_1_grt
+	$(STATION_ORFS) SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt
 
 # Detailed routing alone takes the larger thread count
 $(STATION_RESULTS)/5_route.odb: $(STATION_STAMPS)/route.sha256

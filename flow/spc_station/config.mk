@@ -50,7 +50,12 @@ export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 # ------------------------------------------------------------------------------
 # Clock tree
 # ------------------------------------------------------------------------------
-# The stock tree from the clk pin, with timing repair in post_cts.tcl
+# The stock tree from the clk pin, with timing repair in post_cts.tcl. Clock
+# nets get no wider rule: global routing dropped the rule from one gated
+# clock root at a time, each after 30 more iterations, and had not finished
+# after 40 minutes (run station_08).
+
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 
 # ------------------------------------------------------------------------------
 # Global route
