@@ -60,6 +60,7 @@ STATION_PLACE_INPUTS     = $(STATION_RESULTS)/3_3_place_gp.odb $(STATION_COMMON)
 STATION_CTS_INPUTS       = $(STATION_RESULTS)/3_place.odb $(STATION_SDC) $(STATION_COMMON)/placement_padding.tcl \
   $(STATION_COMMON)/post_cts.tcl
 STATION_GRT_INPUTS       = $(STATION_RESULTS)/4_cts.odb $(STATION_COMMON)/global_route.tcl \
+  $(STATION_COMMON)/allow_congestion.tcl $(STATION_ROOT)/flow/spc_station/pre_global_route.tcl \
   $(STATION_COMMON)/antennas.tcl $(STATION_COMMON)/placement_padding.tcl
 STATION_ROUTE_INPUTS     = $(STATION_RESULTS)/5_1_grt.odb
 STATION_FINAL_INPUTS     = $(STATION_RESULTS)/5_route.odb
@@ -116,9 +117,9 @@ $(STATION_RESULTS)/3_place.odb: $(STATION_STAMPS)/place.sha256
 $(STATION_RESULTS)/4_cts.odb: $(STATION_STAMPS)/cts.sha256
 	$(STATION_ORFS) do-4_1_cts do-4_cts
 
-# The repair after global routing is skipped. After the design repair its
-# incremental route ran for over 50 minutes on a route with 1,165 overflow
-# (run station_08), so timing rests on the repair after the clock tree.
+# The repair after global routing is skipped. It took 16 minutes to move
+# the worst slack from -0.819 to -0.740 ns, which lies in the candidate
+# builder's logic depth (run station_08).
 $(STATION_RESULTS)/5_1_grt.odb: $(STATION_STAMPS)/grt.sha256
 	$(STATION_ORFS) SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt
 

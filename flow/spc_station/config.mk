@@ -64,6 +64,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 # after detailed routing mends what rerouting breaks. A route that keeps
 # some overflow goes on to detailed routing, whose markers then show where.
 
+export PRE_GLOBAL_ROUTE_TCL         = $(STATION_FLOW)/pre_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL        = $(FLOW_COMMON)/antennas.tcl
@@ -73,12 +74,12 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 # Detailed route
 # ------------------------------------------------------------------------------
 # The first pass stopped after four iterations with 15,354 markers, the
-# count still falling fast (run station_06). The route now runs up to 16
-# iterations. Diode repair after it would start the iterations again, so
-# the diodes placed after global routing stand alone.
+# count still falling fast (run station_06). The route now runs up to 8
+# iterations, then diode repair with two more rounds of routing, since the
+# repair after global routing is left out (pre_global_route.tcl).
 
-export DETAILED_ROUTE_END_ITERATION = 15
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export DETAILED_ROUTE_END_ITERATION = 7
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
 
 # ------------------------------------------------------------------------------
 # Finishing
