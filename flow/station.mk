@@ -60,7 +60,8 @@ STATION_PLACE_INPUTS     = $(STATION_RESULTS)/3_3_place_gp.odb $(STATION_COMMON)
 STATION_CTS_INPUTS       = $(STATION_RESULTS)/3_place.odb $(STATION_SDC) $(STATION_COMMON)/placement_padding.tcl \
   $(STATION_COMMON)/post_cts.tcl
 STATION_GRT_INPUTS       = $(STATION_RESULTS)/4_cts.odb $(STATION_COMMON)/global_route.tcl \
-  $(STATION_COMMON)/allow_congestion.tcl $(STATION_ROOT)/flow/spc_station/pre_global_route.tcl \
+  $(STATION_COMMON)/allow_congestion.tcl $(STATION_COMMON)/skip_diodes.tcl \
+  $(STATION_ROOT)/flow/spc_station/pre_global_route.tcl \
   $(STATION_COMMON)/antennas.tcl $(STATION_COMMON)/placement_padding.tcl
 STATION_ROUTE_INPUTS     = $(STATION_RESULTS)/5_1_grt.odb
 STATION_FINAL_INPUTS     = $(STATION_RESULTS)/5_route.odb

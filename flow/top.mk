@@ -62,7 +62,8 @@ TOP_CTS_IN      = $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)
                   $(TOP_SDC) $(TOP_FLOW)/htree.tcl $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/legalize_reach.tcl
 TOP_GRT_IN      = $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk \
                   $(TOP_COMMON)/global_route.tcl $(TOP_COMMON)/placement_padding.tcl $(TOP_VIEW_FILES) \
-                  $(TOP_COMMON)/antennas.tcl $(TOP_FLOW)/pre_global_route.tcl $(TOP_FLOW)/legalize_reach.tcl
+                  $(TOP_COMMON)/antennas.tcl $(TOP_COMMON)/allow_congestion.tcl $(TOP_COMMON)/skip_diodes.tcl \
+                  $(TOP_FLOW)/pre_global_route.tcl $(TOP_FLOW)/legalize_reach.tcl
 TOP_ROUTE_IN    = $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk
 TOP_FINAL_IN    = $(TOP_RESULTS)/5_route.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk $(TOP_STATION_GDS)
 

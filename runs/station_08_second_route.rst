@@ -35,9 +35,13 @@ routing. Two stages had to be run again.
   setup slack from -0.819 to -0.740 ns. Diode repair with its margin then
   placed 6,893 diodes, and its own reroute of their nets, which takes no
   allowance, ran single-threaded for over 15 minutes and was stopped. The
-  partition's global route now skips both repairs: diodes are placed after
-  detailed routing, with two more rounds of routing, and timing rests on
-  the repair after the clock tree. Detailed routing runs 8 iterations.
+  partition's global route now skips both repairs, and timing rests on the
+  repair after the clock tree.
+- Eight detailed-route iterations took the markers from 90,786 to 1,327 in
+  about 45 minutes. The flow's diode repair then found 1,723 antenna
+  violations and placed 3,447 diodes, and the routing after it started
+  again from 73,172 markers. It was stopped, and the route was run again
+  without diode repair, so the partition has no diodes.
 
 A trial of the same netlist in the larger outline of run station_06
 (1,489.48 x 1,770.72 um, 21% starting utilization) routed globally with no
@@ -58,3 +62,53 @@ The global route reads::
 In the run with repair, the worst setup slack after it stood at -0.740 ns
 on 893 endpoints at ss_100C_1v60, all into the candidate builder
 (``u_builder/candidate[4]``).
+
+4 Sign-off
+==========
+
+``signoff run signoff/spc_station.toml`` on the final database passed 19
+checks, among them size (45,393 logic cells), bench, coverage (99.3% of
+lines, 98.3% of branches), mutants (29 of 30, 17 of 20), gatesim, equiv,
+rtl, structure, crossings and power (28.6 mW). The others are listed below
+against run station_06.
+
+==============================  ====================  ====================
+Figure                          Run station_06        Run station_08
+==============================  ====================  ====================
+Router markers (sign-off)       14,188                1,293
+Shorts (router)                 2,878                 189
+KLayout DRC markers             3,396                 511
+LVS shorts                      954                   102 (and 7 opens)
+Antenna nets                    243                   1,723 (no diodes)
+Setup WNS, ss_100C_1v60         -1.067 ns             -4.362 ns (2,103)
+Hold WNS, ff_n40C_1v95          +0.020 ns             -0.043 ns (2)
+Clock slew, tt_025C_1v80        317 ps                808 ps
+Port skew, ss_100C_1v60         0.39 ns               0.35 ns
+Mean clock arrival, ss          4.21 ns               3.89 ns
+Die area (um2)                  2,637,400             2,231,220
+Wire length (m)                 7.88                  7.19
+==============================  ====================  ====================
+
+The setup miss grew fourfold without the repair after global routing: the
+worst path runs inside the candidate builder
+(``u_builder/stage_2_active[16]`` to ``stage_3_anchor[4]``), and 2,295
+pins exceed their slew limit at ss_100C_1v60, up to 8.1 ns on a slot's
+clock-gate enable. The ``grid`` check fails: every met1 rail of both
+supplies and the via stacks of the first three straps on the west side
+are cut off from the supply pins, so ``ir`` cannot run. The flow's own
+power analysis stopped on the same fault (``PSM-0069``) in the final
+report, whose databases had already been written, and the GDS was then
+streamed on its own. The floorplan database has a whole grid; the cause
+is not found.
+
+The record check failed because the figures moved. They were renewed
+with ``signoff run ... --only size,placement,routing,slack,exceptions,power
+--record`` in a folder of its own.
+
+5 Open
+======
+
+- The grid fault above, and the nine probe buffers that the repair placed
+  although the platform lists them as dont-use (they carry met5 shapes).
+- No diodes, and no timing or design repair after global routing.
+- The partition still routes only at 25% starting utilization.

@@ -67,7 +67,23 @@ T3 is kept. The die is 1.239 times wider than tall, inside the check's
 The repair after global routing now runs on the worst tenth of the
 failing endpoints, and detailed routing runs four iterations.
 
-4 Open
+4 Route
+=======
+
+The route of T3 went on with the repair after global routing, which left
+the worst setup slack at -1.063 ns on 868 endpoints (into the ranker) and
+hold at -0.389 ns on a scan path, and with four detailed-route iterations
+on six threads, which took 150 minutes::
+
+  [INFO DRT-0199]   Number of violations = 688981.
+  [INFO DRT-0199]   Number of violations = 426316.
+  [INFO DRT-0199]   Number of violations = 394484.
+  [INFO DRT-0199]   Number of violations = 371150.
+
+The first pass left 1,692,656 after one iteration (run top_07). The
+markers lie where the global route overflowed.
+
+5 Open
 ======
 
 - 80,000 overflow remain (design review C2).

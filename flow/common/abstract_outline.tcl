@@ -7,9 +7,10 @@
 # its shapes, which grows from the clock tree stage to the routed layout.
 # The top is placed with the earlier abstract and signed off with the later
 # one, so both are given obstructions over the whole outline. The partition
-# routes on met1 to met4 only, so an obstruction on met5, which the writer
-# gives the placed partition although it holds no met5 shape, is left
-# out: met5 over the partitions carries the top's straps and buses.
+# routes on met1 to met4 only, and met5 over the partitions carries the
+# top's straps and buses, so an obstruction on met5 is left out. The writer
+# adds one for the probe buffers that the repair placed in the partition of
+# run station_08, whose met5 shapes stand open until they are removed.
 
 if {$argc != 1} {
     puts stderr "usage: abstract_outline.tcl LEF"

@@ -73,13 +73,14 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 # ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
-# The first pass stopped after four iterations with 15,354 markers, the
-# count still falling fast (run station_06). The route now runs up to 8
-# iterations, then diode repair with two more rounds of routing, since the
-# repair after global routing is left out (pre_global_route.tcl).
+# Eight iterations take the markers from 90,786 to 1,327 (run station_08).
+# Diode repair after them placed 3,447 diodes, and the routing that followed
+# started again from 73,172 markers, so it is left out. With the repair after
+# global routing also left out (pre_global_route.tcl), the partition has no
+# diodes and its antenna violations stand open.
 
 export DETAILED_ROUTE_END_ITERATION = 7
-export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ------------------------------------------------------------------------------
 # Finishing

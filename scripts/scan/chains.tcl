@@ -42,7 +42,7 @@ proc cell_kind {inst} {
   set master [$inst getMaster]
   set name   [$master getName]
   if {[$master findMTerm SCD] ne "NULL"} { return scan_flop }
-  if {[regexp {__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} $name]} { return buffer }
+  if {[regexp {__(buf|bufbuf|clkbuf|probe_p|probec_p|dlygate\w*|dlymetal\w*|clkdlybuf\w*)_\d+$} $name]} { return buffer }
   if {[regexp {__(inv|clkinv|clkinvlp)_\d+$} $name]} { return inverter }
   if {[regexp {__e?df\w+_\d+$} $name]} { return flop }
   if {[regexp {__dlx\w+_\d+$} $name]} { return latch }
