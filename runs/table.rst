@@ -180,7 +180,36 @@ folder, named in the first column.
      - 38,497
      - 187,834
 
+   * - station 07 (station_07_mapping)
+     - 4ebe432 RTL, ABC choice mapping
+     - synthesis, outline trials to global route
+     - -0.444 (placed)
+     - -75.1
+     - not read
+     - 31,085 at 33%
+     - --
+     - 505,225 (synthesis)
+   * - station 08 (station_08_second_route)
+     - 4ebe432 RTL, ABC choice mapping, 25% outline
+     - detailed route (8 iterations), GDS, sign-off
+     - -4.362
+     - see record
+     - -0.043
+     - 1,165
+     - 1,293
+     - 720,529
+   * - top 08 (top_08_floorplan)
+     - 4ebe432, abstract of station 08
+     - detailed route (4 iterations), GDS, sign-off
+     - -3.709
+     - see record
+     - -0.657
+     - 81,423
+     - 27,237
+     - 228,283
+
 Slack in the last rows comes from different sources: station 05 is read by
-the flow after its repair at global route, station 06 and top 07 by the
-sign-off command with extracted parasitics, and top 06 by the flow after
-the clock tree. DRC counts the sign-off command's router markers.
+the flow after its repair at global route, station 06, station 08, top 07
+and top 08 by the sign-off command with extracted parasitics, top 06 by the
+flow after the clock tree and station 07 after placement. DRC counts the
+sign-off command's router markers.

@@ -14,44 +14,52 @@ configuration ring runs on its own clock.
 
 ![Routed top level: four partitions around the SRAM column](runs/spc_top_route.png)
 
-The picture shows the routed top level of run top_07. The routed partition
-of run station_06 is in `runs/spc_station_route.png`.
+The picture shows the routed top level of run top_08. The routed partition
+of run station_08 is in `runs/spc_station_route.png`.
 
 ## Status
 
 The design is **not signed off**. Both levels have been taken through
-detailed routing to GDS at full size in a first pass, and the sign-off
-command has judged every check of both levels in both modes. The routes
-are unfinished: detailed routing was stopped after a few iterations, so
-routing, DRC, LVS and antennas fail, and the partition had to grow to 25%
-starting utilization before it would route at all. The table below gives
-each target against its latest measured figure.
+detailed routing to GDS at full size twice, and the sign-off command has
+judged every check of both levels in both modes. The second pass maps
+synthesis with ABC's choice mapping, which halves the partition's cells,
+and gives the top a floorplan that halves its routing overflow. The
+partition still routes only at 25% starting utilization, its route was
+finished without diodes or repair after global routing, and the top's
+floorplan does not yet route. The table below gives each target against
+its latest measured figure.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Testbench on RTL, 12 runs | all pass | all pass | station_06 (sign-off `bench`) | closed |
-| Latency, last hit to last ranked segment | at most 40 cycles | 38 cycles | station_06 (`bench`) | closed |
-| Candidates per crossing, lowest station | at least 1.0 | 1.000 | station_06 (`bench`) | closed |
-| Line and branch coverage | 90% | 99.3% / 98.3% | station_06 (`coverage`) | closed |
+| Testbench on RTL, 12 runs | all pass | all pass | station_08 (sign-off `bench`) | closed |
+| Latency, last hit to last ranked segment | at most 40 cycles | 38 cycles | station_08 (`bench`) | closed |
+| Candidates per crossing, lowest station | at least 1.0 | 1.000 | station_08 (`bench`) | closed |
+| Line and branch coverage | 90% | 99.3% / 98.3% | station_08 (`coverage`) | closed |
 | Mutants caught, top draw, all / control | 85% / 70% | pass | top_07 (`mutants`) | closed |
-| Mutants caught, partition draw, all / control | 85% / 70% | 70% / 35% (21 of 30, 7 of 20) | station_06 (`mutants`) | open |
-| Logic cells per station | ceiling 48,000 (about 16,000 planned) | 85,558 | station_06 (`size`) | open |
-| Partition starting utilization | 50% | 25.1% (placed 32.4%) | station_05, station_06 | open |
-| Partition setup WNS, ss_100C_1v60 | 0 | -1.067 ns (749 endpoints) | station_06 (`slack`) | open |
-| Partition hold WNS, ff_n40C_1v95 | 0 | +0.020 ns | station_06 (`slack`) | closed |
-| Partition router markers / DRC / LVS shorts | 0 / 0 / 0 | 14,188 / 3,396 / 954 | station_06 | open |
-| Top setup WNS, ss_100C_1v60 | 0 | -4.126 ns (63 endpoints), hold -0.594 ns | top_07 (`slack`) | open |
-| Top global route overflow | 0 | 164,382 | top_06 | open |
-| Top router markers / DRC / LVS shorts | 0 / 0 / 0 | 38,497 / 83,135 / 211 | top_07 | open |
+| Mutants caught, partition draw, all / control | 85% / 70% | 97% / 85% (29 of 30, 17 of 20) | function_mutants (partition draw) | closed |
+| Logic cells per station | ceiling 48,000 (about 16,000 planned) | 45,393 | station_07, station_08 (`size`) | closed |
+| Partition starting utilization | 50% | 25.0% | station_07, station_08 | open |
+| Partition setup WNS, ss_100C_1v60 | 0 | -4.362 ns (2,103 endpoints) | station_08 (`slack`) | open |
+| Partition hold WNS, ff_n40C_1v95 | 0 | -0.043 ns (2 endpoints) | station_08 (`slack`) | open |
+| Partition router markers / DRC / LVS shorts | 0 / 0 / 0 | 1,293 / 511 / 102 (and 7 opens) | station_08 | open |
+| Partition antenna violations | 0 | 1,723 nets (no diodes) | station_08 (`antenna`) | open |
+| Top setup WNS, ss_100C_1v60 | 0 | -3.709 ns (output `hit2_ready`; -2.912 ns inside, into the ranker), hold -0.657 ns | top_08 (`slack`) | open |
+| Top global route overflow | 0 | 81,423 | top_08 | open |
+| Top router markers / DRC / LVS shorts | 0 / 0 / 0 | 27,237 / 45,659 / 105 | top_08 | open |
+| Top mid-height cut | crossing nets at most 80% of usable tracks | 806 of 1,168 (69%) | top_08 (`make top-check`) | closed |
 | Tap arrival spread | 100 ps | 136 ps (ss), 44 ps (ff) | `make own-checks` on top_07 (checks_own_first_pass) | open |
 | Insertion delay to any flop or SRAM | 6.0 ns | 9.619 ns (ss) | `make own-checks` on top_07 | open |
 | Skew across main-clock flops | 0.8 ns | 4.141 ns (ss) | `make own-checks` on top_07 | open |
-| Scan shift through every chain | all chains shift | partition: 4 chains pass; top: 20 chains do not trace | `make checks` (checks_own_first_pass) | open |
-| Four-state reset, no unknown control output | none | none at either level | `make checks` | closed |
+| Scan shift through every chain | all chains shift | 4 partition chains and 20 top chains shift | `make checks` on station_08 and top_08 | closed |
+| Four-state reset, no unknown control output | none | none at either level | `make checks` on station_08 and top_08 | closed |
 | Hold buffers | under 8% of cell area | 0.73% partition, 1.97% top | `make own-checks` on station_06 and top_07 | closed |
 | Flat timing, setup ss, hold ss and ff | 0 | setup -4.126 ns, hold -0.877 ns (ss), -0.407 ns (ff); top to partition hold -0.477 ns | `make own-checks` on station_06 and top_07 | open |
-| Static IR drop, top / partition | 2% / 1% | not computed / 0.02% (34.1 mW) | top_07 / station_06 (`power`, `ir`) | open |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL at both levels | station_06, top_07 | open |
+| Static IR drop, top / partition | 2% / 1% | 0.63% / not computed (grid in pieces) | top_08 / station_08 (`power`, `ir`) | open |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL at both levels | station_08, top_08 | open |
+
+The project's own clock, flat-timing and hold-buffer figures were not
+measured again on the layouts of runs station_08 and top_08, so they stand
+from the first pass.
 
 ## Building and testing
 
@@ -103,35 +111,36 @@ The documents are in `doc/`, the run records in `runs/`.
 
 Every open item also stands in `signoff/pending` with its figure.
 
-- **The routes are unfinished.** Detailed routing stopped after four
-  iterations at the partition and one at the top, so both levels fail
-  routing, DRC, LVS and antennas. The top's global route keeps 164,382
-  overflow, because only met5 (east to west) crosses the SRAM column and
-  the partitions (design review C2).
-- **The partition is about five times the planned cell count** (85,558
-  logic cells against the ceiling of 48,000 and the 16,000 planned), and
-  routes only at 25% starting utilization against the specification's
-  50% (design review C1 and C9). The die has grown to
-  4,298.52 x 3,581.44 um with it.
-- **Timing misses.** The partition misses setup by 1.07 ns from the hit
-  buffer into the candidate builder, and the clock trees exceed insertion,
-  skew and slew limits at the larger die (design review C3).
-- **The testbench is weak against the partition's own mutants** (19 of 30
-  and 7 of 20 caught), in the hit buffer's pairing, the builder's held
-  registers and the slot dispatch.
+- **The top does not route.** Its global route keeps 81,423 overflow over
+  SRAM row 2 and the south-east partition, and four detailed-route
+  iterations leave 371,150 markers (run top_08, design review C2).
+- **The partition routes only at 25% starting utilization** against the
+  specification's 50%, and 33% still overflowed (design review C9). With
+  1,165 overflow left, the flow's incremental routes and diode repair
+  stalled, so the partition of run station_08 was finished without repair
+  after global routing and without diodes: 1,723 nets break the antenna
+  rule and 1,327 router markers remain.
+- **Timing misses at both levels**, worst in the partition's candidate
+  builder, and the clock trees exceed insertion, skew and slew limits
+  (design review C3).
+- **The partition's supply check fails**: sign-off finds filler supply
+  pins at the west end of the rows cut off from the grid, and the flow's
+  own power analysis stopped on the same fault (run station_08). The cause
+  is not found.
+- **Nine probe buffers sit in the partition of run station_08.** The repair
+  after detailed placement and after the clock tree chose them although
+  the platform lists them as dont-use, and they carry met5 shapes under the
+  top's met5. The flow now sets them dont-use before every repair; the
+  layout has not been rebuilt since.
+- **The partition was shaped for the plan's 1,319.56 um column**, so the
+  die is 1.239 times wider than tall with the present 1,449.56 um column.
 - **The RTL and the outline are not frozen**, so the die area is not yet a
   limit and coverage is not in CI.
 - **During scan shift the SRAM chip selects are driven by scanned flops**,
   so shift can read and write the SRAMs. The template sets must be loaded
   again after a scan test.
-- **The top's final netlist fails gate-level simulation from one random
-  start** (seed2 of sign-off's `gatesim`): a `ring_out` frame appears
-  during the first reset in every run. The RTL and the synthesized netlist
-  pass from the same starts (run top_07).
 - **Hold fails across the top-to-partition boundary** by 0.477 ns at
-  `win_close`, the exposure that the specification names, and the H-tree
-  buffers of the top are on no supply net, so the top's IR drop was not
-  computed (run top_07).
-- **Diode repair is left out of the top's first pass**, because the diodes
-  beside the capture flops could not be legalized in the full rows between
-  the SRAMs.
+  `win_close`, the exposure that the specification names (project checks
+  on runs station_06 and top_07, not measured again).
+- **Diode repair is left out of the top**, because the diodes beside the
+  capture flops could not be legalized in the full rows between the SRAMs.
