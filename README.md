@@ -53,7 +53,7 @@ its latest measured figure.
 | Scan shift through every chain | all chains shift | 4 partition chains and 20 top chains shift | `make checks` on station_08 and top_08 | closed |
 | Four-state reset, no unknown control output | none | none at either level | `make checks` on station_08 and top_08 | closed |
 | Hold buffers | under 8% of cell area | 0.73% partition, 1.97% top | `make own-checks` on station_06 and top_07 | closed |
-| Flat timing, setup ss, hold ss and ff | 0 | setup -4.126 ns, hold -0.877 ns (ss), -0.407 ns (ff); top to partition hold -0.477 ns | `make own-checks` on station_06 and top_07 | open |
+| Flat timing, setup ss, hold ss and ff | 0 | setup -4.524 ns (`hit2_data` into station 2), hold -0.909 ns (ss), -0.522 ns (ff), both top to partition at `tpl_valid` and `tpl_generation` | `make own-checks` on station_08 and top_08 | open |
 | Static IR drop, top / partition | 2% / 1% | 0.63% / not computed (grid in pieces) | top_08 / station_08 (`power`, `ir`) | open |
 | Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL at both levels | station_08, top_08 | open |
 
@@ -139,8 +139,8 @@ Every open item also stands in `signoff/pending` with its figure.
 - **During scan shift the SRAM chip selects are driven by scanned flops**,
   so shift can read and write the SRAMs. The template sets must be loaded
   again after a scan test.
-- **Hold fails across the top-to-partition boundary** by 0.477 ns at
-  `win_close`, the exposure that the specification names (project checks
-  on runs station_06 and top_07, not measured again).
+- **Hold fails across the top-to-partition boundary** by 0.909 ns at
+  `tpl_valid` (ss_100C_1v60), the exposure that the specification names
+  (project checks on runs station_08 and top_08).
 - **Diode repair is left out of the top**, because the diodes beside the
   capture flops could not be legalized in the full rows between the SRAMs.
