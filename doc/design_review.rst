@@ -222,8 +222,9 @@ The findings are listed below with their state.
      - Space the trunk buffers by slew and limit the partition's own
        insertion and spread.
      - Open. From extracted parasitics at ss_100C_1v60 the insertion is
-       9.62 ns, the skew 4.14 ns and the tap spread 136 ps (run top_07,
-       project clock check).
+       11.35 ns, the skew 6.02 ns and the tap spread 1.44 ns on the
+       unfinished route of run top_08 (136 ps on run top_07), project
+       clock check.
    * - C4
      - A ring reset a few ns before the clock edge that ends a command's
        cycle cleared the held command data under the executing clock end,

@@ -27,5 +27,24 @@ partition. It now follows up to 1,000. On this pass the partition's chain
 the repair had placed; the tracer now counts the probe buffers as buffers,
 and the flow sets them dont-use again (run station_08).
 
-The project's clock, flat-timing, hold-buffer and utilization checks
-(``make own-checks``) were not run on this pass.
+``make own-checks`` on the same layouts, from the sign-off runs' netlists
+and extracted parasitics, reads:
+
+=====================================  =======================================
+Check                                  Result
+=====================================  =======================================
+Flat timing                            setup -4.524 ns (``hit2_data`` into
+                                       station 2), hold -0.909 ns at ss and
+                                       -0.522 ns at ff (``tpl_valid`` and
+                                       ``tpl_generation`` into station 3), fail
+Clock insertion, ss / tt / ff          11.350 / 6.731 / 4.443 ns, fail
+Skew, ss                               6.022 ns, fail
+Partition clock pin spread, ss / ff    1.438 / 0.513 ns, fail
+Hold buffers, partition / top          0.40% / 2.98% of cell area, pass
+Starting utilization                   24.97%, fail; channels 40.00 um, pass
+=====================================  =======================================
+
+The tap spread was 136 ps on the first pass. The H-tree is built by the
+same script, but its met5 and met4 legs now run through a top whose
+detailed route stopped with 27,237 markers, so the spread is not yet a
+figure of the tree itself.

@@ -47,19 +47,20 @@ its latest measured figure.
 | Top global route overflow | 0 | 81,423 | top_08 | open |
 | Top router markers / DRC / LVS shorts | 0 / 0 / 0 | 27,237 / 45,659 / 105 | top_08 | open |
 | Top mid-height cut | crossing nets at most 80% of usable tracks | 806 of 1,168 (69%) | top_08 (`make top-check`) | closed |
-| Tap arrival spread | 100 ps | 136 ps (ss), 44 ps (ff) | `make own-checks` on top_07 (checks_own_first_pass) | open |
-| Insertion delay to any flop or SRAM | 6.0 ns | 9.619 ns (ss) | `make own-checks` on top_07 | open |
-| Skew across main-clock flops | 0.8 ns | 4.141 ns (ss) | `make own-checks` on top_07 | open |
+| Tap arrival spread | 100 ps | 1,438 ps (ss), 513 ps (ff) | `make own-checks` on station_08 and top_08 | open |
+| Insertion delay to any flop or SRAM | 6.0 ns | 11.350 ns (ss), 4.443 ns (ff) | `make own-checks` on station_08 and top_08 | open |
+| Skew across main-clock flops | 0.8 ns | 6.022 ns (ss) | `make own-checks` on station_08 and top_08 | open |
 | Scan shift through every chain | all chains shift | 4 partition chains and 20 top chains shift | `make checks` on station_08 and top_08 | closed |
 | Four-state reset, no unknown control output | none | none at either level | `make checks` on station_08 and top_08 | closed |
-| Hold buffers | under 8% of cell area | 0.73% partition, 1.97% top | `make own-checks` on station_06 and top_07 | closed |
+| Hold buffers | under 8% of cell area | 0.40% partition, 2.98% top | `make own-checks` on station_08 and top_08 | closed |
 | Flat timing, setup ss, hold ss and ff | 0 | setup -4.524 ns (`hit2_data` into station 2), hold -0.909 ns (ss), -0.522 ns (ff), both top to partition at `tpl_valid` and `tpl_generation` | `make own-checks` on station_08 and top_08 | open |
 | Static IR drop, top / partition | 2% / 1% | 0.63% / not computed (grid in pieces) | top_08 / station_08 (`power`, `ir`) | open |
 | Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL at both levels | station_08, top_08 | open |
 
-The project's own clock, flat-timing and hold-buffer figures were not
-measured again on the layouts of runs station_08 and top_08, so they stand
-from the first pass.
+The project's own checks (`make own-checks`, `make checks`) were run on the
+layouts of runs station_08 and top_08. The clock figures grew against the
+first pass: the H-tree's taps now arrive 1.4 ns apart at ss_100C_1v60, on
+a top whose routing is unfinished.
 
 ## Building and testing
 
