@@ -118,11 +118,10 @@ $(STATION_RESULTS)/3_place.odb: $(STATION_STAMPS)/place.sha256
 $(STATION_RESULTS)/4_cts.odb: $(STATION_STAMPS)/cts.sha256
 	$(STATION_ORFS) do-4_1_cts do-4_cts
 
-# The repair after global routing is skipped. It took 16 minutes to move
-# the worst slack from -0.819 to -0.740 ns, which lies in the candidate
-# builder's logic depth (run station_08).
+# The repair after global routing stays in: without it the routed wires
+# left 2,295 slew pins and -4.362 ns of setup slack (run station_08).
 $(STATION_RESULTS)/5_1_grt.odb: $(STATION_STAMPS)/grt.sha256
-	$(STATION_ORFS) SKIP_INCREMENTAL_REPAIR=1 do-5_1_grt
+	$(STATION_ORFS) do-5_1_grt
 
 # Detailed routing alone takes the larger thread count
 $(STATION_RESULTS)/5_route.odb: $(STATION_STAMPS)/route.sha256

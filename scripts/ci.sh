@@ -27,8 +27,8 @@ step() {
 }
 
 # function
-step top_function     signoff run signoff/spc_top.toml --only lock,design,bench,mutants --out build/ci/signoff_top_function -j 8
-step station_function signoff run signoff/spc_station.toml --only lock,design,bench --out build/ci/signoff_station_function -j 8
+step top_function     signoff run signoff/spc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_function -j 8
+step station_function signoff run signoff/spc_station.toml --only lock,design,bench,coverage --out build/ci/signoff_station_function -j 8
 
 # partition through global placement, with the floorplan and scan targets
 step station_place    make station-ci

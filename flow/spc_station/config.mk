@@ -60,8 +60,7 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
-# Diodes are placed once, with a margin, by the hook. The flow's own pass
-# after detailed routing mends what rerouting breaks. A route that keeps
+# Diodes are placed once, with a margin, by the hook. A route that keeps
 # some overflow goes on to detailed routing, whose markers then show where.
 
 export PRE_GLOBAL_ROUTE_TCL         = $(STATION_FLOW)/pre_global_route.tcl
@@ -73,13 +72,13 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 # ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
-# Eight iterations take the markers from 90,786 to 1,327 (run station_08).
+# Eight iterations took the markers from 90,786 to 1,327 and were still
+# falling by a third each (run station_08), so the route gets 25.
 # Diode repair after them placed 3,447 diodes, and the routing that followed
-# started again from 73,172 markers, so it is left out. With the repair after
-# global routing also left out (pre_global_route.tcl), the partition has no
-# diodes and its antenna violations stand open.
+# started again from 73,172 markers, so it is left out. Diodes come from the
+# repair after global routing alone.
 
-export DETAILED_ROUTE_END_ITERATION = 7
+export DETAILED_ROUTE_END_ITERATION = 24
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # ------------------------------------------------------------------------------

@@ -5,10 +5,9 @@
 source [file join [file dirname [info script]] .. common global_route.tcl]
 source [file join [file dirname [info script]] .. common allow_congestion.tcl]
 
-# Diode repair is left out. After global routing its own reroute of the
-# diode nets ran single-threaded for over 15 minutes on the route's
-# overflow after placing 6,893 diodes, and after detailed routing the
-# routing that followed it started again from 73,172 markers (run
-# station_08).
-set diode_skip_reason "diode repair is left out of the partition's route"
-source [file join [file dirname [info script]] .. common skip_diodes.tcl]
+# met1 and met2 reserved at a fifth
+# At a third the route kept 1,165 overflow on met3 and met4 after 30
+# congestion iterations (run station_08); at a fifth it ended with none on
+# the same clock-tree database, with met2 at 74% of its tracks.
+set_global_routing_layer_adjustment met1 0.20
+set_global_routing_layer_adjustment met2 0.20
