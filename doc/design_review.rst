@@ -211,9 +211,12 @@ The findings are listed below with their state.
      - Open. Each capture flop now has a copy for the partitions across
        the mid-line, and the east strip (220 um), spine (120 um) and SRAM
        channels (C23 240 um, C12 and C34 120 um) are wider. The cut holds
-       806 nets against 1,168 tracks, but the global route keeps about
-       80,000 overflow over SRAM row 2 and the south-east partition
-       (run top_08).
+       806 nets against 1,168 tracks (run top_08). The global router
+       closed met5 over every macro with a met4 obstruction; with those
+       obstructions drawn in the block instead, met5 unreduced, density
+       0.30 and the segment port buffers on their pins' rows, the
+       overflow fell from 81,423 to 24,142, most of it over SRAM rows 2
+       and 3 (run top_09, global route only).
    * - C3
      - At the larger die the H-tree spine needs another buffer, so
        partition flops are clocked at about 6.5 ns against 6.0 ns, and the

@@ -44,10 +44,12 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 
 # Inputs of each stage, hashed by content
 TOP_SRAM_VIEWS  = $(TOP_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
-                  $(TOP_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib
+                  $(TOP_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8_TT_1p8V_25C.lib \
+                  $(TOP_VIEWS)/sram_met4.tcl
 TOP_STATION     = $(addprefix $(TOP_STATION_DIR)/spc_station,.lef _typ.lib _slow.lib _fast.lib)
+TOP_STATION_LEF = $(TOP_VIEWS)/spc_station.lef $(TOP_VIEWS)/station_met4.tcl
 TOP_COMMON      = $(TOP_REPO)/flow/common
-TOP_VIEW_FILES  = $(TOP_SRAM_VIEWS) $(TOP_STATION)
+TOP_VIEW_FILES  = $(TOP_SRAM_VIEWS) $(TOP_STATION) $(TOP_STATION_LEF)
 TOP_SYNTH_IN    = $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk $(TOP_COMMON)/keep_wrappers.tcl $(MAPPING_SCRIPT) \
                   $(TOP_RTL_FILES) $(TOP_SDC) $(TOP_VIEW_FILES)
 TOP_FLOORPLAN_IN = $(TOP_RESULTS)/1_synth.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk \
@@ -81,10 +83,24 @@ endef
 #  SRAM views
 # ------------------------------------------------------------------------------
 
-top-views: $(TOP_SRAM_VIEWS)
+top-views: $(TOP_SRAM_VIEWS) $(TOP_STATION_LEF)
 
-$(TOP_SRAM_VIEWS) &: $(TOP_FLOW)/sram_views.tcl
+$(TOP_SRAM_VIEWS) &: $(TOP_FLOW)/sram_views.tcl $(TOP_FLOW)/met4_views.tcl
 	tclsh $(TOP_FLOW)/sram_views.tcl $(PDK_ROOT) $(TOP_VIEWS)
+	tclsh $(TOP_FLOW)/met4_views.tcl $(TOP_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef \
+		$(TOP_VIEWS)/sky130_sram_1kbyte_1rw1r_32x256_8.lef $(TOP_VIEWS)/sram_met4.tcl
+
+# ------------------------------------------------------------------------------
+#  Partition view
+# ------------------------------------------------------------------------------
+
+# Written on every run from the partition view in use, with no rule on
+# that view, because the abstract's own rule below would then rebuild it.
+# The stage signatures hash the copy, so an unchanged view restarts no stage.
+$(TOP_STATION_LEF) &: FORCE
+	@mkdir -p $(TOP_VIEWS)
+	tclsh $(TOP_FLOW)/met4_views.tcl $(TOP_STATION_DIR)/spc_station.lef \
+		$(TOP_VIEWS)/spc_station.lef $(TOP_VIEWS)/station_met4.tcl
 
 # ------------------------------------------------------------------------------
 #  Partition abstract
@@ -124,7 +140,7 @@ $(TOP_ABSTRACT)/spc_station.lef: $(TOP_STATION_RUN)/3_place.odb
 
 top-synth: $(TOP_RESULTS)/1_synth.odb
 
-$(TOP_SIGNATURE)/synth: FORCE | $(TOP_SRAM_VIEWS)
+$(TOP_SIGNATURE)/synth: FORCE | $(TOP_SRAM_VIEWS) $(TOP_STATION_LEF)
 	$(call top_signature,$(TOP_SYNTH_IN))
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_SIGNATURE)/synth

@@ -207,9 +207,19 @@ folder, named in the first column.
      - 81,423
      - 27,237
      - 228,283
+   * - top 09 (top_09_met5_over_macros)
+     - 4ebe432, abstract of station 08
+     - global route
+     - -0.039
+     - not read
+     - -0.092
+     - 23,352
+     - --
+     - not read
 
 Slack in the last rows comes from different sources: station 05 is read by
 the flow after its repair at global route, station 06, station 08, top 07
 and top 08 by the sign-off command with extracted parasitics, top 06 by the
-flow after the clock tree and station 07 after placement. DRC counts the
+flow after the clock tree, station 07 after placement and top 09 by the
+flow after its repair at global route. DRC counts the
 sign-off command's router markers.

@@ -28,7 +28,10 @@ export SYNTH_BLACKBOXES = spc_station
 SRAM_NAME = sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_LIB  = $(TOP_VIEWS)/$(SRAM_NAME)_TT_1p8V_25C.lib
 
-export ADDITIONAL_LEFS      = $(TOP_VIEWS)/$(SRAM_NAME).lef $(STATION_DIR)/spc_station.lef
+# Both LEFs are the top's copies without met4 obstructions, which
+# floorplan.tcl draws in the block instead (met4_views.tcl)
+export ADDITIONAL_LEFS      = $(TOP_VIEWS)/$(SRAM_NAME).lef $(TOP_VIEWS)/spc_station.lef
+export MACRO_MET4_FILES     = $(TOP_VIEWS)/sram_met4.tcl $(TOP_VIEWS)/station_met4.tcl
 export ADDITIONAL_LIBS      = $(SRAM_LIB) $(STATION_DIR)/spc_station_slow.lib
 export ADDITIONAL_SLOW_LIBS = $(SRAM_LIB) $(STATION_DIR)/spc_station_slow.lib
 export ADDITIONAL_FAST_LIBS = $(SRAM_LIB) $(STATION_DIR)/spc_station_fast.lib
@@ -61,7 +64,10 @@ export REMOVE_ABC_BUFFERS  = 1
 export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/capture_flops.tcl
 export PRE_IO_PLACEMENT_TCL         = $(TOP_FLOW_DIR)/pins.tcl
 export POST_GLOBAL_PLACE_TCL        = $(TOP_FLOW_DIR)/release_flops.tcl
-export PLACE_DENSITY                = 0.55
+# At 0.55 the strips and the spine filled to 50% to 70% beside SRAM rows 2
+# and 3, and their wires spilled over the SRAMs, while the strips' ends
+# stayed empty
+export PLACE_DENSITY                = 0.30
 
 # The macros leave the top mostly long nets over blocked layers. The
 # placer's congestion model read three quarters of the tiles as overflowed
@@ -96,9 +102,10 @@ export PRE_GLOBAL_ROUTE_TCL         = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
 # Over the SRAM column and the partitions only met5 is free, and it runs
-# east to west, so the first pass leaves about 40,000 overflow that more
-# iterations do not remove (design review C2). The route goes on with it,
-# so that detailed routing and sign-off show where it lands.
+# east to west, so the first pass leaves about 24,000 overflow that more
+# iterations do not remove (design review C2), most of it vertical wiring
+# spilled from the strips and the spine over SRAM rows 2 and 3. The route
+# goes on with it, so that detailed routing and sign-off show where it lands.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL        = $(FLOW_COMMON)/antennas.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2

@@ -181,3 +181,50 @@ foreach {low high} [list \
     add_blockage $left_x $low [expr {$left_x + $sram_width}] $high hard
     add_blockage $right_x $low [expr {$right_x + $sram_width}] $high hard
 }
+
+# ------------------------------------------------------------------------------
+#  Macro met4 obstructions
+# ------------------------------------------------------------------------------
+
+# The macro views come without their met4 obstructions (met4_views.tcl), so
+# the global router sees met5 open over them. The same rectangles are drawn
+# here as routing obstructions, before the grid is built. The grid keeps its
+# met4 straps off the macros as before, except the strap 0.14 um east of
+# SRAM column R, which now runs the full height beside it.
+set met4 [[ord::get_db_tech] findLayer met4]
+set met4_obstructions {}
+foreach file $::env(MACRO_MET4_FILES) {
+    source $file
+}
+
+set drawn 0
+foreach inst [$block getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if {![dict exists $met4_obstructions $master_name]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set orientation [$inst getOrient]
+    if {$orientation ni {R0 MX MY R180}} {
+        utl::error FLW 907 "[$inst getName] is placed $orientation"
+    }
+    foreach rect [dict get $met4_obstructions $master_name] {
+        lassign [lmap value $rect {dbu $value}] x1 y1 x2 y2
+        if {$orientation in {MY R180}} {
+            lassign [list [expr {[$box xMax] - $x2}] [expr {[$box xMax] - $x1}]] x1 x2
+        } else {
+            lassign [list [expr {[$box xMin] + $x1}] [expr {[$box xMin] + $x2}]] x1 x2
+        }
+        if {$orientation in {MX R180}} {
+            lassign [list [expr {[$box yMax] - $y2}] [expr {[$box yMax] - $y1}]] y1 y2
+        } else {
+            lassign [list [expr {[$box yMin] + $y1}] [expr {[$box yMin] + $y2}]] y1 y2
+        }
+        odb::dbObstruction_create $block $met4 $x1 $y1 $x2 $y2
+        incr drawn
+    }
+}
+if {$drawn == 0} {
+    utl::error FLW 908 "no met4 obstruction drawn over the macros"
+}
+utl::info FLW 909 "$drawn met4 obstructions drawn over the macros"

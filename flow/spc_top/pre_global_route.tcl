@@ -10,6 +10,11 @@ source [file join [file dirname [info script]] legalize_reach.tcl]
 set_global_routing_layer_adjustment met1 0.15
 set_global_routing_layer_adjustment met2 0.15
 
+# met5 holds no cell pins, and its straps already count as blockages. A
+# gcell holds two met5 tracks, which any reduction rounds down to one, so
+# the segment buses over the partition lost half their tracks.
+set_global_routing_layer_adjustment met5 0
+
 # Incremental routes keep the main route's allowance of overflow
 source [file join [file dirname [info script]] .. common allow_congestion.tcl]
 
@@ -18,5 +23,5 @@ source [file join [file dirname [info script]] .. common allow_congestion.tcl]
 # the full rows between the SRAMs could not be legalized (DPL-0036 on
 # g_capture[4].captured[15], run top_06). Its own legalization does not take
 # the reach above. The violations are left to sign-off.
-set diode_skip_reason "diode repair is left out of the top's first pass"
+set ::diode_skip_reason "diode repair is left out of the top's first pass"
 source [file join [file dirname [info script]] .. common skip_diodes.tcl]

@@ -15,4 +15,5 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 utl::info FLW 934 "$released capture flops released"
 
+source [file join [file dirname [info script]] port_buffers.tcl]
 source $::env(FLOW_COMMON)/connect_supplies.tcl
