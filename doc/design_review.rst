@@ -225,9 +225,12 @@ The findings are listed below with their state.
      - Space the trunk buffers by slew and limit the partition's own
        insertion and spread.
      - Open. From extracted parasitics at ss_100C_1v60 the insertion is
-       11.35 ns, the skew 6.02 ns and the tap spread 1.44 ns on the
-       unfinished route of run top_08 (136 ps on run top_07), project
-       clock check.
+       11.35 ns, the skew 6.05 ns and the tap spread 1.44 ns on the
+       unfinished route of run top_08 with the partition of run
+       station_09 (136 ps on run top_07), project clock check. Inside the
+       partition the bin clocks after their gates reach 333 ps of slew at
+       tt_025C_1v80 against 150 ps, because each bin's registers are
+       spread over up to 250 x 420 um (run station_09).
    * - C4
      - A ring reset a few ns before the clock edge that ends a command's
        cycle cleared the held command data under the executing clock end,
@@ -279,9 +282,14 @@ The findings are listed below with their state.
        grow the die with the partition. The cells of C1 must come down
        before the outline can return to 50%.
      - Open. With the smaller netlist of C1 the global route still
-       overflowed at 50%, 40% and 33% (run station_07). At 25% it ends
-       with 1,165 overflow after 30 iterations (run station_08), and the
-       starting utilization stands as an open item.
+       overflowed at 50%, 40% and 33% (run station_07). At 25% it ended
+       with 1,165 overflow with met1 and met2 reserved at a third (run
+       station_08) and with none at a fifth (run station_09). The
+       candidate builder and the hit buffer carry half the partition's
+       half-perimeter wire length after placement (the builder's own nets
+       1.35 m of 5.31 m, run station_08), so the
+       starting utilization stands as an open item until their wiring
+       comes down.
 
 4 Not taken
 ===========

@@ -207,6 +207,15 @@ folder, named in the first column.
      - 81,423
      - 27,237
      - 228,283
+   * - station 09 (station_09_clean_global_route)
+     - 4ebe432 RTL, ABC choice mapping, 25% outline
+     - detailed route (25 iterations), GDS, sign-off
+     - -1.644
+     - -367.8
+     - +0.018
+     - 0
+     - 5
+     - 747,328
    * - top 09 (top_09_met5_over_macros)
      - 4ebe432, abstract of station 08
      - global route
@@ -218,8 +227,8 @@ folder, named in the first column.
      - not read
 
 Slack in the last rows comes from different sources: station 05 is read by
-the flow after its repair at global route, station 06, station 08, top 07
-and top 08 by the sign-off command with extracted parasitics, top 06 by the
+the flow after its repair at global route, station 06, station 08, station 09,
+top 07 and top 08 by the sign-off command with extracted parasitics, top 06 by the
 flow after the clock tree, station 07 after placement and top 09 by the
 flow after its repair at global route. DRC counts the
 sign-off command's router markers.

@@ -158,9 +158,15 @@ run top_09 on the right (grey blocked, red over capacity).
 ======
 
 - 24,142 overflow remain, mostly met4 wiring that spills from the strips
-  and the spine over SRAM rows 2 and 3. Cut counts suggest an east strip
-  of about 280 um and a spine of about 160 um, which changes the die; not
-  tried.
+  and the spine over SRAM rows 2 and 3. A trial from the floorplan with
+  the west strip at 200 um, the east strip at 280 um and the spine at
+  160 um (die 4,297.92 x 3,347.52 um, 1.284:1) ended its first global
+  route with 7,892 overflow (met2 2,803, met4 4,509), but the setup slack
+  after repair fell to -0.671 ns on 884 endpoints, and the die breaks the
+  outline's aspect rule. The placer moved the east strip's own logic
+  from its ends into the mid-height band (4,264 to 5,340 cells there),
+  and the wires across the strip at y = 1,400 um rose from 702 to 969,
+  so the wider strips were not taken.
 - Run top_09 stopped at global routing. Detailed routing with block
   obstructions in place of the macros' own (the SRAMs' signal pins are
   on met4), and the dont_touch segment nets against the slew and

@@ -73,7 +73,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 # Detailed route
 # ------------------------------------------------------------------------------
 # Eight iterations took the markers from 90,786 to 1,327 and were still
-# falling by a third each (run station_08), so the route gets 25.
+# falling by a third each (run station_08), so the route gets 25. They
+# ended with 5 markers after 3 hours 16 minutes (run station_09).
 # Diode repair after them placed 3,447 diodes, and the routing that followed
 # started again from 73,172 markers, so it is left out. Diodes come from the
 # repair after global routing alone.

@@ -15,52 +15,54 @@ configuration ring runs on its own clock.
 ![Routed top level: four partitions around the SRAM column](runs/spc_top_route.png)
 
 The picture shows the routed top level of run top_08. The routed partition
-of run station_08 is in `runs/spc_station_route.png`.
+of run station_09 is in `runs/spc_station_route.png`.
 
 ## Status
 
 The design is **not signed off**. Both levels have been taken through
-detailed routing to GDS at full size twice, and the sign-off command has
-judged every check of both levels in both modes. The second pass maps
-synthesis with ABC's choice mapping, which halves the partition's cells,
-and gives the top a floorplan that halves its routing overflow. The
-partition still routes only at 25% starting utilization, its route was
-finished without diodes or repair after global routing, and the top's
-floorplan does not yet route. The table below gives each target against
-its latest measured figure.
+detailed routing to GDS at full size, and the sign-off command has judged
+every check of both levels in both modes. The partition of run station_09
+has a global route without overflow, its repair and diodes after global
+routing, and a whole supply grid; it still starts at 25% utilization
+against 50%, and its candidate builder misses setup. The top's floorplan
+does not yet route: opening met5 over the macros to the global router cut
+its overflow from 81,423 to 24,142 (run top_09, global route only), and
+its routed layout is still that of run top_08. The table below gives each
+target against its latest measured figure.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Testbench on RTL, 12 runs | all pass | all pass | station_08 (sign-off `bench`) | closed |
-| Latency, last hit to last ranked segment | at most 40 cycles | 38 cycles | station_08 (`bench`) | closed |
-| Candidates per crossing, lowest station | at least 1.0 | 1.000 | station_08 (`bench`) | closed |
-| Line and branch coverage | 90% | 99.3% / 98.3% | station_08 (`coverage`) | closed |
+| Testbench on RTL, 12 runs | all pass | all pass | station_09 (sign-off `bench`) | closed |
+| Latency, last hit to last ranked segment | at most 40 cycles | 38 cycles | station_09 (`bench`) | closed |
+| Candidates per crossing, lowest station | at least 1.0 | 1.000 | station_09 (`bench`) | closed |
+| Line and branch coverage | 90% | 99.3% / 98.3% | station_09 (`coverage`) | closed |
 | Mutants caught, top draw, all / control | 85% / 70% | pass | top_07 (`mutants`) | closed |
-| Mutants caught, partition draw, all / control | 85% / 70% | 97% / 85% (29 of 30, 17 of 20) | function_mutants (partition draw) | closed |
-| Logic cells per station | ceiling 48,000 (about 16,000 planned) | 45,393 | station_07, station_08 (`size`) | closed |
-| Partition starting utilization | 50% | 25.0% | station_07, station_08 | open |
-| Partition setup WNS, ss_100C_1v60 | 0 | -4.362 ns (2,103 endpoints) | station_08 (`slack`) | open |
-| Partition hold WNS, ff_n40C_1v95 | 0 | -0.043 ns (2 endpoints) | station_08 (`slack`) | open |
-| Partition router markers / DRC / LVS shorts | 0 / 0 / 0 | 1,293 / 511 / 102 (and 7 opens) | station_08 | open |
-| Partition antenna violations | 0 | 1,723 nets (no diodes) | station_08 (`antenna`) | open |
+| Mutants caught, partition draw, all / control | 85% / 70% | 97% / 85% (29 of 30, 17 of 20) | station_09 (`mutants`), function_mutants | closed |
+| Logic cells per station | ceiling 48,000 (about 16,000 planned) | 45,393 | station_07, station_09 (`size`) | closed |
+| Partition starting utilization | 50% | 25.0% | station_07, station_09 | open |
+| Partition setup WNS, ss_100C_1v60 | 0 | -1.644 ns (1,311 endpoints) | station_09 (`slack`) | open |
+| Partition hold WNS, ff_n40C_1v95 | 0 | +0.018 ns | station_09 (`slack`) | closed |
+| Partition global route overflow | 0 | 0 | station_09 | closed |
+| Partition router markers / DRC / LVS shorts | 0 / 0 / 0 | 5 / 3 / 2 | station_09 | open |
+| Partition antenna violations | 0 | 303 nets | station_09 (`antenna`) | open |
 | Top setup WNS, ss_100C_1v60 | 0 | -3.709 ns (output `hit2_ready`; -2.912 ns inside, into the ranker), hold -0.657 ns | top_08 (`slack`) | open |
-| Top global route overflow | 0 | 81,423 | top_08 | open |
+| Top global route overflow | 0 | 24,142 (81,423 in the routed top) | top_09 (global route only), top_08 | open |
 | Top router markers / DRC / LVS shorts | 0 / 0 / 0 | 27,237 / 45,659 / 105 | top_08 | open |
 | Top mid-height cut | crossing nets at most 80% of usable tracks | 806 of 1,168 (69%) | top_08 (`make top-check`) | closed |
-| Tap arrival spread | 100 ps | 1,438 ps (ss), 513 ps (ff) | `make own-checks` on station_08 and top_08 | open |
-| Insertion delay to any flop or SRAM | 6.0 ns | 11.350 ns (ss), 4.443 ns (ff) | `make own-checks` on station_08 and top_08 | open |
-| Skew across main-clock flops | 0.8 ns | 6.022 ns (ss) | `make own-checks` on station_08 and top_08 | open |
-| Scan shift through every chain | all chains shift | 4 partition chains and 20 top chains shift | `make checks` on station_08 and top_08 | closed |
-| Four-state reset, no unknown control output | none | none at either level | `make checks` on station_08 and top_08 | closed |
-| Hold buffers | under 8% of cell area | 0.40% partition, 2.98% top | `make own-checks` on station_08 and top_08 | closed |
-| Flat timing, setup ss, hold ss and ff | 0 | setup -4.524 ns (`hit2_data` into station 2), hold -0.909 ns (ss), -0.522 ns (ff), both top to partition at `tpl_valid` and `tpl_generation` | `make own-checks` on station_08 and top_08 | open |
-| Static IR drop, top / partition | 2% / 1% | 0.63% / not computed (grid in pieces) | top_08 / station_08 (`power`, `ir`) | open |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF FAIL at both levels | station_08, top_08 | open |
+| Tap arrival spread | 100 ps | 1,438 ps (ss), 513 ps (ff) | `make own-checks` on station_09 and top_08 | open |
+| Insertion delay to any flop or SRAM | 6.0 ns | 11.350 ns (ss), 4.443 ns (ff) | `make own-checks` on station_09 and top_08 | open |
+| Skew across main-clock flops | 0.8 ns | 6.052 ns (ss) | `make own-checks` on station_09 and top_08 | open |
+| Scan shift through every chain | all chains shift | 4 partition chains and 20 top chains shift | `make checks` on station_09 and top_08 | closed |
+| Four-state reset, no unknown control output | none | none at either level | `make checks` on station_09 and top_08 | closed |
+| Hold buffers | under 8% of cell area | 0.40% partition, 2.98% top | `make own-checks` on station_09 and top_08 | closed |
+| Flat timing, setup ss, hold ss and ff | 0 | setup -4.566 ns (`hit2_data` into station 2), hold -0.799 ns (ss), -0.469 ns (ff), both top to partition at `tpl_valid` | `make own-checks` on station_09 and top_08 | open |
+| Static IR drop, top / partition | 2% / 1% | 0.63% / 0.016% | top_08 / station_09 (`ir`) | closed |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF OPEN (partition, 21 checks pass), SIGNOFF FAIL (top) | station_09, top_08 | open |
 
 The project's own checks (`make own-checks`, `make checks`) were run on the
-layouts of runs station_08 and top_08. The clock figures grew against the
-first pass: the H-tree's taps now arrive 1.4 ns apart at ss_100C_1v60, on
-a top whose routing is unfinished.
+layouts of runs station_09 and top_08. The clock figures are those of the
+top's unfinished route: the H-tree's taps arrive 1.4 ns apart at
+ss_100C_1v60.
 
 ## Building and testing
 
@@ -68,10 +70,11 @@ The test command, which CI runs, is
 
     make ci
 
-It runs the sign-off command's lock, design, bench and mutant checks on the
-top and the lock, design and bench checks on the partition, takes the
-partition through global placement with the floorplan and scan checks,
-and runs the early constraint checks of both levels. Other targets:
+It runs the sign-off command's lock, design, bench, coverage and mutant
+checks on the top and the lock, design, bench and coverage checks on the
+partition, takes the partition through global placement with the
+floorplan and scan checks, and runs the early constraint checks of both
+levels. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -112,36 +115,35 @@ The documents are in `doc/`, the run records in `runs/`.
 
 Every open item also stands in `signoff/pending` with its figure.
 
-- **The top does not route.** Its global route keeps 81,423 overflow over
-  SRAM row 2 and the south-east partition, and four detailed-route
-  iterations leave 371,150 markers (run top_08, design review C2).
+- **The top does not route.** The global router closed met5 over every
+  macro; with that fixed the global route keeps 24,142 overflow, mostly
+  met4 wiring that spills from the strips and the spine over SRAM rows 2
+  and 3 (run top_09, global route only, design review C2). The routed top
+  of the sign-off figures is run top_08, built before that change, with
+  81,423 overflow and 27,237 router markers.
 - **The partition routes only at 25% starting utilization** against the
-  specification's 50%, and 33% still overflowed (design review C9). With
-  1,165 overflow left, the flow's incremental routes and diode repair
-  stalled, so the partition of run station_08 was finished without repair
-  after global routing and without diodes: 1,723 nets break the antenna
-  rule and 1,327 router markers remain.
-- **Timing misses at both levels**, worst in the partition's candidate
-  builder, and the clock trees exceed insertion, skew and slew limits
-  (design review C3).
-- **The partition's supply check fails**: sign-off finds filler supply
-  pins at the west end of the rows cut off from the grid, and the flow's
-  own power analysis stopped on the same fault (run station_08). The cause
-  is not found.
-- **Nine probe buffers sit in the partition of run station_08.** The repair
-  after detailed placement and after the clock tree chose them although
-  the platform lists them as dont-use, and they carry met5 shapes under the
-  top's met5. The flow now sets them dont-use before every repair; the
-  layout has not been rebuilt since.
+  specification's 50% (design review C9). At 25% its global route now has
+  no overflow, and its detailed route ends with 5 markers, 2 shorts and
+  303 antenna nets (run station_09).
+- **Timing misses at both levels.** The partition's candidate builder
+  misses setup by 1.644 ns at ss_100C_1v60, which calls for an RTL change
+  to the builder's pipeline. The clock trees exceed the slew, insertion,
+  skew and tap-spread limits (design review C3); in the partition the bin
+  clocks after their gates drive registers spread over up to 250 x 420 um.
+- **No repair on the routed database.** A repair of the routed partition
+  on its own extraction took the setup slack from -4.361 to -0.490 ns
+  before routing, but the detailed route of the touched nets stopped on
+  diagonal wire jumps (DRT-1010), so the flow has no such stage yet (run
+  station_09).
 - **The partition was shaped for the plan's 1,319.56 um column**, so the
   die is 1.239 times wider than tall with the present 1,449.56 um column.
 - **The RTL and the outline are not frozen**, so the die area is not yet a
-  limit and coverage is not in CI.
+  limit. Coverage now runs in CI.
 - **During scan shift the SRAM chip selects are driven by scanned flops**,
   so shift can read and write the SRAMs. The template sets must be loaded
   again after a scan test.
-- **Hold fails across the top-to-partition boundary** by 0.909 ns at
+- **Hold fails across the top-to-partition boundary** by 0.799 ns at
   `tpl_valid` (ss_100C_1v60), the exposure that the specification names
-  (project checks on runs station_08 and top_08).
+  (project checks on runs station_09 and top_08).
 - **Diode repair is left out of the top**, because the diodes beside the
   capture flops could not be legalized in the full rows between the SRAMs.
