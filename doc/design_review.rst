@@ -289,7 +289,25 @@ The findings are listed below with their state.
        half-perimeter wire length after placement (the builder's own nets
        1.35 m of 5.31 m, run station_08), so the
        starting utilization stands as an open item until their wiring
-       comes down.
+       comes down. With the netlist of run station_09 the routing demand
+       stayed near 950,000 gcell tracks from 25% to 40%, above the whole
+       met1 to met4 supply at 50% (59,013 overflow, run station_10).
+   * - C10
+     - The routed partition missed setup by 1.644 ns on 1,311 endpoints:
+       hit-buffer entries into the builder's first stage, the builder's
+       crossing search, the winner's bin select and the template
+       broadcast into the slots (run station_09).
+     - serious
+     - Register the window flags by layer a cycle before the close, the
+       proximity of each hit a cycle before its write, and the winner's
+       select and each slot's template fields once per copy; search the
+       crossing two bits a step. Latency stays 38 cycles.
+     - Fixed in the RTL, 793 flops more (+5.5% area). The window flags by
+       layer leave out the superseded bit, which rests on every
+       superseded entry having a live twin with the same layer, cell, tag
+       and pair bits. That invariant is argued in the hit buffer's
+       comments and exercised by the testbench's twelve runs, but no
+       assertion or proof checks it.
 
 4 Not taken
 ===========

@@ -124,8 +124,10 @@ module spc_slot (
     );
   end
 
+  // Votes in template rank order
+  logic [3:0] ranked_next;
   logic       compare_clk;
-  logic [3:0] match_q;
+  logic [3:0] ranked;
   logic       compare_valid;
   logic       compare_first;
 
@@ -136,11 +138,17 @@ module spc_slot (
     .gated_clk   (compare_clk)
   );
 
+  always_comb begin
+    for (int position = 0; position < 4; position++) begin
+      ranked_next[position] = |(order_select[4*position +: 4] & match);
+    end
+  end
+
   always_ff @(posedge compare_clk or negedge rst_n) begin
     if (!rst_n) begin
-      match_q <= 4'd0;
+      ranked <= 4'd0;
     end else begin
-      match_q <= match;
+      ranked <= ranked_next;
     end
   end
 
@@ -157,15 +165,6 @@ module spc_slot (
   // ==========================================================================
   // Histogram
   // ==========================================================================
-
-  // Votes in template rank order
-  logic [3:0] ranked;
-
-  always_comb begin
-    for (int position = 0; position < 4; position++) begin
-      ranked[position] = |(order_select[4*position +: 4] & match_q);
-    end
-  end
 
   // Bin b holds {votes[6:0], quality[3:0], ~lat[3:0]} at [15b+14:15b] and
   // is zero while bin_valid[b] is low. The first row only clears the valid
