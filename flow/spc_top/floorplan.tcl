@@ -92,12 +92,13 @@ place_fixed [dict get $stations 3] $east_x  0        MY
 # ------------------------------------------------------------------------------
 
 # The east strip holds the mirror filter and ranker and takes every segment
-# bus, and C23 and the spine carried the worst overflow of run top_08, so
-# they are wider than the plan's 150, 120 and 60 um.
-set west_strip_width 150.0
-set east_strip_width 220.0
-set middle_channel   240.0
-set outer_channel    120.0
+# bus, and the strips, the spine and C23 beside SRAM rows 2 and 3 carried
+# the worst overflow of runs top_08 and top_09, so they are wider than the
+# plan's 150, 120 and 60 um. The partitions narrow to keep the die 1.2:1.
+set west_strip_width 220.0
+set east_strip_width 300.0
+set middle_channel   300.0
+set outer_channel    150.0
 
 set left_x  [expr {$station_width + $west_strip_width}]
 set right_x [expr {$die_width - $station_width - $east_strip_width - $sram_width}]
