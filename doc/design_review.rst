@@ -293,21 +293,19 @@ The findings are listed below with their state.
        stayed near 950,000 gcell tracks from 25% to 40%, above the whole
        met1 to met4 supply at 50% (59,013 overflow, run station_10).
    * - C10
-     - The routed partition missed setup by 1.644 ns on 1,311 endpoints:
+     - The routed partition misses setup by 1.644 ns on 1,311 endpoints:
        hit-buffer entries into the builder's first stage, the builder's
        crossing search, the winner's bin select and the template
        broadcast into the slots (run station_09).
      - serious
-     - Register the window flags by layer a cycle before the close, the
-       proximity of each hit a cycle before its write, and the winner's
-       select and each slot's template fields once per copy; search the
-       crossing two bits a step. Latency stays 38 cycles.
-     - Fixed in the RTL, 793 flops more (+5.5% area). The window flags by
-       layer leave out the superseded bit, which rests on every
-       superseded entry having a live twin with the same layer, cell, tag
-       and pair bits. That invariant is argued in the hit buffer's
-       comments and exercised by the testbench's twelve runs, but no
-       assertion or proof checks it.
+     - Shorten those paths in RTL without adding wire: no register copies
+       for groups of loads, no logic between input pins and registers.
+     - Open. A change that registered the window flags by layer and each
+       hit's proximity ahead, copied the winner's select and the slots'
+       template fields and searched the crossing two bits a step brought
+       setup after placement from -0.494 to -0.043 ns, but raised the
+       placed wire length by 23% and the global route's demand by 42%, to
+       36,532 overflow at 25% (run station_11). It was withdrawn.
 
 4 Not taken
 ===========

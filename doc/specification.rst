@@ -55,8 +55,7 @@ A buffered hit keeps a 6-bit tag of its crossing, taken from a local
 crossing count, rather than the 12-bit crossing number. Window membership,
 the late test and the choice of the earliest hit then need only short
 comparisons, and the window flags of every entry are registered one cycle
-before each close, by layer and in two copies for the builder. Each slot
-keeps its own copy of the template row's slope and group fields.
+before each close.
 
 2.2 Top level
 -------------

@@ -35,7 +35,8 @@ set west_strip_width  150.0
 set east_strip_width  220.0
 set spine_width       120.0
 set channel_max        40.0
-set middle_channel    240.0
+set middle_channel    620.0
+set middle_band       240.0
 set outer_channel_min 120.0
 set aspect_low          1.15
 set aspect_high         1.25
@@ -153,8 +154,6 @@ if {$column_ok} {
         set c23 [expr {[lindex $rows 2 0] - [lindex $rows 1 1]}]
         set c34 [expr {[lindex $rows 3 0] - [lindex $rows 2 1]}]
         set middle [expr {([lindex $rows 2 0] + [lindex $rows 1 1]) / 2}]
-        set band_low [lindex $rows 1 1]
-        set band_high [lindex $rows 2 0]
         if {$c12 < $outer_channel_min || $c34 < $outer_channel_min
                 || $c23 < $middle_channel || $c23 > $middle_channel + $grid_pitch
                 || abs($middle - $die_height / 2) > $grid_pitch} {
@@ -212,11 +211,9 @@ result [expr {$covered >= 2}] channel_keepout "$covered of 2 partition channels 
 result [expr {[llength $soft] >= 1}] band_keepout "[llength $soft] soft blockages"
 
 # Standard cells off the macros and hard blockages, and only buffers and
-# capture flops in the mid-height band (C23 across the column)
-if {![info exists band_low]} {
-    set band_low [expr {$die_height / 2 - $middle_channel / 2}]
-    set band_high [expr {$die_height / 2 + $middle_channel / 2}]
-}
+# capture flops in the mid-height band across the column
+set band_low [expr {$die_height / 2 - $middle_band / 2}]
+set band_high [expr {$die_height / 2 + $middle_band / 2}]
 set inside_macro 0
 set inside_hard 0
 set band_logic 0
@@ -354,7 +351,7 @@ foreach {region area} $regions {
 # them within reach of the line and no supply strap sits on them. A
 # vertical cut line is crossed by horizontal tracks and the reverse.
 set usable_fraction 0.8
-set cut_margin       [expr {$middle_channel / 2 + 5.0}]
+set cut_margin       [expr {$middle_band / 2 + 5.0}]
 set net_share       0.8
 
 proc strap_intervals {layer_name vertical} {

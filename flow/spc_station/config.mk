@@ -29,12 +29,12 @@ export ABC_CLOCK_PERIOD_IN_PS  = 12475
 # ------------------------------------------------------------------------------
 # The outline gives 25% utilization to the synthesized netlist with its scan
 # flops, in the shape that keeps the die 1.2 times wider than tall
-# (make station-outline). With the netlist of run station_09 the global
-# route overflowed at 50%, 40% and 33% (59,013, 60,335 and 5,862 gcell
-# overflows, run station_10), so the outline stays at 25%.
+# (make station-outline). With the netlist of run station_07 the global
+# route after placement still overflowed at 50%, 40% and 33% (58,265,
+# 47,374 and 31,085 gcell overflows), so the outline stays at 25%.
 
-export DIE_AREA          = 0 0 1328.94 1778.88
-export CORE_AREA         = 4.60 5.44 1324.34 1773.44
+export DIE_AREA          = 0 0 1349.18 1653.76
+export CORE_AREA         = 4.60 5.44 1344.58 1648.32
 export FOOTPRINT_TCL     = $(STATION_FLOW)/pins.tcl
 export PDN_TCL           = $(STATION_FLOW)/pdn.tcl
 export MIN_ROUTING_LAYER = met1

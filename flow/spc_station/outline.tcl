@@ -3,14 +3,14 @@
 # ==============================================================================
 # Every flop is counted at the area of its scan twin, since the scan swap
 # comes after the floorplan. The shape follows the die, which is 1.2 times
-# wider than tall: two partitions and the 1,659.56 um central column span its
+# wider than tall: two partitions and the 1,319.56 um central column span its
 # width, two partitions and the 40 um channel its height.
 
 # The specification's 50% does not route with this netlist, so the outline
-# is derived at 25% (design review C9, run station_10)
+# is derived at 25% (design review C9)
 set utilization 0.25
 set die_ratio   1.2
-set column      1659.56
+set column      1319.56
 set channel     40.0
 set site_width  0.46
 set row_height  2.72

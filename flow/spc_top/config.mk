@@ -101,10 +101,11 @@ export MAX_ROUTING_LAYER = met5
 export PRE_GLOBAL_ROUTE_TCL         = $(TOP_FLOW_DIR)/pre_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 
-# Over the SRAM column and the partitions only met5 is free, and it runs
-# east to west, so the first pass leaves about 24,000 overflow that more
-# iterations do not remove (design review C2), most of it vertical wiring
-# spilled from the strips and the spine over SRAM rows 2 and 3. The route
+# Over the partitions only met5 is free, and it runs east to west. The
+# segment nets to the east pins leave the strip beside the south-east
+# partition's pin group and share met5 with the supply straps, so the first
+# pass leaves a few hundred overflows in met4 jogs over that partition
+# (design review C2). The column itself routes without overflow. The route
 # goes on with it, so that detailed routing and sign-off show where it lands.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL        = $(FLOW_COMMON)/antennas.tcl

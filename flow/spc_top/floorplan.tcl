@@ -92,13 +92,16 @@ place_fixed [dict get $stations 3] $east_x  0        MY
 # ------------------------------------------------------------------------------
 
 # The east strip holds the mirror filter and ranker and takes every segment
-# bus, and the strips, the spine and C23 beside SRAM rows 2 and 3 carried
-# the worst overflow of runs top_08 and top_09, so they are wider than the
-# plan's 150, 120 and 60 um. The partitions narrow to keep the die 1.2:1.
-set west_strip_width 220.0
-set east_strip_width 300.0
-set middle_channel   300.0
-set outer_channel    150.0
+# bus, so it and the spine are wider than the plan's 150 and 60 um. Each
+# partition's pin group reaches 284 um from its inner edge, and C23 is tall
+# enough to lie beside all four groups. Beside SRAM rows 2 and 3 only the
+# strips and the spine carry vertical wires, and the fan-in to the groups
+# overflowed there while C23 was 240 um high.
+set west_strip_width 150.0
+set east_strip_width 220.0
+set middle_channel   620.0
+set outer_channel    120.0
+set middle_band      240.0
 
 set left_x  [expr {$station_width + $west_strip_width}]
 set right_x [expr {$die_width - $station_width - $east_strip_width - $sram_width}]
@@ -167,17 +170,20 @@ utl::info FLW 905 [format "SRAM tops %.2f %.2f %.2f %.2f um, C12 %.2f um,\
 add_blockage 0 $station_height $station_width $north_y hard
 add_blockage $east_x $station_height $die_width $north_y hard
 
-# Mid-height band over strips, spine and C23 holds buffers only
+# Mid-height band across the column holds buffers only
 set column_east [expr {$station_width + $column_width}]
-add_blockage $station_width $row2_top $column_east $row3_bottom soft
+add_blockage $station_width [expr {$middle_y - $middle_band / 2.0}] \
+    $column_east [expr {$middle_y + $middle_band / 2.0}] soft
 
-# Between the SRAMs of a column only the capture flops may sit, in the rows
-# next to the dout1 pins. A cell further in can reach the strips only around
-# an SRAM, and such detours overflowed global routing across the column.
+# In C12 and C34 only the capture flops may sit, in the rows next to the
+# dout1 pins. A cell further in can reach the strips only around an SRAM,
+# and such detours overflowed global routing across the column. C23 stays
+# open, so that the top's logic gathers beside the pin groups. Confined to
+# the strips, the ranker spread along the east strip past SRAM row 2, and
+# its own nets made half of the vertical crossings there.
 set capture_depth 16.0
 foreach {low high} [list \
         [expr {$row1_top + $capture_depth}] [dict get $row_bottom 2] \
-        [expr {$row2_top + $capture_depth}] [expr {$row3_bottom - $capture_depth}] \
         $row3_top [expr {[dict get $row_bottom 4] - $capture_depth}]] {
     add_blockage $left_x $low [expr {$left_x + $sram_width}] $high hard
     add_blockage $right_x $low [expr {$right_x + $sram_width}] $high hard

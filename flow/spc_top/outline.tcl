@@ -4,9 +4,9 @@
 # ------------------------------------------------------------------------------
 
 # Column and channel sizes
-set west_strip      220.0
-set east_strip      300.0
-set spine_width     180.0
+set west_strip      150.0
+set east_strip      220.0
+set spine_width     120.0
 set sram_width      479.78
 set channel_height   40.0
 

@@ -178,7 +178,9 @@ foreach side {west middle east} low [list $west_edge $sram_left $sram_right] \
 
 # Segment outputs leave on met5 over the south-east partition, below the
 # mid-height band where the output registers sit, on the tracks that the
-# supply straps leave free
+# supply straps leave free, and 300 um below the partition channel,
+# under the partition's own pin group, whose fan-in takes the horizontal
+# tracks at the strip edge
 set straps {}
 foreach net [$block getNets] {
     if {![$net isSpecial]} {
@@ -197,7 +199,7 @@ foreach net [$block getNets] {
 
 set clearance 2.4
 set free_tracks {}
-for {set y $met5_offset} {$y < $channel_low - 40} {set y [expr {$y + $met5_pitch}]} {
+for {set y $met5_offset} {$y < $channel_low - 300} {set y [expr {$y + $met5_pitch}]} {
     set blocked 0
     foreach strap $straps {
         if {$y > [lindex $strap 0] - $clearance && $y < [lindex $strap 1] + $clearance} {

@@ -11,6 +11,11 @@
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# The buffer's row must lie in its pin's gcell row (6.9 um from the die
+# origin). A row across a gcell edge left one vertical step per net, and
+# the global router put it at the pin, over the partition.
+set gcell [expr {round(6.9 * $dbu)}]
+
 set east_edge [[[$block findInst u_station_3] getBBox] xMin]
 set east_rows {}
 foreach row [$block getRows] {
@@ -42,13 +47,20 @@ foreach bterm [$block getBTerms] {
 
     set pin_box [$bterm getBBox]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set pin_gcell [expr {$pin_y / $gcell}]
     set best ""
     foreach row $east_rows {
         set box [$row getBBox]
+        if {[$box yMin] / $gcell != $pin_gcell || ([$box yMax] - 1) / $gcell != $pin_gcell} {
+            continue
+        }
         set distance [expr {abs(([$box yMin] + [$box yMax]) / 2 - $pin_y)}]
         if {$best eq "" || $distance < [lindex $best 0]} {
             set best [list $distance $row]
         }
+    }
+    if {$best eq ""} {
+        utl::error FLW 939 "no row lies in the gcell row of [$bterm getName]"
     }
     set row [lindex $best 1]
     set box [$row getBBox]

@@ -15,7 +15,6 @@ module spc_candidate_builder (
   input  logic [3:0]    window_tag,
 
   input  logic [39:0]   entry_in_window,
-  input  logic [239:0]  window_layer,
   input  logic [79:0]   entry_layer,
   input  logic [279:0]  entry_cell,
   input  logic [239:0]  entry_tag,
@@ -55,10 +54,15 @@ module spc_candidate_builder (
   // Stage 1: layer count per anchor
   // ==========================================================================
 
-  // The buffer registers the window flags by layer on the edge that starts
-  // the close cycle, in two copies, each for half of the anchor rows.
+  logic [ENTRIES-1:0] in_layer [1:3];
   logic [ENTRIES-1:0] count_four;
   logic [ENTRIES-1:0] count_three;
+
+  always_comb begin
+    for (int L = 1; L <= 3; L++) begin
+      in_layer[L] = entry_in_window & layer_is[L];
+    end
+  end
 
   always_comb begin
     for (int a = 0; a < ENTRIES; a++) begin
@@ -66,12 +70,10 @@ module spc_candidate_builder (
       logic               layer_1;
       logic               layer_2;
       logic               layer_3;
-      int                 copy;
-      copy    = (a < ENTRIES / 2) ? 0 : 120;
       row     = near[ENTRIES*a +: ENTRIES];
-      layer_1 = |(row & window_layer[copy +: ENTRIES]);
-      layer_2 = |(row & window_layer[copy + ENTRIES +: ENTRIES]);
-      layer_3 = |(row & window_layer[copy + 2*ENTRIES +: ENTRIES]);
+      layer_1 = |(row & in_layer[1]);
+      layer_2 = |(row & in_layer[2]);
+      layer_3 = |(row & in_layer[3]);
       if (hit_layer[a] == 2'd0) begin
         count_four[a]  = layer_1 && layer_2 && layer_3;
         count_three[a] = (layer_1 && layer_2) || (layer_1 && layer_3) || (layer_2 && layer_3);
@@ -86,23 +88,9 @@ module spc_candidate_builder (
 
   assign build = close_build;
 
-  // Qualified anchors are kept by anchor group: layer 0 with four layers,
-  // layer 0 with three, and layer 1.
-  logic [ENTRIES-1:0] group_four;
-  logic [ENTRIES-1:0] group_zero;
-  logic [ENTRIES-1:0] group_one;
-
-  assign group_four = entry_in_window & count_four;
-  assign group_zero = cfg_require4 ? '0 : (entry_in_window & count_three & ~count_four & layer_is[0]);
-  assign group_one  = cfg_require4 ? '0 : (entry_in_window & count_three & layer_is[1]);
-
   logic               stage_1_valid;
+  logic [ENTRIES-1:0] stage_1_qualified;
   logic [ENTRIES-1:0] stage_1_four;
-  logic [ENTRIES-1:0] stage_1_zero;
-  logic [ENTRIES-1:0] stage_1_one;
-  logic               stage_1_any;
-  logic               stage_1_any_four;
-  logic               stage_1_any_zero;
   logic [ENTRIES-1:0] stage_1_window;
   logic [11:0]        stage_1_bx;
   logic [3:0]         stage_1_tag;
@@ -125,25 +113,17 @@ module spc_candidate_builder (
 
   always_ff @(posedge stage_1_clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_1_four     <= '0;
-      stage_1_zero     <= '0;
-      stage_1_one      <= '0;
-      stage_1_any      <= 1'b0;
-      stage_1_any_four <= 1'b0;
-      stage_1_any_zero <= 1'b0;
-      stage_1_window   <= '0;
-      stage_1_bx       <= 12'd0;
-      stage_1_tag      <= 4'd0;
+      stage_1_qualified <= '0;
+      stage_1_four      <= '0;
+      stage_1_window    <= '0;
+      stage_1_bx        <= 12'd0;
+      stage_1_tag       <= 4'd0;
     end else begin
-      stage_1_four     <= group_four;
-      stage_1_zero     <= group_zero;
-      stage_1_one      <= group_one;
-      stage_1_any      <= |(group_four | group_zero | group_one);
-      stage_1_any_four <= |group_four;
-      stage_1_any_zero <= |group_zero;
-      stage_1_window   <= entry_in_window;
-      stage_1_bx       <= window_bx;
-      stage_1_tag      <= window_tag;
+      stage_1_qualified <= entry_in_window & (cfg_require4 ? count_four : (count_three | count_four));
+      stage_1_four      <= count_four;
+      stage_1_window    <= entry_in_window;
+      stage_1_bx        <= window_bx;
+      stage_1_tag       <= window_tag;
     end
   end
 
@@ -151,18 +131,23 @@ module spc_candidate_builder (
   // Stage 2: anchor group, lowest anchor cell upper bits
   // ==========================================================================
 
+  logic [ENTRIES-1:0] group_four;
+  logic [ENTRIES-1:0] group_zero;
+  logic [ENTRIES-1:0] group_one;
   logic               any_four;
   logic               any_zero;
   logic               anchor_layer;
   logic [ENTRIES-1:0] group_active;
 
-  assign any_four     = stage_1_any_four;
-  assign any_zero     = stage_1_any_zero;
+  assign group_four   = stage_1_qualified & stage_1_four;
+  assign group_zero   = stage_1_qualified & ~stage_1_four & layer_is[0];
+  assign group_one    = stage_1_qualified & layer_is[1];
+  assign any_four     = |group_four;
+  assign any_zero     = |group_zero;
   assign anchor_layer = !any_four && !any_zero;
-  assign group_active = any_four ? stage_1_four : (any_zero ? stage_1_zero : stage_1_one);
+  assign group_active = any_four ? group_four : (any_zero ? group_zero : group_one);
 
   // Cells run to 95, so the upper bits take six values
-  logic [ENTRIES-1:0] high_is [6];
   logic [5:0]         high_any;
   logic [5:0]         high_first;
   logic [ENTRIES-1:0] high_active;
@@ -170,10 +155,11 @@ module spc_candidate_builder (
 
   always_comb begin
     for (int v = 0; v < 6; v++) begin
+      logic [ENTRIES-1:0] match;
       for (int j = 0; j < ENTRIES; j++) begin
-        high_is[v][j] = (hit_cell[j][6:4] == 3'(v));
+        match[j] = group_active[j] && (hit_cell[j][6:4] == 3'(v));
       end
-      high_any[v] = |(group_active & high_is[v]);
+      high_any[v] = |match;
     end
     for (int v = 0; v < 6; v++) begin
       high_first[v] = high_any[v] && !(|(high_any & ((6'd1 << v) - 6'd1)));
@@ -182,11 +168,12 @@ module spc_candidate_builder (
     for (int v = 0; v < 6; v++) begin
       high_cell |= high_first[v] ? 3'(v) : 3'd0;
     end
-    high_active = '0;
-    for (int v = 0; v < 6; v++) begin
-      high_active |= (high_first[v] ? high_is[v] : '0);
+    for (int j = 0; j < ENTRIES; j++) begin
+      high_active[j] = 1'b0;
+      for (int v = 0; v < 6; v++) begin
+        high_active[j] |= group_active[j] && high_first[v] && (hit_cell[j][6:4] == 3'(v));
+      end
     end
-    high_active &= group_active;
   end
 
   logic               stage_2_valid;
@@ -207,7 +194,7 @@ module spc_candidate_builder (
     if (!rst_n) begin
       stage_2_valid <= 1'b0;
     end else begin
-      stage_2_valid <= stage_1_valid && stage_1_any;
+      stage_2_valid <= stage_1_valid && (|stage_1_qualified);
     end
   end
 
@@ -231,10 +218,9 @@ module spc_candidate_builder (
   // Stage 3: lowest anchor cell, lower four bits
   // ==========================================================================
 
-  // Only the lowest value is registered here. The anchor entries are
-  // selected from it in stage 4, from stage_2_active, which still holds.
   logic [15:0]        low_any;
   logic [15:0]        low_first;
+  logic [ENTRIES-1:0] low_active;
   logic [3:0]         low_cell;
 
   always_comb begin
@@ -252,10 +238,14 @@ module spc_candidate_builder (
     for (int v = 0; v < 16; v++) begin
       low_cell |= low_first[v] ? 4'(v) : 4'd0;
     end
+    for (int j = 0; j < ENTRIES; j++) begin
+      low_active[j] = stage_2_active[j] && low_first[hit_cell[j][3:0]];
+    end
   end
 
   logic               stage_3_valid;
-  logic [15:0]        stage_3_low;
+  logic [ENTRIES-1:0] stage_3_anchor;
+  logic [6:0]         stage_3_cell;
   logic               stage_3_layer;
   logic [11:0]        stage_3_bx;
   logic [3:0]         stage_3_tag;
@@ -278,38 +268,17 @@ module spc_candidate_builder (
 
   always_ff @(posedge stage_3_clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_3_low    <= 16'd0;
+      stage_3_anchor <= '0;
+      stage_3_cell   <= 7'd0;
       stage_3_layer  <= 1'b0;
       stage_3_bx     <= 12'd0;
       stage_3_tag    <= 4'd0;
     end else begin
-      stage_3_low    <= low_first;
+      stage_3_anchor <= low_active;
+      stage_3_cell   <= {stage_2_high, low_cell};
       stage_3_layer  <= stage_2_layer;
       stage_3_bx     <= stage_1_bx;
       stage_3_tag    <= stage_1_tag;
-    end
-  end
-
-  // The anchor cell goes to every entry in stage 4, so it is kept four
-  // times, each copy for ten entries.
-  logic [6:0] stage_3_cell [4];
-
-  for (genvar c = 0; c < 4; c++) begin : g_anchor_cell
-    logic copy_clk;
-
-    spc_clock_gate u_copy_gate (
-      .clk         (clk),
-      .enable      (stage_2_valid),
-      .test_enable (scan_en),
-      .gated_clk   (copy_clk)
-    );
-
-    always_ff @(posedge copy_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        stage_3_cell[c] <= 7'd0;
-      end else begin
-        stage_3_cell[c] <= {stage_2_high, low_cell};
-      end
     end
   end
 
@@ -330,12 +299,10 @@ module spc_candidate_builder (
       logic              same_high;
       logic              high_above;
       logic              high_below;
-      logic [6:0]        anchor;
-      anchor     = stage_3_cell[j / 10];
-      low_offset = signed'({1'b0, hit_cell[j][3:0]}) - signed'({1'b0, anchor[3:0]});
-      same_high  = (hit_cell[j][6:4] == anchor[6:4]);
-      high_above = (hit_cell[j][6:4] == (anchor[6:4] + 3'd1));
-      high_below = ((hit_cell[j][6:4] + 3'd1) == anchor[6:4]);
+      low_offset = signed'({1'b0, hit_cell[j][3:0]}) - signed'({1'b0, stage_3_cell[3:0]});
+      same_high  = (hit_cell[j][6:4] == stage_3_cell[6:4]);
+      high_above = (hit_cell[j][6:4] == (stage_3_cell[6:4] + 3'd1));
+      high_below = ((hit_cell[j][6:4] + 3'd1) == stage_3_cell[6:4]);
       rank[j] = low_offset[2] ? {~low_offset[1:0], 1'b1} : {low_offset[1:0], 1'b0};
       upper_near[j] = stage_2_upper[j]
                    && ((same_high && (low_offset >= -5'sd4) && (low_offset <= 5'sd3))
@@ -344,8 +311,8 @@ module spc_candidate_builder (
     end
   end
 
-  logic [7:0]  rank_any [1:3];
-  logic [23:0] rank_first;
+  logic [7:0] rank_any   [1:3];
+  logic [7:0] rank_first [1:3];
 
   always_comb begin
     for (int L = 1; L <= 3; L++) begin
@@ -357,23 +324,13 @@ module spc_candidate_builder (
         rank_any[L][r] = |match;
       end
       for (int r = 0; r < 8; r++) begin
-        rank_first[8*(L-1) + r] = rank_any[L][r] && !(|(rank_any[L] & ((8'd1 << r) - 8'd1)));
+        rank_first[L][r] = rank_any[L][r] && !(|(rank_any[L] & ((8'd1 << r) - 8'd1)));
       end
-    end
-  end
-
-  // Anchor entries: the active ones with the lowest cell
-  logic [ENTRIES-1:0] anchor_next;
-
-  always_comb begin
-    for (int j = 0; j < ENTRIES; j++) begin
-      anchor_next[j] = stage_2_active[j] && stage_3_low[hit_cell[j][3:0]];
     end
   end
 
   logic               stage_4_valid;
   logic [ENTRIES-1:0] stage_4_near;
-  logic [ENTRIES-1:0] stage_4_anchor;
   logic [2:0]         stage_4_rank [ENTRIES];
   logic [23:0]        stage_4_rank_first;
   logic [6:0]         stage_4_cell;
@@ -399,7 +356,6 @@ module spc_candidate_builder (
   always_ff @(posedge stage_4_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_4_near       <= '0;
-      stage_4_anchor     <= '0;
       stage_4_rank_first <= 24'd0;
       stage_4_cell       <= 7'd0;
       stage_4_layer      <= 1'b0;
@@ -409,36 +365,12 @@ module spc_candidate_builder (
       end
     end else begin
       stage_4_near       <= upper_near;
-      stage_4_anchor     <= anchor_next;
-      stage_4_rank_first <= rank_first;
-      stage_4_cell       <= stage_3_cell[0];
+      stage_4_rank_first <= {rank_first[3], rank_first[2], rank_first[1]};
+      stage_4_cell       <= stage_3_cell;
       stage_4_layer      <= stage_3_layer;
       stage_4_bx         <= stage_3_bx;
       for (int j = 0; j < ENTRIES; j++) begin
         stage_4_rank[j] <= rank[j];
-      end
-    end
-  end
-
-  // The rank picks go to every entry in stage 5, so they are kept twice
-  // more, each copy for twenty entries.
-  logic [23:0] stage_4_first [2];
-
-  for (genvar c = 0; c < 2; c++) begin : g_rank_first
-    logic copy_clk;
-
-    spc_clock_gate u_copy_gate (
-      .clk         (clk),
-      .enable      (stage_3_valid),
-      .test_enable (scan_en),
-      .gated_clk   (copy_clk)
-    );
-
-    always_ff @(posedge copy_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        stage_4_first[c] <= 24'd0;
-      end else begin
-        stage_4_first[c] <= rank_first;
       end
     end
   end
@@ -470,6 +402,7 @@ module spc_candidate_builder (
   // ==========================================================================
 
   logic [ENTRIES-1:0] held_layer_is [4];
+  logic [ENTRIES-1:0] rank_is [8];
   logic [2:0]         best_rank [1:3];
   logic [ENTRIES-1:0] pick;
 
@@ -478,6 +411,9 @@ module spc_candidate_builder (
       for (int L = 0; L < 4; L++) begin
         held_layer_is[L][j] = (held_layer[j] == 2'(L));
       end
+      for (int r = 0; r < 8; r++) begin
+        rank_is[r][j] = (stage_4_rank[j] == 3'(r));
+      end
     end
     for (int L = 1; L <= 3; L++) begin
       best_rank[L] = 3'd0;
@@ -485,47 +421,39 @@ module spc_candidate_builder (
         best_rank[L] |= stage_4_rank_first[8*(L-1) + r] ? 3'(r) : 3'd0;
       end
     end
-    for (int j = 0; j < ENTRIES; j++) begin
-      pick[j] = 1'b0;
-      for (int L = 1; L <= 3; L++) begin
-        pick[j] |= held_layer_is[L][j] && stage_4_first[j / 20][8*(L-1) + int'(stage_4_rank[j])];
+    pick = '0;
+    for (int L = 1; L <= 3; L++) begin
+      for (int r = 0; r < 8; r++) begin
+        pick |= (stage_4_rank_first[8*(L-1) + r] ? held_layer_is[L] : '0) & rank_is[r];
       end
     end
     pick &= stage_4_near;
   end
 
   // One layer's chosen hits share a cell and differ in crossing, so a
-  // search over the crossing, two bits at a time, leaves one hit per layer.
-  // A layer with no hit gets ones.
-  function automatic logic [ENTRIES+7:0] earliest_pair(input logic [ENTRIES-1:0] active, input logic [1:0] low_bit);
-    logic [ENTRIES-1:0] value_is [3];
-    logic [1:0]         first [4];
+  // search over the crossing bits leaves one hit per layer.
+  function automatic logic [ENTRIES+3:0] earliest_step(input logic [ENTRIES-1:0] active, input logic [1:0] bit_index);
+    logic [ENTRIES-1:0] one_bit;
+    logic [3:0]         any_zero_bit;
     logic [ENTRIES-1:0] remaining;
-    for (int v = 0; v < 3; v++) begin
-      for (int j = 0; j < ENTRIES; j++) begin
-        value_is[v][j] = (held_crossing[j][low_bit +: 2] == 2'(v));
-      end
+    for (int j = 0; j < ENTRIES; j++) begin
+      one_bit[j] = held_crossing[j][bit_index];
     end
     for (int L = 0; L < 4; L++) begin
-      if (|(active & held_layer_is[L] & value_is[0])) begin
-        first[L] = 2'd0;
-      end else if (|(active & held_layer_is[L] & value_is[1])) begin
-        first[L] = 2'd1;
-      end else if (|(active & held_layer_is[L] & value_is[2])) begin
-        first[L] = 2'd2;
-      end else begin
-        first[L] = 2'd3;
-      end
+      any_zero_bit[L] = |(active & ~one_bit & held_layer_is[L]);
     end
-    for (int j = 0; j < ENTRIES; j++) begin
-      remaining[j] = active[j] && (held_crossing[j][low_bit +: 2] == first[held_layer[j]]);
+    remaining = active;
+    for (int L = 0; L < 4; L++) begin
+      remaining &= ~(one_bit & held_layer_is[L] & {ENTRIES{any_zero_bit[L]}});
     end
-    return {first[3], first[2], first[1], first[0], remaining};
+    return {~any_zero_bit, remaining};
   endfunction
 
-  logic [ENTRIES+7:0] upper_pair;
+  logic [ENTRIES+3:0] step_3;
+  logic [ENTRIES+3:0] step_2;
 
-  assign upper_pair = earliest_pair(pick | stage_4_anchor, 2'd2);
+  assign step_3 = earliest_step(pick | stage_3_anchor, 2'd3);
+  assign step_2 = earliest_step(step_3[ENTRIES-1:0], 2'd2);
 
   logic               stage_5_valid;
   logic [ENTRIES-1:0] stage_5_active;
@@ -556,8 +484,10 @@ module spc_candidate_builder (
       stage_5_present  <= 4'd0;
       stage_5_rank     <= 9'd0;
     end else begin
-      stage_5_active   <= upper_pair[ENTRIES-1:0];
-      stage_5_crossing <= upper_pair[ENTRIES +: 8];
+      stage_5_active <= step_2[ENTRIES-1:0];
+      for (int L = 0; L < 4; L++) begin
+        stage_5_crossing[2*L +: 2] <= {step_3[ENTRIES+L], step_2[ENTRIES+L]};
+      end
       stage_5_present <= {|stage_4_rank_first[23:16], |stage_4_rank_first[15:8], (|stage_4_rank_first[7:0]) || stage_4_layer,
                           !stage_4_layer};
       stage_5_rank    <= {best_rank[3], best_rank[2], best_rank[1]};
@@ -568,9 +498,11 @@ module spc_candidate_builder (
   // Stage 6: earliest crossing, lower two bits, and candidate fields
   // ==========================================================================
 
-  logic [ENTRIES+7:0] lower_pair;
+  logic [ENTRIES+3:0] step_1;
+  logic [ENTRIES+3:0] step_0;
 
-  assign lower_pair = earliest_pair(stage_5_active, 2'd0);
+  assign step_1 = earliest_step(stage_5_active, 2'd1);
+  assign step_0 = earliest_step(step_1[ENTRIES-1:0], 2'd0);
 
   // Candidate layout: bx [70:59], anchor [58:52], present [51:48],
   // offset [47:36] (3 bits per layer), drift [35:0] (9 bits per layer)
@@ -586,13 +518,13 @@ module spc_candidate_builder (
       logic [2:0] layer_rank;
       fine_time = 5'd0;
       for (int j = 0; j < ENTRIES; j++) begin
-        if (lower_pair[j] && held_layer_is[L][j]) begin
+        if (step_0[j] && held_layer_is[L][j]) begin
           fine_time |= held_fine[j];
         end
       end
       layer_rank = (L == 0) ? 3'd0 : stage_5_rank[3*(L-1) +: 3];
       if (stage_5_present[L]) begin
-        candidate_next[9*L +: 9] = {stage_5_crossing[2*L +: 2], lower_pair[ENTRIES+2*L +: 2], fine_time};
+        candidate_next[9*L +: 9] = {stage_5_crossing[2*L +: 2], step_1[ENTRIES+L], step_0[ENTRIES+L], fine_time};
         if ((L != 0) && ((L != 1) || !stage_4_layer)) begin
           // Rank 7 is offset -4, so the rank is widened before the increment
           candidate_next[36+3*L +: 3] = layer_rank[0] ? 3'(4'd0 - (({1'b0, layer_rank} + 4'd1) >> 1))

@@ -8,9 +8,8 @@ module spc_hit_buffer (
   input  logic          rst_n,
   input  logic          scan_en,
 
-  input  logic          close_next,
   input  logic          close,
-  input  logic          flush,
+  input  logic          close_successor,
   input  logic [5:0]    window_tag,
 
   input  logic          insert_write,
@@ -20,14 +19,11 @@ module spc_hit_buffer (
   input  logic [4:0]    insert_fine,
   input  logic [5:0]    insert_match_tag,
   input  logic [5:0]    insert_tag,
-  input  logic [1:0]    next_layer,
-  input  logic [6:0]    next_cell,
 
   output logic [5:0]    free_count,
   output logic [5:0]    flush_count,
 
   output logic [39:0]   entry_in_window,
-  output logic [239:0]  window_layer,
   output logic [79:0]   entry_layer,
   output logic [279:0]  entry_cell,
   output logic [239:0]  entry_tag,
@@ -98,45 +94,21 @@ module spc_hit_buffer (
 
   logic [ENTRIES-1:0] close_to_new;
   logic [ENTRIES-1:0] same_crossing;
+  logic               flush;
 
-  // Proximity of two hits, by layer and cell
-  function automatic logic proximate(input logic [1:0] new_layer, input logic [6:0] new_cell,
-                                     input logic [1:0] stored_layer, input logic [6:0] stored_cell);
-    logic signed [7:0] distance;
-    logic              new_lower;
-    logic              stored_lower;
-    distance     = signed'({1'b0, stored_cell}) - signed'({1'b0, new_cell});
-    new_lower    = (new_layer < stored_layer) && !new_layer[1];
-    stored_lower = (stored_layer < new_layer) && !stored_layer[1];
-    return (new_lower && (distance >= -8'sd4) && (distance <= 8'sd3))
-        || (stored_lower && (distance >= -8'sd3) && (distance <= 8'sd4));
-  endfunction
-
-  // The proximity of the next hit is registered a cycle ahead, against the
-  // entry as it stands after this edge. The hit in stage B, which is the one
-  // written on this edge, takes the place of the entry it is written to.
-  logic               close_to_insert;
-  logic [ENTRIES-1:0] proximity_next;
-
-  assign close_to_insert = proximate(next_layer, next_cell, insert_layer, insert_cell);
+  assign flush = close && !close_successor;
 
   always_comb begin
     for (int k = 0; k < ENTRIES; k++) begin
-      proximity_next[k] = write[k] ? close_to_insert : proximate(next_layer, next_cell, hit_layer[k], hit_cell[k]);
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      close_to_new <= '0;
-    end else begin
-      close_to_new <= proximity_next;
-    end
-  end
-
-  always_comb begin
-    for (int k = 0; k < ENTRIES; k++) begin
-      same_crossing[k] = valid[k] && !dying[k] && !superseded[k]
+      logic signed [7:0] distance;
+      logic              new_lower;
+      logic              stored_lower;
+      distance     = signed'({1'b0, hit_cell[k]}) - signed'({1'b0, insert_cell});
+      new_lower    = (insert_layer < hit_layer[k]) && !insert_layer[1];
+      stored_lower = (hit_layer[k] < insert_layer) && !hit_layer[k][1];
+      close_to_new[k] = ((new_lower && (distance >= -8'sd4) && (distance <= 8'sd3))
+                      || (stored_lower && (distance >= -8'sd3) && (distance <= 8'sd4)));
+      same_crossing[k] = !flush && valid[k] && !dying[k] && !superseded[k]
                       && (hit_layer[k] == insert_layer) && (hit_cell[k] == insert_cell)
                       && (hit_tag[k] == insert_match_tag);
     end
@@ -145,7 +117,6 @@ module spc_hit_buffer (
   // Two hits of one cell and crossing are both stored, and the one with the
   // larger fine time is marked superseded, so that every remaining pair in
   // one cell differs in crossing and the builder never compares fine times.
-  // A flush clears every entry, so it only has to void the duplicate flag.
   logic [4:0] stored_fine;
   logic       duplicate;
   logic       new_earlier;
@@ -157,7 +128,7 @@ module spc_hit_buffer (
     end
   end
 
-  assign duplicate   = !flush && (|same_crossing);
+  assign duplicate   = |same_crossing;
   assign new_earlier = insert_fine < stored_fine;
 
   // ==========================================================================
@@ -167,32 +138,26 @@ module spc_hit_buffer (
   // The window checks against the tag of the next close are registered a
   // cycle ahead, so the close cycle starts from flops. A close is never
   // followed by another in the next cycle, so the flags loaded during a close
-  // cycle, which still see the old tag, are never used. Window membership
-  // itself is registered with the builder's flags below.
+  // cycle, which still see the old tag, are never used.
   function automatic logic [1:0] window_position(input logic [5:0] tag, input logic [5:0] next);
     logic [5:0] distance;
     distance = tag - next;
     return {distance[5:4] == 2'b00, distance == 6'd0};
   endfunction
 
-  logic [1:0]         position [ENTRIES];
+  logic [ENTRIES-1:0] in_range;
   logic [ENTRIES-1:0] at_front;
   logic [1:0]         insert_position;
 
   assign insert_position = window_position(insert_match_tag, window_tag);
 
-  always_comb begin
-    for (int k = 0; k < ENTRIES; k++) begin
-      position[k] = window_position(hit_tag[k], window_tag);
-    end
-  end
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      in_range <= '0;
       at_front <= '0;
     end else begin
       for (int k = 0; k < ENTRIES; k++) begin
-        at_front[k] <= write[k] ? insert_position[0] : position[k][0];
+        {in_range[k], at_front[k]} <= write[k] ? insert_position : window_position(hit_tag[k], window_tag);
       end
     end
   end
@@ -209,88 +174,9 @@ module spc_hit_buffer (
     end
   end
 
-  assign expire      = (close && !flush) ? (live & at_front) : '0;
-  assign flush_count = flush ? live_count : 6'd0;
-
-  // ==========================================================================
-  // Window flags for the builder
-  // ==========================================================================
-
-  // The flags are loaded on the edge that starts a close cycle, from the
-  // entry state that this edge leaves. The cycle before a close has neither
-  // a close nor a flush, so expiry is left out and every hit written in it
-  // is stored. The flags by layer are kept twice, each copy for half of the
-  // builder's anchor rows.
-  //
-  // The flags by layer leave the superseded bit out, which keeps the
-  // duplicate search off their path. A superseded entry always has a live
-  // twin of the same layer, cell and tag, whose pair bits are the same, so
-  // the layer counts of the builder do not change. Window membership of the
-  // entry itself takes the bit from its register.
-  logic [ENTRIES-1:0] window_next;
-  logic [1:0]         layer_next [ENTRIES];
-  logic [ENTRIES-1:0] window_flag;
-
-  always_comb begin
-    for (int k = 0; k < ENTRIES; k++) begin
-      if (write[k]) begin
-        window_next[k] = insert_position[1];
-        layer_next[k]  = insert_layer;
-      end else begin
-        window_next[k] = live[k] && position[k][1];
-        layer_next[k]  = hit_layer[k];
-      end
-    end
-  end
-
-  logic window_clk;
-
-  spc_clock_gate u_window_gate (
-    .clk         (clk),
-    .enable      (close_next),
-    .test_enable (scan_en),
-    .gated_clk   (window_clk)
-  );
-
-  always_ff @(posedge window_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      window_flag <= '0;
-    end else begin
-      window_flag <= window_next;
-    end
-  end
-
-  assign entry_in_window = window_flag & ~superseded;
-
-  for (genvar c = 0; c < 2; c++) begin : g_window
-    logic               copy_clk;
-    logic [ENTRIES-1:0] in_layer [1:3];
-
-    spc_clock_gate u_copy_gate (
-      .clk         (clk),
-      .enable      (close_next),
-      .test_enable (scan_en),
-      .gated_clk   (copy_clk)
-    );
-
-    always_ff @(posedge copy_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        for (int L = 1; L <= 3; L++) begin
-          in_layer[L] <= '0;
-        end
-      end else begin
-        for (int L = 1; L <= 3; L++) begin
-          for (int k = 0; k < ENTRIES; k++) begin
-            in_layer[L][k] <= window_next[k] && (layer_next[k] == 2'(L));
-          end
-        end
-      end
-    end
-
-    for (genvar L = 1; L <= 3; L++) begin : g_layer
-      assign window_layer[120*c + ENTRIES*(L-1) +: ENTRIES] = in_layer[L];
-    end
-  end
+  assign entry_in_window = live & ~superseded & in_range;
+  assign expire          = (close && close_successor) ? (live & at_front) : '0;
+  assign flush_count     = flush ? live_count : 6'd0;
 
   // ==========================================================================
   // Entry flags

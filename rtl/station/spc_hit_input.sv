@@ -23,7 +23,7 @@ module spc_hit_input (
 
   // Window state
   output logic        close,
-  output logic        flush,
+  output logic        close_successor,
   output logic        close_build,
   output logic [11:0] window_bx,
   output logic [5:0]  window_tag,
@@ -36,8 +36,6 @@ module spc_hit_input (
   output logic [4:0]  insert_fine,
   output logic [5:0]  insert_match_tag,
   output logic [5:0]  insert_tag,
-  output logic [1:0]  next_layer,
-  output logic [6:0]  next_cell,
 
   // Counter events
   output logic        event_accepted,
@@ -104,6 +102,7 @@ module spc_hit_input (
   // ==========================================================================
 
   logic [11:0] next_bx;
+  logic [11:0] last_bx;
   logic [5:0]  next_tag;
   logic        seen;
   logic        track_clk;
@@ -131,40 +130,19 @@ module spc_hit_input (
   always_ff @(posedge track_clk or negedge rst_n) begin
     if (!rst_n) begin
       next_bx  <= 12'd0;
+      last_bx  <= 12'd0;
       next_tag <= 6'd0;
       seen     <= 1'b0;
     end else begin
       next_bx  <= successor(window_bx);
+      last_bx  <= window_bx;
       next_tag <= next_tag + 6'd1;
       seen     <= 1'b1;
     end
   end
 
-  // The successor test is taken from the pins as the close is registered.
-  // next_bx and seen change only on an edge that ends a close cycle, and a
-  // close is never followed by another in the next cycle, so the result is
-  // the one that the close cycle would compute. Outside a close it is not used.
-  logic close_successor;
-  logic successor_next;
-  logic flush_next;
-  logic flush_now;
-
-  assign successor_next = seen && (win_bx == next_bx);
-  assign flush_next     = win_close && !successor_next;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      close_successor <= 1'b0;
-      flush_now       <= 1'b0;
-    end else begin
-      close_successor <= successor_next;
-      flush_now       <= flush_next;
-    end
-  end
-
-  assign flush = flush_now;
-
-  assign window_tag = next_tag;
+  assign close_successor = seen && (window_bx == next_bx);
+  assign window_tag      = next_tag;
 
   // The 15 windows after a flush, the first close included, may miss hits
   // that were discarded or flushed, so they build no candidate.
@@ -182,30 +160,13 @@ module spc_hit_input (
 
   assign close_build = close && close_successor && (settle == 4'd0);
 
-  // The base moves to the closed crossing in the close cycle itself, so it
-  // is loaded from the pins on the edge that starts that cycle. next_tag
-  // does not step on that edge, as closes are never back to back. Before
-  // the first close the base tag is one below next_tag.
+  logic        flush_now;
   logic [11:0] base_bx;
   logic [5:0]  base_tag;
-  logic        base_clk;
 
-  spc_clock_gate u_base_gate (
-    .clk         (clk),
-    .enable      (win_close),
-    .test_enable (scan_en),
-    .gated_clk   (base_clk)
-  );
-
-  always_ff @(posedge base_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      base_bx  <= 12'd0;
-      base_tag <= 6'h3F;
-    end else begin
-      base_bx  <= win_bx;
-      base_tag <= next_tag;
-    end
-  end
+  assign flush_now = close && !close_successor;
+  assign base_bx   = close ? window_bx : last_bx;
+  assign base_tag  = close ? next_tag : (next_tag - 6'd1);
 
   // ==========================================================================
   // Port register
@@ -314,13 +275,9 @@ module spc_hit_input (
   // checks shift by one crossing.
   logic signed [12:0] distance_a;
   logic               out_of_range_a;
-  logic               hold_store_a;
-  logic               step_store_a;
 
   assign distance_a     = difference(stage_a_hit[16:5], base_bx);
   assign out_of_range_a = (stage_a_hit[16:5] > LAST_BX) || (stage_a_hit[23:17] > 7'd95);
-  assign hold_store_a   = stored(distance_a);
-  assign step_store_a   = step_stored(distance_a);
 
   // ==========================================================================
   // Stage B: classification and insertion
@@ -333,7 +290,6 @@ module spc_hit_input (
   logic        hold_late;
   logic        step_store;
   logic        step_late;
-  logic        write_ready;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -346,7 +302,6 @@ module spc_hit_input (
       hold_late            <= 1'b0;
       step_store           <= 1'b0;
       step_late            <= 1'b0;
-      write_ready          <= 1'b0;
     end else begin
       stage_b_valid        <= stage_a_valid;
       stage_b_hit          <= stage_a_hit;
@@ -354,12 +309,10 @@ module spc_hit_input (
       stage_b_out_of_range <= out_of_range_a;
       insert_match_tag     <= local_tag(base_tag, stage_a_hit[10:5], base_bx[5:0],
                                                 base_bx[11] && !stage_a_hit[16]);
-      hold_store           <= hold_store_a;
+      hold_store           <= stored(distance_a);
       hold_late            <= dropped_late(distance_a);
-      step_store           <= step_store_a;
+      step_store           <= step_stored(distance_a);
       step_late            <= step_dropped_late(distance_a);
-      write_ready          <= stage_a_valid && !stage_a_double && !out_of_range_a && (seen || close || win_close)
-                           && (flush_next || (win_close ? step_store_a : hold_store_a));
     end
   end
 
@@ -395,16 +348,13 @@ module spc_hit_input (
 
   // A hit in a flush cycle is written whatever its new distance, and the
   // distance only decides the valid flag of the entry. This keeps the 13-bit
-  // subtraction out of the allocation and the pair bits. The write is
-  // registered from stage A with the close pins, so only the configuration
-  // flags follow the register.
-  assign insert_write = write_ready && cfg_ready && cfg_enable;
+  // subtraction out of the allocation and the pair bits.
+  assign insert_write = stage_b_valid && station_ready && !stage_b_double && !stage_b_out_of_range
+                     && (flush_now || (close ? step_store : hold_store));
   assign insert_store = stage_b_valid && station_ready && !stage_b_double
                      && !stage_b_out_of_range && store;
   assign insert_layer = stage_b_hit[25:24];
   assign insert_cell  = stage_b_hit[23:17];
-  assign next_layer   = stage_a_hit[25:24];
-  assign next_cell    = stage_a_hit[23:17];
   assign insert_fine  = stage_b_hit[4:0];
   assign insert_tag   = flush_now ? local_tag(next_tag, stage_b_hit[10:5], window_bx[5:0],
                                                           window_bx[11] && !stage_b_hit[16])

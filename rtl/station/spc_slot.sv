@@ -124,10 +124,8 @@ module spc_slot (
     );
   end
 
-  // Votes in template rank order
-  logic [3:0] ranked_next;
   logic       compare_clk;
-  logic [3:0] ranked;
+  logic [3:0] match_q;
   logic       compare_valid;
   logic       compare_first;
 
@@ -138,17 +136,11 @@ module spc_slot (
     .gated_clk   (compare_clk)
   );
 
-  always_comb begin
-    for (int position = 0; position < 4; position++) begin
-      ranked_next[position] = |(order_select[4*position +: 4] & match);
-    end
-  end
-
   always_ff @(posedge compare_clk or negedge rst_n) begin
     if (!rst_n) begin
-      ranked <= 4'd0;
+      match_q <= 4'd0;
     end else begin
-      ranked <= ranked_next;
+      match_q <= match;
     end
   end
 
@@ -165,6 +157,15 @@ module spc_slot (
   // ==========================================================================
   // Histogram
   // ==========================================================================
+
+  // Votes in template rank order
+  logic [3:0] ranked;
+
+  always_comb begin
+    for (int position = 0; position < 4; position++) begin
+      ranked[position] = |(order_select[4*position +: 4] & match_q);
+    end
+  end
 
   // Bin b holds {votes[6:0], quality[3:0], ~lat[3:0]} at [15b+14:15b] and
   // is zero while bin_valid[b] is low. The first row only clears the valid

@@ -87,7 +87,7 @@ module spc_station (
   // ==========================================================================
 
   logic        close;
-  logic        flush;
+  logic        close_successor;
   logic        close_build;
   logic [11:0] window_bx;
   logic [5:0]  window_tag;
@@ -101,8 +101,6 @@ module spc_station (
   logic [4:0]  insert_fine;
   logic [5:0]  insert_match_tag;
   logic [5:0]  insert_tag;
-  logic [1:0]  next_layer;
-  logic [6:0]  next_cell;
 
   logic        event_accepted;
   logic        event_corrected;
@@ -124,7 +122,7 @@ module spc_station (
     .cfg_enable          (cfg_enable),
     .free_count          (free_count),
     .close               (close),
-    .flush               (flush),
+    .close_successor     (close_successor),
     .close_build         (close_build),
     .window_bx           (window_bx),
     .window_tag          (window_tag),
@@ -135,8 +133,6 @@ module spc_station (
     .insert_fine         (insert_fine),
     .insert_match_tag    (insert_match_tag),
     .insert_tag          (insert_tag),
-    .next_layer          (next_layer),
-    .next_cell           (next_cell),
     .event_accepted      (event_accepted),
     .event_corrected     (event_corrected),
     .event_uncorrectable (event_uncorrectable),
@@ -146,7 +142,6 @@ module spc_station (
   );
 
   logic [39:0]   entry_in_window;
-  logic [239:0]  window_layer;
   logic [79:0]   entry_layer;
   logic [279:0]  entry_cell;
   logic [239:0]  entry_tag;
@@ -157,9 +152,8 @@ module spc_station (
     .clk              (clk),
     .rst_n            (reset_n),
     .scan_en          (scan_en),
-    .close_next       (win_close),
     .close            (close),
-    .flush            (flush),
+    .close_successor  (close_successor),
     .window_tag       (window_tag),
     .insert_write     (insert_write),
     .insert_store     (insert_store),
@@ -168,12 +162,9 @@ module spc_station (
     .insert_fine      (insert_fine),
     .insert_match_tag (insert_match_tag),
     .insert_tag       (insert_tag),
-    .next_layer       (next_layer),
-    .next_cell        (next_cell),
     .free_count       (free_count),
     .flush_count      (flush_count),
     .entry_in_window  (entry_in_window),
-    .window_layer     (window_layer),
     .entry_layer      (entry_layer),
     .entry_cell       (entry_cell),
     .entry_tag        (entry_tag),
@@ -197,7 +188,6 @@ module spc_station (
     .window_bx       (window_bx),
     .window_tag      (window_tag[3:0]),
     .entry_in_window (entry_in_window),
-    .window_layer    (window_layer),
     .entry_layer     (entry_layer),
     .entry_cell      (entry_cell),
     .entry_tag       (entry_tag),
@@ -234,17 +224,14 @@ module spc_station (
   logic [3:0]   quality_nonzero;
   logic [15:0]  order_select;
   logic [31:0]  order_key;
-  logic [SLOTS*16-1:0] group_slope;
+  logic [15:0]  group_slope;
   logic [15:0]  group_member;
-  logic [SLOTS*32-1:0] bin_group;
+  logic [31:0]  bin_group;
   logic [15:0]  bin_touched;
 
-  spc_template_port #(
-    .SLOTS (SLOTS)
-  ) u_template_port (
+  spc_template_port u_template_port (
     .clk             (clk),
     .rst_n           (reset_n),
-    .scan_en         (scan_en),
     .tpl_valid       (tpl_valid),
     .tpl_generation  (tpl_generation),
     .tpl_row         (tpl_row),
@@ -279,9 +266,9 @@ module spc_station (
       .quality_nonzero (quality_nonzero),
       .order_select    (order_select),
       .order_key       (order_key),
-      .group_slope     (group_slope[16*s +: 16]),
+      .group_slope     (group_slope),
       .group_member    (group_member),
-      .bin_group       (bin_group[32*s +: 32]),
+      .bin_group       (bin_group),
       .bin_touched     (bin_touched),
       .free            (slot_free[s]),
       .done            (slot_done[s]),

@@ -3,30 +3,27 @@
 // Template row pin register and shared vote decode
 // ============================================================================
 
-module spc_template_port #(
-  parameter int SLOTS = 8
-) (
-  input  logic                clk,
-  input  logic                rst_n,
-  input  logic                scan_en,
+module spc_template_port (
+  input  logic         clk,
+  input  logic         rst_n,
 
-  input  logic                tpl_valid,
-  input  logic                tpl_generation,
-  input  logic [255:0]        tpl_row,
+  input  logic         tpl_valid,
+  input  logic         tpl_generation,
+  input  logic [255:0] tpl_row,
 
   // Compare stage
-  output logic                row_valid,
-  output logic                row_generation,
-  output logic [207:0]        pattern,
-  output logic [3:0]          quality_nonzero,
-  output logic [15:0]         order_select,
+  output logic         row_valid,
+  output logic         row_generation,
+  output logic [207:0] pattern,
+  output logic [3:0]   quality_nonzero,
 
-  // Vote stage, one cycle later, bin selects once per slot
-  output logic [31:0]         order_key,
-  output logic [SLOTS*16-1:0] group_slope,
-  output logic [15:0]         group_member,
-  output logic [SLOTS*32-1:0] bin_group,
-  output logic [15:0]         bin_touched
+  // Vote stage, one cycle later
+  output logic [15:0]  order_select,
+  output logic [31:0]  order_key,
+  output logic [15:0]  group_slope,
+  output logic [15:0]  group_member,
+  output logic [31:0]  bin_group,
+  output logic [15:0]  bin_touched
 );
 
   // ==========================================================================
@@ -135,43 +132,21 @@ module spc_template_port #(
   // Vote stage register
   // ==========================================================================
 
-  // The rank order goes to the compare stage, where each slot registers its
-  // votes already ordered.
-  assign order_select = select_next;
-
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      order_select <= '0;
       order_key    <= '0;
+      group_slope  <= '0;
       group_member <= '0;
+      bin_group    <= '0;
       bin_touched  <= '0;
     end else begin
+      order_select <= select_next;
       order_key    <= key_next;
+      group_slope  <= slope_next;
       group_member <= member_next;
+      bin_group    <= group_next;
       bin_touched  <= touched_next;
-    end
-  end
-
-  // Slope and bin group select the bins of every slot, so each slot has
-  // its own copy. A copy loads only valid rows, since an invalid row voids
-  // the sweep of every slot that sees it.
-  for (genvar s = 0; s < SLOTS; s++) begin : g_copy
-    logic copy_clk;
-
-    spc_clock_gate u_copy_gate (
-      .clk         (clk),
-      .enable      (row_valid),
-      .test_enable (scan_en),
-      .gated_clk   (copy_clk)
-    );
-
-    always_ff @(posedge copy_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        group_slope[16*s +: 16] <= '0;
-        bin_group[32*s +: 32]   <= '0;
-      end else begin
-        group_slope[16*s +: 16] <= slope_next;
-        bin_group[32*s +: 32]   <= group_next;
-      end
     end
   end
 

@@ -36,16 +36,8 @@ module spc_winner #(
   // A bin entry is {votes[6:0], quality[3:0], ~lat[3:0], slope[3:0]}. Keys
   // are compared without the slope, and the entry from the lower bins wins
   // a tie, which is the lower slope because the network keeps bin order.
-  // The keys are compared in three five-bit parts side by side, which
-  // keeps the borrow chain short.
   function automatic logic no_worse(input logic [14:0] left, input logic [14:0] right);
-    logic [2:0] greater;
-    logic [2:0] equal;
-    for (int part = 0; part < 3; part++) begin
-      greater[part] = left[5*part +: 5] > right[5*part +: 5];
-      equal[part]   = left[5*part +: 5] == right[5*part +: 5];
-    end
-    return greater[2] || (equal[2] && (greater[1] || (equal[1] && (greater[0] || equal[0]))));
+    return left >= right;
   endfunction
 
   function automatic logic [37:0] merge(input logic [18:0] a_first, input logic [18:0] a_second,
@@ -115,6 +107,7 @@ module spc_winner #(
   logic             valid_3;
   logic             valid_4;
   logic [SLOTS-1:0] select_1;
+  logic [SLOTS-1:0] select_2;
   logic             entry_1;
   logic             entry_2;
   logic             entry_3;
@@ -129,6 +122,7 @@ module spc_winner #(
       valid_4      <= 1'b0;
       result_valid <= 1'b0;
       select_1     <= '0;
+      select_2     <= '0;
       entry_1      <= 1'b0;
       entry_2      <= 1'b0;
       entry_3      <= 1'b0;
@@ -143,6 +137,7 @@ module spc_winner #(
       valid_4      <= valid_3;
       result_valid <= valid_4;
       select_1     <= capture_select;
+      select_2     <= select_1;
       entry_1      <= write_entry;
       entry_2      <= entry_1;
       entry_3      <= entry_2;
@@ -162,40 +157,17 @@ module spc_winner #(
   // Level 1: histogram of the finished slot, bins in pairs
   // ==========================================================================
 
-  // The slot select is kept once for each pair of bins, which splits its
-  // load of 256 inputs eight ways.
-  logic [SLOTS-1:0] select_2 [8];
-
-  for (genvar p = 0; p < 8; p++) begin : g_select
-    logic select_clk;
-
-    spc_clock_gate u_select_gate (
-      .clk         (clk),
-      .enable      (valid_1),
-      .test_enable (scan_en),
-      .gated_clk   (select_clk)
-    );
-
-    always_ff @(posedge select_clk or negedge rst_n) begin
-      if (!rst_n) begin
-        select_2[p] <= '0;
-      end else begin
-        select_2[p] <= select_1;
-      end
-    end
-  end
-
   logic [239:0] histogram;
   logic [15:0]  bin_valid;
 
   always_comb begin
     histogram = '0;
     bin_valid = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      histogram |= select_2[s] ? slot_histogram[240*s +: 240] : 240'd0;
+      bin_valid |= select_2[s] ? slot_bin_valid[16*s +: 16] : 16'd0;
+    end
     for (int b = 0; b < 16; b++) begin
-      for (int s = 0; s < SLOTS; s++) begin
-        histogram[15*b +: 15] |= select_2[b/2][s] ? slot_histogram[240*s + 15*b +: 15] : 15'd0;
-        bin_valid[b]          |= select_2[b/2][s] && slot_bin_valid[16*s + b];
-      end
       if (!bin_valid[b]) begin
         histogram[15*b+8 +: 7] = 7'd0;
       end
