@@ -9,11 +9,14 @@ The top level ``spc_top`` is a rectangle of 4,147.92 x 3,347.52 um. The
 four ``spc_station`` partitions fill its corners, and a central column
 between them holds the eight template SRAMs and the top's own logic. Every
 partition copy keeps its pin group at the inner corner next to the
-horizontal channel at mid-height, so the template broadcast, the hit links
-and the segment buses all meet in a band about 240 um high around the
-die's mid-line. The clock enters at the south-west corner, hit links on the
-south edge, segments leave on the east edge and the ring enters and returns
-on the west edge.
+horizontal channel at mid-height. Each group reaches 284 um from the
+partition's inner edge, so the template broadcast, the hit links and the
+segment buses all meet in a band about 600 um high around the die's
+mid-line. The middle SRAM channel C23 spans that band across the column
+and holds most of the top's logic. The clock enters at the south-west
+corner and the hit links on the south edge. The segments leave on the east
+edge below the south-east partition's pin group, and the ring enters and
+returns on the west edge.
 
 The flow scripts are ``flow/spc_top/*.tcl``. They place every object by
 query (partitions by instance name, SRAMs by master, capture flops by the
@@ -25,10 +28,11 @@ query (partitions by instance name, SRAMs by master, capture flops by the
 
 The partition outline comes from the ``spc_station`` flow, which sizes it
 for 25% starting utilization of the synthesized netlist with its scan
-flops. The specification asks for 50%, but this netlist routes globally
-only at 25% (design review C9). The top outline is derived from it and from
-the fixed width of the central column. The column is built from the items
-below, from west to east.
+flops. The specification asks for 50%, but the netlist does not route
+globally at 50%, 40% or 33% (run station_10, design review C9). The top
+outline is derived from the partition and from the fixed width of the
+central column. The column is built from the items below, from west to
+east.
 
 .. list-table::
    :header-rows: 1
@@ -52,8 +56,8 @@ below, from west to east.
      - SRAMs 4 to 7
    * - East strip
      - 220.00
-     - hit links of stations 2 and 3, mirror filter, ranker, output
-       registers
+     - hit links of stations 2 and 3, segment buses to the east pins,
+       segment port buffers
    * - Column
      - 1,449.56
      -
@@ -61,7 +65,11 @@ below, from west to east.
 The plan's column was 1,319.56 um, with strips of 150 um and a 60 um spine.
 The east strip takes every segment bus and the spine every SRAM's port 0,
 and with the narrower column both overflowed in global routing (run
-top_08), so they were widened.
+top_08), so they were widened. A wider column (220, 300 and 180 um) with a
+partition outline derived beside it lowered the top's overflow (run
+top_10), but the partition netlist meant to fill that outline did not route
+and was withdrawn (run station_11). The top therefore keeps the routed
+partition of run station_09 and the column of 1,449.56 um.
 
 The die follows from two partitions across the column and two partitions
 above each other with the 40 um channel between them. The figures in the
@@ -91,10 +99,10 @@ table below are for the current partition of 1,349.18 x 1,653.76 um.
      - 75% of the core
 
 The partition was shaped for the plan's column, so the die is 1.239 times
-wider than tall instead of 1.2. The outline is shaped again for the present
-column when it is frozen. The core is inset so that no rail or tap reaches
-past the die edge. The partitions and SRAMs are placed through odb, because
-the partitions touch the die edge outside the last whole row.
+wider than tall instead of 1.2, within the 1.15 to 1.25 that the floorplan
+check allows. The core is inset so that no rail or tap reaches past the
+die edge. The partitions and SRAMs are placed through odb, because the
+partitions touch the die edge outside the last whole row.
 ``flow/spc_top/outline.tcl`` computes both boxes from the partition LEF, so
 a new partition size only needs a new abstract.
 
@@ -155,10 +163,16 @@ side of each row.
 The router has reached the SRAM pins cleanly only where the top edge of
 the macro lies 0.8 to 1.5 um above a multiple of 6.9 um (2.5 and 3.6 um
 overflowed). Every top edge is therefore snapped to 6.9 k + 1.1 um. C23 is
-centred on the die's mid-line within one grid step and at least 240 um
-high, and C12 and C34 are the smallest grid-conforming channels of at
-least 120 um. The plan's 120 um and 60 um channels overflowed in global
-routing (run top_08). The resulting rows are listed below.
+620 um high, rounded up to the grid by at most one step, and centred on
+the die's mid-line within one step. C12 and C34 are the smallest
+grid-conforming channels of at least 120 um.
+
+The pin groups of the four partitions span about 300 um on each side of
+the mid-line. A C23 of 620 um lies beside all four groups, so their fan-in
+can use the whole width of the column. With C23 at 240 to 300 um the
+groups sat beside SRAM rows 2 and 3, where only the strips and the spine
+carry vertical wires, and their wiring spilled over the SRAMs (run
+top_10). The resulting rows are listed below.
 
 .. list-table::
    :header-rows: 1
@@ -171,53 +185,56 @@ routing (run top_08). The resulting rows are listed below.
      - Facing channel
    * - 1
      - R0
-     - 638.60
-     - 1,036.10
+     - 445.40
+     - 842.90
      - C12 (``dout1``), south strip (port 0)
    * - 2
      - R0
-     - 1,156.10
-     - 1,553.60
+     - 962.90
+     - 1,360.40
      - C23 (``dout1``), C12 (port 0)
    * - 3
      - MX
-     - 1,797.80
-     - 2,195.30
+     - 1,984.10
+     - 2,381.60
      - C23 (``dout1``), C34 (port 0)
    * - 4
      - MX
-     - 2,315.30
-     - 2,712.80
+     - 2,501.60
+     - 2,899.10
      - C34 (``dout1``), north strip (port 0)
 
-This gives C12 and C34 of 120.0 um, C23 of 244.2 um (1,553.6 to 1,797.8 um,
-1.94 um above the mid-line), a south strip of 638.6 um and a north strip of
-634.7 um across the column. The column spans x = 1,349.18 to 2,798.74 um,
-with SRAM column L from 1,499.18 um and column R from 2,098.96 um. SRAM
+This gives C12 and C34 of 120.0 um, C23 of 623.7 um (1,360.4 to 1,984.1
+um, its centre 1.51 um below the mid-line), a south strip of 445.4 um and a
+north strip of 448.4 um across the column. The column spans x = 1,349.18
+to 2,798.74 um, with SRAM column L from 1,499.18 um and column R from
+2,098.96 um. SRAM
 ``n`` of ``u_template_store`` goes to column L for n = 0 to 3 and to column
 R for n = 4 to 7, in row ``n mod 4 + 1``.
 
 The 256 ``dout1`` capture flops are placed by ``capture_flops.tcl`` in the
-first three rows of the channel facing each SRAM, dealt to the rows in pin
-order so that each stays within 40 um of its pin, clear of the taps, and
-before the scan chains are ordered. Read data is valid half a cycle after
-the falling edge, and these flops then drive the broadcast for a full
-cycle. They are fixed through global placement and released before repair
-and legalization.
+first rows of the channel facing each SRAM, dealt to the rows in pin order
+so that each stays within 40 um of its pin, clear of the taps, and before
+the scan chains are ordered. Read data is valid half a cycle after the
+falling edge, and these flops then drive the broadcast for a full cycle.
+They are fixed through global placement and released before repair and
+legalization. After legalization they lie 5 to 15 um from their SRAM's
+edge and at most 45 um from their pins (run top_11).
 
 Each capture flop drives only the two partitions on its own side of the
 die's mid-line. ``capture_copies.tcl`` gives it a copy, named with the
 suffix ``_far``, that drives the other two, and global placement puts the
 copy between its SRAM pin and those pin groups. The broadcast then crosses
 the mid-height band once in ``dout1`` wires inside C23 instead of once per
-strip on each of its 256 bits. The copies' data paths keep over 5 ns of
+strip on each of its 256 bits. The 256 copies take the 512 partition pins
+across the mid-line (run top_11). The copies' data paths kept over 5 ns of
 setup slack after global routing (run top_08).
 
 5 Keep-outs
 ===========
 
-The keep-outs below hold the top's logic away from the macros and from the
-mid-height band, where the broadcast needs the tracks.
+The keep-outs below hold the top's logic away from the macros and out of
+the mid-height band, where the broadcast needs the tracks.
 
 .. list-table::
    :header-rows: 1
@@ -232,21 +249,26 @@ mid-height band, where the broadcast needs the tracks.
    * - Partition channels (x 0 to 1,349.18 and 2,798.74 to 4,147.92)
      - hard, rows removed
      - wires between pin groups and the west pins only
-   * - Mid-height band over the strips and the spine
+   * - Mid-height band across the column (y 1,553.76 to 1,793.76)
      - soft
-     - broadcast buffers only, no logic clusters at the pin groups
-   * - C12, C23 and C34 under each SRAM column, beyond 16 um from the
-       ``dout1`` edges
+     - buffers only, no logic clusters at the pin groups
+   * - C12 and C34 under each SRAM column, beyond 16 um from the
+       ``dout1`` edge
      - hard, rows removed
      - only the capture flops sit between the SRAMs of a column
 
-A cell between the SRAMs of a column can reach the strips only around an
-SRAM, so the channels keep just the three rows of capture flops next to
-each ``dout1`` edge. Rows shorter than 14 um are removed, since they could
-not hold a tap. The placer's congestion mode is off
-(``GPL_ROUTABILITY_DRIVEN = 0``). With the macros covering most of the
-core, its model read three quarters of all tiles as overflowed and
-diverged. Congestion is judged at global route.
+C23 has no hard blockage, so that the top's logic gathers beside the pin
+groups. Confined to the strips, the ranker spread along the east strip past
+SRAM row 2, and its own nets made half of the vertical crossings there (run
+top_10). In run top_11 the mirror filter and the ranker sit mostly in C23,
+and 10 logic cells lie in the soft band.
+
+A cell in C12 or C34 can reach the strips only around an SRAM, so these
+channels keep just the rows of capture flops next to each ``dout1`` edge.
+Rows shorter than 14 um are removed, since they could not hold a tap. The
+placer's congestion mode is off (``GPL_ROUTABILITY_DRIVEN = 0``). With the
+macros covering most of the core, its model read three quarters of all
+tiles as overflowed and diverged. Congestion is judged at global route.
 
 6 Pins
 ======
@@ -297,14 +319,29 @@ partitions leave free. The groups are listed below.
    * - East
      - ``seg_valid[1:0]``, ``seg_data[159:0]``
      - met5
-     - spread from the south corner to 40 um below the partition channel,
+     - spread from the south corner to 300 um below the partition channel,
        on the met5 tracks free of supply straps
 
 The clock and segment pins sit over a partition, which blocks met1 to met4,
 so they use met5. The chip's clock buffer is expected beside the clock pin.
-Port buffers of the west and east pins are legalized into the strips, up to
-900 um from their pins, and detailed placement is allowed that
-displacement.
+The segment pins lie between y = 11.9 and 1,344.7 um (run top_11), below
+the south-east partition's own pin group, whose fan-in takes the
+horizontal tracks at the strip edge. With the pins within 40 um below the
+partition channel, the segment nets stepped vertically over the partition,
+which leaves them no vertical layer (run top_10).
+
+Each segment port buffer is moved after global placement to the east end
+of a row that lies wholly inside its pin's gcell row (6.9 um rows counted
+from the die origin), and its net is kept from repair, so that its met5 run
+leaves straight east. A row across a gcell edge left one vertical step per
+net, and the global router put that step at the pin, over the partition.
+Detailed placement can still move these buffers. In run top_11 all 162
+were on such a row before detailed placement and 83 after it, and the
+other 79 sit on a row across a gcell edge, up to 7.1 um from their pins.
+
+Port and repair buffers that global placement puts over a partition are
+legalized into the strips, up to about 900 um away. Detailed placement may
+therefore move a cell 1,100 um across and 400 um up or down.
 
 7 Routing capacity
 ==================
@@ -312,17 +349,20 @@ displacement.
 The broadcast (256 ``tpl_row`` nets and 6 control nets) fans out from the
 capture flops to all four pin groups, and the segment buses of the west
 partitions cross the column to the ranker. Two cuts bound the routing: the
-mid-height cut (y = 1,673.76 um), which vertical wires can cross only in the
-strips and the spine, and the column cut through the middle of each SRAM
-column, which horizontal wires can cross only on met3 in the channels and
-on met5 over the SRAMs.
+mid-height cut (y = 1,673.76 um), which vertical wires cross in the column,
+and the column cut through the middle of each SRAM column, which
+horizontal wires can cross only on met3 between the SRAMs and on met5 over
+them. No SRAM comes within 125 um of the mid-height line, so the whole
+width of the column is one passage across it.
 
-Usable tracks are the layer tracks in the open passages, less those under
-supply straps, at 80%. A net crosses a cut when it has pins on both sides
-of the band that the cut runs through (C23 for the mid-height cut, an SRAM
-column for the column cut), and the check allows crossing nets up to 80% of
-the usable tracks. The counts below are from the placed top of run top_08
-(trial T2), with the partition of 1,349.18 x 1,653.76 um.
+Usable tracks are the layer tracks in the open passages, less those within
+one pitch of a supply strap, at 80%. A net crosses a cut when it has pins
+on both sides of the band that the cut runs through. For the mid-height
+cut this band is 250 um high (the soft band of section 5 and 5 um on each
+side), and for a column cut it is the SRAM column. Clock and supply nets
+are not counted. The check allows crossing nets up to 80% of the usable
+tracks. The counts below are from the placed top of run top_11, and the
+share is the crossing nets over the usable tracks.
 
 .. list-table::
    :header-rows: 1
@@ -334,30 +374,32 @@ the usable tracks. The counts below are from the placed top of run top_08
      - Nets crossing
      - Share
    * - Mid-height
-     - met2, met4 in two strips and the spine
-     - 1,168
-     - 806
-     - 69%
-   * - Column L
-     - met3 in the channels, met5
-     - 2,212
-     - 655
-     - 30%
-   * - Column R
-     - met3 in the channels, met5
-     - 2,594
-     - 913
-     - 35%
+     - met2, met4 across the column
+     - 3,460
+     - 754
+     - 22%
+   * - Column L (x = 1,739 um)
+     - met3 in the channels and strips, met5
+     - 2,147
+     - 240
+     - 11%
+   * - Column R (x = 2,339 um)
+     - met3 in the channels and strips, met5
+     - 2,592
+     - 168
+     - 6%
 
-On the previous die (run top_06) 1,160 nets crossed the mid-height cut
-against 861 tracks, because every broadcast bit reached a north and a south
-pin group from one flop and so crossed in both strips. With the capture
-copies of section 4 and the wider spine and east strip every cut is within
-its share. The global route still keeps about 80,000 overflow (run top_08),
-over SRAM row 2 at the spine and at the east edge of column R, and over the
-south-east partition, where the segment outputs run east on met5. The
-floorplan must change further before the outline is frozen (design review
-C2).
+The capture copies of section 4 leave each broadcast bit one crossing of
+the mid-height band, and the open C23 gives that crossing the whole
+column instead of the strips and the spine alone (806 nets against 1,168
+tracks in run top_08). Trial G of run top_10, with the present partition,
+column and C23 but the segment pins still beside the partition channel,
+ended its global route with 583 overflow, 456 of it on met4. In trial H2,
+36 gcells over SRAM rows 2 and 3 and 301 over the partitions were over
+capacity, and the rest lay in the segment nets' vertical steps over the
+south-east partition (design review C2). The segment pins and port buffers
+of section 6 are placed to remove those steps. These figures are from
+global routing only.
 
 8 Power grid
 ============
@@ -390,14 +432,16 @@ those met4 straps. The top adds the layers listed below.
 The met5 straps cross the partitions (met4 pins) and the SRAMs (met4
 ``vccd1`` and ``vssd1`` stripes at their east and west edges) and join
 them in macro grids with vias only. The strap offset is chosen on the met5
-track grid as far as possible from every macro edge (3.7 um at present),
-because a strap that ends on a macro edge gets no via to the met4 beside
-it. Where a channel is left without a strap of one net, pdngen adds one.
+track grid as far as possible from every macro edge (3.74 um in run
+top_11), because a strap that ends on a macro edge gets no via to the met4
+beside it. Where a channel is left without a strap of one net, pdngen adds
+one.
 
-The top is fed only at the ends of its met5 straps, 84 pins for each net
-(5 um long, on the west and east edges), where the chip's core ring meets
-them. A strap fed from both ends with a uniform load drops I R / 8 at its
-middle. The estimate below puts about 490 mW in the top.
+The top is fed only at the ends of its met5 straps, where the chip's core
+ring meets them. Each net has 55 straps across the die and 110 pins at
+their ends (5 um long, on the west and east edges, run top_11). A strap fed
+from both ends with a uniform load drops I R / 8 at its middle. The
+estimate below puts about 490 mW in the top.
 
 .. list-table::
    :header-rows: 1
@@ -419,13 +463,12 @@ middle. The estimate below puts about 490 mW in the top.
      - 489
      - 272 mA at 1.8 V
 
-With 58 straps per net on the die of run top_06, each carries 4.7 mA over
-38.3 ohm (4,299 um of met5 at 0.0285 ohm per square and 3.2 um width), so
-the drop at mid-die is about 23 mV, 1.3% of 1.8 V, against the 2% given to
-the top. The partitions'
-own drop below their met4 pins counts against their 1%. The estimate rests
-on the partition power, which is not yet measured, and sign-off's IR
-analysis from the strap ends replaces it.
+With 55 straps per net, each carries 4.9 mA over 36.9 ohm (4,148 um of
+met5 at 0.0285 ohm per square and 3.2 um width), so the drop at mid-die is
+about 23 mV, 1.3% of 1.8 V, against the 2% given to the top. The
+partitions' own drop below their met4 pins counts against their 1%. The
+estimate rests on the partition power, which is not yet measured, and
+sign-off's IR analysis from the strap ends replaces it.
 
 9 Clock H-tree plan
 ===================
@@ -434,10 +477,10 @@ The main clock reaches the four partition clock pins through a
 symmetrical H, built by ``flow/spc_top/htree.tcl`` before the tree builder
 runs. The partition clock pins lie at (1,349.18, 826.54) um and its mirror
 images, so all four are 724.78 um from the die centre (2,073.96, 1,673.76)
-in x and 847.22 um in y. The segments and buffers below are those of run
-top_06, on its die of 4,298.52 x 3,581.44 um; the script builds the same
-H on the present die. Each tap buffer sits 8 um from its pin, in the
-strip. The segments are listed below, from the clock pin.
+in x and 847.22 um in y. The south trunk runs at half the height of the
+lowest SRAM row, and each tap buffer sits 8 um from its pin, in the strip.
+The segments below follow from these rules on the present floorplan. They
+are listed from the clock pin, with Manhattan lengths.
 
 .. list-table::
    :header-rows: 1
@@ -451,27 +494,27 @@ strip. The segments are listed below, from the clock pin.
    * - Entry
      - clock pin over the south-west partition to the west strip
      - met5
-     - 1,924
+     - 1,574
      - 1
    * - Trunk, south
-     - east along the south strip (y = 435.2 um) to the spine
+     - east along the south strip (y = 222.7 um) to the spine
      - met5
-     - 650
+     - 717
      - 1
    * - Trunk, spine
      - up the spine to the die centre in C23
      - met4
-     - 1,357
+     - 1,451
      - 2
    * - H, horizontal
      - centre west and east along C23 to each strip
      - met5
-     - 652 each
+     - 717 each
      - 1 each
    * - H, vertical
      - up and down each strip beside the partition edge
      - met4
-     - 906 each
+     - 847 each
      - 1 each (tap)
 
 Trunk and H use ``clkbuf_16``, one every 1,100 um at most, and the taps
@@ -479,7 +522,7 @@ Trunk and H use ``clkbuf_16``, one every 1,100 um at most, and the taps
 buffer, and is driven by the chip's clock buffer beside the pin. On the
 smaller die of run top_04, at ss_100C_1v60, the pin and the five stages to
 a tap took 0.45, 0.59, 0.58, 0.73, 0.73 and 0.43 ns, 3.50 ns in all. The
-larger die adds a spine buffer and longer legs. Every arm from the
+present die adds a spine buffer and longer legs. Every arm from the
 centre has the same wire and the same buffers, so the tap arrivals differ
 only by placement and local variation, within the 100 ps that the
 specification sets. The layers above are the plan. The router takes the
@@ -501,11 +544,11 @@ tree.
 The arrivals measured on the placed top of run top_04, on the smaller die
 with placement parasitics, are listed below. The arrivals on the routed
 top, from extracted parasitics, are those of the project's clock check in
-run top_07. The taps meet their target. The top's own flops do not, because the
-tree builder gives every net behind a clock gate a tree of its own and puts
-the clock gates and SRAM clock pins on a separate tree for macros, so
-gated flops sit about two levels deeper than the rest and the SRAMs are
-clocked about 1.5 ns before their capture flops.
+run top_07. The taps meet their target. The top's own flops do not,
+because the tree builder gives every net behind a clock gate a tree of its
+own and puts the clock gates and SRAM clock pins on a separate tree for
+macros, so gated flops sit about two levels deeper than the rest and the
+SRAMs are clocked about 1.5 ns before their capture flops.
 
 .. list-table::
    :header-rows: 1
@@ -541,31 +584,35 @@ a segment pin moved to the north edge, where it must fail.
 
    * - Check
      - Rule
+   * - Macros
+     - 4 partitions and 8 SRAMs, none outside the die or overlapping
+       another
    * - Outline
-     - column of 1,449.56 um, aspect ratio 1.15 to 1.25, partition channel
-       at most 40 um
+     - column of 1,449.56 um within 0.5 um, aspect ratio 1.15 to 1.25,
+       partition channel at most 40 um
    * - Orientation
      - stations 0 to 3 in N, FS, S and FN at their corners and fixed, SRAM
        rows R0, R0, MX, MX
    * - SRAM grid
-     - top edges 0.8 to 1.5 um above a multiple of 6.9 um, C23 of 240 um
+     - top edges 0.8 to 1.5 um above a multiple of 6.9 um, C23 of 620 um
        (at most one grid step more) centred within one step, C12 and C34 of
        at least 120 um, a west strip of 150 um, a spine of 120 um and an
        east strip of 220 um
    * - Keep-outs
-     - hard blockage over both partition channels, no cell on a macro or
-       in a hard blockage, at most 20 logic cells (other than buffers,
-       inverters and flops) in C23 across the column
+     - hard blockage over both partition channels, a soft blockage, no
+       cell on a macro or in a hard blockage, at most 20 logic cells (other
+       than buffers, inverters, delay cells, tie cells and flops) in the
+       240 um mid-height band across the column
    * - Capture flops
-     - every flop on a ``dout1`` net within 60 um of its pin, the copies
-       for the far partitions (section 4) aside
+     - 256 flops on the ``dout1`` nets, each within 60 um of its pin, the
+       copies for the far partitions (section 4) aside
    * - Utilization
      - cell area at most 65% of the row area in each strip and the spine
    * - Cuts
      - crossing nets at most 80% of the usable tracks (section 7)
    * - Pins
-     - every signal port on its edge (section 6), ``clk`` within 20 um of
-       the south-west corner
+     - all 363 signal ports on their edges (section 6), ``clk`` within
+       20 um of the south-west corner
    * - Layers
      - ports up to met5, partition pins and obstructions up to met4,
        ``MAX_ROUTING_LAYER = met5``

@@ -209,14 +209,15 @@ top-route: $(TOP_RESULTS)/5_route.odb
 $(TOP_SIGNATURE)/route: FORCE | $(TOP_RESULTS)/5_1_grt.odb
 	$(call top_signature,$(TOP_ROUTE_IN))
 
-# Detailed routing stops after four iterations. The first pass stopped
-# after one, which took 30 minutes and left 1.7 million markers over a
-# global route with 164,382 overflow (run top_07). The markers are left to
-# sign-off. These settings override those of config.mk.
-TOP_ROUTE_SETTINGS = DETAILED_ROUTE_END_ITERATION=3 SKIP_ANTENNA_REPAIR_POST_DRT=1
+# Over a global route with a few hundred overflows detailed routing gets 20
+# iterations, where it got four over 81,423 (run top_08), and the larger
+# thread count. These settings override those of config.mk.
+TOP_ROUTE_CORES    = 10
+TOP_ROUTE_SETTINGS = DETAILED_ROUTE_END_ITERATION=19 SKIP_ANTENNA_REPAIR_POST_DRT=1
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_SIGNATURE)/route
-	$(TOP_ORFS) $(TOP_ROUTE_SETTINGS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TOP_ORFS) NUM_CORES=$(TOP_ROUTE_CORES) $(TOP_ROUTE_SETTINGS) do-5_2_route
+	$(TOP_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The GDS takes the partition's and the SRAMs' layouts in place of their
 # abstracts
