@@ -216,7 +216,12 @@ The findings are listed below with their state.
        obstructions drawn in the block instead, met5 unreduced, density
        0.30 and the segment port buffers on their pins' rows, the
        overflow fell from 81,423 to 24,142, most of it over SRAM rows 2
-       and 3 (run top_09, global route only).
+       and 3 (run top_09, global route only). The partitions' pin groups
+       span about 300 um each side of the mid-line, so C23 was raised to
+       620 um beside all four and opened to the top's logic, and the
+       segment pins moved below the south-east group: 940 overflow, with
+       754 nets against 3,460 tracks at the mid-height cut (run top_11).
+       Its detailed route had not converged after nine iterations.
    * - C3
      - At the larger die the H-tree spine needs another buffer, so
        partition flops are clocked at about 6.5 ns against 6.0 ns, and the

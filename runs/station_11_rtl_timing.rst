@@ -68,6 +68,33 @@ The overflow by layer::
   met4            257280        200783           78.04%             1 /  6 / 10340
   Total          1681946       1353580           80.48%            10 / 20 / 36532
 
+By the module that drives each net, the placed half-perimeter wire length
+grew as listed below. The repair buffers' nets grew most, among them the
+new ones between the winner's select copies and the slots.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Driver
+     - station_09 (m)
+     - station_11 (m)
+   * - repair and port buffers
+     - 1.53
+     - 2.36
+   * - ``u_builder``
+     - 1.46
+     - 1.46
+   * - ``u_hit_buffer``
+     - 0.79
+     - 0.88
+   * - ``u_winner``
+     - 0.34
+     - 0.60
+   * - ``u_template_port``
+     - 0.08
+     - 0.17
+
 After the clock tree the worst path came from an input pin into the hit
 input (``win_bx[5]`` to ``write_ready``, -0.73 ns): the successor test now
 sits between the pin and a register, behind the 6 ns input budget and a
@@ -88,5 +115,9 @@ again without a global route that shows the demand.
 ======
 
 - The setup miss of run station_09 (-1.644 ns) stands.
-- The 25% outline was not tried at 20% with the new netlist to the end of
-  detailed routing.
+- The withdrawn netlist was also taken to global routing at 20% starting
+  utilization (1,521.68 x 1,939.36 um, density 0.30): no overflow, with
+  60.7% of the tracks used and 10.79 m of wire, and setup after the repair
+  at global routing -0.291 ns on 114 endpoints against -0.738 ns on 40
+  for run station_09. It was not routed in detail, and the die at that
+  outline would be about 4,703 x 3,919 um.

@@ -225,10 +225,85 @@ folder, named in the first column.
      - 23,352
      - --
      - not read
+   * - station u50 (station_10_utilization)
+     - 0286f5f, 50% outline
+     - global route
+     - -0.111
+     - not read
+     - not read
+     - 59,013
+     - --
+     - not read
+   * - station u40 (station_10_utilization)
+     - 0286f5f, 40% outline
+     - global route
+     - -0.265
+     - not read
+     - not read
+     - 60,335
+     - --
+     - not read
+   * - station u33 (station_10_utilization)
+     - 0286f5f, 33% outline
+     - global route
+     - -0.862
+     - not read
+     - not read
+     - 5,862
+     - --
+     - not read
+   * - station 11 (station_11_rtl_timing)
+     - 1b8698f RTL, 25% outline
+     - global route
+     - -0.877
+     - -47.9
+     - +0.030
+     - 36,532
+     - --
+     - not read
+   * - station u20 (station_11_rtl_timing)
+     - 1b8698f RTL, 20% outline
+     - global route
+     - -0.291
+     - -43.7
+     - +0.032
+     - 0
+     - --
+     - not read
+   * - top w2 (top_10_wider_column)
+     - 0286f5f, reshaped abstract of station 09
+     - global route
+     - -0.566
+     - not read
+     - +0.007
+     - 2,115
+     - --
+     - not read
+   * - top H2 (top_10_wider_column)
+     - 0286f5f, reshaped abstract of station 09
+     - global route
+     - +0.011
+     - not read
+     - +0.032
+     - 257
+     - --
+     - not read
+   * - top 11 (top_11_taller_c23)
+     - c7f2314, views of station 09
+     - detailed route (9 of 20 iterations)
+     - -0.080
+     - -0.3
+     - +0.030
+     - 940
+     - 3,695
+     - not read
 
 Slack in the last rows comes from different sources: station 05 is read by
 the flow after its repair at global route, station 06, station 08, station 09,
 top 07 and top 08 by the sign-off command with extracted parasitics, top 06 by the
 flow after the clock tree, station 07 after placement and top 09 by the
-flow after its repair at global route. DRC counts the
-sign-off command's router markers.
+flow after its repair at global route. Trials u50, u40 and u33 and station
+11 are read by the flow after the clock tree, station u20, the top trials
+and top 11 after the repair at global route. DRC counts the
+sign-off command's router markers, for top 11 the router's own after its
+ninth iteration.

@@ -24,11 +24,15 @@ detailed routing to GDS at full size, and the sign-off command has judged
 every check of both levels in both modes. The partition of run station_09
 has a global route without overflow, its repair and diodes after global
 routing, and a whole supply grid; it still starts at 25% utilization
-against 50%, and its candidate builder misses setup. The top's floorplan
-does not yet route: opening met5 over the macros to the global router cut
-its overflow from 81,423 to 24,142 (run top_09, global route only), and
-its routed layout is still that of run top_08. The table below gives each
-target against its latest measured figure.
+against 50% (it does not route at 50%, 40% or 33%, run station_10), and its
+candidate builder misses setup. An RTL change that shortened those paths
+raised the partition's routing demand by 42% and was withdrawn (run
+station_11). The top's floorplan now routes globally with 940 overflow,
+against 24,142 before, by giving C23 620 um and the top's logic (runs
+top_10 and top_11); its detailed route (run top_11) had 3,695 markers
+after nine of its twenty iterations. The routed top of the sign-off
+figures below is still run top_08. The table below gives each target
+against its latest measured figure.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -39,16 +43,16 @@ target against its latest measured figure.
 | Mutants caught, top draw, all / control | 85% / 70% | pass | top_07 (`mutants`) | closed |
 | Mutants caught, partition draw, all / control | 85% / 70% | 97% / 85% (29 of 30, 17 of 20) | station_09 (`mutants`), function_mutants | closed |
 | Logic cells per station | ceiling 48,000 (about 16,000 planned) | 45,393 | station_07, station_09 (`size`) | closed |
-| Partition starting utilization | 50% | 25.0% | station_07, station_09 | open |
+| Partition starting utilization | 50% | 25.0% (50%, 40%, 33% overflow in global routing) | station_09, station_10 | open |
 | Partition setup WNS, ss_100C_1v60 | 0 | -1.644 ns (1,311 endpoints) | station_09 (`slack`) | open |
 | Partition hold WNS, ff_n40C_1v95 | 0 | +0.018 ns | station_09 (`slack`) | closed |
 | Partition global route overflow | 0 | 0 | station_09 | closed |
 | Partition router markers / DRC / LVS shorts | 0 / 0 / 0 | 5 / 3 / 2 | station_09 | open |
 | Partition antenna violations | 0 | 303 nets | station_09 (`antenna`) | open |
 | Top setup WNS, ss_100C_1v60 | 0 | -3.709 ns (output `hit2_ready`; -2.912 ns inside, into the ranker), hold -0.657 ns | top_08 (`slack`) | open |
-| Top global route overflow | 0 | 24,142 (81,423 in the routed top) | top_09 (global route only), top_08 | open |
-| Top router markers / DRC / LVS shorts | 0 / 0 / 0 | 27,237 / 45,659 / 105 | top_08 | open |
-| Top mid-height cut | crossing nets at most 80% of usable tracks | 806 of 1,168 (69%) | top_08 (`make top-check`) | closed |
+| Top global route overflow | 0 | 940 (81,423 in the signed-off top) | top_11, top_08 | open |
+| Top router markers / DRC / LVS shorts | 0 / 0 / 0 | 27,237 / 45,659 / 105 (top_11: 3,695 router markers after 9 iterations) | top_08, top_11 | open |
+| Top mid-height cut | crossing nets at most 80% of usable tracks | 754 of 3,460 (22%) | top_11 (`make top-check`) | closed |
 | Tap arrival spread | 100 ps | 1,438 ps (ss), 513 ps (ff) | `make own-checks` on station_09 and top_08 | open |
 | Insertion delay to any flop or SRAM | 6.0 ns | 11.350 ns (ss), 4.443 ns (ff) | `make own-checks` on station_09 and top_08 | open |
 | Skew across main-clock flops | 0.8 ns | 6.052 ns (ss) | `make own-checks` on station_09 and top_08 | open |
@@ -115,19 +119,25 @@ The documents are in `doc/`, the run records in `runs/`.
 
 Every open item also stands in `signoff/pending` with its figure.
 
-- **The top does not route.** The global router closed met5 over every
-  macro; with that fixed the global route keeps 24,142 overflow, mostly
-  met4 wiring that spills from the strips and the spine over SRAM rows 2
-  and 3 (run top_09, global route only, design review C2). The routed top
-  of the sign-off figures is run top_08, built before that change, with
-  81,423 overflow and 27,237 router markers.
+- **The top's detailed route does not converge yet.** With C23 at 620 um
+  the global route keeps 940 overflow (run top_11, design review C2), but
+  the detailed route had 3,695 markers after nine iterations, most of them
+  on met1 where the top's logic gathers in C23. The two north partitions'
+  met3 pins lie 0.12 um off the top's tracks, because the 40 um channel is
+  not a multiple of the met3 pitch, and legalization moves half of the
+  segment port buffers out of their pins' gcell rows. The routed top of
+  the sign-off figures is run top_08, with 81,423 overflow and 27,237
+  router markers.
 - **The partition routes only at 25% starting utilization** against the
   specification's 50% (design review C9). At 25% its global route now has
   no overflow, and its detailed route ends with 5 markers, 2 shorts and
   303 antenna nets (run station_09).
-- **Timing misses at both levels.** The partition's candidate builder
-  misses setup by 1.644 ns at ss_100C_1v60, which calls for an RTL change
-  to the builder's pipeline. The clock trees exceed the slew, insertion,
+- **Timing misses at both levels.** The partition misses setup by 1.644 ns
+  at ss_100C_1v60 in the candidate builder, the winner and the template
+  broadcast. An RTL change that took setup after placement from -0.494 to
+  -0.043 ns added 23% of wire and 42% of routing demand and did not route
+  at 25% (run station_11, design review C10); at 20% it routed globally
+  without overflow but was not taken further. The clock trees exceed the slew, insertion,
   skew and tap-spread limits (design review C3); in the partition the bin
   clocks after their gates drive registers spread over up to 250 x 420 um.
 - **No repair on the routed database.** A repair of the routed partition
@@ -137,6 +147,8 @@ Every open item also stands in `signoff/pending` with its figure.
   station_09).
 - **The partition was shaped for the plan's 1,319.56 um column**, so the
   die is 1.239 times wider than tall with the present 1,449.56 um column.
+  A wider column with the partition reshaped to 1.2:1 was tried (run
+  top_10) and dropped with the RTL change of run station_11.
 - **The RTL and the outline are not frozen**, so the die area is not yet a
   limit. Coverage now runs in CI.
 - **During scan shift the SRAM chip selects are driven by scanned flops**,
