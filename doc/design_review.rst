@@ -221,7 +221,8 @@ The findings are listed below with their state.
        620 um beside all four and opened to the top's logic, and the
        segment pins moved below the south-east group: 940 overflow, with
        754 nets against 3,460 tracks at the mid-height cut (run top_11).
-       Its detailed route had not converged after nine iterations.
+       Its detailed route still had 2,252 markers after twelve iterations,
+       most of them met1 shorts where the ranker gathers in C23.
    * - C3
      - At the larger die the H-tree spine needs another buffer, so
        partition flops are clocked at about 6.5 ns against 6.0 ns, and the

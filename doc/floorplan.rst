@@ -5,7 +5,7 @@ Rapakivi-SPC Floorplan
 1 Design
 ========
 
-The top level ``spc_top`` is a rectangle of 4,147.92 x 3,347.52 um. The
+The top level ``spc_top`` is a rectangle of 4,147.92 x 3,346.96 um. The
 four ``spc_station`` partitions fill its corners, and a central column
 between them holds the eight template SRAMs and the top's own logic. Every
 partition copy keeps its pin group at the inner corner next to the
@@ -72,7 +72,7 @@ and was withdrawn (run station_11). The top therefore keeps the routed
 partition of run station_09 and the column of 1,449.56 um.
 
 The die follows from two partitions across the column and two partitions
-above each other with the 40 um channel between them. The figures in the
+above each other with the 39.44 um channel between them. The figures in the
 table below are for the current partition of 1,349.18 x 1,653.76 um.
 
 .. list-table::
@@ -86,8 +86,8 @@ table below are for the current partition of 1,349.18 x 1,653.76 um.
      - 2 x 1,349.18 + 1,449.56
      - 4,147.92 um
    * - Die height
-     - 2 x 1,653.76 + 40.00
-     - 3,347.52 um
+     - 2 x 1,653.76 + 39.44
+     - 3,346.96 um
    * - Aspect ratio
      - width / height
      - 1.239
@@ -132,21 +132,24 @@ mid-height channel and each clock pin at the middle of the inner edge.
    * - ``u_station_1``
      - north-west
      - FS (MX)
-     - 0, 1,693.76
-     - 1,349.18, 2,520.98
+     - 0, 1,693.20
+     - 1,349.18, 2,520.42
    * - ``u_station_2``
      - north-east
      - S (R180)
-     - 2,798.74, 1,693.76
-     - 2,798.74, 2,520.98
+     - 2,798.74, 1,693.20
+     - 2,798.74, 2,520.42
    * - ``u_station_3``
      - south-east
      - FN (MY)
      - 2,798.74, 0
      - 2,798.74, 826.54
 
-The channel between north and south copies is 40 um, the widest that the
-specification allows for a plain channel. It holds no cells (hard
+The channel between north and south copies is 39.44 um, the widest
+multiple of the 0.68 um met3 pitch within the specification's 40 um for a
+plain channel. With it the mirrored north copies' met3 pins lie on the
+top's tracks; at 40 um they lay 0.12 um off them, and the detailed router
+reached all 844 of them off track (run top_11). It holds no cells (hard
 blockage, rows removed) and carries only the west pins and the wires
 between the pin groups of each pair.
 
@@ -332,12 +335,12 @@ which leaves them no vertical layer (run top_10).
 
 Each segment port buffer is moved after global placement to the east end
 of a row that lies wholly inside its pin's gcell row (6.9 um rows counted
-from the die origin), and its net is kept from repair, so that its met5 run
-leaves straight east. A row across a gcell edge left one vertical step per
-net, and the global router put that step at the pin, over the partition.
-Detailed placement can still move these buffers. In run top_11 all 162
-were on such a row before detailed placement and 83 after it, and the
-other 79 sit on a row across a gcell edge, up to 7.1 um from their pins.
+from the die origin), clear of the taps and of the other port buffers in
+that row, and fixed there. Its net is kept from repair, so that its met5
+run leaves straight east. A row across a gcell edge left one vertical step
+per net, and the global router put that step at the pin, over the
+partition. Left movable, 79 of the 162 buffers were legalized across a
+gcell edge, up to 7.1 um from their pins (run top_11).
 
 Port and repair buffers that global placement puts over a partition are
 legalized into the strips, up to about 900 um away. Detailed placement may
@@ -349,7 +352,7 @@ therefore move a cell 1,100 um across and 400 um up or down.
 The broadcast (256 ``tpl_row`` nets and 6 control nets) fans out from the
 capture flops to all four pin groups, and the segment buses of the west
 partitions cross the column to the ranker. Two cuts bound the routing: the
-mid-height cut (y = 1,673.76 um), which vertical wires cross in the column,
+mid-height cut (y = 1,673.48 um), which vertical wires cross in the column,
 and the column cut through the middle of each SRAM column, which
 horizontal wires can cross only on met3 between the SRAMs and on met5 over
 them. No SRAM comes within 125 um of the mid-height line, so the whole
@@ -476,8 +479,8 @@ sign-off's IR analysis from the strap ends replaces it.
 The main clock reaches the four partition clock pins through a
 symmetrical H, built by ``flow/spc_top/htree.tcl`` before the tree builder
 runs. The partition clock pins lie at (1,349.18, 826.54) um and its mirror
-images, so all four are 724.78 um from the die centre (2,073.96, 1,673.76)
-in x and 847.22 um in y. The south trunk runs at half the height of the
+images, so all four are 724.78 um from the die centre (2,073.96, 1,673.48)
+in x and 846.94 um in y. The south trunk runs at half the height of the
 lowest SRAM row, and each tap buffer sits 8 um from its pin, in the strip.
 The segments below follow from these rules on the present floorplan. They
 are listed from the clock pin, with Manhattan lengths.

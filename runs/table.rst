@@ -290,12 +290,21 @@ folder, named in the first column.
      - not read
    * - top 11 (top_11_taller_c23)
      - c7f2314, views of station 09
-     - detailed route (9 of 20 iterations)
+     - detailed route, stopped in iteration 12 of 20
      - -0.080
      - -0.3
      - +0.030
      - 940
-     - 3,695
+     - 2,252
+     - not read
+   * - top w3 (top_11_taller_c23)
+     - top 11 with a 39.44 um channel and fixed port buffers
+     - detailed route (4 iterations)
+     - -0.053
+     - -0.2
+     - +0.003
+     - 735
+     - 10,803
      - not read
 
 Slack in the last rows comes from different sources: station 05 is read by
@@ -305,5 +314,5 @@ flow after the clock tree, station 07 after placement and top 09 by the
 flow after its repair at global route. Trials u50, u40 and u33 and station
 11 are read by the flow after the clock tree, station u20, the top trials
 and top 11 after the repair at global route. DRC counts the
-sign-off command's router markers, for top 11 the router's own after its
-ninth iteration.
+sign-off command's router markers, for top 11 and top w3 the router's own
+after their last whole iteration.

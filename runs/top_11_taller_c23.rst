@@ -33,8 +33,10 @@ at -0.080 ns on 21 endpoints and hold at +0.030 ns (ss_100C_1v60)::
 ================
 
 The detailed route was given 20 iterations. Its markers fell as listed
-below, and from the eighth iteration each took 9 to 18 minutes, with one
-thread busy for most of it.
+below, and from the eighth iteration each took 9 to 34 minutes, with one
+thread busy for most of it. At that pace the last eight iterations would
+have taken over three hours, so the route was stopped in its twelfth
+iteration, and the run has no routed database.
 
 .. list-table::
    :header-rows: 1
@@ -64,6 +66,14 @@ thread busy for most of it.
      - 8,474
      - 9
      - 3,695
+   * -
+     -
+     - 10
+     - 2,661
+   * -
+     -
+     - 11
+     - 2,252
 
 A separate first iteration on the same global route placed 9,202 of its
 23,824 markers on met1 in C23 outside the soft band, where the top's logic
@@ -76,11 +86,47 @@ twice the partition height plus the 40 um channel (3,347.52 um) is not a
 multiple of the 0.68 um pitch. Detailed placement also took 79 of the 162
 segment port buffers across a gcell edge, up to 7.1 um from their pins.
 
-4 Open
+4 Trial w3
+==========
+
+A trial from synthesis put both placement findings right: a channel of
+39.44 um (58 met3 tracks, die 3,346.96 um high) puts the north
+partitions' pins on the top's tracks, and each segment port buffer is
+fixed in its pin's gcell row, clear of the taps. It ran with four threads
+and was routed for four iterations only. The table below compares it with
+run top_11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - top_11
+     - w3
+   * - Global route overflow (met4)
+     - 940 (758)
+     - 735 (573)
+   * - Setup / hold after the global-route repair (ns)
+     - -0.080 / +0.030
+     - -0.053 / +0.003
+   * - Pins off the router's tracks
+     - 844
+     - 0
+   * - Markers after iterations 0, 1, 2 and 3
+     - 42,290, 25,022, 24,294, 12,802
+     - 39,901, 23,208, 22,215, 10,803
+
+After its fourth iteration 8,063 of the trial's 10,803 markers lay in C23
+outside the soft band and 2,535 just south of C23 in the column, mostly
+met1 shorts (5,204) and spacing (2,647). The nets named in them are the
+ranker's own (7,645) and its ``item_data`` inputs (2,352), and the worst
+50 um tiles lie at x = 2,550 to 2,650 um, y = 1,350 um, where the ranker
+sits at up to 58% of a tile. The ranker's density, not the global route,
+holds the detailed route back.
+
+5 Open
 ======
 
-- The detailed route had not converged at the ninth iteration.
-- The north partitions' pins lie off the met3 tracks. A channel of 39.44 um
-  (58 tracks) puts them on the tracks.
-- The segment port buffers are not held in their gcell rows.
+- The detailed route had not converged after twelve iterations.
+- The ranker's density in C23, which holds the detailed route back.
 - Diode repair is still left out of the top.

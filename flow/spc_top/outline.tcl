@@ -8,7 +8,10 @@ set west_strip      150.0
 set east_strip      220.0
 set spine_width     120.0
 set sram_width      479.78
-set channel_height   40.0
+# A multiple of the met3 pitch (58 x 0.68 um), so that the mirrored north
+# partitions' pins land on the top's met3 tracks. At 40 um they lay 0.12 um
+# off them, and detailed routing reached each one off track.
+set channel_height   39.44
 
 # An optional inset gives the core instead of the die
 if {$argc != 1 && $argc != 3} {

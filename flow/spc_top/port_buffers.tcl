@@ -2,8 +2,10 @@
 #  port_buffers.tcl  Segment port buffers on their pins' rows
 # ------------------------------------------------------------------------------
 
-# Each segment port buffer goes to the east end of the row under its pin,
+# Each segment port buffer goes to the east end of a row under its pin,
 # so that its met5 run leaves straight east, and repair leaves the run alone.
+# The buffers are fixed there: left movable, legalization took 79 of 162
+# across a gcell edge (run top_11).
 # Left free, the port buffers and the repair buffers on the 1,350 um runs
 # were legalized up to 1,200 um off their pins' rows, and the global router
 # put the jogs over the partition, which has no vertical layer.
@@ -28,7 +30,20 @@ if {[llength $east_rows] == 0} {
     utl::error FLW 936 "no row ends at the east strip edge"
 }
 
+# Fixed cells (taps) near the east end of each row, which the buffers avoid
+set fixed_spans [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isFixed]} {
+        continue
+    }
+    set cell [$inst getBBox]
+    if {[$cell xMax] <= $east_edge && [$cell xMax] > $east_edge - 40 * $dbu} {
+        dict lappend fixed_spans [$cell yMin] [list [$cell xMin] [$cell xMax]]
+    }
+}
+
 set moved 0
+set row_used [dict create]
 foreach bterm [$block getBTerms] {
     if {![string match seg_* [$bterm getName]]} {
         continue
@@ -66,10 +81,20 @@ foreach bterm [$block getBTerms] {
     set box [$row getBBox]
     set site [[$row getSite] getWidth]
     set width [[$driver getMaster] getWidth]
-    set x [expr {[$box xMin] + (([$box xMax] - [$box xMin] - $width) / $site - 4) * $site}]
+    set used [expr {[dict exists $row_used $row] ? [dict get $row_used $row] : 4 * $site}]
+    set x [expr {[$box xMin] + (([$box xMax] - [$box xMin] - $width - $used) / $site) * $site}]
+    set spans [expr {[dict exists $fixed_spans [$box yMin]] ? [dict get $fixed_spans [$box yMin]] : {}}]
+    foreach span [lsort -integer -decreasing -index 0 $spans] {
+        lassign $span fixed_low fixed_high
+        if {$x < $fixed_high && $x + $width > $fixed_low} {
+            set x [expr {$x - (($x + $width - $fixed_low + $site - 1) / $site) * $site}]
+        }
+    }
+    dict set row_used $row [expr {[$box xMax] - $x + $site}]
 
     $driver setOrient [$row getOrient]
     $driver setLocation $x [$box yMin]
+    $driver setPlacementStatus FIRM
     $net setDoNotTouch 1
     incr moved
 }

@@ -29,8 +29,8 @@ candidate builder misses setup. An RTL change that shortened those paths
 raised the partition's routing demand by 42% and was withdrawn (run
 station_11). The top's floorplan now routes globally with 940 overflow,
 against 24,142 before, by giving C23 620 um and the top's logic (runs
-top_10 and top_11); its detailed route (run top_11) had 3,695 markers
-after nine of its twenty iterations. The routed top of the sign-off
+top_10 and top_11); its detailed route (run top_11) still had 2,252
+markers after twelve iterations and was stopped. The routed top of the sign-off
 figures below is still run top_08. The table below gives each target
 against its latest measured figure.
 
@@ -51,7 +51,7 @@ against its latest measured figure.
 | Partition antenna violations | 0 | 303 nets | station_09 (`antenna`) | open |
 | Top setup WNS, ss_100C_1v60 | 0 | -3.709 ns (output `hit2_ready`; -2.912 ns inside, into the ranker), hold -0.657 ns | top_08 (`slack`) | open |
 | Top global route overflow | 0 | 940 (81,423 in the signed-off top) | top_11, top_08 | open |
-| Top router markers / DRC / LVS shorts | 0 / 0 / 0 | 27,237 / 45,659 / 105 (top_11: 3,695 router markers after 9 iterations) | top_08, top_11 | open |
+| Top router markers / DRC / LVS shorts | 0 / 0 / 0 | 27,237 / 45,659 / 105 (top_11: 2,252 router markers after 12 iterations, stopped) | top_08, top_11 | open |
 | Top mid-height cut | crossing nets at most 80% of usable tracks | 754 of 3,460 (22%) | top_11 (`make top-check`) | closed |
 | Tap arrival spread | 100 ps | 1,438 ps (ss), 513 ps (ff) | `make own-checks` on station_09 and top_08 | open |
 | Insertion delay to any flop or SRAM | 6.0 ns | 11.350 ns (ss), 4.443 ns (ff) | `make own-checks` on station_09 and top_08 | open |
@@ -121,13 +121,14 @@ Every open item also stands in `signoff/pending` with its figure.
 
 - **The top's detailed route does not converge yet.** With C23 at 620 um
   the global route keeps 940 overflow (run top_11, design review C2), but
-  the detailed route had 3,695 markers after nine iterations, most of them
-  on met1 where the top's logic gathers in C23. The two north partitions'
-  met3 pins lie 0.12 um off the top's tracks, because the 40 um channel is
-  not a multiple of the met3 pitch, and legalization moves half of the
-  segment port buffers out of their pins' gcell rows. The routed top of
-  the sign-off figures is run top_08, with 81,423 overflow and 27,237
-  router markers.
+  the detailed route still had 2,252 markers after twelve iterations and
+  was stopped. Most markers are met1 shorts where the ranker gathers in
+  C23 at up to 58% of a 50 um tile. The north partitions' pins now lie on
+  the top's met3 tracks (a 39.44 um channel) and the segment port buffers
+  are fixed in their pins' gcell rows, which lowered the markers of the
+  first four iterations by 6% to 16% (trial w3 of run top_11). The routed
+  top of the sign-off figures is run top_08, with 81,423 overflow and
+  27,237 router markers.
 - **The partition routes only at 25% starting utilization** against the
   specification's 50% (design review C9). At 25% its global route now has
   no overflow, and its detailed route ends with 5 markers, 2 shorts and
