@@ -306,6 +306,15 @@ folder, named in the first column.
      - 735
      - 10,803
      - not read
+   * - top w4 (top_11_taller_c23)
+     - top w3 with two sites of padding in global placement
+     - detailed route (4 iterations)
+     - -0.101
+     - -0.3
+     - -0.005
+     - 208
+     - 6,405
+     - not read
 
 Slack in the last rows comes from different sources: station 05 is read by
 the flow after its repair at global route, station 06, station 08, station 09,
@@ -314,5 +323,5 @@ flow after the clock tree, station 07 after placement and top 09 by the
 flow after its repair at global route. Trials u50, u40 and u33 and station
 11 are read by the flow after the clock tree, station u20, the top trials
 and top 11 after the repair at global route. DRC counts the
-sign-off command's router markers, for top 11 and top w3 the router's own
+sign-off command's router markers, for top 11, w3 and w4 the router's own
 after their last whole iteration.

@@ -124,9 +124,56 @@ ranker's own (7,645) and its ``item_data`` inputs (2,352), and the worst
 sits at up to 58% of a tile. The ranker's density, not the global route,
 holds the detailed route back.
 
-5 Open
+5 Trial w4
+==========
+
+Trial w4 added two sites of padding on each side of every cell in global
+placement to trial w3, to spread the ranker. It ran with eight threads,
+again for four detailed-route iterations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Figure
+     - top_11
+     - w3
+     - w4
+   * - Global route overflow (met4)
+     - 940 (758)
+     - 735 (573)
+     - 208 (193)
+   * - Setup / hold after the global-route repair (ns)
+     - -0.080 / +0.030
+     - -0.053 / +0.003
+     - -0.101 / -0.005
+   * - Markers after iteration 0
+     - 42,290
+     - 39,901
+     - 33,702
+   * - Markers after iteration 1
+     - 25,022
+     - 23,208
+     - 18,261
+   * - Markers after iteration 2
+     - 24,294
+     - 22,215
+     - 16,959
+   * - Markers after iteration 3
+     - 12,802
+     - 10,803
+     - 6,405
+
+The padding is taken. Of trial w4's 6,405 markers after its fourth
+iteration, 4,677 still lie in C23 outside the soft band and 1,575 just
+south of it, again mostly met1 shorts and spacing on the ranker's nets.
+Its hold miss of 5 ps at global routing is on a mirror-filter register.
+
+6 Open
 ======
 
 - The detailed route had not converged after twelve iterations.
-- The ranker's density in C23, which holds the detailed route back.
+- The ranker's density in C23, which still holds the detailed route back
+  with the padding of trial w4; no run with these settings was routed to
+  the end.
 - Diode repair is still left out of the top.

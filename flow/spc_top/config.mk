@@ -69,6 +69,12 @@ export POST_GLOBAL_PLACE_TCL        = $(TOP_FLOW_DIR)/release_flops.tcl
 # stayed empty
 export PLACE_DENSITY                = 0.30
 
+# The ranker gathers in C23 at up to 58% of a 50 um tile, and its met1
+# shorts and spacing made most of the detailed route's markers (run
+# top_11). Two sites of padding on each side spread it in global placement,
+# which halved the markers after four iterations (trial w4).
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 2
+
 # The macros leave the top mostly long nets over blocked layers. The
 # placer's congestion model read three quarters of the tiles as overflowed
 # and its inflation loop diverged (GPL-0305), so congestion is judged at

@@ -125,8 +125,9 @@ Every open item also stands in `signoff/pending` with its figure.
   was stopped. Most markers are met1 shorts where the ranker gathers in
   C23 at up to 58% of a 50 um tile. The north partitions' pins now lie on
   the top's met3 tracks (a 39.44 um channel) and the segment port buffers
-  are fixed in their pins' gcell rows, which lowered the markers of the
-  first four iterations by 6% to 16% (trial w3 of run top_11). The routed
+  are fixed in their pins' gcell rows, and two sites of padding spread
+  the cells in global placement: overflow 208, and half the markers of run
+  top_11 after four iterations (trials w3 and w4 of run top_11). The routed
   top of the sign-off figures is run top_08, with 81,423 overflow and
   27,237 router markers.
 - **The partition routes only at 25% starting utilization** against the
