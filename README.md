@@ -29,9 +29,10 @@ candidate builder misses setup. An RTL change that shortened those paths
 raised the partition's routing demand by 42% and was withdrawn (run
 station_11). The top's floorplan now routes globally with 940 overflow,
 against 24,142 before, by giving C23 620 um and the top's logic (runs
-top_10 and top_11); its detailed route (run top_11) still had 2,252
-markers after twelve iterations and was stopped. The routed top of the sign-off
-figures below is still run top_08. The table below gives each target
+top_10 and top_11), and with 208 under the settings now in the flow
+(trial w4). The detailed route of run top_11 still had 2,252 markers
+after twelve iterations and was stopped, so the routed top of the
+sign-off figures below is still run top_08. The table below gives each target
 against its latest measured figure.
 
 | Target | Limit | Measured | Run | State |
@@ -50,7 +51,7 @@ against its latest measured figure.
 | Partition router markers / DRC / LVS shorts | 0 / 0 / 0 | 5 / 3 / 2 | station_09 | open |
 | Partition antenna violations | 0 | 303 nets | station_09 (`antenna`) | open |
 | Top setup WNS, ss_100C_1v60 | 0 | -3.709 ns (output `hit2_ready`; -2.912 ns inside, into the ranker), hold -0.657 ns | top_08 (`slack`) | open |
-| Top global route overflow | 0 | 940 (81,423 in the signed-off top) | top_11, top_08 | open |
+| Top global route overflow | 0 | 208 with the flow's settings, 940 in run top_11 (81,423 in the signed-off top) | top_11 (trial w4), top_11, top_08 | open |
 | Top router markers / DRC / LVS shorts | 0 / 0 / 0 | 27,237 / 45,659 / 105 (top_11: 2,252 router markers after 12 iterations, stopped) | top_08, top_11 | open |
 | Top mid-height cut | crossing nets at most 80% of usable tracks | 754 of 3,460 (22%) | top_11 (`make top-check`) | closed |
 | Tap arrival spread | 100 ps | 1,438 ps (ss), 513 ps (ff) | `make own-checks` on station_09 and top_08 | open |
@@ -139,8 +140,8 @@ Every open item also stands in `signoff/pending` with its figure.
   broadcast. An RTL change that took setup after placement from -0.494 to
   -0.043 ns added 23% of wire and 42% of routing demand and did not route
   at 25% (run station_11, design review C10); at 20% it routed globally
-  without overflow but was not taken further. The clock trees exceed the slew, insertion,
-  skew and tap-spread limits (design review C3); in the partition the bin
+  without overflow but was not taken further. The clock trees exceed the
+  slew, insertion, skew and tap-spread limits (design review C3); in the partition the bin
   clocks after their gates drive registers spread over up to 250 x 420 um.
 - **No repair on the routed database.** A repair of the routed partition
   on its own extraction took the setup slack from -4.361 to -0.490 ns
