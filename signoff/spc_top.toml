@@ -9,8 +9,13 @@ synth = "build/spc_top/results/1_2_yosys.v"
 odb   = "build/spc_top/results/6_final.odb"
 gds   = "build/spc_top/results/6_final.gds"
 
+# The layout is made with run-time copies of both macro views, with gate
+# area on every input and without met4 obstructions, which the floorplan
+# draws in the block instead (the global router gives met5 no capacity over
+# a macro whose view obstructs met4)
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef  = "build/spc_top/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # ------------------------------------------------------------------
 # Port budgets the specification leaves to the project
@@ -44,6 +49,14 @@ modes     = ["shift"]
 input_ns  = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 
+# the SRAMs' view limits their inputs to a 0.04 ns slew, which no cell
+# meets, so their inputs are held to the SDC's 1.0 ns
+[[timing.macro_pin]]
+name   = ["u_template_store/u_sram_*/u_macro/addr*", "u_template_store/u_sram_*/u_macro/din0*",
+          "u_template_store/u_sram_*/u_macro/wmask0*", "u_template_store/u_sram_*/u_macro/csb*",
+          "u_template_store/u_sram_*/u_macro/web0", "u_template_store/u_sram_*/u_macro/clk*"]
+reason = "the SRAM view's 0.04 ns input slew limit is met by no cell"
+
 # ------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------
@@ -62,7 +75,7 @@ sdc  = ["constraints/spc_top.sdc"]
 
 [[macro]]
 name = "spc_station"
-lef  = "build/spc_station/views/spc_station.lef"
+lef  = "build/spc_top/views/spc_station.lef"
 gds  = "build/spc_station/results/6_final.gds"
 lib  = { slow = "build/spc_station/views/spc_station_slow.lib", typical = "build/spc_station/views/spc_station_typ.lib", fast = "build/spc_station/views/spc_station_fast.lib" }
 

@@ -42,6 +42,11 @@ foreach inst [$block getInsts] {
     }
 }
 
+# Each port buffer drives about 1,350 um of met5 and the port load alone.
+# The buf_2 that repair left on some of them slewed 2.1 ns at ss_100C_1v60
+# (run top_12), and repair cannot resize a fixed cell, so all get a buf_12.
+set port_master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_12]
+
 set moved 0
 set row_used [dict create]
 foreach bterm [$block getBTerms] {
@@ -59,6 +64,11 @@ foreach bterm [$block getBTerms] {
         utl::warn FLW 937 "[$bterm getName] has no port buffer"
         continue
     }
+
+    if {![string match sky130_fd_sc_hd__buf_* [[$driver getMaster] getName]]} {
+        utl::error FLW 940 "[$bterm getName] is driven by [[$driver getMaster] getName], not a buffer"
+    }
+    $driver swapMaster $port_master
 
     set pin_box [$bterm getBBox]
     set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
