@@ -311,7 +311,13 @@ The findings are listed below with their state.
        template fields and searched the crossing two bits a step brought
        setup after placement from -0.494 to -0.043 ns, but raised the
        placed wire length by 23% and the global route's demand by 42%, to
-       36,532 overflow at 25% (run station_11). It was withdrawn.
+       36,532 overflow at 25% (run station_11). It was withdrawn. A
+       change without copies (window flags by layer in one register, the
+       anchor picked in stage 4, a three-bit crossing step, a cheaper cell
+       compare) brought setup after the global-route repair from -0.738
+       to -0.116 ns with 1.4% less placed wire and no overflow (run
+       station_13, not yet routed). The winner's select and the template
+       slope broadcast are unchanged.
 
 4 Not taken
 ===========

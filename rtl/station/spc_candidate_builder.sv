@@ -15,6 +15,7 @@ module spc_candidate_builder (
   input  logic [3:0]    window_tag,
 
   input  logic [39:0]   entry_in_window,
+  input  logic [119:0]  window_layer,
   input  logic [79:0]   entry_layer,
   input  logic [279:0]  entry_cell,
   input  logic [239:0]  entry_tag,
@@ -54,13 +55,14 @@ module spc_candidate_builder (
   // Stage 1: layer count per anchor
   // ==========================================================================
 
+  // The buffer registers the window flags by layer ahead of the close
   logic [ENTRIES-1:0] in_layer [1:3];
   logic [ENTRIES-1:0] count_four;
   logic [ENTRIES-1:0] count_three;
 
   always_comb begin
     for (int L = 1; L <= 3; L++) begin
-      in_layer[L] = entry_in_window & layer_is[L];
+      in_layer[L] = window_layer[ENTRIES*(L-1) +: ENTRIES];
     end
   end
 
@@ -220,7 +222,6 @@ module spc_candidate_builder (
 
   logic [15:0]        low_any;
   logic [15:0]        low_first;
-  logic [ENTRIES-1:0] low_active;
   logic [3:0]         low_cell;
 
   always_comb begin
@@ -238,13 +239,9 @@ module spc_candidate_builder (
     for (int v = 0; v < 16; v++) begin
       low_cell |= low_first[v] ? 4'(v) : 4'd0;
     end
-    for (int j = 0; j < ENTRIES; j++) begin
-      low_active[j] = stage_2_active[j] && low_first[hit_cell[j][3:0]];
-    end
   end
 
   logic               stage_3_valid;
-  logic [ENTRIES-1:0] stage_3_anchor;
   logic [6:0]         stage_3_cell;
   logic               stage_3_layer;
   logic [11:0]        stage_3_bx;
@@ -268,13 +265,11 @@ module spc_candidate_builder (
 
   always_ff @(posedge stage_3_clk or negedge rst_n) begin
     if (!rst_n) begin
-      stage_3_anchor <= '0;
       stage_3_cell   <= 7'd0;
       stage_3_layer  <= 1'b0;
       stage_3_bx     <= 12'd0;
       stage_3_tag    <= 4'd0;
     end else begin
-      stage_3_anchor <= low_active;
       stage_3_cell   <= {stage_2_high, low_cell};
       stage_3_layer  <= stage_2_layer;
       stage_3_bx     <= stage_1_bx;
@@ -288,6 +283,7 @@ module spc_candidate_builder (
 
   // Rank of a cell offset: 0, -1, +1, -2, +2, -3, +3, -4
   logic [ENTRIES-1:0] upper_near;
+  logic [ENTRIES-1:0] anchor;
   logic [2:0]         rank [ENTRIES];
 
   // The offset is taken from the lower four cell bits only, with the upper
@@ -303,7 +299,8 @@ module spc_candidate_builder (
       same_high  = (hit_cell[j][6:4] == stage_3_cell[6:4]);
       high_above = (hit_cell[j][6:4] == (stage_3_cell[6:4] + 3'd1));
       high_below = ((hit_cell[j][6:4] + 3'd1) == stage_3_cell[6:4]);
-      rank[j] = low_offset[2] ? {~low_offset[1:0], 1'b1} : {low_offset[1:0], 1'b0};
+      rank[j]   = low_offset[2] ? {~low_offset[1:0], 1'b1} : {low_offset[1:0], 1'b0};
+      anchor[j] = stage_2_active[j] && (low_offset == 5'sd0);
       upper_near[j] = stage_2_upper[j]
                    && ((same_high && (low_offset >= -5'sd4) && (low_offset <= 5'sd3))
                     || (high_above && (low_offset <= -5'sd13))
@@ -312,7 +309,8 @@ module spc_candidate_builder (
   end
 
   logic [7:0] rank_any   [1:3];
-  logic [7:0] rank_first [1:3];
+  logic [2:0] best_rank  [1:3];
+  logic [3:1] rank_found;
 
   always_comb begin
     for (int L = 1; L <= 3; L++) begin
@@ -323,16 +321,22 @@ module spc_candidate_builder (
         end
         rank_any[L][r] = |match;
       end
-      for (int r = 0; r < 8; r++) begin
-        rank_first[L][r] = rank_any[L][r] && !(|(rank_any[L] & ((8'd1 << r) - 8'd1)));
+      best_rank[L] = 3'd7;
+      for (int r = 6; r >= 0; r--) begin
+        if (rank_any[L][r]) begin
+          best_rank[L] = 3'(r);
+        end
       end
+      rank_found[L] = |rank_any[L];
     end
   end
 
   logic               stage_4_valid;
   logic [ENTRIES-1:0] stage_4_near;
+  logic [ENTRIES-1:0] stage_4_anchor;
   logic [2:0]         stage_4_rank [ENTRIES];
-  logic [23:0]        stage_4_rank_first;
+  logic [8:0]         stage_4_best;
+  logic [3:1]         stage_4_found;
   logic [6:0]         stage_4_cell;
   logic               stage_4_layer;
   logic [11:0]        stage_4_bx;
@@ -356,7 +360,9 @@ module spc_candidate_builder (
   always_ff @(posedge stage_4_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_4_near       <= '0;
-      stage_4_rank_first <= 24'd0;
+      stage_4_anchor     <= '0;
+      stage_4_best       <= 9'd0;
+      stage_4_found      <= 3'd0;
       stage_4_cell       <= 7'd0;
       stage_4_layer      <= 1'b0;
       stage_4_bx         <= 12'd0;
@@ -365,7 +371,9 @@ module spc_candidate_builder (
       end
     end else begin
       stage_4_near       <= upper_near;
-      stage_4_rank_first <= {rank_first[3], rank_first[2], rank_first[1]};
+      stage_4_anchor     <= anchor;
+      stage_4_best       <= {best_rank[3], best_rank[2], best_rank[1]};
+      stage_4_found      <= rank_found;
       stage_4_cell       <= stage_3_cell;
       stage_4_layer      <= stage_3_layer;
       stage_4_bx         <= stage_3_bx;
@@ -402,64 +410,62 @@ module spc_candidate_builder (
   // ==========================================================================
 
   logic [ENTRIES-1:0] held_layer_is [4];
-  logic [ENTRIES-1:0] rank_is [8];
-  logic [2:0]         best_rank [1:3];
   logic [ENTRIES-1:0] pick;
 
   always_comb begin
     for (int j = 0; j < ENTRIES; j++) begin
+      logic [2:0] layer_best;
       for (int L = 0; L < 4; L++) begin
         held_layer_is[L][j] = (held_layer[j] == 2'(L));
       end
-      for (int r = 0; r < 8; r++) begin
-        rank_is[r][j] = (stage_4_rank[j] == 3'(r));
-      end
+      case (held_layer[j])
+        2'd1:    layer_best = stage_4_best[2:0];
+        2'd2:    layer_best = stage_4_best[5:3];
+        default: layer_best = stage_4_best[8:6];
+      endcase
+      pick[j] = stage_4_near[j] && (stage_4_rank[j] == layer_best);
     end
-    for (int L = 1; L <= 3; L++) begin
-      best_rank[L] = 3'd0;
-      for (int r = 0; r < 8; r++) begin
-        best_rank[L] |= stage_4_rank_first[8*(L-1) + r] ? 3'(r) : 3'd0;
-      end
-    end
-    pick = '0;
-    for (int L = 1; L <= 3; L++) begin
-      for (int r = 0; r < 8; r++) begin
-        pick |= (stage_4_rank_first[8*(L-1) + r] ? held_layer_is[L] : '0) & rank_is[r];
-      end
-    end
-    pick &= stage_4_near;
   end
 
   // One layer's chosen hits share a cell and differ in crossing, so a
-  // search over the crossing bits leaves one hit per layer.
-  function automatic logic [ENTRIES+3:0] earliest_step(input logic [ENTRIES-1:0] active, input logic [1:0] bit_index);
-    logic [ENTRIES-1:0] one_bit;
-    logic [3:0]         any_zero_bit;
-    logic [ENTRIES-1:0] remaining;
+  // search for the earliest crossing leaves one hit per layer. Stage 5
+  // takes the upper three crossing bits in one step, and stage 6 the last
+  // bit with the fine times of both outcomes formed beside it. A layer
+  // without hits gets ones, as a search bit by bit would give.
+  logic [ENTRIES-1:0] chosen;
+  logic [ENTRIES-1:0] upper_is [8];
+  logic [7:0]         upper_any [4];
+  logic [2:0]         upper_first [4];
+  logic [ENTRIES-1:0] upper_active;
+
+  assign chosen = pick | stage_4_anchor;
+
+  always_comb begin
+    for (int v = 0; v < 8; v++) begin
+      for (int j = 0; j < ENTRIES; j++) begin
+        upper_is[v][j] = (held_crossing[j][3:1] == 3'(v));
+      end
+    end
+    for (int L = 0; L < 4; L++) begin
+      for (int v = 0; v < 8; v++) begin
+        upper_any[L][v] = |(chosen & held_layer_is[L] & upper_is[v]);
+      end
+      upper_first[L] = 3'd7;
+      for (int v = 6; v >= 0; v--) begin
+        if (upper_any[L][v]) begin
+          upper_first[L] = 3'(v);
+        end
+      end
+    end
     for (int j = 0; j < ENTRIES; j++) begin
-      one_bit[j] = held_crossing[j][bit_index];
+      upper_active[j] = chosen[j] && (held_crossing[j][3:1] == upper_first[held_layer[j]]);
     end
-    for (int L = 0; L < 4; L++) begin
-      any_zero_bit[L] = |(active & ~one_bit & held_layer_is[L]);
-    end
-    remaining = active;
-    for (int L = 0; L < 4; L++) begin
-      remaining &= ~(one_bit & held_layer_is[L] & {ENTRIES{any_zero_bit[L]}});
-    end
-    return {~any_zero_bit, remaining};
-  endfunction
-
-  logic [ENTRIES+3:0] step_3;
-  logic [ENTRIES+3:0] step_2;
-
-  assign step_3 = earliest_step(pick | stage_3_anchor, 2'd3);
-  assign step_2 = earliest_step(step_3[ENTRIES-1:0], 2'd2);
+  end
 
   logic               stage_5_valid;
   logic [ENTRIES-1:0] stage_5_active;
-  logic [7:0]         stage_5_crossing;
+  logic [11:0]        stage_5_crossing;
   logic [3:0]         stage_5_present;
-  logic [8:0]         stage_5_rank;
   logic               stage_5_clk;
 
   spc_clock_gate u_stage_5_gate (
@@ -480,29 +486,43 @@ module spc_candidate_builder (
   always_ff @(posedge stage_5_clk or negedge rst_n) begin
     if (!rst_n) begin
       stage_5_active   <= '0;
-      stage_5_crossing <= 8'd0;
+      stage_5_crossing <= 12'd0;
       stage_5_present  <= 4'd0;
-      stage_5_rank     <= 9'd0;
     end else begin
-      stage_5_active <= step_2[ENTRIES-1:0];
-      for (int L = 0; L < 4; L++) begin
-        stage_5_crossing[2*L +: 2] <= {step_3[ENTRIES+L], step_2[ENTRIES+L]};
-      end
-      stage_5_present <= {|stage_4_rank_first[23:16], |stage_4_rank_first[15:8], (|stage_4_rank_first[7:0]) || stage_4_layer,
-                          !stage_4_layer};
-      stage_5_rank    <= {best_rank[3], best_rank[2], best_rank[1]};
+      stage_5_active   <= upper_active;
+      stage_5_crossing <= {upper_first[3], upper_first[2], upper_first[1], upper_first[0]};
+      stage_5_present  <= {stage_4_found[3], stage_4_found[2], stage_4_found[1] || stage_4_layer, !stage_4_layer};
     end
   end
 
   // ==========================================================================
-  // Stage 6: earliest crossing, lower two bits, and candidate fields
+  // Stage 6: earliest crossing, last bit, and candidate fields
   // ==========================================================================
 
-  logic [ENTRIES+3:0] step_1;
-  logic [ENTRIES+3:0] step_0;
+  logic [ENTRIES-1:0] last_one;
+  logic [3:0]         last_zero_any;
+  logic [4:0]         fine_zero [4];
+  logic [4:0]         fine_one [4];
 
-  assign step_1 = earliest_step(stage_5_active, 2'd1);
-  assign step_0 = earliest_step(step_1[ENTRIES-1:0], 2'd0);
+  always_comb begin
+    for (int j = 0; j < ENTRIES; j++) begin
+      last_one[j] = held_crossing[j][0];
+    end
+    for (int L = 0; L < 4; L++) begin
+      last_zero_any[L] = |(stage_5_active & held_layer_is[L] & ~last_one);
+      fine_zero[L]     = 5'd0;
+      fine_one[L]      = 5'd0;
+      for (int j = 0; j < ENTRIES; j++) begin
+        if (stage_5_active[j] && held_layer_is[L][j]) begin
+          if (last_one[j]) begin
+            fine_one[L] |= held_fine[j];
+          end else begin
+            fine_zero[L] |= held_fine[j];
+          end
+        end
+      end
+    end
+  end
 
   // Candidate layout: bx [70:59], anchor [58:52], present [51:48],
   // offset [47:36] (3 bits per layer), drift [35:0] (9 bits per layer)
@@ -516,15 +536,10 @@ module spc_candidate_builder (
     for (int L = 0; L < 4; L++) begin
       logic [4:0] fine_time;
       logic [2:0] layer_rank;
-      fine_time = 5'd0;
-      for (int j = 0; j < ENTRIES; j++) begin
-        if (step_0[j] && held_layer_is[L][j]) begin
-          fine_time |= held_fine[j];
-        end
-      end
-      layer_rank = (L == 0) ? 3'd0 : stage_5_rank[3*(L-1) +: 3];
+      fine_time  = last_zero_any[L] ? fine_zero[L] : fine_one[L];
+      layer_rank = (L == 0) ? 3'd0 : stage_4_best[3*(L-1) +: 3];
       if (stage_5_present[L]) begin
-        candidate_next[9*L +: 9] = {stage_5_crossing[2*L +: 2], step_1[ENTRIES+L], step_0[ENTRIES+L], fine_time};
+        candidate_next[9*L +: 9] = {stage_5_crossing[3*L +: 3], !last_zero_any[L], fine_time};
         if ((L != 0) && ((L != 1) || !stage_4_layer)) begin
           // Rank 7 is offset -4, so the rank is widened before the increment
           candidate_next[36+3*L +: 3] = layer_rank[0] ? 3'(4'd0 - (({1'b0, layer_rank} + 4'd1) >> 1))

@@ -24,6 +24,7 @@ module spc_hit_buffer (
   output logic [5:0]    flush_count,
 
   output logic [39:0]   entry_in_window,
+  output logic [119:0]  window_layer,
   output logic [79:0]   entry_layer,
   output logic [279:0]  entry_cell,
   output logic [239:0]  entry_tag,
@@ -98,17 +99,34 @@ module spc_hit_buffer (
 
   assign flush = close && !close_successor;
 
+  // The cell distance is taken from the lower three cell bits, with the
+  // upper four compared for equal, one above or one below. The stored
+  // entry's neighbours are formed from its own fields, so the new hit's
+  // cell only meets equality compares and a three-bit subtraction.
   always_comb begin
     for (int k = 0; k < ENTRIES; k++) begin
-      logic signed [7:0] distance;
+      logic signed [3:0] low_distance;
+      logic              same_high;
+      logic              high_above;
+      logic              high_below;
+      logic              near_new;
+      logic              near_stored;
       logic              new_lower;
       logic              stored_lower;
-      distance     = signed'({1'b0, hit_cell[k]}) - signed'({1'b0, insert_cell});
+      low_distance = signed'({1'b0, hit_cell[k][2:0]}) - signed'({1'b0, insert_cell[2:0]});
+      same_high    = (hit_cell[k][6:3] == insert_cell[6:3]);
+      high_above   = ((hit_cell[k][6:3] - 4'd1) == insert_cell[6:3]);
+      high_below   = ((hit_cell[k][6:3] + 4'd1) == insert_cell[6:3]);
+      near_new     = (same_high && (low_distance >= -4'sd4) && (low_distance <= 4'sd3))
+                  || (high_above && (low_distance <= -4'sd5))
+                  || (high_below && (low_distance >= 4'sd4));
+      near_stored  = (same_high && (low_distance >= -4'sd3) && (low_distance <= 4'sd4))
+                  || (high_above && (low_distance <= -4'sd4))
+                  || (high_below && (low_distance >= 4'sd5));
       new_lower    = (insert_layer < hit_layer[k]) && !insert_layer[1];
       stored_lower = (hit_layer[k] < insert_layer) && !hit_layer[k][1];
-      close_to_new[k] = ((new_lower && (distance >= -8'sd4) && (distance <= 8'sd3))
-                      || (stored_lower && (distance >= -8'sd3) && (distance <= 8'sd4)));
-      same_crossing[k] = !flush && valid[k] && !dying[k] && !superseded[k]
+      close_to_new[k] = (new_lower && near_new) || (stored_lower && near_stored);
+      same_crossing[k] = valid[k] && !dying[k] && !superseded[k]
                       && (hit_layer[k] == insert_layer) && (hit_cell[k] == insert_cell)
                       && (hit_tag[k] == insert_match_tag);
     end
@@ -117,6 +135,8 @@ module spc_hit_buffer (
   // Two hits of one cell and crossing are both stored, and the one with the
   // larger fine time is marked superseded, so that every remaining pair in
   // one cell differs in crossing and the builder never compares fine times.
+  // A flush clears every other entry, so the close test only voids the
+  // duplicate flag and stays off the per-entry compares.
   logic [4:0] stored_fine;
   logic       duplicate;
   logic       new_earlier;
@@ -128,7 +148,7 @@ module spc_hit_buffer (
     end
   end
 
-  assign duplicate   = |same_crossing;
+  assign duplicate   = !flush && (|same_crossing);
   assign new_earlier = insert_fine < stored_fine;
 
   // ==========================================================================
@@ -177,6 +197,31 @@ module spc_hit_buffer (
   assign entry_in_window = live & ~superseded & in_range;
   assign expire          = (close && close_successor) ? (live & at_front) : '0;
   assign flush_count     = flush ? live_count : 6'd0;
+
+  // Window flags by layer for the builder's layer counts, loaded every
+  // cycle and read only in a close cycle. The cycle before a close has no
+  // close, so no entry expires or is flushed in it and every hit written in
+  // it is stored. The superseded bit is left out: a superseded entry has a
+  // live twin of the same layer, cell and tag with the same pair bits.
+  logic [ENTRIES-1:0] layer_flag [1:3];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int L = 1; L <= 3; L++) begin
+        layer_flag[L] <= '0;
+      end
+    end else begin
+      for (int L = 1; L <= 3; L++) begin
+        for (int k = 0; k < ENTRIES; k++) begin
+          layer_flag[L][k] <= write[k] ? (insert_position[1] && (insert_layer == 2'(L)))
+                                       : (live[k] && window_position(hit_tag[k], window_tag)[1]
+                                          && (hit_layer[k] == 2'(L)));
+        end
+      end
+    end
+  end
+
+  assign window_layer = {layer_flag[3], layer_flag[2], layer_flag[1]};
 
   // ==========================================================================
   // Entry flags

@@ -142,6 +142,7 @@ module spc_station (
   );
 
   logic [39:0]   entry_in_window;
+  logic [119:0]  window_layer;
   logic [79:0]   entry_layer;
   logic [279:0]  entry_cell;
   logic [239:0]  entry_tag;
@@ -165,6 +166,7 @@ module spc_station (
     .free_count       (free_count),
     .flush_count      (flush_count),
     .entry_in_window  (entry_in_window),
+    .window_layer     (window_layer),
     .entry_layer      (entry_layer),
     .entry_cell       (entry_cell),
     .entry_tag        (entry_tag),
@@ -188,6 +190,7 @@ module spc_station (
     .window_bx       (window_bx),
     .window_tag      (window_tag[3:0]),
     .entry_in_window (entry_in_window),
+    .window_layer    (window_layer),
     .entry_layer     (entry_layer),
     .entry_cell      (entry_cell),
     .entry_tag       (entry_tag),
