@@ -340,7 +340,15 @@ that row, and fixed there. Its net is kept from repair, so that its met5
 run leaves straight east. A row across a gcell edge left one vertical step
 per net, and the global router put that step at the pin, over the
 partition. Left movable, 79 of the 162 buffers were legalized across a
-gcell edge, up to 7.1 um from their pins (run top_11).
+gcell edge, up to 7.1 um from their pins (run top_11). Every port buffer
+is a buf_12, because each drives about 1,350 um of met5 and repair cannot
+resize a fixed cell: the buf_2 that repair had left on some of them slewed
+2.09 ns at ss_100C_1v60 (run top_12).
+
+The highest segment pins still leave some nets outside their pin's gcell
+row. The global route's 215 overflow and the detailed route's last 123
+markers lie on those nets over the south-east partition, between
+y = 1,140 and 1,390 um (run top_13).
 
 Port and repair buffers that global placement puts over a partition are
 legalized into the strips, up to about 900 um away. Detailed placement may

@@ -315,13 +315,40 @@ folder, named in the first column.
      - 208
      - 6,405
      - not read
+   * - station 13 (station_13_rtl_without_wire)
+     - station 09 RTL with setup paths shortened without copies
+     - global route
+     - -0.116
+     - not read
+     - not read
+     - 0
+     - --
+     - not read
+   * - top 12 (top_12_first_clean_route)
+     - 1cffd40 with w4's padding, views of station 09
+     - GDS, sign-off
+     - -0.759
+     - -9.1
+     - -0.006
+     - 208
+     - 162
+     - 206,400
+   * - top 13 (top_13_port_buffers_and_margins)
+     - 712ff4e, views of station 09
+     - GDS, sign-off
+     - -0.385
+     - -3.0
+     - +0.348
+     - 215
+     - 134
+     - 213,650
 
 Slack in the last rows comes from different sources: station 05 is read by
 the flow after its repair at global route, station 06, station 08, station 09,
-top 07 and top 08 by the sign-off command with extracted parasitics, top 06 by the
+top 07, top 08, top 12 and top 13 by the sign-off command with extracted parasitics, top 06 by the
 flow after the clock tree, station 07 after placement and top 09 by the
 flow after its repair at global route. Trials u50, u40 and u33 and station
-11 are read by the flow after the clock tree, station u20, the top trials
-and top 11 after the repair at global route. DRC counts the
+11 are read by the flow after the clock tree, station u20, station 13,
+the top trials and top 11 after the repair at global route. DRC counts the
 sign-off command's router markers, for top 11, w3 and w4 the router's own
 after their last whole iteration.

@@ -61,7 +61,7 @@ the last top to be signed off.
      - top_12
    * - Router markers (sign-off's checker)
      - 27,237
-     - 38 (met5 spacing 21, met2 shorts 6, met3 spacing 4 and others)
+     - 162 (met4 shorts 84, met5 shorts 25, met5 spacing 21 and others), 36 shorts in the trace
    * - KLayout DRC markers
      - 45,659
      - 37 (met5 spacing 28, 2 of the 4 m1.2 in the partition)

@@ -1,0 +1,101 @@
+===================================================
+spc_top run 13: sized port buffers, repair margins
+===================================================
+
+1 Change
+========
+
+Run top_12 routed to the end, but its segment port buffers slewed 2.09 ns
+(some were a buf_2 that placement's repair had left, and a fixed cell is
+not resized), hold read -0.095 ns at tt_025C_1v80 where the flow's fast
+corner had passed with +0.03 ns, and setup lost 0.66 ns between global
+route and sign-off. Run top_13 changes three settings and nothing else:
+
+- every segment port buffer becomes a buf_12 when it is fixed in its row
+  (``port_buffers.tcl``);
+- the repairs keep 0.15 ns of hold margin and 0.3 ns of setup margin.
+
+A first attempt also repaired antennas at global route by layer jumpers
+alone. That repair took the estimated violations from 2,631 to 1,390, but
+the detailed route refused the database ("Global routing failed"), so the
+jumpers were dropped and the run restarted at global route. The run began
+as trial w5 in a separate tree and build. The committed flow rebuilds the
+same stages, so its build was taken over unchanged (every stage digest
+matched).
+
+2 Route
+=======
+
+Global routing left 215 overflow (181 on met4, over the south-east
+partition as in run top_12), and its repair left setup at +0.046 ns and
+hold at +0.090 ns (ss_100C_1v60). The detailed route ran 20 iterations
+and ended with 123 markers::
+
+  iterations 0 to 3    33,511  18,138  16,851  6,482
+  iterations 4 to 7     3,539   2,207   1,469    976
+  iterations 8 to 11      764     703     344    234
+  iterations 12 to 19     216     178     167    141    123    234    132    123
+
+The markers lie where those of run top_12 lay: on the segment nets of the
+highest pins over the south-east partition, and on one signal net
+(``net20806``) at the pins of SRAM 5.
+
+3 Sign-off
+==========
+
+The table below compares the items that fail with run top_12.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Check
+     - top_12
+     - top_13
+   * - Router markers (sign-off's checker) / shorts in the trace
+     - 162 / 36
+     - 134 / 30
+   * - KLayout DRC markers
+     - 37
+     - 26 (m5.2 23, m3.2 2, via4.2 1) and the partition's 3 m1.2
+   * - LVS shorts
+     - 9
+     - 7
+   * - Antenna, nets over the ratio
+     - 1,871
+     - 1,845
+   * - Setup, ss_100C_1v60 (ns)
+     - -0.759 (47 endpoints)
+     - -0.385 (19 endpoints, ``u_mirror_filter`` into ``u_ranker/select``)
+   * - Output setup, ss_100C_1v60 (ns)
+     - met
+     - -0.140 at ``hit3_ready``
+   * - Hold, worst corner (ns)
+     - -0.095
+     - +0.039
+   * - Recovery, mode shift (ns)
+     - -0.297
+     - met
+   * - Port skew, ss_100C_1v60 (ns)
+     - 1.845
+     - 1.892 (``u_bx_counter/bc0_sample`` clocked early)
+   * - Clock slew, tt_025C_1v80 (ps)
+     - 392
+     - 767 (capture clocks beside SRAM 4)
+   * - Slew / capacitance pins, ss_100C_1v60
+     - 887 / 224
+     - 796 / 197
+
+The port buffers meet their slew now, and the worst slew is on the
+mirror filter's inputs from the partitions (2.04 ns). The SRAM outputs
+still drive up to 70 fF against their view's 27.56 fF limit, and the
+``ring_clk`` port 394 fF against 353 fF.
+
+Bench, coverage (99.5% of lines, 98.5% of branches), mutants (90% and
+80%), gate-level simulation, equivalence, RTL match, structure,
+crossings, placement, macros, grid, power (227 mW), IR drop (0.59%),
+parasitics, corners, SDC, constraints and exceptions passed, 22 checks in
+all (SIGNOFF OPEN). ``levels`` stays open on the partition's own run. The
+run was made with ``--record``, so ``runs/signoff.csv`` holds its figures.
+``make checks`` passed on this layout: all 20 top chains and 4 partition
+chains shift at 40 ns, and no control output is unknown after reset.

@@ -14,45 +14,47 @@ configuration ring runs on its own clock.
 
 ![Routed top level: four partitions around the SRAM column](runs/spc_top_route.png)
 
-The picture shows the routed top level of run top_08. The routed partition
-of run station_09 is in `runs/spc_station_route.png`.
+The picture shows the routed top level of run top_13, with the router's
+last markers in white, drawn by the flow's final report. The routed
+partition of run station_09 is in `runs/spc_station_route.png`.
 
 ## Status
 
-The design is **not signed off**. Both levels have been taken through
-detailed routing to GDS at full size, and the sign-off command has judged
-every check of both levels in both modes. The partition of run station_09
-has a global route without overflow, its repair and diodes after global
-routing, and a whole supply grid; it still starts at 25% utilization
-against 50% (it does not route at 50%, 40% or 33%, run station_10), and its
-candidate builder misses setup. An RTL change that shortened those paths
-raised the partition's routing demand by 42% and was withdrawn (run
-station_11). The top's floorplan now routes globally with 940 overflow,
-against 24,142 before, by giving C23 620 um and the top's logic (runs
-top_10 and top_11), and with 208 under the settings now in the flow
-(trial w4). The detailed route of run top_11 still had 2,252 markers
-after twelve iterations and was stopped, so the routed top of the
-sign-off figures below is still run top_08. The table below gives each target
+The design is **not signed off**. Both levels are routed to the end and
+have a GDS at full size, and the sign-off command has judged every check
+of both levels in both modes. The top of run top_13 ends its 20 detailed-
+route iterations with 123 markers, has 7 LVS shorts and 26 DRC markers of
+its own, and misses setup by 0.385 ns with hold met at every corner
+(SIGNOFF OPEN, 22 checks pass). The partition of run station_09 routes at
+25% starting utilization against the specification's 50% and misses setup
+by 1.644 ns (SIGNOFF OPEN, 21 checks pass). The partition's RTL at the
+head of the repository is newer than run station_09: it shortens the
+failing paths without adding wire, and took setup after the global-route
+repair from -0.738 to -0.116 ns with 1.4% less placed wire (run
+station_13), but it has not been routed. The figures below that name
+station_09 are those of the older RTL. The table gives each target
 against its latest measured figure.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Testbench on RTL, 12 runs | all pass | all pass | station_09 (sign-off `bench`) | closed |
-| Latency, last hit to last ranked segment | at most 40 cycles | 38 cycles | station_09 (`bench`) | closed |
-| Candidates per crossing, lowest station | at least 1.0 | 1.000 | station_09 (`bench`) | closed |
-| Line and branch coverage | 90% | 99.3% / 98.3% | station_09 (`coverage`) | closed |
-| Mutants caught, top draw, all / control | 85% / 70% | pass | top_07 (`mutants`) | closed |
-| Mutants caught, partition draw, all / control | 85% / 70% | 97% / 85% (29 of 30, 17 of 20) | station_09 (`mutants`), function_mutants | closed |
+| Testbench on RTL, 12 runs | all pass | all pass at the partition and the top | station_13 (sign-off `bench`), top_13 | closed |
+| Latency, last hit to last ranked segment | at most 40 cycles | 38 cycles | station_13 (`bench`) | closed |
+| Candidates per crossing, lowest station | at least 1.0 | 1.000 | station_13 (`bench`) | closed |
+| Line and branch coverage | 90% | 99.3% / 98.4% partition, 99.5% / 98.5% top | station_13, top_13 (`coverage`) | closed |
+| Mutants caught, top draw, all / control | 85% / 70% | 90% / 80% (27 of 30, 16 of 20) | top_13 (`mutants`) | closed |
+| Mutants caught, partition draw, all / control | 85% / 70% | 97% / 85% (29 of 30, 17 of 20) | station_13 (`mutants`), function_mutants | closed |
 | Logic cells per station | ceiling 48,000 (about 16,000 planned) | 45,393 | station_07, station_09 (`size`) | closed |
 | Partition starting utilization | 50% | 25.0% (50%, 40%, 33% overflow in global routing) | station_09, station_10 | open |
-| Partition setup WNS, ss_100C_1v60 | 0 | -1.644 ns (1,311 endpoints) | station_09 (`slack`) | open |
+| Partition setup WNS, ss_100C_1v60 | 0 | -1.644 ns (1,311 endpoints) routed; -0.116 ns after the global-route repair with the present RTL | station_09 (`slack`), station_13 | open |
 | Partition hold WNS, ff_n40C_1v95 | 0 | +0.018 ns | station_09 (`slack`) | closed |
 | Partition global route overflow | 0 | 0 | station_09 | closed |
 | Partition router markers / DRC / LVS shorts | 0 / 0 / 0 | 5 / 3 / 2 | station_09 | open |
 | Partition antenna violations | 0 | 303 nets | station_09 (`antenna`) | open |
-| Top setup WNS, ss_100C_1v60 | 0 | -3.709 ns (output `hit2_ready`; -2.912 ns inside, into the ranker), hold -0.657 ns | top_08 (`slack`) | open |
-| Top global route overflow | 0 | 208 with the flow's settings, 940 in run top_11 (81,423 in the signed-off top) | top_11 (trial w4), top_11, top_08 | open |
-| Top router markers / DRC / LVS shorts | 0 / 0 / 0 | 27,237 / 45,659 / 105 (top_11: 2,252 router markers after 12 iterations, stopped) | top_08, top_11 | open |
+| Top antenna violations | 0 | 1,845 nets (no diode repair at the top) | top_13 (`antenna`) | open |
+| Top slew / capacitance pins over the limit, ss_100C_1v60 | 0 / 0 | 796 / 197 | top_13 (`electrical`) | open |
+| Top setup WNS, ss_100C_1v60 | 0 | -0.385 ns (19 endpoints, into the ranker; output `hit3_ready` -0.140 ns), hold +0.039 ns (ff_n40C_1v95) | top_13 (`slack`) | open |
+| Top global route overflow | 0 | 215 (181 on met4 over the south-east partition) | top_13 | open |
+| Top router markers / DRC / LVS shorts | 0 / 0 / 0 | 134 / 26 (and the partition's 3) / 7 | top_13 (`routing`, `drc`, `lvs`) | open |
 | Top mid-height cut | crossing nets at most 80% of usable tracks | 754 of 3,460 (22%) | top_11 (`make top-check`) | closed |
 | Tap arrival spread | 100 ps | 1,438 ps (ss), 513 ps (ff) | `make own-checks` on station_09 and top_08 | open |
 | Insertion delay to any flop or SRAM | 6.0 ns | 11.350 ns (ss), 4.443 ns (ff) | `make own-checks` on station_09 and top_08 | open |
@@ -61,8 +63,8 @@ against its latest measured figure.
 | Four-state reset, no unknown control output | none | none at either level | `make checks` on station_09 and top_08 | closed |
 | Hold buffers | under 8% of cell area | 0.40% partition, 2.98% top | `make own-checks` on station_09 and top_08 | closed |
 | Flat timing, setup ss, hold ss and ff | 0 | setup -4.566 ns (`hit2_data` into station 2), hold -0.799 ns (ss), -0.469 ns (ff), both top to partition at `tpl_valid` | `make own-checks` on station_09 and top_08 | open |
-| Static IR drop, top / partition | 2% / 1% | 0.63% / 0.016% | top_08 / station_09 (`ir`) | closed |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF OPEN (partition, 21 checks pass), SIGNOFF FAIL (top) | station_09, top_08 | open |
+| Static IR drop, top / partition | 2% / 1% | 0.59% / 0.016% | top_13 / station_09 (`ir`) | closed |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF OPEN (partition, 21 checks pass; top, 22 checks pass) | station_09, top_13 | open |
 
 The project's own checks (`make own-checks`, `make checks`) were run on the
 layouts of runs station_09 and top_08. The clock figures are those of the
@@ -120,45 +122,42 @@ The documents are in `doc/`, the run records in `runs/`.
 
 Every open item also stands in `signoff/pending` with its figure.
 
-- **The top's detailed route does not converge yet.** With C23 at 620 um
-  the global route keeps 940 overflow (run top_11, design review C2), but
-  the detailed route still had 2,252 markers after twelve iterations and
-  was stopped. Most markers are met1 shorts where the ranker gathers in
-  C23 at up to 58% of a 50 um tile. The north partitions' pins now lie on
-  the top's met3 tracks (a 39.44 um channel) and the segment port buffers
-  are fixed in their pins' gcell rows, and two sites of padding spread
-  the cells in global placement: overflow 208, and half the markers of run
-  top_11 after four iterations (trials w3 and w4 of run top_11). The routed
-  top of the sign-off figures is run top_08, with 81,423 overflow and
-  27,237 router markers.
+- **The top's last markers sit on the highest segment nets.** The top
+  routes to the end in under an hour, and 123 router markers remain
+  (run top_13): shorts on met4 and met5 between the segment nets of the
+  pins near y = 1,140 to 1,390 um and the south-east partition's met4
+  obstructions and supply pins, where the global route keeps its 215
+  overflow, and one net at the pins of SRAM 5. The segment pins near the
+  partition channel need to move down or spread so that no net leaves its
+  pin's gcell row over the partition.
+- **The top has no diode repair.** Diodes beside the long nets of the SRAM
+  column could not be legalized in its full rows (DPL-0036), and layer
+  jumpers at global route left a database that the detailed router
+  refused, so 1,845 nets break the antenna rule (runs top_12, top_13).
+- **No repair on the routed database.** In this build the detailed router
+  rips up every net of a routed database in its first pass, so a repair
+  round costs a route from nothing, and with the other nets held fixed it
+  ended worse than it started (trial station_12). Repairs must happen
+  before the detailed route.
 - **The partition routes only at 25% starting utilization** against the
-  specification's 50% (design review C9). At 25% its global route now has
-  no overflow, and its detailed route ends with 5 markers, 2 shorts and
-  303 antenna nets (run station_09).
-- **Timing misses at both levels.** The partition misses setup by 1.644 ns
-  at ss_100C_1v60 in the candidate builder, the winner and the template
-  broadcast. An RTL change that took setup after placement from -0.494 to
-  -0.043 ns added 23% of wire and 42% of routing demand and did not route
-  at 25% (run station_11, design review C10); at 20% it routed globally
-  without overflow but was not taken further. The clock trees exceed the
-  slew, insertion, skew and tap-spread limits (design review C3); in the partition the bin
-  clocks after their gates drive registers spread over up to 250 x 420 um.
-- **No repair on the routed database.** A repair of the routed partition
-  on its own extraction took the setup slack from -4.361 to -0.490 ns
-  before routing, but the detailed route of the touched nets stopped on
-  diagonal wire jumps (DRT-1010), so the flow has no such stage yet (run
-  station_09).
+  specification's 50% (design review C9). Its detailed route ends with 5
+  markers, 2 shorts and 303 antenna nets (run station_09).
+- **Partition timing.** The routed partition misses setup by 1.644 ns.
+  The RTL now in the repository takes setup after the global-route repair
+  to -0.116 ns with less wire (run station_13, design review C10), and
+  must still be routed and signed off; the winner's bin select and the
+  template slope broadcast are unchanged.
+- **Clock trees and electrical limits.** Insertion delay, skew and the
+  partitions' tap spread exceed their limits (figures in the table, design
+  review C3). At the top, `u_bx_counter/bc0_sample` is clocked 1.89 ns
+  before the mean of the port registers, the capture clocks beside SRAM 4
+  slew 767 ps, the SRAM outputs drive up to 70 fF against their view's
+  27.56 fF, and the mirror filter's inputs from the partitions slew up to
+  2.04 ns.
 - **The partition was shaped for the plan's 1,319.56 um column**, so the
   die is 1.239 times wider than tall with the present 1,449.56 um column.
-  A wider column with the partition reshaped to 1.2:1 was tried (run
-  top_10) and dropped with the RTL change of run station_11.
 - **The RTL and the outline are not frozen**, so the die area is not yet a
-  limit. Coverage now runs in CI.
+  limit. Coverage runs in CI.
 - **During scan shift the SRAM chip selects are driven by scanned flops**,
   so shift can read and write the SRAMs. The template sets must be loaded
   again after a scan test.
-- **Hold fails across the top-to-partition boundary** by 0.799 ns at
-  `tpl_valid` (ss_100C_1v60), the exposure that the specification names
-  (project checks on runs station_09 and top_08).
-- **Diode repair is left out of the top**, because the diodes beside the
-  capture flops could not be legalized in the full rows between the SRAMs.
