@@ -24,7 +24,8 @@ The design is **not signed off**. Both levels are routed to the end and
 have a GDS at full size, and the sign-off command has judged every check
 of both levels in both modes. The top of run top_13 ends its 20 detailed-
 route iterations with 123 markers, has 7 LVS shorts and 26 DRC markers of
-its own, and misses setup by 0.385 ns with hold met at every corner
+its own, and misses setup by 0.385 ns with hold met at every corner at
+its own level
 (SIGNOFF OPEN, 22 checks pass). The partition of run station_09 routes at
 25% starting utilization against the specification's 50% and misses setup
 by 1.644 ns (SIGNOFF OPEN, 21 checks pass). The partition's RTL at the
@@ -56,20 +57,21 @@ against its latest measured figure.
 | Top global route overflow | 0 | 215 (181 on met4 over the south-east partition) | top_13 | open |
 | Top router markers / DRC / LVS shorts | 0 / 0 / 0 | 134 / 26 (and the partition's 3) / 7 | top_13 (`routing`, `drc`, `lvs`) | open |
 | Top mid-height cut | crossing nets at most 80% of usable tracks | 754 of 3,460 (22%) | top_11 (`make top-check`) | closed |
-| Tap arrival spread | 100 ps | 1,438 ps (ss), 513 ps (ff) | `make own-checks` on station_09 and top_08 | open |
-| Insertion delay to any flop or SRAM | 6.0 ns | 11.350 ns (ss), 4.443 ns (ff) | `make own-checks` on station_09 and top_08 | open |
-| Skew across main-clock flops | 0.8 ns | 6.052 ns (ss) | `make own-checks` on station_09 and top_08 | open |
-| Scan shift through every chain | all chains shift | 4 partition chains and 20 top chains shift | `make checks` on station_09 and top_08 | closed |
-| Four-state reset, no unknown control output | none | none at either level | `make checks` on station_09 and top_08 | closed |
-| Hold buffers | under 8% of cell area | 0.40% partition, 2.98% top | `make own-checks` on station_09 and top_08 | closed |
-| Flat timing, setup ss, hold ss and ff | 0 | setup -4.566 ns (`hit2_data` into station 2), hold -0.799 ns (ss), -0.469 ns (ff), both top to partition at `tpl_valid` | `make own-checks` on station_09 and top_08 | open |
+| Tap arrival spread | 100 ps | 166 ps (ss), 85 ps (tt), 53 ps (ff) | `make own-checks` on station_09 and top_13 | open |
+| Insertion delay to any flop or SRAM | 6.0 ns | 8.589 ns (ss), 3.119 ns (ff) | `make own-checks` on station_09 and top_13 | open |
+| Skew across main-clock flops | 0.8 ns | 4.020 ns (ss), 1.551 ns (ff) | `make own-checks` on station_09 and top_13 | open |
+| Scan shift through every chain | all chains shift | 4 partition chains and 20 top chains shift | `make checks` on station_09 and top_13 | closed |
+| Four-state reset, no unknown control output | none | none at either level | `make checks` on station_09 and top_13 | closed |
+| Hold buffers | under 8% of cell area | 0.40% partition, 3.39% top | `make own-checks` on station_09 and top_13 | closed |
+| Flat timing, setup ss, hold ss and ff | 0 | setup -1.644 ns (inside the partition), hold -0.115 ns (ss) and -0.143 ns (ff) at the output `seg_valid[1]`; across the boundary setup -0.142 ns (`rst_n` into a partition's ring synchronizer) and hold -0.002 ns (ff, shift, ring) | `make own-checks` on station_09 and top_13 | open |
 | Static IR drop, top / partition | 2% / 1% | 0.59% / 0.016% | top_13 / station_09 (`ir`) | closed |
 | Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF OPEN (partition, 21 checks pass; top, 22 checks pass) | station_09, top_13 | open |
 
 The project's own checks (`make own-checks`, `make checks`) were run on the
-layouts of runs station_09 and top_08. The clock figures are those of the
-top's unfinished route: the H-tree's taps arrive 1.4 ns apart at
-ss_100C_1v60.
+layouts of runs station_09 and top_13. In flat timing the output budgets
+count from the mean clock arrival of all flops of both levels, which lies
+later than that of the top's own flops, so the top's outputs read up to
+0.143 ns short of hold there while the top's own sign-off meets hold.
 
 ## Building and testing
 
