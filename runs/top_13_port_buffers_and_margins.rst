@@ -99,3 +99,16 @@ all (SIGNOFF OPEN). ``levels`` stays open on the partition's own run. The
 run was made with ``--record``, so ``runs/signoff.csv`` holds its figures.
 ``make checks`` passed on this layout: all 20 top chains and 4 partition
 chains shift at 40 ns, and no control output is unknown after reset.
+
+4 Trial w6
+==========
+
+A trial started each segment port buffer 60 sites (27.6 um) west of the
+strip's east end, away from the 422 pins that the south-east partition
+has on its west edge between y = 810 and 1,648 um. Its global route left
+263 overflow, against 215, and the vertical overflow over the partition
+stayed within 150 um of the east edge at y = 1,000 to 1,600 um. The
+buffers' place at the strip edge is therefore not the cause, and the trial
+was not taken further. The overflow lies next to the pins themselves, at
+the highest segment pins; how the pins' gcell rows meet the met5 supply
+straps there is the next thing to check.

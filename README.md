@@ -25,8 +25,7 @@ have a GDS at full size, and the sign-off command has judged every check
 of both levels in both modes. The top of run top_13 ends its 20 detailed-
 route iterations with 123 markers, has 7 LVS shorts and 26 DRC markers of
 its own, and misses setup by 0.385 ns with hold met at every corner at
-its own level
-(SIGNOFF OPEN, 22 checks pass). The partition of run station_09 routes at
+its own level (SIGNOFF OPEN, 22 checks pass). The partition of run station_09 routes at
 25% starting utilization against the specification's 50% and misses setup
 by 1.644 ns (SIGNOFF OPEN, 21 checks pass). The partition's RTL at the
 head of the repository is newer than run station_09: it shortens the
