@@ -110,5 +110,9 @@ has on its west edge between y = 810 and 1,648 um. Its global route left
 stayed within 150 um of the east edge at y = 1,000 to 1,600 um. The
 buffers' place at the strip edge is therefore not the cause, and the trial
 was not taken further. The overflow lies next to the pins themselves, at
-the highest segment pins; how the pins' gcell rows meet the met5 supply
-straps there is the next thing to check.
+the highest segment pins. Of the 138 gcell rows that hold segment pins,
+24 hold two and 14 hold a pin beside a met5 supply strap, but both kinds
+are spread evenly over the whole pin range (4 and 1 of them above
+y = 1,200 um), so they alone do not explain why the overflow gathers at
+the highest pins. The nets of those pins run down from the ranker beside
+the partition's pin group, which is the next thing to check.
