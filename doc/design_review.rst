@@ -231,9 +231,10 @@ The findings are listed below with their state.
      - Space the trunk buffers by slew and limit the partition's own
        insertion and spread.
      - Open. From extracted parasitics at ss_100C_1v60 the insertion is
-       11.35 ns, the skew 6.05 ns and the tap spread 1.44 ns on the
-       unfinished route of run top_08 with the partition of run
-       station_09 (136 ps on run top_07), project clock check. Inside the
+       8.59 ns, the skew 4.02 ns and the tap spread 166 ps on the routed
+       top of run top_13 with the partition of run station_09 (11.35 ns,
+       6.05 ns and 1.44 ns on the unfinished route of run top_08),
+       project clock check. Inside the
        partition the bin clocks after their gates reach 333 ps of slew at
        tt_025C_1v80 against 150 ps, because each bin's registers are
        spread over up to 250 x 420 um (run station_09).

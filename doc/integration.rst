@@ -24,15 +24,15 @@ synchronously and each side of every handshake must see the other's reset.
 Port budgets count from the mean clock arrival at the block's registers,
 not from the clock pin. The chip should clock its own registers on the hit
 links, ``bc0`` and the segment outputs to match that arrival. The arrival
-below was read by the sign-off command on the second routed top (run
-top_08), whose tree misses its limits, so it will move.
+below was read by the sign-off command on the routed top of run top_13,
+whose tree misses its limits, so it will move.
 
 =============  =====================================
 Corner         Mean arrival at the block's registers
 =============  =====================================
-ss_100C_1v60   7.61 ns
-tt_025C_1v80   4.24 ns
-ff_n40C_1v95   2.72 ns
+ss_100C_1v60   6.25 ns
+tt_025C_1v80   3.46 ns
+ff_n40C_1v95   2.26 ns
 =============  =====================================
 
 3 Port budgets
