@@ -234,7 +234,10 @@ The findings are listed below with their state.
        8.59 ns, the skew 4.02 ns and the tap spread 166 ps on the routed
        top of run top_13 with the partition of run station_09 (11.35 ns,
        6.05 ns and 1.44 ns on the unfinished route of run top_08),
-       project clock check. Inside the
+       project clock check. The top's register tree reaches its flops
+       about 1.9 ns before the partitions' flops at ss_100C_1v60
+       (``u_bx_counter/bc0_sample`` at 4.35 ns against a mean of
+       6.25 ns), with none of the H-tree's delay stages in use. Inside the
        partition the bin clocks after their gates reach 333 ps of slew at
        tt_025C_1v80 against 150 ps, because each bin's registers are
        spread over up to 250 x 420 um (run station_09).

@@ -151,7 +151,10 @@ Every open item also stands in `signoff/pending` with its figure.
 - **Clock trees and electrical limits.** Insertion delay, skew and the
   partitions' tap spread exceed their limits (figures in the table, design
   review C3). At the top, `u_bx_counter/bc0_sample` is clocked 1.89 ns
-  before the mean of the port registers, the capture clocks beside SRAM 4
+  before the mean of the port registers: the top's register tree reaches
+  its flops at about 4.35 ns at ss_100C_1v60 and the partitions' flops
+  arrive near 6.25 ns, and the H-tree script's delay stages (about
+  0.95 ns each at ss_100C_1v60) are set to none. The capture clocks beside SRAM 4
   slew 767 ps, the SRAM outputs drive up to 70 fF against their view's
   27.56 fF, and the mirror filter's inputs from the partitions slew up to
   2.04 ns.
