@@ -116,3 +116,17 @@ are spread evenly over the whole pin range (4 and 1 of them above
 y = 1,200 um), so they alone do not explain why the overflow gathers at
 the highest pins. The nets of those pins run down from the ranker beside
 the partition's pin group, which is the next thing to check.
+
+5 Trial w7
+==========
+
+The top's register tree reaches its flops about 1.9 ns before the
+partitions' flops at ss_100C_1v60 (``u_bx_counter/bc0_sample`` at 4.35 ns
+against a mean of 6.25 ns), and the H-tree script's delay stages are set
+to none. A trial with two stages (``HTREE_TOP_DELAY_STAGES=2``, about
+1.9 ns at ss_100C_1v60) reached global route with 248 overflow. Its repair
+there left recovery at -1.747 ns on 2,287 endpoints, ``rst_n`` into the
+capture flops' reset pins, against +0.046 ns setup in this run, with hold
+at +0.150 ns. The reset's budget follows the mean clock arrival, which the
+delay moves, so the stages need the reset tree and its budget derived
+again. The trial was stopped before its detailed route.
