@@ -4,7 +4,10 @@
 
 # The stock repair leaves nets at the edge of the ratio, which detailed
 # routing then pushes over. A margin of 30% keeps them clear.
-repair_antennas -iterations 5 -ratio_margin 30
+# Diodes only, no layer jumpers: in run station_09 the repair put about 300
+# nets on jumpers in the global route, and after detailed routing 238 of
+# the 287 nets over the ratio that were looked up had no diode.
+repair_antennas -iterations 5 -ratio_margin 30 -diode_only
 check_placement -verbose
 global_connect
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log
