@@ -15,7 +15,7 @@ STATION_LIST    ?= $(STATION_ROOT)/rtl/station.f
 STATION_RESULTS := $(STATION_BUILD)/results
 STATION_STAMPS  := $(STATION_BUILD)/stamps
 STATION_CORES   := 4
-STATION_ROUTE_CORES := 8
+STATION_ROUTE_CORES := 10
 STATION_LIBERTY := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib
 
 STATION_RTL ?= $(addprefix $(STATION_ROOT)/,$(shell grep -v -e '^[[:space:]]*$$' -e '^[[:space:]]*//' -e '^[[:space:]]*\#' $(STATION_LIST) 2>/dev/null))
@@ -123,7 +123,8 @@ $(STATION_RESULTS)/4_cts.odb: $(STATION_STAMPS)/cts.sha256
 $(STATION_RESULTS)/5_1_grt.odb: $(STATION_STAMPS)/grt.sha256
 	$(STATION_ORFS) do-5_1_grt
 
-# Detailed routing alone takes the larger thread count
+# Detailed routing alone takes the larger thread count. The count is fixed,
+# since the router's result depends on it; run station_09 used eight.
 $(STATION_RESULTS)/5_route.odb: $(STATION_STAMPS)/route.sha256
 	$(STATION_ORFS) NUM_CORES=$(STATION_ROUTE_CORES) do-5_2_route
 	$(STATION_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc

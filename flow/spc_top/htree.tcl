@@ -20,6 +20,13 @@ set tap_offset  8.0
 # ss_100C_1v60.
 set top_delay_stages [expr {[info exists ::env(HTREE_TOP_DELAY_STAGES)] ? $::env(HTREE_TOP_DELAY_STAGES) : 0}]
 
+# The top's ungated flops sit four buffer levels below the top root, and
+# the gated ones and the partitions' flops a gate and more below it. Of the
+# ungated ones, the port registers arrived 1.89 ns before the mean of the
+# port registers at ss_100C_1v60 (u_bx_counter/bc0_sample, run top_13),
+# against 0.5 ns, so they get a root of their own behind two delay stages.
+set port_delay_stages [expr {[info exists ::env(HTREE_PORT_DELAY_STAGES)] ? $::env(HTREE_PORT_DELAY_STAGES) : 2}]
+
 proc um {value} {
     return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 }
@@ -78,6 +85,69 @@ foreach iterm [$clock_net getITerms] {
 if {[dict size $taps] != 4} {
     utl::error FLW 941 "clk reaches [dict size $taps] partition clock pins, not 4"
 }
+
+# Port registers of clk in the top: the flops that bc0 and scan_in reach
+# through buffers, and those that drive the segment, ready and scan
+# outputs through buffers. The resets, test controls and ring ports are left
+# out, since in test mode the resets reach every flop.
+proc is_buffer {inst} {
+    return [regexp {__(buf|clkbuf|dlygate|dlymetal)\w*_\d+$} [[$inst getMaster] getName]]
+}
+proc reached_cells {net} {
+    set cells {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[is_buffer $inst]} {
+            set cells [concat $cells [reached_cells [[$inst findITerm X] getNet]]]
+        } else {
+            lappend cells [$inst getName]
+        }
+    }
+    return $cells
+}
+proc driving_cell {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            if {[is_buffer $inst]} {
+                return [driving_cell [[$inst findITerm A] getNet]]
+            }
+            return [$inst getName]
+        }
+    }
+    return ""
+}
+set port_flops {}
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    if {$name eq "bc0" || [string match {scan_in\[*} $name]} {
+        foreach cell [reached_cells $net] {
+            dict set port_flops $cell 1
+        }
+    } elseif {[string match seg_* $name] || [string match hit*_ready $name]
+            || [string match {scan_out\[*} $name]} {
+        dict set port_flops [driving_cell $net] 1
+    }
+}
+set port_sinks {}
+set other_sinks {}
+foreach iterm $top_sinks {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isSequential] && [[$inst getMaster] findMTerm GCLK] eq "NULL"
+            && [dict exists $port_flops [$inst getName]]} {
+        lappend port_sinks $iterm
+    } else {
+        lappend other_sinks $iterm
+    }
+}
+
 foreach iterm [concat [dict values $taps] $top_sinks] {
     $iterm disconnect
 }
@@ -144,9 +214,21 @@ for {set i 1} {$i <= $top_delay_stages} {incr i} {
     set net [add_buffer htree_delay_$i $delay_cell $centre_x [expr {$centre_y - 6 * $i}] $net]
 }
 set top_root [add_buffer htree_top_root $root_cell $centre_x [expr {$centre_y + 6}] $net]
-foreach iterm $top_sinks {
+foreach iterm $other_sinks {
     $iterm connect $top_root
 }
+
+# The ungated port registers' root, behind its delay stages
+set net $centre_net
+for {set i 1} {$i <= $port_delay_stages} {incr i} {
+    set net [add_buffer htree_port_delay_$i $delay_cell [expr {$centre_x + 6 * $i}] [expr {$centre_y + 12}] $net]
+}
+set port_root [add_buffer htree_port_root $root_cell [expr {$centre_x + 6 * ($port_delay_stages + 1)}] \
+    [expr {$centre_y + 12}] $net]
+foreach iterm $port_sinks {
+    $iterm connect $port_root
+}
+set root_names [list [$top_root getName] [$port_root getName]]
 
 # The H stays as built, and the tree builder works below the top root only
 set htree_insts {}
@@ -155,7 +237,7 @@ foreach inst [$block getInsts] {
     if {[string match htree_* [$inst getName]]} {
         lappend htree_insts [$inst getName]
         foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getName] ne [$top_root getName]} {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [lsearch -exact $root_names [[$iterm getNet] getName]] < 0} {
                 lappend htree_nets [[$iterm getNet] getName]
             }
         }
@@ -168,8 +250,8 @@ set_dont_touch [get_nets $htree_nets]
 
 # Nets behind clock gates and muxes get a tree only when listed
 set ring_net [[$block findBTerm ring_clk] getNet]
-set tree_roots [list [$top_root getName] [$ring_net getName]]
-set pending [list $top_root $ring_net]
+set tree_roots [list [$top_root getName] [$port_root getName] [$ring_net getName]]
+set pending [list $top_root $port_root $ring_net]
 while {[llength $pending] > 0} {
     set net [lindex $pending 0]
     set pending [lrange $pending 1 end]
@@ -197,5 +279,7 @@ while {[llength $pending] > 0} {
 # tracks of overflow in global routing.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -obstruction_aware \
     -apply_ndr none -clk_nets [join $tree_roots " "]]
+utl::info FLW 943 "H-tree: [llength $port_sinks] ungated port registers behind $port_delay_stages delay stages:\
+    [lmap iterm $port_sinks {[$iterm getInst] getName}]"
 utl::info FLW 942 "H-tree: [llength $htree_insts] buffers, [llength $top_sinks] top sinks,\
     [llength $tree_roots] nets left to the tree builder"
