@@ -216,8 +216,9 @@ $(TOP_SIGNATURE)/route: FORCE | $(TOP_RESULTS)/5_1_grt.odb
 
 # Over a global route with a few hundred overflows detailed routing gets 20
 # iterations, where it got four over 81,423 (run top_08), and the larger
-# thread count. These settings override those of config.mk.
-TOP_ROUTE_CORES    = 10
+# thread count, fixed because the router's result depends on it (ten up to
+# run top_13). These settings override those of config.mk.
+TOP_ROUTE_CORES    = 12
 TOP_ROUTE_SETTINGS = DETAILED_ROUTE_END_ITERATION=19 SKIP_ANTENNA_REPAIR_POST_DRT=1
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_SIGNATURE)/route
