@@ -64,7 +64,7 @@ TOP_CTS_IN      = $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)
                   $(TOP_SDC) $(TOP_FLOW)/htree.tcl $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/legalize_reach.tcl
 TOP_GRT_IN      = $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk \
                   $(TOP_COMMON)/global_route.tcl $(TOP_COMMON)/placement_padding.tcl $(TOP_VIEW_FILES) \
-                  $(TOP_COMMON)/allow_congestion.tcl $(TOP_FLOW)/antennas.tcl \
+                  $(TOP_COMMON)/antennas.tcl $(TOP_COMMON)/allow_congestion.tcl $(TOP_COMMON)/skip_diodes.tcl \
                   $(TOP_FLOW)/pre_global_route.tcl $(TOP_FLOW)/legalize_reach.tcl
 TOP_ROUTE_IN    = $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk
 TOP_FINAL_IN    = $(TOP_RESULTS)/5_route.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk $(TOP_STATION_GDS)
@@ -197,13 +197,8 @@ $(TOP_SIGNATURE)/grt: FORCE | $(TOP_RESULTS)/4_cts.odb
 # endpoints, as the partition's does. Run top_06 skipped it, when 2,290
 # endpoints failed by up to 4.3 ns on reset pins; after the tree of run
 # top_08 the worst is -1.84 ns and hold misses by 0.67 ns.
-# The diodes follow in a session of their own (antennas.tcl), whose
-# database then takes the stage's name.
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_SIGNATURE)/grt
 	$(TOP_ORFS) TNS_END_PERCENT=10 do-5_1_grt
-	rm -f $(TOP_RESULTS)/5_1_grt_diodes.odb
-	$(TOP_ORFS) RUN_SCRIPT=$(TOP_FLOW)/antennas.tcl RUN_LOG_NAME_STEM=5_1_grt_diodes run \
-	  && mv $(TOP_RESULTS)/5_1_grt_diodes.odb $@ || { rm -f $@; exit 1; }
 
 # ------------------------------------------------------------------------------
 #  Detailed route, fill, final report and GDS

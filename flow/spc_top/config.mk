@@ -120,6 +120,7 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 # (design review C2). The column itself routes without overflow. The route
 # goes on with it, so that detailed routing and sign-off show where it lands.
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -verbose -allow_congestion
+export POST_GLOBAL_ROUTE_TCL        = $(FLOW_COMMON)/antennas.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # ------------------------------------------------------------------------------

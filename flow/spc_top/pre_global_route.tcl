@@ -17,3 +17,16 @@ set_global_routing_layer_adjustment met5 0
 
 # Incremental routes keep the main route's allowance of overflow
 source [file join [file dirname [info script]] .. common allow_congestion.tcl]
+
+# Diode repair is left out of the top's first pass. On this route it found
+# 2,483 violations, and the diodes it placed beside the capture flops in
+# the full rows between the SRAMs could not be legalized (DPL-0036 on
+# g_capture[4].captured[15], run top_06). Its own legalization does not take
+# the reach above. Run in a session of its own after the global route, one
+# iteration a call, the repair placed 18,820 diodes and left 87 nets over
+# the ratio, but the detailed route then kept 10,581 markers after eight
+# iterations against 976 without diodes, most of them met1 and met2 shorts
+# where the ranker gathers (trial x3, run top_14). The violations are left
+# to sign-off.
+set ::diode_skip_reason "diode repair is left out of the top's first pass"
+source [file join [file dirname [info script]] .. common skip_diodes.tcl]
