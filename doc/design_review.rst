@@ -222,7 +222,13 @@ The findings are listed below with their state.
        segment pins moved below the south-east group: 940 overflow, with
        754 nets against 3,460 tracks at the mid-height cut (run top_11).
        Its detailed route still had 2,252 markers after twelve iterations,
-       most of them met1 shorts where the ranker gathers in C23.
+       most of them met1 shorts where the ranker gathers in C23. The
+       last markers of run top_13 are met4 jogs south over the south-east
+       partition east of x = 3,800 um, just above the highest segment
+       pins. With every segment pin below that partition's pin group
+       (trial x1 of run top_14) the overflow rose from 215 to 1,302, since
+       all 162 nets then pass the group in the strip, so the pins stay
+       spread.
    * - C3
      - At the larger die the H-tree spine needs another buffer, so
        partition flops are clocked at about 6.5 ns against 6.0 ns, and the
@@ -240,7 +246,13 @@ The findings are listed below with their state.
        6.25 ns), with none of the H-tree's delay stages in use. Inside the
        partition the bin clocks after their gates reach 333 ps of slew at
        tt_025C_1v80 against 150 ps, because each bin's registers are
-       spread over up to 250 x 420 um (run station_09).
+       spread over up to 250 x 420 um (run station_09). Every clock pin
+       over that limit hangs on a ``clkbuf_16`` leaf of a gated clock
+       with 6 to 14 flops; 356 such leaves span over 300 um, and the tree
+       builder's cluster size, cluster diameter and buffer distance
+       changed none of them (run station_14). The top's four ungated port
+       registers (``bc0_sample``, ``win_bx[6]``, ``seg_valid[1:0]``) now
+       hang on a root of their own behind two delay stages (run top_14).
    * - C4
      - A ring reset a few ns before the clock edge that ends a command's
        cycle cleared the held command data under the executing clock end,
@@ -320,8 +332,10 @@ The findings are listed below with their state.
        anchor picked in stage 4, a three-bit crossing step, a cheaper cell
        compare) brought setup after the global-route repair from -0.738
        to -0.116 ns with 1.4% less placed wire and no overflow (run
-       station_13, not yet routed). The winner's select and the template
-       slope broadcast are unchanged.
+       station_13). The winner's select and the template slope broadcast
+       are unchanged. Its detailed route was stopped after 14 iterations
+       with 767 markers against 307 for run station_09 at the same point,
+       most of them met1 markers in the builder's corner (run station_14).
 
 4 Not taken
 ===========

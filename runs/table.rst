@@ -324,6 +324,15 @@ folder, named in the first column.
      - 0
      - --
      - not read
+   * - station 14 (station_14_diode_repair_route)
+     - station 13 RTL, 8292c1c, diodes only
+     - detailed route, stopped after 14 iterations
+     - -0.116
+     - -0.7
+     - +0.033
+     - 0
+     - 767
+     - not read
    * - top 12 (top_12_first_clean_route)
      - 1cffd40 with w4's padding, views of station 09
      - GDS, sign-off
@@ -349,6 +358,6 @@ top 07, top 08, top 12 and top 13 by the sign-off command with extracted parasit
 flow after the clock tree, station 07 after placement and top 09 by the
 flow after its repair at global route. Trials u50, u40 and u33 and station
 11 are read by the flow after the clock tree, station u20, station 13,
-the top trials and top 11 after the repair at global route. DRC counts the
-sign-off command's router markers, for top 11, w3 and w4 the router's own
-after their last whole iteration.
+station 14, the top trials and top 11 after the repair at global route.
+DRC counts the sign-off command's router markers, for top 11, w3, w4 and
+station 14 the router's own after their last whole iteration.
