@@ -252,7 +252,8 @@ The findings are listed below with their state.
        builder's cluster size, cluster diameter and buffer distance
        changed none of them (run station_14). The top's four ungated port
        registers (``bc0_sample``, ``win_bx[6]``, ``seg_valid[1:0]``) now
-       hang on a root of their own behind two delay stages (run top_14).
+       hang on a root of their own behind two delay stages, and the port
+       skew is met at every corner (0.448 ns at ss_100C_1v60, run top_14).
    * - C4
      - A ring reset a few ns before the clock edge that ends a command's
        cycle cleared the held command data under the executing clock end,

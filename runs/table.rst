@@ -351,10 +351,19 @@ folder, named in the first column.
      - 215
      - 134
      - 213,650
+   * - top 14 (top_14_port_register_root)
+     - 9bf3164, views of station 09
+     - GDS, sign-off
+     - -0.585
+     - -6.8
+     - +0.376
+     - 212
+     - 181
+     - 214,735
 
 Slack in the last rows comes from different sources: station 05 is read by
 the flow after its repair at global route, station 06, station 08, station 09,
-top 07, top 08, top 12 and top 13 by the sign-off command with extracted parasitics, top 06 by the
+top 07, top 08, top 12, top 13 and top 14 by the sign-off command with extracted parasitics, top 06 by the
 flow after the clock tree, station 07 after placement and top 09 by the
 flow after its repair at global route. Trials u50, u40 and u33 and station
 11 are read by the flow after the clock tree, station u20, station 13,

@@ -12,9 +12,9 @@ removes mirror solutions and sends the best four segments of each crossing.
 Its clock reaches the partitions through a scripted H-tree, and a
 configuration ring runs on its own clock.
 
-![Routed top level: four partitions around the SRAM column](runs/spc_top_route.png)
+![Routed top level: four partitions around the SRAM column](runs/top_14_routing.png)
 
-The picture shows the routed top level of run top_13, with the router's
+The picture shows the routed top level of run top_14, with the router's
 last markers in white, drawn by the flow's final report. The routed
 partition of run station_09 is in `runs/spc_station_route.png`.
 
@@ -22,39 +22,45 @@ partition of run station_09 is in `runs/spc_station_route.png`.
 
 The design is **not signed off**. Both levels are routed to the end and
 have a GDS at full size, and the sign-off command has judged every check
-of both levels in both modes. The top of run top_13 ends its 20 detailed-
-route iterations with 123 markers, has 7 LVS shorts and 26 DRC markers of
-its own, and misses setup by 0.385 ns with hold met at every corner at
-its own level (SIGNOFF OPEN, 22 checks pass). The partition of run station_09 routes at
-25% starting utilization against the specification's 50% and misses setup
-by 1.644 ns (SIGNOFF OPEN, 21 checks pass). The partition's RTL at the
-head of the repository is newer than run station_09: it shortens the
-failing paths without adding wire, and took setup after the global-route
-repair from -0.738 to -0.116 ns with 1.4% less placed wire (run
-station_13), but it has not been routed. The figures below that name
+of both levels in both modes. The top of run top_14 hangs its ungated
+port registers on a root of its own behind two delay stages, which closed
+the port skew at every corner (0.448 ns against 0.5 ns at
+ss_100C_1v60); it ends its 20 detailed-route iterations with 175
+markers, has 14 LVS shorts and 28 DRC markers of its own, and misses
+setup by 0.585 ns with hold met at every corner (SIGNOFF OPEN, 21 checks
+pass). It was built on the partition views of run station_09. The
+partition of run station_09 routes at 25% starting utilization against
+the specification's 50% and misses setup by 1.644 ns (SIGNOFF OPEN, 21
+checks pass). The partition's RTL at the head of the repository is newer
+than run station_09: it reaches -0.116 ns after the global-route repair
+with no overflow (runs station_13, station_14), but its detailed route
+was stopped after 14 iterations at 767 markers, where run station_09 had
+307, so it has no routed database yet. The figures below that name
 station_09 are those of the older RTL. The table gives each target
 against its latest measured figure.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Testbench on RTL, 12 runs | all pass | all pass at the partition and the top | station_13 (sign-off `bench`), top_13 | closed |
+| Testbench on RTL, 12 runs | all pass | all pass at the partition and the top | station_13 (sign-off `bench`), top_14 | closed |
 | Latency, last hit to last ranked segment | at most 40 cycles | 38 cycles | station_13 (`bench`) | closed |
 | Candidates per crossing, lowest station | at least 1.0 | 1.000 | station_13 (`bench`) | closed |
-| Line and branch coverage | 90% | 99.3% / 98.4% partition, 99.5% / 98.5% top | station_13, top_13 (`coverage`) | closed |
-| Mutants caught, top draw, all / control | 85% / 70% | 90% / 80% (27 of 30, 16 of 20) | top_13 (`mutants`) | closed |
+| Line and branch coverage | 90% | 99.3% / 98.4% partition, 99.5% / 98.6% top | station_13, top_14 (`coverage`) | closed |
+| Mutants caught, top draw, all / control | 85% / 70% | 87% / 80% (26 of 30, 16 of 20; survivors listed under open items) | top_14 (`mutants`) | closed |
 | Mutants caught, partition draw, all / control | 85% / 70% | 97% / 85% (29 of 30, 17 of 20) | station_13 (`mutants`), function_mutants | closed |
 | Logic cells per station | ceiling 48,000 (about 16,000 planned) | 45,393 | station_07, station_09 (`size`) | closed |
 | Partition starting utilization | 50% | 25.0% (50%, 40%, 33% overflow in global routing) | station_09, station_10 | open |
 | Partition setup WNS, ss_100C_1v60 | 0 | -1.644 ns (1,311 endpoints) routed; -0.116 ns after the global-route repair with the present RTL | station_09 (`slack`), station_13 | open |
 | Partition hold WNS, ff_n40C_1v95 | 0 | +0.018 ns | station_09 (`slack`) | closed |
 | Partition global route overflow | 0 | 0 | station_09 | closed |
-| Partition router markers / DRC / LVS shorts | 0 / 0 / 0 | 5 / 3 / 2 | station_09 | open |
-| Partition antenna violations | 0 | 303 nets | station_09 (`antenna`) | open |
-| Top antenna violations | 0 | 1,845 nets (no diode repair at the top) | top_13 (`antenna`) | open |
-| Top slew / capacitance pins over the limit, ss_100C_1v60 | 0 / 0 | 796 / 197 | top_13 (`electrical`) | open |
-| Top setup WNS, ss_100C_1v60 | 0 | -0.385 ns (19 endpoints, into the ranker; output `hit3_ready` -0.140 ns), hold +0.039 ns (ff_n40C_1v95) | top_13 (`slack`) | open |
-| Top global route overflow | 0 | 215 (181 on met4 over the south-east partition) | top_13 | open |
-| Top router markers / DRC / LVS shorts | 0 / 0 / 0 | 134 / 26 (and the partition's 3) / 7 | top_13 (`routing`, `drc`, `lvs`) | open |
+| Partition router markers / DRC / LVS shorts | 0 / 0 / 0 | 5 / 3 / 2; with the present RTL 767 markers when the detailed route was stopped after 14 iterations | station_09, station_14 | open |
+| Partition antenna violations | 0 | 303 nets (238 of those looked up without a diode; the repair now places diodes only, 8 nets left at global route) | station_09 (`antenna`), station_14 | open |
+| Top antenna violations | 0 | 1,836 nets (no diode repair at the top; 87 with diodes at global route, but ten times the router markers) | top_14 (`antenna`), trial x3 | open |
+| Top slew / capacitance pins over the limit, ss_100C_1v60 | 0 / 0 | 799 / 205 | top_14 (`electrical`) | open |
+| Top setup WNS, ss_100C_1v60 | 0 | -0.585 ns (32 endpoints, into the ranker; output `hit3_ready` -0.038 ns), hold +0.058 ns (ff_n40C_1v95) | top_14 (`slack`) | open |
+| Top global route overflow | 0 | 212 (174 on met4 over the south-east partition) | top_14 | open |
+| Top router markers / DRC / LVS shorts | 0 / 0 / 0 | 181 / 28 (and the partition's 3) / 14 | top_14 (`routing`, `drc`, `lvs`) | open |
+| Top port skew, `clk`, every corner | 0.5 ns (1.2 ns in shift) | 0.448 ns (ss), 0.254 ns (tt), 0.153 ns (ff); shift 0.977 ns | top_14 (`clocks`) | closed |
+| Top clock slew, tt_025C_1v80 | 150 ps | 453 ps (417 pins, capture clocks) | top_14 (`clocks`) | open |
 | Top mid-height cut | crossing nets at most 80% of usable tracks | 754 of 3,460 (22%) | top_11 (`make top-check`) | closed |
 | Tap arrival spread | 100 ps | 166 ps (ss), 85 ps (tt), 53 ps (ff) | `make own-checks` on station_09 and top_13 | open |
 | Insertion delay to any flop or SRAM | 6.0 ns | 8.589 ns (ss), 3.119 ns (ff) | `make own-checks` on station_09 and top_13 | open |
@@ -63,8 +69,8 @@ against its latest measured figure.
 | Four-state reset, no unknown control output | none | none at either level | `make checks` on station_09 and top_13 | closed |
 | Hold buffers | under 8% of cell area | 0.40% partition, 3.39% top | `make own-checks` on station_09 and top_13 | closed |
 | Flat timing, setup ss, hold ss and ff | 0 | setup -1.644 ns (inside the partition), hold -0.115 ns (ss) and -0.143 ns (ff) at the output `seg_valid[1]`; across the boundary setup -0.142 ns (`rst_n` into a partition's ring synchronizer) and hold -0.002 ns (ff, shift, ring) | `make own-checks` on station_09 and top_13 | open |
-| Static IR drop, top / partition | 2% / 1% | 0.59% / 0.016% | top_13 / station_09 (`ir`) | closed |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF OPEN (partition, 21 checks pass; top, 22 checks pass) | station_09, top_13 | open |
+| Static IR drop, top / partition | 2% / 1% | 0.49% / 0.016% | top_14 / station_09 (`ir`) | closed |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF OPEN (partition, 21 checks pass; top, 21 checks pass) | station_09, top_14 | open |
 
 The project's own checks (`make own-checks`, `make checks`) were run on the
 layouts of runs station_09 and top_13. In flat timing the output budgets
@@ -123,18 +129,21 @@ The documents are in `doc/`, the run records in `runs/`.
 
 Every open item also stands in `signoff/pending` with its figure.
 
-- **The top's last markers sit on the highest segment nets.** The top
-  routes to the end in under an hour, and 123 router markers remain
-  (run top_13): shorts on met4 and met5 between the segment nets of the
-  pins near y = 1,140 to 1,390 um and the south-east partition's met4
-  obstructions and supply pins, where the global route keeps its 215
-  overflow, and one net at the pins of SRAM 5. The segment pins near the
-  partition channel need to move down or spread so that no net leaves its
-  pin's gcell row over the partition.
-- **The top has no diode repair.** Diodes beside the long nets of the SRAM
-  column could not be legalized in its full rows (DPL-0036), and layer
-  jumpers at global route left a database that the detailed router
-  refused, so 1,845 nets break the antenna rule (runs top_12, top_13).
+- **The top's last markers sit on the highest segment nets and at SRAM 5.**
+  The top routes to the end in 70 minutes with twelve threads, and 175
+  router markers remain (run top_14): 91 are met4 and met5 shorts where
+  the nets of the segment pins near y = 1,140 to 1,344 um jog south over
+  the south-east partition east of x = 3,800 um, where the global route
+  keeps its 212 overflow, and most of the rest lie on `item_data[248]`
+  along the west edge of SRAM 5. Putting every segment pin below the
+  partition's pin group raised the overflow to 1,302 (trial x1), so the
+  pins stay spread and the cause in the strip is not yet removed.
+- **The top has no diode repair.** Run in a session of its own after the
+  global route, the repair places 18,820 diodes and leaves 87 nets over
+  the ratio, but the detailed route then kept 10,581 markers after eight
+  iterations against 976 without them, around the ranker (trial x3). Run
+  inside the global-route stage, its route did not end. 1,836 nets break
+  the antenna rule (run top_14).
 - **No repair on the routed database.** In this build the detailed router
   rips up every net of a routed database in its first pass, so a repair
   round costs a route from nothing, and with the other nets held fixed it
@@ -143,21 +152,31 @@ Every open item also stands in `signoff/pending` with its figure.
 - **The partition routes only at 25% starting utilization** against the
   specification's 50% (design review C9). Its detailed route ends with 5
   markers, 2 shorts and 303 antenna nets (run station_09).
-- **Partition timing.** The routed partition misses setup by 1.644 ns.
-  The RTL now in the repository takes setup after the global-route repair
-  to -0.116 ns with less wire (run station_13, design review C10), and
-  must still be routed and signed off; the winner's bin select and the
-  template slope broadcast are unchanged.
+- **The partition has no routed database with the present RTL.** Its
+  detailed route (diodes only after global routing) was stopped after 14
+  iterations at 767 markers, against 307 for run station_09 at the same
+  point, most of them met1 markers in the candidate builder's corner (run
+  station_14). The run does not separate the RTL from the 2,861 more
+  diodes as the cause. Until it routes, the top is built on the views of
+  run station_09, whose netlist comes from the older RTL, and the routed
+  partition misses setup by 1.644 ns (design review C10).
 - **Clock trees and electrical limits.** Insertion delay, skew and the
   partitions' tap spread exceed their limits (figures in the table, design
-  review C3). At the top, `u_bx_counter/bc0_sample` is clocked 1.89 ns
-  before the mean of the port registers: the top's register tree reaches
-  its flops at about 4.35 ns at ss_100C_1v60 and the partitions' flops
-  arrive near 6.25 ns, and the H-tree script's delay stages (about
-  0.95 ns each at ss_100C_1v60) are set to none. The capture clocks beside SRAM 4
-  slew 767 ps, the SRAM outputs drive up to 70 fF against their view's
-  27.56 fF, and the mirror filter's inputs from the partitions slew up to
-  2.04 ns.
+  review C3). The top's port skew is met since run top_14. Clock slew is
+  over 150 ps at tt_025C_1v80 at both levels: in the partition every pin
+  over it hangs on a `clkbuf_16` leaf of a gated clock whose few flops
+  are spread by placement (run station_14), at the top the capture clocks
+  slew up to 453 ps. The SRAM outputs drive up to 70 fF against their
+  view's 27.56 fF, and the mirror filter's inputs from the partitions
+  slew up to 2.09 ns (run top_14).
+- **Top setup.** The mirror filter's paths into the ranker's select miss
+  by 0.585 ns after routing (32 endpoints, run top_14), where the repair
+  after global routing had met them with 0.058 ns to spare.
+- **Surviving mutants.** The top draw of run top_14 lists survivors in
+  the top ring (`pending_address[9]`), the partition ring (`cfg_enable`
+  stuck at 1), the hit buffer's new layer flags (`insert_layer` compare)
+  and `pair_near` case, and the slot dispatch's `slot_free` condition;
+  each needs a better test.
 - **The partition was shaped for the plan's 1,319.56 um column**, so the
   die is 1.239 times wider than tall with the present 1,449.56 um column.
 - **The RTL and the outline are not frozen**, so the die area is not yet a
