@@ -132,3 +132,18 @@ exceptions passed, 21 checks in all (SIGNOFF OPEN). The power figure,
 into. The run was made with ``--record``, so ``runs/signoff.csv`` holds
 its figures. The routed layout is in ``runs/top_14_routing.png``, drawn by
 the flow's final report with the router's markers in white.
+
+5 Own Checks
+============
+
+``make own-checks`` and ``make checks`` ran on this layout and the
+partition of run station_09. The clock figures at ss_100C_1v60 are
+insertion 8.543 ns (8.589 ns in run top_13), skew 4.156 ns (4.020 ns) and
+tap spread 243 ps (166 ps). Flat hold is met but for -0.001 ns at the
+output ``seg_data[154]`` (ff_n40C_1v95), against -0.143 ns at
+``seg_valid[1]`` in run top_13, whose register now clocks later; flat
+setup is -1.644 ns inside the partition, -0.585 ns inside the top and
+-0.241 ns from ``rst_n`` into a partition's ring synchronizer. Hold
+buffers are 3.52% of the top's cell area. All 20 top chains and 4
+partition chains shift at 40 ns, and no control output is unknown after
+reset.

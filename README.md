@@ -62,21 +62,21 @@ against its latest measured figure.
 | Top port skew, `clk`, every corner | 0.5 ns (1.2 ns in shift) | 0.448 ns (ss), 0.254 ns (tt), 0.153 ns (ff); shift 0.977 ns | top_14 (`clocks`) | closed |
 | Top clock slew, tt_025C_1v80 | 150 ps | 453 ps (417 pins, capture clocks) | top_14 (`clocks`) | open |
 | Top mid-height cut | crossing nets at most 80% of usable tracks | 754 of 3,460 (22%) | top_11 (`make top-check`) | closed |
-| Tap arrival spread | 100 ps | 166 ps (ss), 85 ps (tt), 53 ps (ff) | `make own-checks` on station_09 and top_13 | open |
-| Insertion delay to any flop or SRAM | 6.0 ns | 8.589 ns (ss), 3.119 ns (ff) | `make own-checks` on station_09 and top_13 | open |
-| Skew across main-clock flops | 0.8 ns | 4.020 ns (ss), 1.551 ns (ff) | `make own-checks` on station_09 and top_13 | open |
-| Scan shift through every chain | all chains shift | 4 partition chains and 20 top chains shift | `make checks` on station_09 and top_13 | closed |
-| Four-state reset, no unknown control output | none | none at either level | `make checks` on station_09 and top_13 | closed |
-| Hold buffers | under 8% of cell area | 0.40% partition, 3.39% top | `make own-checks` on station_09 and top_13 | closed |
-| Flat timing, setup ss, hold ss and ff | 0 | setup -1.644 ns (inside the partition), hold -0.115 ns (ss) and -0.143 ns (ff) at the output `seg_valid[1]`; across the boundary setup -0.142 ns (`rst_n` into a partition's ring synchronizer) and hold -0.002 ns (ff, shift, ring) | `make own-checks` on station_09 and top_13 | open |
+| Tap arrival spread | 100 ps | 243 ps (ss), 122 ps (tt), 78 ps (ff) | `make own-checks` on station_09 and top_14 | open |
+| Insertion delay to any flop or SRAM | 6.0 ns | 8.543 ns (ss), 3.103 ns (ff) | `make own-checks` on station_09 and top_14 | open |
+| Skew across main-clock flops | 0.8 ns | 4.156 ns (ss), 1.589 ns (ff) | `make own-checks` on station_09 and top_14 | open |
+| Scan shift through every chain | all chains shift | 4 partition chains and 20 top chains shift | `make checks` on station_09 and top_14 | closed |
+| Four-state reset, no unknown control output | none | none at either level | `make checks` on station_09 and top_14 | closed |
+| Hold buffers | under 8% of cell area | 0.40% partition, 3.52% top | `make own-checks` on station_09 and top_14 | closed |
+| Flat timing, setup ss, hold ss and ff | 0 | setup -1.644 ns (inside the partition) and -0.585 ns (inside the top); hold -0.001 ns (ff) at the output `seg_data[154]`; across the boundary setup -0.241 ns (`rst_n` into a partition's ring synchronizer), hold met (+0.001 ns, ff, shift, ring) | `make own-checks` on station_09 and top_14 | open |
 | Static IR drop, top / partition | 2% / 1% | 0.49% / 0.016% | top_14 / station_09 (`ir`) | closed |
 | Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF OPEN (partition, 21 checks pass; top, 21 checks pass) | station_09, top_14 | open |
 
 The project's own checks (`make own-checks`, `make checks`) were run on the
-layouts of runs station_09 and top_13. In flat timing the output budgets
+layouts of runs station_09 and top_14. In flat timing the output budgets
 count from the mean clock arrival of all flops of both levels, which lies
 later than that of the top's own flops, so the top's outputs read up to
-0.143 ns short of hold there while the top's own sign-off meets hold.
+0.001 ns short of hold there while the top's own sign-off meets hold.
 
 ## Building and testing
 
