@@ -233,6 +233,17 @@ strip on each of its 256 bits. The 256 copies take the 512 partition pins
 across the mid-line (run top_11). The copies' data paths kept over 5 ns of
 setup slack after global routing (run top_08).
 
+An SRAM output may drive 27.56 fF. In run top_14 the repair's buffers on
+the ``dout0`` nets and on the ``dout1`` nets to the copies were legalized
+up to 240 um from the pins, and 204 outputs carried up to 70 fF.
+``sram_buffers.tcl`` therefore gives every SRAM output that has a load
+other than its capture flop a ``buf_2`` in the nearest row within 40 um of
+the pin, with room for a ``buf_8``, since repair sized some of them up to
+``buf_6``. The buffers stay fixed to the end, because released ones were
+moved up to 140 um along the packed capture rows, and the capture flop
+stays on the pin. At the global route of a trial on the partition views of
+run station_09, no SRAM output was over its limit.
+
 5 Keep-outs
 ===========
 
@@ -256,9 +267,13 @@ the mid-height band, where the broadcast needs the tracks.
      - soft
      - buffers only, no logic clusters at the pin groups
    * - C12 and C34 under each SRAM column, beyond 16 um from the
-       ``dout1`` edge
+       ``dout1`` edge and 13.6 um from the ``dout0`` edge
      - hard, rows removed
      - only the capture flops sit between the SRAMs of a column
+   * - C12 and C34 within 13.6 um of the ``dout0`` edge of SRAM rows 2
+       and 3
+     - soft
+     - the ``dout0`` buffers only
 
 C23 has no hard blockage, so that the top's logic gathers beside the pin
 groups. Confined to the strips, the ranker spread along the east strip past

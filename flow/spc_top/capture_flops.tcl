@@ -144,3 +144,4 @@ foreach sram [$block getInsts] {
 utl::info FLW 933 "$placed_count dout1 capture flops placed beside their SRAMs"
 
 source [file join [file dirname [info script]] capture_copies.tcl]
+source [file join [file dirname [info script]] sram_buffers.tcl]

@@ -93,6 +93,9 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {1100 400}
 # below its fifth branch and on ring_clk, with CTS_ARGS set by the script.
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 
+# Useful skew for the ranker's select registers ahead of the common repair
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+
 # Hold after routing read up to 0.095 ns short at tt_025C_1v80 where the
 # repair's fast corner had passed, and setup 0.66 ns worse than at global
 # route (run top_12), so the repairs keep these margins

@@ -182,11 +182,22 @@ add_blockage $station_width [expr {$middle_y - $middle_band / 2.0}] \
 # the strips, the ranker spread along the east strip past SRAM row 2, and
 # its own nets made half of the vertical crossings there.
 set capture_depth 16.0
+set buffer_depth  13.6
 foreach {low high} [list \
-        [expr {$row1_top + $capture_depth}] [dict get $row_bottom 2] \
-        $row3_top [expr {[dict get $row_bottom 4] - $capture_depth}]] {
+        [expr {$row1_top + $capture_depth}] [expr {[dict get $row_bottom 2] - $buffer_depth}] \
+        [expr {$row3_top + $buffer_depth}] [expr {[dict get $row_bottom 4] - $capture_depth}]] {
     add_blockage $left_x $low [expr {$left_x + $sram_width}] $high hard
     add_blockage $right_x $low [expr {$right_x + $sram_width}] $high hard
+}
+
+# The dout0 pins of SRAM rows 2 and 3 face C12 and C34. Their buffers
+# (sram_buffers.tcl) sit in the rows next to those pins, which the placer
+# otherwise leaves empty.
+foreach {low high} [list \
+        [expr {[dict get $row_bottom 2] - $buffer_depth}] [dict get $row_bottom 2] \
+        $row3_top [expr {$row3_top + $buffer_depth}]] {
+    add_blockage $left_x $low [expr {$left_x + $sram_width}] $high soft
+    add_blockage $right_x $low [expr {$right_x + $sram_width}] $high soft
 }
 
 # ------------------------------------------------------------------------------
