@@ -989,6 +989,14 @@ module spc_tb;
       station[s].set_config(value);
     endtask
 
+    task automatic set_all_configs(logic [7:0] value);
+      for (int s = 0; s < 4; s++)
+        reg_write(s + 1, 1, value);
+      repeat (20) @(negedge ring_clk);
+      for (int s = 0; s < 4; s++)
+        station[s].set_config(value);
+    endtask
+
     task automatic wait_drained();
       int guard = 0;
       while ((!hits_idle() || closed.size() > 0 || showing_valid) && guard < 20000) begin
@@ -1055,13 +1063,15 @@ module spc_tb;
     // ========================================================================
 
     // The buffer writes a hit into its lowest free entry, which the rounds below use to put
-    // hits of station 0 into chosen entries. A track here is an anchor and two upper layers
-    // in one cell, so its candidate needs both proximity bits of the anchor.
+    // hits into chosen entries. Every station gets the same hits, so each buffer sees the same
+    // entries and pairs. A track here is an anchor and two upper layers in one cell, so its
+    // candidate needs both proximity bits of the anchor.
     int track_layers[4][3] = '{'{0, 1, 2}, '{0, 1, 3}, '{0, 2, 3}, '{1, 2, 3}};
 
     // Decisive pairs, [0] higher entry written last, [1] lower entry written last
     bit     pair_tested[2][40][40];
     longint planned_edge[int];
+    longint last_hit_edge[int];
     int     placement_tag = 1000;
 
     // Oldest open window for a hit transferred at edge t
@@ -1087,9 +1097,12 @@ module spc_tb;
     function automatic void place_hit(longint due, int layer, int cell_number, int crossing, int fine,
                                       bit on_time = 1);
       placement_tag++;
-      if (on_time)
-        planned_edge[placement_tag] = due;
-      queue_hit(0, due, spc_rules::hit_word(layer, cell_number, crossing % ORBIT, fine), placement_tag);
+      for (int s = 0; s < 4; s++) begin
+        if (on_time)
+          planned_edge[placement_tag * 4 + s] = due;
+        queue_hit(s, due, spc_rules::hit_word(layer, cell_number, crossing % ORBIT, fine),
+                  placement_tag * 4 + s);
+      end
     endfunction
 
     function automatic void check_placed();
@@ -1411,8 +1424,9 @@ module spc_tb;
       check_placed();
       if (!joins(start + 39, full) || joins(start + 40, full))
         fail("capacity check: fortieth hit not at the last edge of its window");
-      if (!tag_edge.exists(placement_tag) || tag_edge[placement_tag] < close_edge_of(full))
-        fail("hit taken into a full buffer");
+      for (int s = 0; s < 4; s++)
+        if (!tag_edge.exists(placement_tag * 4 + s) || tag_edge[placement_tag * 4 + s] < close_edge_of(full))
+          fail($sformatf("hit taken into the full buffer of station %0d", s));
     endtask
 
     function automatic int untested(int direction, output int top);
@@ -1565,6 +1579,85 @@ module spc_tb;
       if (worst_latency != LATENCY)
         fail($sformatf("latency %0d cycles, the manual gives %0d", worst_latency, LATENCY));
       note($sformatf("%0d last-cycle hits placed", checked));
+
+      // Three-layer anchors with require4 set, their last hit written into every entry, then
+      // disabled stations, which discard every hit and build no candidate
+      for (int entry = 0; entry < 39; entry++)
+        last_entry_round(entry, 0);
+      last_entry_round(0, 1);
+      last_entry_round(38, 1);
+      foreach (last_hit_edge[tag])
+        if (!tag_edge.exists(tag) || tag_edge[tag] != last_hit_edge[tag])
+          fail($sformatf("last hit of a window not transferred at edge %0d", last_hit_edge[tag]));
+      set_all_configs(8'h06);
+      traffic(current_crossing() + 4, 24);
+      wait_drained();
+      for (int s = 0; s < 4; s++) begin
+        if (station[s].counter[CNT_DISCARDED] == 0)
+          fail($sformatf("model: no hit of station %0d discarded while disabled", s));
+        expect_station_counters(s, counter_mask('{CNT_DISCARDED, CNT_CANDIDATES}));
+      end
+      set_all_configs(8'h07);
+      traffic(current_crossing() + 4, 16);
+      wait_drained();
+    endtask
+
+    // Windows N and N + 1 each hold two layer-0 anchors, each with one more layer, that share
+    // the window's last hit (layer 3 in one window, layer 1 in the other), so neither anchor
+    // has four layers. The last hit of N arrives at the last edge of its window, which loads
+    // its layer bits in the write cycle, and goes into the given entry, and that of N + 1 into
+    // the next. Far layer-3 hits fill the entries below. Below entry 8, two hits of an early
+    // crossing hold both entries until their window closes, so the anchors go above them.
+    task automatic last_entry_round(int entry, bit swap);
+      int     partner_low[2]  = '{2, 3};
+      int     partner_high[2] = '{1, 2};
+      int     last_layer[2]   = '{3, 1};
+      bit     hold            = entry < 8;
+      int     fillers         = hold ? entry : entry - 8;
+      int     count           = hold ? entry + 10 : entry;
+      longint start           = cycle + 2;
+      int     early;
+      int     crossing;
+      logic [31:0] words[$];
+
+      // One edge later moves the closes, which keeps the highest entries in reach
+      if (first_close_after(start + count + 3) > open_crossing(start) + 19)
+        start++;
+      early    = open_crossing(start + fillers + 4) + 1;
+      crossing = first_close_after(start + count + 3);
+      if (hold && crossing < early + 5)
+        crossing = early + 5;
+      if (crossing > open_crossing(start) + 19) begin
+        fail("last-entry round: crossing out of reach");
+        return;
+      end
+      for (int i = 0; i < fillers; i++)
+        words.push_back(spc_rules::hit_word(3, i, (crossing + 1) % ORBIT, i));
+      if (hold)
+        for (int i = 0; i < 2; i++)
+          words.push_back(spc_rules::hit_word(3, 90 + i, early % ORBIT, 7));
+      for (int w = 0; w < 2; w++) begin
+        int kind   = w ^ swap;
+        int anchor = 50 + 20 * w;
+        int bx     = (crossing + w) % ORBIT;
+        words.push_back(spc_rules::hit_word(0, anchor, bx, $urandom_range(31)));
+        words.push_back(spc_rules::hit_word(partner_low[kind], anchor - 3, bx, $urandom_range(31)));
+        words.push_back(spc_rules::hit_word(0, anchor + 4, bx, $urandom_range(31)));
+        words.push_back(spc_rules::hit_word(partner_high[kind], anchor + 5, bx, $urandom_range(31)));
+      end
+
+      for (int s = 0; s < 4; s++) begin
+        foreach (words[i])
+          queue_hit(s, start + i, words[i]);
+        for (int w = 0; w < 2; w++) begin
+          int     tag = 400 + 400 * swap + 8 * entry + 4 * w + s;
+          longint due = close_edge_of(crossing + w) - 3;
+          queue_hit(s, due, spc_rules::hit_word(last_layer[w ^ swap], 52 + 20 * w, (crossing + w) % ORBIT,
+                                                $urandom_range(31)), tag);
+          last_hit_edge[tag] = due;
+        end
+      end
+      wait_until(close_edge_of(crossing + 1) + 4);
     endtask
 
     // -------------------------------------------------------------------- wrap
@@ -2320,6 +2413,8 @@ module spc_tb;
       wait_drained();
       expect_station_counters(0, counter_mask('{CNT_ACCEPTED, CNT_LATE, CNT_OUT_OF_RANGE, CNT_CANDIDATES,
                                                 CNT_LOST, CNT_SEGMENTS}));
+      for (int s = 1; s < 4; s++)
+        expect_counter(s + 1, CNT_CANDIDATES, station[s].counter[CNT_CANDIDATES]);
 
       // A bc0 that moves the alignment breaks the crossing sequence while hits fill entries 0
       // to 27, and every stored hit is flushed
