@@ -87,3 +87,46 @@ slot 0 ``compare_valid`` stuck at 1 (111)              the extra histogram updat
 
 The pairs that no test places (69 of 780 with the lower entry written
 last) are a known gap of the testbench.
+
+Top Draw, Testbench of Commit a345cb6
+=====================================
+
+The top's draw had four survivors in run top_14 (26 of 30, 16 of 20). The
+testbench now sends the buffer placement rounds of ``range`` to all four
+stations and reads the candidate counters of stations 1 to 3, puts the
+last hit of a window, arriving at the window's last edge, into each of
+the 40 buffer entries in ``latency``, and disables all stations there,
+checks that their hits are discarded, and enables them again. With
+``--only lock,design,bench,coverage,mutants`` the top's draw caught 29 of
+30 and 19 of 20 (bars 26 and 14) and the partition's draw stayed at 29 of
+30 and 17 of 20, with every run passing and coverage met.
+
+=====================================================  ==============================================
+Mutant                                                 Caught by
+=====================================================  ==============================================
+partition ring ``cfg_enable`` stuck at 1 (29)          ``latency``, disabled stations
+hit buffer ``layer_flag`` write term stuck at 1 (30)   ``latency``, last-edge hits in every entry
+hit buffer ``pair_near`` case items (32, 101, 103,     ``range`` (32, 101) and ``latency`` (103, 109)
+109)
+=====================================================  ==============================================
+
+Two survivors of the top's draw stay, because no legal input reaches
+them.
+
+=====================================================  ==============================================
+Survivor                                               Reason
+=====================================================  ==============================================
+top ring ``pending_address[9]`` inverted (3)           it swaps SRAMs 0 and 2 and SRAMs 1 and 3 on
+                                                       every port 0 write and read alike, so read-back
+                                                       is unchanged and templates only trade places
+                                                       within a row, which the result does not depend
+                                                       on; only never-written words would show it
+dispatch bit 2 of the search step stuck at 1 (111)     as for the partition's draw, the round-robin
+                                                       search never goes past its first step
+=====================================================  ==============================================
+
+A probe of the crossing counter, from the RTL only and not simulated,
+suggests that with an odd link delay a ``bc0`` one cycle early (a legal
+realignment) closes windows on consecutive edges, where the design
+expects closes at least two cycles apart and the testbench's model
+predicts none. It is listed as an open item.
