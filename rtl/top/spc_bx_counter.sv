@@ -93,12 +93,21 @@ module spc_bx_counter (
   // Window close to the stations
   // ==========================================================================
 
+  // With an odd link delay the count restarts at half 0 in the cycle after
+  // bc0. A bc0 one cycle early then meets a close of the old count, and the
+  // two closes would fall on consecutive edges, which the stations cannot
+  // take. The old close is dropped, so that its crossing breaks the windows
+  // as any realignment does.
+  logic close_dropped;
+
+  assign close_dropped = bc0 && !start_half;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       win_close <= 1'b0;
       win_bx    <= 12'd0;
     end else begin
-      win_close <= (aligned || bc0_sample) && configured && settled && !current_half;
+      win_close <= (aligned || bc0_sample) && configured && settled && !current_half && !close_dropped;
       win_bx    <= current_crossing;
     end
   end
