@@ -120,6 +120,34 @@ proc driving_cell {net} {
     }
     return ""
 }
+
+# Registers behind a net, through buffers and logic
+proc reached_registers {net depth} {
+    set cells {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        if {[$master isSequential]} {
+            lappend cells [$inst getName]
+        } elseif {$depth > 0} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    set cells [concat $cells [reached_registers [$output getNet] [expr {$depth - 1}]]]
+                }
+            }
+        }
+    }
+    return $cells
+}
+
+# bc0 also reaches win_close through the gate that drops a close at an
+# early realignment, so its registers are found through logic
 set port_flops {}
 foreach bterm [$block getBTerms] {
     set name [$bterm getName]
@@ -127,7 +155,11 @@ foreach bterm [$block getBTerms] {
     if {$net eq "NULL"} {
         continue
     }
-    if {$name eq "bc0" || [string match {scan_in\[*} $name]} {
+    if {$name eq "bc0"} {
+        foreach cell [reached_registers $net 8] {
+            dict set port_flops $cell 1
+        }
+    } elseif {[string match {scan_in\[*} $name]} {
         foreach cell [reached_cells $net] {
             dict set port_flops $cell 1
         }
