@@ -65,7 +65,8 @@ foreach bterm [$block getBTerms] {
         continue
     }
 
-    if {![string match sky130_fd_sc_hd__buf_* [[$driver getMaster] getName]]} {
+    # Timing-driven placement's repair may leave a clkbuf here
+    if {![regexp {^sky130_fd_sc_hd__(clk)?buf_\d+$} [[$driver getMaster] getName]]} {
         utl::error FLW 940 "[$bterm getName] is driven by [[$driver getMaster] getName], not a buffer"
     }
     $driver swapMaster $port_master
