@@ -24,6 +24,12 @@ export SDC_FILE         = $(SPC_ROOT)/constraints/spc_station.sdc
 export SYNTH_MINIMUM_KEEP_SIZE = 400
 export ABC_CLOCK_PERIOD_IN_PS  = 12475
 
+# a222oi_1 is left out. Its seven pins give the router few met1 access
+# points, and after ten iterations 1,095 of the 1,399 markers of run
+# station_14 lay on such cells where the hit buffer meets the builder.
+# The platform's list is appended after this one.
+export DONT_USE_CELLS = sky130_fd_sc_hd__a222oi_1
+
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
