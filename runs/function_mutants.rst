@@ -130,3 +130,24 @@ suggests that with an odd link delay a ``bc0`` one cycle early (a legal
 realignment) closes windows on consecutive edges, where the design
 expects closes at least two cycles apart and the testbench's model
 predicts none. It is listed as an open item.
+
+The ``wrap`` run now simulates that case. It sets link delay 9 and sends a
+``bc0`` one edge ahead of the first orbit, with traffic from 36 crossings
+before it to 40 after, and then the run's own ``bc0`` exactly one orbit
+after the new alignment. With the crossing counter before commit 264fe2d
+the stations see no break in ``win_bx`` (their discarded counters stay at
+0 against 19 to 23 expected), and the run fails with 91 errors at seed 1
+and 76 at seed 2. Among them are segments of crossings 3,543 to 3,558,
+where no candidate may be built after the break, and wrong ranks in
+crossings 28 to 43. With commit 264fe2d the run passes at both seeds.
+Segments of windows closed before a realignment are left out of
+``latency_cycles``, which stays at 38.
+
+A ``bc0`` one edge late is not in the bench, because the model does not
+handle it. Its break compare takes the new count's negative crossing
+numbers without a modulo, so it flushes where the manual continues the
+sequence, and it keeps the stored hits under the old count's numbers. In
+a trial with both corrected and the ``bc0`` of ``wrap`` moved one edge
+late, the segments and counters matched commit 264fe2d at seeds 1 and 2
+and differed on the counter before it (56 and 57 errors). The model is
+unchanged.

@@ -369,6 +369,10 @@ module spc_tb;
       bx       = int'(seg_data[80*k+68 +: 12]);
       newest   = int'((at_edge - align_edge - 35 - link_delay) / 2);
       crossing = newest - (((newest - bx) % ORBIT) + ORBIT) % ORBIT;
+      // Windows closed before the last realignment are left out, because their crossing
+      // no longer counts from align_edge
+      if (2 * crossing + 35 + link_delay < 2)
+        continue;
       latency  = int'(at_edge - (align_edge + 2 * crossing + 32 + link_delay));
       if (latency > worst_latency)
         worst_latency = latency;
@@ -1661,11 +1665,38 @@ module spc_tb;
     endtask
 
     // -------------------------------------------------------------------- wrap
+    // The link delay is odd, so every close falls on an even edge after bc0. A bc0 one edge
+    // ahead of the first orbit then leaves the last close of the old count (crossing 3,541)
+    // on the edge before it and the first of the new one (3,543) two edges after it. No close
+    // is due in between, so crossing 3,542 is skipped and every station flushes its buffer.
     task automatic run_wrap();
-      int first;
-      standard_start();
+      longint orbit_edge;
+      int     first;
 
-      // Run up to crossing 3,530 of the first orbit
+      standard_start(9);
+
+      // Early bc0, with traffic from 36 crossings before it to 40 after
+      orbit_edge = align_edge + 2 * ORBIT;
+      wait_until(orbit_edge - 80);
+      bc0_edge = orbit_edge - 1;
+      first    = current_crossing() + 4;
+      traffic(first, ORBIT + 40 - first);
+      foreach (stalls[s])
+        stalls[s] = 0;
+      wait_drained();
+      if (top_counter[TOP_REALIGN] != 1)
+        fail($sformatf("model: %0d realigns for a bc0 one edge early", top_counter[TOP_REALIGN]));
+      for (int s = 0; s < 4; s++) begin
+        if (station[s].counter[CNT_DISCARDED] == 0)
+          fail($sformatf("model: station %0d flushed nothing at the realignment", s));
+        if (stalls[s] != 0)
+          fail($sformatf("hit%0d_ready low for %0d cycles", s, stalls[s]));
+        expect_station_counters(s, counter_mask('{CNT_ACCEPTED, CNT_LATE, CNT_OUT_OF_RANGE, CNT_DISCARDED,
+                                                  CNT_CANDIDATES, CNT_LOST, CNT_SEGMENTS}));
+      end
+      expect_top_counters(counter_mask('{TOP_REALIGN, TOP_SEGMENTS, TOP_MIRROR, TOP_OVERFLOW}));
+
+      // Run up to crossing 3,530 of the new orbit
       while (current_crossing() < 3530)
         wait_edges(16);
       bc0_edge = align_edge + 2 * ORBIT;
@@ -1679,8 +1710,8 @@ module spc_tb;
         queue_hit(s, arrival(3570, 0), spc_rules::hit_word(1, 70, 3545, 0));
       end
       wait_drained();
-      if (top_counter[TOP_REALIGN] != 0)
-        fail("bc0 one orbit later was counted as a realign");
+      if (top_counter[TOP_REALIGN] != 1)
+        fail("bc0 one orbit after the realignment was counted as a realign");
       for (int s = 0; s < 4; s++)
         expect_station_counters(s, counter_mask('{CNT_ACCEPTED, CNT_LATE, CNT_CANDIDATES,
                                                   CNT_SEGMENTS, CNT_OUT_OF_RANGE}));
