@@ -333,6 +333,15 @@ folder, named in the first column.
      - 0
      - 767
      - not read
+   * - station 15 (station_15_without_a222oi)
+     - present RTL, 4a90d50, no a222oi_1
+     - GDS, sign-off
+     - -1.182
+     - -488
+     - +0.032
+     - 0
+     - 0
+     - 735,558
    * - top 12 (top_12_first_clean_route)
      - 1cffd40 with w4's padding, views of station 09
      - GDS, sign-off
@@ -363,7 +372,7 @@ folder, named in the first column.
 
 Slack in the last rows comes from different sources: station 05 is read by
 the flow after its repair at global route, station 06, station 08, station 09,
-top 07, top 08, top 12, top 13 and top 14 by the sign-off command with extracted parasitics, top 06 by the
+station 15, top 07, top 08, top 12, top 13 and top 14 by the sign-off command with extracted parasitics, top 06 by the
 flow after the clock tree, station 07 after placement and top 09 by the
 flow after its repair at global route. Trials u50, u40 and u33 and station
 11 are read by the flow after the clock tree, station u20, station 13,
