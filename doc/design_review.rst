@@ -337,6 +337,24 @@ The findings are listed below with their state.
        are unchanged. Its detailed route was stopped after 14 iterations
        with 767 markers against 307 for run station_09 at the same point,
        most of them met1 markers in the builder's corner (run station_14).
+       Without ``a222oi_1``, on whose pins those markers sat, it routes
+       clean, and it misses setup by 1.182 ns on 1,510 endpoints after
+       routing, worst from the template slope broadcast into the slots'
+       bin entries (run station_15).
+   * - C11
+     - With an odd link delay, a bc0 one cycle early (a realignment that
+       the specification allows) put the old count's last close and the
+       new count's first close on consecutive edges. The hit buffers then
+       kept entries past their window, and the next orbit got a phantom
+       candidate.
+     - serious
+     - Drop the old count's close when bc0 arrives on the edge before the
+       new count's first close, so that the crossing breaks the windows
+       as any realignment does.
+     - Fixed in the crossing counter. The ``wrap`` run sends such a bc0
+       and fails without the fix (91 errors at seed 1). A bc0 one cycle
+       late is not in the bench, because the model's crossing compare
+       does not wrap after a realignment.
 
 4 Not taken
 ===========

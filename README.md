@@ -41,19 +41,19 @@ against its latest measured figure.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Testbench on RTL, 12 runs | all pass | all pass at the partition and the top | station_13 (sign-off `bench`), top_14 | closed |
-| Latency, last hit to last ranked segment | at most 40 cycles | 38 cycles | station_13 (`bench`) | closed |
-| Candidates per crossing, lowest station | at least 1.0 | 1.000 | station_13 (`bench`) | closed |
-| Line and branch coverage | 90% | 99.3% / 98.4% partition, 99.5% / 98.6% top | station_13, top_14 (`coverage`) | closed |
-| Mutants caught, top draw, all / control | 85% / 70% | 87% / 80% (26 of 30, 16 of 20; survivors listed under open items) | top_14 (`mutants`) | closed |
-| Mutants caught, partition draw, all / control | 85% / 70% | 97% / 85% (29 of 30, 17 of 20) | station_13 (`mutants`), function_mutants | closed |
-| Logic cells per station | ceiling 48,000 (about 16,000 planned) | 45,393 | station_07, station_09 (`size`) | closed |
+| Testbench on RTL, 12 runs | all pass | all pass at the partition and the top | station_15 (sign-off `bench`), CI on bd8bba7 | closed |
+| Latency, last hit to last ranked segment | at most 40 cycles | 38 cycles | station_15 (`bench`) | closed |
+| Candidates per crossing, lowest station | at least 1.0 | 1.000 | station_15 (`bench`) | closed |
+| Line and branch coverage | 90% | 99.3% / 98.4% partition, 99.5% / 98.6% top | station_15, CI on bd8bba7 (`coverage`) | closed |
+| Mutants caught, top draw, all / control | 85% / 70% | 97% / 95% (29 of 30, 19 of 20; the two survivors are unreachable) | CI on bd8bba7 (`mutants`), function_mutants | closed |
+| Mutants caught, partition draw, all / control | 85% / 70% | 97% / 85% (29 of 30, 17 of 20) | station_15 (`mutants`), function_mutants | closed |
+| Logic cells per station | ceiling 48,000 (about 16,000 planned) | 45,532 | station_15 (`size`) | closed |
 | Partition starting utilization | 50% | 25.0% (50%, 40%, 33% overflow in global routing) | station_09, station_10 | open |
-| Partition setup WNS, ss_100C_1v60 | 0 | -1.644 ns (1,311 endpoints) routed; -0.116 ns after the global-route repair with the present RTL | station_09 (`slack`), station_13 | open |
-| Partition hold WNS, ff_n40C_1v95 | 0 | +0.018 ns | station_09 (`slack`) | closed |
-| Partition global route overflow | 0 | 0 | station_09 | closed |
-| Partition router markers / DRC / LVS shorts | 0 / 0 / 0 | 5 / 3 / 2; with the present RTL 767 markers when the detailed route was stopped after 14 iterations | station_09, station_14 | open |
-| Partition antenna violations | 0 | 303 nets (238 of those looked up without a diode; the repair now places diodes only, 8 nets left at global route) | station_09 (`antenna`), station_14 | open |
+| Partition setup WNS, ss_100C_1v60 | 0 | -1.182 ns (1,510 of 14,604 endpoints), after -0.058 ns at the global-route repair | station_15 (`slack`) | open |
+| Partition hold WNS, ff_n40C_1v95 | 0 | +0.032 ns | station_15 (`slack`) | closed |
+| Partition global route overflow | 0 | 0 | station_15 | closed |
+| Partition router markers / DRC / LVS shorts | 0 / 0 / 0 | 0 / 0 / 0 | station_15 (`routing`, `drc`, `lvs`) | closed |
+| Partition antenna violations | 0 | 315 nets (9,946 diodes placed after global routing, 6 nets left there) | station_15 (`antenna`) | open |
 | Top antenna violations | 0 | 1,836 nets (no diode repair at the top; 87 with diodes at global route, but ten times the router markers) | top_14 (`antenna`), trial x3 | open |
 | Top slew / capacitance pins over the limit, ss_100C_1v60 | 0 / 0 | 799 / 205 | top_14 (`electrical`) | open |
 | Top setup WNS, ss_100C_1v60 | 0 | -0.585 ns (32 endpoints, into the ranker; output `hit3_ready` -0.038 ns), hold +0.058 ns (ff_n40C_1v95) | top_14 (`slack`) | open |
@@ -150,16 +150,16 @@ Every open item also stands in `signoff/pending` with its figure.
   ended worse than it started (trial station_12). Repairs must happen
   before the detailed route.
 - **The partition routes only at 25% starting utilization** against the
-  specification's 50% (design review C9). Its detailed route ends with 5
-  markers, 2 shorts and 303 antenna nets (run station_09).
-- **The partition has no routed database with the present RTL.** Its
-  detailed route (diodes only after global routing) was stopped after 14
-  iterations at 767 markers, against 307 for run station_09 at the same
-  point, most of them met1 markers in the candidate builder's corner (run
-  station_14). The run does not separate the RTL from the 2,861 more
-  diodes as the cause. Until it routes, the top is built on the views of
-  run station_09, whose netlist comes from the older RTL, and the routed
-  partition misses setup by 1.644 ns (design review C10).
+  specification's 50% (design review C9). At 25% the present RTL, with
+  `a222oi_1` left out of synthesis, routes to no marker and is DRC and
+  LVS clean (run station_15).
+- **Partition setup and antennas.** Run station_15 misses setup by
+  1.182 ns on 1,510 endpoints, from the template port's slope broadcast
+  into the slots' bin entries, where the repair after global routing had
+  read -0.058 ns. Weak cells on these paths drive 50 to 70 fF, and the
+  worst slew pin of the partition is an `o21ai_0` at 13.74 ns. 315 nets
+  break the antenna rule with the 9,946 diodes of the repair after
+  global routing (design review C10).
 - **Clock trees and electrical limits.** Insertion delay, skew and the
   partitions' tap spread exceed their limits (figures in the table, design
   review C3). The top's port skew is met since run top_14. Clock slew is
@@ -172,11 +172,12 @@ Every open item also stands in `signoff/pending` with its figure.
 - **Top setup.** The mirror filter's paths into the ranker's select miss
   by 0.585 ns after routing (32 endpoints, run top_14), where the repair
   after global routing had met them with 0.058 ns to spare.
-- **Surviving mutants.** The top draw of run top_14 lists survivors in
-  the top ring (`pending_address[9]`), the partition ring (`cfg_enable`
-  stuck at 1), the hit buffer's new layer flags (`insert_layer` compare)
-  and `pair_near` case, and the slot dispatch's `slot_free` condition;
-  each needs a better test.
+- **Two mutants of the top draw survive**, a swapped SRAM pair in the
+  top ring's pending address and a dispatch search step that no legal
+  input reaches (`runs/function_mutants.rst`). The testbench's model does
+  not handle a bc0 one cycle late after a realignment, since its crossing
+  compare does not wrap, so that case is not in the bench; the early case
+  is, in the `wrap` run.
 - **The partition was shaped for the plan's 1,319.56 um column**, so the
   die is 1.239 times wider than tall with the present 1,449.56 um column.
 - **The RTL and the outline are not frozen**, so the die area is not yet a
