@@ -186,7 +186,7 @@ module spc_slot (
       logic [7:0]  best_new;
       logic [14:0] stored;
       logic        stored_valid;
-      hits      = ranked & group_member[4*g +: 4];
+      hits      = ranked & group_member[4*g +: 4] & (4'b1111 << g);
       increment = 3'(hits[0]) + 3'(hits[1]) + 3'(hits[2]) + 3'(hits[3]);
       best_new  = 8'd0;
       for (int position = 3; position >= 0; position--) begin
