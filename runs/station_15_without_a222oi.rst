@@ -146,3 +146,22 @@ worst slew pin of the partition is an ``o21ai_0`` of slot 0 that drives
 leave weak drivers that the extracted wiring exposes, and the antenna
 count shows that the 30% margin of the diode repair is not enough on
 the bin-group nets.
+
+5 Slew Finding
+==============
+
+On the placed database of this run, ``report_check_types`` lists 774 pins
+over their slew or capacitance limit at ss_100C_1v60 on 100 driver pins,
+but ``repair_design`` finds 2 and never visits 81 of those drivers. They
+drive constant nets. The template port's ``group_member`` bits 4, 8, 9,
+12, 13 and 14 are always 0, because a member is set only at or after its
+group's leader, so synthesis ties them low at the template port's
+outputs. Each slot is synthesized as a module of its own and keeps the
+logic behind them, whose outputs are then constant. Timing does not
+propagate through a constant, so the repair skips those nets, while the
+electrical check counts their slews: the ``o21ai_0`` at 13.74 ns drives
+250 fF on such a net.
+
+The slot now masks those bits as constants. On the placed database of a
+trial with that change (run station_16 to placement), 10 pins on 6
+drivers are over their limits.
