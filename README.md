@@ -22,22 +22,21 @@ partition of run station_15 is in `runs/station_15_routing.png`.
 
 The design is **not signed off**. Both levels are routed to the end and
 have a GDS at full size, and the sign-off command has judged every check
-of both levels in both modes. The top of run top_14 hangs its ungated
-port registers on a root of its own behind two delay stages, which closed
-the port skew at every corner (0.448 ns against 0.5 ns at
-ss_100C_1v60); it ends its 20 detailed-route iterations with 175
-markers, has 14 LVS shorts and 28 DRC markers of its own, and misses
-setup by 0.585 ns with hold met at every corner (SIGNOFF OPEN, 21 checks
-pass). It was built on the partition views of run station_09. The
-partition of run station_09 routes at 25% starting utilization against
-the specification's 50% and misses setup by 1.644 ns (SIGNOFF OPEN, 21
-checks pass). The partition's RTL at the head of the repository is newer
-than run station_09: it reaches -0.116 ns after the global-route repair
-with no overflow (runs station_13, station_14), but its detailed route
-was stopped after 14 iterations at 767 markers, where run station_09 had
-307, so it has no routed database yet. The figures below that name
-station_09 are those of the older RTL. The table gives each target
-against its latest measured figure.
+of both levels in both modes. The partition of run station_15, built
+from the present RTL with `a222oi_1` left out of synthesis, routes to no
+router marker and is DRC and LVS clean at 25% starting utilization
+(against the specification's 50%). It misses setup by 1.182 ns and has
+315 antenna nets, 1,967 slew pins and 360 ps of clock slew (SIGNOFF OPEN,
+23 checks pass). Most of those slew pins sit on constant nets, which the
+slot RTL at the head of the repository now removes; the partition has
+not been routed with that change. The last signed-off top is run top_14,
+built on the partition views of run station_09 from the older RTL: 175
+router markers, 14 LVS shorts, 28 DRC markers, setup -0.585 ns (SIGNOFF
+OPEN, 21 checks pass). Run top_16, the first top on the views of run
+station_15, with buffers at the SRAM outputs and a delayed clock for the
+ranker's select registers, was stopped in its detailed route at 835
+markers gathered beside SRAM row 2. The table gives each target against
+its latest measured figure.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -70,7 +69,7 @@ against its latest measured figure.
 | Hold buffers | under 8% of cell area | 0.40% partition, 3.52% top | `make own-checks` on station_09 and top_14 | closed |
 | Flat timing, setup ss, hold ss and ff | 0 | setup -1.644 ns (inside the partition) and -0.585 ns (inside the top); hold -0.001 ns (ff) at the output `seg_data[154]`; across the boundary setup -0.241 ns (`rst_n` into a partition's ring synchronizer), hold met (+0.001 ns, ff, shift, ring) | `make own-checks` on station_09 and top_14 | open |
 | Static IR drop, top / partition | 2% / 1% | 0.49% / 0.016% | top_14 / station_09 (`ir`) | closed |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF OPEN (partition, 21 checks pass; top, 21 checks pass) | station_09, top_14 | open |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF OPEN (partition, 23 checks pass; top, 21 checks pass) | station_15, top_14 | open |
 
 The project's own checks (`make own-checks`, `make checks`) were run on the
 layouts of runs station_09 and top_14. In flat timing the output budgets
@@ -166,12 +165,20 @@ Every open item also stands in `signoff/pending` with its figure.
   over 150 ps at tt_025C_1v80 at both levels: in the partition every pin
   over it hangs on a `clkbuf_16` leaf of a gated clock whose few flops
   are spread by placement (run station_14), at the top the capture clocks
-  slew up to 453 ps. The SRAM outputs drive up to 70 fF against their
-  view's 27.56 fF, and the mirror filter's inputs from the partitions
-  slew up to 2.09 ns (run top_14).
-- **Top setup.** The mirror filter's paths into the ranker's select miss
-  by 0.585 ns after routing (32 endpoints, run top_14), where the repair
-  after global routing had met them with 0.058 ns to spare.
+  slew up to 453 ps. The mirror filter's inputs from the partitions slew
+  up to 2.09 ns (run top_14).
+- **Top setup.** The mirror filter's paths into the ranker's select
+  missed by 0.585 ns in run top_14, because the select registers were
+  clocked about 2 ns before the gated registers that feed them. Run
+  top_16 puts a clock delay cell ahead of them and kept +0.103 ns after
+  the global-route repair, but it was not routed to the end.
+- **SRAM output buffers and the ranker's corner.** Run top_14 had 204
+  SRAM outputs over their 27.56 fF limit. The buffers beside the pins
+  clear them at global route, but in run top_16 the global route kept 869
+  overflow and the detailed route its last markers beside SRAM row 2,
+  where the `dout1` buffers of SRAMs 1 and 5 sit next to the ranker (212
+  overflow in run top_14, 168 in a trial whose `dout1` buffers went
+  elsewhere).
 - **Two mutants of the top draw survive**, a swapped SRAM pair in the
   top ring's pending address and a dispatch search step that no legal
   input reaches (`runs/function_mutants.rst`). The testbench's model does
