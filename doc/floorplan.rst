@@ -234,15 +234,16 @@ across the mid-line (run top_11). The copies' data paths kept over 5 ns of
 setup slack after global routing (run top_08).
 
 An SRAM output may drive 27.56 fF. In run top_14 the repair's buffers on
-the ``dout0`` nets and on the ``dout1`` nets to the copies were legalized
-up to 240 um from the pins, and 204 outputs carried up to 70 fF.
-``sram_buffers.tcl`` therefore gives every SRAM output that has a load
-other than its capture flop a ``buf_2`` in the nearest row within 40 um of
-the pin, with room for a ``buf_8``, since repair sized some of them up to
+the ``dout0`` nets were legalized up to 240 um from the pins, and 115 of
+those outputs carried up to 65 fF. ``sram_buffers.tcl`` therefore gives
+every ``dout0`` output a ``buf_2`` in the nearest row within 40 um of the
+pin, with room for a ``buf_8``, since repair sized some of them up to
 ``buf_6``. The buffers stay fixed to the end, because released ones were
-moved up to 140 um along the packed capture rows, and the capture flop
-stays on the pin. At the global route of a trial on the partition views of
-run station_09, no SRAM output was over its limit.
+moved up to 140 um along the packed capture rows. The ``dout1`` outputs
+keep their capture flops alone: with buffers beside the ``dout1`` pins of
+SRAMs 1 and 5 as well, the global route kept 869 overflow beside SRAM row
+2, where the ranker sits (run top_16), and 324 without them (trial g).
+No SRAM output was over its limit at the global route of trial g.
 
 5 Keep-outs
 ===========

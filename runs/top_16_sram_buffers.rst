@@ -97,3 +97,13 @@ The overflow beside SRAM row 2 rose with the ``dout1`` buffers placed in
 the rows next to the capture flops of SRAMs 1 and 5, which face C23
 where the ranker sits. Trial d, whose ``dout1`` buffers could not fit
 there, kept 168.
+
+4 Trial g
+=========
+
+Trial g repeated run top_16 to global route with buffers at the ``dout0``
+outputs only, on the same partition views. The global route kept 324
+overflow (243 on met4, 72 on met2) against 869, the repair after it left
++0.044 ns of setup and +0.128 ns of hold, and no SRAM output was over its
+limit with the global-route parasitics. The flow now buffers the ``dout0``
+outputs only.

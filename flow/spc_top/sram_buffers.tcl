@@ -1,15 +1,16 @@
 # ------------------------------------------------------------------------------
-#  sram_buffers.tcl  Buffers beside SRAM outputs with distant loads
+#  sram_buffers.tcl  Buffers beside the SRAM port 0 outputs
 # ------------------------------------------------------------------------------
 
-# An SRAM output may drive 27.56 fF. The dout0 nets run to the reply mux and
-# the dout1 nets to the capture copies across the die, and 204 of them
-# carried up to 70 fF in run top_14, because the repair's buffers were
-# legalized far from the pins. Each output with a load other than its
-# capture flop therefore gets a buffer in the channel facing its pin. The
-# buffers stay FIRM to the end, since legalization moved released ones up
-# to 140 um along the packed capture rows. The capture flop stays on the
-# pin.
+# An SRAM output may drive 27.56 fF. The dout0 nets run to the reply mux,
+# and 115 of them carried up to 65 fF in run top_14, because the repair's
+# buffers were legalized far from the pins. Each dout0 output therefore
+# gets a buffer in the channel row nearest its pin. The buffers stay FIRM
+# to the end, since legalization moved released ones up to 140 um along
+# the packed capture rows. The dout1 outputs keep their capture flops
+# alone: buffers beside those of SRAMs 1 and 5 crowded the ranker in C23,
+# where the global route kept 869 overflow with them (run top_16) and 324
+# without (trial g).
 
 set block  [ord::get_db_block]
 set dbu    [$block getDbUnitsPerMicron]
@@ -39,7 +40,7 @@ foreach sram [$block getInsts] {
     set sram_box [$sram getBBox]
 
     foreach iterm [$sram getITerms] {
-        if {![string match "dout*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+        if {![string match "dout0*" [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
             continue
         }
         set net [$iterm getNet]
@@ -117,6 +118,6 @@ foreach sram [$block getInsts] {
 }
 
 if {$buffer_count == 0} {
-    utl::error FLW 952 "no SRAM output has a distant load"
+    utl::error FLW 952 "no SRAM port 0 output has a load"
 }
-utl::info FLW 953 "$buffer_count SRAM outputs buffered beside their pins"
+utl::info FLW 953 "$buffer_count SRAM port 0 outputs buffered beside their pins"
