@@ -173,12 +173,12 @@ Every open item also stands in `signoff/pending` with its figure.
   top_16 puts a clock delay cell ahead of them and kept +0.103 ns after
   the global-route repair, but it was not routed to the end.
 - **SRAM output buffers and the ranker's corner.** Run top_14 had 204
-  SRAM outputs over their 27.56 fF limit. The buffers beside the pins
-  clear them at global route, but in run top_16 the global route kept 869
-  overflow and the detailed route its last markers beside SRAM row 2,
-  where the `dout1` buffers of SRAMs 1 and 5 sit next to the ranker (212
-  overflow in run top_14, 168 in a trial whose `dout1` buffers went
-  elsewhere).
+  SRAM outputs over their 27.56 fF limit. Buffers beside the pins clear
+  them at global route. With buffers at the `dout1` pins of SRAMs 1 and 5
+  too, run top_16 kept 869 overflow and its last markers beside SRAM row
+  2, where the ranker sits, so the flow now buffers the `dout0` outputs
+  only (324 overflow in trial g, 212 in run top_14). No top has been
+  routed with that flow yet.
 - **Two mutants of the top draw survive**, a swapped SRAM pair in the
   top ring's pending address and a dispatch search step that no legal
   input reaches (`runs/function_mutants.rst`). The testbench's model does
