@@ -342,6 +342,24 @@ folder, named in the first column.
      - 0
      - 0
      - 735,558
+   * - station 16 (station_16_constant_nets)
+     - present RTL, eaa4b6d, no a222oi_1
+     - GDS, sign-off
+     - -0.865
+     - -189
+     - +0.020
+     - 0
+     - 0
+     - 715,838
+   * - top 16 (top_16_sram_buffers)
+     - bd8bba7, views of station 15
+     - detailed route, stopped in iteration 13
+     - +0.103
+     - 0.0
+     - +0.150
+     - 869
+     - 835
+     - not read
    * - top 12 (top_12_first_clean_route)
      - 1cffd40 with w4's padding, views of station 09
      - GDS, sign-off
@@ -372,10 +390,10 @@ folder, named in the first column.
 
 Slack in the last rows comes from different sources: station 05 is read by
 the flow after its repair at global route, station 06, station 08, station 09,
-station 15, top 07, top 08, top 12, top 13 and top 14 by the sign-off command with extracted parasitics, top 06 by the
+station 15, station 16, top 07, top 08, top 12, top 13 and top 14 by the sign-off command with extracted parasitics, top 06 by the
 flow after the clock tree, station 07 after placement and top 09 by the
 flow after its repair at global route. Trials u50, u40 and u33 and station
 11 are read by the flow after the clock tree, station u20, station 13,
-station 14, the top trials and top 11 after the repair at global route.
-DRC counts the sign-off command's router markers, for top 11, w3, w4 and
-station 14 the router's own after their last whole iteration.
+station 14, top 16, the top trials and top 11 after the repair at global route.
+DRC counts the sign-off command's router markers, for top 11, w3, w4,
+station 14 and top 16 the router's own after their last whole iteration.

@@ -22,37 +22,37 @@ partition of run station_15 is in `runs/station_15_routing.png`.
 
 The design is **not signed off**. Both levels are routed to the end and
 have a GDS at full size, and the sign-off command has judged every check
-of both levels in both modes. The partition of run station_15, built
-from the present RTL with `a222oi_1` left out of synthesis, routes to no
-router marker and is DRC and LVS clean at 25% starting utilization
-(against the specification's 50%). It misses setup by 1.182 ns and has
-315 antenna nets, 1,967 slew pins and 360 ps of clock slew (SIGNOFF OPEN,
-23 checks pass). Most of those slew pins sit on constant nets, which the
-slot RTL at the head of the repository now removes; the partition has
-not been routed with that change. The last signed-off top is run top_14,
-built on the partition views of run station_09 from the older RTL: 175
-router markers, 14 LVS shorts, 28 DRC markers, setup -0.585 ns (SIGNOFF
-OPEN, 21 checks pass). Run top_16, the first top on the views of run
-station_15, with buffers at the SRAM outputs and a delayed clock for the
-ranker's select registers, was stopped in its detailed route at 835
-markers gathered beside SRAM row 2. The table gives each target against
-its latest measured figure.
+of both levels in both modes. The partition of run station_16, built from
+the RTL at the head of the repository with `a222oi_1` left out of
+synthesis, routes to no router marker and is DRC and LVS clean at 25%
+starting utilization (against the specification's 50%). It misses setup
+by 0.865 ns and has 282 antenna nets, 907 slew pins at ss_100C_1v60, a
+port skew of 0.446 ns against 0.3 ns and 492 ps of clock slew (SIGNOFF
+OPEN, 24 checks pass). The last signed-off top is run top_14, built on
+the partition views of run station_09 from the older RTL: 175 router
+markers, 14 LVS shorts, 28 DRC markers, setup -0.585 ns (SIGNOFF OPEN, 21
+checks pass). Run top_16, the first top on the views of a partition with
+the present RTL (run station_15), was stopped in its detailed route at
+835 markers gathered beside SRAM row 2; the flow has changed since (see
+the open items), and no top has been built on the views of run
+station_16. The table gives each target against its latest measured
+figure.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Testbench on RTL, 12 runs | all pass | all pass at the partition and the top | station_15 (sign-off `bench`), CI on bd8bba7 | closed |
-| Latency, last hit to last ranked segment | at most 40 cycles | 38 cycles | station_15 (`bench`) | closed |
-| Candidates per crossing, lowest station | at least 1.0 | 1.000 | station_15 (`bench`) | closed |
-| Line and branch coverage | 90% | 99.3% / 98.4% partition, 99.5% / 98.6% top | station_15, CI on bd8bba7 (`coverage`) | closed |
-| Mutants caught, top draw, all / control | 85% / 70% | 97% / 95% (29 of 30, 19 of 20; the two survivors are unreachable) | CI on bd8bba7 (`mutants`), function_mutants | closed |
-| Mutants caught, partition draw, all / control | 85% / 70% | 97% / 85% (29 of 30, 17 of 20) | station_15 (`mutants`), function_mutants | closed |
-| Logic cells per station | ceiling 48,000 (about 16,000 planned) | 45,532 | station_15 (`size`) | closed |
+| Testbench on RTL, 12 runs | all pass | all pass at the partition and the top | station_16 (sign-off `bench`), CI run on bd8bba7 | closed |
+| Latency, last hit to last ranked segment | at most 40 cycles | 38 cycles | station_16 (`bench`) | closed |
+| Candidates per crossing, lowest station | at least 1.0 | 1.000 | station_16 (`bench`) | closed |
+| Line and branch coverage | 90% | 99.3% / 98.4% partition, 99.5% / 98.6% top | station_16, CI run on bd8bba7 (`coverage`) | closed |
+| Mutants caught, top draw, all / control | 85% / 70% | 97% / 95% (29 of 30, 19 of 20; the two survivors are unreachable) | CI run on bd8bba7 (`mutants`), function_mutants | closed |
+| Mutants caught, partition draw, all / control | 85% / 70% | 97% / 85% (29 of 30, 17 of 20) | station_16 (`mutants`), function_mutants | closed |
+| Logic cells per station | ceiling 48,000 (about 16,000 planned) | 44,621 | station_16 (`size`) | closed |
 | Partition starting utilization | 50% | 25.0% (50%, 40%, 33% overflow in global routing) | station_09, station_10 | open |
-| Partition setup WNS, ss_100C_1v60 | 0 | -1.182 ns (1,510 of 14,604 endpoints), after -0.058 ns at the global-route repair | station_15 (`slack`) | open |
-| Partition hold WNS, ff_n40C_1v95 | 0 | +0.032 ns | station_15 (`slack`) | closed |
-| Partition global route overflow | 0 | 0 | station_15 | closed |
-| Partition router markers / DRC / LVS shorts | 0 / 0 / 0 | 0 / 0 / 0 | station_15 (`routing`, `drc`, `lvs`) | closed |
-| Partition antenna violations | 0 | 315 nets (9,946 diodes placed after global routing, 6 nets left there) | station_15 (`antenna`) | open |
+| Partition setup WNS, ss_100C_1v60 | 0 | -0.865 ns (928 of 14,604 endpoints), after -0.053 ns at the global-route repair | station_16 (`slack`) | open |
+| Partition hold WNS, ff_n40C_1v95 | 0 | +0.020 ns | station_16 (`slack`) | closed |
+| Partition global route overflow | 0 | 0 | station_16 | closed |
+| Partition router markers / DRC / LVS shorts | 0 / 0 / 0 | 0 / 0 / 0 | station_16 (`routing`, `drc`, `lvs`) | closed |
+| Partition antenna violations | 0 | 282 nets (9,349 diodes placed after global routing, 8 nets left there) | station_16 (`antenna`) | open |
 | Top antenna violations | 0 | 1,836 nets (no diode repair at the top; 87 with diodes at global route, but ten times the router markers) | top_14 (`antenna`), trial x3 | open |
 | Top slew / capacitance pins over the limit, ss_100C_1v60 | 0 / 0 | 799 / 205 | top_14 (`electrical`) | open |
 | Top setup WNS, ss_100C_1v60 | 0 | -0.585 ns (32 endpoints, into the ranker; output `hit3_ready` -0.038 ns), hold +0.058 ns (ff_n40C_1v95) | top_14 (`slack`) | open |
@@ -69,7 +69,7 @@ its latest measured figure.
 | Hold buffers | under 8% of cell area | 0.40% partition, 3.52% top | `make own-checks` on station_09 and top_14 | closed |
 | Flat timing, setup ss, hold ss and ff | 0 | setup -1.644 ns (inside the partition) and -0.585 ns (inside the top); hold -0.001 ns (ff) at the output `seg_data[154]`; across the boundary setup -0.241 ns (`rst_n` into a partition's ring synchronizer), hold met (+0.001 ns, ff, shift, ring) | `make own-checks` on station_09 and top_14 | open |
 | Static IR drop, top / partition | 2% / 1% | 0.49% / 0.016% | top_14 / station_09 (`ir`) | closed |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF OPEN (partition, 23 checks pass; top, 21 checks pass) | station_15, top_14 | open |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF OPEN (partition, 24 checks pass; top, 21 checks pass) | station_16, top_14 | open |
 
 The project's own checks (`make own-checks`, `make checks`) were run on the
 layouts of runs station_09 and top_14. In flat timing the output budgets
@@ -151,14 +151,15 @@ Every open item also stands in `signoff/pending` with its figure.
 - **The partition routes only at 25% starting utilization** against the
   specification's 50% (design review C9). At 25% the present RTL, with
   `a222oi_1` left out of synthesis, routes to no marker and is DRC and
-  LVS clean (run station_15).
-- **Partition setup and antennas.** Run station_15 misses setup by
-  1.182 ns on 1,510 endpoints, from the template port's slope broadcast
-  into the slots' bin entries, where the repair after global routing had
-  read -0.058 ns. Weak cells on these paths drive 50 to 70 fF, and the
-  worst slew pin of the partition is an `o21ai_0` at 13.74 ns. 315 nets
-  break the antenna rule with the 9,946 diodes of the repair after
-  global routing (design review C10).
+  LVS clean (runs station_15 and station_16).
+- **Partition setup, antennas and slew.** Run station_16 misses setup by
+  0.865 ns on 928 endpoints, worst inside the candidate builder, where
+  the repair after global routing had read -0.053 ns. 282 nets break the
+  antenna rule with the 9,349 diodes of the repair after global routing,
+  and 907 pins are over their slew limit at ss_100C_1v60. In run
+  station_15 most slew pins sat on constant nets behind group-member bits
+  that are always 0, which the repair skips; the slot now masks them
+  (design review C10).
 - **Clock trees and electrical limits.** Insertion delay, skew and the
   partitions' tap spread exceed their limits (figures in the table, design
   review C3). The top's port skew is met since run top_14. Clock slew is
