@@ -16,7 +16,7 @@ configuration ring runs on its own clock.
 
 The picture shows the routed top level of run top_14, with the router's
 last markers in white, drawn by the flow's final report. The routed
-partition of run station_15 is in `runs/station_15_routing.png`.
+partition of run station_16 is in `runs/station_16_routing.png`.
 
 ## Status
 
