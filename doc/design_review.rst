@@ -340,7 +340,9 @@ The findings are listed below with their state.
        Without ``a222oi_1``, on whose pins those markers sat, it routes
        clean, and it misses setup by 1.182 ns on 1,510 endpoints after
        routing, worst from the template slope broadcast into the slots'
-       bin entries (run station_15).
+       bin entries (run station_15). With the constant group-member logic
+       out of the slots it misses by 0.865 ns on 928 endpoints, worst
+       inside the candidate builder (run station_16).
    * - C11
      - With an odd link delay, a bc0 one cycle early (a realignment that
        the specification allows) put the old count's last close and the
