@@ -68,11 +68,13 @@ figure.
 | Four-state reset, no unknown control output | none | none at either level | `make checks` on station_09 and top_14 | closed |
 | Hold buffers | under 8% of cell area | 0.40% partition, 3.52% top | `make own-checks` on station_09 and top_14 | closed |
 | Flat timing, setup ss, hold ss and ff | 0 | setup -1.644 ns (inside the partition) and -0.585 ns (inside the top); hold -0.001 ns (ff) at the output `seg_data[154]`; across the boundary setup -0.241 ns (`rst_n` into a partition's ring synchronizer), hold met (+0.001 ns, ff, shift, ring) | `make own-checks` on station_09 and top_14 | open |
-| Static IR drop, top / partition | 2% / 1% | 0.49% / 0.016% | top_14 / station_09 (`ir`) | closed |
+| Static IR drop, top / partition | 2% / 1% | 0.49% / 0.016% | top_14 / station_16 (`ir`) | closed |
 | Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF OPEN (partition, 24 checks pass; top, 21 checks pass) | station_16, top_14 | open |
 
 The project's own checks (`make own-checks`, `make checks`) were run on the
-layouts of runs station_09 and top_14. In flat timing the output budgets
+layouts of runs station_09 and top_14, the last pair of levels built on
+each other; they have not been run with the partition of run station_16,
+since no top is built on its views yet. In flat timing the output budgets
 count from the mean clock arrival of all flops of both levels, which lies
 later than that of the top's own flops, so the top's outputs read up to
 0.001 ns short of hold there while the top's own sign-off meets hold.
