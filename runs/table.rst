@@ -360,6 +360,15 @@ folder, named in the first column.
      - 869
      - 835
      - not read
+   * - top 17 (top_16_sram_buffers)
+     - 51af788, views of station 16
+     - global route
+     - +0.167
+     - 0.0
+     - +0.127
+     - 304
+     - not run
+     - not read
    * - top 12 (top_12_first_clean_route)
      - 1cffd40 with w4's padding, views of station 09
      - GDS, sign-off
@@ -394,6 +403,6 @@ station 15, station 16, top 07, top 08, top 12, top 13 and top 14 by the sign-of
 flow after the clock tree, station 07 after placement and top 09 by the
 flow after its repair at global route. Trials u50, u40 and u33 and station
 11 are read by the flow after the clock tree, station u20, station 13,
-station 14, top 16, the top trials and top 11 after the repair at global route.
+station 14, top 16, top 17, the top trials and top 11 after the repair at global route.
 DRC counts the sign-off command's router markers, for top 11, w3, w4,
 station 14 and top 16 the router's own after their last whole iteration.

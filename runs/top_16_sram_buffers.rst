@@ -107,3 +107,14 @@ overflow (243 on met4, 72 on met2) against 869, the repair after it left
 +0.044 ns of setup and +0.128 ns of hold, and no SRAM output was over its
 limit with the global-route parasitics. The flow now buffers the ``dout0``
 outputs only.
+
+5 Run top_17 to Global Route
+============================
+
+Run top_17 took the flow of commit 51af788 (``dout0`` buffers only) on the
+views of run station_16 to global route. The H-tree script found six
+ungated port registers, the select registers went behind five clock delay
+cells, and 256 ``dout0`` outputs were buffered. The global route kept 304
+overflow (227 on met4, 69 on met2), and its repair left +0.167 ns of
+setup and +0.127 ns of hold. It was not taken further in the session,
+so it has no detailed route and no sign-off.

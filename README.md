@@ -34,8 +34,8 @@ markers, 14 LVS shorts, 28 DRC markers, setup -0.585 ns (SIGNOFF OPEN, 21
 checks pass). Run top_16, the first top on the views of a partition with
 the present RTL (run station_15), was stopped in its detailed route at
 835 markers gathered beside SRAM row 2; the flow has changed since (see
-the open items), and no top has been built on the views of run
-station_16. The table gives each target against its latest measured
+the open items), and on the views of run station_16 it has reached
+global route only (run top_17). The table gives each target against its latest measured
 figure.
 
 | Target | Limit | Measured | Run | State |
@@ -180,8 +180,9 @@ Every open item also stands in `signoff/pending` with its figure.
   them at global route. With buffers at the `dout1` pins of SRAMs 1 and 5
   too, run top_16 kept 869 overflow and its last markers beside SRAM row
   2, where the ranker sits, so the flow now buffers the `dout0` outputs
-  only (324 overflow in trial g, 212 in run top_14). No top has been
-  routed with that flow yet.
+  only (324 overflow in trial g, 212 in run top_14). On the views of run
+  station_16 that flow reaches global route with 304 overflow and
+  +0.167 ns (run top_17); no top has been routed with it yet.
 - **Two mutants of the top draw survive**, a swapped SRAM pair in the
   top ring's pending address and a dispatch search step that no legal
   input reaches (`runs/function_mutants.rst`). The testbench's model does
