@@ -74,7 +74,7 @@ figure.
 The project's own checks (`make own-checks`, `make checks`) were run on the
 layouts of runs station_09 and top_14, the last pair of levels built on
 each other; they have not been run with the partition of run station_16,
-since no top is built on its views yet. In flat timing the output budgets
+since no top built on its views is routed yet. In flat timing the output budgets
 count from the mean clock arrival of all flops of both levels, which lies
 later than that of the top's own flops, so the top's outputs read up to
 0.001 ns short of hold there while the top's own sign-off meets hold.
