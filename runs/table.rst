@@ -360,15 +360,15 @@ folder, named in the first column.
      - 869
      - 835
      - not read
-   * - top 17 (top_16_sram_buffers)
+   * - top 17 (top_17_routed)
      - 51af788, views of station 16
-     - global route
-     - +0.167
-     - 0.0
-     - +0.127
+     - GDS, sign-off
+     - -0.424
+     - -2.7
+     - -0.057
      - 304
-     - not run
-     - not read
+     - 154
+     - 208,003
    * - top 12 (top_12_first_clean_route)
      - 1cffd40 with w4's padding, views of station 09
      - GDS, sign-off
@@ -399,10 +399,10 @@ folder, named in the first column.
 
 Slack in the last rows comes from different sources: station 05 is read by
 the flow after its repair at global route, station 06, station 08, station 09,
-station 15, station 16, top 07, top 08, top 12, top 13 and top 14 by the sign-off command with extracted parasitics, top 06 by the
+station 15, station 16, top 07, top 08, top 12, top 13, top 14 and top 17 by the sign-off command with extracted parasitics, top 06 by the
 flow after the clock tree, station 07 after placement and top 09 by the
 flow after its repair at global route. Trials u50, u40 and u33 and station
 11 are read by the flow after the clock tree, station u20, station 13,
-station 14, top 16, top 17, the top trials and top 11 after the repair at global route.
+station 14, top 16, the top trials and top 11 after the repair at global route.
 DRC counts the sign-off command's router markers, for top 11, w3, w4,
-station 14 and top 16 the router's own after their last whole iteration.
+station 14, top 16 and top 17 the router's own after their last whole iteration.
