@@ -421,7 +421,7 @@ package spc_model_pkg;
         int cell_number = int'(data[23:17]);
         int bx          = int'(data[16:5]);
         int fine        = int'(data[4:0]);
-        int next        = last_closed + 1;
+        int next        = (last_closed + 1) % ORBIT;
         int ahead;
 
         if (result == 1)
@@ -438,7 +438,7 @@ package spc_model_pkg;
           count(CNT_OUT_OF_RANGE);
           continue;
         end
-        ahead = ((bx - next % ORBIT) % ORBIT + ORBIT) % ORBIT;
+        ahead = (bx - next + ORBIT) % ORBIT;
         if (ahead >= 1782) begin
           count(CNT_LATE);
           continue;
@@ -448,17 +448,20 @@ package spc_model_pkg;
           continue;
         end
         count(CNT_ACCEPTED);
-        buffer.push_back('{layer: layer, cell_number: cell_number, bx: next + ahead, fine: fine});
+        buffer.push_back('{layer: layer, cell_number: cell_number, bx: bx, fine: fine});
       end
     endfunction
 
-    // Window close of an absolute crossing
+    // Window close of a crossing of the bench's count. That count restarts at every
+    // realignment, so the station keeps the hits' own bx and the last win_bx, and takes every
+    // crossing difference modulo the orbit (Interface and Register Manual, section 4.1).
     function candidate_t close_window(int crossing);
       stored_hit_t window[$];
       candidate_t  cand;
       int          best_count = 0;
       int          best_index = -1;
       int          need;
+      int          win_bx = (crossing % ORBIT + ORBIT) % ORBIT;
 
       cand = '{valid: 0, default: 0};
       foreach (cand.offset[i]) begin
@@ -470,7 +473,7 @@ package spc_model_pkg;
 
       // Flush on a break in the crossing sequence. The first close and the
       // 15 after a break build no candidate.
-      if (!closed_once || crossing % ORBIT != (last_closed + 1) % ORBIT) begin
+      if (!closed_once || win_bx != (last_closed + 1) % ORBIT) begin
         count(CNT_DISCARDED, buffer.size());
         buffer.delete();
         settling = 16;
@@ -480,9 +483,10 @@ package spc_model_pkg;
       foreach (buffer[i]) begin
         stored_hit_t hit = buffer[i];
         int found = -1;
-        if (hit.bx < crossing || hit.bx > crossing + 15)
+        int age   = (hit.bx - win_bx + ORBIT) % ORBIT;
+        if (age > 15)
           continue;
-        hit.fine = (hit.bx - crossing) * 32 + hit.fine;
+        hit.fine = age * 32 + hit.fine;
         foreach (window[j])
           if (window[j].layer == hit.layer && window[j].cell_number == hit.cell_number)
             found = j;
@@ -494,10 +498,10 @@ package spc_model_pkg;
 
       // Free hits whose last window is this one
       for (int i = buffer.size() - 1; i >= 0; i--)
-        if (buffer[i].bx <= crossing)
+        if (buffer[i].bx == win_bx)
           buffer.delete(i);
 
-      last_closed = crossing;
+      last_closed = win_bx;
       closed_once = 1;
       if (settling > 0) begin
         settling--;

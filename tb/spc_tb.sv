@@ -1716,6 +1716,85 @@ module spc_tb;
         expect_station_counters(s, counter_mask('{CNT_ACCEPTED, CNT_LATE, CNT_CANDIDATES,
                                                   CNT_SEGMENTS, CNT_OUT_OF_RANGE}));
       expect_top_counters(counter_mask('{TOP_REALIGN, TOP_SEGMENTS}));
+
+      late_bc0_orbit();
+    endtask
+
+    // A bc0 one edge after the orbit, on the same odd link delay. rst_n alone comes first and
+    // gives a fresh alignment, because one edge late after the early bc0 would fall a whole
+    // number of orbits after the first one. The close of crossing 3,542 stays on the edge before
+    // bc0 and that of 3,543 comes two edges after it, so the crossing sequence holds: nothing is
+    // flushed, and the windows after bc0 build their candidates from hits stored on both sides.
+    task automatic late_bc0_orbit();
+      longint late_edge;
+      int     first;
+
+      // rst_n alone and a new first bc0
+      #3.1;
+      rst_n_next = 0; -> pins_changed;
+      #(500);
+      @(posedge clk);
+      #2.0;
+      rst_n_next = 1; -> pins_changed;
+      wait_configured();
+      select_set(3);
+      send_bc0();
+
+      // Late bc0, with traffic in stations 0 and 1 from 36 crossings before it to 40 after
+      wait_until(align_edge + 2 * ORBIT - 80);
+      late_edge = align_edge + 2 * ORBIT + 1;
+      bc0_edge  = late_edge;
+      first     = current_crossing() + 4;
+      traffic(first, ORBIT + 40 - first, 4'b0011);
+
+      // Tracks in stations 2 and 3, anchored on layer 0 in cells far apart: crossing 3,542 in
+      // cell 10, 3,543 in cell 25 with its layer-3 hit on the last edge that joins the late
+      // close, 3,546 in cell 40 with two layers after bc0, and 3,550 in cell 55 stored wholly
+      // before it. A layer-3 hit of 3,543 on the bc0 edge is late.
+      for (int s = 2; s < 4; s++) begin
+        for (int layer = 0; layer < 4; layer++) begin
+          queue_hit(s, late_edge - 24 + layer, spc_rules::hit_word(layer, 10, 3542, $urandom_range(31)));
+          queue_hit(s, late_edge - 16 + layer, spc_rules::hit_word(layer, 55, 3550 + layer, $urandom_range(31)));
+          queue_hit(s, late_edge + ((layer < 2) ? layer - 10 : layer + 1),
+                    spc_rules::hit_word(layer, 40, 3546 + layer, $urandom_range(31)));
+        end
+        for (int layer = 0; layer < 3; layer++)
+          queue_hit(s, late_edge - 20 + layer, spc_rules::hit_word(layer, 25, 3543, $urandom_range(31)));
+        queue_hit(s, late_edge - 1, spc_rules::hit_word(3, 25, 3543, $urandom_range(31)), 900 + s);
+        queue_hit(s, late_edge, spc_rules::hit_word(3, 26, 3543, $urandom_range(31)), 910 + s);
+      end
+      foreach (stalls[s])
+        stalls[s] = 0;
+      wait_drained();
+
+      if (top_counter[TOP_REALIGN] != 1)
+        fail($sformatf("model: %0d realigns for a bc0 one edge late", top_counter[TOP_REALIGN]));
+      for (int s = 0; s < 4; s++) begin
+        if (station[s].counter[CNT_DISCARDED] != 0)
+          fail($sformatf("model: station %0d flushed %0d hits at a bc0 one edge late", s,
+                         station[s].counter[CNT_DISCARDED]));
+        if (stalls[s] != 0)
+          fail($sformatf("hit%0d_ready low for %0d cycles", s, stalls[s]));
+      end
+
+      // A candidate in each window from 3,533 to 3,551, and one late hit
+      for (int s = 2; s < 4; s++) begin
+        if (!tag_edge.exists(900 + s) || tag_edge[900 + s] != late_edge - 1)
+          fail($sformatf("last hit of crossing 3543 in station %0d not transferred on the edge before bc0", s));
+        if (!tag_edge.exists(910 + s) || tag_edge[910 + s] != late_edge)
+          fail($sformatf("late hit of crossing 3543 in station %0d not transferred on the bc0 edge", s));
+        if (station[s].counter[CNT_LATE] != 1)
+          fail($sformatf("model: station %0d counted %0d late hits at a bc0 one edge late, wanted 1", s,
+                         station[s].counter[CNT_LATE]));
+        if (station[s].counter[CNT_CANDIDATES] != 19)
+          fail($sformatf("model: station %0d built %0d candidates around a bc0 one edge late, wanted 19", s,
+                         station[s].counter[CNT_CANDIDATES]));
+      end
+
+      for (int s = 0; s < 4; s++)
+        expect_station_counters(s, counter_mask('{CNT_ACCEPTED, CNT_LATE, CNT_OUT_OF_RANGE, CNT_DISCARDED,
+                                                  CNT_CANDIDATES, CNT_LOST, CNT_SEGMENTS}));
+      expect_top_counters(counter_mask('{TOP_REALIGN, TOP_SEGMENTS, TOP_MIRROR, TOP_OVERFLOW}));
     endtask
 
     // -------------------------------------------------------------------- bins
