@@ -314,7 +314,12 @@ The findings are listed below with their state.
        starting utilization stands as an open item until their wiring
        comes down. With the netlist of run station_09 the routing demand
        stayed near 950,000 gcell tracks from 25% to 40%, above the whole
-       met1 to met4 supply at 50% (59,013 overflow, run station_10).
+       met1 to met4 supply at 50% (59,013 overflow, run station_10). The
+       frozen netlist, without ``a222oi_1`` and its constant slot logic,
+       asked for 1.00 million of 1.19 million tracks at 33% and kept
+       7,679 overflow (trial v33). After three outlines and three netlists
+       the layouts stay at 25%, and the die derived at 50% for the freeze
+       (8.363 mm2, against 13.883 mm2 built) stands open.
    * - C10
      - The routed partition misses setup by 1.644 ns on 1,311 endpoints:
        hit-buffer entries into the builder's first stage, the builder's
@@ -354,9 +359,10 @@ The findings are listed below with their state.
        new count's first close, so that the crossing breaks the windows
        as any realignment does.
      - Fixed in the crossing counter. The ``wrap`` run sends such a bc0
-       and fails without the fix (91 errors at seed 1). A bc0 one cycle
-       late is not in the bench, because the model's crossing compare
-       does not wrap after a realignment.
+       and fails without the fix (91 errors at seed 1). A third phase of
+       the run sends a bc0 one cycle late after a fresh alignment, which
+       continues the sequence without a flush, and fails against a model
+       that compares crossings without the modulo (52 errors at seed 1).
 
 4 Not taken
 ===========

@@ -343,8 +343,8 @@ high. ``seg_valid`` is low in either cycle when there is no such segment.
 
 ``bc0`` high at edge ``E`` marks crossing 0 from edge ``E``. The top counts
 crossings modulo 3,564 from the first ``bc0`` after ``rst_n``. A later
-``bc0`` that does not fall a whole number of orbits after the first is
-obeyed as a new alignment and counted in ``realign``.
+``bc0`` that does not fall a whole number of orbits after the alignment in
+force is obeyed as a new alignment and counted in ``realign``.
 
 Once aligned and configured, the top sends ``win_close`` for every
 crossing in turn, so that the stations sample it for crossing ``N`` at edge

@@ -143,11 +143,14 @@ crossings 28 to 43. With commit 264fe2d the run passes at both seeds.
 Segments of windows closed before a realignment are left out of
 ``latency_cycles``, which stays at 38.
 
-A ``bc0`` one edge late is not in the bench, because the model does not
-handle it. Its break compare takes the new count's negative crossing
-numbers without a modulo, so it flushes where the manual continues the
-sequence, and it keeps the stored hits under the old count's numbers. In
-a trial with both corrected and the ``bc0`` of ``wrap`` moved one edge
-late, the segments and counters matched commit 264fe2d at seeds 1 and 2
-and differed on the counter before it (56 and 57 errors). The model is
-unchanged.
+A ``bc0`` one edge late is in the bench since commit a5622df, as a third
+phase of ``wrap`` after a fresh alignment at link delay 9. The model had
+taken the new count's negative crossing numbers without a modulo, so it
+flushed where the manual continues the sequence, and it kept the stored
+hits under the old count's numbers. It now keeps each hit's own ``bx``
+and compares modulo the orbit. The phase checks one realignment, no
+discarded hit, one late hit and 19 candidates in stations 2 and 3, and
+every counter against the model. With the old model it fails with 52
+errors at seed 1, and with the last hit of crossing 3,543 moved past
+``bc0`` it fails on that hit's transfer. The top draw still catches 29 of
+30 mutants and 19 of 20 in control logic.
