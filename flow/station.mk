@@ -54,16 +54,16 @@ STATION_SYNTH_INPUTS     = $(STATION_RESULTS)/1_2_yosys.v $(STATION_SDC)
 STATION_FLOORPLAN_INPUTS = $(STATION_RESULTS)/1_synth.odb $(STATION_RESULTS)/1_synth.sdc \
   $(STATION_COMMON)/scan_swap.tcl $(STATION_ROOT)/flow/spc_station/pins.tcl $(STATION_ROOT)/flow/spc_station/pdn.tcl
 STATION_GLOBAL_INPUTS    = $(STATION_RESULTS)/2_floorplan.odb $(STATION_RESULTS)/2_floorplan.sdc \
-  $(STATION_COMMON)/scan_stitch.tcl $(STATION_COMMON)/scan_queries.tcl $(STATION_COMMON)/connect_supplies.tcl
-STATION_PLACE_INPUTS     = $(STATION_RESULTS)/3_3_place_gp.odb $(STATION_COMMON)/placement_padding.tcl \
+  $(STATION_COMMON)/layer_rc.tcl $(STATION_COMMON)/scan_stitch.tcl $(STATION_COMMON)/scan_queries.tcl $(STATION_COMMON)/connect_supplies.tcl
+STATION_PLACE_INPUTS     = $(STATION_RESULTS)/3_3_place_gp.odb $(STATION_COMMON)/layer_rc.tcl $(STATION_COMMON)/placement_padding.tcl \
   $(STATION_COMMON)/connect_supplies.tcl
-STATION_CTS_INPUTS       = $(STATION_RESULTS)/3_place.odb $(STATION_SDC) $(STATION_COMMON)/placement_padding.tcl \
+STATION_CTS_INPUTS       = $(STATION_RESULTS)/3_place.odb $(STATION_SDC) $(STATION_COMMON)/layer_rc.tcl $(STATION_COMMON)/placement_padding.tcl \
   $(STATION_COMMON)/post_cts.tcl
-STATION_GRT_INPUTS       = $(STATION_RESULTS)/4_cts.odb $(STATION_COMMON)/global_route.tcl \
+STATION_GRT_INPUTS       = $(STATION_RESULTS)/4_cts.odb $(STATION_COMMON)/layer_rc.tcl $(STATION_COMMON)/global_route.tcl \
   $(STATION_COMMON)/allow_congestion.tcl $(STATION_COMMON)/skip_diodes.tcl \
   $(STATION_ROOT)/flow/spc_station/pre_global_route.tcl \
   $(STATION_COMMON)/antennas.tcl $(STATION_COMMON)/placement_padding.tcl
-STATION_ROUTE_INPUTS     = $(STATION_RESULTS)/5_1_grt.odb
+STATION_ROUTE_INPUTS     = $(STATION_RESULTS)/5_1_grt.odb $(STATION_COMMON)/layer_rc.tcl $(STATION_COMMON)/placement_padding.tcl
 STATION_FINAL_INPUTS     = $(STATION_RESULTS)/5_route.odb
 
 # $(1) stage, $(2) prerequisite, $(3) input files, $(4) last settings section

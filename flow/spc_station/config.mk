@@ -62,6 +62,7 @@ export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 # after 40 minutes (run station_08).
 
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
+export CLOCK_MAX_WIRE_LENGTH = 300
 
 # ------------------------------------------------------------------------------
 # Global route
@@ -73,20 +74,28 @@ export PRE_GLOBAL_ROUTE_TCL         = $(STATION_FLOW)/pre_global_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL        = $(FLOW_COMMON)/antennas.tcl
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 2
 
 # ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
 # Eight iterations took the markers from 90,786 to 1,327 and were still
-# falling by a third each (run station_08), so the route gets 25. They
-# ended with 5 markers after 3 hours 16 minutes (run station_09).
-# Diode repair after them placed 3,447 diodes, and the routing that followed
-# started again from 73,172 markers, so it is left out. Diodes come from the
-# repair after global routing alone.
+# falling by a third each (run station_08), so the route gets 25. Run
+# station_16 ended with no marker after 14 iterations (53 minutes).
+# The diode repair after global routing cannot see in which layer a gate's
+# wire first meets its driver: it counts the driver's diffusion, which
+# allows a met3 side-area ratio of 2,778, where the detailed route often
+# joins them only above met3, and the limit is 400 (net21521 read 2,091
+# there). 282 nets broke the rule in run station_16, so the flow repairs
+# once more after the detailed route and routes again. The route after
+# that repair starts again from most of the first route's markers (73,172
+# in run station_09).
 
 export DETAILED_ROUTE_END_ITERATION = 24
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
+# The repair places its diodes in the routing session: tie cells keep
+# their padding there too.
+export PRE_DETAIL_ROUTE_TCL = $(FLOW_COMMON)/placement_padding.tcl
 
 # ------------------------------------------------------------------------------
 # Finishing
