@@ -106,6 +106,46 @@ partitions touch the die edge outside the last whole row.
 ``flow/spc_top/outline.tcl`` computes both boxes from the partition LEF, so
 a new partition size only needs a new abstract.
 
+2.1 Outline of the frozen netlist
+---------------------------------
+
+The RTL is frozen at commit eaa4b6d. The outline that the specification's
+50% starting utilization gives to its netlist, with the built column of
+1,449.56 um and channel of 39.44 um, is derived by ``make
+station-outline-freeze`` from the synthesized partition of run station_16
+(45,692 cells, 547,709 um2 with every flop counted at its scan twin's
+area). The table below gives it beside the implemented outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Quantity
+     - Frozen netlist at 50%
+     - Implemented at 25%
+   * - Partition core
+     - 850.08 x 1,289.28 um (474 rows)
+     - 1,339.98 x 1,642.88 um
+   * - Partition outline
+     - 859.28 x 1,300.16 um
+     - 1,349.18 x 1,653.76 um
+   * - Die
+     - 3,168.12 x 2,639.76 um
+     - 4,147.92 x 3,346.96 um
+   * - Die area
+     - 8.363 mm2
+     - 13.883 mm2
+   * - Aspect ratio
+     - 1.200
+     - 1.239
+
+The frozen netlist does not route globally at the 50% outline's density.
+With the present flow it kept 7,679 overflow at 33% (trial v33 in the
+record of run station_17, design review C9), where its global route asked
+for 1.00 million of the 1.19 million met1 to met4 tracks. The layouts are
+therefore built on the 25% outline, and their die of 13.883 mm2 stands
+against the 50% die as an open item.
+
 3 Partitions
 ============
 

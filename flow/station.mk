@@ -186,6 +186,13 @@ station-views: $(STATION_VIEWS)/spc_station.lef
 station-outline: $(STATION_RESULTS)/1_synth.odb
 	STATION_DB=$< $(STATION_OPENROAD) $(STATION_ROOT)/flow/spc_station/outline.tcl
 
+# Outline of the frozen netlist at the specification's 50%, for the column
+# and channel of the built top
+.PHONY: station-outline-freeze
+station-outline-freeze: $(STATION_RESULTS)/1_synth.odb
+	STATION_DB=$< OUTLINE_UTILIZATION=0.5 OUTLINE_COLUMN=1449.56 OUTLINE_CHANNEL=39.44 \
+	  $(STATION_OPENROAD) $(STATION_ROOT)/flow/spc_station/outline.tcl
+
 # Worst paths after detailed placement, slow corner
 .PHONY: station-timing
 station-timing: $(STATION_RESULTS)/3_place.odb

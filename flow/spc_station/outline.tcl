@@ -3,15 +3,18 @@
 # ==============================================================================
 # Every flop is counted at the area of its scan twin, since the scan swap
 # comes after the floorplan. The shape follows the die, which is 1.2 times
-# wider than tall: two partitions and the 1,319.56 um central column span its
-# width, two partitions and the 40 um channel its height.
+# wider than tall: two partitions and the central column span its width,
+# two partitions and the channel between them its height.
 
-# The specification's 50% does not route with this netlist, so the outline
-# is derived at 25% (design review C9)
-set utilization 0.25
+# The implemented outline is derived at 25% for the plan's 1,319.56 um
+# column and 40 um channel, since the specification's 50% does not route
+# with this netlist (design review C9). The frozen netlist's outline takes
+# the specification's 50%, the built column and the built channel
+# (make station-outline-freeze).
+set utilization [expr {[info exists ::env(OUTLINE_UTILIZATION)] ? $::env(OUTLINE_UTILIZATION) : 0.25}]
+set column      [expr {[info exists ::env(OUTLINE_COLUMN)] ? $::env(OUTLINE_COLUMN) : 1319.56}]
+set channel     [expr {[info exists ::env(OUTLINE_CHANNEL)] ? $::env(OUTLINE_CHANNEL) : 40.0}]
 set die_ratio   1.2
-set column      1319.56
-set channel     40.0
 set site_width  0.46
 set row_height  2.72
 set margin_x    [expr {10 * $site_width}]
