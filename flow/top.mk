@@ -55,19 +55,19 @@ TOP_SYNTH_IN    = $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk $(TOP_COMMON)/ke
 TOP_FLOORPLAN_IN = $(TOP_RESULTS)/1_synth.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk \
                   $(TOP_COMMON)/scan_swap.tcl $(TOP_VIEW_FILES) \
                   $(addprefix $(TOP_FLOW)/,outline.tcl floorplan.tcl tapcell.tcl pdn.tcl supply_pins.tcl)
-TOP_PLACE_IN    = $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk $(TOP_COMMON)/layer_rc.tcl \
+TOP_PLACE_IN    = $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk \
                   $(addprefix $(TOP_COMMON)/,scan_stitch.tcl scan_queries.tcl connect_supplies.tcl \
                   placement_padding.tcl) $(TOP_VIEW_FILES) \
                   $(addprefix $(TOP_FLOW)/,capture_flops.tcl capture_copies.tcl sram_buffers.tcl pins.tcl release_flops.tcl)
-TOP_CTS_IN      = $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk $(TOP_COMMON)/layer_rc.tcl \
+TOP_CTS_IN      = $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk \
                   $(TOP_COMMON)/placement_padding.tcl $(TOP_COMMON)/post_cts.tcl $(TOP_VIEW_FILES) \
                   $(TOP_SDC) $(TOP_FLOW)/htree.tcl $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl \
                   $(TOP_FLOW)/legalize_reach.tcl
-TOP_GRT_IN      = $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk $(TOP_COMMON)/layer_rc.tcl \
+TOP_GRT_IN      = $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk \
                   $(TOP_COMMON)/global_route.tcl $(TOP_COMMON)/placement_padding.tcl $(TOP_VIEW_FILES) \
                   $(TOP_COMMON)/antennas.tcl $(TOP_COMMON)/allow_congestion.tcl $(TOP_COMMON)/skip_diodes.tcl \
                   $(TOP_FLOW)/pre_global_route.tcl $(TOP_FLOW)/legalize_reach.tcl
-TOP_ROUTE_IN    = $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk $(TOP_COMMON)/layer_rc.tcl
+TOP_ROUTE_IN    = $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk
 TOP_FINAL_IN    = $(TOP_RESULTS)/5_route.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk $(TOP_STATION_GDS)
 
 # Rewrites a signature only when the hash of its inputs changed, so a

@@ -46,17 +46,6 @@ export POST_FLOORPLAN_TCL = $(FLOW_COMMON)/scan_swap.tcl
 # Placement
 # ------------------------------------------------------------------------------
 
-# Wire parasitics of every estimate from timing-driven global placement on,
-# per corner, calibrated to sign-off's extraction (layer_rc.tcl gives the
-# figures). With the platform's values the repair after global routing read
-# -0.053 ns where sign-off read -0.865 ns (run station_16). After the
-# calibration the extracted capacitance of nets above 20 fF still lies up
-# to 1.12 times the estimate (90th percentile), so the repairs of slew and
-# load keep a margin of 10%.
-export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/layer_rc.tcl
-export CAP_MARGIN  = 10
-export SLEW_MARGIN = 10
-
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_COMMON)/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(FLOW_COMMON)/connect_supplies.tcl
 export PRE_DETAIL_PLACE_TCL          = $(FLOW_COMMON)/placement_padding.tcl
