@@ -88,11 +88,39 @@ top_14. The partition's own sign-off reads about 30 mW in both runs, and
 the difference, close to four partitions, was not traced. The check ``levels`` stays open because the partition's own
 sign-off (run station_16) is OPEN.
 
-3 Not done
+3 Trial top_18: calibrated wire parasitics at the top
+=====================================================
+
+The partition's repairs now read layer capacitance scaled to the sign-off
+extraction (run station_17). On top_17 the top's own nets above 20 fF
+read a median 1.18 times the global-route estimate at ss_100C_1v60 (1.08
+at tt_025C_1v80, 0.96 at ff_n40C_1v95), close to the partition's 1.22,
+1.10 and 0.97. Trial top_18 took the flow of commit 2d27e3e, with the
+calibrated values at both levels, on the views of run station_17 to
+global route. The repair after the tree left -2.471 ns and the one after
+global routing -2.267 ns with 2,314 endpoints short, the worst at both
+a reset pin reached from ``rst_n`` through the reset synchronizer's test
+bypass::
+
+  rst_n (in)                                     1.075    8.227
+  u_reset_sync/_1_/X (sky130_fd_sc_hd__mux2_8)   0.420   12.338
+  u_template_store/g_capture[4].captured[17]$_DFF_PN0__far/RESET_B    15.102
+  max_delay 12.475, library recovery time 0.358, slack -2.270
+
+The input delay of ``rst_n`` counts from the mean clock arrival (7.152 ns
+here), so the path had 5.3 ns for its pin-to-flop tree, which the repair
+with the larger capacitance did not reach. The global route kept 491
+overflow (389 on met4). The trial was stopped as its detailed route
+began, and the top keeps the platform's values. In run top_17 the same
+reset paths met their bound at the repair after the tree (+0.004 ns at
+``u_station_3/rst_n``), and in its sign-off only the nine select paths
+miss setup.
+
+4 Not done
 ==========
 
 The top has no diode repair, no repair on the routed database, and the
-segment nets over the south-east partition keep their markers. Its repairs
-read the platform's wire parasitics, which the partition's extraction put
-about a fifth below sign-off's at ss_100C_1v60 (run station_17); the top
-has not been rebuilt with the calibrated values.
+segment nets over the south-east partition keep their markers. Its
+repairs read the platform's wire parasitics, about a sixth below
+sign-off's extraction at ss_100C_1v60. No top is built on the views of
+run station_17.

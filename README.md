@@ -12,72 +12,94 @@ removes mirror solutions and sends the best four segments of each crossing.
 Its clock reaches the partitions through a scripted H-tree, and a
 configuration ring runs on its own clock.
 
-![Routed top level: four partitions around the SRAM column](runs/top_14_routing.png)
+![Routed top level: four partitions around the SRAM column](runs/top_17_routing.png)
 
-The picture shows the routed top level of run top_14, with the router's
+The picture shows the routed top level of run top_17, with the router's
 last markers in white, drawn by the flow's final report. The routed
-partition of run station_16 is in `runs/station_16_routing.png`.
+partition of run station_17 is in `runs/station_17_routing.png`.
 
 ## Status
 
 The design is **not signed off**. Both levels are routed to the end and
 have a GDS at full size, and the sign-off command has judged every check
-of both levels in both modes. The partition of run station_16, built from
-the RTL at the head of the repository with `a222oi_1` left out of
-synthesis, routes to no router marker and is DRC and LVS clean at 25%
-starting utilization (against the specification's 50%). It misses setup
-by 0.865 ns and has 282 antenna nets, 907 slew pins at ss_100C_1v60, a
-port skew of 0.446 ns against 0.3 ns and 492 ps of clock slew (SIGNOFF
-OPEN, 24 checks pass). The last signed-off top is run top_14, built on
-the partition views of run station_09 from the older RTL: 175 router
-markers, 14 LVS shorts, 28 DRC markers, setup -0.585 ns (SIGNOFF OPEN, 21
-checks pass). Run top_16, the first top on the views of a partition with
-the present RTL (run station_15), was stopped in its detailed route at
-835 markers gathered beside SRAM row 2; the flow has changed since (see
-the open items), and on the views of run station_16 it has reached
-global route only (run top_17). The table gives each target against its latest measured
-figure.
+of both levels in both modes. The RTL is frozen at commit eaa4b6d (see
+below).
+
+The partition of run station_17 is built from the frozen RTL with wire
+parasitics calibrated to the sign-off extraction, buffered clock wires
+and a second diode repair after its detailed route. It routes to no
+marker and is DRC and LVS clean at 25% starting utilization (against the
+specification's 50%), and signs off OPEN with 24 checks passing: setup
+-1.311 ns on 249 endpoints, 44 antenna nets, 117 slew pins at
+ss_100C_1v60, a port skew of 0.601 ns against 0.3 ns and 228 ps of clock
+slew. Run station_16, the same netlist with the earlier flow, missed
+setup by 0.865 ns on 928 endpoints with 282 antenna nets and 907 slew
+pins.
+
+The top of run top_17 is built on the views of run station_16: 154
+router markers, 12 LVS shorts, 32 DRC markers, setup -0.424 ns and a
+shift-mode hold miss of 0.057 ns (SIGNOFF OPEN, 22 checks pass). No top
+has been built on the views of run station_17. The table gives each
+target against its latest measured figure.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Testbench on RTL, 12 runs | all pass | all pass at the partition and the top | station_16 (sign-off `bench`), CI run on bd8bba7 | closed |
-| Latency, last hit to last ranked segment | at most 40 cycles | 38 cycles | station_16 (`bench`) | closed |
-| Candidates per crossing, lowest station | at least 1.0 | 1.000 | station_16 (`bench`) | closed |
-| Line and branch coverage | 90% | 99.3% / 98.4% partition, 99.5% / 98.6% top | station_16, CI run on bd8bba7 (`coverage`) | closed |
-| Mutants caught, top draw, all / control | 85% / 70% | 97% / 95% (29 of 30, 19 of 20; the two survivors are unreachable) | CI run on bd8bba7 (`mutants`), function_mutants | closed |
-| Mutants caught, partition draw, all / control | 85% / 70% | 97% / 85% (29 of 30, 17 of 20) | station_16 (`mutants`), function_mutants | closed |
-| Logic cells per station | ceiling 48,000 (about 16,000 planned) | 44,621 | station_16 (`size`) | closed |
-| Partition starting utilization | 50% | 25.0% (50%, 40%, 33% overflow in global routing) | station_09, station_10 | open |
-| Partition setup WNS, ss_100C_1v60 | 0 | -0.865 ns (928 of 14,604 endpoints), after -0.053 ns at the global-route repair | station_16 (`slack`) | open |
-| Partition hold WNS, ff_n40C_1v95 | 0 | +0.020 ns | station_16 (`slack`) | closed |
-| Partition global route overflow | 0 | 0 | station_16 | closed |
-| Partition router markers / DRC / LVS shorts | 0 / 0 / 0 | 0 / 0 / 0 | station_16 (`routing`, `drc`, `lvs`) | closed |
-| Partition antenna violations | 0 | 282 nets (9,349 diodes placed after global routing, 8 nets left there) | station_16 (`antenna`) | open |
-| Top antenna violations | 0 | 1,836 nets (no diode repair at the top; 87 with diodes at global route, but ten times the router markers) | top_14 (`antenna`), trial x3 | open |
-| Top slew / capacitance pins over the limit, ss_100C_1v60 | 0 / 0 | 799 / 205 | top_14 (`electrical`) | open |
-| Top setup WNS, ss_100C_1v60 | 0 | -0.585 ns (32 endpoints, into the ranker; output `hit3_ready` -0.038 ns), hold +0.058 ns (ff_n40C_1v95) | top_14 (`slack`) | open |
-| Top global route overflow | 0 | 212 (174 on met4 over the south-east partition) | top_14 | open |
-| Top router markers / DRC / LVS shorts | 0 / 0 / 0 | 181 / 28 (and the partition's 3) / 14 | top_14 (`routing`, `drc`, `lvs`) | open |
-| Top port skew, `clk`, every corner | 0.5 ns (1.2 ns in shift) | 0.448 ns (ss), 0.254 ns (tt), 0.153 ns (ff); shift 0.977 ns | top_14 (`clocks`) | closed |
-| Top clock slew, tt_025C_1v80 | 150 ps | 453 ps (417 pins, capture clocks) | top_14 (`clocks`) | open |
+| Testbench on RTL, 12 runs | all pass | all pass at the partition and the top | station_17 and top_17 (sign-off `bench`) | closed |
+| Latency, last hit to last ranked segment | at most 40 cycles | 38 cycles | station_17 (`bench`) | closed |
+| Candidates per crossing, lowest station | at least 1.0 | 1.000 | station_17 (`bench`) | closed |
+| Line and branch coverage | 90% | 99.3% / 98.4% partition, 99.5% / 98.6% top | station_17, top_17 (`coverage`) | closed |
+| Mutants caught, top draw, all / control | 85% / 70% | 97% / 95% (29 of 30, 19 of 20; the two survivors are unreachable) | top_17 (`mutants`), function_mutants | closed |
+| Mutants caught, partition draw, all / control | 85% / 70% | 97% / 85% (29 of 30, 17 of 20) | station_17 (`mutants`), function_mutants | closed |
+| Logic cells per station | ceiling 48,000 (about 16,000 planned) | 44,621 | station_17 (`size`) | closed |
+| Partition starting utilization | 50% | 25.0% (the frozen netlist keeps 7,679 overflow at 33%) | station_17, trial v33 | open |
+| Partition setup WNS, ss_100C_1v60 | 0 | -1.311 ns (249 of 14,603 endpoints, TNS -99.3 ns), after -0.318 ns at the calibrated global-route repair | station_17 (`slack`) | open |
+| Partition hold WNS, ff_n40C_1v95 | 0 | +0.019 ns | station_17 (`slack`) | closed |
+| Partition global route overflow | 0 | 0 | station_17 | closed |
+| Partition router markers / DRC / LVS shorts | 0 / 0 / 0 | 0 / 0 / 0 | station_17 (`routing`, `drc`, `lvs`) | closed |
+| Partition antenna violations | 0 | 44 nets (9,176 diodes after global routing, 397 after the first detailed route) | station_17 (`antenna`) | open |
+| Partition slew / capacitance pins over the limit, ss_100C_1v60 | 0 / 0 | 117 / 12 (907 / 121 in run station_16) | station_17 (`electrical`) | open |
+| Partition port skew, `clk`, ss_100C_1v60 | 0.3 ns | 0.601 ns, 70 of 390 port registers (0.446 ns, 2 registers in run station_16) | station_17 (`clocks`) | open |
+| Partition clock slew, tt_025C_1v80 | 150 ps | 228 ps on 305 of 7,207 pins (492 ps on 2,568 in run station_16) | station_17 (`clocks`) | open |
+| Top antenna violations | 0 | 1,685 nets (no diode repair at the top; 87 with diodes at global route in run top_14, but ten times the router markers) | top_17 (`antenna`), top_14 trial x3 | open |
+| Top slew / capacitance pins over the limit, ss_100C_1v60 | 0 / 0 | 876 / 9 (7 SRAM `dout1` outputs, 204 in run top_14) | top_17 (`electrical`) | open |
+| Top setup WNS, ss_100C_1v60 | 0 | -0.424 ns (9 endpoints, mirror filter into the ranker's select); hold -0.057 ns in shift mode (ff_n40C_1v95, `ring_in_data[5]`) | top_17 (`slack`) | open |
+| Top global route overflow | 0 | 304 (227 on met4, over the south-east partition and beside SRAM row 2) | top_17 | open |
+| Top router markers / DRC / LVS shorts | 0 / 0 / 0 | 171 rule faults and 39 shorts (154 by the router) / 32 / 12 | top_17 (`routing`, `drc`, `lvs`) | open |
+| Top port skew, `clk`, every corner | 0.5 ns (1.2 ns in shift) | 0.461 ns (ss), 0.250 ns (tt), 0.149 ns (ff); shift 1.114 ns | top_17 (`clocks`) | closed |
+| Top clock slew, tt_025C_1v80 | 150 ps | 543 ps (469 of 2,542 pins, capture clocks) | top_17 (`clocks`) | open |
 | Top mid-height cut | crossing nets at most 80% of usable tracks | 754 of 3,460 (22%) | top_11 (`make top-check`) | closed |
-| Tap arrival spread | 100 ps | 243 ps (ss), 122 ps (tt), 78 ps (ff) | `make own-checks` on station_09 and top_14 | open |
-| Insertion delay to any flop or SRAM | 6.0 ns | 8.543 ns (ss), 3.103 ns (ff) | `make own-checks` on station_09 and top_14 | open |
-| Skew across main-clock flops | 0.8 ns | 4.156 ns (ss), 1.589 ns (ff) | `make own-checks` on station_09 and top_14 | open |
-| Scan shift through every chain | all chains shift | 4 partition chains and 20 top chains shift | `make checks` on station_09 and top_14 | closed |
-| Four-state reset, no unknown control output | none | none at either level | `make checks` on station_09 and top_14 | closed |
-| Hold buffers | under 8% of cell area | 0.40% partition, 3.52% top | `make own-checks` on station_09 and top_14 | closed |
-| Flat timing, setup ss, hold ss and ff | 0 | setup -1.644 ns (inside the partition) and -0.585 ns (inside the top); hold -0.001 ns (ff) at the output `seg_data[154]`; across the boundary setup -0.241 ns (`rst_n` into a partition's ring synchronizer), hold met (+0.001 ns, ff, shift, ring) | `make own-checks` on station_09 and top_14 | open |
-| Static IR drop, top / partition | 2% / 1% | 0.49% / 0.016% | top_14 / station_16 (`ir`) | closed |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF OPEN (partition, 24 checks pass; top, 21 checks pass) | station_16, top_14 | open |
+| Tap arrival spread | 100 ps | 44 ps (ss), 20 ps (tt), 11 ps (ff) | `make own-checks` on station_16 and top_17 | closed |
+| Insertion delay to any flop or SRAM | 6.0 ns | 8.503 ns (ss), 3.108 ns (ff) | `make own-checks` on station_16 and top_17 | open |
+| Skew across main-clock flops | 0.8 ns | 4.226 ns (ss), 1.611 ns (ff) | `make own-checks` on station_16 and top_17 | open |
+| Scan shift through every chain | all chains shift | 4 partition chains and 20 top chains shift | `make checks` on station_16 and top_17 | closed |
+| Four-state reset, no unknown control output | none | none at either level | `make checks` on station_16 and top_17 | closed |
+| Hold buffers | under 8% of cell area | 0.43% partition, 3.74% top | `make own-checks` on station_16 and top_17 | closed |
+| Flat timing, setup ss, hold ss and ff | 0 | setup -0.865 ns (inside the partition) and -0.424 ns (inside the top); hold -0.037 ns (ff) at the output `seg_data[158]`; across the boundary setup -0.141 ns (`rst_n` into a partition's ring synchronizer), hold met (+0.031 ns, ff) | `make own-checks` on station_16 and top_17 | open |
+| Static IR drop, top / partition | 2% / 1% | 0.60% / 0.015% | top_17 / station_17 (`ir`) | closed |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF OPEN (partition, 24 checks pass; top, 22 checks pass) | station_17, top_17 | open |
 
 The project's own checks (`make own-checks`, `make checks`) were run on the
-layouts of runs station_09 and top_14, the last pair of levels built on
-each other; they have not been run with the partition of run station_16,
-since no top built on its views is routed yet. In flat timing the output budgets
-count from the mean clock arrival of all flops of both levels, which lies
-later than that of the top's own flops, so the top's outputs read up to
-0.001 ns short of hold there while the top's own sign-off meets hold.
+layouts of runs station_16 and top_17, the last pair of levels built on
+each other; the partition of run station_17 has no top built on its
+views. In flat timing the output budgets count from the mean clock
+arrival of all flops of both levels, which lies later than that of the
+top's own flops, so the top's outputs read up to 0.037 ns short of hold
+there (`seg_data[158]`, ff_n40C_1v95) while the top's own sign-off meets
+hold at its outputs.
+
+## RTL freeze
+
+The RTL is frozen at commit eaa4b6d, the last change to `rtl/`. The runs
+since then call for no RTL change: the partition's setup misses follow
+the flow's wire estimate and its clock tree (run station_17), the top's
+follow the select registers' clock. Coverage runs in CI. After the freeze
+an RTL change needs a reason from a report, a review or a failing test.
+The outline that the specification's 50% gives the frozen netlist is
+derived in the floorplan document (section 2.1): partitions of 859.28 x
+1,300.16 um and a die of 3,168.12 x 2,639.76 um (8.363 mm2). The layouts
+are built on the 25% outline, a die of 4,147.92 x 3,346.96 um
+(13.883 mm2), because the netlist does not route at the higher density
+(design review C9).
 
 ## Building and testing
 
@@ -130,69 +152,69 @@ The documents are in `doc/`, the run records in `runs/`.
 
 Every open item also stands in `signoff/pending` with its figure.
 
-- **The top's last markers sit on the highest segment nets and at SRAM 5.**
-  The top routes to the end in 70 minutes with twelve threads, and 175
-  router markers remain (run top_14): 91 are met4 and met5 shorts where
-  the nets of the segment pins near y = 1,140 to 1,344 um jog south over
-  the south-east partition east of x = 3,800 um, where the global route
-  keeps its 212 overflow, and most of the rest lie on `item_data[248]`
-  along the west edge of SRAM 5. Putting every segment pin below the
-  partition's pin group raised the overflow to 1,302 (trial x1), so the
-  pins stay spread and the cause in the strip is not yet removed.
+- **The top's last markers sit on the highest segment nets and beside
+  SRAM row 2.** Run top_17 routes to the end in 65 minutes with twelve
+  threads and keeps 154 router markers: 86 on the nets of the segment
+  pins `seg_data[146]` to `seg_data[158]`, which jog south over the
+  south-east partition on met4 and met5 where the global route keeps its
+  overflow, and 64 beside the top edge of SRAM row 2, where the mirror
+  filter and the ranker gather. Putting every segment pin below the
+  partition's pin group raised the overflow to 1,302 (run top_14, trial
+  x1), so the pins stay spread and the cause in the strip is not yet
+  removed. The LVS shorts (12) and most DRC markers (32) sit at the same
+  places.
 - **The top has no diode repair.** Run in a session of its own after the
   global route, the repair places 18,820 diodes and leaves 87 nets over
   the ratio, but the detailed route then kept 10,581 markers after eight
-  iterations against 976 without them, around the ranker (trial x3). Run
-  inside the global-route stage, its route did not end. 1,836 nets break
-  the antenna rule (run top_14).
-- **No repair on the routed database.** In this build the detailed router
-  rips up every net of a routed database in its first pass, so a repair
-  round costs a route from nothing, and with the other nets held fixed it
-  ended worse than it started (trial station_12). Repairs must happen
-  before the detailed route.
+  iterations against 976 without them, around the ranker (run top_14,
+  trial x3). 1,685 nets break the antenna rule (run top_17).
+- **Partition setup and clock tree.** Calibrating the flow's wire
+  capacitance to the sign-off extraction took the partition's setup
+  misses from 928 to 249 endpoints and halved their total (run
+  station_17), but the worst path got worse, -1.311 ns against -0.865 ns.
+  The clock wire repair that cut the clock slew pins from 2,568 to 305
+  also buffered the clock trunk unevenly, which moved the port registers
+  to 0.601 ns of skew (70 of 390 over 0.3 ns) and clocks a bin-valid
+  register 0.44 ns after the entry it feeds. The repair has to stay on
+  leaf nets, below the balanced tree.
+- **Partition antennas and slew after the second route.** The diode
+  repair after the detailed route took the antenna nets from 282 to 44,
+  but its diodes and the second route loaded nets that the repair after
+  global routing had sized: the worst slew pins (2.731 ns) are diodes on
+  a scan net, and the worst load a `buf_2` that reaches a scan input
+  430 um away (run station_17). Those nets need a repair before the
+  second route. The second route itself starts from 33,405 markers, not
+  from nothing, and ends clean after 16 iterations.
+- **No timing repair on the routed database.** With the other nets held
+  fixed a repair round ended worse than it started (trial station_12), so
+  repairs happen before the detailed route.
 - **The partition routes only at 25% starting utilization** against the
-  specification's 50% (design review C9). At 25% the present RTL, with
-  `a222oi_1` left out of synthesis, routes to no marker and is DRC and
-  LVS clean (runs station_15 and station_16).
-- **Partition setup, antennas and slew.** Run station_16 misses setup by
-  0.865 ns on 928 endpoints, worst inside the candidate builder, where
-  the repair after global routing had read -0.053 ns. 282 nets break the
-  antenna rule with the 9,349 diodes of the repair after global routing,
-  and 907 pins are over their slew limit at ss_100C_1v60. In run
-  station_15 most slew pins sat on constant nets behind group-member bits
-  that are always 0, which the repair skips; the slot now masks them
-  (design review C10).
-- **Clock trees and electrical limits.** Insertion delay, skew and the
-  partitions' tap spread exceed their limits (figures in the table, design
-  review C3). The top's port skew is met since run top_14. Clock slew is
-  over 150 ps at tt_025C_1v80 at both levels: in the partition every pin
-  over it hangs on a `clkbuf_16` leaf of a gated clock whose few flops
-  are spread by placement (run station_14), at the top the capture clocks
-  slew up to 453 ps. The mirror filter's inputs from the partitions slew
-  up to 2.09 ns (run top_14).
-- **Top setup.** The mirror filter's paths into the ranker's select
-  missed by 0.585 ns in run top_14, because the select registers were
-  clocked about 2 ns before the gated registers that feed them. Run
-  top_16 puts a clock delay cell ahead of them and kept +0.103 ns after
-  the global-route repair, but it was not routed to the end.
-- **SRAM output buffers and the ranker's corner.** Run top_14 had 204
-  SRAM outputs over their 27.56 fF limit. Buffers beside the pins clear
-  them at global route. With buffers at the `dout1` pins of SRAMs 1 and 5
-  too, run top_16 kept 869 overflow and its last markers beside SRAM row
-  2, where the ranker sits, so the flow now buffers the `dout0` outputs
-  only (324 overflow in trial g, 212 in run top_14). On the views of run
-  station_16 that flow reaches global route with 304 overflow and
-  +0.167 ns (run top_17); no top has been routed with it yet.
+  specification's 50% (design review C9). The frozen netlist asks for
+  1.00 million of the 1.19 million met1 to met4 tracks at 33% and keeps
+  7,679 overflow (trial v33), as the older netlists did at 33% to 50%. The
+  die built at 25% is 13.883 mm2 against 8.363 mm2 for the 50% outline.
+- **Clock insertion delay and skew across both levels** exceed their
+  limits: 8.503 ns against 6.0 ns and 4.226 ns against 0.8 ns at
+  ss_100C_1v60 (design review C3). The partitions' tap spread is met
+  (44 ps). Clock slew is over 150 ps at tt_025C_1v80 at both levels, at
+  the top on the capture clocks (543 ps).
+- **Top setup, hold and slew.** Nine select paths from the mirror filter
+  into the ranker miss by up to 0.424 ns behind the select registers'
+  clock delay cell, and in shift mode `ring_in_data[5]` reaches the top
+  ring node 0.057 ns early at ff_n40C_1v95 (run top_17). 876 pins slew
+  over their limit at ss_100C_1v60, on the mirror filter's and the
+  ranker's long nets, and seven SRAM `dout1` outputs stay over their
+  27.56 fF load (204 in run top_14, before the `dout0` buffers).
+- **The top keeps the platform's wire parasitics.** Its extracted
+  capacitance reads a median 1.18 times the estimate at ss_100C_1v60, as
+  the partition's does, but with the calibrated values its repair after
+  global routing read -2.267 ns on the reset paths from `rst_n` and kept
+  491 overflow (trial top_18, stopped before its detailed route).
 - **Two mutants of the top draw survive**, a swapped SRAM pair in the
   top ring's pending address and a dispatch search step that no legal
-  input reaches (`runs/function_mutants.rst`). The testbench's model does
-  not handle a bc0 one cycle late after a realignment, since its crossing
-  compare does not wrap, so that case is not in the bench; the early case
-  is, in the `wrap` run.
+  input reaches (`runs/function_mutants.rst`).
 - **The partition was shaped for the plan's 1,319.56 um column**, so the
   die is 1.239 times wider than tall with the present 1,449.56 um column.
-- **The RTL and the outline are not frozen**, so the die area is not yet a
-  limit. Coverage runs in CI.
 - **During scan shift the SRAM chip selects are driven by scanned flops**,
   so shift can read and write the SRAMs. The template sets must be loaded
   again after a scan test.
