@@ -117,6 +117,7 @@ levels. Other targets:
 |---|---|
 | `make test` | the testbench through `signoff run --only lock,design,bench` |
 | `make station-place`, `station-grt`, `station-route`, `station-final`, `station-views` | partition flow stage by stage, to GDS and its abstract and timing views |
+| `make station-outline-freeze` | the partition outline at the specification's 50% for the frozen netlist (floorplan document, section 2.1) |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | top flow stages (needs the partition's views) |
 | `make views` (also `make`) | both levels to GDS, then the hand-off views in `build/views` |
 | `make signoff` | both levels to GDS, `signoff run` at each level, the project's own checks and `make checks` |
