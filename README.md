@@ -202,7 +202,9 @@ Every open item also stands in `signoff/pending` with its figure.
 - **Top setup, hold and slew.** Nine select paths from the mirror filter
   into the ranker miss by up to 0.424 ns behind the select registers'
   clock delay cell, and in shift mode `ring_in_data[5]` reaches the top
-  ring node 0.057 ns early at ff_n40C_1v95 (run top_17). 876 pins slew
+  ring node 0.057 ns early at ff_n40C_1v95 (run top_17), since the flow's
+  constraints false-path the ring inputs to `clk` and so never repair
+  hold on them. 876 pins slew
   over their limit at ss_100C_1v60, on the mirror filter's and the
   ranker's long nets, and seven SRAM `dout1` outputs stay over their
   27.56 fF load (204 in run top_14, before the `dout0` buffers).
