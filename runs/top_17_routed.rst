@@ -80,8 +80,8 @@ mirror filter's ``hold_data`` registers into ``u_ranker/select``, worst
 ns early at tt_025C_1v80 and 0.057 ns early at ff_n40C_1v95. In shift mode
 the ring node runs on ``clk`` and its inputs count from ``clk``'s mean
 arrival, but the flow's constraints false-path the ring inputs to ``clk``,
-so the flow never repairs hold on them; only the margin of the placement
-protected them in run top_14. The SRAM
+so the flow never repairs hold on them. Run top_14 met hold there
+without a repair. The SRAM
 outputs are no longer the capacitance fault (9 pins, worst a hold buffer
 at 108.1 fF and ``dout1[25]`` of SRAM 6 at 33.24 fF, against 205), but the
 slew faults remain on the mirror filter's and ranker's long nets, worst
