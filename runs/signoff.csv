@@ -2,19 +2,19 @@ name,figure,value
 spc_station,bench_candidates_per_bx,1
 spc_station,bench_cycles,9892
 spc_station,bench_latency_cycles,38
-spc_station,cell_area_um2,776625
+spc_station,cell_area_um2,770575
 spc_station,core_area_um2,2.20143e+06
 spc_station,die_area_um2,2.23122e+06
-spc_station,excepted_endpoints,14546
+spc_station,excepted_endpoints,14556
 spc_station,exceptions,10
-spc_station,hold_slack_ns,0.018901
+spc_station,hold_slack_ns,0.023905
 spc_station,max_delays_ns,12.475
 spc_station,period_ns,12.475
-spc_station,power_mw,30.83
-spc_station,setup_slack_ns,-1.31064
+spc_station,power_mw,30.2567
+spc_station,setup_slack_ns,-0.11897
 spc_station,synth_cells,45692
-spc_station,timed_endpoints,43785
-spc_station,wire_length_um,6.90629e+06
+spc_station,timed_endpoints,43790
+spc_station,wire_length_um,6.88894e+06
 spc_top,bench_candidates_per_bx,1
 spc_top,bench_cycles,9892
 spc_top,bench_latency_cycles,38

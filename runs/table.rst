@@ -360,6 +360,15 @@ folder, named in the first column.
      - 0
      - 0
      - 776,625
+   * - station 18 (station_18_leaf_clock_buffers)
+     - present RTL, eaa4b6d, flow d555d3f
+     - GDS, sign-off
+     - -0.119
+     - -0.1
+     - +0.024
+     - 0
+     - 0
+     - 770,575
    * - station v33 (station_17_calibrated_parasitics)
      - present RTL, eaa4b6d, flow 997dcd2, 33%
      - global route
@@ -417,7 +426,7 @@ folder, named in the first column.
 
 Slack in the last rows comes from different sources: station 05 is read by
 the flow after its repair at global route, station 06, station 08, station 09,
-station 15, station 16, station 17, top 07, top 08, top 12, top 13, top 14 and top 17 by the sign-off command with extracted parasitics, top 06 by the
+station 15, station 16, station 17, station 18, top 07, top 08, top 12, top 13, top 14 and top 17 by the sign-off command with extracted parasitics, top 06 by the
 flow after the clock tree, station 07 after placement and top 09 by the
 flow after its repair at global route. Trials u50, u40 and u33 and station
 11 are read by the flow after the clock tree, station u20, station 13,

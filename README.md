@@ -16,7 +16,7 @@ configuration ring runs on its own clock.
 
 The picture shows the routed top level of run top_17, with the router's
 last markers in white, drawn by the flow's final report. The routed
-partition of run station_17 is in `runs/station_17_routing.png`.
+partition of run station_18 is in `runs/station_18_routing.png`.
 
 ## Status
 
@@ -25,41 +25,41 @@ have a GDS at full size, and the sign-off command has judged every check
 of both levels in both modes. The RTL is frozen at commit eaa4b6d (see
 below).
 
-The partition of run station_17 is built from the frozen RTL with wire
-parasitics calibrated to the sign-off extraction, buffered clock wires
-and a second diode repair after its detailed route. It routes to no
-marker and is DRC and LVS clean at 25% starting utilization (against the
-specification's 50%), and signs off OPEN with 24 checks passing: setup
--1.311 ns on 249 endpoints, 44 antenna nets, 117 slew pins at
-ss_100C_1v60, a port skew of 0.601 ns against 0.3 ns and 228 ps of clock
-slew. Run station_16, the same netlist with the earlier flow, missed
-setup by 0.865 ns on 928 endpoints with 282 antenna nets and 907 slew
-pins.
+The partition of run station_18 is built from the frozen RTL with wire
+parasitics calibrated to the sign-off extraction, clock wire buffers on
+the leaf nets of the tree and a second diode repair after its detailed
+route. It routes to no marker and is DRC and LVS clean at 25% starting
+utilization (against the specification's 50%), and signs off OPEN with
+24 checks passing: setup -0.119 ns on 2 endpoints, 47 antenna nets, 90
+slew and 9 load pins at ss_100C_1v60, one port register 0.520 ns from
+the mean against 0.3 ns and 288 ps of clock slew. Run station_16, the
+same netlist with the earlier flow, missed setup by 0.865 ns on 928
+endpoints with 282 antenna nets and 907 slew pins.
 
 The top of run top_17 is built on the views of run station_16: 154
 router markers, 12 LVS shorts, 32 DRC markers, setup -0.424 ns and a
 shift-mode hold miss of 0.057 ns (SIGNOFF OPEN, 22 checks pass). No top
-has been built on the views of run station_17. The table gives each
+has been built on the views of runs station_17 or station_18. The table gives each
 target against its latest measured figure.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Testbench on RTL, 12 runs | all pass | all pass at the partition and the top | station_17 and top_17 (sign-off `bench`) | closed |
-| Latency, last hit to last ranked segment | at most 40 cycles | 38 cycles | station_17 (`bench`) | closed |
-| Candidates per crossing, lowest station | at least 1.0 | 1.000 | station_17 (`bench`) | closed |
-| Line and branch coverage | 90% | 99.3% / 98.4% partition, 99.5% / 98.6% top | station_17, top_17 (`coverage`) | closed |
+| Testbench on RTL, 12 runs | all pass | all pass at the partition and the top | station_18 and top_17 (sign-off `bench`) | closed |
+| Latency, last hit to last ranked segment | at most 40 cycles | 38 cycles | station_18 (`bench`) | closed |
+| Candidates per crossing, lowest station | at least 1.0 | 1.000 | station_18 (`bench`) | closed |
+| Line and branch coverage | 90% | 99.3% / 98.4% partition, 99.5% / 98.6% top | station_18, top_17 (`coverage`) | closed |
 | Mutants caught, top draw, all / control | 85% / 70% | 97% / 95% (29 of 30, 19 of 20; the two survivors are unreachable) | top_17 (`mutants`), function_mutants | closed |
-| Mutants caught, partition draw, all / control | 85% / 70% | 97% / 85% (29 of 30, 17 of 20) | station_17 (`mutants`), function_mutants | closed |
-| Logic cells per station | ceiling 48,000 (about 16,000 planned) | 44,621 | station_17 (`size`) | closed |
-| Partition starting utilization | 50% | 25.0% (the frozen netlist keeps 7,679 overflow at 33%) | station_17, trial v33 | open |
-| Partition setup WNS, ss_100C_1v60 | 0 | -1.311 ns (249 of 14,603 endpoints, TNS -99.3 ns), after -0.318 ns at the calibrated global-route repair | station_17 (`slack`) | open |
-| Partition hold WNS, ff_n40C_1v95 | 0 | +0.019 ns | station_17 (`slack`) | closed |
-| Partition global route overflow | 0 | 0 | station_17 | closed |
-| Partition router markers / DRC / LVS shorts | 0 / 0 / 0 | 0 / 0 / 0 | station_17 (`routing`, `drc`, `lvs`) | closed |
-| Partition antenna violations | 0 | 44 nets (9,176 diodes after global routing, 397 after the first detailed route) | station_17 (`antenna`) | open |
-| Partition slew / capacitance pins over the limit, ss_100C_1v60 | 0 / 0 | 117 / 12 (907 / 121 in run station_16) | station_17 (`electrical`) | open |
-| Partition port skew, `clk`, ss_100C_1v60 | 0.3 ns | 0.601 ns, 70 of 390 port registers (0.446 ns, 2 registers in run station_16) | station_17 (`clocks`) | open |
-| Partition clock slew, tt_025C_1v80 | 150 ps | 228 ps on 305 of 7,207 pins (492 ps on 2,568 in run station_16) | station_17 (`clocks`) | open |
+| Mutants caught, partition draw, all / control | 85% / 70% | 97% / 85% (29 of 30, 17 of 20) | station_18 (`mutants`), function_mutants | closed |
+| Logic cells per station | ceiling 48,000 (about 16,000 planned) | 44,621 | station_18 (`size`) | closed |
+| Partition starting utilization | 50% | 25.0% (the frozen netlist keeps 7,679 overflow at 33%) | station_18, trial v33 | open |
+| Partition setup WNS, ss_100C_1v60 | 0 | -0.119 ns (2 of 14,603 endpoints), after -0.411 ns at the calibrated global-route repair; -0.865 ns on 928 endpoints in run station_16 | station_18 (`slack`) | open |
+| Partition hold WNS, ff_n40C_1v95 | 0 | +0.024 ns | station_18 (`slack`) | closed |
+| Partition global route overflow | 0 | 0 | station_18 | closed |
+| Partition router markers / DRC / LVS shorts | 0 / 0 / 0 | 0 / 0 / 0 | station_18 (`routing`, `drc`, `lvs`) | closed |
+| Partition antenna violations | 0 | 47 nets (8,840 diodes after global routing, 403 after the first detailed route; 282 in run station_16) | station_18 (`antenna`) | open |
+| Partition slew / capacitance pins over the limit, ss_100C_1v60 | 0 / 0 | 90 / 9, none at tt or ff (907 / 121 in run station_16) | station_18 (`electrical`) | open |
+| Partition port skew, `clk`, ss_100C_1v60 | 0.3 ns | 0.520 ns, 1 of 390 port registers (0.446 ns, 2 registers in run station_16) | station_18 (`clocks`) | open |
+| Partition clock slew, tt_025C_1v80 | 150 ps | 288 ps on 372 of 7,207 pins (492 ps on 2,568 in run station_16) | station_18 (`clocks`) | open |
 | Top antenna violations | 0 | 1,685 nets (no diode repair at the top; 87 with diodes at global route in run top_14, but ten times the router markers) | top_17 (`antenna`), top_14 trial x3 | open |
 | Top slew / capacitance pins over the limit, ss_100C_1v60 | 0 / 0 | 876 / 9 (7 SRAM `dout1` outputs, 204 in run top_14) | top_17 (`electrical`) | open |
 | Top setup WNS, ss_100C_1v60 | 0 | -0.424 ns (9 endpoints, mirror filter into the ranker's select); hold -0.057 ns in shift mode (ff_n40C_1v95, `ring_in_data[5]`) | top_17 (`slack`) | open |
@@ -75,13 +75,13 @@ target against its latest measured figure.
 | Four-state reset, no unknown control output | none | none at either level | `make checks` on station_16 and top_17 | closed |
 | Hold buffers | under 8% of cell area | 0.43% partition, 3.74% top | `make own-checks` on station_16 and top_17 | closed |
 | Flat timing, setup ss, hold ss and ff | 0 | setup -0.865 ns (inside the partition) and -0.424 ns (inside the top); hold -0.037 ns (ff) at the output `seg_data[158]`; across the boundary setup -0.141 ns (`rst_n` into a partition's ring synchronizer), hold met (+0.031 ns, ff) | `make own-checks` on station_16 and top_17 | open |
-| Static IR drop, top / partition | 2% / 1% | 0.60% / 0.015% | top_17 / station_17 (`ir`) | closed |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF OPEN (partition, 24 checks pass; top, 22 checks pass) | station_17, top_17 | open |
+| Static IR drop, top / partition | 2% / 1% | 0.60% / 0.015% | top_17 / station_18 (`ir`) | closed |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF OPEN (partition, 24 checks pass; top, 22 checks pass) | station_18, top_17 | open |
 
 The project's own checks (`make own-checks`, `make checks`) were run on the
 layouts of runs station_16 and top_17, the last pair of levels built on
-each other; the partition of run station_17 has no top built on its
-views. In flat timing the output budgets count from the mean clock
+each other; the partitions of runs station_17 and station_18 have no top
+built on their views. In flat timing the output budgets count from the mean clock
 arrival of all flops of both levels, which lies later than that of the
 top's own flops, so the top's outputs read up to 0.037 ns short of hold
 there (`seg_data[158]`, ff_n40C_1v95) while the top's own sign-off meets
@@ -90,9 +90,10 @@ hold at its outputs.
 ## RTL freeze
 
 The RTL is frozen at commit eaa4b6d, the last change to `rtl/`. The runs
-since then call for no RTL change: the partition's setup misses follow
-the flow's wire estimate and its clock tree (run station_17), the top's
-follow the select registers' clock. Coverage runs in CI. After the freeze
+since then call for no RTL change: the partition's setup misses followed
+the flow's wire estimate and its clock tree and are down to 0.119 ns on
+two endpoints (run station_18), the top's follow the select registers'
+clock. Coverage runs in CI. After the freeze
 an RTL change needs a reason from a report, a review or a failing test.
 The outline that the specification's 50% gives the frozen netlist is
 derived in the floorplan document (section 2.1): partitions of 859.28 x
@@ -170,22 +171,21 @@ Every open item also stands in `signoff/pending` with its figure.
   iterations against 976 without them, around the ranker (run top_14,
   trial x3). 1,685 nets break the antenna rule (run top_17).
 - **Partition setup and clock tree.** Calibrating the flow's wire
-  capacitance to the sign-off extraction took the partition's setup
-  misses from 928 to 249 endpoints and halved their total (run
-  station_17), but the worst path got worse, -1.311 ns against -0.865 ns.
-  The clock wire repair that cut the clock slew pins from 2,568 to 305
-  also buffered the clock trunk unevenly, which moved the port registers
-  to 0.601 ns of skew (70 of 390 over 0.3 ns) and clocks a bin-valid
-  register 0.44 ns after the entry it feeds. The repair has to stay on
-  leaf nets, below the balanced tree.
+  capacitance to the sign-off extraction and buffering long clock wires
+  on the leaf nets of the tree took the partition from 928 setup misses
+  (-0.865 ns) to two in the candidate builder (-0.119 ns), and the clock
+  slew pins from 2,568 to 372 (run station_18). Buffering every clock
+  wire, the trunk too, had unbalanced the tree (0.601 ns of port skew and
+  -1.311 ns, run station_17). One port register stands 0.520 ns from the
+  mean, and 372 clock pins still slew over 150 ps.
 - **Partition antennas and slew after the second route.** The diode
-  repair after the detailed route took the antenna nets from 282 to 44,
-  but its diodes and the second route loaded nets that the repair after
-  global routing had sized: the worst slew pins (2.731 ns) are diodes on
-  a scan net, and the worst load a `buf_2` that reaches a scan input
-  430 um away (run station_17). Those nets need a repair before the
-  second route. The second route itself starts from 33,405 markers, not
-  from nothing, and ends clean after 16 iterations.
+  repair after the detailed route took the antenna nets from 282 to 47,
+  but its diodes and the second route load nets that the repair after
+  global routing had sized: the worst slew pin (1.794 ns) carries such
+  diodes, and 9 pins are over their load at ss_100C_1v60 (run
+  station_18). Those nets need a repair before the second route. The
+  second route starts from about 31,000 markers, not from nothing, and
+  ends clean after 15 iterations.
 - **No timing repair on the routed database.** With the other nets held
   fixed a repair round ended worse than it started (trial station_12), so
   repairs happen before the detailed route.
