@@ -162,10 +162,10 @@ diodes.
 5 Next
 ======
 
-The clock wire repair has to stay on leaf nets, below the balanced tree,
-and the nets that the diode repair after detailed routing loads need a
-repair of their own before the second route. Neither was done in this
-session. The flow keeps all three changes: without them the partition
+The clock wire repair has to stay on leaf nets, below the balanced tree
+(done in run station_18), and the nets that the diode repair after
+detailed routing loads need a repair of their own before the second
+route (not done). The flow keeps all three changes: without them the partition
 misses on four times the endpoints and on six times the antenna nets.
 
 6 Trial v33: starting utilization
