@@ -180,10 +180,11 @@ Every open item also stands in `signoff/pending` with its figure.
   mean, and 372 clock pins still slew over 150 ps.
 - **Partition antennas and slew after the second route.** The diode
   repair after the detailed route took the antenna nets from 282 to 47,
-  but its diodes and the second route load nets that the repair after
-  global routing had sized: the worst slew pin (1.794 ns) carries such
-  diodes, and 9 pins are over their load at ss_100C_1v60 (run
-  station_18). Those nets need a repair before the second route. The
+  but in run station_17 its diodes and the second route loaded nets that
+  the repair after global routing had sized (a `buf_2` at 348 fF with 16
+  diodes). In run station_18 90 pins slew over their limit at
+  ss_100C_1v60, worst 1.794 ns on a net with diodes, and 9 are over their
+  load. Those nets need a repair before the second route. The
   second route starts from about 31,000 markers, not from nothing, and
   ends clean after 15 iterations.
 - **No timing repair on the routed database.** With the other nets held
