@@ -43,3 +43,8 @@ uncertainty_ns = [0.05, 0.37]
 [[goal]]
 figure = "bench_min_candidates_per_bx"
 min    = 1.0
+
+# partition outline at 50% starting utilization of the frozen netlist
+[[goal]]
+figure = "die_area_um2"
+max    = 1117300

@@ -82,3 +82,8 @@ max    = 40
 [[goal]]
 figure = "bench_min_candidates_per_bx"
 min    = 1.0
+
+# die at 1.2:1 around four partitions at 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 8363100
