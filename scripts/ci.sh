@@ -6,9 +6,8 @@ set -uo pipefail
 cd "$(dirname "$0")/.."
 
 mkdir -p build/ci
-passed=0
-failed=0
-failures=()
+verdicts=build/ci/verdicts
+: > "$verdicts"
 
 step() {
     local name=$1
@@ -16,19 +15,23 @@ step() {
     local log=build/ci/$name.log
     local start=$SECONDS
     if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
+        echo "PASS  $name" >> "$verdicts"
         echo "PASS  $name  ($((SECONDS - start)) s)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
+        echo "FAIL  $name" >> "$verdicts"
         echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log:"
         tail -n 25 "$log" | sed 's/^/      /'
     fi
 }
 
 # function
-step top_function     signoff run signoff/spc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_function -j 8
-step station_function signoff run signoff/spc_station.toml --only lock,design,bench,coverage --out build/ci/signoff_station_function -j 8
+# The top's run, mutants included, takes about as long as all the other
+# steps together, so it runs beside them on its own eight threads and its
+# verdict is printed when it ends.
+step top_function     signoff run signoff/spc_top.toml --only lock,design,bench,coverage,mutants --out build/ci/signoff_top_function -j 8 \
+    > build/ci/top_function.verdict &
+top_function=$!
+step station_function signoff run signoff/spc_station.toml --only lock,design,bench,coverage --out build/ci/signoff_station_function -j 6
 
 # partition through global placement, with the floorplan and scan targets
 step station_place    make station-ci
@@ -40,6 +43,11 @@ step station_early    signoff run signoff/spc_station.toml --early build/spc_sta
 step top_netlist      bash scripts/early/top_netlist.sh
 step top_early        signoff run signoff/spc_top.toml --early build/early/spc_top.v --out build/ci/signoff_top_early -j 8
 
+wait "$top_function"
+cat build/ci/top_function.verdict
+
+passed=$(grep -c '^PASS' "$verdicts")
+failed=$(grep -c '^FAIL' "$verdicts")
 echo
 echo "ci: $passed passed, $failed failed"
-[ "$failed" -eq 0 ]
+[ "$failed" -eq 0 ] && [ "$passed" -eq 6 ]
