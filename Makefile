@@ -19,27 +19,60 @@ ci:
 test:
 	signoff run signoff/spc_top.toml --only lock,design,bench --out build/signoff/test -j 8
 
-# Hand-off views: partition abstract, Liberty and GDS, top GDS, both final
-# netlists, the flow's extracted SPEF and the constraints
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+# make views RUN=station_18/top_17 builds both levels, then copies their
+# views and the sign-off runs' netlists and SPEF into build/views with a
+# manifest. make views-files does the copying alone, on the folders named
+# below, and starts no flow stage. VIEWS_MIXED=1 accepts a top whose
+# sign-off read another partition than the one handed off.
+
+VIEWS_STATION_RESULTS ?= build/spc_station/results
+VIEWS_STATION_VIEWS   ?= build/spc_station/views
+VIEWS_STATION_SIGNOFF ?= build/signoff/spc_station
+VIEWS_TOP_RESULTS     ?= build/spc_top/results
+VIEWS_TOP_SIGNOFF     ?= build/signoff/spc_top
+VIEWS_MIXED           ?= 0
+
+.PHONY: views-files views-fails
+
 views: station-views top-final
-	mkdir -p $(VIEWS)
-	cp build/spc_station/views/spc_station.lef $(VIEWS)/
-	cp build/spc_station/views/spc_station_slow.lib build/spc_station/views/spc_station_typ.lib \
-	   build/spc_station/views/spc_station_fast.lib $(VIEWS)/
-	cp build/spc_station/results/6_final.gds $(VIEWS)/spc_station.gds
-	cp build/spc_station/results/6_final.v $(VIEWS)/spc_station.v
-	cp build/spc_station/results/6_final.spef $(VIEWS)/spc_station.spef
-	cp build/spc_top/results/6_final.gds $(VIEWS)/spc_top.gds
-	cp build/spc_top/results/6_final.v $(VIEWS)/spc_top.v
-	cp build/spc_top/results/6_final.spef $(VIEWS)/spc_top.spef
-	cp constraints/spc_station.sdc constraints/spc_top.sdc flow/spc_top/htree.tcl $(VIEWS)/
+	$(MAKE) --no-print-directory views-files
+
+views-files:
+	python3 scripts/views/write_views.py --run "$(RUN)" --out $(VIEWS) \
+	  --station-results $(VIEWS_STATION_RESULTS) --station-views $(VIEWS_STATION_VIEWS) \
+	  --station-signoff $(VIEWS_STATION_SIGNOFF) \
+	  --top-results $(VIEWS_TOP_RESULTS) --top-signoff $(VIEWS_TOP_SIGNOFF) \
+	  $(if $(filter 1,$(VIEWS_MIXED)),--allow-mixed)
+
+# The script must take a stand-in run and refuse the same run with an
+# abstract whose inputs carry no antenna values
+VIEWS_CASE = build/views_case
+
+views-fails:
+	@for kind in good bare; do \
+	  rm -rf $(VIEWS_CASE)/$$kind && python3 tests/cases/views_stand_ins.py $(VIEWS_CASE)/$$kind $$kind || exit 1; \
+	  $(MAKE) --no-print-directory views-files RUN=stand-in VIEWS=$(VIEWS_CASE)/$$kind/views \
+	    VIEWS_STATION_RESULTS=$(VIEWS_CASE)/$$kind/spc_station/results VIEWS_STATION_VIEWS=$(VIEWS_CASE)/$$kind/spc_station/views \
+	    VIEWS_STATION_SIGNOFF=$(VIEWS_CASE)/$$kind/signoff/spc_station \
+	    VIEWS_TOP_RESULTS=$(VIEWS_CASE)/$$kind/spc_top/results VIEWS_TOP_SIGNOFF=$(VIEWS_CASE)/$$kind/signoff/spc_top \
+	    > $(VIEWS_CASE)/$$kind.log 2>&1; echo $$? > $(VIEWS_CASE)/$$kind.status; \
+	  grep '^views:' $(VIEWS_CASE)/$$kind.log; \
+	done
+	@[ "$$(cat $(VIEWS_CASE)/good.status)" = 0 ] || { echo "views-fails: the stand-in run was refused"; exit 1; }
+	@[ "$$(cat $(VIEWS_CASE)/bare.status)" != 0 ] || { echo "views-fails: an abstract without antenna values passed"; exit 1; }
+	@grep -q '^views: FAIL, .*input pins carry no ANTENNAGATEAREA' $(VIEWS_CASE)/bare.log || \
+	  { echo "views-fails: the bare abstract failed for another reason"; exit 1; }
+	@echo "views-fails: the bare abstract failed as expected"
 
 # Sign-off of every level from this checkout, the partition first, then the
 # project's own checks. Every step runs, and the target fails if any failed.
 signoff-station: station-views
 	signoff run signoff/spc_station.toml --out build/signoff/spc_station -j 8
 
-signoff-top: views
+signoff-top: station-views top-final
 	signoff run signoff/spc_top.toml --out build/signoff/spc_top -j 8
 
 signoff:
