@@ -63,6 +63,8 @@ OWN_TARGET_PCT         = 50
 OWN_TOLERANCE_PCT      = 2
 OWN_CHANNELS           = 2
 OWN_CHANNEL_LIMIT_UM   = 40
+OWN_IR_LIMIT_PCT       = 3
+OWN_IR_RAILS           = VDD VSS
 
 # Corners by session, CORNER:MODE:CHECKS
 OWN_FLAT_SESSIONS  = ss_100C_1v60:func:setup+hold ss_100C_1v60:shift:hold \
@@ -82,7 +84,7 @@ own_flat_env = OWN_ROOT=$(OWN_ROOT) OWN_DRY_RUN=$(OWN_DRY_RUN) \
   OWN_CELL_LIB_DIR=$(OWN_CELL_LIB_DIR) OWN_SRAM_LIB=$(1)/$(notdir $(OWN_SRAM_LIB)) \
   OWN_SRAM_CELL=$(OWN_SRAM_CELL) OWN_PARTITIONS=$(OWN_PARTITIONS)
 
-.PHONY: own-checks own-flat-timing own-clocks own-hold-buffers own-utilization \
+.PHONY: own-checks own-flat-timing own-clocks own-hold-buffers own-utilization own-ir-drop \
         own-checks-fails own-dry-inputs own-dry-run
 
 # ==============================================================================
@@ -181,6 +183,32 @@ own-utilization:
 	exit $$status
 
 # ==============================================================================
+# Static IR drop
+# ==============================================================================
+# The partition's drop below its pins adds to the top's drop at them, so the
+# two levels' worst drops on a rail are summed against the 3%.
+
+OWN_IR_DIR ?= $(OWN_BUILD)/ir_drop
+
+# Copy of one level's solver output: $(1) sign-off folder, $(2) copy
+own_copy_ir = rm -rf $(2) && mkdir -p $(2)/ir && \
+  for rail in $(OWN_IR_RAILS); do for kind in log tcl voltage.csv; do \
+    cp $(1)/ir/$$rail.$$kind $(2)/ir/ || exit 1; \
+  done; done && \
+  if [ -f $(1)/report.json ]; then cp $(1)/report.json $(2)/; fi
+
+own-ir-drop:
+	@rm -rf $(OWN_IR_DIR) && mkdir -p $(OWN_IR_DIR)
+	@($(call own_copy_ir,$(OWN_TOP_OUT),$(OWN_IR_DIR)/spc_top)) 2>&1 | sed 's/^/own-ir-drop: /'; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || { echo "own-ir-drop: FAIL, the top's sign-off output has no IR report"; exit 1; }
+	@($(call own_copy_ir,$(OWN_STATION_OUT),$(OWN_IR_DIR)/spc_station)) 2>&1 | sed 's/^/own-ir-drop: /'; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || { echo "own-ir-drop: FAIL, the partition's sign-off output has no IR report"; exit 1; }
+	@$(OWN_TIMEOUT) python3 $(OWN_TOOLS)/ir_summary.py --top $(OWN_IR_DIR)/spc_top --station $(OWN_IR_DIR)/spc_station \
+	  --top-config $(OWN_ROOT)/signoff/spc_top.toml --station-config $(OWN_ROOT)/signoff/spc_station.toml \
+	  --rails "$(OWN_IR_RAILS)" --limit-pct $(OWN_IR_LIMIT_PCT) --pdk-root $(PDK_ROOT) | tee $(OWN_IR_DIR)/summary.log; \
+	exit $${PIPESTATUS[0]}
+
+# ==============================================================================
 # All
 # ==============================================================================
 # A dry run never counts here.
@@ -188,11 +216,11 @@ own-utilization:
 own-checks:
 	@if [ "$(OWN_DRY_RUN)" != 0 ]; then echo "own-checks: FAIL, OWN_DRY_RUN=$(OWN_DRY_RUN), a dry run is no sign-off"; exit 1; fi
 	@failed=""; \
-	for target in own-flat-timing own-clocks own-hold-buffers own-utilization; do \
+	for target in own-flat-timing own-clocks own-hold-buffers own-utilization own-ir-drop; do \
 	  $(OWN_MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL,$$failed"; exit 1; fi; \
-	echo "own-checks: PASS, all four"
+	echo "own-checks: PASS, all five"
 
 # ==============================================================================
 # Dry run
@@ -247,6 +275,8 @@ OWN_EXPECT_FLAT        = ^own-flat-timing: FAIL, negative slack: setup
 OWN_EXPECT_CLOCKS      = ^own-clocks: FAIL, over the limit: skew, partition clk spread
 OWN_EXPECT_HOLD        = ^own-hold-buffers spc_station: FAIL, over the limit: hold buffer share
 OWN_EXPECT_UTILIZATION = ^own-utilization: FAIL, over the limit: starting utilization, channel width
+OWN_EXPECT_IR_OVER     = ^own-ir-drop: FAIL, over the limit: VDD;
+OWN_EXPECT_IR_UNREAD   = ^own-ir-drop: FAIL, unread input: .*/spc_top/ir/VDD.log has no finished IR report
 
 # Expected failure: $(1) name, $(2) log, $(3) pattern of the FAIL line, $(4) command
 own_expect_fail = $(4) > $(2) 2>&1; status=$$?; cat $(2); \
@@ -276,6 +306,16 @@ own-checks-fails:
 	@$(call own_expect_fail,own-utilization,$(OWN_FAILS_DIR)/utilization.log,$(OWN_EXPECT_UTILIZATION), \
 	  $(OWN_MAKE) own-utilization OWN_UTILIZATION_DIR=$(OWN_FAILS_DIR)/utilization \
 	  OWN_STATION_FLOORPLAN_DB=$(OWN_FAILS_DIR)/databases/floorplan.odb OWN_CHANNEL_DB=$(OWN_FAILS_DIR)/databases/top.odb OWN_DRY_RUN=0)
-	@echo "own-checks-fails: PASS, all four checks failed on their bad inputs for the expected reason"
+	@for kind in over unread; do \
+	  python3 $(OWN_CASES)/ir_bad_levels.py $(OWN_FAILS_DIR)/ir_$$kind $$kind || \
+	    { echo "own-checks-fails: FAIL, the bad IR reports were not written"; exit 1; }; \
+	done
+	@$(call own_expect_fail,own-ir-drop over the limit,$(OWN_FAILS_DIR)/ir_over.log,$(OWN_EXPECT_IR_OVER), \
+	  $(OWN_MAKE) own-ir-drop OWN_IR_DIR=$(OWN_FAILS_DIR)/ir_drop_over \
+	  OWN_TOP_OUT=$(OWN_FAILS_DIR)/ir_over/spc_top OWN_STATION_OUT=$(OWN_FAILS_DIR)/ir_over/spc_station)
+	@$(call own_expect_fail,own-ir-drop on a cut report,$(OWN_FAILS_DIR)/ir_unread.log,$(OWN_EXPECT_IR_UNREAD), \
+	  $(OWN_MAKE) own-ir-drop OWN_IR_DIR=$(OWN_FAILS_DIR)/ir_drop_unread \
+	  OWN_TOP_OUT=$(OWN_FAILS_DIR)/ir_unread/spc_top OWN_STATION_OUT=$(OWN_FAILS_DIR)/ir_unread/spc_station)
+	@echo "own-checks-fails: PASS, all five checks failed on their bad inputs for the expected reason"
 
 endif
