@@ -84,6 +84,48 @@ signoff:
 	$(MAKE) checks || status=1; \
 	exit $$status
 
+# ------------------------------------------------------------------
+# ECO tree
+# ------------------------------------------------------------------
+# A copy of commit ECO_BASE in build/eco/tree, with eco/*.patch applied
+# in name order, each as a commit of the copy's own history. The copy is
+# taken from git, so uncommitted edits never reach it.
+
+ECO_BASE    ?= HEAD
+ECO_TREE    ?= build/eco/tree
+ECO_PATCHES ?= $(sort $(wildcard eco/*.patch))
+ECO_GIT      = git -C $(ECO_TREE) -c user.name=eco -c user.email=eco@localhost
+
+.PHONY: eco-tree eco-tree-fails
+
+eco-tree:
+	@rm -rf $(ECO_TREE) && mkdir -p $(ECO_TREE)
+	@git archive $(ECO_BASE) | tar -x -C $(ECO_TREE)
+	@$(ECO_GIT) init -q && $(ECO_GIT) add -A && $(ECO_GIT) commit -q -m "base $$(git rev-parse --short $(ECO_BASE))"
+	@for patch in $(ECO_PATCHES); do \
+	  $(ECO_GIT) apply --index $(abspath $$patch) || { echo "eco-tree: FAIL, $$patch does not apply"; exit 1; }; \
+	  $(ECO_GIT) commit -q -m "$$(basename $$patch)"; \
+	  echo "eco-tree: applied $$patch"; \
+	done
+	@if [ -z "$(strip $(ECO_PATCHES))" ] && [ "$$($(ECO_GIT) rev-parse 'HEAD^{tree}')" != "$$(git rev-parse '$(ECO_BASE)^{tree}')" ]; then \
+	  echo "eco-tree: FAIL, the copy differs from $(ECO_BASE)"; exit 1; \
+	fi
+	@echo "eco-tree: $(ECO_TREE) is $$(git rev-parse --short $(ECO_BASE)) with $(words $(ECO_PATCHES)) patches"
+
+# A patch that applies, then one whose context is gone, which must stop the tree
+eco-tree-fails:
+	@mkdir -p build/eco
+	@$(MAKE) --no-print-directory eco-tree ECO_TREE=build/eco/case_good ECO_PATCHES=tests/cases/eco_good.patch \
+	  > build/eco/case_good.log 2>&1 || { cat build/eco/case_good.log; echo "eco-tree-fails: a good patch was refused"; exit 1; }
+	@if $(MAKE) --no-print-directory eco-tree ECO_TREE=build/eco/case_stale \
+	    ECO_PATCHES="tests/cases/eco_good.patch tests/cases/eco_stale.patch" > build/eco/case_stale.log 2>&1; then \
+	  cat build/eco/case_stale.log; echo "eco-tree-fails: a stale patch was applied"; exit 1; \
+	fi
+	@grep -q '^eco-tree: FAIL, tests/cases/eco_stale.patch does not apply' build/eco/case_stale.log || \
+	  { cat build/eco/case_stale.log; echo "eco-tree-fails: the tree failed for another reason"; exit 1; }
+	@grep -E '^(eco-tree|error)' build/eco/case_stale.log
+	@echo "eco-tree-fails: the stale patch stopped the tree as expected"
+
 -include flow/station.mk
 -include flow/top.mk
 -include flow/checks.mk
