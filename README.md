@@ -76,6 +76,7 @@ target against its latest measured figure.
 | Hold buffers | under 8% of cell area | 0.43% partition, 3.74% top | `make own-checks` on station_16 and top_17 | closed |
 | Flat timing, setup ss, hold ss and ff | 0 | setup -0.865 ns (inside the partition) and -0.424 ns (inside the top); hold -0.037 ns (ff) at the output `seg_data[158]`; across the boundary setup -0.141 ns (`rst_n` into a partition's ring synchronizer), hold met (+0.031 ns, ff) | `make own-checks` on station_16 and top_17 | open |
 | Static IR drop, top / partition | 2% / 1% | 0.60% / 0.015% | top_17 / station_18 (`ir`) | closed |
+| Static IR drop, both levels summed | 3% a rail | 0.611% VDD, 0.581% VSS (estimate: 8 mW per SRAM) | `make own-checks` on station_18 and top_17 | closed |
 | Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF OPEN (partition, 24 checks pass; top, 22 checks pass) | station_18, top_17 | open |
 
 The project's own checks (`make own-checks`, `make checks`) were run on the
@@ -85,7 +86,12 @@ built on their views. In flat timing the output budgets count from the mean cloc
 arrival of all flops of both levels, which lies later than that of the
 top's own flops, so the top's outputs read up to 0.037 ns short of hold
 there (`seg_data[158]`, ff_n40C_1v95) while the top's own sign-off meets
-hold at its outputs.
+hold at its outputs. The static drop check adds the partition's worst drop
+to the top's on each rail. On the sign-off runs of station_18 and top_17 it
+reads 0.611% on VDD and 0.581% on VSS against the specification's 3%, an
+estimate because the top's power counts 8 mW for each SRAM, whose only
+view is typical, and the top's sign-off read the partition of run
+station_16.
 
 ## RTL freeze
 
@@ -120,13 +126,54 @@ levels. Other targets:
 | `make station-place`, `station-grt`, `station-route`, `station-final`, `station-views` | partition flow stage by stage, to GDS and its abstract and timing views |
 | `make station-outline-freeze` | the partition outline at the specification's 50% for the frozen netlist (floorplan document, section 2.1) |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | top flow stages (needs the partition's views) |
-| `make views` (also `make`) | both levels to GDS, then the hand-off views in `build/views` |
+| `make views RUN=station_NN/top_NN` (also `make`) | both levels to GDS, then the hand-off views of the sign-off runs in `build/views` |
+| `make views-files`, `views-fails` | the hand-off views alone, from the folders that `VIEWS_*` name; the same on a stand-in run that must fail |
+| `make eco-tree`, `eco-tree-fails` | a copy of `ECO_BASE` with `eco/*.patch` applied, in `build/eco/tree`; a stale patch that must stop it |
 | `make signoff` | both levels to GDS, `signoff run` at each level, the project's own checks and `make checks` |
-| `make own-checks` | flat timing across both levels, clock figures, hold-buffer area, utilization and channels, from the sign-off runs' outputs |
+| `make own-checks` | flat timing across both levels, clock figures, hold-buffer area, utilization and channels, static drop of both levels summed, from the sign-off runs' outputs |
 | `make checks` | scan shift through every chain of both levels and the four-state reset simulation |
 
 Each flow stage writes its database under `build/` and is redone only when
 the content of its inputs changes. `build/` may be a link to a cache folder.
+
+## Hand-off views
+
+`make views RUN=station_NN/top_NN` builds both levels and then writes the
+views that chip integration takes into `build/views`. It reads the sign-off
+runs in `build/signoff/spc_station` and `build/signoff/spc_top`, so
+`make signoff` must have finished first. The list of files is in the
+integration notes (section 8). `MANIFEST` names the run, the commit and
+whether the tree was clean, and gives every file's size, sha256 and
+source. The script stops on a missing input, on a database that the
+sign-off did not judge, on a partition abstract without antenna values on
+its inputs, and on a top whose sign-off read another partition than the
+one handed off, unless `VIEWS_MIXED=1` is given. `make views-files` does
+the same on existing results and starts no flow stage, for example on runs
+station_18 and top_17:
+
+    make views-files RUN=station_18/top_17 VIEWS_MIXED=1 \
+      VIEWS_STATION_RESULTS=<partition build>/results VIEWS_STATION_VIEWS=<partition build>/views \
+      VIEWS_STATION_SIGNOFF=<partition sign-off> \
+      VIEWS_TOP_RESULTS=<top build>/results VIEWS_TOP_SIGNOFF=<top sign-off>
+
+## ECO changes
+
+A change after the release is made as an ECO on the frozen design, the
+routed databases and commit that `build/views/MANIFEST` names, and never by
+a new flow run. It consists of up to three parts in `eco/`:
+
+- an OpenROAD script that edits a copy of the frozen routed database of
+  the changed level, in incremental global and detailed routing, with the
+  unchanged cells locked,
+- any RTL, testbench or constraint change as a patch against the frozen
+  commit, which `make eco-tree ECO_BASE=<commit>` applies in name order to
+  a copy of the repository in `build/eco/tree` (a patch that does not
+  apply stops it, and with no patch the copy equals the commit),
+- a sign-off configuration of its own, named as the level, which includes
+  the same limits file and adds a `[frozen]` table whose start is the
+  frozen database, run with a fresh `--out` folder.
+
+`eco/README.md` gives the steps and an example configuration.
 
 ## Required tools
 
@@ -148,7 +195,7 @@ The documents are in `doc/`, the run records in `runs/`.
 | Rapakivi-SPC Design Review | review findings with their fixes and covering tests |
 | Rapakivi-SPC Partition Budgets | partition port budgets for all four placements |
 | Rapakivi-SPC Floorplan | outlines, channels, SRAM grid, track counts, power grid, H-tree |
-| Rapakivi-SPC Integration Notes | what the chip must provide at the block's pins |
+| Rapakivi-SPC Integration Notes | what the chip must provide at the block's pins, and the hand-off views |
 
 ## Open items
 
