@@ -34,6 +34,7 @@ VIEWS_STATION_SIGNOFF ?= build/signoff/spc_station
 VIEWS_TOP_RESULTS     ?= build/spc_top/results
 VIEWS_TOP_SIGNOFF     ?= build/signoff/spc_top
 VIEWS_MIXED           ?= 0
+RUN                   ?= signoff-$(shell git rev-parse --short HEAD 2>/dev/null)
 
 .PHONY: views-files views-fails
 
@@ -79,9 +80,12 @@ signoff:
 	status=0; \
 	$(MAKE) signoff-station || status=1; \
 	$(MAKE) signoff-top || status=1; \
+	$(MAKE) views-files || status=1; \
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-fails || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) views-fails || status=1; \
+	$(MAKE) eco-tree-fails || status=1; \
 	exit $$status
 
 # ------------------------------------------------------------------
