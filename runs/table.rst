@@ -378,6 +378,15 @@ folder, named in the first column.
      - 7,679
      - not run
      - not read
+   * - station 19 (station_19_wire_at_50)
+     - present RTL, eaa4b6d, flow 61f26e0, 50%
+     - global route, no repair
+     - -0.104
+     - not read
+     - not read
+     - 88,722
+     - not run
+     - 649,066
    * - top 16 (top_16_sram_buffers)
      - bd8bba7, views of station 15
      - detailed route, stopped in iteration 13
