@@ -379,7 +379,7 @@ folder, named in the first column.
      - not run
      - not read
    * - station 19 (station_19_wire_at_50)
-     - present RTL, eaa4b6d, flow 61f26e0, 50%
+     - present RTL, eaa4b6d, flow d555d3f, 50%
      - global route, no repair
      - -0.104
      - not read
