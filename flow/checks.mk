@@ -50,17 +50,20 @@ $(SRAM_MODEL): $(SRAM_SOURCE)
 SCAN_BENCH  = $(CHECKS_ROOT)/scripts/scan/scan_tb.sv
 SCAN_TRACER = $(CHECKS_ROOT)/scripts/scan/chains.tcl
 SCAN_BREAK  = $(CHECKS_ROOT)/tests/cases/scan_break.tcl
+SCAN_SELECT = $(CHECKS_ROOT)/tests/cases/chip_select_break.tcl
 
 # Trace of one design into its folder: $(1) folder, $(2) settings of chains.tcl
 scan_trace = SCAN_DIR=$(1) $(2) $(CHECKS_OPENROAD) $(SCAN_TRACER) > $(1)/chains.log 2>&1; \
   status=$$?; grep '^chains:' $(1)/chains.log; exit $$status
 
-# Shift simulation of one traced folder: $(1) folder, $(2) netlist, $(3) more models
+# Shift simulation of one traced folder: $(1) folder, $(2) netlist, $(3) more models.
+# The summary and verdict are printed even when the lines before them are cut.
 scan_simulate = $(ICARUS) -I $(1) -s scan_tb -o $(1)/scan.vvp $(CELL_MODELS) $(3) $(2) $(SCAN_BENCH) \
-  && vvp -n $(1)/scan.vvp > $(1)/scan.log; status=$$?; grep -E '^(chain|SCAN)' $(1)/scan.log | head -n 40; \
+  && vvp -n $(1)/scan.vvp > $(1)/scan.log; status=$$?; \
+  grep -E '^(chain|chip select[ :])' $(1)/scan.log | head -n 80; grep -E '^(chip selects|SCAN)' $(1)/scan.log; \
   [ $$status -eq 0 ] && grep -q '^SCAN PASS' $(1)/scan.log
 
-.PHONY: check-scan check-scan-station check-scan-top check-scan-fails
+.PHONY: check-scan check-scan-station check-scan-top check-scan-fails check-scan-chip-select-fails
 check-scan: check-scan-station
 
 # ------------------------------------------------------------------------------
@@ -95,7 +98,7 @@ SCAN_BROKEN_DIR = $(CHECKS_BUILD)/scan/broken
 check-scan-fails: scan-station-trace
 	rm -rf $(SCAN_BROKEN_DIR) && mkdir -p $(SCAN_BROKEN_DIR)/trace
 	tclsh $(SCAN_BREAK) $(SCAN_STATION_DIR)/netlist.v $(SCAN_BROKEN_DIR)/netlist.v
-	cp $(SCAN_STATION_DIR)/scan_chains.svh $(SCAN_STATION_DIR)/scan_dut.svh $(SCAN_BROKEN_DIR)/
+	cp $(SCAN_STATION_DIR)/*.svh $(SCAN_BROKEN_DIR)/
 	@if $(call scan_simulate,$(SCAN_BROKEN_DIR),$(SCAN_BROKEN_DIR)/netlist.v); then \
 	  echo "check-scan-fails: the shift simulation passed a broken chain"; exit 1; \
 	fi
@@ -110,20 +113,43 @@ check-scan-fails: scan-station-trace
 # ------------------------------------------------------------------------------
 # The top's database holds the partitions as blocks. Its netlist is read
 # together with the stitched station netlist, so that the 16 partition chains
-# are traced and shifted through the partitions.
+# are traced and shifted through the partitions. The trace also finds the
+# csb0 and csb1 pins of every SRAM, which must stay high while scan_en is.
 
 SCAN_TOP_DB      ?= $(call newest,$(CHECKS_TOP_RESULTS)/6_final.odb $(CHECKS_TOP_RESULTS)/3_place.odb $(CHECKS_TOP_RESULTS)/3_3_place_gp.odb)
 SCAN_TOP_STATION ?= $(SCAN_STATION_DIR)/netlist.v
 SCAN_TOP_DIR      = $(CHECKS_BUILD)/scan/spc_top
 
-check-scan-top: scan-station-trace $(SRAM_MODEL)
+.PHONY: scan-top-trace
+scan-top-trace: scan-station-trace
 	@test -f $(SCAN_TOP_DB) || { echo "check-scan-top: $(SCAN_TOP_DB) is missing"; exit 1; }
 	rm -rf $(SCAN_TOP_DIR) && mkdir -p $(SCAN_TOP_DIR)
 	NETLIST_DB=$(SCAN_TOP_DB) NETLIST_FILE=$(SCAN_TOP_DIR)/spc_top_blocks.v \
 	  $(CHECKS_OPENROAD) $(CHECKS_ROOT)/scripts/scan/write_netlist.tcl > $(SCAN_TOP_DIR)/write.log 2>&1
 	$(call scan_trace,$(SCAN_TOP_DIR),SCAN_LEFS="$(CELL_LEFS) $(SRAM_LEF)" \
-	  SCAN_NETLISTS="$(SCAN_TOP_DIR)/spc_top_blocks.v $(SCAN_TOP_STATION)" SCAN_TOP=spc_top SCAN_CHAINS=20)
+	  SCAN_NETLISTS="$(SCAN_TOP_DIR)/spc_top_blocks.v $(SCAN_TOP_STATION)" SCAN_TOP=spc_top SCAN_CHAINS=20 \
+	  SCAN_SRAM_MASTER=$(SRAM_NAME) SCAN_SRAMS=8)
+
+check-scan-top: scan-top-trace $(SRAM_MODEL)
 	$(call scan_simulate,$(SCAN_TOP_DIR),$(SCAN_TOP_DIR)/netlist.v,$(SRAM_MODEL))
+
+# csb0 of one SRAM moved onto a scan flop's output in a copy of the top
+# netlist. The shift simulation must fail and name that pin.
+SCAN_SELECT_DIR = $(CHECKS_BUILD)/scan/chip_select
+
+check-scan-chip-select-fails: scan-top-trace $(SRAM_MODEL)
+	rm -rf $(SCAN_SELECT_DIR) && mkdir -p $(SCAN_SELECT_DIR)
+	tclsh $(SCAN_SELECT) $(SCAN_TOP_DIR)/netlist.v $(SCAN_SELECT_DIR)/netlist.v $(SRAM_NAME) > $(SCAN_SELECT_DIR)/moved.txt; \
+	  status=$$?; cat $(SCAN_SELECT_DIR)/moved.txt; exit $$status
+	cp $(SCAN_TOP_DIR)/*.svh $(SCAN_SELECT_DIR)/
+	@if $(call scan_simulate,$(SCAN_SELECT_DIR),$(SCAN_SELECT_DIR)/netlist.v,$(SRAM_MODEL)); then \
+	  echo "check-scan-chip-select-fails: the shift simulation passed a chip select that toggles"; exit 1; \
+	fi
+	@pin="$$(sed -n 's/^chip_select_break: csb0 of \(.*\) moved .*/\1 csb0 at 0/p' $(SCAN_SELECT_DIR)/moved.txt)"; \
+	if [ -z "$$pin" ] || ! grep -qF "$$pin" $(SCAN_SELECT_DIR)/scan.log; then \
+	  echo "check-scan-chip-select-fails: the moved csb0 pin is not among the events"; exit 1; \
+	fi
+	@echo "check-scan-chip-select-fails: the shift simulation failed on the moved chip select, as expected"
 
 # ==============================================================================
 # Four-state reset
@@ -178,4 +204,4 @@ check-fourstate-fails:
 # ==============================================================================
 
 .PHONY: checks
-checks: check-scan check-scan-top check-scan-fails check-fourstate check-fourstate-fails check-fourstate-stitched
+checks: check-scan check-scan-top check-scan-fails check-scan-chip-select-fails check-fourstate check-fourstate-fails check-fourstate-stitched

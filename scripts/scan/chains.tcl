@@ -212,6 +212,38 @@ if {[llength $outside]} {
 }
 
 # ------------------------------------------------------------------------------
+# SRAM chip selects
+# ------------------------------------------------------------------------------
+# The testbench reads each csb pin on the SRAM instance itself rather than by
+# net name, so that a netlist copy with a pin moved to another net is watched
+# where the SRAM sees it. odb keeps a backslash before the slashes and
+# brackets of a flat name, which the escaped Verilog name does not have.
+
+set selects {}
+set srams 0
+if {[info exists ::env(SCAN_SRAM_MASTER)]} {
+  set sram_master $::env(SCAN_SRAM_MASTER)
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $sram_master} continue
+    incr srams
+    foreach pin {csb0 csb1} {
+      set iterm [$inst findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        fault "$pin of [$inst getName] is not connected"
+        continue
+      }
+      set net [$iterm getNet]
+      lappend selects [list [string map {\\ {}} [$inst getName]] $pin [$net getName] [net_source $net]]
+    }
+  }
+  set expected_srams [setting SCAN_SRAMS $srams]
+  if {$srams != $expected_srams} {
+    fault "$top has $srams instances of $sram_master, $expected_srams expected"
+  }
+  if {![llength $selects]} { fault "$top has no chip select of $sram_master to watch" }
+}
+
+# ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
 
@@ -222,6 +254,14 @@ foreach row $table {
   puts $report [format "%-6d %6d %8d %9d  %s  %s" $k $flops $latches $inverted $first $last]
 }
 puts $report "scan flops $scan_total, flops on no chain [llength $outside]"
+if {[llength $selects]} {
+  puts $report ""
+  puts $report [format "%-40s %-5s  %s" "SRAM" pin "net and source"]
+  foreach select $selects {
+    lassign $select instance pin net source
+    puts $report [format "%-40s %-5s  %s  %s" $instance $pin $net $source]
+  }
+}
 close $report
 
 set lengths   [lmap row $table {lindex $row 1}]
@@ -270,9 +310,42 @@ puts $instance [join $binding ",\n"]
 puts $instance "  );"
 close $instance
 
+# Chip selects to watch, by escaped name. The space ends the identifier.
+set count [llength $selects]
+set watch [open [file join $output_dir scan_chip_selects.svh] w]
+puts $watch "  localparam bit WATCH_CHIP_SELECTS = [info exists ::env(SCAN_SRAM_MASTER)];"
+puts $watch "  localparam int SRAMS = $srams;"
+puts $watch "  localparam int CHIP_SELECTS = $count;"
+if {$count} {
+  puts $watch "  wire \[$count-1:0\] chip_select;"
+  set index 0
+  foreach select $selects {
+    lassign $select instance pin
+    puts $watch "  assign chip_select\[$index\] = dut.\\$instance .$pin;"
+    incr index
+  }
+} else {
+  puts $watch "  wire \[0:0\] chip_select = 1'b1;"
+}
+puts $watch "  function automatic string chip_select_pin(int index);"
+puts $watch "    case (index)"
+set index 0
+foreach select $selects {
+  lassign $select instance pin
+  puts $watch "      $index: return \"$instance $pin\";"
+  incr index
+}
+puts $watch "      default: return \"\";"
+puts $watch "    endcase"
+puts $watch "  endfunction"
+close $watch
+
 foreach row $table {
   lassign $row k flops latches
   puts "chains: chain $k has $flops flops and $latches lockup latches"
+}
+if {[info exists ::env(SCAN_SRAM_MASTER)]} {
+  puts "chains: $count chip selects of $srams SRAMs to watch"
 }
 if {[llength $errors]} {
   puts "chains: [llength $errors] faults in $top"

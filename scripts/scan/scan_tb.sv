@@ -21,6 +21,7 @@ module scan_tb;
   wire  [CHAINS-1:0] scan_out;
 
   `include "scan_dut.svh"
+  `include "scan_chip_selects.svh"
 
   always #(PERIOD / 2) clk = ~clk;
 
@@ -52,6 +53,30 @@ module scan_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // SRAM chip selects
+  // ---------------------------------------------------------------------------
+  // Sampled on the rising edge, where the SRAM registers them. A chip select
+  // at X cannot be shown to be off, so it counts as an event like a 0. The
+  // first event at 0 and the first at X of each pin are printed.
+
+  int select_events [CHIP_SELECTS > 0 ? CHIP_SELECTS : 1];
+  int select_unknown [CHIP_SELECTS > 0 ? CHIP_SELECTS : 1];
+  int select_cycle = 0;
+
+  always @(posedge clk) begin
+    if (scan_en)
+      for (int pin = 0; pin < CHIP_SELECTS; pin++)
+        if (chip_select[pin] !== 1'b1) begin
+          select_events[pin]++;
+          if (chip_select[pin] !== 1'b0) select_unknown[pin]++;
+          if (chip_select[pin] === 1'b0 ? select_events[pin] - select_unknown[pin] == 1 : select_unknown[pin] == 1)
+            $display("chip select: cycle %0d %s at %b with scan_en high",
+                     select_cycle, chip_select_pin(pin), chip_select[pin]);
+        end
+    select_cycle++;
+  end
+
+  // ---------------------------------------------------------------------------
   // Shift and compare
   // ---------------------------------------------------------------------------
   // Inputs are changed and outputs read on the falling edge. A bit put on
@@ -63,6 +88,9 @@ module scan_tb;
 
   initial begin
     int failed;
+    int selects_on;
+    int select_total;
+    int unknown_total;
 
     for (int chain = 0; chain < CHAINS; chain++) begin
       errors[chain]  = 0;
@@ -96,12 +124,41 @@ module scan_tb;
       if (errors[chain] != 0 || checked[chain] != STREAM) failed++;
     end
 
-    if (failed != 0) begin
-      $display("SCAN FAIL: %0d of %0d chains", failed, CHAINS);
-      $fatal(1);
+    selects_on    = 0;
+    select_total  = 0;
+    unknown_total = 0;
+    for (int pin = 0; pin < CHIP_SELECTS; pin++) begin
+      $display("chip select %s  events %4d  at 0 %4d  at X %4d", chip_select_pin(pin), select_events[pin],
+               select_events[pin] - select_unknown[pin], select_unknown[pin]);
+      select_total  += select_events[pin];
+      unknown_total += select_unknown[pin];
+      if (select_events[pin] != 0) selects_on++;
     end
-    $display("SCAN PASS: %0d chains, %0d cycles at %.0f ns", CHAINS, CYCLES, PERIOD);
-    $finish;
+
+    if (!WATCH_CHIP_SELECTS) begin
+      if (failed != 0) begin
+        $display("SCAN FAIL: %0d of %0d chains", failed, CHAINS);
+        $fatal(1);
+      end else begin
+        $display("SCAN PASS: %0d chains, %0d cycles at %.0f ns", CHAINS, CYCLES, PERIOD);
+        $finish;
+      end
+    end else begin
+      $display("chip selects: %0d SRAMs, %0d pins watched, %0d events (%0d at X) on %0d pins in %0d cycles",
+               SRAMS, CHIP_SELECTS, select_total, unknown_total, selects_on, select_cycle);
+      if (CHIP_SELECTS == 0) begin
+        $display("SCAN FAIL: %0d of %0d chains, no chip select watched", failed, CHAINS);
+        $fatal(1);
+      end else if (failed != 0 || selects_on != 0) begin
+        $display("SCAN FAIL: %0d of %0d chains, %0d of %0d chip selects on during shift", failed, CHAINS,
+                 selects_on, CHIP_SELECTS);
+        $fatal(1);
+      end else begin
+        $display("SCAN PASS: %0d chains, %0d chip selects of %0d SRAMs off, %0d cycles at %.0f ns",
+                 CHAINS, CHIP_SELECTS, SRAMS, CYCLES, PERIOD);
+        $finish;
+      end
+    end
   end
 
 endmodule

@@ -123,7 +123,7 @@ levels. Other targets:
 | `make views` (also `make`) | both levels to GDS, then the hand-off views in `build/views` |
 | `make signoff` | both levels to GDS, `signoff run` at each level, the project's own checks and `make checks` |
 | `make own-checks` | flat timing across both levels, clock figures, hold-buffer area, utilization and channels, from the sign-off runs' outputs |
-| `make checks` | scan shift through every chain of both levels and the four-state reset simulation |
+| `make checks` | scan shift through every chain of both levels, with every SRAM chip select off while `scan_en` is high, and the four-state reset simulation |
 
 Each flow stage writes its database under `build/` and is redone only when
 the content of its inputs changes. `build/` may be a link to a cache folder.
