@@ -153,10 +153,10 @@ set_input_delay {*}$ring_side_arrival 0.0 [get_ports ring_rst_n]
 
 # rst_n and ring_rst_n assert asynchronously. They reach the reset
 # synchronizers, the far end of each handshake through a synchronizer, and
-# every flop in test mode. They are bounded to one clk period from the pin and
-# have no hold.
+# every flop in test mode. They are bounded to one clk period from the pin,
+# 40 ns in shift mode, and have no hold.
 set reset_ports [get_ports {rst_n ring_rst_n}]
-set_max_delay 12.475 -ignore_clock_latency -from $reset_ports
+set_max_delay $main_period -ignore_clock_latency -from $reset_ports
 set_false_path -hold -from $reset_ports
 
 # ------------------------------------------------------------------------------
@@ -171,8 +171,17 @@ if {$sdc_mode eq "flow"} {
   # Both are constant in each sign-off mode. Their trees are left unpadded.
   set_false_path -hold -from $test_controls
 
-  # With test_mode free the ring node also runs on clk, but its ports are
-  # sampled and driven on ring_clk only.
-  set_false_path -from $ring_inputs -to [get_clocks clk]
-  set_false_path -from [get_clocks clk] -to $ring_outputs
+  # With test_mode free the resets also reach every flop through the test
+  # bypass of the reset synchronizers, which shift mode bounds by its own
+  # period, and the ring node also runs on clk. The flow times both as
+  # shift mode does: the bypass gets the shift period, and the ring ports
+  # get shift mode's hold budget on clk, so that their hold is repaired,
+  # while their setup stays on ring_clk.
+  set reset_bypass [get_pins -of_objects [get_cells -filter "ref_name =~ *mux2*" {u_reset_sync/* u_ring/u_ring_reset_sync/* u_ring/u_clk_reset_sync/*}] \
+    -filter "lib_pin_name == A1"]
+  set_max_delay 40.0 -ignore_clock_latency -from $reset_ports -through $reset_bypass
+  set_input_delay  {*}$main_arrival -min 0.0 -add_delay $ring_inputs
+  set_output_delay {*}$main_arrival -min 0.0 -add_delay $ring_outputs
+  set_false_path -setup -from $ring_inputs -to [get_clocks clk]
+  set_false_path -setup -from [get_clocks clk] -to $ring_outputs
 }

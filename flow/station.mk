@@ -199,7 +199,18 @@ station-timing: $(STATION_RESULTS)/3_place.odb
 	FLOW_DB=$< FLOW_SDC=$(STATION_SDC) LIBERTY="$(STATION_LIBERTY)" REPORT_DIR=$(STATION_BUILD)/timing \
 	  $(STATION_OPENROAD) $(STATION_COMMON)/report_paths.tcl
 
-# Placed layout picture
+# Wire by unit: each unit's half-perimeter wire length after placement and
+# its share of the global route's demand on each layer, with a map of
+# demand over capacity per gcell (white to yellow under half, red to one,
+# purple over)
+.PHONY: station-wire-report
+station-wire-report: $(STATION_RESULTS)/5_1_grt.odb
+	WIRE_DB=$(STATION_RESULTS)/3_place.odb WIRE_OUT=$(STATION_BUILD)/wire_nets.txt \
+	  $(STATION_OPENROAD) $(STATION_COMMON)/wire_by_unit.tcl > $(STATION_BUILD)/wire_nets.log 2>&1
+	python3 $(STATION_COMMON)/demand_map.py $(STATION_RESULTS)/route.guide $(STATION_BUILD)/wire_nets.txt \
+	  $(STATION_BUILD)/logs/5_1_grt.log $(STATION_BUILD)/demand_map.png > $(STATION_BUILD)/wire_report.txt
+	cat $(STATION_BUILD)/wire_report.txt
+
 STATION_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 
 .PHONY: station-picture

@@ -57,14 +57,16 @@ TOP_FLOORPLAN_IN = $(TOP_RESULTS)/1_synth.odb $(TOP_FLOW)/config.mk $(TOP_COMMON
                   $(addprefix $(TOP_FLOW)/,outline.tcl floorplan.tcl tapcell.tcl pdn.tcl supply_pins.tcl)
 TOP_PLACE_IN    = $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk \
                   $(addprefix $(TOP_COMMON)/,scan_stitch.tcl scan_queries.tcl connect_supplies.tcl \
-                  placement_padding.tcl) $(TOP_VIEW_FILES) \
+                  placement_padding.tcl layer_rc.tcl) $(TOP_VIEW_FILES) \
                   $(addprefix $(TOP_FLOW)/,capture_flops.tcl capture_copies.tcl sram_buffers.tcl pins.tcl release_flops.tcl)
 TOP_CTS_IN      = $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk \
                   $(TOP_COMMON)/placement_padding.tcl $(TOP_COMMON)/post_cts.tcl $(TOP_VIEW_FILES) \
+                  $(TOP_COMMON)/layer_rc.tcl \
                   $(TOP_SDC) $(TOP_FLOW)/htree.tcl $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl \
                   $(TOP_FLOW)/legalize_reach.tcl
 TOP_GRT_IN      = $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk \
                   $(TOP_COMMON)/global_route.tcl $(TOP_COMMON)/placement_padding.tcl $(TOP_VIEW_FILES) \
+                  $(TOP_COMMON)/layer_rc.tcl \
                   $(TOP_COMMON)/antennas.tcl $(TOP_COMMON)/allow_congestion.tcl $(TOP_COMMON)/skip_diodes.tcl \
                   $(TOP_FLOW)/pre_global_route.tcl $(TOP_FLOW)/legalize_reach.tcl
 TOP_ROUTE_IN    = $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk
@@ -246,8 +248,15 @@ TOP_CHECK_DB ?= $(TOP_RESULTS)/3_place.odb
 TOP_CHECK     = openroad -no_init -no_splash -exit -threads $(TOP_CORES) \
 	$(TOP_REPO)/scripts/check_floorplan_top.tcl
 
+# The H-tree's layers are read from the newest routed database
+TOP_ROUTED_DB ?= $(firstword $(wildcard $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_1_grt.odb))
+TOP_HTREE_CHECK = openroad -no_init -no_splash -exit $(TOP_REPO)/scripts/check_htree_layers.tcl
+
 top-check: $(TOP_CHECK_DB)
-	CHECK_DB=$< CHECK_CONFIG=$(TOP_FLOW)/config.mk $(TOP_CHECK)
+	status=0; \
+	CHECK_DB=$< CHECK_CONFIG=$(TOP_FLOW)/config.mk $(TOP_CHECK) || status=1; \
+	CHECK_DB=$(TOP_ROUTED_DB) $(TOP_HTREE_CHECK) || status=1; \
+	exit $$status
 
 # The check must fail on a database with known floorplan faults
 top-check-fails: $(TOP_CHECK_DB)
@@ -258,6 +267,14 @@ top-check-fails: $(TOP_CHECK_DB)
 		echo "top-check-fails: the floorplan check passed a bad database"; exit 1; \
 	else \
 		echo "top-check-fails: the floorplan check failed as expected"; \
+	fi
+	@test -n "$(TOP_ROUTED_DB)" || { echo "top-check-fails: no routed database for the H-tree case"; exit 1; }
+	GOOD_DB=$(TOP_ROUTED_DB) BAD_DB=$(TOP_BUILD)/check/htree_bad.odb openroad -no_init -no_splash -exit \
+		$(TOP_REPO)/tests/cases/htree_layers_bad.tcl
+	@if CHECK_DB=$(TOP_BUILD)/check/htree_bad.odb $(TOP_HTREE_CHECK); then \
+		echo "top-check-fails: the H-tree layer check passed a leg on met2"; exit 1; \
+	else \
+		echo "top-check-fails: the H-tree layer check failed as expected"; \
 	fi
 
 # Worst paths at ss_100C_1v60, mode func, placement parasitics

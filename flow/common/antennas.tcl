@@ -2,6 +2,12 @@
 # antennas.tcl  diode repair after global routing
 # ==============================================================================
 
+# Clock nets that a level's global route took as signal nets are clock
+# nets again from here on
+if {[info exists ::clock_nets_as_signal]} {
+  foreach net $::clock_nets_as_signal { $net setSigType CLOCK }
+}
+
 # The stock repair leaves nets at the edge of the ratio, which detailed
 # routing then pushes over. A margin of 30% keeps them clear.
 # Diodes only, no layer jumpers: in run station_09 the repair put about 300

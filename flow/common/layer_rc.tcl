@@ -10,7 +10,9 @@
 # (median ratio 1.00). The repair after global routing then read -0.053 ns
 # where sign-off read -0.865 ns. Each corner's capacitance is scaled here
 # by its ratio (fast a little lower, which keeps hold pessimistic); the
-# resistances are the platform's. A corner that is not loaded is skipped.
+# resistances are the platform's. The top's wires gave 1.18, 1.08 and 0.96
+# (run top_17), which its configuration sets in LAYER_RC_SCALE. A corner
+# that is not loaded is skipped.
 
 set layer_rc_platform {
   li1  1.499e-04   7.176e-02
@@ -21,6 +23,9 @@ set layer_rc_platform {
   met5 1.54087e-04 1.781e-05
 }
 set layer_rc_scale {slow 1.22 typ 1.10 fast 0.95}
+if {[info exists ::env(LAYER_RC_SCALE)] && $::env(LAYER_RC_SCALE) ne ""} {
+  set layer_rc_scale $::env(LAYER_RC_SCALE)
+}
 
 set layer_rc_scenes [sta::scenes]
 foreach {layer cap res} $layer_rc_platform {

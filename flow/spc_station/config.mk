@@ -56,9 +56,7 @@ export MAX_ROUTING_LAYER = met4
 # -0.053 ns where sign-off read -0.865 ns (run station_16). After the
 # calibration the extracted capacitance of nets above 20 fF still lies up
 # to 1.12 times the estimate (90th percentile), so the repairs of slew and
-# load keep a margin of 10%. The top keeps the platform's values: with the
-# calibrated ones its repair after global routing read -2.267 ns on the
-# reset paths from rst_n and kept 491 overflow (trial top_18).
+# load keep a margin of 10%.
 export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/layer_rc.tcl
 export CAP_MARGIN  = 10
 export SLEW_MARGIN = 10

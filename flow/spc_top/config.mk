@@ -69,6 +69,14 @@ export POST_GLOBAL_PLACE_TCL        = $(TOP_FLOW_DIR)/release_flops.tcl
 # stayed empty
 export PLACE_DENSITY                = 0.30
 
+# Wire parasitics calibrated to sign-off's extraction, as in the partition,
+# with the top's own ratios (layer_rc.tcl). The first calibrated trial read
+# -2.267 ns on the reset paths from rst_n (trial top_18), which the flow's
+# own mode then bounded at the functional period through the test bypass,
+# where sign-off's shift mode gives them the shift period.
+export LAYER_PARASITICS_FILE = $(FLOW_COMMON)/layer_rc.tcl
+export LAYER_RC_SCALE        = slow 1.18 typ 1.08 fast 0.96
+
 # The ranker gathers in C23 at up to 58% of a 50 um tile, and its met1
 # shorts and spacing made most of the detailed route's markers (run
 # top_11). Two sites of padding on each side spread it in global placement,

@@ -30,3 +30,18 @@ source [file join [file dirname [info script]] .. common allow_congestion.tcl]
 # to sign-off.
 set ::diode_skip_reason "diode repair is left out of the top's first pass"
 source [file join [file dirname [info script]] .. common skip_diodes.tcl]
+
+# The H-tree's legs, from the clk pin on, run on met4 and met5 only. The
+# router's clock layer range holds for every net marked as a clock, so the
+# nets below the H are marked as signal nets for the global route and
+# marked back after its repair (antennas.tcl).
+set clock_pin_net [[[ord::get_db_block] findBTerm clk] getNet]
+set ::clock_nets_as_signal {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK" && ![string match htree_* [$net getName]] && $net ne $clock_pin_net} {
+    $net setSigType SIGNAL
+    lappend ::clock_nets_as_signal $net
+  }
+}
+set_routing_layers -clock met4-met5
+utl::info FLW 951 "H-tree legs on met4 and met5, [llength $::clock_nets_as_signal] other clock nets routed as signal nets"
