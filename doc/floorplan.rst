@@ -592,8 +592,13 @@ a tap took 0.45, 0.59, 0.58, 0.73, 0.73 and 0.43 ns, 3.50 ns in all. The
 present die adds a spine buffer and longer legs. Every arm from the
 centre has the same wire and the same buffers, so the tap arrivals differ
 only by placement and local variation, within the 100 ps that the
-specification sets. The layers above are the plan. The router takes the
-clock nets on met3 to met5, and which layer each leg gets is not forced.
+specification sets. The legs run on met4 and met5 only: the global route
+takes every H-tree leg, from the clk pin on, with a clock layer range of
+met4 to met5, while the clock nets below the H are routed as signal nets
+for that step. ``make top-check`` reads the routed database and fails
+where a leg has more than 10 um of wire a pin below met4
+(``check_htree_layers.tcl``; it fails on run top_17, whose legs had up to
+1,449 um on lower layers, and on a copy with 200 um of met2 added).
 
 A fifth branch leaves the centre for the top's own flops, clock gates and
 SRAMs. It ends in a ``buf_16`` root, below which the tree builder builds an
@@ -636,6 +641,51 @@ SRAMs are clocked about 1.5 ns before their capture flops.
    * - SRAM clock pins
      - 3.5 to 4.0
      - with the capture flops (about 5.2)
+
+9.1 Clock budget
+---------------
+
+The specification allows 6.0 ns from the clk pin to any flop or SRAM and
+0.8 ns of skew across every main-clock flop of both levels, at
+ss_100C_1v60. The budget below splits the insertion delay between the H,
+the partition's own tree and the top's branch, with 0.6 ns of margin. The
+measured column is from extracted parasitics on runs station_16 and
+top_17 (``make own-checks``, which prints these pieces at every corner).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Piece, ss_100C_1v60
+     - Budget (ns)
+     - Measured (ns)
+   * - clk pin to the taps
+     - at most 2.2, taps within 0.1
+     - 4.07 to 4.13
+   * - Partition, tap to its flops (earliest, mean, latest)
+     - 2.6, 2.9, 3.2
+     - 0.61, 3.68, 4.40
+   * - Top's flops, clock gates and SRAM clock pins
+     - the partitions' mean flop arrival (5.1) within 0.3
+     - flops 4.28 to 7.30 (mean 6.31), SRAM pins 4.73 to 5.43
+   * - Insertion, latest flop
+     - at most 5.4
+     - 8.50
+   * - Skew across both levels' flops
+     - at most 0.8
+     - 4.23
+
+The H must lose about half of its delay. At ss_100C_1v60 each
+``clkbuf_16`` stage with its leg took 0.41 to 0.66 ns in run top_17
+(seven stages from the pin to a tap), while the wire of even a 3 mm leg on
+met4 or met5 adds under 0.1 ns, so the stages are spaced for the fewest
+buffers that keep each leg's slew within the limit, not at 1,100 um. The
+50% outline also shortens the trunk by about a quarter. The partition's
+own tree must come down by about 1.2 ns at its latest flop and spread no
+more than 0.6 ns, which its smaller outline at 50% helps. The top's
+branch then takes delay cells ahead of its root until its flops meet the
+partitions' mean. The budget is not yet met: the partition and the H are
+rebuilt on the 50% outline.
 
 10 Floorplan check
 ==================

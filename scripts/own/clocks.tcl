@@ -128,8 +128,34 @@ dict for {name values} $twins {
 }
 
 # ------------------------------------------------------------------------------
-# Result
+# Budget
 # ------------------------------------------------------------------------------
+# The pieces of the clock budget: the first cells inside the partitions for
+# the taps, the partitions' own flops after their tap, the top's own flops
+# and the SRAM clock pins, each as earliest, mean and latest arrival.
+
+proc spread_of {values} {
+  if {![llength $values]} { own_fail "an empty group of clock sinks" }
+  set sum 0.0
+  foreach value $values { set sum [expr {$sum + $value}] }
+  list [format %.3f [tcl::mathfunc::min {*}$values]] [format %.3f [expr {$sum / [llength $values]}]] \
+    [format %.3f [tcl::mathfunc::max {*}$values]]
+}
+
+set tap_values [concat {*}[dict values $twins]]
+set tap_mean [lindex [spread_of $tap_values] 1]
+set inside_values {}
+set top_values {}
+foreach pin $flops {
+  set value [latency $pin]
+  if {[side_of [get_full_name $pin]] eq "top"} {
+    lappend top_values $value
+  } else {
+    lappend inside_values [expr {$value - $tap_mean}]
+  }
+}
+set sram_values [lmap pin $macros {latency $pin}]
+
 
 set result [open $::env(OWN_RESULT).tmp w]
 puts $result [list session $corner $mode [expr {$dry_run ? "dry" : "real"}]]
@@ -137,6 +163,8 @@ puts $result [list sinks flops [llength $flops] partition_flops $partition_flops
 puts $result [list insertion [format %.3f $insertion] $insertion_pin]
 puts $result [list skew [format %.3f $skew] [format %.3f $earliest] $earliest_pin [format %.3f $latest] $latest_pin]
 puts $result [list spread [format %.3f $spread] $spread_pin]
+puts $result [list budget [lindex [spread_of $tap_values] 2] taps {*}[spread_of $tap_values] \
+  partition {*}[spread_of $inside_values] top {*}[spread_of $top_values] sram {*}[spread_of $sram_values]]
 close $result
 file rename -force $::env(OWN_RESULT).tmp $::env(OWN_RESULT)
 

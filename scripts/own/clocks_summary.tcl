@@ -39,6 +39,13 @@ foreach path $argv {
       continue
     }
     if {![string is double -strict $value]} { verdict FAIL "unparsed line in $path: $line" }
+    if {$figure eq "budget" && $count == 18} {
+      lassign $line - - - tap_min tap_mean tap_max - in_min in_mean in_max - top_min top_mean top_max - sram_min sram_mean sram_max
+      puts [format "  %-13s budget    taps %.3f to %.3f, partition after its tap %.3f / %.3f / %.3f, top flops %.3f / %.3f / %.3f, SRAM pins %.3f to %.3f ns (earliest / mean / latest)" \
+        $corner $tap_min $tap_max $in_min $in_mean $in_max $top_min $top_mean $top_max $sram_min $sram_max]
+      lappend seen budget
+      continue
+    }
     if {$figure in {insertion spread} && $count == 3} {
       puts [format "  %-13s %-9s %6.3f ns  %s" $corner $figure $value [lindex $line 2]]
     } elseif {$figure eq "skew" && $count == 6} {
@@ -50,7 +57,7 @@ foreach path $argv {
     lappend seen $figure
     if {$value > [lindex [dict get $worst $figure] 0]} { dict set worst $figure [list $value $corner] }
   }
-  foreach figure {sinks insertion skew spread} {
+  foreach figure {sinks insertion skew spread budget} {
     if {$figure ni $seen} { verdict FAIL "$path lacks $figure" }
   }
 }
