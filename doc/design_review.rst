@@ -364,7 +364,201 @@ The findings are listed below with their state.
        continues the sequence without a flush, and fails against a model
        that compares crossings without the modulo (52 errors at seed 1).
 
-4 Not taken
+4 Review of the first full pass
+==============================
+
+The routed pair of runs station_18 and top_17 was read against the
+requirements as it stood at the RTL freeze: the README table, the pending
+rows, the run records, the layout pictures, the constraints and the
+budgets. No flow was run for it. The findings are listed below with their
+state.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - The partition is built at 25% starting utilization against the
+       specification's 50%. At its 50% outline the frozen netlist wants
+       808,025 gcell tracks of 761,026 (88,722 overflow); the hit buffer
+       and candidate builder carry 57% of the placed wire and 47% of the
+       demand, the winner 7%.
+     - serious
+     - Change the architecture of the units that carry the wire, with the
+       function, the testbench and the latency unchanged, reviewed as the
+       plan was (section 5), and judge it at global route at 50%.
+     - Run station_19 (the table by unit). Open: the first builder change
+       kept the demand (809,324 at its own 50% outline); a second one is
+       being judged.
+   * - F2
+     - Insertion 8.503 ns against 6.0 ns and skew 4.226 ns against 0.8 ns
+       at ss_100C_1v60 (runs station_16 and top_17), with no budget that
+       splits the 6.0 ns.
+     - serious
+     - A clock budget at ss in the floorplan document (section 9.1): pin
+       to taps 2.2 ns, partition 2.6 to 3.2 ns after its tap, the top's
+       flops at the partitions' mean within 0.3 ns; the H restaged for
+       the fewest buffers.
+     - ``make own-checks`` prints the budget's pieces at every corner.
+       Open until the 50% outline is built.
+   * - F3
+     - The H-tree legs were left to the router on met3 to met5; on run
+       top_17 they held up to 1,449 um of wire below met4.
+     - moderate
+     - The global route takes the legs, from the clk pin on, with a clock
+       layer range of met4 to met5, and the clock nets below the H as
+       signal nets.
+     - ``make top-check`` fails where a leg has more than 10 um of wire a
+       pin below met4: it fails on run top_17 and on a copy with 200 um
+       of met2 added (``top-check-fails``). Run top_19.
+   * - F4
+     - The flow's own mode false-pathed the ring inputs to clk, so the
+       shift-mode hold miss at ``ring_in_data[5]`` was never repaired, and
+       bounded the resets through the test bypass by the functional
+       period, which failed by 2.267 ns once the top read calibrated
+       parasitics (trial top_18).
+     - serious
+     - The flow's mode times the reset bypass at the shift period and the
+       ring ports' hold on clk as shift mode does; sign-off's shift mode
+       bounds the resets by its own period; the top reads calibrated
+       parasitics. Repairs in separate OpenSTA modes were tried and
+       dropped: a mode added in the session that built the clock tree
+       corrupted the heap, and one added later crashed the parasitics
+       estimator, whose tables are sized for the scenes of the first
+       estimate.
+     - Run top_19, whose record gives the flow's and sign-off's slack
+       side by side in both modes.
+   * - F5
+     - Every unit of the partition is left to the global placer, and a
+       bin's registers spread over up to 490 x 960 um.
+     - moderate
+     - Place the units from the data flow with regions where the placer's
+       result is poor.
+     - Open: planned on the 50% outline.
+   * - F6
+     - During shift the SRAM chip selects follow scanned flops, so shift
+       cycles read and write all eight SRAMs at random.
+     - moderate
+     - Both chip selects are held inactive while ``scan_en`` or
+       ``test_mode`` is high, at the macro pins (section 5, V4 widened the
+       rule to the capture cycles).
+     - The top's scan shift simulation watches all 16 chip selects and
+       fails on run top_17 (43,512 events) and on a copy with one select
+       moved to a scan flop (``check-scan-chip-select-fails``).
+   * - F7
+     - The top has no diode repair (1,685 antenna nets), because diodes
+       placed beside SRAM row 2 gave ten times the router markers.
+     - serious
+     - Relieve the region where the mirror filter and the ranker gather,
+       then repair antennas.
+     - Open: the top is rebuilt on the 50% outline.
+   * - F8
+     - The top's workload power read 232.3 mW in run top_17 against
+       112.9 mW in run top_14.
+     - moderate
+     - Traced: sign-off counts each partition at the power of its own
+       run (29.95 mW) and each SRAM at the specification's 8 mW plus the
+       3.1 mW of its typical view. The difference, 119.4 mW, is four
+       partitions (119.8 mW) within 0.4 mW, so run top_14 counted no
+       partition power; run top_13 (227 mW) counted it. Its report is no
+       longer at hand to show why.
+     - The power check of the next top sign-off, stated in its record.
+   * - F9
+     - The budgets document timed a die of 4,298.52 x 3,581.44 um, the
+       README one of 4,147.92 x 3,346.96 um.
+     - minor
+     - One outline, derived by make, in every document, with its run.
+     - The budgets document and README.
+
+5 Review of the changed plan
+===========================
+
+The change of the hit buffer, the candidate builder, the slots and the
+winner (F1) and of the SRAM chip selects (F6) was reviewed before its RTL
+was final, from the requirements and the changed specification only, by
+working concrete cases through it. The review stopped with two serious
+faults. The builder part that it read was later dropped for another
+attempt (F1), which answers V1, V3 and V8 in its own text.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - Two hits of one cell and crossing, the later with the smaller fine
+       time: the text kept the first, so the candidate carried drift time
+       113 (bin 7) where the interface manual asks for 110 (bin 6).
+     - serious
+     - Keep the hit with the smaller drift time, and state it.
+     - The second builder change states and tests it.
+   * - V2
+     - One bin held twice in the running best pair (the present best
+       voted again, or two templates of one slope in a row), giving best
+       and second on one slope.
+     - serious
+     - Text only: a row's templates are grouped by slope and only the
+       group's leader writes its bin, so row bins are distinct, and a held
+       entry whose bin is among the row's best two is dropped.
+     - A directed comparison of the old and new slots, winner and fit
+       (eight cases, each failing on a copy with the rule taken out), and
+       the ``bench`` and ``coverage`` runs.
+   * - V3
+     - A layer-1 entry counted a layer-0 neighbour, so a two-layer
+       candidate could win.
+     - moderate
+     - Count the anchor's own layer and the layers above it only, with
+       upper cell minus anchor cell in -4 to +3.
+     - The second builder change.
+   * - V4
+     - Gated by ``scan_en`` alone, the chip selects follow scanned flops
+       in every capture cycle, where one port can write an address that
+       the other reads.
+     - moderate
+     - Hold both selects inactive while ``test_mode`` or ``scan_en`` is
+       high; ``test_mode`` is constant in each mode, so no timed path is
+       added.
+     - A check of all 16 input combinations of the wrapper, failing on
+       three with the ``scan_en`` gate alone; the scan shift simulation.
+   * - V5
+     - The slot holds the old and the new candidate from its last row to
+       four cycles later, and no clear point was stated.
+     - moderate
+     - Text only: nothing is cleared at the load; a first-row flag makes
+       the first vote read every bin as empty and the first merge ignore
+       the held pair.
+     - The directed comparison (a best bin with no vote in row 16, and
+       the first row after a reload).
+   * - V6
+     - The added slot registers were not counted against the outline.
+     - moderate
+     - The partition grows from 45,692 to 50,737 cells (502,628 to
+       548,815 um2), and its 50% outline is derived again from that
+       netlist.
+     - The global route at that outline.
+   * - V7
+     - The narrowed fit register of 44 bits cannot form the position.
+     - minor
+     - Text only: t0 is kept in a register of its own (10 bits) beside
+       the 44 bits.
+     - The directed comparison (positions at both clamp ends).
+   * - V8
+     - The builder's stages did not carry the crossing N and the build
+       flag past two cycles.
+     - minor
+     - Carry them through every stage that reads them.
+     - The second builder change.
+
+6 Not taken
 ===========
 
 Two reviews computed the 6.2 ns output budget from the clock pin, which
