@@ -401,9 +401,10 @@ state.
        splits the 6.0 ns.
      - serious
      - A clock budget at ss in the floorplan document (section 9.1): pin
-       to taps 2.2 ns, partition 2.6 to 3.2 ns after its tap, the top's
-       flops at the partitions' mean within 0.3 ns; the H restaged for
-       the fewest buffers.
+       to taps 2.6 ns, partition 2.2 to 2.8 ns after its tap, the top's
+       flops at the partitions' mean within 0.3 ns. Fewer H stages were
+       tried (trial h1) and failed on slew, so the stages follow the
+       shorter legs of the 50% outline.
      - ``make own-checks`` prints the budget's pieces at every corner.
        Open until the 50% outline is built.
    * - F3

@@ -660,10 +660,10 @@ top_17 (``make own-checks``, which prints these pieces at every corner).
      - Budget (ns)
      - Measured (ns)
    * - clk pin to the taps
-     - at most 2.2, taps within 0.1
+     - at most 2.6, taps within 0.1
      - 4.07 to 4.13
    * - Partition, tap to its flops (earliest, mean, latest)
-     - 2.6, 2.9, 3.2
+     - 2.2, 2.5, 2.8
      - 0.61, 3.68, 4.40
    * - Top's flops, clock gates and SRAM clock pins
      - the partitions' mean flop arrival (5.1) within 0.3
@@ -675,17 +675,21 @@ top_17 (``make own-checks``, which prints these pieces at every corner).
      - at most 0.8
      - 4.23
 
-The H must lose about half of its delay. At ss_100C_1v60 each
-``clkbuf_16`` stage with its leg took 0.41 to 0.66 ns in run top_17
-(seven stages from the pin to a tap), while the wire of even a 3 mm leg on
-met4 or met5 adds under 0.1 ns, so the stages are spaced for the fewest
-buffers that keep each leg's slew within the limit, not at 1,100 um. The
-50% outline also shortens the trunk by about a quarter. The partition's
-own tree must come down by about 1.2 ns at its latest flop and spread no
-more than 0.6 ns, which its smaller outline at 50% helps. The top's
-branch then takes delay cells ahead of its root until its flops meet the
-partitions' mean. The budget is not yet met: the partition and the H are
-rebuilt on the 50% outline.
+The H must lose about a third of its delay. At ss_100C_1v60 each
+``clkbuf_16`` stage with its leg took 0.41 to 0.66 ns in run top_17, seven
+stages from the pin to a tap. Fewer, longer legs are limited by slew, not
+by delay: on the placed top of run top_19 with calibrated global-route
+parasitics, the H as built (legs of at most 1,100 um) reached the taps at
+4.38 to 4.47 ns with 0.23 to 0.56 ns of slew at the buffer outputs, and
+one buffer for each leg of up to 2,600 um (trial h1) reached them at 3.40
+to 3.66 ns, but with 0.65 to 0.91 ns of slew and 250 ps between the
+halves. The stages therefore stay at about 1,100 um of leg, and the 50%
+outline, which shortens the trunk and the arms by about a quarter, takes
+one or two of them out. The partition's own tree must come down by about
+1.6 ns at its latest flop and spread no more than 0.6 ns, which its
+smaller outline at 50% helps. The top's branch then takes delay cells
+ahead of its root until its flops meet the partitions' mean. The budget
+is not yet met: the partition and the H are rebuilt on the 50% outline.
 
 10 Floorplan check
 ==================
