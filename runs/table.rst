@@ -387,6 +387,33 @@ folder, named in the first column.
      - 88,722
      - not run
      - 649,066
+   * - station 20 (station_20_bitserial_builder)
+     - builder change 1, 0c5a5e6, 50%
+     - global route, no repair
+     - -4.994
+     - -4709.1
+     - not read
+     - 146,426
+     - not run
+     - not read
+   * - station 21 (station_21_slot_best_pair)
+     - slot best pair, d5c43d4, 50%
+     - global route, no repair
+     - +0.006
+     - not read
+     - not read
+     - 69,349
+     - not run
+     - not read
+   * - station u30 (station_21_slot_best_pair)
+     - present RTL, eaa4b6d, 30%
+     - global route, no repair
+     - 0.000
+     - not read
+     - not read
+     - 2,066
+     - not run
+     - not read
    * - top 16 (top_16_sram_buffers)
      - bd8bba7, views of station 15
      - detailed route, stopped in iteration 13
