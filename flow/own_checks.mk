@@ -96,6 +96,10 @@ own_flat_env = OWN_ROOT=$(OWN_ROOT) OWN_DRY_RUN=$(OWN_DRY_RUN) \
 OWN_FLAT_DIR ?= $(OWN_BUILD)/flat_timing
 OWN_FLAT_SDC ?= constraints/spc_top.sdc
 
+# Partition interfaces by port name, NAME:PATTERN,PATTERN
+OWN_FLAT_INTERFACES ?= hit:hit_* win:win_* tpl:tpl_* seg:seg_* ring:ring_in_*,ring_out_* \
+                       scan:scan_*,test_mode reset:rst_n,ring_rst_n
+
 own-flat-timing:
 	@rm -rf $(OWN_FLAT_DIR) && mkdir -p $(OWN_FLAT_DIR)
 	@test -f $(OWN_SRAM_LIB) || { echo "own-flat-timing: FAIL, $(OWN_SRAM_LIB) is missing (make top-views)"; exit 1; }
@@ -109,11 +113,12 @@ own-flat-timing:
 	  IFS=: read corner mode checks <<< "$$session"; \
 	  name=$(OWN_FLAT_DIR)/$$corner.$$mode; results="$$results $$name.result"; \
 	  $(call own_flat_env,$(OWN_FLAT_DIR)) OWN_SDC=$(OWN_FLAT_SDC) OWN_CORNER=$$corner OWN_MODE=$$mode \
-	    OWN_CHECKS="$${checks//+/ }" OWN_RESULT=$$name.result OWN_REPORT=$$name.paths \
+	    OWN_CHECKS="$${checks//+/ }" OWN_FLAT_INTERFACES="$(OWN_FLAT_INTERFACES)" OWN_RESULT=$$name.result OWN_REPORT=$$name.paths \
 	    $(OWN_TIMEOUT) $(OWN_STA) $(OWN_TOOLS)/flat_timing.tcl > $$name.log 2>&1; \
 	  grep '^own-flat-timing' $$name.log || echo "own-flat-timing $$corner $$mode: FAIL, sta ended without a result, see $$name.log"; \
 	done; \
-	OWN_DRY_RUN=$(OWN_DRY_RUN) tclsh $(OWN_TOOLS)/flat_summary.tcl $$results | tee $(OWN_FLAT_DIR)/summary.log; \
+	OWN_DRY_RUN=$(OWN_DRY_RUN) OWN_FLAT_INTERFACES="$(OWN_FLAT_INTERFACES)" OWN_PARTITIONS=$(OWN_PARTITIONS) \
+	  tclsh $(OWN_TOOLS)/flat_summary.tcl $$results | tee $(OWN_FLAT_DIR)/summary.log; \
 	exit $${PIPESTATUS[0]}
 
 # ==============================================================================
@@ -270,8 +275,13 @@ own-dry-run:
 OWN_FAILS_DIR = $(OWN_BUILD)/fails
 OWN_TINY      = $(OWN_FAILS_DIR)/tiny
 OWN_TINY_SDC  = $(patsubst $(OWN_ROOT)/%,%,$(OWN_TINY))/tiny.sdc
+OWN_TINY_INTERFACES = input:d output:q
+OWN_TINY_RESULT     = $(OWN_FAILS_DIR)/flat_timing/ss_100C_1v60.func.result
+OWN_TINY_SUMMARY    = OWN_FLAT_INTERFACES="$(OWN_TINY_INTERFACES)" OWN_PARTITIONS=2 tclsh $(OWN_TOOLS)/flat_summary.tcl
 
 OWN_EXPECT_FLAT        = ^own-flat-timing: FAIL, negative slack: setup
+OWN_EXPECT_FLAT_LACKS  = ^own-flat-timing: FAIL, .* lacks setup interface output of u_station_1$$
+OWN_EXPECT_FLAT_LINE   = ^own-flat-timing: FAIL, unparsed line in .*: setup interface u_station_0 input -?[0-9.]+$$
 OWN_EXPECT_CLOCKS      = ^own-clocks: FAIL, over the limit: skew, partition clk spread
 OWN_EXPECT_HOLD        = ^own-hold-buffers spc_station: FAIL, over the limit: hold buffer share
 OWN_EXPECT_UTILIZATION = ^own-utilization: FAIL, over the limit: starting utilization, channel width
@@ -295,7 +305,13 @@ own-checks-fails:
 	@$(call own_expect_fail,own-flat-timing,$(OWN_FAILS_DIR)/flat_timing.log,$(OWN_EXPECT_FLAT), \
 	  $(OWN_MAKE) own-flat-timing OWN_FLAT_DIR=$(OWN_FAILS_DIR)/flat_timing OWN_TOP_OUT=$(OWN_TINY)/spc_top \
 	  OWN_STATION_OUT=$(OWN_TINY)/spc_station OWN_FLAT_SDC=$(OWN_TINY_SDC) OWN_PARTITIONS=2 \
-	  OWN_FLAT_SESSIONS=ss_100C_1v60:func:setup+hold OWN_DRY_RUN=0)
+	  OWN_FLAT_SESSIONS=ss_100C_1v60:func:setup+hold OWN_FLAT_INTERFACES="$(OWN_TINY_INTERFACES)" OWN_DRY_RUN=0)
+	@$(call own_expect_fail,flat summary without an interface line,$(OWN_FAILS_DIR)/flat_lacks.log,$(OWN_EXPECT_FLAT_LACKS), \
+	  sed '/^setup interface u_station_1 output /d' $(OWN_TINY_RESULT) > $(OWN_FAILS_DIR)/flat_lacks.result && \
+	  $(OWN_TINY_SUMMARY) $(OWN_FAILS_DIR)/flat_lacks.result)
+	@$(call own_expect_fail,flat summary on a cut interface line,$(OWN_FAILS_DIR)/flat_line.log,$(OWN_EXPECT_FLAT_LINE), \
+	  sed '/^setup interface u_station_0 input /s/ [^ ]* [^ ]*$$//' $(OWN_TINY_RESULT) > $(OWN_FAILS_DIR)/flat_line.result && \
+	  $(OWN_TINY_SUMMARY) $(OWN_FAILS_DIR)/flat_line.result)
 	@$(call own_expect_fail,own-clocks,$(OWN_FAILS_DIR)/clocks.log,$(OWN_EXPECT_CLOCKS), \
 	  $(OWN_MAKE) own-clocks OWN_CLOCK_DIR=$(OWN_FAILS_DIR)/clocks OWN_TOP_OUT=$(OWN_TINY)/spc_top \
 	  OWN_STATION_OUT=$(OWN_TINY)/spc_station OWN_CLOCK_SDC=$(OWN_TINY_SDC) OWN_PARTITIONS=2 \

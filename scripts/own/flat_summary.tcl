@@ -13,7 +13,43 @@ if {![llength $argv]} { verdict FAIL "no result files named" }
 set dry_run [expr {[info exists ::env(OWN_DRY_RUN)] && $::env(OWN_DRY_RUN) eq "1"}]
 set required {top_to_partition partition_to_top inside_partition inside_top}
 
+# Interfaces and copies that every checked session must report
+foreach name {OWN_FLAT_INTERFACES OWN_PARTITIONS} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} { verdict FAIL "$name is not set" }
+}
+set interfaces {}
+foreach word $::env(OWN_FLAT_INTERFACES) { lappend interfaces [lindex [split $word :] 0] }
+set copies $::env(OWN_PARTITIONS)
+
+# Interface slack of one session and check, as a table of copies
+proc interface_table {path check} {
+  global interfaces interface_slack session
+  set partitions [lsort [dict keys [dict get $interface_slack $path $check]]]
+  lassign [dict get $session $path] corner mode
+  set header [format "  %-13s %-6s %-6s %-19s" $corner $mode $check interface]
+  foreach partition $partitions { append header [format " %14s" $partition] }
+  puts $header
+  set misses {}
+  foreach name $interfaces {
+    set row [format "  %-13s %-6s %-6s %-19s" $corner $mode $check $name]
+    foreach partition $partitions {
+      set path_slack [dict get $interface_slack $path $check $partition $name]
+      if {$path_slack eq "none"} {
+        append row [format " %14s" "no path"]
+        continue
+      }
+      lassign $path_slack value start end
+      append row [format " %11.3f ns" $value]
+      if {$value < 0} { lappend misses [format "  %-13s %-6s %-6s %-19s %8.3f ns  %s -> %s" $corner $mode $check "$name $partition" $value $start $end] }
+    }
+    puts $row
+  }
+  foreach miss $misses { puts $miss }
+}
+
 set worst [dict create setup {} hold {}]
+set interface_slack [dict create]
+set session [dict create]
 foreach path $argv {
   if {![file isfile $path]} { verdict FAIL "$path is missing, its session did not finish" }
   set channel [open $path r]
@@ -25,6 +61,7 @@ foreach path $argv {
     verdict FAIL "$path does not start with its session"
   }
   if {($kind eq "dry") != $dry_run} { verdict FAIL "$path is a $kind run" }
+  dict set session $path [list $corner $mode]
 
   foreach line [lrange $lines 1 end] {
     if {[catch {llength $line} count]} { verdict FAIL "unparsed line in $path: $line" }
@@ -46,15 +83,36 @@ foreach path $argv {
       set group [lindex $line 2]
       puts [format "  %-13s %-6s %-6s %-19s no path" $corner $mode $check $group]
       if {$group in $required} { verdict FAIL "no $check path $group at $corner $mode" }
+    } elseif {$kind eq "interface" && [lindex $line 3] in $interfaces
+        && (($count == 7 && [string is double -strict [lindex $line 4]]) || ($count == 5 && [lindex $line 4] eq "none"))} {
+      lassign $line check kind partition name
+      if {[dict exists $interface_slack $path $check $partition $name]} { verdict FAIL "$path repeats $check interface $name of $partition" }
+      dict set interface_slack $path $check $partition $name [lrange $line 4 end]
     } else {
       verdict FAIL "unparsed line in $path: $line"
     }
   }
   foreach check {setup hold} {
-    if {![info exists checked($path,$check)]} continue
+    if {![info exists checked($path,$check)]} {
+      if {[dict exists $interface_slack $path $check]} { verdict FAIL "$path has $check interface lines without its $check WNS" }
+      continue
+    }
     foreach group $required {
       if {![info exists found($path,$check,$group)]} { verdict FAIL "$path lacks $check group $group" }
     }
+    if {![dict exists $interface_slack $path $check]} { verdict FAIL "$path lacks $check interface lines" }
+    set partitions [dict keys [dict get $interface_slack $path $check]]
+    if {[llength $partitions] != $copies} {
+      verdict FAIL "$path gives $check interface slack of [llength $partitions] copies, expected $copies"
+    }
+    foreach partition $partitions {
+      foreach name $interfaces {
+        if {![dict exists $interface_slack $path $check $partition $name]} {
+          verdict FAIL "$path lacks $check interface $name of $partition"
+        }
+      }
+    }
+    interface_table $path $check
   }
 }
 

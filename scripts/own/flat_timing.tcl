@@ -41,6 +41,49 @@ foreach partition $partitions {
 }
 
 # ------------------------------------------------------------------------------
+# Partition ports by interface
+# ------------------------------------------------------------------------------
+# OWN_FLAT_INTERFACES holds words NAME:PATTERN,PATTERN, matched against the
+# port names of the partition without their bus index. Ports that match no
+# pattern, such as the clocks, are left out.
+
+set interfaces {}
+foreach word [setting OWN_FLAT_INTERFACES] {
+  if {![regexp {^([a-z]+):([^:]+)$} $word -> name patterns] || $name in $interfaces} {
+    own_fail "bad interface $word in OWN_FLAT_INTERFACES"
+  }
+  lappend interfaces $name
+  set interface_patterns($name) [split $patterns ,]
+}
+
+foreach partition $partitions {
+  foreach name $interfaces {
+    set ports($partition,$name,input)  {}
+    set ports($partition,$name,output) {}
+  }
+  foreach pin [get_pins $partition/*] {
+    set port [string range [get_full_name $pin] [string length $partition/] end]
+    regsub {\[\d+\]$} $port {} base
+    set direction [get_property $pin direction]
+    set matched {}
+    foreach name $interfaces {
+      foreach pattern $interface_patterns($name) {
+        if {[string match $pattern $base]} { lappend matched $name; break }
+      }
+    }
+    if {[llength $matched] > 1} { own_fail "$partition/$port is in interfaces [join $matched {, }]" }
+    if {![llength $matched]} continue
+    if {$direction ni {input output}} { own_fail "$partition/$port is an $direction port" }
+    lappend ports($partition,$matched,$direction) $pin
+  }
+  foreach name $interfaces {
+    if {![llength [concat $ports($partition,$name,input) $ports($partition,$name,output)]]} {
+      own_fail "interface $name has no port on $partition"
+    }
+  }
+}
+
+# ------------------------------------------------------------------------------
 # Slack by check
 # ------------------------------------------------------------------------------
 
@@ -48,10 +91,10 @@ set result [open $::env(OWN_RESULT).tmp w]
 set report_file $::env(OWN_REPORT)
 puts $result [list session $corner $mode [expr {$dry_run ? "dry" : "real"}]]
 
-# Worst path from one set to another, as {slack start end} or {none}
-proc worst_path {check label from to} {
+# Worst path of a query, as {slack start end} or {none}
+proc worst_path {check label args} {
   set min_max [expr {$check eq "setup" ? "max" : "min"}]
-  set ends [find_timing_paths -path_delay $min_max -from $from -to $to \
+  set ends [find_timing_paths -path_delay $min_max {*}$args \
     -group_path_count 1 -endpoint_path_count 1]
   set worst {}
   foreach end $ends {
@@ -83,9 +126,9 @@ foreach check $::env(OWN_CHECKS) {
   puts $result [list $check wns [format %.3f $wns] tns [format %.3f $tns]]
 
   # crossing groups
-  puts $result [list $check group top_to_partition {*}[worst_path $check "top to partition" $top_starts $all_partition_registers]]
-  puts $result [list $check group partition_to_top {*}[worst_path $check "partition to top" $all_partition_registers $top_ends]]
-  puts $result [list $check group inside_top {*}[worst_path $check "inside top" $top_starts $top_ends]]
+  puts $result [list $check group top_to_partition {*}[worst_path $check "top to partition" -from $top_starts -to $all_partition_registers]]
+  puts $result [list $check group partition_to_top {*}[worst_path $check "partition to top" -from $all_partition_registers -to $top_ends]]
+  puts $result [list $check group inside_top {*}[worst_path $check "inside top" -from $top_starts -to $top_ends]]
 
   # inside one partition, and from one to another
   set inside  {}
@@ -95,15 +138,37 @@ foreach check $::env(OWN_CHECKS) {
     foreach other $partitions {
       if {$other ne $partition} { set others [concat $others $registers($other)] }
     }
-    set path [worst_path $check "inside $partition" $registers($partition) $registers($partition)]
+    set path [worst_path $check "inside $partition" -from $registers($partition) -to $registers($partition)]
     if {$path ne "none" && (![llength $inside] || [lindex $path 0] < [lindex $inside 0])} { set inside $path }
-    set path [worst_path $check "from $partition to another partition" $registers($partition) $others]
+    set path [worst_path $check "from $partition to another partition" -from $registers($partition) -to $others]
     if {$path ne "none" && (![llength $between] || [lindex $path 0] < [lindex $between 0])} { set between $path }
   }
   if {![llength $inside]}  { set inside none }
   if {![llength $between]} { set between none }
   puts $result [list $check group inside_partition {*}$inside]
   puts $result [list $check group between_partitions {*}$between]
+
+  # each interface of each copy, from its input pins into the copy's
+  # registers and from those registers out of its output pins
+  foreach partition $partitions {
+    foreach name $interfaces {
+      set worst none
+      set inputs  $ports($partition,$name,input)
+      set outputs $ports($partition,$name,output)
+      set queries {}
+      if {[llength $inputs]} {
+        lappend queries "$name into $partition" [list -through $inputs -to $registers($partition)]
+      }
+      if {[llength $outputs]} {
+        lappend queries "$name out of $partition" [list -from $registers($partition) -through $outputs]
+      }
+      foreach {label query} $queries {
+        set path [worst_path $check $label {*}$query]
+        if {$path ne "none" && ($worst eq "none" || [lindex $path 0] < [lindex $worst 0])} { set worst $path }
+      }
+      puts $result [list $check interface $partition $name {*}$worst]
+    }
+  }
 
   puts [format "own-flat-timing %s %s: %s WNS %.3f ns, TNS %.3f ns" $corner $mode $check $wns $tns]
 }
