@@ -80,7 +80,7 @@ define top_signature
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: top-views top-station-abstract top-synth top-floorplan top-place top-cts top-grt top-route top-final top-timing top-check top-check-fails top-picture top-route-picture top-clean FORCE
+.PHONY: top-views top-station-abstract top-outline top-synth top-floorplan top-place top-cts top-grt top-route top-final top-timing top-check top-check-fails top-picture top-route-picture top-clean FORCE
 
 # ------------------------------------------------------------------------------
 #  SRAM views
@@ -136,6 +136,18 @@ $(TOP_ABSTRACT)/spc_station.lef: $(TOP_STATION_RUN)/3_place.odb
 	sed -i 's/^\(\s*\)SIZE \(.*\)$$/\1SIZE \2\n\1SYMMETRY X Y ;/' $(TOP_ABSTRACT)/spc_station.lef
 	sed -i 's/^\(\s*\)DIRECTION INPUT ;$$/&\n\1ANTENNAGATEAREA 0.06 ;/' $(TOP_ABSTRACT)/spc_station.lef
 	tclsh $(TOP_REPO)/flow/common/abstract_outline.tcl $(TOP_ABSTRACT)/spc_station.lef
+
+# ------------------------------------------------------------------------------
+#  Outline
+# ------------------------------------------------------------------------------
+
+# Die and core as config.mk gives them to the floorplan stage, from the
+# partition view in use. It builds no view and starts no stage.
+top-outline:
+	@test -f $(TOP_STATION_DIR)/spc_station.lef || { echo "top-outline: $(TOP_STATION_DIR)/spc_station.lef is missing"; exit 1; }
+	@sed -nE 's/^\s*SIZE\s+(\S+)\s+BY\s+(\S+)\s*;.*/partition   \1 x \2 um/p' $(TOP_STATION_DIR)/spc_station.lef | head -1
+	@$(MAKE) --no-print-directory -s -f $(TOP_FLOW)/config.mk STATION_DIR=$(TOP_STATION_DIR) \
+	  --eval 'top-outline-print: ; @echo "DIE_AREA  = $$(DIE_AREA)"; echo "CORE_AREA = $$(CORE_AREA)"' top-outline-print
 
 # ------------------------------------------------------------------------------
 #  Synthesis
