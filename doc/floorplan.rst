@@ -5,9 +5,10 @@ Rapakivi-SPC Floorplan
 1 Design
 ========
 
-The top level ``spc_top`` is a rectangle of 4,147.92 x 3,346.96 um. The
-four ``spc_station`` partitions fill its corners, and a central column
-between them holds the eight template SRAMs and the top's own logic. Every
+The top level ``spc_top`` is a rectangle of 4,147.92 x 3,346.96 um, as
+built in run top_17 on the partitions of run station_16. The four
+``spc_station`` partitions fill its corners, and a central column between
+them holds the eight template SRAMs and the top's own logic. Every
 partition copy keeps its pin group at the inner corner next to the
 horizontal channel at mid-height. Each group reaches 284 um from the
 partition's inner edge, so the template broadcast, the hit links and the
@@ -72,8 +73,11 @@ and was withdrawn (run station_11). The top therefore keeps the routed
 partition of run station_09 and the column of 1,449.56 um.
 
 The die follows from two partitions across the column and two partitions
-above each other with the 39.44 um channel between them. The figures in the
-table below are for the current partition of 1,349.18 x 1,653.76 um.
+above each other with the 39.44 um channel between them. ``make
+top-outline`` prints the die and core from the partition abstract in use,
+as the floorplan stage takes them. The figures in the table below are for
+the partition of 1,349.18 x 1,653.76 um built in runs station_16 and
+station_18, and the die is that of run top_17.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +97,7 @@ table below are for the current partition of 1,349.18 x 1,653.76 um.
      - 1.239
    * - Core
      - die inset by 1.38 um (3 sites) and 2.72 um (1 row)
-     - 4,145.16 x 3,342.08 um
+     - 4,145.16 x 3,341.52 um
    * - Macro area
      - 4 partitions and 8 SRAMs
      - 75% of the core
@@ -101,8 +105,10 @@ table below are for the current partition of 1,349.18 x 1,653.76 um.
 The partition was shaped for the plan's column, so the die is 1.239 times
 wider than tall instead of 1.2, within the 1.15 to 1.25 that the floorplan
 check allows. The core is inset so that no rail or tap reaches past the
-die edge. The partitions and SRAMs are placed through odb, because the
-partitions touch the die edge outside the last whole row.
+die edge. The floorplan stage rounds it down to whole sites and rows, and
+the database of run top_17 holds a core of 4,145.06 x 3,340.16 um. The
+partitions and SRAMs are placed through odb, because the partitions touch
+the die edge outside the last whole row.
 ``flow/spc_top/outline.tcl`` computes both boxes from the partition LEF, so
 a new partition size only needs a new abstract.
 

@@ -18,8 +18,10 @@ The main physical figures are listed below.
 Quantity                        Value
 ==============================  ==========================================
 Die                             4,147.92 x 3,346.96 um (13.883 mm2), at
-                                the partitions' 25% starting utilization
-Partition                       1,349.18 x 1,653.76 um, routed up to met4
+                                the partitions' 25% starting utilization,
+                                run top_17 (``make top-outline``)
+Partition                       1,349.18 x 1,653.76 um, routed up to met4,
+                                runs station_16 and station_18
 Top routing layers              met1 to met5
 Signal pins                     south (hits, ``bc0``, ``clk``), west
                                 (ring, resets), north (scan, test), east

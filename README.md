@@ -104,9 +104,11 @@ an RTL change needs a reason from a report, a review or a failing test.
 The outline that the specification's 50% gives the frozen netlist is
 derived in the floorplan document (section 2.1): partitions of 859.28 x
 1,300.16 um and a die of 3,168.12 x 2,639.76 um (8.363 mm2). The layouts
-are built on the 25% outline, a die of 4,147.92 x 3,346.96 um
-(13.883 mm2), because the netlist does not route at the higher density
-(design review C9).
+are built on the 25% outline, partitions of 1,349.18 x 1,653.76 um (runs
+station_16 and station_18) and a die of 4,147.92 x 3,346.96 um
+(13.883 mm2, run top_17), because the netlist does not route at the higher
+density (design review C9). `make top-outline` prints the die and core
+that the top's floorplan stage derives from the partition abstract.
 
 ## Building and testing
 
@@ -125,6 +127,7 @@ levels. Other targets:
 | `make test` | the testbench through `signoff run --only lock,design,bench` |
 | `make station-place`, `station-grt`, `station-route`, `station-final`, `station-views` | partition flow stage by stage, to GDS and its abstract and timing views |
 | `make station-outline-freeze` | the partition outline at the specification's 50% for the frozen netlist (floorplan document, section 2.1) |
+| `make top-outline` | the die and core that the top's floorplan stage takes from the partition abstract in use, with no stage started |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | top flow stages (needs the partition's views) |
 | `make views RUN=station_NN/top_NN` (also `make`) | both levels to GDS, then the hand-off views of the sign-off runs in `build/views` |
 | `make views-files`, `views-fails` | the hand-off views alone, from the folders that `VIEWS_*` name; the same on a stand-in run that must fail |
