@@ -649,7 +649,7 @@ SRAMs are clocked about 1.5 ns before their capture flops.
      - with the capture flops (about 5.2)
 
 9.1 Clock budget
----------------
+----------------
 
 The specification allows 6.0 ns from the clk pin to any flop or SRAM and
 0.8 ns of skew across every main-clock flop of both levels, at

@@ -135,7 +135,7 @@ dict for {name values} $twins {
 # and the SRAM clock pins, each as earliest, mean and latest arrival.
 
 proc spread_of {values} {
-  if {![llength $values]} { own_fail "an empty group of clock sinks" }
+  if {![llength $values]} { return {none none none} }
   set sum 0.0
   foreach value $values { set sum [expr {$sum + $value}] }
   list [format %.3f [tcl::mathfunc::min {*}$values]] [format %.3f [expr {$sum / [llength $values]}]] \

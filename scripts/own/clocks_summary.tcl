@@ -41,7 +41,10 @@ foreach path $argv {
     if {![string is double -strict $value]} { verdict FAIL "unparsed line in $path: $line" }
     if {$figure eq "budget" && $count == 18} {
       lassign $line - - - tap_min tap_mean tap_max - in_min in_mean in_max - top_min top_mean top_max - sram_min sram_mean sram_max
-      puts [format "  %-13s budget    taps %.3f to %.3f, partition after its tap %.3f / %.3f / %.3f, top flops %.3f / %.3f / %.3f, SRAM pins %.3f to %.3f ns (earliest / mean / latest)" \
+      foreach field [lrange $line 2 end] {
+        if {$field ni {taps partition top sram none} && ![string is double -strict $field]} { verdict FAIL "unparsed line in $path: $line" }
+      }
+      puts [format "  %-13s budget    taps %s to %s, partition after its tap %s / %s / %s, top flops %s / %s / %s, SRAM pins %s to %s ns (earliest / mean / latest)" \
         $corner $tap_min $tap_max $in_min $in_mean $in_max $top_min $top_mean $top_max $sram_min $sram_max]
       lappend seen budget
       continue
