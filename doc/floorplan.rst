@@ -692,8 +692,14 @@ to 3.66 ns, but with 0.65 to 0.91 ns of slew and 250 ps between the
 halves. The stages therefore stay at about 1,100 um of leg, and the 50%
 outline, which shortens the trunk and the arms by about a quarter, takes
 one or two of them out. The partition's own tree must come down by about
-1.6 ns at its latest flop and spread no more than 0.6 ns, which its
-smaller outline at 50% helps. The top's branch then takes delay cells
+1.6 ns at its latest flop and spread no more than 0.6 ns. The tree
+builder's clustering moves it little: on the placed partition of run
+station_16, clusters of 30 sinks within 120 um moved the mean flop
+arrival at ss_100C_1v60 from 4.08 to 3.96 ns, and clusters of 40 within
+200 um with buffers every 150 um made it 4.56 ns (trials cts A to C). The
+depth is set by the levels below each clock gate and the delay buffers
+that balance the ungated registers against them, so the partition's
+smaller outline at 50% and fewer levels below its gates are the levers. The top's branch then takes delay cells
 ahead of its root until its flops meet the partitions' mean. The budget
 is not yet met: the partition and the H are rebuilt on the 50% outline.
 
