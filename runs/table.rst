@@ -405,6 +405,15 @@ folder, named in the first column.
      - 69,349
      - not run
      - not read
+   * - station 22 (station_22_entry_summaries)
+     - builder change 2, 61382ed, 50%
+     - global route, no repair
+     - -5.265
+     - -1154.1
+     - not read
+     - 84,136
+     - not run
+     - not read
    * - station u30 (station_21_slot_best_pair)
      - present RTL, eaa4b6d, 30%
      - global route, no repair
