@@ -414,9 +414,11 @@ state.
      - The global route takes the legs, from the clk pin on, with a clock
        layer range of met4 to met5, and the clock nets below the H as
        signal nets.
-     - ``make top-check`` fails where a leg has more than 10 um of wire a
-       pin below met4: it fails on run top_17 and on a copy with 200 um
-       of met2 added (``top-check-fails``). Run top_19.
+     - ``make top-check`` fails where a leg to a tap has more than 10 um
+       of wire a pin below met4: it fails on run top_17 (6 of 11 legs, up
+       to 1,449 um) and on a copy with 200 um of met2 added
+       (``top-check-fails``). Open: run top_19 keeps two legs with 60 um
+       on met3 each, where the detailed route passes met4 blockages.
    * - F4
      - The flow's own mode false-pathed the ring inputs to clk, so the
        shift-mode hold miss at ``ring_in_data[5]`` was never repaired, and

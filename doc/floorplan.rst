@@ -602,9 +602,12 @@ specification sets. The legs run on met4 and met5 only: the global route
 takes every H-tree leg, from the clk pin on, with a clock layer range of
 met4 to met5, while the clock nets below the H are routed as signal nets
 for that step. ``make top-check`` reads the routed database and fails
-where a leg has more than 10 um of wire a pin below met4
-(``check_htree_layers.tcl``; it fails on run top_17, whose legs had up to
-1,449 um on lower layers, and on a copy with 200 um of met2 added).
+where a leg to a tap has more than 10 um of wire a pin below met4
+(``check_htree_layers.tcl``). It fails on run top_17, where 6 of the 11
+legs held up to 1,449 um on lower layers, and on a copy with 200 um of
+met2 added. In run top_19, the first with the layer range, the detailed
+route still left two legs with 60 um on met3 each, where the spine and the
+west half pass blockages on met4, so the check fails there too.
 
 A fifth branch leaves the centre for the top's own flops, clock gates and
 SRAMs. It ends in a ``buf_16`` root, below which the tree builder builds an

@@ -4,8 +4,8 @@
 
 # Usage: CHECK_DB=routed.odb openroad -no_splash -exit scripts/check_htree_layers.tcl
 #
-# A leg is the net from the clk pin to the first H-tree buffer or the
-# output net of an H-tree buffer. Wire below met4 may serve pin access
+# A leg is a net on the way from the clk pin through the H-tree's buffers
+# to a partition's clock pin. Wire below met4 may serve pin access
 # alone, at most pin_allowance um for each pin of the leg. On a database
 # with global routing only, a guide below met4 counts as a leg segment
 # where its gcell holds no pin of the leg.
@@ -21,19 +21,55 @@ read_db $::env(CHECK_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-set legs [list [[$block findBTerm clk] getNet]]
-foreach inst [$block getInsts] {
-    if {![string match htree_* [$inst getName]]} {
-        continue
+# The legs from the clk pin to the partitions' clock pins: the nets met on
+# the way through buffers, without the fifth branch to the top's own tree
+proc is_partition_clock {iterm} {
+    expr {[[[$iterm getInst] getMaster] isBlock] && [[$iterm getMTerm] getName] eq "clk"}
+}
+proc legs_to_taps {net depth} {
+    if {$depth > 12} {
+        return {}
     }
-    foreach iterm [$inst getITerms] {
-        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-            lappend legs [$iterm getNet]
+    set found {}
+    set reaches 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        if {[is_partition_clock $iterm]} {
+            set reaches 1
+            continue
+        }
+        set inst [$iterm getInst]
+        if {![string match htree_* [$inst getName]]} {
+            continue
+        }
+        set output [[$inst findITerm X] getNet]
+        if {$output ne "NULL"} {
+            set below [legs_to_taps $output [expr {$depth + 1}]]
+            if {[llength $below]} {
+                set found [concat $found $below]
+                set reaches 1
+            }
+        }
+    }
+    if {$reaches} {
+        lappend found $net
+    }
+    return $found
+}
+
+set legs [legs_to_taps [[$block findBTerm clk] getNet] 0]
+set taps 0
+foreach net $legs {
+    foreach iterm [$net getITerms] {
+        if {[is_partition_clock $iterm]} {
+            incr taps
         }
     }
 }
-if {[llength $legs] < 8} {
-    puts "FAIL  htree_layers           [llength $legs] legs found, the H-tree is missing"
+if {$taps != 4} {
+    puts "FAIL  htree_layers           the legs reach $taps partition clock pins, not 4"
     exit 1
 }
 
