@@ -29,20 +29,20 @@ structure, the pipeline, the clocking and the physical plan.
 The station partition ``spc_station`` is hardened once and placed four
 times. Its units are listed below in data-flow order.
 
-=========================  ============================================================
+=========================  =============================================================================================
 Unit                       Function
-=========================  ============================================================
+=========================  =============================================================================================
 ``spc_hit_input``          port register and skid buffer, SEC-DED correction, hit classification
 ``spc_hit_buffer``         40 entries, each freed after the window of its own crossing is built
 ``spc_candidate_builder``  anchor search and layer choice at each window close
 ``spc_slot_dispatch``      round-robin slot assignment and lost-candidate count
 ``spc_template_port``      pin registers of the template broadcast and its fan-out
-``spc_slot`` (x8)          candidate register, four template comparators, 16-bin histogram
-``spc_winner``             best and second bin of each finished slot, fit-field queue
+``spc_slot`` (x8)          candidate register, four template comparators, 16-bin histogram, running best and second bin
+``spc_winner``             fit-field registers, segment checks
 ``spc_segment_fit``        t0 and position from the drift times
 ``spc_segment_output``     80-bit output register, two cycles per crossing
 ``spc_station_ring``       ring node, registers, command handshake, configuration copy
-=========================  ============================================================
+=========================  =============================================================================================
 
 The candidate builder does not compare every pair of buffered hits at each
 window close, which would cost about 20,000 cells. Each hit is compared
@@ -56,6 +56,28 @@ crossing count, rather than the 12-bit crossing number. Window membership,
 the late test and the choice of the earliest hit then need only short
 comparisons, and the window flags of every entry are registered one cycle
 before each close.
+
+Each slot keeps its own best and second bin while it sweeps, so the winner
+never sees a histogram. A bin's key (votes, quality, inverted laterality,
+then the lower slope) never falls during a sweep, so the best two over all
+bins are the best two of the present pair and the bins voted in the last
+row. The up to four bins of a row are registered beside the histogram, so
+the vote loop keeps its own cycle. The best two of them are registered in
+the next cycle and merged with the present pair in the cycle after, each
+step with one level of comparators. A present entry whose bin is among the
+row's best two is replaced by its new value. One whose bin was voted but is
+not among them ranks below both, because a bin's key only rises. A bin
+with no votes marks an empty place. The cases below show the merge.
+
+==========================  ============================================  ======================
+Present best, second        Bins voted in the row                         New best, second
+==========================  ============================================  ======================
+5 (3, q7), 9 (3, q6)        9 reaches (4, q6)                             9, 5
+5 (3, q7), 9 (3, q6)        8 reaches (3, q8)                             8, 5 (higher quality)
+2 (2, q7), 7 (2, q5)        11 and 12 both reach (3, q5, lat 0)           11, 12 (lower slope)
+4 (2, q5, lat 3)            1 reaches (2, q5, lat 3)                      1, 4 (lower slope)
+4 (2, q5, lat 3)            6 reaches (2, q5, lat 2)                      6, 4 (lower laterality)
+==========================  ============================================  ======================
 
 2.2 Top level
 -------------
@@ -90,8 +112,8 @@ Step                                                   Cycles
 =====================================================  ======
 Hit port register, decode, buffer write                3
 Window close, candidate build, dispatch                7
-Template sweep and compare register                    17
-Winner and fit                                         4
+Template sweep, compare register and last vote         17
+Running best, winner and fit                           4
 Partition output register, second segment              2
 Top input register, mirror filter, ranking             4
 Output register, second output cycle                   1
@@ -100,8 +122,38 @@ Total                                                  38
 
 At eight slots and one candidate per crossing every slot is busy all the
 time. A slot therefore takes its next candidate in the cycle after its
-sixteenth row, and hands its histogram and fit fields to the winner's queue
-in its last row cycle.
+sixteenth row. The hand-off to the winner runs over two chains through the
+slots in slot order, and only one slot drives a chain in any cycle, because
+slots finish in the order they are loaded and loads are at least two cycles
+apart. The schedule below counts from a slot's last row cycle R, and each
+step is registered at the end of its cycle.
+
+=====  ======================================  =================================================
+Cycle  Slot                                    Winner, fit and output
+=====  ======================================  =================================================
+R      row 16 compared, fit fields on chain    fit fields (71 bits) registered
+R+1    row 16 voted, row bins registered
+R+2    best two bins of the row registered     t0, fit fields narrowed to 44 bits
+R+3    running best and second final
+R+4    best and second (38 bits) on chain      segment checks, position
+R+5                                            partition output register, best segment
+R+6                                            second segment
+=====  ======================================  =================================================
+
+With two steps in the slot after the vote, the winner needs one cycle for
+its checks, and the segment timing of the Rapakivi-SPC Interface and
+Register Manual, section 4.7, holds without a register added for it. The 44
+narrowed fit bits are the crossing, anchor, present layers, offsets and the
+anchor layer's drift time.
+
+The signals that enter the winner are listed below.
+
+===========  ======  =========================================================
+Signal       Bits    Content
+===========  ======  =========================================================
+fit chain    72      valid, crossing, anchor, present layers, offsets, drift times
+bin chain    38      best and second, each {votes, quality, ~lat, slope}
+===========  ======  =========================================================
 
 4 Clocks, resets and test
 =========================

@@ -8,7 +8,7 @@ module spc_segment_fit (
   input  logic              rst_n,
   input  logic              scan_en,
 
-  input  logic [70:0]       fit,
+  input  logic [43:0]       fit,
   input  logic [39:0]       fit_drift,
   input  logic              fit_first,
   input  logic              fit_second,
@@ -27,15 +27,13 @@ module spc_segment_fit (
   // t0 from the weighted drift times
   // ==========================================================================
 
-  // Candidate layout: bx [70:59], anchor [58:52], present [51:48],
-  // offset [47:36] (3 bits per layer), drift [35:0] (9 bits per layer).
-  // fit_drift holds the present bits and drift times of the next candidate.
-  logic [8:0] drift_time [4];
+  // fit_drift holds the present bits and drift times of the next candidate
+  // in candidate order. fit holds bx [43:32], anchor [31:25], present
+  // [24:21], offset [20:9] and the anchor layer's drift time [8:0].
   logic [8:0] early_time [4];
 
   always_comb begin
     for (int layer = 0; layer < 4; layer++) begin
-      drift_time[layer] = fit[9*layer +: 9];
       early_time[layer] = fit_drift[9*layer +: 9];
     end
   end
@@ -94,12 +92,11 @@ module spc_segment_fit (
   logic [4:0]         distance;
   logic [12:0]        base;
 
-  assign layer_of_anchor = !fit[48];
-  assign anchor_drift    = signed'({2'b00, layer_of_anchor ? drift_time[1] : drift_time[0]})
-                         - 11'(t0_held);
+  assign layer_of_anchor = !fit[21];
+  assign anchor_drift    = signed'({2'b00, fit[8:0]}) - 11'(t0_held);
   assign limited         = anchor_drift[10] ? 9'd0 : (anchor_drift[9] ? 9'd511 : anchor_drift[8:0]);
   assign distance        = limited[8:4];
-  assign base            = {fit[58:52], 6'd0} + (layer_of_anchor ? 13'd64 : 13'd32);
+  assign base            = {fit[31:25], 6'd0} + (layer_of_anchor ? 13'd64 : 13'd32);
 
   logic common_clk;
 
@@ -121,10 +118,10 @@ module spc_segment_fit (
       position_right <= 13'd0;
       position_left  <= 13'd0;
     end else begin
-      bx             <= fit[70:59];
-      present        <= fit[51:48];
-      offset         <= fit[47:36];
-      anchor         <= fit[58:52];
+      bx             <= fit[43:32];
+      present        <= fit[24:21];
+      offset         <= fit[20:9];
+      anchor         <= fit[31:25];
       anchor_layer   <= layer_of_anchor;
       t0             <= t0_held;
       position_right <= base + 13'(distance);

@@ -1,6 +1,6 @@
 // ============================================================================
 // spc_slot.sv
-// Candidate slot with template sweep and slope histogram
+// Candidate slot, template sweep, histogram and best bins
 // ============================================================================
 
 module spc_slot (
@@ -25,9 +25,12 @@ module spc_slot (
   output logic         free,
   output logic         done,
   output logic         done_ok,
-  output logic [70:0]  fit,
-  output logic [239:0] histogram,
-  output logic [15:0]  bin_valid
+
+  // Hand-off chains in slot order
+  input  logic [71:0]  fit_chain_in,
+  output logic [71:0]  fit_chain_out,
+  input  logic [37:0]  pair_chain_in,
+  output logic [37:0]  pair_chain_out
 );
 
   // ==========================================================================
@@ -36,7 +39,8 @@ module spc_slot (
 
   // Candidate layout: bx [70:59], anchor [58:52], present [51:48],
   // offset [47:36] (3 bits per layer), drift [35:0] (9 bits per layer)
-  logic load_clk;
+  logic        load_clk;
+  logic [70:0] fit;
 
   spc_clock_gate u_candidate_gate (
     .clk         (clk),
@@ -167,17 +171,12 @@ module spc_slot (
     end
   end
 
-  // Bin b holds {votes[6:0], quality[3:0], ~lat[3:0]} at [15b+14:15b] and
-  // is zero while bin_valid[b] is low. The first row only clears the valid
-  // bits, so a bin is read through its valid bit.
+  // Bin b holds {votes[6:0], quality[3:0], ~lat[3:0]} and is zero while
+  // bin_valid[b] is low. The first row only clears the valid bits, so a bin
+  // is read through its valid bit.
   logic [14:0] group_next [4];
   logic [14:0] bin_entry [16];
-
-  always_comb begin
-    for (int b = 0; b < 16; b++) begin
-      bin_entry[b] = histogram[15*b +: 15];
-    end
-  end
+  logic [15:0] bin_valid;
 
   always_comb begin
     for (int g = 0; g < 4; g++) begin
@@ -224,7 +223,7 @@ module spc_slot (
       end
     end
 
-    assign histogram[15*b +: 15] = entry;
+    assign bin_entry[b] = entry;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -234,5 +233,219 @@ module spc_slot (
       bin_valid <= (compare_first ? 16'd0 : bin_valid) | bin_touched;
     end
   end
+
+  // ==========================================================================
+  // Voted bins of the row
+  // ==========================================================================
+
+  // A pair entry is {votes[6:0], quality[3:0], ~lat[3:0], slope[3:0]}. The
+  // new values of the row's bins are registered beside the histogram, which
+  // keeps the vote loop alone in its cycle. Only a group's leader writes its
+  // bin, so the votes of the others are cleared: an entry without votes
+  // never displaces one with votes.
+  logic        row_clk;
+  logic [18:0] row_entry [4];
+  logic        row_valid_q;
+  logic        row_first;
+  logic        row_last;
+  logic        compare_last;
+
+  // Every sweep ends with count back at zero, whether or not a new
+  // candidate was loaded, and only the last compare cycle sees that.
+  assign compare_last = compare_valid && (count == 4'd0);
+
+  spc_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (compare_valid),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int g = 0; g < 4; g++) begin
+        row_entry[g] <= 19'd0;
+      end
+    end else begin
+      for (int g = 0; g < 4; g++) begin
+        row_entry[g][18:12] <= group_member[5*g] ? group_next[g][14:8] : 7'd0;
+        row_entry[g][11:0]  <= {group_next[g][7:0], group_slope[4*g +: 4]};
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_valid_q <= 1'b0;
+      row_first   <= 1'b0;
+      row_last    <= 1'b0;
+    end else begin
+      row_valid_q <= compare_valid;
+      row_first   <= compare_first;
+      row_last    <= compare_last;
+    end
+  end
+
+  // ==========================================================================
+  // Best two bins of the row
+  // ==========================================================================
+
+  // Keys are compared with the slope inverted, so the lower slope wins a tie
+  // and no two bins are equal.
+  function automatic logic better(input logic [18:0] left, input logic [18:0] right);
+    return {left[18:4], ~left[3:0]} > {right[18:4], ~right[3:0]};
+  endfunction
+
+  function automatic logic single(input logic [3:0] bits);
+    return (bits != 4'd0) && ((bits & (bits - 4'd1)) == 4'd0);
+  endfunction
+
+  // Every pair is compared at once. An entry is first when nothing beats
+  // it and second when one entry does, and equal entries go to the lower
+  // group, so exactly one entry takes each place.
+  logic [3:0]  beaten [4];
+  logic [18:0] row_best_next;
+  logic [18:0] row_second_next;
+
+  always_comb begin
+    for (int i = 0; i < 4; i++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (j < i) begin
+          beaten[i][j] = !better(row_entry[i], row_entry[j]);
+        end else if (j > i) begin
+          beaten[i][j] = better(row_entry[j], row_entry[i]);
+        end else begin
+          beaten[i][j] = 1'b0;
+        end
+      end
+    end
+    row_best_next   = 19'd0;
+    row_second_next = 19'd0;
+    for (int i = 0; i < 4; i++) begin
+      if (beaten[i] == 4'd0) begin
+        row_best_next |= row_entry[i];
+      end
+      if (single(beaten[i])) begin
+        row_second_next |= row_entry[i];
+      end
+    end
+  end
+
+  logic        row_pair_clk;
+  logic [18:0] row_best;
+  logic [18:0] row_second;
+  logic        merge_valid;
+  logic        merge_first;
+  logic        merge_last;
+
+  spc_clock_gate u_row_pair_gate (
+    .clk         (clk),
+    .enable      (row_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (row_pair_clk)
+  );
+
+  always_ff @(posedge row_pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_best   <= 19'd0;
+      row_second <= 19'd0;
+    end else begin
+      row_best   <= row_best_next;
+      row_second <= row_second_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      merge_valid <= 1'b0;
+      merge_first <= 1'b0;
+      merge_last  <= 1'b0;
+    end else begin
+      merge_valid <= row_valid_q;
+      merge_first <= row_first;
+      merge_last  <= row_last;
+    end
+  end
+
+  // ==========================================================================
+  // Running best and second bin
+  // ==========================================================================
+
+  logic [18:0] best;
+  logic [18:0] second;
+
+  // A held entry whose bin is among the row's best two is stale, and the
+  // row carries its new value. One whose bin was voted but is not among
+  // them ranks below both, because a bin's key only rises. A row entry
+  // without votes can only share its bin with a held entry that has none.
+  logic        row_best_voted;
+  logic        row_second_voted;
+  logic        best_stale;
+  logic        second_stale;
+  logic [18:0] held_best;
+  logic [18:0] held_second;
+
+  assign row_best_voted   = (row_best[18:12] != 7'd0);
+  assign row_second_voted = (row_second[18:12] != 7'd0);
+
+  assign best_stale   = merge_first
+                     || (row_best_voted && (row_best[3:0] == best[3:0]))
+                     || (row_second_voted && (row_second[3:0] == best[3:0]));
+  assign second_stale = merge_first
+                     || (row_best_voted && (row_best[3:0] == second[3:0]))
+                     || (row_second_voted && (row_second[3:0] == second[3:0]));
+  assign held_best    = best_stale ? (second_stale ? 19'd0 : second) : best;
+  assign held_second  = (best_stale || second_stale) ? 19'd0 : second;
+
+  logic [18:0] best_next;
+  logic [18:0] second_next;
+
+  always_comb begin
+    if (better(row_best, held_best)) begin
+      best_next   = row_best;
+      second_next = better(held_best, row_second) ? held_best : row_second;
+    end else begin
+      best_next   = held_best;
+      second_next = better(row_best, held_second) ? row_best : held_second;
+    end
+  end
+
+  logic pair_clk;
+  logic result_ready;
+
+  spc_clock_gate u_pair_gate (
+    .clk         (clk),
+    .enable      (merge_valid),
+    .test_enable (scan_en),
+    .gated_clk   (pair_clk)
+  );
+
+  always_ff @(posedge pair_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      best   <= 19'd0;
+      second <= 19'd0;
+    end else begin
+      best   <= best_next;
+      second <= second_next;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_ready <= 1'b0;
+    end else begin
+      result_ready <= merge_last;
+    end
+  end
+
+  // ==========================================================================
+  // Hand-off chains
+  // ==========================================================================
+
+  // The fit fields leave in the last row cycle, before the next candidate
+  // overwrites them, and the pair four cycles later. Slots finish at least
+  // two cycles apart, so one slot at most drives each chain.
+  assign fit_chain_out  = fit_chain_in | (done_ok ? {1'b1, fit} : 72'd0);
+  assign pair_chain_out = pair_chain_in | (result_ready ? {best, second} : 38'd0);
 
 endmodule

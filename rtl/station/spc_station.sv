@@ -250,11 +250,14 @@ module spc_station (
     .bin_touched     (bin_touched)
   );
 
-  logic [SLOTS-1:0]     slot_done;
-  logic [SLOTS-1:0]     slot_done_ok;
-  logic [SLOTS*71-1:0]  slot_fit;
-  logic [SLOTS*240-1:0] slot_histogram;
-  logic [SLOTS*16-1:0]  slot_bin_valid;
+  logic [SLOTS-1:0] slot_done;
+  logic [SLOTS-1:0] slot_done_ok;
+  logic [71:0]      fit_chain [SLOTS+1];
+  logic [37:0]      pair_chain [SLOTS+1];
+
+  // The chains run through the slots in slot order and end at the winner
+  assign fit_chain[0]  = 72'd0;
+  assign pair_chain[0] = 38'd0;
 
   for (genvar s = 0; s < SLOTS; s++) begin : g_slot
     spc_slot u_slot (
@@ -276,9 +279,10 @@ module spc_station (
       .free            (slot_free[s]),
       .done            (slot_done[s]),
       .done_ok         (slot_done_ok[s]),
-      .fit             (slot_fit[71*s +: 71]),
-      .histogram       (slot_histogram[240*s +: 240]),
-      .bin_valid       (slot_bin_valid[16*s +: 16])
+      .fit_chain_in    (fit_chain[s]),
+      .fit_chain_out   (fit_chain[s+1]),
+      .pair_chain_in   (pair_chain[s]),
+      .pair_chain_out  (pair_chain[s+1])
     );
   end
 
@@ -286,7 +290,7 @@ module spc_station (
   // Winner, fit and output
   // ==========================================================================
 
-  logic [70:0] fit;
+  logic [43:0] fit;
   logic [39:0] fit_drift;
   logic        fit_first;
   logic        fit_second;
@@ -296,17 +300,12 @@ module spc_station (
   logic [18:0] second;
   logic        second_ok;
 
-  spc_winner #(
-    .SLOTS (SLOTS)
-  ) u_winner (
+  spc_winner u_winner (
     .clk               (clk),
     .rst_n             (reset_n),
     .scan_en           (scan_en),
-    .slot_done         (slot_done),
-    .slot_done_ok      (slot_done_ok),
-    .slot_fit          (slot_fit),
-    .slot_histogram    (slot_histogram),
-    .slot_bin_valid    (slot_bin_valid),
+    .slot_fit          (fit_chain[SLOTS]),
+    .slot_pair         (pair_chain[SLOTS]),
     .cfg_min_quality   (cfg_min_quality),
     .cfg_second_enable (cfg_second_enable),
     .fit               (fit),
