@@ -194,6 +194,8 @@ its own, so the top's 20 scan ports carry 20 chains. Chains are stitched by
 location after placement. A lockup latch sits wherever a chain passes from
 one clock tree to the other, and no chain ends on the first stage of a
 synchronizer.
+While ``scan_en`` is high the SRAM wrapper holds both chip selects of every
+SRAM inactive, so shift cycles neither read nor write the arrays.
 
 5 Floorplan
 ===========

@@ -5,6 +5,7 @@
 
 module spc_sram (
   input  logic        clk,
+  input  logic        scan_en,
 
   input  logic        port0_enable_n,
   input  logic        port0_write_n,
@@ -18,16 +19,24 @@ module spc_sram (
   output logic [31:0] port1_read_data
 );
 
+  // The pin flops are scanned, so shift would read and write at random.
+  // Both selects are forced off here, after the last flop.
+  logic port0_select_n;
+  logic port1_select_n;
+
+  assign port0_select_n = port0_enable_n || scan_en;
+  assign port1_select_n = port1_enable_n || scan_en;
+
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
     .clk0   (clk),
-    .csb0   (port0_enable_n),
+    .csb0   (port0_select_n),
     .web0   (port0_write_n),
     .wmask0 (port0_mask),
     .addr0  (port0_address),
     .din0   (port0_write_data),
     .dout0  (port0_read_data),
     .clk1   (clk),
-    .csb1   (port1_enable_n),
+    .csb1   (port1_select_n),
     .addr1  (port1_address),
     .dout1  (port1_read_data)
   );

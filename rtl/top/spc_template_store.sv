@@ -209,6 +209,7 @@ module spc_template_store (
 
   spc_sram u_sram_0 (
     .clk              (clk),
+    .scan_en          (scan_en),
     .port0_enable_n   (port0_enable_n[0]),
     .port0_write_n    (port0_write_n),
     .port0_mask       (4'hf),
@@ -222,6 +223,7 @@ module spc_template_store (
 
   spc_sram u_sram_1 (
     .clk              (clk),
+    .scan_en          (scan_en),
     .port0_enable_n   (port0_enable_n[1]),
     .port0_write_n    (port0_write_n),
     .port0_mask       (4'hf),
@@ -235,6 +237,7 @@ module spc_template_store (
 
   spc_sram u_sram_2 (
     .clk              (clk),
+    .scan_en          (scan_en),
     .port0_enable_n   (port0_enable_n[2]),
     .port0_write_n    (port0_write_n),
     .port0_mask       (4'hf),
@@ -248,6 +251,7 @@ module spc_template_store (
 
   spc_sram u_sram_3 (
     .clk              (clk),
+    .scan_en          (scan_en),
     .port0_enable_n   (port0_enable_n[3]),
     .port0_write_n    (port0_write_n),
     .port0_mask       (4'hf),
@@ -261,6 +265,7 @@ module spc_template_store (
 
   spc_sram u_sram_4 (
     .clk              (clk),
+    .scan_en          (scan_en),
     .port0_enable_n   (port0_enable_n[4]),
     .port0_write_n    (port0_write_n),
     .port0_mask       (4'hf),
@@ -274,6 +279,7 @@ module spc_template_store (
 
   spc_sram u_sram_5 (
     .clk              (clk),
+    .scan_en          (scan_en),
     .port0_enable_n   (port0_enable_n[5]),
     .port0_write_n    (port0_write_n),
     .port0_mask       (4'hf),
@@ -287,6 +293,7 @@ module spc_template_store (
 
   spc_sram u_sram_6 (
     .clk              (clk),
+    .scan_en          (scan_en),
     .port0_enable_n   (port0_enable_n[6]),
     .port0_write_n    (port0_write_n),
     .port0_mask       (4'hf),
@@ -300,6 +307,7 @@ module spc_template_store (
 
   spc_sram u_sram_7 (
     .clk              (clk),
+    .scan_en          (scan_en),
     .port0_enable_n   (port0_enable_n[7]),
     .port0_write_n    (port0_write_n),
     .port0_mask       (4'hf),
