@@ -378,35 +378,51 @@ module spc_slot (
   // row carries its new value. One whose bin was voted but is not among
   // them ranks below both, because a bin's key only rises. A row entry
   // without votes can only share its bin with a held entry that has none.
-  logic        row_best_voted;
-  logic        row_second_voted;
-  logic        best_stale;
-  logic        second_stale;
-  logic [18:0] held_best;
-  logic [18:0] held_second;
+  logic row_best_voted;
+  logic row_second_voted;
+  logic keep_best;
+  logic keep_second;
 
   assign row_best_voted   = (row_best[18:12] != 7'd0);
   assign row_second_voted = (row_second[18:12] != 7'd0);
 
-  assign best_stale   = merge_first
-                     || (row_best_voted && (row_best[3:0] == best[3:0]))
-                     || (row_second_voted && (row_second[3:0] == best[3:0]));
-  assign second_stale = merge_first
-                     || (row_best_voted && (row_best[3:0] == second[3:0]))
-                     || (row_second_voted && (row_second[3:0] == second[3:0]));
-  assign held_best    = best_stale ? (second_stale ? 19'd0 : second) : best;
-  assign held_second  = (best_stale || second_stale) ? 19'd0 : second;
+  assign keep_best   = !merge_first
+                    && !(row_best_voted && (row_best[3:0] == best[3:0]))
+                    && !(row_second_voted && (row_second[3:0] == best[3:0]));
+  assign keep_second = !merge_first
+                    && !(row_best_voted && (row_best[3:0] == second[3:0]))
+                    && !(row_second_voted && (row_second[3:0] == second[3:0]));
+
+  // The four compares run on the registers themselves, beside the stale
+  // checks, and the checks then pick which of them count.
+  logic row_over_best;
+  logic row_over_second;
+  logic best_over_row;
+  logic second_over_row;
+  logic row_on_top;
+  logic held_over_row;
+
+  assign row_over_best   = better(row_best, best);
+  assign row_over_second = better(row_best, second);
+  assign best_over_row   = better(best, row_second);
+  assign second_over_row = better(second, row_second);
+
+  // When the held best is out, the row holds a new value of its bin or the
+  // sweep starts, so the row's best leads. A stale second never beats the
+  // row's best, which is at least its new value.
+  assign row_on_top    = !keep_best || row_over_best;
+  assign held_over_row = keep_best ? best_over_row : (keep_second && second_over_row);
 
   logic [18:0] best_next;
   logic [18:0] second_next;
 
   always_comb begin
-    if (better(row_best, held_best)) begin
+    if (row_on_top) begin
       best_next   = row_best;
-      second_next = better(held_best, row_second) ? held_best : row_second;
+      second_next = held_over_row ? (keep_best ? best : second) : row_second;
     end else begin
-      best_next   = held_best;
-      second_next = better(row_best, held_second) ? row_best : held_second;
+      best_next   = best;
+      second_next = row_over_second ? row_best : second;
     end
   end
 
