@@ -5,6 +5,7 @@
 
 module spc_sram (
   input  logic        clk,
+  input  logic        test_mode,
   input  logic        scan_en,
 
   input  logic        port0_enable_n,
@@ -19,13 +20,14 @@ module spc_sram (
   output logic [31:0] port1_read_data
 );
 
-  // The pin flops are scanned, so shift would read and write at random.
-  // Both selects are forced off here, after the last flop.
+  // The pin flops are scanned and hold scan data in shift and capture, so
+  // both selects are forced off after the last flop for all of test mode.
+  // test_mode is constant in each sign-off mode, so no timed path is added.
   logic port0_select_n;
   logic port1_select_n;
 
-  assign port0_select_n = port0_enable_n || scan_en;
-  assign port1_select_n = port1_enable_n || scan_en;
+  assign port0_select_n = port0_enable_n || test_mode || scan_en;
+  assign port1_select_n = port1_enable_n || test_mode || scan_en;
 
   sky130_sram_1kbyte_1rw1r_32x256_8 u_macro (
     .clk0   (clk),

@@ -6,6 +6,7 @@
 module spc_template_store (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_mode,
   input  logic         scan_en,
   input  logic         clk_up,
 
@@ -209,6 +210,7 @@ module spc_template_store (
 
   spc_sram u_sram_0 (
     .clk              (clk),
+    .test_mode        (test_mode),
     .scan_en          (scan_en),
     .port0_enable_n   (port0_enable_n[0]),
     .port0_write_n    (port0_write_n),
@@ -223,6 +225,7 @@ module spc_template_store (
 
   spc_sram u_sram_1 (
     .clk              (clk),
+    .test_mode        (test_mode),
     .scan_en          (scan_en),
     .port0_enable_n   (port0_enable_n[1]),
     .port0_write_n    (port0_write_n),
@@ -237,6 +240,7 @@ module spc_template_store (
 
   spc_sram u_sram_2 (
     .clk              (clk),
+    .test_mode        (test_mode),
     .scan_en          (scan_en),
     .port0_enable_n   (port0_enable_n[2]),
     .port0_write_n    (port0_write_n),
@@ -251,6 +255,7 @@ module spc_template_store (
 
   spc_sram u_sram_3 (
     .clk              (clk),
+    .test_mode        (test_mode),
     .scan_en          (scan_en),
     .port0_enable_n   (port0_enable_n[3]),
     .port0_write_n    (port0_write_n),
@@ -265,6 +270,7 @@ module spc_template_store (
 
   spc_sram u_sram_4 (
     .clk              (clk),
+    .test_mode        (test_mode),
     .scan_en          (scan_en),
     .port0_enable_n   (port0_enable_n[4]),
     .port0_write_n    (port0_write_n),
@@ -279,6 +285,7 @@ module spc_template_store (
 
   spc_sram u_sram_5 (
     .clk              (clk),
+    .test_mode        (test_mode),
     .scan_en          (scan_en),
     .port0_enable_n   (port0_enable_n[5]),
     .port0_write_n    (port0_write_n),
@@ -293,6 +300,7 @@ module spc_template_store (
 
   spc_sram u_sram_6 (
     .clk              (clk),
+    .test_mode        (test_mode),
     .scan_en          (scan_en),
     .port0_enable_n   (port0_enable_n[6]),
     .port0_write_n    (port0_write_n),
@@ -307,6 +315,7 @@ module spc_template_store (
 
   spc_sram u_sram_7 (
     .clk              (clk),
+    .test_mode        (test_mode),
     .scan_en          (scan_en),
     .port0_enable_n   (port0_enable_n[7]),
     .port0_write_n    (port0_write_n),

@@ -143,6 +143,7 @@ module spc_top (
   spc_template_store u_template_store (
     .clk             (clk),
     .rst_n           (clk_reset_n),
+    .test_mode       (test_mode),
     .scan_en         (scan_en),
     .clk_up          (clk_up),
     .write_valid     (sram_write),
