@@ -60,24 +60,55 @@ before each close.
 Each slot keeps its own best and second bin while it sweeps, so the winner
 never sees a histogram. A bin's key (votes, quality, inverted laterality,
 then the lower slope) never falls during a sweep, so the best two over all
-bins are the best two of the present pair and the bins voted in the last
-row. The up to four bins of a row are registered beside the histogram, so
-the vote loop keeps its own cycle. The best two of them are registered in
-the next cycle and merged with the present pair in the cycle after, each
-step with one level of comparators. A present entry whose bin is among the
-row's best two is replaced by its new value. One whose bin was voted but is
-not among them ranks below both, because a bin's key only rises. A bin
-with no votes marks an empty place. The cases below show the merge.
+bins are the best two of the held pair and the bins of the last row. An
+entry is {votes, quality, ~lat, slope} (19 bits), and an entry with zero
+votes marks an empty place. The slot registers the row's four bins beside
+the histogram, their best two in the next cycle and the merge with the held
+pair in the cycle after, each step with one level of comparators. The
+registers that each slot holds for this are listed below.
+
+====================  ======  ====================================
+Register              Bits    Loaded
+====================  ======  ====================================
+Row bins              4 x 19  with the histogram, every row
+Row best and second   2 x 19  one cycle after the row bins
+Held best and second  2 x 19  one cycle after the row best two
+====================  ======  ====================================
+
+The row bins with votes are distinct. The template port groups the row's
+templates by slope, and only the leader of a group (its best-ranked
+template) writes the bin's votes into the row register. The other entries
+of that slope are registered with zero votes, so they never displace an
+entry with votes, and the row's best two are two different bins. Without
+this, two matching templates of one slope would put one bin in both places.
+
+In the merge, a held entry whose bin is one of the row's best two is
+dropped, because the row carries its new value. A held entry whose bin was
+voted but is not among the row's best two is kept. It ranks below both row
+entries, because a bin's key only rises, so it is never chosen. The cases
+below show the merge.
 
 ==========================  ============================================  ======================
-Present best, second        Bins voted in the row                         New best, second
+Held best, second           Bins of the row                               New best, second
 ==========================  ============================================  ======================
 5 (3, q7), 9 (3, q6)        9 reaches (4, q6)                             9, 5
+9 (4, q6), 5 (3, q6)        9 reaches (5, q6)                             9, 5 (held 9 dropped)
+7 (4, q5), 3 (3, q4)        two templates of slope 7 reach (6, q5)        7, 3
+5 (3, q6), 9 (2, q6)        5 and 9 in the row, no vote                   5, 9
 5 (3, q7), 9 (3, q6)        8 reaches (3, q8)                             8, 5 (higher quality)
 2 (2, q7), 7 (2, q5)        11 and 12 both reach (3, q5, lat 0)           11, 12 (lower slope)
 4 (2, q5, lat 3)            1 reaches (2, q5, lat 3)                      1, 4 (lower slope)
 4 (2, q5, lat 3)            6 reaches (2, q5, lat 2)                      6, 4 (lower laterality)
 ==========================  ============================================  ======================
+
+A slot takes its next candidate at the edge after its sixteenth row, while
+the last vote and the last two merge steps of the previous candidate are
+still to come. Nothing is therefore cleared at the load. A first-row flag
+travels with the compare, vote and merge steps instead. The first vote of a
+sweep reads every bin as empty and restarts the bin valid bits, and the
+first merge ignores the held pair. A clear at the load would lose the
+previous candidate's histogram before its row-16 vote and its held pair
+before its last merge.
 
 2.2 Top level
 -------------
@@ -128,23 +159,41 @@ slots finish in the order they are loaded and loads are at least two cycles
 apart. The schedule below counts from a slot's last row cycle R, and each
 step is registered at the end of its cycle.
 
-=====  ======================================  =================================================
-Cycle  Slot                                    Winner, fit and output
-=====  ======================================  =================================================
-R      row 16 compared, fit fields on chain    fit fields (71 bits) registered
-R+1    row 16 voted, row bins registered
-R+2    best two bins of the row registered     t0, fit fields narrowed to 44 bits
-R+3    running best and second final
-R+4    best and second (38 bits) on chain      segment checks, position
-R+5                                            partition output register, best segment
-R+6                                            second segment
-=====  ======================================  =================================================
+=====  ===============================================  ===============================================
+Cycle  Slot                                             Winner, fit and output
+=====  ===============================================  ===============================================
+R      row 16 compared, fit fields on chain             fit fields (71 bits) registered
+R+1    row 16 voted, next candidate's row 1 compared
+R+2    row's best two registered, first vote of the     t0 (10 bits) and narrowed fit fields (44 bits)
+       next candidate (histogram read as empty)         registered
+R+3    held best and second final
+R+4    best and second on chain, first merge of the     segment checks and position registered
+       next candidate (held pair ignored)
+R+5                                                     partition output register, best segment
+R+6                                                     second segment
+=====  ===============================================  ===============================================
 
 With two steps in the slot after the vote, the winner needs one cycle for
 its checks, and the segment timing of the Rapakivi-SPC Interface and
-Register Manual, section 4.7, holds without a register added for it. The 44
-narrowed fit bits are the crossing, anchor, present layers, offsets and the
-anchor layer's drift time.
+Register Manual, section 4.7, holds without a register added for it.
+
+The winner holds the candidate in two steps. The 71 bits taken from the fit
+chain at R are kept until t0 is registered at R+2. From R+2 the fit unit
+holds t0 (signed, 10 bits) in its own register, and the winner keeps the 44
+bits listed below. The anchor layer follows from the present bits and is
+not stored. At R+4 the position is formed from the anchor layer's drift
+time minus t0, limited to 0 to 511 and shifted right by 4.
+
+================================  ====
+Narrowed fit field                Bits
+================================  ====
+Crossing                          12
+Anchor cell                       7
+Present layers                    4
+Offsets                           12
+Drift time of the anchor layer    9
+Total                             44
+================================  ====
 
 The signals that enter the winner are listed below.
 
@@ -194,8 +243,14 @@ its own, so the top's 20 scan ports carry 20 chains. Chains are stitched by
 location after placement. A lockup latch sits wherever a chain passes from
 one clock tree to the other, and no chain ends on the first stage of a
 synchronizer.
-While ``scan_en`` is high the SRAM wrapper holds both chip selects of every
-SRAM inactive, so shift cycles neither read nor write the arrays.
+
+While ``test_mode`` or ``scan_en`` is high, the SRAM wrapper holds both chip
+selects (``csb0``, ``csb1``) of every SRAM inactive. The gate is placed at
+the macro pins after the last pin flop, because the pin flops are scanned
+and hold scan data in shift and in capture. Neither shift nor capture
+cycles therefore access the arrays. ``test_mode`` is constant in each
+sign-off mode, so the gate adds no timed path in the functional mode. The
+SRAM outputs are X sources for ATPG.
 
 5 Floorplan
 ===========
