@@ -833,17 +833,18 @@ module spc_tb;
 
     // SRAM_WRITE frames go out without waiting for their return. A refused frame restarts the
     // load from its own word, because SRAM_ADDR advances only on a command that was taken.
-    task automatic load_set(int set, logic [63:0] tpl[64]);
+    // A count below 128 writes the first rows only and leaves the others as they are.
+    task automatic load_set(int set, logic [63:0] tpl[64], int count = 128);
       int first = 0;
       int gap   = 5;
-      while (first < 128) begin
+      while (first < count) begin
         logic [7:0] bytes[7];
         longint     start[$];
         logic [7:0] sent[$][7];
         int         refused_at = -1;
         reg_write(0, 3, sram_address(first % 8, set, first / 8));
         ring_returns.delete();
-        for (int word = first; word < 128; word++) begin
+        for (int word = first; word < count; word++) begin
           longint at;
           make_frame(0, 4, 2, spc_sram_model::row_word(tpl, word / 8, word % 8), bytes);
           ring_send(bytes, at);
@@ -851,13 +852,13 @@ module spc_tb;
           sent.push_back(bytes);
           repeat (gap - 1) @(negedge ring_clk);
         end
-        for (int i = 0; i < 40 && ring_returns.size() < 128 - first; i++)
+        for (int i = 0; i < 40 && ring_returns.size() < count - first; i++)
           @(negedge ring_clk);
-        if (ring_returns.size() != 128 - first) begin
+        if (ring_returns.size() != count - first) begin
           fail($sformatf("template load of set %0d lost frames", set));
           return;
         end
-        for (int word = first; word < 128; word++) begin
+        for (int word = first; word < count; word++) begin
           frame_t back = ring_returns.pop_front();
           check_return(sent[word - first], start[word - first], back);
           if (refused_at < 0 && (!back.b[2][7] || back.b[2][6]))
@@ -868,7 +869,7 @@ module spc_tb;
         first = refused_at;
         gap++;
       end
-      for (int word = 0; word < 128; word++)
+      for (int word = 0; word < count; word++)
         sram.write(word % 8, set * 16 + word / 8, spc_sram_model::row_word(tpl, word / 8, word % 8));
       set_cached[set] = 0;
       begin
@@ -951,6 +952,33 @@ module spc_tb;
         tpl[t] = spc_rules::make_template(pattern[1 + t % 7], zero, zero, t % 16, t % 16, 1 + t % 15);
       for (int t = 56; t < 64; t++)
         tpl[t] = spc_rules::make_template(zero, zero, zero, t % 16, t % 16, 0);
+    endfunction
+
+    // Bins that tie on votes, quality and laterality, so that the lower slope decides. Rows 0
+    // to 2 hold six cases, each two templates at row positions j < i whose slopes differ in
+    // bit slope_bit alone, the higher slope at j. Equal template keys keep the row order, so
+    // each case ties the row entries j and i, and the three rows pair all four positions.
+    // Case c matches only a layer-0 bin of 2c. Every other template is empty and of slope 15,
+    // which no case uses, so a case's bins appear in no other row and the tie decides the
+    // order of best and second.
+    function automatic void tie_set(int slope_bit, output logic [63:0] tpl[64]);
+      int zero[4]     = '{0, 0, 0, 0};
+      int care[4]     = '{31, 0, 0, 0};
+      int places[6][2] = '{'{0, 1}, '{2, 3}, '{0, 2}, '{1, 3}, '{0, 3}, '{1, 2}};
+      int lower[$];
+
+      for (int slope = 0; slope < 15; slope++)
+        if (!slope[slope_bit] && slope != 15 - (1 << slope_bit))
+          lower.push_back(slope);
+
+      for (int t = 0; t < 64; t++)
+        tpl[t] = spc_rules::make_template(zero, zero, zero, 0, 15, 0);
+      for (int c = 0; c < 6; c++) begin
+        int bin[4] = '{2 * c, 0, 0, 0};
+        int row    = c / 2;
+        tpl[4 * row + places[c][0]] = spc_rules::make_template(zero, bin, care, 5, lower[c] | (1 << slope_bit), 9);
+        tpl[4 * row + places[c][1]] = spc_rules::make_template(zero, bin, care, 5, lower[c], 9);
+      end
     endfunction
 
     // ========================================================================
@@ -1855,6 +1883,41 @@ module spc_tb;
       expect_top_counters(counter_mask('{TOP_SEGMENTS, TOP_MIRROR, TOP_OVERFLOW}));
       if (top_counter[TOP_MIRROR] < 16)
         fail($sformatf("only %0d mirrors in the bin run", top_counter[TOP_MIRROR]));
+
+      // Slope ties in every slot, for each slope bit and each pair of row positions. Set 10 is
+      // loaded whole once, and then deselected while rows 0 to 2 are rewritten.
+      set_all_configs(8'h07);
+      for (int slope_bit = 0; slope_bit < 4; slope_bit++) begin
+        tie_set(slope_bit, tpl);
+        if (slope_bit > 0)
+          select_set(0, 1);
+        load_set(10, tpl, (slope_bit == 0) ? 128 : 24);
+        select_set(10);
+        tie_tracks();
+      end
+      for (int s = 0; s < 4; s++)
+        expect_station_counters(s, counter_mask('{CNT_CANDIDATES, CNT_LOST, CNT_SEGMENTS}));
+      expect_top_counters(counter_mask('{TOP_SEGMENTS, TOP_MIRROR, TOP_OVERFLOW}));
+    endtask
+
+    // Each track gives a candidate in 15 windows: layers 0 to 2 lie in crossing C and layer 3
+    // in C + 1, and require4 is set. The window of crossing C - k sees layer 0 in bin 2k, so
+    // the tie_set cases run in successive slots. Fifteen candidates a track move every case
+    // one slot back, and eight tracks take it through all eight slots. Stations 0 and 1 share
+    // their crossings and 2 and 3 follow 17 crossings later, so that all four segments of a
+    // crossing reach the outputs.
+    task automatic tie_tracks();
+      int crossing = current_crossing() + 4;
+      for (int round = 0; round < 8; round++, crossing += 34)
+        for (int s = 0; s < 4; s++) begin
+          int bx          = crossing + 17 * (s / 2);
+          int cell_number = 10 + 9 * round + 3 * s;
+          for (int layer = 0; layer < 3; layer++)
+            queue_hit(s, arrival(bx, 0), spc_rules::hit_word(layer, cell_number, bx % ORBIT,
+                                                             (layer == 0) ? $urandom_range(15) : $urandom_range(31)));
+          queue_hit(s, arrival(bx + 1, 0), spc_rules::hit_word(3, cell_number, (bx + 1) % ORBIT, $urandom_range(31)));
+        end
+      wait_drained();
     endtask
 
     // ------------------------------------------------------------------- burst
