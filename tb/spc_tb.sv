@@ -27,6 +27,7 @@ module spc_tb;
   longint ring_cycle = 0;
 
   bit checks_on       = 0;
+  bit ring_clk_held   = 0;
   bit ring_recovering = 0;
   int errors          = 0;
   int fail_limit      = 30;
@@ -72,6 +73,8 @@ module spc_tb;
   logic       ring_rst_n_next    = 1;
   logic       test_mode_next     = 0;
   logic       test_mode          = 0;
+  logic       scan_en_next       = 0;
+  logic       scan_en            = 0;
   event       pins_changed;
 
   always @(pins_changed) begin
@@ -80,6 +83,7 @@ module spc_tb;
     rst_n         = rst_n_next;
     ring_rst_n    = ring_rst_n_next;
     test_mode     = test_mode_next;
+    scan_en       = scan_en_next;
   end
 
   logic              ring_out_frame;
@@ -111,7 +115,7 @@ module spc_tb;
     .ring_out_frame (ring_out_frame),
     .ring_out_data  (ring_out_data),
     .test_mode      (test_mode),
-    .scan_en        (1'b0),
+    .scan_en        (scan_en),
     .scan_in        (20'd0),
     .scan_out       (scan_out)
   );
@@ -2123,14 +2127,10 @@ module spc_tb;
       end
     endtask
 
-    // Station 0 ID read with the ring on clk
-    task automatic test_mode_frame();
-      logic [7:0] bytes[7];
-      logic [7:0] back[$];
-      int         seen_at = -1;
-
-      ring_recovering = 1;
-      make_frame(1, 0, 1, 0, bytes);
+    // One frame with the ring on clk, and the bytes that return within 24 cycles
+    task automatic clk_frame(logic [7:0] bytes[7], ref logic [7:0] back[$], output int seen_at);
+      seen_at = -1;
+      back.delete();
       for (int n = 0; n < 24; n++) begin
         @(negedge clk);
         if (ring_out_frame === 1'b1) begin
@@ -2141,6 +2141,17 @@ module spc_tb;
         ring_in_frame_next = (n < 7); -> pins_changed;
         ring_in_data_next = (n < 7) ? bytes[n] : 8'h00; -> pins_changed;
       end
+    endtask
+
+    // Station 0 ID read with the ring on clk
+    task automatic test_mode_frame();
+      logic [7:0] bytes[7];
+      logic [7:0] back[$];
+      int         seen_at;
+
+      ring_recovering = 1;
+      make_frame(1, 0, 1, 0, bytes);
+      clk_frame(bytes, back, seen_at);
       ring_recovering = 0;
 
       if (back.size() != 7)
@@ -2153,6 +2164,86 @@ module spc_tb;
         if ({back[6], back[5], back[4], back[3]} != 32'h53504353)
           fail($sformatf("test-mode read of station 0 ID returned %h", {back[6], back[5], back[4], back[3]}));
       end
+    endtask
+
+    // SRAM_ADDR and SRAM_WRITE with the ring on clk. The command is taken, and the chip
+    // selects are held off, so the word must keep its value.
+    task automatic test_mode_sram_write(int sram_index, int set, int row, logic [31:0] word);
+      logic [7:0] bytes[7];
+      logic [7:0] back[$];
+      int         seen_at;
+      bit         taken = 0;
+
+      ring_recovering = 1;
+      make_frame(0, 3, 2, sram_address(sram_index, set, row), bytes);
+      clk_frame(bytes, back, seen_at);
+      if (back.size() != 7 || !back[2][7])
+        fail("SRAM_ADDR write in test mode not done");
+      for (int attempt = 0; attempt < 8 && !taken; attempt++) begin
+        make_frame(0, 4, 2, word, bytes);
+        clk_frame(bytes, back, seen_at);
+        taken = (back.size() == 7) && back[2][7] && !back[2][6];
+        wait_edges(20);
+      end
+      ring_recovering = 0;
+      if (!taken)
+        fail("SRAM_WRITE in test mode never taken");
+    endtask
+
+    // SRAM_WRITE with scan_en alone. scan_en opens every clock gate, which would reload the
+    // ring registers with later SRAM_ADDR values, so ring_clk is stopped just after the edge
+    // that launches the command (the eighth after the frame starts) and scan_en rises then.
+    // The clk end executes the command under scan_en. A netlist shifts its chains instead,
+    // so the SRAM pins hold scan data when scan_en falls. Both resets and test_mode are
+    // raised first, which keeps the selects off until the pins are cleared and the command
+    // from running again.
+    localparam int LAUNCH_EDGE = 8;
+
+    task automatic scan_en_sram_write(int sram_index, int set, int row, logic [31:0] word);
+      logic [7:0] bytes[7];
+      longint     start;
+
+      reg_write(0, 3, sram_address(sram_index, set, row));
+      checks_on       = 0;
+      ring_recovering = 1;
+      make_frame(0, 4, 2, word, bytes);
+      ring_send(bytes, start);
+      do begin
+        @(posedge ring_clk);
+        #1.0;
+      end while (ring_cycle < start + LAUNCH_EDGE);
+      ring_clk_held = 1;
+      scan_en_next = 1; -> pins_changed;
+      wait_edges(40);
+
+      // Leave through test mode and both resets
+      rst_n_next = 0; -> pins_changed;
+      ring_rst_n_next = 0; -> pins_changed;
+      test_mode_next = 1; -> pins_changed;
+      wait_edges(2);
+      scan_en_next = 0; -> pins_changed;
+      wait_edges(10);
+      test_mode_next = 0; -> pins_changed;
+      ring_clk_held = 0;
+      #(500);
+      rst_n_next = 1; -> pins_changed;
+      #7.1;
+      ring_rst_n_next = 1; -> pins_changed;
+      repeat (4) @(negedge ring_clk);
+      ring_returns.delete();
+      ring_recovering = 0;
+      checks_on       = 1;
+      wait_configured();
+    endtask
+
+    task automatic expect_sram_word(int sram_index, int set, int row, logic [31:0] expected);
+      logic [31:0] status;
+      logic [31:0] value;
+      reg_write(0, 3, sram_address(sram_index, set, row));
+      command(0, 5, 0, status);
+      reg_read(0, 6, value);
+      if (value != expected)
+        fail($sformatf("SRAM %0d word %0d is %h, expected %h", sram_index, 16 * set + row, value, expected));
     endtask
 
     // --------------------------------------------------------------- reset_clk
@@ -2213,6 +2304,11 @@ module spc_tb;
                                                   CNT_DISCARDED}));
       expect_top_counters(counter_mask('{TOP_SEGMENTS}));
 
+      // Known words in SRAMs 4 and 5, which the test-mode and scan_en writes below must keep
+      reg_write(0, 3, sram_address(4, 13, 5));
+      command(0, 4, 32'h7E570004, status);
+      command(0, 4, 32'h7E570005, status);
+
       // Test mode, with scan_en held low. Every reset synchronizer passes rst_n straight
       // through, so hit_ready falls with the pin and the empty buffers take hits from the
       // first edge after the release.
@@ -2234,8 +2330,15 @@ module spc_tb;
         fail($sformatf("hit_ready is %b after the first edge out of rst_n in test mode", hit_ready));
       wait_edges(10);
       test_mode_frame();
+      test_mode_sram_write(4, 13, 5, 32'hBAD00004);
       test_mode_next = 0; -> pins_changed;
       wait_edges(10);
+
+      scan_en_sram_write(5, 13, 5, 32'hBAD00005);
+
+      // Neither write may have reached an array
+      expect_sram_word(4, 13, 5, 32'h7E570004);
+      expect_sram_word(5, 13, 5, 32'h7E570005);
     endtask
 
     // -------------------------------------------------------------- reset_ring
@@ -2659,7 +2762,9 @@ module spc_tb;
         // Ring clock starts off the clk grid so the two stay asynchronous
         #3.3;
         forever begin
-          #(ring_period / 2.0) ring_clk = ~ring_clk;
+          #(ring_period / 2.0);
+          if (!ring_clk_held || ring_clk)
+            ring_clk = ~ring_clk;
         end
       end
     join_none
