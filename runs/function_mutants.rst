@@ -154,3 +154,79 @@ every counter against the model. With the old model it fails with 52
 errors at seed 1, and with the last hit of crossing 3,543 moved past
 ``bc0`` it fails on that hit's transfer. The top draw still catches 29 of
 30 mutants and 19 of 20 in control logic.
+
+Slot Best Pair and SRAM Selects, Testbench of Commit 6815384
+=============================================================
+
+The RTL of this section keeps a running best and second bin in every
+slot, passes the fit fields and the pair to the winner over two chains
+through the slots, and holds both SRAM chip selects off while
+``test_mode`` or ``scan_en`` is high. Both draws were run with
+``--only lock,design,bench,coverage,mutants`` on the testbench of commit
+c781a4c and again on that of commit 6815384. Every run passed each time,
+and coverage stayed at 99.30% of lines and 98.45% of branches in the
+partition and 99.47% and 98.64% at the top. The counts are listed below.
+
+==========================  ===============  ===============
+Draw                        Commit c781a4c   Commit 6815384
+==========================  ===============  ===============
+Partition, all (bar 26)     27 of 30         28 of 30
+Partition, control (14)     19 of 20         19 of 20
+Top, all (bar 26)           26 of 30         27 of 30
+Top, control (14)           19 of 20         19 of 20
+==========================  ===============  ===============
+
+The two survivors that a test could reach were both in the comparators
+that pick the row's best two bins, and both needed a tie of votes,
+quality and laterality between two row entries, which random templates
+almost never give. Two SRAM_WRITE attempts check the chip-select rule.
+No mutant on the new gate was drawn at either level, so each check was
+run once against a copy of the wrapper with one input left out of the
+gate (``BAD00004`` and ``BAD00005`` read back, at seeds 1 to 3). The
+added checks are listed below.
+
+==================  ============================================  ===============================
+Run                 Check                                         Catches
+==================  ============================================  ===============================
+``bins``            four sets of tied bins, one for each slope    partition 31, top 4
+                    bit, with the higher slope at the lower row
+                    position for all six position pairs, in
+                    every slot of every station
+``reset_clk``       SRAM_WRITE with the ring on ``clk`` in test   the ``test_mode`` input of the
+                    mode, word read back unchanged                gate
+``reset_clk``       SRAM_WRITE executed with ``scan_en`` alone,   the ``scan_en`` input of the
+                    ``ring_clk`` stopped at the launch edge,      gate
+                    word read back unchanged
+==================  ============================================  ===============================
+
+The survivors that remain, and the reason no legal input reaches them,
+are listed below.
+
+=====================================================  ==============================================
+Survivor                                               Reason
+=====================================================  ==============================================
+partition 23, slot 7 ``merge_valid`` not reset         it loads ``row_valid_q``, which is reset, at
+                                                       every edge, and a reset lasts at least 33 edges
+partition 32, slot 5 ``free`` stuck at 1               as before, the slot after the last one loaded
+                                                       is always free again
+partition 98, ring node ``position <= 6`` stuck at 1   as before, frames are exactly seven bytes
+top 5, ``pending_address[9]`` inverted                 as before, templates only trade places within
+                                                       a row
+top 12, station 2 winner ``second`` not reset          it reaches ``seg_data`` only with
+                                                       ``second_ok``, which is reset and loads at the
+                                                       same edge
+top 28, slot 2 ``row_best`` not reset                  every merge step reads it one edge after it
+                                                       was loaded
+top 110, dispatch step bit 2 stuck at 1                as before, the search never goes past its
+                                                       first step
+=====================================================  ==============================================
+
+The twelve runs now take 32.2 s at the partition and 31.5 s at the top
+(``bins`` 4.0 s, ``reset_clk`` 1.4 s). The gate-level simulation was not
+run, because no netlist of this RTL exists yet. The ``scan_en`` case
+raises both resets and ``test_mode`` before ``scan_en`` falls, so that a
+netlist whose chains have shifted keeps its selects off until its pins
+are cleared, and this has not been simulated. The launch edge of that
+case (the eighth ``ring_clk`` edge after the frame starts) is taken from
+the RTL, and if it moves the case no longer reaches the pins under
+``scan_en`` and stops catching a missing ``scan_en`` input.
