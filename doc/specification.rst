@@ -29,20 +29,20 @@ structure, the pipeline, the clocking and the physical plan.
 The station partition ``spc_station`` is hardened once and placed four
 times. Its units are listed below in data-flow order.
 
-=========================  ============================================================
+=========================  =============================================================================================
 Unit                       Function
-=========================  ============================================================
+=========================  =============================================================================================
 ``spc_hit_input``          port register and skid buffer, SEC-DED correction, hit classification
 ``spc_hit_buffer``         40 entries, each freed after the window of its own crossing is built
 ``spc_candidate_builder``  anchor search and layer choice at each window close
 ``spc_slot_dispatch``      round-robin slot assignment and lost-candidate count
 ``spc_template_port``      pin registers of the template broadcast and its fan-out
-``spc_slot`` (x8)          candidate register, four template comparators, 16-bin histogram
-``spc_winner``             best and second bin of each finished slot, fit-field queue
+``spc_slot`` (x8)          candidate register, four template comparators, 16-bin histogram, running best and second bin
+``spc_winner``             fit-field registers, segment checks
 ``spc_segment_fit``        t0 and position from the drift times
 ``spc_segment_output``     80-bit output register, two cycles per crossing
 ``spc_station_ring``       ring node, registers, command handshake, configuration copy
-=========================  ============================================================
+=========================  =============================================================================================
 
 The candidate builder does not compare every pair of buffered hits at each
 window close, which would cost about 20,000 cells. Each hit is compared
@@ -56,6 +56,59 @@ crossing count, rather than the 12-bit crossing number. Window membership,
 the late test and the choice of the earliest hit then need only short
 comparisons, and the window flags of every entry are registered one cycle
 before each close.
+
+Each slot keeps its own best and second bin while it sweeps, so the winner
+never sees a histogram. A bin's key (votes, quality, inverted laterality,
+then the lower slope) never falls during a sweep, so the best two over all
+bins are the best two of the held pair and the bins of the last row. An
+entry is {votes, quality, ~lat, slope} (19 bits), and an entry with zero
+votes marks an empty place. The slot registers the row's four bins beside
+the histogram, their best two in the next cycle and the merge with the held
+pair in the cycle after, each step with one level of comparators. The
+registers that each slot holds for this are listed below.
+
+====================  ======  ====================================
+Register              Bits    Loaded
+====================  ======  ====================================
+Row bins              4 x 19  with the histogram, every row
+Row best and second   2 x 19  one cycle after the row bins
+Held best and second  2 x 19  one cycle after the row best two
+====================  ======  ====================================
+
+The row bins with votes are distinct. The template port groups the row's
+templates by slope, and only the leader of a group (its best-ranked
+template) writes the bin's votes into the row register. The other entries
+of that slope are registered with zero votes, so they never displace an
+entry with votes, and the row's best two are two different bins. Without
+this, two matching templates of one slope would put one bin in both places.
+
+In the merge, a held entry whose bin is one of the row's best two is
+dropped, because the row carries its new value. A held entry whose bin was
+voted but is not among the row's best two is kept. It ranks below both row
+entries, because a bin's key only rises, so it is never chosen. The cases
+below show the merge.
+
+==========================  ============================================  ======================
+Held best, second           Bins of the row                               New best, second
+==========================  ============================================  ======================
+5 (3, q7), 9 (3, q6)        9 reaches (4, q6)                             9, 5
+9 (4, q6), 5 (3, q6)        9 reaches (5, q6)                             9, 5 (held 9 dropped)
+7 (4, q5), 3 (3, q4)        two templates of slope 7 reach (6, q5)        7, 3
+5 (3, q6), 9 (2, q6)        5 and 9 in the row, no vote                   5, 9
+5 (3, q7), 9 (3, q6)        8 reaches (3, q8)                             8, 5 (higher quality)
+2 (2, q7), 7 (2, q5)        11 and 12 both reach (3, q5, lat 0)           11, 12 (lower slope)
+4 (2, q5, lat 3)            1 reaches (2, q5, lat 3)                      1, 4 (lower slope)
+4 (2, q5, lat 3)            6 reaches (2, q5, lat 2)                      6, 4 (lower laterality)
+==========================  ============================================  ======================
+
+A slot takes its next candidate at the edge after its sixteenth row, while
+the last vote and the last two merge steps of the previous candidate are
+still to come. Nothing is therefore cleared at the load. A first-row flag
+travels with the compare, vote and merge steps instead. The first vote of a
+sweep reads every bin as empty and restarts the bin valid bits, and the
+first merge ignores the held pair. A clear at the load would lose the
+previous candidate's histogram before its row-16 vote and its held pair
+before its last merge.
 
 2.2 Top level
 -------------
@@ -90,8 +143,8 @@ Step                                                   Cycles
 =====================================================  ======
 Hit port register, decode, buffer write                3
 Window close, candidate build, dispatch                7
-Template sweep and compare register                    17
-Winner and fit                                         4
+Template sweep, compare register and last vote         17
+Running best, winner and fit                           4
 Partition output register, second segment              2
 Top input register, mirror filter, ranking             4
 Output register, second output cycle                   1
@@ -100,8 +153,56 @@ Total                                                  38
 
 At eight slots and one candidate per crossing every slot is busy all the
 time. A slot therefore takes its next candidate in the cycle after its
-sixteenth row, and hands its histogram and fit fields to the winner's queue
-in its last row cycle.
+sixteenth row. The hand-off to the winner runs over two chains through the
+slots in slot order, and only one slot drives a chain in any cycle, because
+slots finish in the order they are loaded and loads are at least two cycles
+apart. The schedule below counts from a slot's last row cycle R, and each
+step is registered at the end of its cycle.
+
+=====  ===============================================  ===============================================
+Cycle  Slot                                             Winner, fit and output
+=====  ===============================================  ===============================================
+R      row 16 compared, fit fields on chain             fit fields (71 bits) registered
+R+1    row 16 voted, next candidate's row 1 compared
+R+2    row's best two registered, first vote of the     t0 (10 bits) and narrowed fit fields (44 bits)
+       next candidate (histogram read as empty)         registered
+R+3    held best and second final
+R+4    best and second on chain, first merge of the     segment checks and position registered
+       next candidate (held pair ignored)
+R+5                                                     partition output register, best segment
+R+6                                                     second segment
+=====  ===============================================  ===============================================
+
+With two steps in the slot after the vote, the winner needs one cycle for
+its checks, and the segment timing of the Rapakivi-SPC Interface and
+Register Manual, section 4.7, holds without a register added for it.
+
+The winner holds the candidate in two steps. The 71 bits taken from the fit
+chain at R are kept until t0 is registered at R+2. From R+2 the fit unit
+holds t0 (signed, 10 bits) in its own register, and the winner keeps the 44
+bits listed below. The anchor layer follows from the present bits and is
+not stored. At R+4 the position is formed from the anchor layer's drift
+time minus t0, limited to 0 to 511 and shifted right by 4.
+
+================================  ====
+Narrowed fit field                Bits
+================================  ====
+Crossing                          12
+Anchor cell                       7
+Present layers                    4
+Offsets                           12
+Drift time of the anchor layer    9
+Total                             44
+================================  ====
+
+The signals that enter the winner are listed below.
+
+===========  ======  =========================================================
+Signal       Bits    Content
+===========  ======  =========================================================
+fit chain    72      valid, crossing, anchor, present layers, offsets, drift times
+bin chain    38      best and second, each {votes, quality, ~lat, slope}
+===========  ======  =========================================================
 
 4 Clocks, resets and test
 =========================
@@ -142,6 +243,14 @@ its own, so the top's 20 scan ports carry 20 chains. Chains are stitched by
 location after placement. A lockup latch sits wherever a chain passes from
 one clock tree to the other, and no chain ends on the first stage of a
 synchronizer.
+
+While ``test_mode`` or ``scan_en`` is high, the SRAM wrapper holds both chip
+selects (``csb0``, ``csb1``) of every SRAM inactive. The gate is placed at
+the macro pins after the last pin flop, because the pin flops are scanned
+and hold scan data in shift and in capture. Neither shift nor capture
+cycles therefore access the arrays. ``test_mode`` is constant in each
+sign-off mode, so the gate adds no timed path in the functional mode. The
+SRAM outputs are X sources for ATPG.
 
 5 Floorplan
 ===========

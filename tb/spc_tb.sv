@@ -27,6 +27,7 @@ module spc_tb;
   longint ring_cycle = 0;
 
   bit checks_on       = 0;
+  bit ring_clk_held   = 0;
   bit ring_recovering = 0;
   int errors          = 0;
   int fail_limit      = 30;
@@ -72,6 +73,8 @@ module spc_tb;
   logic       ring_rst_n_next    = 1;
   logic       test_mode_next     = 0;
   logic       test_mode          = 0;
+  logic       scan_en_next       = 0;
+  logic       scan_en            = 0;
   event       pins_changed;
 
   always @(pins_changed) begin
@@ -80,6 +83,7 @@ module spc_tb;
     rst_n         = rst_n_next;
     ring_rst_n    = ring_rst_n_next;
     test_mode     = test_mode_next;
+    scan_en       = scan_en_next;
   end
 
   logic              ring_out_frame;
@@ -111,7 +115,7 @@ module spc_tb;
     .ring_out_frame (ring_out_frame),
     .ring_out_data  (ring_out_data),
     .test_mode      (test_mode),
-    .scan_en        (1'b0),
+    .scan_en        (scan_en),
     .scan_in        (20'd0),
     .scan_out       (scan_out)
   );
@@ -833,17 +837,18 @@ module spc_tb;
 
     // SRAM_WRITE frames go out without waiting for their return. A refused frame restarts the
     // load from its own word, because SRAM_ADDR advances only on a command that was taken.
-    task automatic load_set(int set, logic [63:0] tpl[64]);
+    // A count below 128 writes the first rows only and leaves the others as they are.
+    task automatic load_set(int set, logic [63:0] tpl[64], int count = 128);
       int first = 0;
       int gap   = 5;
-      while (first < 128) begin
+      while (first < count) begin
         logic [7:0] bytes[7];
         longint     start[$];
         logic [7:0] sent[$][7];
         int         refused_at = -1;
         reg_write(0, 3, sram_address(first % 8, set, first / 8));
         ring_returns.delete();
-        for (int word = first; word < 128; word++) begin
+        for (int word = first; word < count; word++) begin
           longint at;
           make_frame(0, 4, 2, spc_sram_model::row_word(tpl, word / 8, word % 8), bytes);
           ring_send(bytes, at);
@@ -851,13 +856,13 @@ module spc_tb;
           sent.push_back(bytes);
           repeat (gap - 1) @(negedge ring_clk);
         end
-        for (int i = 0; i < 40 && ring_returns.size() < 128 - first; i++)
+        for (int i = 0; i < 40 && ring_returns.size() < count - first; i++)
           @(negedge ring_clk);
-        if (ring_returns.size() != 128 - first) begin
+        if (ring_returns.size() != count - first) begin
           fail($sformatf("template load of set %0d lost frames", set));
           return;
         end
-        for (int word = first; word < 128; word++) begin
+        for (int word = first; word < count; word++) begin
           frame_t back = ring_returns.pop_front();
           check_return(sent[word - first], start[word - first], back);
           if (refused_at < 0 && (!back.b[2][7] || back.b[2][6]))
@@ -868,7 +873,7 @@ module spc_tb;
         first = refused_at;
         gap++;
       end
-      for (int word = 0; word < 128; word++)
+      for (int word = 0; word < count; word++)
         sram.write(word % 8, set * 16 + word / 8, spc_sram_model::row_word(tpl, word / 8, word % 8));
       set_cached[set] = 0;
       begin
@@ -951,6 +956,33 @@ module spc_tb;
         tpl[t] = spc_rules::make_template(pattern[1 + t % 7], zero, zero, t % 16, t % 16, 1 + t % 15);
       for (int t = 56; t < 64; t++)
         tpl[t] = spc_rules::make_template(zero, zero, zero, t % 16, t % 16, 0);
+    endfunction
+
+    // Bins that tie on votes, quality and laterality, so that the lower slope decides. Rows 0
+    // to 2 hold six cases, each two templates at row positions j < i whose slopes differ in
+    // bit slope_bit alone, the higher slope at j. Equal template keys keep the row order, so
+    // each case ties the row entries j and i, and the three rows pair all four positions.
+    // Case c matches only a layer-0 bin of 2c. Every other template is empty and of slope 15,
+    // which no case uses, so a case's bins appear in no other row and the tie decides the
+    // order of best and second.
+    function automatic void tie_set(int slope_bit, output logic [63:0] tpl[64]);
+      int zero[4]     = '{0, 0, 0, 0};
+      int care[4]     = '{31, 0, 0, 0};
+      int places[6][2] = '{'{0, 1}, '{2, 3}, '{0, 2}, '{1, 3}, '{0, 3}, '{1, 2}};
+      int lower[$];
+
+      for (int slope = 0; slope < 15; slope++)
+        if (!slope[slope_bit] && slope != 15 - (1 << slope_bit))
+          lower.push_back(slope);
+
+      for (int t = 0; t < 64; t++)
+        tpl[t] = spc_rules::make_template(zero, zero, zero, 0, 15, 0);
+      for (int c = 0; c < 6; c++) begin
+        int bin[4] = '{2 * c, 0, 0, 0};
+        int row    = c / 2;
+        tpl[4 * row + places[c][0]] = spc_rules::make_template(zero, bin, care, 5, lower[c] | (1 << slope_bit), 9);
+        tpl[4 * row + places[c][1]] = spc_rules::make_template(zero, bin, care, 5, lower[c], 9);
+      end
     endfunction
 
     // ========================================================================
@@ -1855,6 +1887,41 @@ module spc_tb;
       expect_top_counters(counter_mask('{TOP_SEGMENTS, TOP_MIRROR, TOP_OVERFLOW}));
       if (top_counter[TOP_MIRROR] < 16)
         fail($sformatf("only %0d mirrors in the bin run", top_counter[TOP_MIRROR]));
+
+      // Slope ties in every slot, for each slope bit and each pair of row positions. Set 10 is
+      // loaded whole once, and then deselected while rows 0 to 2 are rewritten.
+      set_all_configs(8'h07);
+      for (int slope_bit = 0; slope_bit < 4; slope_bit++) begin
+        tie_set(slope_bit, tpl);
+        if (slope_bit > 0)
+          select_set(0, 1);
+        load_set(10, tpl, (slope_bit == 0) ? 128 : 24);
+        select_set(10);
+        tie_tracks();
+      end
+      for (int s = 0; s < 4; s++)
+        expect_station_counters(s, counter_mask('{CNT_CANDIDATES, CNT_LOST, CNT_SEGMENTS}));
+      expect_top_counters(counter_mask('{TOP_SEGMENTS, TOP_MIRROR, TOP_OVERFLOW}));
+    endtask
+
+    // Each track gives a candidate in 15 windows: layers 0 to 2 lie in crossing C and layer 3
+    // in C + 1, and require4 is set. The window of crossing C - k sees layer 0 in bin 2k, so
+    // the tie_set cases run in successive slots. Fifteen candidates a track move every case
+    // one slot back, and eight tracks take it through all eight slots. Stations 0 and 1 share
+    // their crossings and 2 and 3 follow 17 crossings later, so that all four segments of a
+    // crossing reach the outputs.
+    task automatic tie_tracks();
+      int crossing = current_crossing() + 4;
+      for (int round = 0; round < 8; round++, crossing += 34)
+        for (int s = 0; s < 4; s++) begin
+          int bx          = crossing + 17 * (s / 2);
+          int cell_number = 10 + 9 * round + 3 * s;
+          for (int layer = 0; layer < 3; layer++)
+            queue_hit(s, arrival(bx, 0), spc_rules::hit_word(layer, cell_number, bx % ORBIT,
+                                                             (layer == 0) ? $urandom_range(15) : $urandom_range(31)));
+          queue_hit(s, arrival(bx + 1, 0), spc_rules::hit_word(3, cell_number, (bx + 1) % ORBIT, $urandom_range(31)));
+        end
+      wait_drained();
     endtask
 
     // ------------------------------------------------------------------- burst
@@ -2060,14 +2127,10 @@ module spc_tb;
       end
     endtask
 
-    // Station 0 ID read with the ring on clk
-    task automatic test_mode_frame();
-      logic [7:0] bytes[7];
-      logic [7:0] back[$];
-      int         seen_at = -1;
-
-      ring_recovering = 1;
-      make_frame(1, 0, 1, 0, bytes);
+    // One frame with the ring on clk, and the bytes that return within 24 cycles
+    task automatic clk_frame(logic [7:0] bytes[7], ref logic [7:0] back[$], output int seen_at);
+      seen_at = -1;
+      back.delete();
       for (int n = 0; n < 24; n++) begin
         @(negedge clk);
         if (ring_out_frame === 1'b1) begin
@@ -2078,6 +2141,17 @@ module spc_tb;
         ring_in_frame_next = (n < 7); -> pins_changed;
         ring_in_data_next = (n < 7) ? bytes[n] : 8'h00; -> pins_changed;
       end
+    endtask
+
+    // Station 0 ID read with the ring on clk
+    task automatic test_mode_frame();
+      logic [7:0] bytes[7];
+      logic [7:0] back[$];
+      int         seen_at;
+
+      ring_recovering = 1;
+      make_frame(1, 0, 1, 0, bytes);
+      clk_frame(bytes, back, seen_at);
       ring_recovering = 0;
 
       if (back.size() != 7)
@@ -2090,6 +2164,86 @@ module spc_tb;
         if ({back[6], back[5], back[4], back[3]} != 32'h53504353)
           fail($sformatf("test-mode read of station 0 ID returned %h", {back[6], back[5], back[4], back[3]}));
       end
+    endtask
+
+    // SRAM_ADDR and SRAM_WRITE with the ring on clk. The command is taken, and the chip
+    // selects are held off, so the word must keep its value.
+    task automatic test_mode_sram_write(int sram_index, int set, int row, logic [31:0] word);
+      logic [7:0] bytes[7];
+      logic [7:0] back[$];
+      int         seen_at;
+      bit         taken = 0;
+
+      ring_recovering = 1;
+      make_frame(0, 3, 2, sram_address(sram_index, set, row), bytes);
+      clk_frame(bytes, back, seen_at);
+      if (back.size() != 7 || !back[2][7])
+        fail("SRAM_ADDR write in test mode not done");
+      for (int attempt = 0; attempt < 8 && !taken; attempt++) begin
+        make_frame(0, 4, 2, word, bytes);
+        clk_frame(bytes, back, seen_at);
+        taken = (back.size() == 7) && back[2][7] && !back[2][6];
+        wait_edges(20);
+      end
+      ring_recovering = 0;
+      if (!taken)
+        fail("SRAM_WRITE in test mode never taken");
+    endtask
+
+    // SRAM_WRITE with scan_en alone. scan_en opens every clock gate, which would reload the
+    // ring registers with later SRAM_ADDR values, so ring_clk is stopped just after the edge
+    // that launches the command (the eighth after the frame starts) and scan_en rises then.
+    // The clk end executes the command under scan_en. A netlist shifts its chains instead,
+    // so the SRAM pins hold scan data when scan_en falls. Both resets and test_mode are
+    // raised first, which keeps the selects off until the pins are cleared and the command
+    // from running again.
+    localparam int LAUNCH_EDGE = 8;
+
+    task automatic scan_en_sram_write(int sram_index, int set, int row, logic [31:0] word);
+      logic [7:0] bytes[7];
+      longint     start;
+
+      reg_write(0, 3, sram_address(sram_index, set, row));
+      checks_on       = 0;
+      ring_recovering = 1;
+      make_frame(0, 4, 2, word, bytes);
+      ring_send(bytes, start);
+      do begin
+        @(posedge ring_clk);
+        #1.0;
+      end while (ring_cycle < start + LAUNCH_EDGE);
+      ring_clk_held = 1;
+      scan_en_next = 1; -> pins_changed;
+      wait_edges(40);
+
+      // Leave through test mode and both resets
+      rst_n_next = 0; -> pins_changed;
+      ring_rst_n_next = 0; -> pins_changed;
+      test_mode_next = 1; -> pins_changed;
+      wait_edges(2);
+      scan_en_next = 0; -> pins_changed;
+      wait_edges(10);
+      test_mode_next = 0; -> pins_changed;
+      ring_clk_held = 0;
+      #(500);
+      rst_n_next = 1; -> pins_changed;
+      #7.1;
+      ring_rst_n_next = 1; -> pins_changed;
+      repeat (4) @(negedge ring_clk);
+      ring_returns.delete();
+      ring_recovering = 0;
+      checks_on       = 1;
+      wait_configured();
+    endtask
+
+    task automatic expect_sram_word(int sram_index, int set, int row, logic [31:0] expected);
+      logic [31:0] status;
+      logic [31:0] value;
+      reg_write(0, 3, sram_address(sram_index, set, row));
+      command(0, 5, 0, status);
+      reg_read(0, 6, value);
+      if (value != expected)
+        fail($sformatf("SRAM %0d word %0d is %h, expected %h", sram_index, 16 * set + row, value, expected));
     endtask
 
     // --------------------------------------------------------------- reset_clk
@@ -2150,6 +2304,11 @@ module spc_tb;
                                                   CNT_DISCARDED}));
       expect_top_counters(counter_mask('{TOP_SEGMENTS}));
 
+      // Known words in SRAMs 4 and 5, which the test-mode and scan_en writes below must keep
+      reg_write(0, 3, sram_address(4, 13, 5));
+      command(0, 4, 32'h7E570004, status);
+      command(0, 4, 32'h7E570005, status);
+
       // Test mode, with scan_en held low. Every reset synchronizer passes rst_n straight
       // through, so hit_ready falls with the pin and the empty buffers take hits from the
       // first edge after the release.
@@ -2171,8 +2330,15 @@ module spc_tb;
         fail($sformatf("hit_ready is %b after the first edge out of rst_n in test mode", hit_ready));
       wait_edges(10);
       test_mode_frame();
+      test_mode_sram_write(4, 13, 5, 32'hBAD00004);
       test_mode_next = 0; -> pins_changed;
       wait_edges(10);
+
+      scan_en_sram_write(5, 13, 5, 32'hBAD00005);
+
+      // Neither write may have reached an array
+      expect_sram_word(4, 13, 5, 32'h7E570004);
+      expect_sram_word(5, 13, 5, 32'h7E570005);
     endtask
 
     // -------------------------------------------------------------- reset_ring
@@ -2596,7 +2762,9 @@ module spc_tb;
         // Ring clock starts off the clk grid so the two stay asynchronous
         #3.3;
         forever begin
-          #(ring_period / 2.0) ring_clk = ~ring_clk;
+          #(ring_period / 2.0);
+          if (!ring_clk_held || ring_clk)
+            ring_clk = ~ring_clk;
         end
       end
     join_none
