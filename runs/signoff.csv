@@ -18,16 +18,16 @@ spc_station,wire_length_um,6.88894e+06
 spc_top,bench_candidates_per_bx,1
 spc_top,bench_cycles,9892
 spc_top,bench_latency_cycles,38
-spc_top,cell_area_um2,208003
+spc_top,cell_area_um2,220170
 spc_top,core_area_um2,1.38452e+07
 spc_top,die_area_um2,1.38829e+07
 spc_top,excepted_endpoints,5418
 spc_top,exceptions,10
-spc_top,hold_slack_ns,-0.056533
-spc_top,max_delays_ns,12.475
+spc_top,hold_slack_ns,0.06278
+spc_top,max_delays_ns,52.475
 spc_top,period_ns,12.475
-spc_top,power_mw,232.284
-spc_top,setup_slack_ns,-0.423661
+spc_top,power_mw,233.334
+spc_top,setup_slack_ns,-0.253335
 spc_top,synth_cells,6131
 spc_top,timed_endpoints,18822
-spc_top,wire_length_um,4.06532e+06
+spc_top,wire_length_um,4.13141e+06

@@ -441,6 +441,15 @@ folder, named in the first column.
      - 304
      - 154
      - 208,003
+   * - top 19 (top_19_signoff_modes)
+     - f49193d, views of station 18
+     - GDS, sign-off
+     - -0.253
+     - -0.5
+     - +0.063
+     - 707
+     - 303
+     - 220,170
    * - top 12 (top_12_first_clean_route)
      - 1cffd40 with w4's padding, views of station 09
      - GDS, sign-off
