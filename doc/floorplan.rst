@@ -5,9 +5,10 @@ Rapakivi-SPC Floorplan
 1 Design
 ========
 
-The top level ``spc_top`` is a rectangle of 4,147.92 x 3,346.96 um. The
-four ``spc_station`` partitions fill its corners, and a central column
-between them holds the eight template SRAMs and the top's own logic. Every
+The top level ``spc_top`` is a rectangle of 4,147.92 x 3,346.96 um, as
+built in run top_17 on the partitions of run station_16. The four
+``spc_station`` partitions fill its corners, and a central column between
+them holds the eight template SRAMs and the top's own logic. Every
 partition copy keeps its pin group at the inner corner next to the
 horizontal channel at mid-height. Each group reaches 284 um from the
 partition's inner edge, so the template broadcast, the hit links and the
@@ -72,8 +73,11 @@ and was withdrawn (run station_11). The top therefore keeps the routed
 partition of run station_09 and the column of 1,449.56 um.
 
 The die follows from two partitions across the column and two partitions
-above each other with the 39.44 um channel between them. The figures in the
-table below are for the current partition of 1,349.18 x 1,653.76 um.
+above each other with the 39.44 um channel between them. ``make
+top-outline`` prints the die and core from the partition abstract in use,
+as the floorplan stage takes them. The figures in the table below are for
+the partition of 1,349.18 x 1,653.76 um built in runs station_16 and
+station_18, and the die is that of run top_17.
 
 .. list-table::
    :header-rows: 1
@@ -93,7 +97,7 @@ table below are for the current partition of 1,349.18 x 1,653.76 um.
      - 1.239
    * - Core
      - die inset by 1.38 um (3 sites) and 2.72 um (1 row)
-     - 4,145.16 x 3,342.08 um
+     - 4,145.16 x 3,341.52 um
    * - Macro area
      - 4 partitions and 8 SRAMs
      - 75% of the core
@@ -101,8 +105,10 @@ table below are for the current partition of 1,349.18 x 1,653.76 um.
 The partition was shaped for the plan's column, so the die is 1.239 times
 wider than tall instead of 1.2, within the 1.15 to 1.25 that the floorplan
 check allows. The core is inset so that no rail or tap reaches past the
-die edge. The partitions and SRAMs are placed through odb, because the
-partitions touch the die edge outside the last whole row.
+die edge. The floorplan stage rounds it down to whole sites and rows, and
+the database of run top_17 holds a core of 4,145.06 x 3,340.16 um. The
+partitions and SRAMs are placed through odb, because the partitions touch
+the die edge outside the last whole row.
 ``flow/spc_top/outline.tcl`` computes both boxes from the partition LEF, so
 a new partition size only needs a new abstract.
 
@@ -592,8 +598,16 @@ a tap took 0.45, 0.59, 0.58, 0.73, 0.73 and 0.43 ns, 3.50 ns in all. The
 present die adds a spine buffer and longer legs. Every arm from the
 centre has the same wire and the same buffers, so the tap arrivals differ
 only by placement and local variation, within the 100 ps that the
-specification sets. The layers above are the plan. The router takes the
-clock nets on met3 to met5, and which layer each leg gets is not forced.
+specification sets. The legs run on met4 and met5 only: the global route
+takes every H-tree leg, from the clk pin on, with a clock layer range of
+met4 to met5, while the clock nets below the H are routed as signal nets
+for that step. ``make top-check`` reads the routed database and fails
+where a leg to a tap has more than 10 um of wire a pin below met4
+(``check_htree_layers.tcl``). It fails on run top_17, where 6 of the 11
+legs held up to 1,449 um on lower layers, and on a copy with 200 um of
+met2 added. In run top_19, the first with the layer range, the detailed
+route still left two legs with 60 um on met3 each, where the spine and the
+west half pass blockages on met4, so the check fails there too.
 
 A fifth branch leaves the centre for the top's own flops, clock gates and
 SRAMs. It ends in a ``buf_16`` root, below which the tree builder builds an
@@ -636,6 +650,61 @@ SRAMs are clocked about 1.5 ns before their capture flops.
    * - SRAM clock pins
      - 3.5 to 4.0
      - with the capture flops (about 5.2)
+
+9.1 Clock budget
+----------------
+
+The specification allows 6.0 ns from the clk pin to any flop or SRAM and
+0.8 ns of skew across every main-clock flop of both levels, at
+ss_100C_1v60. The budget below splits the insertion delay between the H,
+the partition's own tree and the top's branch, with 0.6 ns of margin. The
+measured column is from extracted parasitics on runs station_16 and
+top_17 (``make own-checks``, which prints these pieces at every corner).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Piece, ss_100C_1v60
+     - Budget (ns)
+     - Measured (ns)
+   * - clk pin to the taps
+     - at most 2.6, taps within 0.1
+     - 4.07 to 4.13
+   * - Partition, tap to its flops (earliest, mean, latest)
+     - 2.2, 2.5, 2.8
+     - 0.61, 3.68, 4.40
+   * - Top's flops, clock gates and SRAM clock pins
+     - the partitions' mean flop arrival (5.1) within 0.3
+     - flops 4.28 to 7.30 (mean 6.31), SRAM pins 4.73 to 5.43
+   * - Insertion, latest flop
+     - at most 5.4
+     - 8.50
+   * - Skew across both levels' flops
+     - at most 0.8
+     - 4.23
+
+The H must lose about a third of its delay. At ss_100C_1v60 each
+``clkbuf_16`` stage with its leg took 0.41 to 0.66 ns in run top_17, seven
+stages from the pin to a tap. Fewer, longer legs are limited by slew, not
+by delay: on the placed top of run top_19 with calibrated global-route
+parasitics, the H as built (legs of at most 1,100 um) reached the taps at
+4.38 to 4.47 ns with 0.23 to 0.56 ns of slew at the buffer outputs, and
+one buffer for each leg of up to 2,600 um (trial h1) reached them at 3.40
+to 3.66 ns, but with 0.65 to 0.91 ns of slew and 250 ps between the
+halves. The stages therefore stay at about 1,100 um of leg, and the 50%
+outline, which shortens the trunk and the arms by about a quarter, takes
+one or two of them out. The partition's own tree must come down by about
+1.6 ns at its latest flop and spread no more than 0.6 ns. The tree
+builder's clustering moves it little: on the placed partition of run
+station_16, clusters of 30 sinks within 120 um moved the mean flop
+arrival at ss_100C_1v60 from 4.08 to 3.96 ns, and clusters of 40 within
+200 um with buffers every 150 um made it 4.56 ns (trials cts A to C). The
+depth is set by the levels below each clock gate and the delay buffers
+that balance the ungated registers against them, so the partition's
+smaller outline at 50% and fewer levels below its gates are the levers. The top's branch then takes delay cells
+ahead of its root until its flops meet the partitions' mean. The budget
+is not yet met: the partition and the H are rebuilt on the 50% outline.
 
 10 Floorplan check
 ==================

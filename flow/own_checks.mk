@@ -63,6 +63,8 @@ OWN_TARGET_PCT         = 50
 OWN_TOLERANCE_PCT      = 2
 OWN_CHANNELS           = 2
 OWN_CHANNEL_LIMIT_UM   = 40
+OWN_IR_LIMIT_PCT       = 3
+OWN_IR_RAILS           = VDD VSS
 
 # Corners by session, CORNER:MODE:CHECKS
 OWN_FLAT_SESSIONS  = ss_100C_1v60:func:setup+hold ss_100C_1v60:shift:hold \
@@ -82,7 +84,7 @@ own_flat_env = OWN_ROOT=$(OWN_ROOT) OWN_DRY_RUN=$(OWN_DRY_RUN) \
   OWN_CELL_LIB_DIR=$(OWN_CELL_LIB_DIR) OWN_SRAM_LIB=$(1)/$(notdir $(OWN_SRAM_LIB)) \
   OWN_SRAM_CELL=$(OWN_SRAM_CELL) OWN_PARTITIONS=$(OWN_PARTITIONS)
 
-.PHONY: own-checks own-flat-timing own-clocks own-hold-buffers own-utilization \
+.PHONY: own-checks own-flat-timing own-clocks own-hold-buffers own-utilization own-ir-drop \
         own-checks-fails own-dry-inputs own-dry-run
 
 # ==============================================================================
@@ -93,6 +95,10 @@ own_flat_env = OWN_ROOT=$(OWN_ROOT) OWN_DRY_RUN=$(OWN_DRY_RUN) \
 
 OWN_FLAT_DIR ?= $(OWN_BUILD)/flat_timing
 OWN_FLAT_SDC ?= constraints/spc_top.sdc
+
+# Partition interfaces by port name, NAME:PATTERN,PATTERN
+OWN_FLAT_INTERFACES ?= hit:hit_* win:win_* tpl:tpl_* seg:seg_* ring:ring_in_*,ring_out_* \
+                       scan:scan_*,test_mode reset:rst_n,ring_rst_n
 
 own-flat-timing:
 	@rm -rf $(OWN_FLAT_DIR) && mkdir -p $(OWN_FLAT_DIR)
@@ -107,11 +113,12 @@ own-flat-timing:
 	  IFS=: read corner mode checks <<< "$$session"; \
 	  name=$(OWN_FLAT_DIR)/$$corner.$$mode; results="$$results $$name.result"; \
 	  $(call own_flat_env,$(OWN_FLAT_DIR)) OWN_SDC=$(OWN_FLAT_SDC) OWN_CORNER=$$corner OWN_MODE=$$mode \
-	    OWN_CHECKS="$${checks//+/ }" OWN_RESULT=$$name.result OWN_REPORT=$$name.paths \
+	    OWN_CHECKS="$${checks//+/ }" OWN_FLAT_INTERFACES="$(OWN_FLAT_INTERFACES)" OWN_RESULT=$$name.result OWN_REPORT=$$name.paths \
 	    $(OWN_TIMEOUT) $(OWN_STA) $(OWN_TOOLS)/flat_timing.tcl > $$name.log 2>&1; \
 	  grep '^own-flat-timing' $$name.log || echo "own-flat-timing $$corner $$mode: FAIL, sta ended without a result, see $$name.log"; \
 	done; \
-	OWN_DRY_RUN=$(OWN_DRY_RUN) tclsh $(OWN_TOOLS)/flat_summary.tcl $$results | tee $(OWN_FLAT_DIR)/summary.log; \
+	OWN_DRY_RUN=$(OWN_DRY_RUN) OWN_FLAT_INTERFACES="$(OWN_FLAT_INTERFACES)" OWN_PARTITIONS=$(OWN_PARTITIONS) \
+	  tclsh $(OWN_TOOLS)/flat_summary.tcl $$results | tee $(OWN_FLAT_DIR)/summary.log; \
 	exit $${PIPESTATUS[0]}
 
 # ==============================================================================
@@ -181,6 +188,32 @@ own-utilization:
 	exit $$status
 
 # ==============================================================================
+# Static IR drop
+# ==============================================================================
+# The partition's drop below its pins adds to the top's drop at them, so the
+# two levels' worst drops on a rail are summed against the 3%.
+
+OWN_IR_DIR ?= $(OWN_BUILD)/ir_drop
+
+# Copy of one level's solver output: $(1) sign-off folder, $(2) copy
+own_copy_ir = rm -rf $(2) && mkdir -p $(2)/ir && \
+  for rail in $(OWN_IR_RAILS); do for kind in log tcl voltage.csv; do \
+    cp $(1)/ir/$$rail.$$kind $(2)/ir/ || exit 1; \
+  done; done && \
+  if [ -f $(1)/report.json ]; then cp $(1)/report.json $(2)/; fi
+
+own-ir-drop:
+	@rm -rf $(OWN_IR_DIR) && mkdir -p $(OWN_IR_DIR)
+	@($(call own_copy_ir,$(OWN_TOP_OUT),$(OWN_IR_DIR)/spc_top)) 2>&1 | sed 's/^/own-ir-drop: /'; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || { echo "own-ir-drop: FAIL, the top's sign-off output has no IR report"; exit 1; }
+	@($(call own_copy_ir,$(OWN_STATION_OUT),$(OWN_IR_DIR)/spc_station)) 2>&1 | sed 's/^/own-ir-drop: /'; \
+	  [ $${PIPESTATUS[0]} -eq 0 ] || { echo "own-ir-drop: FAIL, the partition's sign-off output has no IR report"; exit 1; }
+	@$(OWN_TIMEOUT) python3 $(OWN_TOOLS)/ir_summary.py --top $(OWN_IR_DIR)/spc_top --station $(OWN_IR_DIR)/spc_station \
+	  --top-config $(OWN_ROOT)/signoff/spc_top.toml --station-config $(OWN_ROOT)/signoff/spc_station.toml \
+	  --rails "$(OWN_IR_RAILS)" --limit-pct $(OWN_IR_LIMIT_PCT) --pdk-root $(PDK_ROOT) | tee $(OWN_IR_DIR)/summary.log; \
+	exit $${PIPESTATUS[0]}
+
+# ==============================================================================
 # All
 # ==============================================================================
 # A dry run never counts here.
@@ -188,11 +221,11 @@ own-utilization:
 own-checks:
 	@if [ "$(OWN_DRY_RUN)" != 0 ]; then echo "own-checks: FAIL, OWN_DRY_RUN=$(OWN_DRY_RUN), a dry run is no sign-off"; exit 1; fi
 	@failed=""; \
-	for target in own-flat-timing own-clocks own-hold-buffers own-utilization; do \
+	for target in own-flat-timing own-clocks own-hold-buffers own-utilization own-ir-drop; do \
 	  $(OWN_MAKE) $$target || failed="$$failed $$target"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL,$$failed"; exit 1; fi; \
-	echo "own-checks: PASS, all four"
+	echo "own-checks: PASS, all five"
 
 # ==============================================================================
 # Dry run
@@ -242,11 +275,18 @@ own-dry-run:
 OWN_FAILS_DIR = $(OWN_BUILD)/fails
 OWN_TINY      = $(OWN_FAILS_DIR)/tiny
 OWN_TINY_SDC  = $(patsubst $(OWN_ROOT)/%,%,$(OWN_TINY))/tiny.sdc
+OWN_TINY_INTERFACES = input:d output:q
+OWN_TINY_RESULT     = $(OWN_FAILS_DIR)/flat_timing/ss_100C_1v60.func.result
+OWN_TINY_SUMMARY    = OWN_FLAT_INTERFACES="$(OWN_TINY_INTERFACES)" OWN_PARTITIONS=2 tclsh $(OWN_TOOLS)/flat_summary.tcl
 
 OWN_EXPECT_FLAT        = ^own-flat-timing: FAIL, negative slack: setup
+OWN_EXPECT_FLAT_LACKS  = ^own-flat-timing: FAIL, .* lacks setup interface output of u_station_1$$
+OWN_EXPECT_FLAT_LINE   = ^own-flat-timing: FAIL, unparsed line in .*: setup interface u_station_0 input -?[0-9.]+$$
 OWN_EXPECT_CLOCKS      = ^own-clocks: FAIL, over the limit: skew, partition clk spread
 OWN_EXPECT_HOLD        = ^own-hold-buffers spc_station: FAIL, over the limit: hold buffer share
 OWN_EXPECT_UTILIZATION = ^own-utilization: FAIL, over the limit: starting utilization, channel width
+OWN_EXPECT_IR_OVER     = ^own-ir-drop: FAIL, over the limit: VDD;
+OWN_EXPECT_IR_UNREAD   = ^own-ir-drop: FAIL, unread input: .*/spc_top/ir/VDD.log has no finished IR report
 
 # Expected failure: $(1) name, $(2) log, $(3) pattern of the FAIL line, $(4) command
 own_expect_fail = $(4) > $(2) 2>&1; status=$$?; cat $(2); \
@@ -265,7 +305,13 @@ own-checks-fails:
 	@$(call own_expect_fail,own-flat-timing,$(OWN_FAILS_DIR)/flat_timing.log,$(OWN_EXPECT_FLAT), \
 	  $(OWN_MAKE) own-flat-timing OWN_FLAT_DIR=$(OWN_FAILS_DIR)/flat_timing OWN_TOP_OUT=$(OWN_TINY)/spc_top \
 	  OWN_STATION_OUT=$(OWN_TINY)/spc_station OWN_FLAT_SDC=$(OWN_TINY_SDC) OWN_PARTITIONS=2 \
-	  OWN_FLAT_SESSIONS=ss_100C_1v60:func:setup+hold OWN_DRY_RUN=0)
+	  OWN_FLAT_SESSIONS=ss_100C_1v60:func:setup+hold OWN_FLAT_INTERFACES="$(OWN_TINY_INTERFACES)" OWN_DRY_RUN=0)
+	@$(call own_expect_fail,flat summary without an interface line,$(OWN_FAILS_DIR)/flat_lacks.log,$(OWN_EXPECT_FLAT_LACKS), \
+	  sed '/^setup interface u_station_1 output /d' $(OWN_TINY_RESULT) > $(OWN_FAILS_DIR)/flat_lacks.result && \
+	  $(OWN_TINY_SUMMARY) $(OWN_FAILS_DIR)/flat_lacks.result)
+	@$(call own_expect_fail,flat summary on a cut interface line,$(OWN_FAILS_DIR)/flat_line.log,$(OWN_EXPECT_FLAT_LINE), \
+	  sed '/^setup interface u_station_0 input /s/ [^ ]* [^ ]*$$//' $(OWN_TINY_RESULT) > $(OWN_FAILS_DIR)/flat_line.result && \
+	  $(OWN_TINY_SUMMARY) $(OWN_FAILS_DIR)/flat_line.result)
 	@$(call own_expect_fail,own-clocks,$(OWN_FAILS_DIR)/clocks.log,$(OWN_EXPECT_CLOCKS), \
 	  $(OWN_MAKE) own-clocks OWN_CLOCK_DIR=$(OWN_FAILS_DIR)/clocks OWN_TOP_OUT=$(OWN_TINY)/spc_top \
 	  OWN_STATION_OUT=$(OWN_TINY)/spc_station OWN_CLOCK_SDC=$(OWN_TINY_SDC) OWN_PARTITIONS=2 \
@@ -276,6 +322,16 @@ own-checks-fails:
 	@$(call own_expect_fail,own-utilization,$(OWN_FAILS_DIR)/utilization.log,$(OWN_EXPECT_UTILIZATION), \
 	  $(OWN_MAKE) own-utilization OWN_UTILIZATION_DIR=$(OWN_FAILS_DIR)/utilization \
 	  OWN_STATION_FLOORPLAN_DB=$(OWN_FAILS_DIR)/databases/floorplan.odb OWN_CHANNEL_DB=$(OWN_FAILS_DIR)/databases/top.odb OWN_DRY_RUN=0)
-	@echo "own-checks-fails: PASS, all four checks failed on their bad inputs for the expected reason"
+	@for kind in over unread; do \
+	  python3 $(OWN_CASES)/ir_bad_levels.py $(OWN_FAILS_DIR)/ir_$$kind $$kind || \
+	    { echo "own-checks-fails: FAIL, the bad IR reports were not written"; exit 1; }; \
+	done
+	@$(call own_expect_fail,own-ir-drop over the limit,$(OWN_FAILS_DIR)/ir_over.log,$(OWN_EXPECT_IR_OVER), \
+	  $(OWN_MAKE) own-ir-drop OWN_IR_DIR=$(OWN_FAILS_DIR)/ir_drop_over \
+	  OWN_TOP_OUT=$(OWN_FAILS_DIR)/ir_over/spc_top OWN_STATION_OUT=$(OWN_FAILS_DIR)/ir_over/spc_station)
+	@$(call own_expect_fail,own-ir-drop on a cut report,$(OWN_FAILS_DIR)/ir_unread.log,$(OWN_EXPECT_IR_UNREAD), \
+	  $(OWN_MAKE) own-ir-drop OWN_IR_DIR=$(OWN_FAILS_DIR)/ir_drop_unread \
+	  OWN_TOP_OUT=$(OWN_FAILS_DIR)/ir_unread/spc_top OWN_STATION_OUT=$(OWN_FAILS_DIR)/ir_unread/spc_station)
+	@echo "own-checks-fails: PASS, all five checks failed on their bad inputs for the expected reason"
 
 endif

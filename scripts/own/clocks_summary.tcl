@@ -39,6 +39,16 @@ foreach path $argv {
       continue
     }
     if {![string is double -strict $value]} { verdict FAIL "unparsed line in $path: $line" }
+    if {$figure eq "budget" && $count == 18} {
+      lassign $line - - - tap_min tap_mean tap_max - in_min in_mean in_max - top_min top_mean top_max - sram_min sram_mean sram_max
+      foreach field [lrange $line 2 end] {
+        if {$field ni {taps partition top sram none} && ![string is double -strict $field]} { verdict FAIL "unparsed line in $path: $line" }
+      }
+      puts [format "  %-13s budget    taps %s to %s, partition after its tap %s / %s / %s, top flops %s / %s / %s, SRAM pins %s to %s ns (earliest / mean / latest)" \
+        $corner $tap_min $tap_max $in_min $in_mean $in_max $top_min $top_mean $top_max $sram_min $sram_max]
+      lappend seen budget
+      continue
+    }
     if {$figure in {insertion spread} && $count == 3} {
       puts [format "  %-13s %-9s %6.3f ns  %s" $corner $figure $value [lindex $line 2]]
     } elseif {$figure eq "skew" && $count == 6} {
@@ -50,7 +60,7 @@ foreach path $argv {
     lappend seen $figure
     if {$value > [lindex [dict get $worst $figure] 0]} { dict set worst $figure [list $value $corner] }
   }
-  foreach figure {sinks insertion skew spread} {
+  foreach figure {sinks insertion skew spread budget} {
     if {$figure ni $seen} { verdict FAIL "$path lacks $figure" }
   }
 }
