@@ -181,7 +181,7 @@ station-views: $(STATION_VIEWS)/spc_station.lef
 # Reports
 # ------------------------------------------------------------------------------
 
-# Outline at the built starting utilization (25%), scan flops counted
+# Outline at the built starting utilization (30%), scan flops counted
 .PHONY: station-outline
 station-outline: $(STATION_RESULTS)/1_synth.odb
 	STATION_DB=$< $(STATION_OPENROAD) $(STATION_ROOT)/flow/spc_station/outline.tcl

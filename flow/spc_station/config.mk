@@ -33,14 +33,18 @@ export DONT_USE_CELLS = sky130_fd_sc_hd__a222oi_1
 # ------------------------------------------------------------------------------
 # Floorplan
 # ------------------------------------------------------------------------------
-# The outline gives 25% utilization to the synthesized netlist with its scan
-# flops, in the shape that keeps the die 1.2 times wider than tall
-# (make station-outline). With the netlist of run station_07 the global
-# route after placement still overflowed at 50%, 40% and 33% (58,265,
-# 47,374 and 31,085 gcell overflows), so the outline stays at 25%.
+# The outline gives 30% utilization to the synthesized netlist with its scan
+# flops, in the shape that keeps the die 1.2 times wider than tall, for the
+# built column and channel (make station-outline). The specification's 50%
+# does not route: the global route at that outline overflowed by 69,349
+# with the slots keeping their best pair (run station_21), and the
+# changes of the candidate search did not lower the demand enough (runs
+# station_20 and station_22). At 30% that netlist routes globally with no
+# overflow at 60% usage (trial r30), where the netlist before that change
+# overflowed by 2,066 (trial u30).
 
-export DIE_AREA          = 0 0 1349.18 1653.76
-export CORE_AREA         = 4.60 5.44 1344.58 1648.32
+export DIE_AREA          = 0 0 1251.20 1626.56
+export CORE_AREA         = 4.60 5.44 1246.60 1621.12
 export FOOTPRINT_TCL     = $(STATION_FLOW)/pins.tcl
 export PDN_TCL           = $(STATION_FLOW)/pdn.tcl
 export MIN_ROUTING_LAYER = met1

@@ -6,14 +6,13 @@
 # wider than tall: two partitions and the central column span its width,
 # two partitions and the channel between them its height.
 
-# The implemented outline is derived at 25% for the plan's 1,319.56 um
-# column and 40 um channel, since the specification's 50% does not route
-# with this netlist (design review C9). The frozen netlist's outline takes
-# the specification's 50%, the built column and the built channel
-# (make station-outline-freeze).
-set utilization [expr {[info exists ::env(OUTLINE_UTILIZATION)] ? $::env(OUTLINE_UTILIZATION) : 0.25}]
-set column      [expr {[info exists ::env(OUTLINE_COLUMN)] ? $::env(OUTLINE_COLUMN) : 1319.56}]
-set channel     [expr {[info exists ::env(OUTLINE_CHANNEL)] ? $::env(OUTLINE_CHANNEL) : 40.0}]
+# The implemented outline is derived at 30% for the built 1,449.56 um
+# column and 39.44 um channel, since the specification's 50% does not
+# route with this netlist (design review F1). The frozen netlist's outline
+# at the specification's 50% is derived by make station-outline-freeze.
+set utilization [expr {[info exists ::env(OUTLINE_UTILIZATION)] ? $::env(OUTLINE_UTILIZATION) : 0.30}]
+set column      [expr {[info exists ::env(OUTLINE_COLUMN)] ? $::env(OUTLINE_COLUMN) : 1449.56}]
+set channel     [expr {[info exists ::env(OUTLINE_CHANNEL)] ? $::env(OUTLINE_CHANNEL) : 39.44}]
 set die_ratio   1.2
 set site_width  0.46
 set row_height  2.72
