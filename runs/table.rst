@@ -414,6 +414,15 @@ folder, named in the first column.
      - 84,136
      - not run
      - not read
+   * - station 23 (station_23_thirty_percent)
+     - RTL d000f96, flow 0063f96, 30%
+     - global route; detailed route did not start
+     - -1.457
+     - -71.3
+     - +0.030
+     - 0
+     - not run
+     - not read
    * - station u30 (station_21_slot_best_pair)
      - present RTL, eaa4b6d, 30%
      - global route, no repair

@@ -1,0 +1,52 @@
+===================================================
+spc_station run 23: the new freeze at 30%, stopped
+===================================================
+
+1 Run
+=====
+
+Run station_23 takes the RTL frozen at commit d000f96 (the slots' best
+pair, the SRAM chip selects held off in test mode and shift) through the
+flow of this session (branch station-30, commit 0063f96 and its outline
+commit): calibrated wire parasitics, the flow's constraint mode timing the
+reset bypass and the ring ports as shift mode does, and the partition
+outline of 1,251.20 x 1,626.56 um, 30% starting utilization.
+
+2 Result
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Stage
+     - Figure
+   * - Setup after the placement repair, ss_100C_1v60
+     - -0.110 ns (2 endpoints)
+   * - Setup after the clock tree's repair
+     - -0.668 ns (131 endpoints)
+   * - Global route, first pass
+     - no overflow, 895,437 of 1,438,341 tracks (62.3%)
+   * - Setup after the global-route repair
+     - -1.457 ns (103 endpoints), hold met
+   * - Diode repair after global routing
+     - 8,097 diodes in five rounds, 9 nets left
+
+The worst paths end in the event counters' step registers, from the hit
+buffer's flush count (``g_counter[5].step``), which reads a count over the
+40 entries in one cycle; in run station_18, at 25%, they met. The
+incremental routes of the repairs ended with a few gcells over capacity
+(GRT-0115), and after the diode repair the saved database held route
+guides on every net but no global route that the detailed router accepts
+(``grt::have_routes`` returns 0; ``read_guides`` of the written guides did
+not change it). The detailed route therefore did not start, and the run
+stopped there.
+
+3 Follow-up
+===========
+
+The flush count needs a register stage before the counter, or the count
+split over two cycles, and the cause of the missing routes must be found
+before the 30% partition is routed: the last diode round's incremental
+route is the first suspect, since it runs inside the repair without the
+allowance of congestion that the flow gives the other incremental routes.
