@@ -95,20 +95,27 @@ station_16.
 
 ## RTL freeze
 
-The RTL is frozen at commit eaa4b6d, the last change to `rtl/`. The runs
-since then call for no RTL change: the partition's setup misses followed
-the flow's wire estimate and its clock tree and are down to 0.119 ns on
-two endpoints (run station_18), the top's follow the select registers'
-clock. Coverage runs in CI. After the freeze
-an RTL change needs a reason from a report, a review or a failing test.
-The outline that the specification's 50% gives the frozen netlist is
-derived in the floorplan document (section 2.1): partitions of 859.28 x
-1,300.16 um and a die of 3,168.12 x 2,639.76 um (8.363 mm2). The layouts
-are built on the 25% outline, partitions of 1,349.18 x 1,653.76 um (runs
-station_16 and station_18) and a die of 4,147.92 x 3,346.96 um
-(13.883 mm2, run top_17), because the netlist does not route at the higher
-density (design review C9). `make top-outline` prints the die and core
-that the top's floorplan stage derives from the partition abstract.
+The RTL is frozen at commit d000f96, the last change to `rtl/`. Against
+the first freeze (eaa4b6d) it holds two changes from the review of the
+first full pass (design review F1, F6 and section 5): each slot keeps its
+own best and second bin, so the winner takes 110 bits instead of 2,632,
+and both chip selects of every SRAM are held inactive while `scan_en` or
+`test_mode` is high. The testbench, coverage and mutants pass on it (28 of
+30 mutants at the partition, 27 of 30 at the top; runs/function_mutants).
+Two changes of the candidate search were judged at global route and not
+taken (runs station_20 and station_22). After the freeze an RTL change
+needs a reason from a report, a review or a failing test.
+
+At the specification's 50% this netlist's outline (`make
+station-outline-freeze`, floorplan document section 2.1) is a partition
+of 911.72 x 1,343.68 um (1.225 mm2) in a die of 3,273.00 x 2,726.80 um
+(8.925 mm2), larger than the first freeze's 859.28 x 1,300.16 um and
+8.363 mm2, and it overflows global routing by 69,349 there (run
+station_21). The partition is therefore laid out at 30%, where the
+netlist routes globally with no overflow (trial r30): 1,251.20 x
+1,626.56 um (2.035 mm2) in a die of 3,951.96 x 3,292.56 um (13.012 mm2).
+The layouts of record so far are of the first freeze at 25% (runs
+station_18 and top_19).
 
 ## Building and testing
 
