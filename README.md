@@ -12,86 +12,86 @@ removes mirror solutions and sends the best four segments of each crossing.
 Its clock reaches the partitions through a scripted H-tree, and a
 configuration ring runs on its own clock.
 
-![Routed top level: four partitions around the SRAM column](runs/top_17_routing.png)
+![Routed top level: four partitions around the SRAM column](runs/top_19_routing.png)
 
-The picture shows the routed top level of run top_17, with the router's
+The picture shows the routed top level of run top_19, with the router's
 last markers in white, drawn by the flow's final report. The routed
 partition of run station_18 is in `runs/station_18_routing.png`.
 
 ## Status
 
-The design is **not signed off**. Both levels are routed to the end and
-have a GDS at full size, and the sign-off command has judged every check
-of both levels in both modes. The RTL is frozen at commit eaa4b6d (see
-below).
+The design is **not signed off**. The layouts of record are the partition
+of run station_18 and the top of run top_19 on its views, both routed to
+the end with a GDS at full size and judged by the sign-off command in both
+modes. They are built from the first RTL freeze (eaa4b6d) at 25% starting
+utilization. The RTL is now frozen again at commit d000f96, with the
+slots keeping their own best pair and the SRAM chip selects held off in
+test mode and shift (see below); its partition is laid out at 30%, and no
+layout of it is routed yet (run station_23 reached global routing).
 
-The partition of run station_18 is built from the frozen RTL with wire
-parasitics calibrated to the sign-off extraction, clock wire buffers on
-the leaf nets of the tree and a second diode repair after its detailed
-route. It routes to no marker and is DRC and LVS clean at 25% starting
-utilization (against the specification's 50%), and signs off OPEN with
-24 checks passing: setup -0.119 ns on 2 endpoints, 47 antenna nets, 90
-slew and 9 load pins at ss_100C_1v60, one port register 0.520 ns from
-the mean against 0.3 ns and 288 ps of clock slew. Run station_16, the
-same netlist with the earlier flow, missed setup by 0.865 ns on 928
-endpoints with 282 antenna nets and 907 slew pins.
+The partition of run station_18 routes to no marker and is DRC and LVS
+clean, and signs off OPEN with 24 checks passing: setup -0.119 ns on 2
+endpoints, 47 antenna nets, 90 slew and 9 load pins at ss_100C_1v60, one
+port register 0.520 ns from the mean and 288 ps of clock slew.
 
-The top of run top_17 is built on the views of run station_16: 154
-router markers, 12 LVS shorts, 32 DRC markers, setup -0.424 ns and a
-shift-mode hold miss of 0.057 ns (SIGNOFF OPEN, 22 checks pass). No top
-has been built on the views of runs station_17 or station_18. The table gives each
-target against its latest measured figure.
+The top of run top_19 is built with the flow's constraint mode timing the
+reset bypass and the ring ports as shift mode does, calibrated wire
+parasitics and the H-tree legs on met4 and met5. It meets hold in both
+modes (+0.063 ns, where run top_17 missed by 0.057 ns in shift mode) and
+misses setup by 0.253 ns on 4 endpoints; 303 router markers, 16 LVS
+shorts and 55 DRC markers remain where the segment nets cross the
+south-east partition and beside SRAM row 2. Its sign-off ended FAIL only
+on the record of the previous run, which now holds run top_19; every other
+failed check is open. The table gives each target against its latest
+measured figure.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Testbench on RTL, 12 runs | all pass | all pass at the partition and the top | station_18 and top_17 (sign-off `bench`) | closed |
-| Latency, last hit to last ranked segment | at most 40 cycles | 38 cycles | station_18 (`bench`) | closed |
-| Candidates per crossing, lowest station | at least 1.0 | 1.000 | station_18 (`bench`) | closed |
-| Line and branch coverage | 90% | 99.3% / 98.4% partition, 99.5% / 98.6% top | station_18, top_17 (`coverage`) | closed |
-| Mutants caught, top draw, all / control | 85% / 70% | 97% / 95% (29 of 30, 19 of 20; the two survivors are unreachable) | top_17 (`mutants`), function_mutants | closed |
-| Mutants caught, partition draw, all / control | 85% / 70% | 97% / 85% (29 of 30, 17 of 20) | station_18 (`mutants`), function_mutants | closed |
-| Logic cells per station | ceiling 48,000 (about 16,000 planned) | 44,621 | station_18 (`size`) | closed |
-| Partition starting utilization | 50% | 25.0% (the frozen netlist keeps 7,679 overflow at 33%) | station_18, trial v33 | open |
-| Partition setup WNS, ss_100C_1v60 | 0 | -0.119 ns (2 of 14,603 endpoints), after -0.411 ns at the calibrated global-route repair; -0.865 ns on 928 endpoints in run station_16 | station_18 (`slack`) | open |
+| Testbench on RTL, 12 runs | all pass | all pass at the partition and the top | RTL d000f96 (sign-off `bench`; function_mutants) | closed |
+| Latency, last hit to last ranked segment | at most 40 cycles | 38 cycles | RTL d000f96 (`bench`) | closed |
+| Candidates per crossing, lowest station | at least 1.0 | 1.000 | RTL d000f96 (`bench`) | closed |
+| Line and branch coverage | 90% | 99.30% / 98.45% partition, 99.47% / 98.64% top | RTL d000f96 (`coverage`) | closed |
+| Mutants caught, top draw, all / control | 85% / 70% | 90% / 95% (27 of 30, 19 of 20) | RTL d000f96 (`mutants`), function_mutants | closed |
+| Mutants caught, partition draw, all / control | 85% / 70% | 93% / 95% (28 of 30, 19 of 20) | RTL d000f96 (`mutants`), function_mutants | closed |
+| Logic cells per station | ceiling 48,000 (about 16,000 planned) | 44,621 (50,737 synthesized cells with the slots' best pair) | station_18 (`size`), station_21 | closed |
+| Partition starting utilization | 50% | 25% in the layouts of record, 30% for the present RTL (no overflow at global route); at 50% the global route overflows by 69,349 | station_18, trial r30, station_21 | open |
+| Partition setup WNS, ss_100C_1v60 | 0 | -0.119 ns (2 of 14,603 endpoints) | station_18 (`slack`) | open |
 | Partition hold WNS, ff_n40C_1v95 | 0 | +0.024 ns | station_18 (`slack`) | closed |
 | Partition global route overflow | 0 | 0 | station_18 | closed |
 | Partition router markers / DRC / LVS shorts | 0 / 0 / 0 | 0 / 0 / 0 | station_18 (`routing`, `drc`, `lvs`) | closed |
-| Partition antenna violations | 0 | 47 nets (8,840 diodes after global routing, 403 after the first detailed route; 282 in run station_16) | station_18 (`antenna`) | open |
-| Partition slew / capacitance pins over the limit, ss_100C_1v60 | 0 / 0 | 90 / 9, none at tt or ff (907 / 121 in run station_16) | station_18 (`electrical`) | open |
-| Partition port skew, `clk`, ss_100C_1v60 | 0.3 ns | 0.520 ns, 1 of 390 port registers (0.446 ns, 2 registers in run station_16) | station_18 (`clocks`) | open |
-| Partition clock slew, tt_025C_1v80 | 150 ps | 288 ps on 372 of 7,207 pins (492 ps on 2,568 in run station_16) | station_18 (`clocks`) | open |
-| Top antenna violations | 0 | 1,685 nets (no diode repair at the top; 87 with diodes at global route in run top_14, but ten times the router markers) | top_17 (`antenna`), top_14 trial x3 | open |
-| Top slew / capacitance pins over the limit, ss_100C_1v60 | 0 / 0 | 876 / 9 (7 SRAM `dout1` outputs, 204 in run top_14) | top_17 (`electrical`) | open |
-| Top setup WNS, ss_100C_1v60 | 0 | -0.424 ns (9 endpoints, mirror filter into the ranker's select); hold -0.057 ns in shift mode (ff_n40C_1v95, `ring_in_data[5]`) | top_17 (`slack`) | open |
-| Top global route overflow | 0 | 304 (227 on met4, over the south-east partition and beside SRAM row 2) | top_17 | open |
-| Top router markers / DRC / LVS shorts | 0 / 0 / 0 | 171 rule faults and 39 shorts (154 by the router) / 32 / 12 | top_17 (`routing`, `drc`, `lvs`) | open |
-| Top port skew, `clk`, every corner | 0.5 ns (1.2 ns in shift) | 0.461 ns (ss), 0.250 ns (tt), 0.149 ns (ff); shift 1.114 ns | top_17 (`clocks`) | closed |
-| Top clock slew, tt_025C_1v80 | 150 ps | 543 ps (469 of 2,542 pins, capture clocks) | top_17 (`clocks`) | open |
+| Partition antenna violations | 0 | 47 nets | station_18 (`antenna`) | open |
+| Partition slew / capacitance pins over the limit, ss_100C_1v60 | 0 / 0 | 90 / 9, none at tt or ff | station_18 (`electrical`) | open |
+| Partition port skew, `clk`, ss_100C_1v60 | 0.3 ns | 0.520 ns, 1 of 390 port registers | station_18 (`clocks`) | open |
+| Partition clock slew, tt_025C_1v80 | 150 ps | 288 ps on 372 of 7,207 pins | station_18 (`clocks`) | open |
+| Top antenna violations | 0 | 1,719 nets (no diode repair after the top's global route) | top_19 (`antenna`) | open |
+| Top slew / capacitance pins over the limit, ss_100C_1v60 | 0 / 0 | 191 / 18 (the `ring_clk` port at 1.538 ns; SRAM `dout1`); 876 / 9 in run top_17 | top_19 (`electrical`) | open |
+| Top setup WNS, ss_100C_1v60 | 0 | -0.253 ns (4 endpoints, mirror filter into the ranker) | top_19 (`slack`) | open |
+| Top hold WNS, both modes | 0 | +0.063 ns (ff_n40C_1v95) | top_19 (`slack`) | closed |
+| Top global route overflow | 0 | 707 (388 on met4, 247 on met5, over the south-east partition and beside SRAM row 2) | top_19 | open |
+| Top router markers / DRC / LVS shorts | 0 / 0 / 0 | 303 (95 shorts) / 55 / 16 | top_19 (`routing`, `drc`, `lvs`) | open |
+| Top port skew, `clk`, ss_100C_1v60 | 0.5 ns (1.2 ns in shift) | 0.702 ns, 6 of 171 port registers | top_19 (`clocks`) | open |
+| Top clock slew, tt_025C_1v80 | 150 ps | 517 ps (355 of 2,542 pins) | top_19 (`clocks`) | open |
 | Top mid-height cut | crossing nets at most 80% of usable tracks | 754 of 3,460 (22%) | top_11 (`make top-check`) | closed |
-| Tap arrival spread | 100 ps | 44 ps (ss), 20 ps (tt), 11 ps (ff) | `make own-checks` on station_16 and top_17 | closed |
-| Insertion delay to any flop or SRAM | 6.0 ns | 8.503 ns (ss), 3.108 ns (ff) | `make own-checks` on station_16 and top_17 | open |
-| Skew across main-clock flops | 0.8 ns | 4.226 ns (ss), 1.611 ns (ff) | `make own-checks` on station_16 and top_17 | open |
-| Scan shift through every chain | all chains shift | 4 partition chains and 20 top chains shift | `make checks` on station_16 and top_17 | closed |
+| H-tree legs on met4 and met5 | no leg below met4 beyond pin access | 2 of 11 legs with 60 um on met3 (6 with up to 1,449 um in run top_17) | top_19 (`make top-check`) | open |
+| Tap arrival spread | 100 ps | 11 ps (ss), 15 ps (tt), 11 ps (ff) | `make own-checks` on station_18 and top_19 | closed |
+| Insertion delay to any flop or SRAM | 6.0 ns | 8.776 ns (ss), 3.154 ns (ff); taps at 4.25 ns and the partition's latest flop 4.52 ns after its tap (ss) | `make own-checks` on station_18 and top_19 | open |
+| Skew across main-clock flops | 0.8 ns | 4.417 ns (ss), 1.689 ns (ff) | `make own-checks` on station_18 and top_19 | open |
+| Scan shift through every chain | all chains shift, no SRAM chip select active | 4 partition chains and 20 top chains shift; all 16 chip selects active during shift, whose gating came after run top_19's RTL | `make checks` on station_18 and top_19 | open |
 | Four-state reset, no unknown control output | none | none at either level | `make checks` on station_16 and top_17 | closed |
-| Hold buffers | under 8% of cell area | 0.43% partition, 3.74% top | `make own-checks` on station_16 and top_17 | closed |
-| Flat timing, setup ss, hold ss and ff | 0 | setup -0.865 ns (inside the partition) and -0.424 ns (inside the top); hold -0.037 ns (ff) at the output `seg_data[158]`; across the boundary setup -0.141 ns (`rst_n` into a partition's ring synchronizer), hold met (+0.031 ns, ff) | `make own-checks` on station_16 and top_17 | open |
-| Static IR drop, top / partition | 2% / 1% | 0.60% / 0.015% | top_17 / station_18 (`ir`) | closed |
-| Static IR drop, both levels summed | 3% a rail | 0.611% VDD, 0.581% VSS (estimate: 8 mW per SRAM) | `make own-checks` on station_18 and top_17 | closed |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF OPEN (partition, 24 checks pass; top, 22 checks pass) | station_18, top_17 | open |
+| Hold buffers | under 8% of cell area | 0.52% partition, 2.75% top | `make own-checks` on station_18 and top_19 | closed |
+| Flat timing, setup ss, hold ss and ff | 0 | setup -1.061 ns from `rst_n` into a partition's ring synchronizer, -0.253 ns inside the top, -0.119 ns inside the partition; hold +0.024 ns (ff) | `make own-checks` on station_18 and top_19 | open |
+| Static IR drop, top / partition | 2% / 1% | 0.60% / 0.015% | top_19 / station_18 (`ir`) | closed |
+| Static IR drop, both levels summed | 3% a rail | 0.612% on VDD (estimate: 8 mW per SRAM) | `make own-checks` on station_18 and top_19 | closed |
+| Die area, partition / top | 1,117,300 / 8,363,100 um2 | 2,231,220 / 13,882,922 um2 (25% outline) | station_18 / top_19 (`goals`) | open |
+| Sign-off (`signoff run`) | SIGNOFF PASS | partition OPEN (24 checks pass); top FAIL on the record of run top_17 only, 21 checks pass | station_18, top_19 | open |
 
 The project's own checks (`make own-checks`, `make checks`) were run on the
-layouts of runs station_16 and top_17, the last pair of levels built on
-each other; the partitions of runs station_17 and station_18 have no top
-built on their views. In flat timing the output budgets count from the mean clock
-arrival of all flops of both levels, which lies later than that of the
-top's own flops, so the top's outputs read up to 0.037 ns short of hold
-there (`seg_data[158]`, ff_n40C_1v95) while the top's own sign-off meets
-hold at its outputs. The static drop check adds the partition's worst drop
-to the top's on each rail. On the sign-off runs of station_18 and top_17 it
-reads 0.611% on VDD and 0.581% on VSS against the specification's 3%, an
-estimate because the top's power counts 8 mW for each SRAM, whose only
-view is typical, and the top's sign-off read the partition of run
-station_16.
+pair of runs station_18 and top_19; the four-state reset simulation figure
+is of the earlier pair. The static drop check adds the partition's worst
+drop to the top's on each rail, an estimate because the top's power counts
+8 mW for each SRAM, whose only view is typical. The clock budget that the
+insertion delay and skew must meet is in the floorplan document (section
+9.1).
 
 ## RTL freeze
 
@@ -211,71 +211,51 @@ The documents are in `doc/`, the run records in `runs/`.
 
 Every open item also stands in `signoff/pending` with its figure.
 
-- **The top's last markers sit on the highest segment nets and beside
-  SRAM row 2.** Run top_17 routes to the end in 65 minutes with twelve
-  threads and keeps 154 router markers: 86 on the nets of the segment
-  pins `seg_data[146]` to `seg_data[158]`, which jog south over the
-  south-east partition on met4 and met5 where the global route keeps its
-  overflow, and 64 beside the top edge of SRAM row 2, where the mirror
-  filter and the ranker gather. Putting every segment pin below the
-  partition's pin group raised the overflow to 1,302 (run top_14, trial
-  x1), so the pins stay spread and the cause in the strip is not yet
-  removed. The LVS shorts (12) and most DRC markers (32) sit at the same
-  places.
-- **The top has no diode repair.** Run in a session of its own after the
-  global route, the repair places 18,820 diodes and leaves 87 nets over
-  the ratio, but the detailed route then kept 10,581 markers after eight
-  iterations against 976 without them, around the ranker (run top_14,
-  trial x3). 1,685 nets break the antenna rule (run top_17).
-- **Partition setup and clock tree.** Calibrating the flow's wire
-  capacitance to the sign-off extraction and buffering long clock wires
-  on the leaf nets of the tree took the partition from 928 setup misses
-  (-0.865 ns) to two in the candidate builder (-0.119 ns), and the clock
-  slew pins from 2,568 to 372 (run station_18). Buffering every clock
-  wire, the trunk too, had unbalanced the tree (0.601 ns of port skew and
-  -1.311 ns, run station_17). One port register stands 0.520 ns from the
-  mean, and 372 clock pins still slew over 150 ps.
-- **Partition antennas and slew after the second route.** The diode
-  repair after the detailed route took the antenna nets from 282 to 47,
-  but in run station_17 its diodes and the second route loaded nets that
-  the repair after global routing had sized (a `buf_2` at 348 fF with 16
-  diodes). In run station_18 90 pins slew over their limit at
-  ss_100C_1v60, worst 1.794 ns on a net with diodes, and 9 are over their
-  load. Those nets need a repair before the second route. The
-  second route starts from about 31,000 markers, not from nothing, and
-  ends clean after 15 iterations.
-- **No timing repair on the routed database.** With the other nets held
-  fixed a repair round ended worse than it started (trial station_12), so
-  repairs happen before the detailed route.
-- **The partition routes only at 25% starting utilization** against the
-  specification's 50% (design review C9). The frozen netlist asks for
-  1.00 million of the 1.19 million met1 to met4 tracks at 33% and keeps
-  7,679 overflow (trial v33), as the older netlists did at 33% to 50%. The
-  die built at 25% is 13.883 mm2 against 8.363 mm2 for the 50% outline.
-- **Clock insertion delay and skew across both levels** exceed their
-  limits: 8.503 ns against 6.0 ns and 4.226 ns against 0.8 ns at
-  ss_100C_1v60 (design review C3). The partitions' tap spread is met
-  (44 ps). Clock slew is over 150 ps at tt_025C_1v80 at both levels, at
-  the top on the capture clocks (543 ps).
-- **Top setup, hold and slew.** Nine select paths from the mirror filter
-  into the ranker miss by up to 0.424 ns behind the select registers'
-  clock delay cell, and in shift mode `ring_in_data[5]` reaches the top
-  ring node 0.057 ns early at ff_n40C_1v95 (run top_17), since the flow's
-  constraints false-path the ring inputs to `clk` and so never repair
-  hold on them. 876 pins slew
-  over their limit at ss_100C_1v60, on the mirror filter's and the
-  ranker's long nets, and seven SRAM `dout1` outputs stay over their
-  27.56 fF load (204 in run top_14, before the `dout0` buffers).
-- **The top keeps the platform's wire parasitics.** Its extracted
-  capacitance reads a median 1.18 times the estimate at ss_100C_1v60, as
-  the partition's does, but with the calibrated values its repair after
-  global routing read -2.267 ns on the reset paths from `rst_n` and kept
-  491 overflow (trial top_18, stopped before its detailed route).
-- **Two mutants of the top draw survive**, a swapped SRAM pair in the
-  top ring's pending address and a dispatch search step that no legal
-  input reaches (`runs/function_mutants.rst`).
-- **The partition was shaped for the plan's 1,319.56 um column**, so the
-  die is 1.239 times wider than tall with the present 1,449.56 um column.
-- **During scan shift the SRAM chip selects are driven by scanned flops**,
-  so shift can read and write the SRAMs. The template sets must be loaded
-  again after a scan test.
+- **50% starting utilization.** At its 50% outline the first freeze
+  wants 808,025 of 761,026 gcell tracks; the hit buffer and candidate
+  builder carry 57% of the wire (run station_19). Three changes at the
+  units that carry the wire were reviewed and judged there: the slots'
+  best pair (usage 106% to 100%, taken, run station_21), a bit-serial
+  candidate search (no gain, run station_20) and layer summaries with
+  tournament trees (usage 101%, 5 ns short of setup, run station_22). None
+  brings the demand under the resource, so the partition is laid out at
+  30%, where the present netlist routes globally with no overflow (trial
+  r30). The die-area goals of the specification's lock stand open with it.
+- **The first layout of the present RTL is not routed.** Run station_23
+  (30%) reached global routing with no overflow, missed setup by 1.457 ns
+  on the flush count into the event counters, and its detailed route did
+  not start because the diode repair's last incremental route left no
+  global route that the router accepts; the router's allowance of
+  congestion is now raised for that route.
+- **The top's segment nets and the region beside SRAM row 2.** Run top_19
+  keeps 707 global-route overflow and 303 router markers at the segment
+  pins over the south-east partition and where the mirror filter and the
+  ranker gather beside SRAM row 2, with the DRC markers and LVS shorts at
+  the same places. The top has no diode repair after global routing,
+  because its diodes there multiplied the markers (run top_14, trial x3),
+  so 1,719 nets break the antenna rule.
+- **Clock insertion delay and skew.** 8.776 ns against 6.0 ns and 4.417 ns
+  against 0.8 ns at ss_100C_1v60 (runs station_18 and top_19): the taps
+  arrive at 4.25 ns and the partition's flops up to 4.52 ns later. The
+  budget (floorplan document, section 9.1) asks for 2.6 ns to the taps and
+  2.2 to 2.8 ns in the partition; fewer H stages failed on slew (trial h1)
+  and the tree builder's clustering settings moved the partition's mean by
+  0.12 ns at most (trials cts A to C). Two H-tree legs still leave met4 for
+  60 um each. Clock slew is over 150 ps at both levels.
+- **Timing.** The partition misses setup by 0.119 ns on two builder
+  endpoints, the top by 0.253 ns on four mirror-filter paths into the
+  ranker, and flat timing by 1.061 ns from `rst_n` into a partition's ring
+  synchronizer. The flow's last repair, on calibrated estimates, read the
+  top within 15 ps of sign-off; its own extraction after routing reads
+  functional setup 0.44 ns optimistic at ss, because it uses the
+  platform's nominal rules.
+- **Partition antennas, slew and port skew** after the second route (47
+  nets, 90 slew and 9 load pins at ss, one port register 0.520 ns from the
+  mean; run station_18): the nets loaded by the diode repair after the
+  detailed route need a repair before the second route.
+- **No placement plan for the partition's units** (design review F5) and
+  no scripted ECO stage yet.
+- **The SRAM chip selects are gated only in the present RTL**, so the
+  layouts of record still read and write the SRAMs during shift (the scan
+  shift check fails on them). After a scan test the template sets must be
+  loaded again in any case, because capture cycles run the logic.
