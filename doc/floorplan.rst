@@ -622,34 +622,39 @@ already drives (CTS-0105). The tree builder keeps its tree clear of the
 macros and gives it no double-width rule. ``ring_clk`` gets an ordinary
 tree.
 
-The arrivals measured on the placed top of run top_04, on the smaller die
-with placement parasitics, are listed below. The arrivals on the routed
-top, from extracted parasitics, are those of the project's clock check in
-run top_07. The taps meet their target. The top's own flops do not,
-because the tree builder gives every net behind a clock gate a tree of its
-own and puts the clock gates and SRAM clock pins on a separate tree for
-macros, so gated flops sit about two levels deeper than the rest and the
-SRAMs are clocked about 1.5 ns before their capture flops.
+The arrivals below are measured from extracted parasitics on the routed
+pair of runs station_18 and top_19 by ``make own-checks``, at each corner.
+The taps meet their target. The top's own flops and the partitions' flops
+do not, and neither does the insertion delay (section 9.1).
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 25 25
+   :widths: 40 20 20 20
 
-   * - Sinks
-     - ss_100C_1v60 (ns)
-     - Target
+   * - Sinks (earliest / mean / latest, ns)
+     - ss_100C_1v60
+     - tt_025C_1v80
+     - ff_n40C_1v95
    * - Partition clock pins (taps)
-     - 3.50, spread under 1 ps
-     - within 100 ps
-   * - Partition flops (tap and partition insertion)
-     - 5.11 to 6.01
-     - at most 6.0
+     - 4.25 to 4.27
+     - 2.34 to 2.36
+     - 1.53 to 1.55
+   * - Partition flops, after their tap
+     - 0.48 / 3.58 / 4.52
+     - 0.12 / 1.97 / 2.48
+     - 0.05 / 1.30 / 1.62
    * - Top flops
-     - 3.95 to 6.49
-     - at most 6.0, skew 0.8
+     - 4.36 / 6.64 / 7.68
+     - 2.28 / 3.62 / 4.20
+     - 1.47 / 2.37 / 2.75
    * - SRAM clock pins
-     - 3.5 to 4.0
-     - with the capture flops (about 5.2)
+     - 4.85 to 5.72
+     - 2.66 to 3.15
+     - 1.76 to 2.07
+   * - Insertion, latest flop
+     - 8.78
+     - 4.83
+     - 3.15
 
 9.1 Clock budget
 ----------------
