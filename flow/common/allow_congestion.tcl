@@ -15,11 +15,3 @@ if {[info commands ::global_route_stock] eq ""} {
         ::global_route_stock {*}$args
     }
 }
-
-# The diode repair routes incrementally inside the command, where the
-# wrapper above does not reach. Left without the allowance, a repair that
-# ended with a few gcells over capacity saved a database whose global route
-# the detailed router refused (run station_23), so the router's own
-# setting is raised too.
-grt::set_allow_congestion 1
-
