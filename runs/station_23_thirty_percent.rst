@@ -36,17 +36,19 @@ The worst paths end in the event counters' step registers, from the hit
 buffer's flush count (``g_counter[5].step``), which reads a count over the
 40 entries in one cycle; in run station_18, at 25%, they met. The
 incremental routes of the repairs ended with a few gcells over capacity
-(GRT-0115), and after the diode repair the saved database held route
-guides on every net but no global route that the detailed router accepts
-(``grt::have_routes`` returns 0; ``read_guides`` of the written guides did
-not change it). The detailed route therefore did not start, and the run
-stopped there.
+(GRT-0115, with the advice to lower the met4 adjustment from 15% to 13%),
+and the saved database marks 299,891 of its 812,760 route guides as
+congested. The detailed router then finds no global route to follow
+(``grt::have_routes`` returns 0, and ``read_guides`` of the written guides
+does not change it), so the detailed route did not start. Raising the
+router's own allowance of congestion for the diode repair's incremental
+routes and repeating the global route gave the same result, and that
+setting was taken out again.
 
 3 Follow-up
 ===========
 
 The flush count needs a register stage before the counter, or the count
-split over two cycles, and the cause of the missing routes must be found
-before the 30% partition is routed: the last diode round's incremental
-route is the first suspect, since it runs inside the repair without the
-allowance of congestion that the flow gives the other incremental routes.
+split over two cycles. The repairs' incremental routes must end without
+congestion, for example with a lower met4 adjustment or fewer repair
+buffers in the congested gcells, before the 30% partition is routed.

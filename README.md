@@ -224,9 +224,9 @@ Every open item also stands in `signoff/pending` with its figure.
 - **The first layout of the present RTL is not routed.** Run station_23
   (30%) reached global routing with no overflow, missed setup by 1.457 ns
   on the flush count into the event counters, and its detailed route did
-  not start because the diode repair's last incremental route left no
-  global route that the router accepts; the router's allowance of
-  congestion is now raised for that route.
+  not start: the repairs' incremental routes ended a few gcells over
+  capacity, 299,891 of the 812,760 route guides were saved as congested,
+  and the detailed router does not take such a global route.
 - **The top's segment nets and the region beside SRAM row 2.** Run top_19
   keeps 707 global-route overflow and 303 router markers at the segment
   pins over the south-east partition and where the mirror filter and the
