@@ -392,9 +392,11 @@ state.
      - Change the architecture of the units that carry the wire, with the
        function, the testbench and the latency unchanged, reviewed as the
        plan was (section 5), and judge it at global route at 50%.
-     - Run station_19 (the table by unit). Open: the first builder change
-       kept the demand (809,324 at its own 50% outline); a second one is
-       being judged.
+     - Run station_19 (the table by unit) and runs station_20 to 22:
+       the slots' best pair was taken (usage 106.2% to 100.3%), two
+       changes of the candidate search were not. Open: the partition is
+       laid out at 30%, where the present netlist routes globally with no
+       overflow (trial r30).
    * - F2
      - Insertion 8.503 ns against 6.0 ns and skew 4.226 ns against 0.8 ns
        at ss_100C_1v60 (runs station_16 and top_17), with no budget that
@@ -503,7 +505,10 @@ attempt (F1), which answers V1, V3 and V8 in its own text.
        113 (bin 7) where the interface manual asks for 110 (bin 6).
      - serious
      - Keep the hit with the smaller drift time, and state it.
-     - The second builder change states and tests it.
+     - The second builder change stated and tested it (run station_22),
+       but was not taken. The builder kept from the first freeze marks
+       the hit with the larger fine time superseded, which the
+       testbench's tie cases cover.
    * - V2
      - One bin held twice in the running best pair (the present best
        voted again, or two templates of one slope in a row), giving best
@@ -521,7 +526,8 @@ attempt (F1), which answers V1, V3 and V8 in its own text.
      - moderate
      - Count the anchor's own layer and the layers above it only, with
        upper cell minus anchor cell in -4 to +3.
-     - The second builder change.
+     - The second builder change (not taken); the builder kept counts by
+       direction, covered by the testbench's candidate cases.
    * - V4
      - Gated by ``scan_en`` alone, the chip selects follow scanned flops
        in every capture cycle, where one port can write an address that
@@ -559,7 +565,8 @@ attempt (F1), which answers V1, V3 and V8 in its own text.
        flag past two cycles.
      - minor
      - Carry them through every stage that reads them.
-     - The second builder change.
+     - The second builder change (not taken); the builder kept carries
+       them, covered by the testbench.
 
 6 Not taken
 ===========
