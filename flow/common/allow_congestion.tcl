@@ -15,3 +15,9 @@ if {[info commands ::global_route_stock] eq ""} {
         ::global_route_stock {*}$args
     }
 }
+
+# The diode repair routes incrementally inside the command, where the
+# wrapper above does not reach, so the router's own setting is raised
+# too. Alone it did not keep run station_23's global route; with met4's
+# smaller adjustment (global_route.tcl) it ran in trial g10.
+grt::set_allow_congestion 1
