@@ -42,13 +42,16 @@ congested. The detailed router then finds no global route to follow
 (``grt::have_routes`` returns 0, and ``read_guides`` of the written guides
 does not change it), so the detailed route did not start. Raising the
 router's own allowance of congestion for the diode repair's incremental
-routes and repeating the global route gave the same result, and that
-setting was taken out again.
+routes and repeating the global route gave the same result. With the
+met4 adjustment lowered from 15% to 10% as well (trial g10), the global
+route kept no overflow at 60.1% usage, no guide was marked congested, the
+detailed router accepted it, and setup after the repair read -1.337 ns on
+9 endpoints, all on the flush count. Both settings are now in the flow,
+for the top too, and the detailed route of this run was started from
+there.
 
 3 Follow-up
 ===========
 
 The flush count needs a register stage before the counter, or the count
-split over two cycles. The repairs' incremental routes must end without
-congestion, for example with a lower met4 adjustment or fewer repair
-buffers in the congested gcells, before the 30% partition is routed.
+split over two cycles.

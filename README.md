@@ -226,7 +226,9 @@ Every open item also stands in `signoff/pending` with its figure.
   on the flush count into the event counters, and its detailed route did
   not start: the repairs' incremental routes ended a few gcells over
   capacity, 299,891 of the 812,760 route guides were saved as congested,
-  and the detailed router does not take such a global route.
+  and the detailed router does not take such a global route. With met4's
+  route adjustment at 10% (trial g10) the guides stay clean, and the
+  detailed route was started from there.
 - **The top's segment nets and the region beside SRAM row 2.** Run top_19
   keeps 707 global-route overflow and 303 router markers at the segment
   pins over the south-east partition and where the mirror filter and the
