@@ -77,7 +77,7 @@ measured figure.
 | Insertion delay to any flop or SRAM | 6.0 ns | 8.776 ns (ss), 3.154 ns (ff); taps at 4.25 ns and the partition's latest flop 4.52 ns after its tap (ss) | `make own-checks` on station_18 and top_19 | open |
 | Skew across main-clock flops | 0.8 ns | 4.417 ns (ss), 1.689 ns (ff) | `make own-checks` on station_18 and top_19 | open |
 | Scan shift through every chain | all chains shift, no SRAM chip select active | 4 partition chains and 20 top chains shift; all 16 chip selects active during shift, whose gating came after run top_19's RTL | `make checks` on station_18 and top_19 | open |
-| Four-state reset, no unknown control output | none | none at either level | `make checks` on station_16 and top_17 | closed |
+| Four-state reset, no unknown control output | none | none at either level | `make checks` on station_18 and top_19 | closed |
 | Hold buffers | under 8% of cell area | 0.52% partition, 2.75% top | `make own-checks` on station_18 and top_19 | closed |
 | Flat timing, setup ss, hold ss and ff | 0 | setup -1.061 ns from `rst_n` into a partition's ring synchronizer, -0.253 ns inside the top, -0.119 ns inside the partition; hold +0.024 ns (ff) | `make own-checks` on station_18 and top_19 | open |
 | Static IR drop, top / partition | 2% / 1% | 0.60% / 0.015% | top_19 / station_18 (`ir`) | closed |
@@ -86,8 +86,7 @@ measured figure.
 | Sign-off (`signoff run`) | SIGNOFF PASS | partition OPEN (24 checks pass); top FAIL on the record of run top_17 only, 21 checks pass | station_18, top_19 | open |
 
 The project's own checks (`make own-checks`, `make checks`) were run on the
-pair of runs station_18 and top_19; the four-state reset simulation figure
-is of the earlier pair. The static drop check adds the partition's worst
+pair of runs station_18 and top_19. The static drop check adds the partition's worst
 drop to the top's on each rail, an estimate because the top's power counts
 8 mW for each SRAM, whose only view is typical. The clock budget that the
 insertion delay and skew must meet is in the floorplan document (section
