@@ -28,9 +28,11 @@ query (partitions by instance name, SRAMs by master, capture flops by the
 =========
 
 The partition outline comes from the ``spc_station`` flow, which sizes it
-for 25% starting utilization of the synthesized netlist with its scan
-flops. The specification asks for 50%, but the netlist does not route
-globally at 50%, 40% or 33% (run station_10, design review C9). The top
+for 30% starting utilization of the synthesized netlist with its scan
+flops (``make station-outline``). The specification asks for 50%, but no
+netlist tried routes globally at 50% (runs station_19 to 22, design review
+F1). The layouts of record, runs station_18 and top_19, were built at 25%
+from the first RTL freeze. The top
 outline is derived from the partition and from the fixed width of the
 central column. The column is built from the items below, from west to
 east.
@@ -115,42 +117,48 @@ a new partition size only needs a new abstract.
 2.1 Outline of the frozen netlist
 ---------------------------------
 
-The RTL is frozen at commit eaa4b6d. The outline that the specification's
-50% starting utilization gives to its netlist, with the built column of
+The RTL is frozen at commit d000f96. Its synthesized partition has 50,737
+cells, 599,489 um2 with every flop counted at its scan twin's area. The
+outline that the specification's 50% gives it, with the built column of
 1,449.56 um and channel of 39.44 um, is derived by ``make
-station-outline-freeze`` from the synthesized partition of run station_16
-(45,692 cells, 547,709 um2 with every flop counted at its scan twin's
-area). The table below gives it beside the implemented outline.
+station-outline-freeze``; the implemented outline at 30% by ``make
+station-outline``. The table below gives both beside the first freeze
+(commit eaa4b6d) at 50% and the layouts of record at 25%.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 33 33
+   :widths: 24 19 19 19 19
 
    * - Quantity
-     - Frozen netlist at 50%
-     - Implemented at 25%
-   * - Partition core
-     - 850.08 x 1,289.28 um (474 rows)
-     - 1,339.98 x 1,642.88 um
-   * - Partition outline
-     - 859.28 x 1,300.16 um
-     - 1,349.18 x 1,653.76 um
-   * - Die
-     - 3,168.12 x 2,639.76 um
-     - 4,147.92 x 3,346.96 um
-   * - Die area
-     - 8.363 mm2
-     - 13.883 mm2
-   * - Aspect ratio
-     - 1.200
-     - 1.239
+     - d000f96 at 50%
+     - d000f96 at 30%
+     - eaa4b6d at 50%
+     - eaa4b6d at 25%
+   * - Partition outline (um)
+     - 911.72 x 1,343.68
+     - 1,251.20 x 1,626.56
+     - 859.28 x 1,300.16
+     - 1,349.18 x 1,653.76
+   * - Die (um)
+     - 3,273.00 x 2,726.80
+     - 3,951.96 x 3,292.56
+     - 3,168.12 x 2,639.76
+     - 4,147.92 x 3,346.96
+   * - Die area (mm2)
+     - 8.925
+     - 13.012
+     - 8.363
+     - 13.883
+   * - Global route
+     - 69,349 overflow (run station_21)
+     - no overflow (trial r30)
+     - 88,722 overflow (run station_19)
+     - no overflow (run station_18)
 
-The frozen netlist does not route globally at the 50% outline's density.
-With the present flow it kept 7,679 overflow at 33% (trial v33 in the
-record of run station_17, design review C9), where its global route asked
-for 1.00 million of the 1.19 million met1 to met4 tracks. The layouts are
-therefore built on the 25% outline, and their die of 13.883 mm2 stands
-against the 50% die as an open item.
+The specification's die-area goals in the sign-off limits are those of the
+first freeze at 50%. The present netlist is larger, because its slots keep
+their own best pair, and routes only at 30%, so both goals stand open
+(design review F1).
 
 3 Partitions
 ============
