@@ -84,6 +84,8 @@ signoff:
 	$(MAKE) own-checks || status=1; \
 	$(MAKE) own-checks-fails || status=1; \
 	$(MAKE) checks || status=1; \
+	$(MAKE) top-check || status=1; \
+	$(MAKE) top-check-fails || status=1; \
 	$(MAKE) views-fails || status=1; \
 	$(MAKE) eco-tree-fails || status=1; \
 	exit $$status
