@@ -138,7 +138,7 @@ levels. Other targets:
 | `make views RUN=station_NN/top_NN` (also `make`) | both levels to GDS, then the hand-off views of the sign-off runs in `build/views` |
 | `make views-files`, `views-fails` | the hand-off views alone, from the folders that `VIEWS_*` name; the same on a stand-in run that must fail |
 | `make eco-tree`, `eco-tree-fails` | a copy of `ECO_BASE` with `eco/*.patch` applied, in `build/eco/tree`; a stale patch that must stop it |
-| `make signoff` | both levels to GDS, `signoff run` at each level, the project's own checks and `make checks` |
+| `make signoff` | both levels to GDS, `signoff run` at each level, the hand-off views of those runs, the project's own checks, `make checks`, the top's floorplan and H-tree layer checks, and the failure case of each check |
 | `make own-checks` | flat timing across both levels, clock figures, hold-buffer area, utilization and channels, static drop of both levels summed, from the sign-off runs' outputs |
 | `make checks` | scan shift through every chain of both levels, with every SRAM chip select off while `scan_en` is high, and the four-state reset simulation |
 
