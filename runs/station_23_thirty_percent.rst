@@ -50,6 +50,15 @@ detailed router accepted it, and setup after the repair read -1.337 ns on
 for the top too, and the detailed route of this run was started from
 there.
 
+The detailed route on ten threads counted, per iteration::
+
+  iterations 0 to 6    107,166  76,571  72,680  28,146  13,027  8,464  6,205
+  iterations 7 to 12     5,353   4,255   3,399   1,699   1,245    942
+
+It was stopped after its thirteenth iteration, 1 h 25 min in, to end the
+session between runs, with 942 markers; run station_18 at 25% had 543
+after its eighth. No final database, sign-off or views exist for this run.
+
 3 Follow-up
 ===========
 

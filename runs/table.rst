@@ -415,8 +415,8 @@ folder, named in the first column.
      - not run
      - not read
    * - station 23 (station_23_thirty_percent)
-     - RTL d000f96, flow 0063f96, 30%
-     - global route; detailed route did not start
+     - RTL d000f96, flow 9547795, 30%
+     - detailed route, stopped in iteration 13 (942 markers)
      - -1.457
      - -71.3
      - +0.030

@@ -27,7 +27,8 @@ modes. They are built from the first RTL freeze (eaa4b6d) at 25% starting
 utilization. The RTL is now frozen again at commit d000f96, with the
 slots keeping their own best pair and the SRAM chip selects held off in
 test mode and shift (see below); its partition is laid out at 30%, and no
-layout of it is routed yet (run station_23 reached global routing).
+layout of it is routed to the end yet (run station_23 was stopped in its
+detailed route).
 
 The partition of run station_18 routes to no marker and is DRC and LVS
 clean, and signs off OPEN with 24 checks passing: setup -0.119 ns on 2
@@ -226,8 +227,9 @@ Every open item also stands in `signoff/pending` with its figure.
   not start: the repairs' incremental routes ended a few gcells over
   capacity, 299,891 of the 812,760 route guides were saved as congested,
   and the detailed router does not take such a global route. With met4's
-  route adjustment at 10% (trial g10) the guides stay clean, and the
-  detailed route was started from there.
+  route adjustment at 10% (trial g10) the guides stay clean; the detailed
+  route then fell from 107,166 to 942 markers in 13 iterations and was
+  stopped there.
 - **The top's segment nets and the region beside SRAM row 2.** Run top_19
   keeps 707 global-route overflow and 303 router markers at the segment
   pins over the south-east partition and where the mirror filter and the
