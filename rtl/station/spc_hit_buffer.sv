@@ -184,19 +184,38 @@ module spc_hit_buffer (
 
   logic [ENTRIES-1:0] live;
   logic [ENTRIES-1:0] expire;
-  logic [5:0]         live_count;
 
   always_comb begin
-    live       = valid & ~dying;
-    live_count = 6'd0;
-    for (int k = 0; k < ENTRIES; k++) begin
-      live_count = live_count + 6'(live[k]);
-    end
+    live = valid & ~dying;
   end
 
   assign entry_in_window = live & ~superseded & in_range;
   assign expire          = (close && close_successor) ? (live & at_front) : '0;
-  assign flush_count     = flush ? live_count : 6'd0;
+
+  // The entries that a flush drops are registered first and counted in the
+  // next cycle, so that the count over the forty entries and the counter's
+  // adder do not share one cycle with the entry state (run station_23 missed
+  // setup by 1.3 to 1.5 ns on that path at 30% utilization). The discarded
+  // counter therefore takes a flush one cycle after its other events.
+  logic [ENTRIES-1:0] flushed;
+  logic [5:0]         flushed_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      flushed <= '0;
+    end else begin
+      flushed <= flush ? live : '0;
+    end
+  end
+
+  always_comb begin
+    flushed_count = 6'd0;
+    for (int k = 0; k < ENTRIES; k++) begin
+      flushed_count = flushed_count + 6'(flushed[k]);
+    end
+  end
+
+  assign flush_count = flushed_count;
 
   // Window flags by layer for the builder's layer counts, loaded every
   // cycle and read only in a close cycle. The cycle before a close has no

@@ -384,7 +384,8 @@ module spc_station (
   assign increment[8] = 6'(seg_valid);
 
   // Increments are registered first, which keeps the flush count and the
-  // window checks out of the counter adders. Counts lag by one cycle.
+  // window checks out of the counter adders. Counts lag by one cycle, the
+  // flushed entries by two (the hit buffer registers them before counting).
   for (genvar i = 0; i < 9; i++) begin : g_counter
     logic        counter_clk;
     logic [5:0]  step;
