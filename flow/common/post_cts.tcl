@@ -71,6 +71,11 @@ if {[info exists ::env(CLOCK_MAX_WIRE_LENGTH)] && $::env(CLOCK_MAX_WIRE_LENGTH) 
   estimate_parasitics -placement
 }
 
+# Leaf nets whose registers still slew too slowly are split in two
+if {[info exists ::env(CLOCK_LEAF_SLEW)] && $::env(CLOCK_LEAF_SLEW) ne ""} {
+  source [file join [file dirname [info script]] split_clock_leaves.tcl]
+}
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

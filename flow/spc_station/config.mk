@@ -76,8 +76,17 @@ export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 # clock root at a time, each after 30 more iterations, and had not finished
 # after 40 minutes (run station_08).
 
+#
+# Leaf nets whose registers slew over 0.12 ns at the slow corner on
+# placement parasitics are split in two by post_cts.tcl
+# (split_clock_leaves.tcl). On the placed partition of run station_23 the
+# clock pins over 110 ps at tt_025C_1v80 fell from several hundred (85 over
+# 150 ps) to 31, for 739 more leaf buffers and no change in mean arrival
+# (4.20 against 4.11 ns at ss). The wire-length repair (CLOCK_MAX_WIRE_LENGTH
+# = 300, weaker buf_6 to buf_12 on chained leaf wires) is left out, since
+# chained leaves cannot be split: with it, 136 pins stayed over 110 ps.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -apply_ndr none
-export CLOCK_MAX_WIRE_LENGTH = 300
+export CLOCK_LEAF_SLEW = 0.12
 
 # ------------------------------------------------------------------------------
 # Global route
