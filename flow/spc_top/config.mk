@@ -104,6 +104,11 @@ export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 # Useful skew for the ranker's select registers ahead of the common repair
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 
+# Leaf nets slewing over 0.12 ns at the slow corner on placement
+# parasitics are split in two, as in the partition: run top_19 read 355 of
+# 2,542 clock pins over 150 ps at tt_025C_1v80, up to 517 ps.
+export CLOCK_LEAF_SLEW = 0.12
+
 # Hold after routing read up to 0.095 ns short at tt_025C_1v80 where the
 # repair's fast corner had passed, and setup 0.66 ns worse than at global
 # route (run top_12), so the repairs keep these margins

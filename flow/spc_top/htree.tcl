@@ -280,8 +280,35 @@ global_connect
 set_dont_touch [get_cells $htree_insts]
 set_dont_touch [get_nets $htree_nets]
 
+# ring_clk gets a buffer beside its pin, inside the core. The tree
+# builder put its root at the centre of the die, and the pin drove the
+# 2 mm wire to it with a slew of 1.538 ns at ss_100C_1v60 (run top_19,
+# against 1 ns). The buffer is a plain buf_16, as the fifth branch's root,
+# since the tree builder skips a net that a clock buffer drives.
+set ring_bterm [$block findBTerm ring_clk]
+set ring_port_net [$ring_bterm getNet]
+set ring_box [$ring_bterm getBBox]
+set core [$block getCoreArea]
+set ring_x [um [expr {([$ring_box xMin] + [$ring_box xMax]) / 2}]]
+set ring_y [um [expr {([$ring_box yMin] + [$ring_box yMax]) / 2}]]
+set ring_x [expr {min(max($ring_x, [um [$core xMin]] + 10.0), [um [$core xMax]] - 10.0)}]
+set ring_y [expr {min(max($ring_y, [um [$core yMin]] + 10.0), [um [$core yMax]] - 10.0)}]
+set ring_loads {}
+foreach iterm [$ring_port_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend ring_loads $iterm
+    }
+}
+foreach iterm $ring_loads {
+    $iterm disconnect
+}
+set ring_net [add_buffer ring_clk_pin_buffer $root_cell $ring_x $ring_y $ring_port_net]
+foreach iterm $ring_loads {
+    $iterm connect $ring_net
+}
+global_connect
+
 # Nets behind clock gates and muxes get a tree only when listed
-set ring_net [[$block findBTerm ring_clk] getNet]
 set tree_roots [list [$top_root getName] [$port_root getName] [$ring_net getName]]
 set pending [list $top_root $port_root $ring_net]
 while {[llength $pending] > 0} {
