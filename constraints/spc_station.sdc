@@ -168,8 +168,12 @@ if {$sdc_mode eq "flow"} {
   set_input_delay {*}$main_arrival -max 6.0 $test_controls
   set_input_delay {*}$main_arrival -min 0.0 $test_controls
 
-  # Both are constant in each sign-off mode. Their trees are left unpadded.
-  set_false_path -hold -from $test_controls
+  # Both are constant in each sign-off mode, so no path from them is timed
+  # here, as at the top. Their trees are left unpadded, and timed at the
+  # functional period scan_en missed the ring flops' scan enables by 0.500
+  # ns after the partition's tree at 30% (run station_24), where the repair
+  # only added buffers.
+  set_false_path -from $test_controls
 
   # With test_mode free the resets also reach every flop through the test
   # bypass of the reset synchronizers, which shift mode bounds by its own
