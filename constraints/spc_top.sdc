@@ -116,13 +116,11 @@ set_output_delay {*}$main_arrival -min 0.0          [get_ports {scan_out[*]}]
 set ring_inputs  [get_ports {ring_in_frame ring_in_data[*]}]
 set ring_outputs [get_ports {ring_out_frame ring_out_data[*]}]
 if {$sdc_mode eq "shift"} {
-  set ring_side_arrival $main_arrival
   set_input_delay  {*}$main_arrival -max $scan_budget $ring_inputs
   set_input_delay  {*}$main_arrival -min 0.0          $ring_inputs
   set_output_delay {*}$main_arrival -max $scan_budget $ring_outputs
   set_output_delay {*}$main_arrival -min 0.0          $ring_outputs
 } else {
-  set ring_side_arrival $ring_arrival
   set_input_delay  {*}$ring_arrival -max 40.0 $ring_inputs
   set_input_delay  {*}$ring_arrival -min 0.0  $ring_inputs
   set_output_delay {*}$ring_arrival -max 40.0 $ring_outputs
@@ -145,8 +143,16 @@ set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 # Resets
 # ------------------------------------------------------------------------------
 
-set_input_delay {*}$main_arrival      0.0 [get_ports rst_n]
-set_input_delay {*}$ring_side_arrival 0.0 [get_ports ring_rst_n]
+# The bound below counts from the pin, so the resets' input delay is zero
+# at the pin, without the mean clock arrival that the other ports' budgets
+# start from. With that arrival (8.18 ns at ss_100C_1v60 at the top of run
+# top_24) the bound left 1.7 ns for the top's wire from rst_n to the far
+# partition and its own path to the synchronizers, which missed by 2.253 ns
+# on the estimates after the tree; flat timing had read -1.061 ns there on
+# runs station_18 and top_19.
+set ring_side_clock [expr {$sdc_mode eq "shift" ? "clk" : "ring_clk"}]
+set_input_delay -clock clk              0.0 [get_ports rst_n]
+set_input_delay -clock $ring_side_clock 0.0 [get_ports ring_rst_n]
 
 # rst_n and ring_rst_n assert asynchronously. They reach the reset
 # synchronizers of the top and the partitions, the far end of each handshake
