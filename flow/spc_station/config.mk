@@ -99,6 +99,14 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -verbose -allow_congestion
 export POST_GLOBAL_ROUTE_TCL        = $(FLOW_COMMON)/antennas.tcl
 
+# No diode repair after the global route: in run station_24 the first of
+# its rounds put 5,886 diodes in and the incremental route that follows
+# had not ended after 60 minutes over the global route's 868 overflow
+# (run station_23, with none, took 103 s for five rounds). The detailed
+# route's repair and the ECO stage's three rounds take the antennas, and
+# the nets are no longer loaded by diodes before the timing repair.
+export GRT_ANTENNA_ITERATIONS = 0
+
 # ------------------------------------------------------------------------------
 # Detailed route
 # ------------------------------------------------------------------------------
