@@ -146,6 +146,40 @@ station-route:        $(STATION_RESULTS)/5_route.odb
 station-final:        $(STATION_RESULTS)/6_final.gds
 
 # ------------------------------------------------------------------------------
+# ECO round on the routed database
+# ------------------------------------------------------------------------------
+# flow/common/eco.tcl on a copy of 6_final.odb in eco/: sign-off's extraction
+# of the routed layout is read at the slow and fast corners, slew,
+# capacitance, setup and hold are repaired, the new and changed cells are
+# legalized with the others locked, the changed nets' wires destroyed and
+# the incremental global route written as eco/5_1_grt.odb; the flow's own
+# detailed route, fill, final report and GDS follow in eco/. It is not in
+# the sign-off chain: on run station_18 the detailed route stopped on
+# register reset pins without access point (DRT-1231), nets that the round
+# had not touched, in a session of its own as in the same session.
+
+STATION_ECO      = $(STATION_BUILD)/eco
+STATION_ECO_RUN  = $(STATION_ROOT)/build/signoff/spc_station_routed
+STATION_ECO_ORFS = $(STATION_ORFS) RESULTS_DIR=$(STATION_ECO) LOG_DIR=$(STATION_ECO)/logs \
+  REPORTS_DIR=$(STATION_ECO)/reports
+
+.PHONY: station-eco
+station-eco: $(STATION_RESULTS)/6_final.gds
+	cd $(STATION_ROOT) && signoff run signoff/spc_station.toml --only parasitics --out $(STATION_ECO_RUN) -j 8
+	rm -rf $(STATION_ECO) && mkdir -p $(STATION_ECO)
+	cp $(STATION_RESULTS)/6_final.odb $(STATION_ECO)/6_0_routed.odb
+	cp $(STATION_RESULTS)/6_final.sdc $(STATION_ECO)/6_0_routed.sdc
+	cp $(STATION_RESULTS)/6_final.sdc $(STATION_ECO)/5_1_grt.sdc
+	$(STATION_ECO_ORFS) RUN_SCRIPT=$(STATION_COMMON)/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_SPEF_DIR=$(STATION_ECO_RUN)/parasitics ECO_SDC=$(STATION_SDC) run
+	grep -q '^eco after\|^eco: nothing to repair' $(STATION_ECO)/logs/eco.log
+	if grep -q '^eco after' $(STATION_ECO)/logs/eco.log; then \
+	  $(STATION_ECO_ORFS) NUM_CORES=$(STATION_ROUTE_CORES) do-5_2_route && \
+	  $(STATION_ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc && \
+	  $(STATION_ECO_ORFS) do-finish && $(STATION_ECO_ORFS) do-gds; \
+	fi
+
+# ------------------------------------------------------------------------------
 # Abstract and timing views
 # ------------------------------------------------------------------------------
 # The views come from the final database and the flow's extracted SPEF,

@@ -133,6 +133,7 @@ levels. Other targets:
 |---|---|
 | `make test` | the testbench through `signoff run --only lock,design,bench` |
 | `make station-place`, `station-grt`, `station-route`, `station-final`, `station-views` | partition flow stage by stage, to GDS and its abstract and timing views |
+| `make station-eco` | a scripted ECO round on a copy of the routed partition, in `build/spc_station/eco` (not in the sign-off chain, see below) |
 | `make station-outline-freeze` | the partition outline at the specification's 50% for the frozen netlist (floorplan document, section 2.1) |
 | `make top-outline` | the die and core that the top's floorplan stage takes from the partition abstract in use, with no stage started |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | top flow stages (needs the partition's views) |
@@ -145,6 +146,21 @@ levels. Other targets:
 
 Each flow stage writes its database under `build/` and is redone only when
 the content of its inputs changes. `build/` may be a link to a cache folder.
+
+`make station-eco` runs a scripted ECO round (`flow/common/eco.tcl`) on a
+copy of the routed partition in `build/spc_station/eco`: sign-off first
+extracts the routed layout (`--only parasitics`, into
+`build/signoff/spc_station_routed`), the round reads that extraction at the
+slow and fast corners, repairs slew and capacitance, then setup and hold,
+legalizes the new and changed cells with the others locked, destroys the
+wires of the nets whose pins changed and of their neighbours, and writes the
+incremental global route; the flow's own detailed route, fill, final report
+and GDS follow there. On run station_18 the round's repairs took setup from
+-0.119 to +0.011 ns and the slew and load pins from 90 and 9 to 17 and 1,
+but the detailed route stopped on register reset pins without access point
+(DRT-1231), on nets the round had not touched, both in the repair's session
+and in a session of its own. The ECO stage is therefore not in the
+sign-off chain yet (open items).
 
 ## Hand-off views
 
@@ -256,8 +272,14 @@ Every open item also stands in `signoff/pending` with its figure.
   nets, 90 slew and 9 load pins at ss, one port register 0.520 ns from the
   mean; run station_18): the nets loaded by the diode repair after the
   detailed route need a repair before the second route.
-- **No placement plan for the partition's units** (design review F5) and
-  no scripted ECO stage yet.
+- **No placement plan for the partition's units** (design review F5).
+- **The ECO stage is not in the sign-off chain.** `make station-eco`
+  repairs the routed partition against sign-off's extraction (run
+  station_18: setup -0.119 to +0.011 ns, slew and load pins 90/9 to 17/1),
+  but its detailed route stops on register reset pins without access point
+  (DRT-1231) on nets it did not touch, in the repair's session and in one
+  of its own; destroying each such net's wires and routing again found the
+  next such pin three times running and left 24,000 markers.
 - **The SRAM chip selects are gated only in the present RTL**, so the
   layouts of record still read and write the SRAMs during shift (the scan
   shift check fails on them). After a scan test the template sets must be
