@@ -432,6 +432,15 @@ folder, named in the first column.
      - 2,066
      - not run
      - not read
+   * - station 24 (station_24_flush_and_clock_leaves)
+     - RTL ddb5918, flow 8934928, 30%
+     - detailed route, ended when its machine stopped
+     - -0.550
+     - not read
+     - not read
+     - 868
+     - not run
+     - not read
    * - top 16 (top_16_sram_buffers)
      - bd8bba7, views of station 15
      - detailed route, stopped in iteration 13
@@ -459,6 +468,15 @@ folder, named in the first column.
      - 707
      - 303
      - 220,170
+   * - top 24 (top_24_reset_input_delay)
+     - 0bced08, abstract of station 24's placement
+     - detailed route, 251 markers; machine stopped before the GDS
+     - +0.228
+     - not read
+     - +0.148
+     - 753
+     - 251
+     - not read
    * - top 12 (top_12_first_clean_route)
      - 1cffd40 with w4's padding, views of station 09
      - GDS, sign-off
@@ -493,6 +511,6 @@ station 15, station 16, station 17, station 18, top 07, top 08, top 12, top 13, 
 flow after the clock tree, station 07 after placement and top 09 by the
 flow after its repair at global route. Trials u50, u40 and u33 and station
 11 are read by the flow after the clock tree, station u20, station 13,
-station 14, top 16, the top trials and top 11 after the repair at global route.
+station 14, station 24, top 16, top 24, the top trials and top 11 after the repair at global route.
 DRC counts the sign-off command's router markers, for top 11, w3, w4,
-station 14, top 16 and top 17 the router's own after their last whole iteration.
+station 14, top 16, top 17 and top 24 the router's own after their last whole iteration.
