@@ -298,3 +298,14 @@ station-ci: $(STATION_RESULTS)/3_3_place_gp.odb station-check station-check-fail
 	  CHECK_MODE=$$mode FLOW_DB=$< FLOW_SDC=$(STATION_SDC) LIBERTY="$(STATION_LIBERTY)" \
 	    $(STATION_OPENROAD) $(STATION_COMMON)/flow_checks.tcl || exit 1; \
 	done
+	@mkdir -p $(STATION_BUILD)/checks
+	@if CHECK_MODE=flow FLOW_DB=$< FLOW_SDC=$(STATION_ROOT)/tests/cases/flow_check_false_path.sdc \
+	    FLOW_CHECK_BASE_SDC=$(STATION_SDC) LIBERTY="$(STATION_LIBERTY)" \
+	    $(STATION_OPENROAD) $(STATION_COMMON)/flow_checks.tcl > $(STATION_BUILD)/checks/false_path.log 2>&1; then \
+	  echo "station-ci: the flow check passed hit inputs made false"; exit 1; \
+	elif ! grep -q '^FAIL constrained (flow): .*(from hit_' $(STATION_BUILD)/checks/false_path.log; then \
+	  echo "station-ci: the flow check failed the false hit inputs for another reason"; exit 1; \
+	else \
+	  grep -m 1 '^FAIL constrained' $(STATION_BUILD)/checks/false_path.log | cut -c1-160; \
+	  echo "station-ci: the flow check failed the false hit inputs as expected"; \
+	fi

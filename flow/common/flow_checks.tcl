@@ -34,6 +34,47 @@ foreach line [split $messages "\n"] {
 utl::teeStringBegin
 check_setup -verbose -unconstrained_endpoints -no_clock
 set unconstrained [string trim [utl::teeStringEnd]]
+
+# The flow mode leaves test_mode and scan_en free and false-paths them,
+# since every sign-off mode holds them constant, so the endpoints that only
+# they reach (the scan enables, the clock gates' test enables) are
+# unconstrained there by intent. Each listed endpoint is traced back; one
+# reached from anything else, or a line that names no pin or port, fails.
+if {$unconstrained ne "" && $mode eq "flow"} {
+  set test_controls {test_mode scan_en}
+  set others {}
+  set exempt 0
+  foreach line [split $unconstrained "\n"] {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^Warning: There are [0-9]+ unconstrained endpoints\.$} $line]} {
+      continue
+    }
+    set object [get_pins -quiet $line]
+    if {$object eq ""} {
+      set object [get_ports -quiet $line]
+    }
+    if {$object eq ""} {
+      lappend others "$line (not a pin or port)"
+      continue
+    }
+    set starts {}
+    foreach start [get_fanin -to $object -startpoints_only -flat] {
+      lappend starts [get_full_name $start]
+    }
+    set starts [lsort -unique $starts]
+    set foreign 0
+    foreach start $starts {
+      if {$start ni $test_controls} { incr foreign }
+    }
+    if {[llength $starts] && !$foreign} {
+      incr exempt
+    } else {
+      lappend others "$line (from [join $starts {, }])"
+    }
+  }
+  puts "flow_checks ($mode): $exempt endpoints reached only from test_mode and scan_en, false in this mode"
+  set unconstrained [join $others "\n"]
+}
 if {$unconstrained ne ""} {
   lappend failures "constrained ($mode): $unconstrained"
 }
