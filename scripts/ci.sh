@@ -33,11 +33,17 @@ step top_function     signoff run signoff/spc_top.toml --only lock,design,bench,
 top_function=$!
 step station_function signoff run signoff/spc_station.toml --only lock,design,bench,coverage --out build/ci/signoff_station_function -j 6
 
-# partition through global placement, with the floorplan and scan targets
-step station_place    make station-ci
+# partition through global placement, with the floorplan and scan targets.
+# Its checks read the floorplan, the pins, the scan chains and the
+# constraints, none of which the placement's quality changes, so CI places
+# without the timing- and routability-driven iterations (19 of its 22
+# minutes), in a build folder of its own that no flow stage reads.
+CI_STATION=build/ci/spc_station
+step station_place    make station-ci STATION_BUILD=$PWD/$CI_STATION STATION_CORES=6 \
+    STATION_SETTINGS="GPL_TIMING_DRIVEN=0 GPL_ROUTABILITY_DRIVEN=0"
 
 # constraints and taps
-step station_early    signoff run signoff/spc_station.toml --early build/spc_station/results/3_3_place_gp.odb --out build/ci/signoff_station_early -j 8
+step station_early    signoff run signoff/spc_station.toml --early $CI_STATION/results/3_3_place_gp.odb --out build/ci/signoff_station_early -j 8
 
 # top netlist with the partition as a black box, and its constraints
 step top_netlist      bash scripts/early/top_netlist.sh
