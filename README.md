@@ -95,16 +95,21 @@ insertion delay and skew must meet is in the floorplan document (section
 
 ## RTL freeze
 
-The RTL is frozen at commit d000f96, the last change to `rtl/`. Against
-the first freeze (eaa4b6d) it holds two changes from the review of the
-first full pass (design review F1, F6 and section 5): each slot keeps its
+The RTL is frozen at commit ddb5918, the last change to `rtl/`. Against
+the first freeze (eaa4b6d) it holds three changes: each slot keeps its
 own best and second bin, so the winner takes 110 bits instead of 2,632,
 and both chip selects of every SRAM are held inactive while `scan_en` or
-`test_mode` is high. The testbench, coverage and mutants pass on it (28 of
-30 mutants at the partition, 27 of 30 at the top; runs/function_mutants).
-Two changes of the candidate search were judged at global route and not
-taken (runs station_20 and station_22). After the freeze an RTL change
-needs a reason from a report, a review or a failing test.
+`test_mode` is high (design review F1, F6 and section 5; commit d000f96);
+and the hit buffer registers the entries that a flush drops and counts
+them a cycle later (commit ddb5918), because run station_23 missed setup
+by 1.3 to 1.5 ns on the count over forty entries into the discarded
+counter. The discarded counter therefore takes a flush one cycle later;
+no document states the counters' lag. The testbench, coverage and mutants
+pass on it (27 of 30 mutants at the top; the partition's draw of 28 of 30
+was run on d000f96; runs/function_mutants). Two changes of the candidate
+search were judged at global route and not taken (runs station_20 and
+station_22). After the freeze an RTL change needs a reason from a report,
+a review or a failing test.
 
 At the specification's 50% this netlist's outline (`make
 station-outline-freeze`, floorplan document section 2.1) is a partition
@@ -127,7 +132,11 @@ It runs the sign-off command's lock, design, bench, coverage and mutant
 checks on the top and the lock, design, bench and coverage checks on the
 partition, takes the partition through global placement with the
 floorplan and scan checks, and runs the early constraint checks of both
-levels. Other targets:
+levels. CI places the partition without the timing- and routability-driven
+iterations, in `build/ci/spc_station`, since its checks read only the
+floorplan, pins, scan chains and constraints: the step took 3.7 minutes
+instead of 22, and the top's function checks (about 19 minutes on eight
+threads) now set CI's length. Other targets:
 
 | Target | What it does |
 |---|---|
