@@ -230,3 +230,16 @@ are cleared, and this has not been simulated. The launch edge of that
 case (the eighth ``ring_clk`` edge after the frame starts) is taken from
 the RTL, and if it moves the case no longer reaches the pins under
 ``scan_en`` and stops catching a missing ``scan_en`` input.
+
+Flush Count Registered, Commit ddb5918
+======================================
+
+Commit ddb5918 registers the entries that a flush drops and counts them a
+cycle later. Both draws were run again on it, the top's in CI's dry run of
+commit 271626d (``--only lock,design,bench,coverage,mutants``) and the
+partition's in a run of its own of the same checks on commit 192e381.
+Every run passed; the top caught 27 of 30 and 19 of 20 in control logic,
+the partition 28 of 30 and 19 of 20, with the same survivors as in the
+table above (top 5, 12, 28 and 110; partition 23, 32 and 98). Coverage
+was 99.30% of lines and 98.46% of branches in the partition and 99.47%
+and 98.65% at the top.
