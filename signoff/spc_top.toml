@@ -121,6 +121,12 @@ from   = ["u_station_*.ring_out_frame", "u_station_*.ring_out_data"]
 reason = "ring bytes pass from node to node on ring_clk, which the partition's timing view does not name at these pins"
 
 [[crossing]]
+scheme = "other"
+from   = ["u_top_ring.u_node.out_frame", "u_top_ring.u_node.out_data"]
+to     = ["u_station_0.ring_in_frame", "u_station_0.ring_in_data"]
+reason = "the top's ring node sends to partition 0's node on ring_clk in the functional mode; both nodes run on clk in test mode, and the view's clk arc at these pins is that mode's hold budget"
+
+[[crossing]]
 scheme = "synchroniser"
 from   = ["u_top_ring.configured", "u_top_ring.u_channel.request_toggle", "u_top_ring.u_channel.response_toggle"]
 reason = "toggles of the command handshake and the configured flag, each through a two-stage synchronizer"
