@@ -441,6 +441,15 @@ folder, named in the first column.
      - 868
      - not run
      - not read
+   * - station 25 (station_25_first_route_of_present_rtl)
+     - RTL ddb5918, flow 7b48eb7, 30%
+     - GDS (route ended at iteration 11), sign-off
+     - -0.243
+     - not read
+     - -0.024
+     - 773
+     - 488
+     - 786,020
    * - top 16 (top_16_sram_buffers)
      - bd8bba7, views of station 15
      - detailed route, stopped in iteration 13
@@ -477,6 +486,24 @@ folder, named in the first column.
      - 753
      - 251
      - not read
+   * - top 25 (top_25_north_segment_pins)
+     - fbb9836, abstract of station 25's placement
+     - detailed route, stopped in iteration 15 (312 markers)
+     - +0.139
+     - not read
+     - +0.153
+     - 737
+     - 312
+     - not read
+   * - top 26 (top_26_on_station_25)
+     - 271626d, abstract of station 25's placement, views of station 25
+     - GDS, sign-off
+     - -0.455
+     - not read
+     - -0.410
+     - 622
+     - 163
+     - 227,500
    * - top 12 (top_12_first_clean_route)
      - 1cffd40 with w4's padding, views of station 09
      - GDS, sign-off
@@ -507,10 +534,10 @@ folder, named in the first column.
 
 Slack in the last rows comes from different sources: station 05 is read by
 the flow after its repair at global route, station 06, station 08, station 09,
-station 15, station 16, station 17, station 18, top 07, top 08, top 12, top 13, top 14 and top 17 by the sign-off command with extracted parasitics, top 06 by the
+station 15, station 16, station 17, station 18, station 25, top 07, top 08, top 12, top 13, top 14, top 17 and top 26 by the sign-off command with extracted parasitics, top 06 by the
 flow after the clock tree, station 07 after placement and top 09 by the
 flow after its repair at global route. Trials u50, u40 and u33 and station
 11 are read by the flow after the clock tree, station u20, station 13,
-station 14, station 24, top 16, top 24, the top trials and top 11 after the repair at global route.
+station 14, station 24, top 16, top 24, top 25, the top trials and top 11 after the repair at global route.
 DRC counts the sign-off command's router markers, for top 11, w3, w4,
-station 14, top 16, top 17 and top 24 the router's own after their last whole iteration.
+station 14, top 16, top 17, top 24 and top 25 the router's own after their last whole iteration.

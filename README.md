@@ -12,39 +12,41 @@ removes mirror solutions and sends the best four segments of each crossing.
 Its clock reaches the partitions through a scripted H-tree, and a
 configuration ring runs on its own clock.
 
-![Routed top level: four partitions around the SRAM column](runs/top_19_routing.png)
+![Routed top level: four partitions around the SRAM column](runs/top_26_routing.png)
 
-The picture shows the routed top level of run top_19, with the router's
-last markers in white, drawn by the flow's final report. The routed
-partition of run station_18 is in `runs/station_18_routing.png`.
+The picture shows the routed top level of run top_26, with the router's
+last markers in white at the segment pins on the east edge, drawn by the
+flow's final report. The routed partition of run station_25 is in
+`runs/station_25_routing.png`.
 
 ## Status
 
-The design is **not signed off**. The layouts of record are the partition
-of run station_18 and the top of run top_19 on its views, both routed to
-the end with a GDS at full size and judged by the sign-off command in both
-modes. They are built from the first RTL freeze (eaa4b6d) at 25% starting
-utilization. The RTL is now frozen again at commit d000f96, with the
-slots keeping their own best pair and the SRAM chip selects held off in
-test mode and shift (see below); its partition is laid out at 30%, and no
-layout of it is routed to the end yet (run station_23 was stopped in its
-detailed route).
+The design is **not signed off**. The layouts of record are now the
+partition of run station_25 and the top of run top_26: the first full
+layout of the RTL frozen at ddb5918, with the partition at 30% starting
+utilization, both routed to a GDS at full size and judged by the sign-off
+command in both modes. Neither is clean, and both sign-offs end FAIL.
 
-The partition of run station_18 routes to no marker and is DRC and LVS
-clean, and signs off OPEN with 24 checks passing: setup -0.119 ns on 2
-endpoints, 47 antenna nets, 90 slew and 9 load pins at ss_100C_1v60, one
-port register 0.520 ns from the mean and 288 ps of clock slew.
+The partition's detailed route was ended after iteration 11 with 537
+router markers, because each later iteration took 15 to 18 minutes in the
+candidate builder's corner, where placement leaves met1 too crowded; the
+committed flow (24 iterations and a diode repair with a second route) was
+not run to its end there. Sign-off finds 488 route violations, 140 DRC
+markers and 37 LVS shorts in that corner, 1,488 antenna nets (no diode
+repair ran), setup -0.243 ns on 30 endpoints, hold -0.024 ns on one, port
+skew 0.801 ns and clock slew 342 ps on 31 pins (372 before the clock
+leaves were split). Its netlist, 49,961 cells with buffers and ties
+aside, now lies over the ceiling of 48,000.
 
-The top of run top_19 is built with the flow's constraint mode timing the
-reset bypass and the ring ports as shift mode does, calibrated wire
-parasitics and the H-tree legs on met4 and met5. It meets hold in both
-modes (+0.063 ns, where run top_17 missed by 0.057 ns in shift mode) and
-misses setup by 0.253 ns on 4 endpoints; 303 router markers, 16 LVS
-shorts and 55 DRC markers remain where the segment nets cross the
-south-east partition and beside SRAM row 2. Its sign-off ended FAIL only
-on the record of the previous run, which now holds run top_19; every other
-failed check is open. The table gives each target against its latest
-measured figure.
+The top was built beside the partition, on the abstract of its placed
+database, to finish in one session. Of its 163 route violations 155 lie on
+the segment nets, which cross the south-east partition on met5 and jog
+on met4 through its obstruction and straps (pins on the north edge, trial
+top_25, did worse). It misses setup by 0.455 ns on four mirror-filter
+paths and hold by up to 0.410 ns at the partitions' inputs, because the
+abstract's clock reached the partition's flops 0.84 ns earlier than the
+routed view's. The table gives each target against its latest measured
+figure.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -54,40 +56,43 @@ measured figure.
 | Line and branch coverage | 90% | 99.30% / 98.46% partition, 99.47% / 98.65% top | RTL ddb5918 (`coverage`, CI at 271626d) | closed |
 | Mutants caught, top draw, all / control | 85% / 70% | 90% / 95% (27 of 30, 19 of 20) | RTL ddb5918 (`mutants`, CI at 271626d), function_mutants | closed |
 | Mutants caught, partition draw, all / control | 85% / 70% | 93% / 95% (28 of 30, 19 of 20) | RTL ddb5918 (`mutants`), function_mutants | closed |
-| Logic cells per station | ceiling 48,000 (about 16,000 planned) | 44,621 (50,737 synthesized cells with the slots' best pair) | station_18 (`size`), station_21 | closed |
-| Partition starting utilization | 50% | 25% in the layouts of record, 30% for the present RTL (no overflow at global route); at 50% the global route overflows by 69,349 | station_18, trial r30, station_21 | open |
-| Partition setup WNS, ss_100C_1v60 | 0 | -0.119 ns (2 of 14,603 endpoints) | station_18 (`slack`) | open |
-| Partition hold WNS, ff_n40C_1v95 | 0 | +0.024 ns | station_18 (`slack`) | closed |
-| Partition global route overflow | 0 | 0 | station_18 | closed |
-| Partition router markers / DRC / LVS shorts | 0 / 0 / 0 | 0 / 0 / 0 | station_18 (`routing`, `drc`, `lvs`) | closed |
-| Partition antenna violations | 0 | 47 nets | station_18 (`antenna`) | open |
-| Partition slew / capacitance pins over the limit, ss_100C_1v60 | 0 / 0 | 90 / 9, none at tt or ff | station_18 (`electrical`) | open |
-| Partition port skew, `clk`, ss_100C_1v60 | 0.3 ns | 0.520 ns, 1 of 390 port registers | station_18 (`clocks`) | open |
-| Partition clock slew, tt_025C_1v80 | 150 ps | 288 ps on 372 of 7,207 pins | station_18 (`clocks`) | open |
-| Top antenna violations | 0 | 1,719 nets (no diode repair after the top's global route) | top_19 (`antenna`) | open |
-| Top slew / capacitance pins over the limit, ss_100C_1v60 | 0 / 0 | 191 / 18 (the `ring_clk` port at 1.538 ns; SRAM `dout1`); 876 / 9 in run top_17 | top_19 (`electrical`) | open |
-| Top setup WNS, ss_100C_1v60 | 0 | -0.253 ns (4 endpoints, mirror filter into the ranker) | top_19 (`slack`) | open |
-| Top hold WNS, both modes | 0 | +0.063 ns (ff_n40C_1v95) | top_19 (`slack`) | closed |
-| Top global route overflow | 0 | 707 (388 on met4, 247 on met5, over the south-east partition and beside SRAM row 2) | top_19 | open |
-| Top router markers / DRC / LVS shorts | 0 / 0 / 0 | 303 (95 shorts) / 55 / 16 | top_19 (`routing`, `drc`, `lvs`) | open |
-| Top port skew, `clk`, ss_100C_1v60 | 0.5 ns (1.2 ns in shift) | 0.702 ns, 6 of 171 port registers | top_19 (`clocks`) | open |
-| Top clock slew, tt_025C_1v80 | 150 ps | 517 ps (355 of 2,542 pins) | top_19 (`clocks`) | open |
+| Logic cells per station | ceiling 48,000 (about 16,000 planned) | 49,961 (51,031 synthesized) | station_25 (`size`) | open |
+| Partition starting utilization | 50% | 30% for the present RTL; at 50% the global route overflows by 69,349 | station_25, station_21 | open |
+| Partition setup WNS, ss_100C_1v60 | 0 | -0.243 ns (30 of 16,492 endpoints, hit buffer into `superseded`) | station_25 (`slack`) | open |
+| Partition hold WNS, ff_n40C_1v95 | 0 | -0.024 ns (1 builder endpoint) | station_25 (`slack`) | open |
+| Partition global route overflow | 0 | 773 (met3 398, met4 369) in the builder | station_25 | open |
+| Partition router markers / DRC / LVS shorts | 0 / 0 / 0 | 488 / 140 / 37, in the builder's corner (route ended after iteration 11) | station_25 (`routing`, `drc`, `lvs`) | open |
+| Partition antenna violations | 0 | 1,488 nets (no diode repair ran) | station_25 (`antenna`) | open |
+| Partition slew / capacitance pins over the limit, ss_100C_1v60 | 0 / 0 | 59 / 5 | station_25 (`electrical`) | open |
+| Partition port skew, `clk`, ss_100C_1v60 | 0.3 ns | 0.801 ns, 3 of 392 port registers (event counters early) | station_25 (`clocks`) | open |
+| Partition clock slew, tt_025C_1v80 | 150 ps | 342 ps on 31 of 8,141 pins | station_25 (`clocks`) | open |
+| Top antenna violations | 0 | 1,659 nets (no diode repair after the top's global route) | top_26 (`antenna`) | open |
+| Top slew / capacitance pins over the limit, ss_100C_1v60 | 0 / 0 | 356 / 17 (the `ring_clk` pin at 1.883 ns; an H-tree buffer; SRAM `dout1`) | top_26 (`electrical`) | open |
+| Top setup WNS, ss_100C_1v60 | 0 | -0.455 ns (4 endpoints, mirror filter into the ranker) | top_26 (`slack`) | open |
+| Top hold WNS, both modes | 0 | -0.410 ns (ss), -0.390 ns on 111 endpoints (ff), at the partitions' inputs: the top was built on the placed abstract | top_26 (`slack`) | open |
+| Top global route overflow | 0 | 622 (met5 368, met4 209, met2 43), at the segment nets over the south-east partition | top_26 | open |
+| Top router markers / DRC / LVS shorts | 0 / 0 / 0 | 163 (38 shorts, 155 on segment nets) / 36 in the top / 12 | top_26 (`routing`, `drc`, `lvs`) | open |
+| Top port skew, `clk`, ss_100C_1v60 | 0.5 ns (1.2 ns in shift) | 0.844 ns, 114 of 170 port registers (ranker outputs late) | top_26 (`clocks`) | open |
+| Top clock slew, tt_025C_1v80 | 150 ps | 299 ps (66 of 2,542 pins) | top_26 (`clocks`) | open |
 | Top mid-height cut | crossing nets at most 80% of usable tracks | 754 of 3,460 (22%) | top_11 (`make top-check`) | closed |
-| H-tree legs on met4 and met5 | no leg below met4 beyond pin access | 2 of 11 legs with 60 um on met3 (6 with up to 1,449 um in run top_17) | top_19 (`make top-check`) | open |
+| H-tree legs on met4 and met5 | no leg below met4 beyond pin access | 3 of 11 legs with 63 to 91 um below met4 | top_26 (`make top-check`) | open |
 | Tap arrival spread | 100 ps | 11 ps (ss), 15 ps (tt), 11 ps (ff) | `make own-checks` on station_18 and top_19 | closed |
 | Insertion delay to any flop or SRAM | 6.0 ns | 8.776 ns (ss), 3.154 ns (ff); taps at 4.25 ns and the partition's latest flop 4.52 ns after its tap (ss) | `make own-checks` on station_18 and top_19 | open |
 | Skew across main-clock flops | 0.8 ns | 4.417 ns (ss), 1.689 ns (ff) | `make own-checks` on station_18 and top_19 | open |
-| Scan shift through every chain | all chains shift, no SRAM chip select active | 4 partition chains and 20 top chains shift; all 16 chip selects active during shift, whose gating came after run top_19's RTL | `make checks` on station_18 and top_19 | open |
+| Scan shift through every chain | all chains shift, no SRAM chip select active | 4 partition chains and 20 top chains shift, all 16 chip selects of the 8 SRAMs off during shift | `make checks` on station_25 and top_26 | closed |
 | Four-state reset, no unknown control output | none | none at either level | `make checks` on station_18 and top_19 | closed |
 | Hold buffers | under 8% of cell area | 0.52% partition, 2.75% top | `make own-checks` on station_18 and top_19 | closed |
-| Flat timing, setup ss, hold ss and ff | 0 | setup -1.061 ns from `rst_n` into a partition's ring synchronizer, -0.253 ns inside the top, -0.119 ns inside the partition; hold +0.024 ns (ff) | `make own-checks` on station_18 and top_19 | open |
-| Static IR drop, top / partition | 2% / 1% | 0.60% / 0.015% | top_19 / station_18 (`ir`) | closed |
+| Flat timing, setup ss, hold ss and ff | 0 | setup -0.465 ns inside the top (`bc0` into the crossing counter), -0.212 ns inside a partition, resets now +6.9 ns or more; hold -0.712 ns (ss) and -0.392 ns (ff) from the top's `win_bx` into the partitions | `make own-checks` on station_25 and top_26 (flat timing only) | open |
+| Static IR drop, top / partition | 2% / 1% | 0.488% / 0.023% | top_26 / station_25 (`ir`) | closed |
 | Static IR drop, both levels summed | 3% a rail | 0.612% on VDD (estimate: 8 mW per SRAM) | `make own-checks` on station_18 and top_19 | closed |
-| Die area, partition / top | 1,117,300 / 8,363,100 um2 | 2,231,220 / 13,882,922 um2 (25% outline) | station_18 / top_19 (`goals`) | open |
-| Sign-off (`signoff run`) | SIGNOFF PASS | partition OPEN (24 checks pass); top FAIL on the record of run top_17 only, 21 checks pass | station_18, top_19 | open |
+| Die area, partition / top | 1,117,300 / 8,363,100 um2 | 2,035,152 / 13,012,065 um2 (30% outline) | station_25 / top_26 (`goals`) | open |
+| Sign-off (`signoff run`) | SIGNOFF PASS | partition FAIL (19 checks pass; size, routing, drc, lvs and the record of run station_18 fail); top FAIL (20 pass; crossings, since listed, and the record of run top_19 fail) | station_25, top_26 | open |
 
-The project's own checks (`make own-checks`, `make checks`) were run on the
-pair of runs station_18 and top_19. The static drop check adds the partition's worst
+The project's own checks (`make own-checks`, `make checks`) were run in
+full on the pair of runs station_18 and top_19; on the pair station_25 and
+top_26 their flat timing and the scan shift of both levels have been read
+so far, and the rows that name station_18 and top_19 still give that pair's
+figures. The static drop check adds the partition's worst
 drop to the top's on each rail, an estimate because the top's power counts
 8 mW for each SRAM, whose only view is typical. The clock budget that the
 insertion delay and skew must meet is in the floorplan document (section
@@ -246,22 +251,24 @@ Every open item also stands in `signoff/pending` with its figure.
   brings the demand under the resource, so the partition is laid out at
   30%, where the present netlist routes globally with no overflow (trial
   r30). The die-area goals of the specification's lock stand open with it.
-- **The first layout of the present RTL is not routed.** Run station_23
-  (30%) reached global routing with no overflow, missed setup by 1.457 ns
-  on the flush count into the event counters, and its detailed route did
-  not start: the repairs' incremental routes ended a few gcells over
-  capacity, 299,891 of the 812,760 route guides were saved as congested,
-  and the detailed router does not take such a global route. With met4's
-  route adjustment at 10% (trial g10) the guides stay clean; the detailed
-  route then fell from 107,166 to 942 markers in 13 iterations and was
-  stopped there.
-- **The top's segment nets and the region beside SRAM row 2.** Run top_19
-  keeps 707 global-route overflow and 303 router markers at the segment
-  pins over the south-east partition and where the mirror filter and the
-  ranker gather beside SRAM row 2, with the DRC markers and LVS shorts at
-  the same places. The top has no diode repair after global routing,
-  because its diodes there multiplied the markers (run top_14, trial x3),
-  so 1,719 nets break the antenna rule.
+- **The partition's route in the builder's corner.** Run station_25
+  routed globally with 773 overflow, one or two tracks over in the
+  candidate builder, and its detailed route stalled in the builder's
+  corner (x = 0 to 200 um, y = 200 to 600 um): 537 markers after
+  iteration 11, each later iteration 15 to 18 minutes. The route was ended
+  there, without its diode repair, so that the pair could be judged; the
+  corner needs its cells spread before routing. The netlist is also over
+  the cell ceiling (49,961 against 48,000).
+- **The top's segment nets.** The 162 segment nets leave on met5 over the
+  south-east partition; where two want one track they jog on met4
+  through the partition's obstruction and straps, because the strip
+  beside the column (about 185 um) also carries the template rows and
+  leaves them no room to change track there. 155 of run top_26's 163
+  violations are on them. Pins on the north edge (trial top_25) moved the
+  crowding to the top of region C23 and did worse. The top has no diode
+  repair after global routing, because its diodes beside SRAM row 2
+  multiplied the markers (run top_14, trial x3), so 1,659 nets break the
+  antenna rule.
 - **Clock insertion delay and skew.** 8.776 ns against 6.0 ns and 4.417 ns
   against 0.8 ns at ss_100C_1v60 (runs station_18 and top_19): the taps
   arrive at 4.25 ns and the partition's flops up to 4.52 ns later. The
@@ -270,17 +277,16 @@ Every open item also stands in `signoff/pending` with its figure.
   and the tree builder's clustering settings moved the partition's mean by
   0.12 ns at most (trials cts A to C). Two H-tree legs still leave met4 for
   60 um each. Clock slew is over 150 ps at both levels.
-- **Timing.** The partition misses setup by 0.119 ns on two builder
-  endpoints, the top by 0.253 ns on four mirror-filter paths into the
-  ranker, and flat timing by 1.061 ns from `rst_n` into a partition's ring
-  synchronizer. The flow's last repair, on calibrated estimates, read the
-  top within 15 ps of sign-off; its own extraction after routing reads
-  functional setup 0.44 ns optimistic at ss, because it uses the
-  platform's nominal rules.
-- **Partition antennas, slew and port skew** after the second route (47
-  nets, 90 slew and 9 load pins at ss, one port register 0.520 ns from the
-  mean; run station_18): the nets loaded by the diode repair after the
-  detailed route need a repair before the second route.
+- **Timing.** The partition misses setup by 0.243 ns on 30 hit-buffer
+  endpoints and hold by 0.024 ns on one; the top misses setup by 0.455 ns
+  on four mirror-filter paths into the ranker, and hold by up to 0.410 ns
+  at the partitions' inputs, because it was built on the placed
+  partition's abstract, whose clock reached the flops 0.84 ns earlier than
+  the routed view's. Built in sequence, as `make signoff` builds it, the
+  top would be balanced against the routed views; that has not been run.
+- **Partition antennas, slew and port skew** (run station_25): 1,488
+  antenna nets with no diode repair run, 59 slew and 5 load pins at ss,
+  three event-counter port registers 0.801 ns early against the mean.
 - **No placement plan for the partition's units** (design review F5).
 - **The ECO stage is not in the sign-off chain.** `make station-eco`
   repairs the routed partition against sign-off's extraction (run
@@ -288,8 +294,9 @@ Every open item also stands in `signoff/pending` with its figure.
   but its detailed route stops on register reset pins without access point
   (DRT-1231) on nets it did not touch, in the repair's session and in one
   of its own; destroying each such net's wires and routing again found the
-  next such pin three times running and left 24,000 markers.
-- **The SRAM chip selects are gated only in the present RTL**, so the
-  layouts of record still read and write the SRAMs during shift (the scan
-  shift check fails on them). After a scan test the template sets must be
-  loaded again in any case, because capture cycles run the logic.
+  next such pin three times running and left 24,000 markers. Destroying
+  every signal wire and routing again from the guides is the next attempt;
+  on this partition that is a whole detailed route (about 80 minutes).
+- **Scan and test.** After a scan test the template sets must be loaded
+  again, because capture cycles run the logic. The SRAM chip selects are
+  held off during shift in the present RTL (run top_26's netlist).
