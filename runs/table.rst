@@ -450,6 +450,15 @@ folder, named in the first column.
      - 773
      - 488
      - 786,020
+   * - station 26 (station_26_router_congestion_in_placement)
+     - RTL ddb5918, station 25's floorplan
+     - global placement, stopped by a placer crash
+     - not read
+     - not read
+     - not read
+     - not run
+     - --
+     - not read
    * - top 16 (top_16_sram_buffers)
      - bd8bba7, views of station 15
      - detailed route, stopped in iteration 13

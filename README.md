@@ -76,23 +76,28 @@ figure.
 | Top clock slew, tt_025C_1v80 | 150 ps | 299 ps (66 of 2,542 pins) | top_26 (`clocks`) | open |
 | Top mid-height cut | crossing nets at most 80% of usable tracks | 754 of 3,460 (22%) | top_11 (`make top-check`) | closed |
 | H-tree legs on met4 and met5 | no leg below met4 beyond pin access | 3 of 11 legs with 63 to 91 um below met4 | top_26 (`make top-check`) | open |
-| Tap arrival spread | 100 ps | 11 ps (ss), 15 ps (tt), 11 ps (ff) | `make own-checks` on station_18 and top_19 | closed |
-| Insertion delay to any flop or SRAM | 6.0 ns | 8.776 ns (ss), 3.154 ns (ff); taps at 4.25 ns and the partition's latest flop 4.52 ns after its tap (ss) | `make own-checks` on station_18 and top_19 | open |
-| Skew across main-clock flops | 0.8 ns | 4.417 ns (ss), 1.689 ns (ff) | `make own-checks` on station_18 and top_19 | open |
+| Tap arrival spread | 100 ps | 293 ps (ss), 140 ps (tt), 90 ps (ff); 11 ps (ss) on station_18 and top_19 | `make own-checks` on station_25 and top_26 | open |
+| Insertion delay to any flop or SRAM | 6.0 ns | 9.614 ns (ss), 5.272 ns (tt), 3.429 ns (ff) | `make own-checks` on station_25 and top_26 | open |
+| Skew across main-clock flops | 0.8 ns | 5.197 ns (ss), 2.854 ns (tt), 1.829 ns (ff), over 35,092 flops and 16 SRAM clock pins | `make own-checks` on station_25 and top_26 | open |
 | Scan shift through every chain | all chains shift, no SRAM chip select active | 4 partition chains and 20 top chains shift, all 16 chip selects of the 8 SRAMs off during shift | `make checks` on station_25 and top_26 | closed |
-| Four-state reset, no unknown control output | none | none at either level | `make checks` on station_18 and top_19 | closed |
-| Hold buffers | under 8% of cell area | 0.52% partition, 2.75% top | `make own-checks` on station_18 and top_19 | closed |
+| Four-state reset, no unknown control output | none | none at either level | `make check-fourstate` on station_25 and top_26 | closed |
+| Hold buffers | under 8% of cell area | 0.64% partition (499 cells), 2.83% top (629 cells) | `make own-checks` on station_25 and top_26 | closed |
 | Flat timing, setup ss, hold ss and ff | 0 | setup -0.465 ns inside the top (`bc0` into the crossing counter), -0.212 ns inside a partition, resets now +6.9 ns or more; hold -0.712 ns (ss) and -0.392 ns (ff) from the top's `win_bx` into the partitions | `make own-checks` on station_25 and top_26 (flat timing only) | open |
 | Static IR drop, top / partition | 2% / 1% | 0.488% / 0.023% | top_26 / station_25 (`ir`) | closed |
-| Static IR drop, both levels summed | 3% a rail | 0.612% on VDD (estimate: 8 mW per SRAM) | `make own-checks` on station_18 and top_19 | closed |
+| Static IR drop, both levels summed | 3% a rail | 0.511% on VDD (estimate: 8 mW per SRAM) | `make own-checks` on station_25 and top_26 | closed |
 | Die area, partition / top | 1,117,300 / 8,363,100 um2 | 2,035,152 / 13,012,065 um2 (30% outline) | station_25 / top_26 (`goals`) | open |
 | Sign-off (`signoff run`) | SIGNOFF PASS | partition FAIL (19 checks pass; size, routing, drc, lvs and the record of run station_18 fail); top FAIL (20 pass; crossings, since listed, and the record of run top_19 fail) | station_25, top_26 | open |
 
-The project's own checks (`make own-checks`, `make checks`) were run in
-full on the pair of runs station_18 and top_19; on the pair station_25 and
-top_26 their flat timing and the scan shift of both levels have been read
-so far, and the rows that name station_18 and top_19 still give that pair's
-figures. The static drop check adds the partition's worst
+The project's own checks (`make own-checks`, `make checks`) were run on
+the pair of runs station_25 and top_26, one target at a time (flat
+timing, clocks, hold buffers, utilization, IR drop, scan and four-state
+reset); the floorplan check's utilization row fails at 30%, as listed.
+The top of that pair was balanced against the placed partition's
+abstract, whose clock reached the flops 0.84 ns earlier than the routed
+view's, which adds to its insertion delay and skew (8.776 ns and 4.417 ns
+at ss on the pair station_18 and top_19). The tap spread of 293 ps at ss
+(11 ps on that pair) has not been traced to its cause.
+The static drop check adds the partition's worst
 drop to the top's on each rail, an estimate because the top's power counts
 8 mW for each SRAM, whose only view is typical. The clock budget that the
 insertion delay and skew must meet is in the floorplan document (section
