@@ -513,6 +513,24 @@ folder, named in the first column.
      - 622
      - 163
      - 227,500
+   * - top 27 (top_27_on_routed_views)
+     - RTL ddb5918, flow 982d9fd with a route adjustment trial, views of station 25
+     - detailed route, 224 markers
+     - -0.468
+     - not read
+     - +0.143
+     - 725
+     - 224
+     - not read
+   * - top 28 (top_27_on_routed_views)
+     - as top 27, segment pins one a gcell row (trial)
+     - global route
+     - -0.074
+     - not read
+     - +0.150
+     - 762
+     - not run
+     - not read
    * - top 12 (top_12_first_clean_route)
      - 1cffd40 with w4's padding, views of station 09
      - GDS, sign-off
@@ -547,6 +565,6 @@ station 15, station 16, station 17, station 18, station 25, top 07, top 08, top 
 flow after the clock tree, station 07 after placement and top 09 by the
 flow after its repair at global route. Trials u50, u40 and u33 and station
 11 are read by the flow after the clock tree, station u20, station 13,
-station 14, station 24, top 16, top 24, top 25, the top trials and top 11 after the repair at global route.
+station 14, station 24, top 16, top 24, top 25, top 27, top 28, the top trials and top 11 after the repair at global route.
 DRC counts the sign-off command's router markers, for top 11, w3, w4,
-station 14, top 16, top 17, top 24 and top 25 the router's own after their last whole iteration.
+station 14, top 16, top 17, top 24, top 25 and top 27 the router's own after their last whole iteration.
