@@ -515,12 +515,12 @@ folder, named in the first column.
      - 227,500
    * - top 27 (top_27_on_routed_views)
      - RTL ddb5918, flow 982d9fd with a route adjustment trial, views of station 25
-     - detailed route, 224 markers
-     - -0.468
+     - GDS, sign-off in part (timing, routing, antenna)
+     - -0.254
      - not read
-     - +0.143
+     - +0.044
      - 725
-     - 224
+     - 238
      - not read
    * - top 28 (top_27_on_routed_views)
      - as top 27, segment pins one a gcell row (trial)
@@ -561,10 +561,10 @@ folder, named in the first column.
 
 Slack in the last rows comes from different sources: station 05 is read by
 the flow after its repair at global route, station 06, station 08, station 09,
-station 15, station 16, station 17, station 18, station 25, top 07, top 08, top 12, top 13, top 14, top 17 and top 26 by the sign-off command with extracted parasitics, top 06 by the
+station 15, station 16, station 17, station 18, station 25, top 07, top 08, top 12, top 13, top 14, top 17, top 26 and top 27 by the sign-off command with extracted parasitics, top 06 by the
 flow after the clock tree, station 07 after placement and top 09 by the
 flow after its repair at global route. Trials u50, u40 and u33 and station
 11 are read by the flow after the clock tree, station u20, station 13,
-station 14, station 24, top 16, top 24, top 25, top 27, top 28, the top trials and top 11 after the repair at global route.
+station 14, station 24, top 16, top 24, top 25, top 28, the top trials and top 11 after the repair at global route.
 DRC counts the sign-off command's router markers, for top 11, w3, w4,
-station 14, top 16, top 17, top 24, top 25 and top 27 the router's own after their last whole iteration.
+station 14, top 16, top 17, top 24 and top 25 the router's own after their last whole iteration.

@@ -89,11 +89,59 @@ SRAM 5 (x = 2,300 to 2,400 um, y = 1,300 to 1,340 um), where
 obstruction on met2 and met3, inside its top edge. Run top_26 ended with 140 markers on five threads
 over a different placement.
 
-4 Outcome
+.. figure:: top_27_routing.png
+
+   The routed top of run top_27, drawn by the flow's final report and
+   shrunk three times (``scripts/shrink_png.py``).
+
+4 Sign-off of run top_27, in part
+=================================
+
+With the top's final database of run top_27 in ``build/spc_top`` and the
+partition of run station_25, ``signoff run signoff/spc_top.toml --only
+parasitics,slack,clocks,electrical,routing,antenna`` ended SIGNOFF
+PARTIAL. DRC, LVS and the checks of function, logic and project were not
+run on this top, so it is not a layout of record. The table sets its
+figures beside those of run top_26.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Check
+     - top_27 (routed views)
+     - top_26 (placed abstract)
+   * - slack, hold
+     - met in both modes at every corner, worst +0.044 ns at
+       ff_n40C_1v95
+     - -0.410 ns (ss), -0.390 ns on 111 endpoints (ff)
+   * - slack, setup at ss_100C_1v60
+     - -0.084 ns on 1 of 6,796 register endpoints (mirror filter into
+       ``u_ranker/past_fourth[4]``) and -0.254 ns on the output
+       ``scan_out[14]`` from ``u_station_3/scan_out[2]``, mode func
+     - -0.455 ns on 4 endpoints
+   * - clocks
+     - port skew 0.935 ns on 104 of 170 port registers (ranker outputs
+       late, 7.47 against a mean of 6.54 ns); clock slew 385 ps on 67 of
+       2,542 pins at tt_025C_1v80
+     - 0.844 ns on 114; 299 ps on 66
+   * - electrical, ss_100C_1v60
+     - 311 slew pins (``ring_clk`` pin 1.799 ns), 12 load pins
+     - 356 and 17
+   * - routing
+     - 238 router violations, 54 shorts
+     - 163 and 38
+   * - antenna
+     - 1,740 nets
+     - 1,659
+
+5 Outcome
 =========
 
-The routed views remove the abstract's clock error from the flow: the
-flow's hold repair now sees the partition's real clock, inserts 909 hold
-buffers after the tree and ends at +0.143 ns. Whether sign-off agrees is
-not yet measured on a routed top. The segment nets' jogs over the
-south-east partition stay open (signoff/pending, spc_top:routing).
+Built on the routed views, as ``make signoff`` builds it, the top meets
+hold at every corner in both modes: the -0.410 ns of run top_26 came from
+the placed abstract's early clock, as its record said. Setup is within
+0.084 ns inside the top and 0.254 ns on one scan output. The segment nets'
+jogs over the south-east partition and the new spot on SRAM 5's top edge
+stay open, with port skew, clock slew, the ``ring_clk`` pin's slew and the
+antennas (signoff/pending).

@@ -45,8 +45,18 @@ on met4 through its obstruction and straps (pins on the north edge, trial
 top_25, did worse). It misses setup by 0.455 ns on four mirror-filter
 paths and hold by up to 0.410 ns at the partitions' inputs, because the
 abstract's clock reached the partition's flops 0.84 ns earlier than the
-routed view's. The table gives each target against its latest measured
-figure.
+routed view's.
+
+Run top_27 then built the top on the routed views of run station_25, as
+`make signoff` builds it, and was judged in part (timing, routing and
+antennas; no DRC, LVS or function checks). It meets hold at every corner
+in both modes (+0.044 ns at ff_n40C_1v95) and misses setup by 0.084 ns
+inside the top and 0.254 ns on one scan output, with 238 route
+violations. Two trials against the segment nets' jogs (runs top_27 and
+top_28) and one against the builder's corner (run station_26) were
+judged and not taken; their records give the causes found. The table
+gives each target against its latest measured figure; rows from run
+top_27 say so.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -68,8 +78,8 @@ figure.
 | Partition clock slew, tt_025C_1v80 | 150 ps | 342 ps on 31 of 8,141 pins | station_25 (`clocks`) | open |
 | Top antenna violations | 0 | 1,659 nets (no diode repair after the top's global route) | top_26 (`antenna`) | open |
 | Top slew / capacitance pins over the limit, ss_100C_1v60 | 0 / 0 | 356 / 17 (the `ring_clk` pin at 1.883 ns; an H-tree buffer; SRAM `dout1`) | top_26 (`electrical`) | open |
-| Top setup WNS, ss_100C_1v60 | 0 | -0.455 ns (4 endpoints, mirror filter into the ranker) | top_26 (`slack`) | open |
-| Top hold WNS, both modes | 0 | -0.410 ns (ss), -0.390 ns on 111 endpoints (ff), at the partitions' inputs: the top was built on the placed abstract | top_26 (`slack`) | open |
+| Top setup WNS, ss_100C_1v60 | 0 | -0.254 ns on the output `scan_out[14]`, -0.084 ns on 1 register endpoint (mirror filter into the ranker); -0.455 ns in top_26 | top_27 (`slack`, sign-off in part) | open |
+| Top hold WNS, both modes | 0 | +0.044 ns (ff), met at every corner on the routed views; -0.410 ns on the placed abstract (top_26) | top_27 (`slack`, sign-off in part) | open |
 | Top global route overflow | 0 | 622 (met5 368, met4 209, met2 43), at the segment nets over the south-east partition | top_26 | open |
 | Top router markers / DRC / LVS shorts | 0 / 0 / 0 | 163 (38 shorts, 155 on segment nets) / 36 in the top / 12 | top_26 (`routing`, `drc`, `lvs`) | open |
 | Top port skew, `clk`, ss_100C_1v60 | 0.5 ns (1.2 ns in shift) | 0.844 ns, 114 of 170 port registers (ranker outputs late) | top_26 (`clocks`) | open |
