@@ -54,11 +54,13 @@ STATION_SYNTH_INPUTS     = $(STATION_RESULTS)/1_2_yosys.v $(STATION_SDC)
 STATION_FLOORPLAN_INPUTS = $(STATION_RESULTS)/1_synth.odb $(STATION_RESULTS)/1_synth.sdc \
   $(STATION_COMMON)/scan_swap.tcl $(STATION_ROOT)/flow/spc_station/pins.tcl $(STATION_ROOT)/flow/spc_station/pdn.tcl
 STATION_GLOBAL_INPUTS    = $(STATION_RESULTS)/2_floorplan.odb $(STATION_RESULTS)/2_floorplan.sdc \
-  $(STATION_COMMON)/layer_rc.tcl $(STATION_COMMON)/scan_stitch.tcl $(STATION_COMMON)/scan_queries.tcl $(STATION_COMMON)/connect_supplies.tcl
+  $(STATION_COMMON)/layer_rc.tcl $(STATION_COMMON)/scan_stitch.tcl $(STATION_COMMON)/scan_queries.tcl $(STATION_COMMON)/connect_supplies.tcl \
+  $(STATION_ROOT)/flow/spc_station/pre_global_place.tcl $(STATION_ROOT)/flow/spc_station/post_global_place.tcl \
+  $(STATION_ROOT)/flow/spc_station/builder_inflate.tcl
 STATION_PLACE_INPUTS     = $(STATION_RESULTS)/3_3_place_gp.odb $(STATION_COMMON)/layer_rc.tcl $(STATION_COMMON)/placement_padding.tcl \
   $(STATION_COMMON)/connect_supplies.tcl
 STATION_CTS_INPUTS       = $(STATION_RESULTS)/3_place.odb $(STATION_SDC) $(STATION_COMMON)/layer_rc.tcl $(STATION_COMMON)/placement_padding.tcl \
-  $(STATION_COMMON)/post_cts.tcl
+  $(STATION_COMMON)/post_cts.tcl $(STATION_COMMON)/port_register_skew.tcl $(STATION_COMMON)/split_clock_leaves.tcl
 STATION_GRT_INPUTS       = $(STATION_RESULTS)/4_cts.odb $(STATION_COMMON)/layer_rc.tcl $(STATION_COMMON)/global_route.tcl \
   $(STATION_COMMON)/allow_congestion.tcl $(STATION_COMMON)/skip_diodes.tcl \
   $(STATION_ROOT)/flow/spc_station/pre_global_route.tcl \
@@ -153,10 +155,12 @@ station-final:        $(STATION_RESULTS)/6_final.gds
 # capacitance, setup and hold are repaired, the new and changed cells are
 # legalized with the others locked, the changed nets' wires destroyed and
 # the incremental global route written as eco/5_1_grt.odb; the flow's own
-# detailed route, fill, final report and GDS follow in eco/. It is not in
-# the sign-off chain: on run station_18 the detailed route stopped on
-# register reset pins without access point (DRT-1231), nets that the round
-# had not touched, in a session of its own as in the same session.
+# detailed route, fill, final report and GDS follow in eco/. On run
+# station_18 the detailed route stopped on register reset pins without
+# access point (DRT-1231), nets that the round had not touched, so a route
+# that stops so gets those pins freed (eco_access.tcl: the wires of their
+# nets and of the cells around them destroyed) and is run again, three
+# times at most.
 
 STATION_ECO      = $(STATION_BUILD)/eco
 STATION_ECO_RUN  = $(STATION_ROOT)/build/signoff/spc_station_routed
@@ -174,7 +178,14 @@ station-eco: $(STATION_RESULTS)/6_final.gds
 	  ECO_SPEF_DIR=$(STATION_ECO_RUN)/parasitics ECO_SDC=$(STATION_SDC) run
 	grep -q '^eco after\|^eco: nothing to repair' $(STATION_ECO)/logs/eco.log
 	if grep -q '^eco after' $(STATION_ECO)/logs/eco.log; then \
-	  $(STATION_ECO_ORFS) NUM_CORES=$(STATION_ROUTE_CORES) do-5_2_route && \
+	  routed=0; \
+	  for attempt in 1 2 3; do \
+	    if $(STATION_ECO_ORFS) NUM_CORES=$(STATION_ROUTE_CORES) do-5_2_route; then routed=1; break; fi; \
+	    cp $(STATION_ECO)/logs/5_2_route.log $(STATION_ECO)/logs/5_2_route_attempt_$$attempt.log; \
+	    $(STATION_ECO_ORFS) RUN_SCRIPT=$(STATION_COMMON)/eco_access.tcl RUN_LOG_NAME_STEM=eco_access_$$attempt \
+	      ECO_ROUTE_LOG=$(STATION_ECO)/logs/5_2_route_attempt_$$attempt.log run || exit 1; \
+	  done; \
+	  test $$routed = 1 || { echo "station-eco: the detailed route failed three times"; exit 1; }; \
 	  $(STATION_ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc && \
 	  $(STATION_ECO_ORFS) do-finish && $(STATION_ECO_ORFS) do-gds; \
 	fi
@@ -194,6 +205,12 @@ station-eco: $(STATION_RESULTS)/6_final.gds
 
 STATION_VIEWS = $(STATION_BUILD)/views
 
+# The views give each output a load limit, so that the top's repair buffers
+# a partition output beside its pin: without one, u_station_3's scan_out[2]
+# drove 216 fF of top wire with a slew of 0.93 ns, and the top's output
+# scan_out[14] missed setup by 0.254 ns (run top_27).
+STATION_OUTPUT_MAX_CAP = 0.1
+
 STATION_VIEWS_ORFS = $(STATION_ORFS) RESULTS_DIR=$(STATION_VIEWS) LOG_DIR=$(STATION_VIEWS)/logs \
   REPORTS_DIR=$(STATION_VIEWS)/reports ABSTRACT_SOURCE=6_final WRITE_TIMING_VIEWS=1
 
@@ -206,6 +223,9 @@ $(STATION_VIEWS)/spc_station.lef: $(STATION_RESULTS)/6_final.gds $(STATION_SDC)
 	$(STATION_VIEWS_ORFS) CORNERS=typ do-generate_abstract
 	sed -i 's/^\(\s*\)SIZE \(.*\)$$/\1SIZE \2\n\1SYMMETRY X Y ;/' $(STATION_VIEWS)/spc_station.lef
 	sed -i 's/^\(\s*\)DIRECTION INPUT ;$$/&\n\1ANTENNAGATEAREA 0.06 ;/' $(STATION_VIEWS)/spc_station.lef
+	for corner in slow fast typ; do \
+	  sed -i 's/^\(\s*\)direction : output;$$/&\n\1max_capacitance : $(STATION_OUTPUT_MAX_CAP);/' $(STATION_VIEWS)/spc_station_$$corner.lib || exit 1; \
+	done
 	tclsh $(STATION_ROOT)/flow/common/abstract_outline.tcl $(STATION_VIEWS)/spc_station.lef
 
 .PHONY: station-views
@@ -244,6 +264,17 @@ station-wire-report: $(STATION_RESULTS)/5_1_grt.odb
 	python3 $(STATION_COMMON)/demand_map.py $(STATION_RESULTS)/route.guide $(STATION_BUILD)/wire_nets.txt \
 	  $(STATION_BUILD)/logs/5_1_grt.log $(STATION_BUILD)/demand_map.png > $(STATION_BUILD)/wire_report.txt
 	cat $(STATION_BUILD)/wire_report.txt
+
+# Placed cells coloured by unit (builder red, hit buffer green, slots blue),
+# with the router's markers where a detailed route has run
+STATION_DIE_AREA = $(shell sed -n 's/^export DIE_AREA *= *//p' $(STATION_CONFIG))
+
+.PHONY: station-unit-map
+station-unit-map: $(STATION_RESULTS)/3_place.odb
+	UNIT_DB=$< UNIT_OUT=$(STATION_BUILD)/unit_cells.txt $(STATION_OPENROAD) $(STATION_ROOT)/scripts/unit_map.tcl
+	python3 $(STATION_ROOT)/scripts/unit_map.py $(STATION_BUILD)/unit_cells.txt \
+	  $(word 3,$(STATION_DIE_AREA)) $(word 4,$(STATION_DIE_AREA)) $(STATION_BUILD)/unit_map.png \
+	  $(wildcard $(STATION_BUILD)/reports/5_route_drc.rpt)
 
 STATION_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 

@@ -61,6 +61,7 @@ TOP_PLACE_IN    = $(TOP_RESULTS)/2_floorplan.odb $(TOP_FLOW)/config.mk $(TOP_COM
                   $(addprefix $(TOP_FLOW)/,capture_flops.tcl capture_copies.tcl sram_buffers.tcl pins.tcl release_flops.tcl)
 TOP_CTS_IN      = $(TOP_RESULTS)/3_place.odb $(TOP_FLOW)/config.mk $(TOP_COMMON)/common.mk \
                   $(TOP_COMMON)/placement_padding.tcl $(TOP_COMMON)/post_cts.tcl $(TOP_VIEW_FILES) \
+                  $(TOP_COMMON)/port_register_skew.tcl $(TOP_COMMON)/split_clock_leaves.tcl \
                   $(TOP_COMMON)/layer_rc.tcl \
                   $(TOP_SDC) $(TOP_FLOW)/htree.tcl $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl \
                   $(TOP_FLOW)/legalize_reach.tcl

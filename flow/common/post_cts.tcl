@@ -76,6 +76,9 @@ if {[info exists ::env(CLOCK_LEAF_SLEW)] && $::env(CLOCK_LEAF_SLEW) ne ""} {
   source [file join [file dirname [info script]] split_clock_leaves.tcl]
 }
 
+# Port registers that the tree clocks early are held back by delay cells
+source [file join [file dirname [info script]] port_register_skew.tcl]
+
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -66,6 +66,14 @@ export CAP_MARGIN  = 10
 export SLEW_MARGIN = 10
 
 export PLACE_DENSITY = 0.35
+
+# The candidate builder's crossbar enters global placement as drive-2 twins
+# of its four-input cells and leaves it with its own (builder_inflate.tcl),
+# so that the placer spreads it: with the crossbar so widened the global
+# route had no overflow, against 818 with the padding alone and 773 with
+# neither (runs station_28, station_27 and station_25).
+export PRE_GLOBAL_PLACE_TCL  = $(STATION_FLOW)/pre_global_place.tcl
+export POST_GLOBAL_PLACE_TCL = $(STATION_FLOW)/post_global_place.tcl
 export BUFFER_PORTS_ARGS = -buffer_cell sky130_fd_sc_hd__buf_4
 
 # ------------------------------------------------------------------------------
