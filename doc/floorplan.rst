@@ -318,6 +318,11 @@ the mid-height band, where the broadcast needs the tracks.
    * - Partition channels (x 0 to 1,349.18 and 2,798.74 to 4,147.92)
      - hard, rows removed
      - wires between pin groups and the west pins only
+   * - West end of the west channel, the first 100 um (run top_31 on)
+     - rows kept
+     - the pin buffers of the ring and reset inputs, so that the
+       ``ring_clk`` pin drives a short wire (it drove 2 mm with a slew of
+       1.8 ns in run top_27)
    * - Mid-height band across the column (y 1,553.76 to 1,793.76)
      - soft
      - buffers only, no logic clusters at the pin groups

@@ -198,12 +198,15 @@ foreach blockage [$block getBlockages] {
     }
 }
 
-# Both partition channels carry a hard blockage over their full length
+# Both partition channels carry a hard blockage over their full length,
+# but for an island of rows for the ring's pin buffers, at most 100 um long,
+# at the west end of the west channel
+set pin_island_max 100.0
 set covered 0
 foreach area $hard {
     lassign $area x1 y1 x2 y2
     if {$y1 <= $station_height + 0.01 && $y2 >= $die_height - $station_height - 0.01
-            && $x2 - $x1 >= $station_width - 0.01} {
+            && $x2 - $x1 >= $station_width - $pin_island_max - 0.01} {
         incr covered
     }
 }

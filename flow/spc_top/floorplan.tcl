@@ -166,8 +166,16 @@ utl::info FLW 905 [format "SRAM tops %.2f %.2f %.2f %.2f um, C12 %.2f um,\
 #  Keep-outs
 # ------------------------------------------------------------------------------
 
-# Partition channels carry pins and the ring, never cells
-add_blockage 0 $station_height $station_width $north_y hard
+# Partition channels carry pins and the ring, never cells, except an island
+# of rows at the west end of the west channel for the pin buffers of the
+# ring and reset inputs. Without rows there the ring_clk pin buffer was
+# legalized about 2 mm east of its pin, and the pin drove that wire with a
+# slew of 1.8 ns at ss_100C_1v60 against 1.0 ns (run top_27). An island
+# of 40 um was full of the placement's repeaters for the channel's wires
+# before the tree's stage added the pin buffer, which again landed at
+# x = 1,976 um (run top_29), so the island is 100 um long.
+set pin_island 100.0
+add_blockage $pin_island $station_height $station_width $north_y hard
 add_blockage $east_x $station_height $die_width $north_y hard
 
 # Mid-height band across the column holds buffers only

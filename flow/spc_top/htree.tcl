@@ -302,11 +302,19 @@ foreach iterm [$ring_port_net getITerms] {
 foreach iterm $ring_loads {
     $iterm disconnect
 }
-set ring_net [add_buffer ring_clk_pin_buffer $root_cell $ring_x $ring_y $ring_port_net]
+# The tree builder moves the driver of each root net it is given to the
+# centre of that tree's sinks, dont_touch or not: a single pin buffer stood
+# at x = 1,976 um after it, and the pin drove the 2 mm wire to it (runs
+# top_27, top_29 and top_30). So the pin buffer drives a second buffer,
+# whose output is the root that the tree builder gets and whose place it
+# chooses, and the pin buffer stays beside the pin.
+set ring_pin_net [add_buffer ring_clk_pin_buffer $root_cell $ring_x $ring_y $ring_port_net]
+set ring_net [add_buffer ring_clk_root_buffer $root_cell $ring_x $ring_y $ring_pin_net]
 foreach iterm $ring_loads {
     $iterm connect $ring_net
 }
 global_connect
+set_dont_touch [get_cells ring_clk_pin_buffer]
 
 # Nets behind clock gates and muxes get a tree only when listed
 set tree_roots [list [$top_root getName] [$port_root getName] [$ring_net getName]]
@@ -336,6 +344,11 @@ while {[llength $pending] > 0} {
 # The tree keeps clear of the macros and gets no double-width rule. With
 # that rule, each root wire that crossed an SRAM column counted as 200
 # tracks of overflow in global routing.
+# A buffer distance of 250 um (-distance_between_buffers), against the
+# 900 fF that the first level below the top's root drove over the column
+# in run top_27, left the clock sinks' slew about as it was (0.553 against
+# 0.608 ns at worst, 61 pins over 0.25 ns at ss_100C_1v60 in both, on
+# placement parasitics; run top_29), so it is left out.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -obstruction_aware \
     -apply_ndr none -clk_nets [join $tree_roots " "]]
 utl::info FLW 943 "H-tree: [llength $port_sinks] ungated port registers behind $port_delay_stages delay stages:\

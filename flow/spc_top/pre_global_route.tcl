@@ -26,8 +26,10 @@ source [file join [file dirname [info script]] .. common allow_congestion.tcl]
 # iteration a call, the repair placed 18,820 diodes and left 87 nets over
 # the ratio, but the detailed route then kept 10,581 markers after eight
 # iterations against 976 without diodes, most of them met1 and met2 shorts
-# where the ranker gathers (trial x3, run top_14). The violations are left
-# to sign-off.
+# where the ranker gathers (trial x3, run top_14). Tried once more on the
+# present floorplan, its first round put 13,061 diodes on 2,548 violations
+# and the incremental route that follows stopped on congestion (GRT-0232,
+# run top_30). The violations are left to sign-off.
 set ::diode_skip_reason "diode repair is left out of the top's first pass"
 source [file join [file dirname [info script]] .. common skip_diodes.tcl]
 
