@@ -155,12 +155,10 @@ station-final:        $(STATION_RESULTS)/6_final.gds
 # capacitance, setup and hold are repaired, the new and changed cells are
 # legalized with the others locked, the changed nets' wires destroyed and
 # the incremental global route written as eco/5_1_grt.odb; the flow's own
-# detailed route, fill, final report and GDS follow in eco/. On run
-# station_18 the detailed route stopped on register reset pins without
-# access point (DRT-1231), nets that the round had not touched, so a route
-# that stops so gets those pins freed (eco_access.tcl: the wires of their
-# nets and of the cells around them destroyed) and is run again, three
-# times at most.
+# detailed route, fill, final report and GDS follow in eco/. It is not in
+# the sign-off chain: on run station_18 the detailed route stopped on
+# register reset pins without access point (DRT-1231), nets that the round
+# had not touched, in a session of its own as in the same session.
 
 STATION_ECO      = $(STATION_BUILD)/eco
 STATION_ECO_RUN  = $(STATION_ROOT)/build/signoff/spc_station_routed
@@ -178,14 +176,7 @@ station-eco: $(STATION_RESULTS)/6_final.gds
 	  ECO_SPEF_DIR=$(STATION_ECO_RUN)/parasitics ECO_SDC=$(STATION_SDC) run
 	grep -q '^eco after\|^eco: nothing to repair' $(STATION_ECO)/logs/eco.log
 	if grep -q '^eco after' $(STATION_ECO)/logs/eco.log; then \
-	  routed=0; \
-	  for attempt in 1 2 3; do \
-	    if $(STATION_ECO_ORFS) NUM_CORES=$(STATION_ROUTE_CORES) do-5_2_route; then routed=1; break; fi; \
-	    cp $(STATION_ECO)/logs/5_2_route.log $(STATION_ECO)/logs/5_2_route_attempt_$$attempt.log; \
-	    $(STATION_ECO_ORFS) RUN_SCRIPT=$(STATION_COMMON)/eco_access.tcl RUN_LOG_NAME_STEM=eco_access_$$attempt \
-	      ECO_ROUTE_LOG=$(STATION_ECO)/logs/5_2_route_attempt_$$attempt.log run || exit 1; \
-	  done; \
-	  test $$routed = 1 || { echo "station-eco: the detailed route failed three times"; exit 1; }; \
+	  $(STATION_ECO_ORFS) NUM_CORES=$(STATION_ROUTE_CORES) do-5_2_route && \
 	  $(STATION_ECO_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc && \
 	  $(STATION_ECO_ORFS) do-finish && $(STATION_ECO_ORFS) do-gds; \
 	fi
