@@ -459,6 +459,24 @@ folder, named in the first column.
      - not run
      - --
      - not read
+   * - station 27 (station_27_28_crossbar_spread)
+     - RTL ddb5918, station 25's placement, builder cells padded (4710d68)
+     - detailed route, stopped after iteration 3 (21,930 markers)
+     - -0.221
+     - -43.4
+     - +0.03
+     - 818
+     - --
+     - not read
+   * - station 28 (station_27_28_crossbar_spread)
+     - RTL ddb5918, crossbar widened in global placement and padded (4710d68)
+     - detailed route (1 marker after 24 iterations, no diode repair); stopped in the final report
+     - -0.133
+     - -41.7
+     - +0.03
+     - 0
+     - 1 (router)
+     - not read
    * - top 16 (top_16_sram_buffers)
      - bd8bba7, views of station 15
      - detailed route, stopped in iteration 13
@@ -531,6 +549,33 @@ folder, named in the first column.
      - 762
      - not run
      - not read
+   * - top 29 (top_29_31_ring_pin_and_diodes)
+     - RTL ddb5918, views of station 25, CTS buffer distance, diodes (trial)
+     - global route, stopped in the diode repair (ODB-0373)
+     - not read
+     - not read
+     - not read
+     - 1,074
+     - not run
+     - not read
+   * - top 30 (top_29_31_ring_pin_and_diodes)
+     - as top 29, port-register delays, diodes on dont_touch nets (trial)
+     - global route, stopped after 13,061 diodes (GRT-0232)
+     - not read
+     - not read
+     - not read
+     - 1,218
+     - not run
+     - not read
+   * - top 31 (top_29_31_ring_pin_and_diodes)
+     - RTL ddb5918, flow 64d0174, views of station 25
+     - detailed route, stopped after iteration 13 (852 markers)
+     - -0.237
+     - -0.6
+     - +0.151
+     - 1,131
+     - 852
+     - not read
    * - top 12 (top_12_first_clean_route)
      - 1cffd40 with w4's padding, views of station 09
      - GDS, sign-off
@@ -565,6 +610,6 @@ station 15, station 16, station 17, station 18, station 25, top 07, top 08, top 
 flow after the clock tree, station 07 after placement and top 09 by the
 flow after its repair at global route. Trials u50, u40 and u33 and station
 11 are read by the flow after the clock tree, station u20, station 13,
-station 14, station 24, top 16, top 24, top 25, top 28, the top trials and top 11 after the repair at global route.
+station 14, station 24, station 27, station 28, top 16, top 24, top 25, top 28, top 31, the top trials and top 11 after the repair at global route.
 DRC counts the sign-off command's router markers, for top 11, w3, w4,
 station 14, top 16, top 17, top 24 and top 25 the router's own after their last whole iteration.

@@ -54,9 +54,41 @@ in both modes (+0.044 ns at ff_n40C_1v95) and misses setup by 0.084 ns
 inside the top and 0.254 ns on one scan output, with 238 route
 violations. Two trials against the segment nets' jogs (runs top_27 and
 top_28) and one against the builder's corner (run station_26) were
-judged and not taken; their records give the causes found. The table
-gives each target against its latest measured figure; rows from run
-top_27 say so.
+judged and not taken; their records give the causes found.
+
+Runs station_27 and station_28 took the builder's corner on. Its cells,
+the first stage's four-input AND-OR cells, gathered where the hit
+buffer's column meets the builder, bound by their wires and not by their
+area. Padded by two sites in every legalization they changed nothing
+(run station_27: 818 overflow, the same markers as run station_25 at each
+iteration). Placed as their wider drive-2 twins in global placement and
+given their own cells back before legalization (run station_28), they
+spread over the south half: the global route had no overflow, setup after
+its repair was -0.133 ns, and the first detailed route ended with one
+marker after 24 iterations, where run station_25 had stalled at 537. The
+flow's diode repair after that route (2,581 diodes on 1,444 nets) makes
+the router start again from 133,350 markers, which does not end within a
+session; the first route was therefore run again without the repair, to
+leave a routed database for the ECO stage and sign-off. That route again ended with one marker after 24 iterations, but the machine stopped while the flow wrote its final report, so run station_28 left no GDS, timing views or sign-off run.
+
+Runs top_29 to top_31 found why the `ring_clk` pin drove 2 mm: the tree
+builder moves the driver of each root net that it is given to the centre
+of that tree's sinks, so the pin buffer now drives a second buffer that
+is the root, and stays beside the pin. Early port registers are put
+behind delay cells chosen by timing, at both levels (top: worst distance
+from the mean 0.687 to 0.297 ns on placement parasitics). A third attempt
+at the top's diode repair after global routing placed 13,061 diodes for
+2,548 violations and stopped on congestion (run top_30); it stays left
+out.
+On run top_31's global route the `ring_clk` port's slew fell from 1.360
+to 0.090 ns (flow estimate); its detailed route, on five threads beside
+the partition's, was stopped at 852 markers after iteration 13, so the
+top's sign-off figures stay those of run top_27. The select registers'
+clock delay cells now need grouping by place: on run top_31's tree one of
+them drove two registers 660 um apart with a slew of 4.47 ns.
+
+The table gives each target against its latest measured figure; rows
+from runs top_27 and station_28 say so.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
@@ -70,8 +102,8 @@ top_27 say so.
 | Partition starting utilization | 50% | 30% for the present RTL; at 50% the global route overflows by 69,349 | station_25, station_21 | open |
 | Partition setup WNS, ss_100C_1v60 | 0 | -0.243 ns (30 of 16,492 endpoints, hit buffer into `superseded`) | station_25 (`slack`) | open |
 | Partition hold WNS, ff_n40C_1v95 | 0 | -0.024 ns (1 builder endpoint) | station_25 (`slack`) | open |
-| Partition global route overflow | 0 | 773 (met3 398, met4 369) in the builder | station_25 | open |
-| Partition router markers / DRC / LVS shorts | 0 / 0 / 0 | 488 / 140 / 37, in the builder's corner (route ended after iteration 11) | station_25 (`routing`, `drc`, `lvs`) | open |
+| Partition global route overflow | 0 | 0 with the builder's crossbar widened in global placement (773 in run station_25) | station_28 | closed |
+| Partition router markers / DRC / LVS shorts | 0 / 0 / 0 | 488 / 140 / 37, in the builder's corner (route ended after iteration 11); run station_28: 1 router markers after 24 iterations, without the diode repair, not yet judged by sign-off | station_25 (`routing`, `drc`, `lvs`), station_28 (router's own) | open |
 | Partition antenna violations | 0 | 1,488 nets (no diode repair ran) | station_25 (`antenna`) | open |
 | Partition slew / capacitance pins over the limit, ss_100C_1v60 | 0 / 0 | 59 / 5 | station_25 (`electrical`) | open |
 | Partition port skew, `clk`, ss_100C_1v60 | 0.3 ns | 0.801 ns, 3 of 392 port registers (event counters early) | station_25 (`clocks`) | open |
@@ -163,6 +195,7 @@ threads) now set CI's length. Other targets:
 | `make test` | the testbench through `signoff run --only lock,design,bench` |
 | `make station-place`, `station-grt`, `station-route`, `station-final`, `station-views` | partition flow stage by stage, to GDS and its abstract and timing views |
 | `make station-eco` | a scripted ECO round on a copy of the routed partition, in `build/spc_station/eco` (not in the sign-off chain, see below) |
+| `make station-unit-map` | the placed partition's cells coloured by unit, with the router's markers where a route has run, in `build/spc_station/unit_map.png` |
 | `make station-outline-freeze` | the partition outline at the specification's 50% for the frozen netlist (floorplan document, section 2.1) |
 | `make top-outline` | the die and core that the top's floorplan stage takes from the partition abstract in use, with no stage started |
 | `make top-place`, `top-cts`, `top-grt`, `top-route`, `top-final` | top flow stages (needs the partition's views) |
@@ -266,14 +299,16 @@ Every open item also stands in `signoff/pending` with its figure.
   brings the demand under the resource, so the partition is laid out at
   30%, where the present netlist routes globally with no overflow (trial
   r30). The die-area goals of the specification's lock stand open with it.
-- **The partition's route in the builder's corner.** Run station_25
-  routed globally with 773 overflow, one or two tracks over in the
-  candidate builder, and its detailed route stalled in the builder's
-  corner (x = 0 to 200 um, y = 200 to 600 um): 537 markers after
-  iteration 11, each later iteration 15 to 18 minutes. The route was ended
-  there, without its diode repair, so that the pair could be judged; the
-  corner needs its cells spread before routing. The netlist is also over
-  the cell ceiling (49,961 against 48,000).
+- **The partition's route and its diode repair.** With the builder's
+  crossbar widened in global placement (run station_28) the partition
+  routes globally with no overflow and its first detailed route ends with
+  one marker; the corner of run station_25 (537 markers, 15 to 18 minutes
+  an iteration) is gone. The flow's diode repair after the detailed route
+  then restarts the router from 133,350 markers (2,581 diodes on 1,444
+  nets), and that second route did not end within a session, so the
+  partition's antennas stay open until the repair is made cheaper (the
+  ECO stage's rounds, or diodes placed before the first route). The
+  netlist is also over the cell ceiling (49,961 against 48,000).
 - **The top's segment nets.** The 162 segment nets leave on met5 over the
   south-east partition; where two want one track they jog on met4
   through the partition's obstruction and straps, because the strip
@@ -282,8 +317,12 @@ Every open item also stands in `signoff/pending` with its figure.
   violations are on them. Pins on the north edge (trial top_25) moved the
   crowding to the top of region C23 and did worse. The top has no diode
   repair after global routing, because its diodes beside SRAM row 2
-  multiplied the markers (run top_14, trial x3), so 1,659 nets break the
-  antenna rule.
+  multiplied the markers (run top_14, trial x3) and, tried a third time,
+  13,061 diodes stopped the incremental route on congestion (run top_30),
+  so 1,659 nets break the antenna rule (run top_26). Runs top_29 to top_31
+  also routed globally with 1,074 to 1,218 overflow, most of it at SRAM
+  row 2's top edge, against 725 in run top_27, which carried a route
+  adjustment trial; the difference is not traced.
 - **Clock insertion delay and skew.** 8.776 ns against 6.0 ns and 4.417 ns
   against 0.8 ns at ss_100C_1v60 (runs station_18 and top_19): the taps
   arrive at 4.25 ns and the partition's flops up to 4.52 ns later. The
@@ -301,7 +340,11 @@ Every open item also stands in `signoff/pending` with its figure.
   top would be balanced against the routed views; that has not been run.
 - **Partition antennas, slew and port skew** (run station_25): 1,488
   antenna nets with no diode repair run, 59 slew and 5 load pins at ss,
-  three event-counter port registers 0.801 ns early against the mean.
+  three port registers (scan-chain heads among the event counters) 0.801
+  ns early against the mean. The flow now puts early port registers
+  behind delay cells (`port_register_skew.tcl`); it leaves late ones, and
+  on run station_28's tree one register stayed 0.85 ns late on placement
+  parasitics.
 - **No placement plan for the partition's units** (design review F5).
 - **The ECO stage is not in the sign-off chain.** `make station-eco`
   repairs the routed partition against sign-off's extraction (run
