@@ -128,10 +128,14 @@ export GRT_ANTENNA_ITERATIONS = 0
 # there). 282 nets broke the rule in run station_16, so the flow repairs
 # once more after the detailed route and routes again. The route after
 # that repair starts again from most of the first route's markers (73,172
-# in run station_09).
+# in run station_09). With the crossbar widened in global placement the
+# first route ends with one marker after 24 iterations, but the repair's
+# 2,581 diodes on 1,444 nets made the second route start again from
+# 133,350 markers, which did not end within a session (run station_28), so
+# the repair after the detailed route is left out and antennas stay open.
 
 export DETAILED_ROUTE_END_ITERATION = 24
-export SKIP_ANTENNA_REPAIR_POST_DRT = 0
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 1
 # The repair places its diodes in the routing session: tie cells keep
 # their padding there too.

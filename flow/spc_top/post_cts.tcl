@@ -7,9 +7,12 @@
 # ss_100C_1v60, run top_14), and those paths missed setup by up to
 # 0.585 ns. The paths out of them kept 3.9 ns, so each leaf net that clocks
 # them gets a delay cell in front of those registers alone, about 0.95 ns
-# at ss_100C_1v60.
+# at ss_100C_1v60. A leaf net can span the ranker (one delay cell drove
+# registers 660 um apart at 4.47 ns slew in run top_31), so the registers
+# of a leaf are grouped in 150 um squares, one delay cell each.
 set block  [ord::get_db_block]
 set master [[ord::get_db] findMaster sky130_fd_sc_hd__clkdlybuf4s50_2]
+set square [expr {150 * [$block getDbUnitsPerMicron]}]
 
 set leaves {}
 foreach inst [$block getInsts] {
@@ -20,14 +23,17 @@ foreach inst [$block getInsts] {
     if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
         utl::error FLW 944 "[$inst getName] has no clock"
     }
-    dict lappend leaves [[$clock_pin getNet] getName] $clock_pin
+    lassign [$inst getLocation] x y
+    set group [list [[$clock_pin getNet] getName] [expr {$x / $square}] [expr {$y / $square}]]
+    dict lappend leaves $group $clock_pin
 }
 if {![dict size $leaves]} {
     utl::error FLW 945 "no select register of the ranker found"
 }
 
 set index 0
-dict for {leaf pins} $leaves {
+dict for {group pins} $leaves {
+    set leaf [lindex $group 0]
     set x 0
     set y 0
     foreach pin $pins {
