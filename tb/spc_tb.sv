@@ -609,6 +609,15 @@ module spc_tb;
       end
     endfunction
 
+    // A hit that must go at its due edge. Hits of the same station due in the six edges before
+    // leave the queue, so that no backlog at the port delays it.
+    function automatic void queue_exact_hit(int s, longint due, logic [31:0] word, int tag);
+      for (int i = hit_queue[s].size() - 1; i >= 0; i--)
+        if (hit_queue[s][i].due >= due - 6 && hit_queue[s][i].due <= due)
+          hit_queue[s].delete(i);
+      queue_hit(s, due, word, tag);
+    endfunction
+
     function automatic void fill_entries(int s, int count, int bx);
       for (int i = 0; i < count; i++)
         queue_hit(s, cycle, spc_rules::hit_word(3, i, bx % ORBIT, i));
@@ -1703,6 +1712,11 @@ module spc_tb;
     // is due in between, so crossing 3,542 is skipped and every station flushes its buffer.
     task automatic run_wrap();
       longint orbit_edge;
+      longint wrap_edge;
+      longint late_before[3];
+      longint range_before[3];
+      int     wrap_bx[3]     = '{0, 1, 3563};
+      int     wrap_offset[3] = '{0, 2, -2};
       int     first;
 
       standard_start(9);
@@ -1741,7 +1755,31 @@ module spc_tb;
         queue_track_hit(s, 0, 60, 3563, 20);
         queue_hit(s, arrival(3570, 0), spc_rules::hit_word(1, 70, 3545, 0));
       end
+
+      // Late hits at the wrap, each with d = 3,563: bx 0 at the close of crossing 3,563, bx 1
+      // two edges after it and bx 3,563 two edges before, in stations 0, 1 and 2. The counts
+      // from here also hold the late hit of bx 3,545 above.
+      wrap_edge = close_edge_of(3563);
+      for (int s = 0; s < 3; s++) begin
+        late_before[s]  = station[s].counter[CNT_LATE];
+        range_before[s] = station[s].counter[CNT_OUT_OF_RANGE];
+        queue_exact_hit(s, wrap_edge + wrap_offset[s], spc_rules::hit_word(3, 90, wrap_bx[s], 9), 920 + s);
+      end
       wait_drained();
+      for (int s = 0; s < 3; s++) begin
+        longint late_now;
+        longint range_now;
+        if (!tag_edge.exists(920 + s) || tag_edge[920 + s] != wrap_edge + wrap_offset[s])
+          fail($sformatf("hit of bx %0d in station %0d not transferred at edge %0d", wrap_bx[s], s,
+                         wrap_edge + wrap_offset[s]));
+        read_counter(s + 1, CNT_LATE, late_now);
+        read_counter(s + 1, CNT_OUT_OF_RANGE, range_now);
+        if (late_now != station[s].counter[CNT_LATE] || range_now != station[s].counter[CNT_OUT_OF_RANGE])
+          fail($sformatf("station %0d, bx %0d at W_3563 + %0d: late +%0d out_of_range +%0d, expected +%0d +%0d",
+                         s, wrap_bx[s], wrap_offset[s], late_now - late_before[s], range_now - range_before[s],
+                         station[s].counter[CNT_LATE] - late_before[s],
+                         station[s].counter[CNT_OUT_OF_RANGE] - range_before[s]));
+      end
       if (top_counter[TOP_REALIGN] != 1)
         fail("bc0 one orbit after the realignment was counted as a realign");
       for (int s = 0; s < 4; s++)
@@ -2415,7 +2453,77 @@ module spc_tb;
       wait_drained();
       for (int s = 0; s < 4; s++)
         expect_station_counters(s, counter_mask('{CNT_ACCEPTED, CNT_CANDIDATES, CNT_SEGMENTS}));
+
+      // Frames that meet the release of ring_rst_n
+      for (int edge_number = 1; edge_number <= 6; edge_number++)
+        release_frame(edge_number);
+      release_frame(12);
     endtask
+
+    // ring_rst_n held for 400 ns, then a read of station 1's CONFIG whose first byte is
+    // sampled at the given ring_clk edge after the release (edge 1 is the first). The frame
+    // must come back whole and executed, or not at all.
+    task automatic release_frame(int edge_number);
+      logic [7:0] bytes[7] = '{8'h02, 8'h01, 8'h01, 8'h02, 8'hF0, 8'h00, 8'h00};
+      logic [7:0] back[$];
+      longint     released;
+      longint     start = 0;
+
+      repeat (4) @(negedge ring_clk);
+      ring_recovering = 1;
+      @(posedge ring_clk);
+      #1.0;
+      ring_rst_n_next = 0; -> pins_changed;
+      #(400);
+      @(posedge ring_clk);
+      #1.0;
+      ring_rst_n_next = 1; -> pins_changed;
+      released = ring_cycle;
+
+      // Frame and returned bytes
+      fork
+        begin
+          repeat (edge_number) @(negedge ring_clk);
+          start = ring_cycle + 1;
+          for (int i = 0; i < 7; i++) begin
+            ring_in_frame_next = 1; -> pins_changed;
+            ring_in_data_next = bytes[i]; -> pins_changed;
+            @(negedge ring_clk);
+          end
+          ring_in_frame_next = 0; -> pins_changed;
+          ring_in_data_next = '0; -> pins_changed;
+        end
+        begin
+          repeat (edge_number + 24) begin
+            @(negedge ring_clk);
+            if (ring_out_frame === 1'b1)
+              back.push_back(ring_out_data);
+          end
+        end
+      join
+      ring_recovering = 0;
+
+      if (start != released + edge_number)
+        fail($sformatf("frame started at ring edge %0d after the release, wanted %0d", start - released,
+                       edge_number));
+      if (back.size() == 0) begin
+        note($sformatf("frame from ring edge %0d after ring_rst_n dropped", edge_number));
+        if (edge_number >= 12)
+          fail($sformatf("frame from ring edge %0d after ring_rst_n not executed", edge_number));
+      end else if (back.size() == 7 && back[0] == 8'hFD && back[1] == 8'h01 && back[2] == 8'h81 &&
+                   {back[6], back[5], back[4], back[3]} == 32'h05) begin
+        note($sformatf("frame from ring edge %0d after ring_rst_n executed", edge_number));
+      end else begin
+        fail($sformatf("frame from ring edge %0d after ring_rst_n came back as%s", edge_number, byte_text(back)));
+      end
+    endtask
+
+    function automatic string byte_text(logic [7:0] bytes[$]);
+      string text = "";
+      foreach (bytes[i])
+        text = {text, $sformatf(" %h", bytes[i])};
+      return text;
+    endfunction
 
     // ------------------------------------------------------------------ resets
     // One SRAM write per trial, with a reset asserted at a swept point of its handshake
@@ -2484,6 +2592,127 @@ module spc_tb;
         fail($sformatf("trial %0d: STATUS %h after clearing", trial, status));
     endtask
 
+    // RDATA and STATUS.error of each node as the host last read them
+    logic [31:0] result_known[5];
+    bit          error_known[5];
+
+    task automatic wait_node_configured(int node, output logic [31:0] status);
+      int poll = 0;
+      do begin
+        reg_read(node, 2, status);
+        poll++;
+      end while (!status[3] && poll < 20);
+      if (!status[3])
+        fail($sformatf("node %0d never reports STATUS.configured", node));
+    endtask
+
+    task automatic note_result(int node);
+      logic [31:0] status;
+      reg_read(node, 2, status);
+      reg_read(node, (node == 0) ? 6 : 4, result_known[node]);
+      error_known[node] = status[1];
+    endtask
+
+    function automatic string reply_label(int node, int address, logic [31:0] data, real delay_ns);
+      return $sformatf("node %0d address %0d data %0d, rst_n %0.3f ns after the last byte", node, address, data,
+                       delay_ns);
+    endfunction
+
+    // One command frame, with rst_n asserted delay_ns after the edge at which the target node
+    // samples its last byte. Once the node is configured again it must show either the reply
+    // or STATUS.cancelled with RDATA and STATUS.error as they were.
+    task automatic reply_trial(int node, int address, logic [31:0] data, logic [31:0] reply, bit reply_error,
+                               real delay_ns, inout int replies, inout int cancels);
+      logic [7:0]  bytes[7];
+      logic [31:0] status;
+      logic [31:0] value;
+      longint      start;
+      real         hold = (4.0 * ring_period > 400.0) ? 4.0 * ring_period : 400.0;
+
+      make_frame(node, address, 2, data, bytes);
+      ring_returns.delete();
+      fork
+        ring_send(bytes, start);
+        begin
+          @(negedge ring_clk);
+          repeat (7 + node) @(posedge ring_clk);
+          #(delay_ns);
+          rst_n_next = 0; -> pins_changed;
+          #(hold);
+          rst_n_next = 1; -> pins_changed;
+        end
+      join
+      for (int i = 0; i < 20 && ring_returns.size() == 0; i++)
+        @(negedge ring_clk);
+      if (ring_returns.size() == 0 || !ring_returns[0].b[2][7] || ring_returns[0].b[2][6]) begin
+        fail($sformatf("%s: command frame not taken", reply_label(node, address, data, delay_ns)));
+        return;
+      end
+
+      // Outcome
+      repeat (6) @(negedge ring_clk);
+      wait_node_configured(node, status);
+      reg_read(node, (node == 0) ? 6 : 4, value);
+      if (status[0]) begin
+        fail($sformatf("%s: STATUS %h, still busy", reply_label(node, address, data, delay_ns), status));
+      end else if (status[2]) begin
+        cancels++;
+        if (value != result_known[node] || status[1] != error_known[node])
+          fail($sformatf("%s: STATUS %h RDATA %h, cancelled but RDATA or error changed from %h, %0d",
+                         reply_label(node, address, data, delay_ns), status, value, result_known[node],
+                         error_known[node]));
+        reg_write(node, 2, 32'h4);
+      end else begin
+        replies++;
+        if (value != reply || status[1] != reply_error)
+          fail($sformatf("%s: STATUS %h RDATA %h, expected the reply %h with error %0d or STATUS.cancelled",
+                         reply_label(node, address, data, delay_ns), status, value, reply, reply_error));
+      end
+      result_known[node] = value;
+      error_known[node]  = status[1];
+    endtask
+
+    // rst_n swept from three to seven ring cycles after the target takes a command frame's
+    // last byte, which covers the reply toggle's synchronizer and the load of RDATA. Station
+    // 0's discarded counter is read at every second clk step, an unused counter number and
+    // the top's SRAM_READ at every eighth. The station has seen no bc0 since rst_n, so the
+    // hits before each frame are discarded and set the counter anew.
+    task automatic reply_reset_sweep();
+      logic [31:0] status;
+      logic [31:0] words[2] = '{32'h5EED0A11, 32'h0DDC0FFE};
+      int          steps    = int'(4.0 * ring_period / clk_period);
+      int          replies  = 0;
+      int          cancels  = 0;
+
+      // Known words for SRAM_READ
+      wait_configured();
+      for (int i = 0; i < 2; i++) begin
+        reg_write(0, 3, sram_address(2, 15, i));
+        command(0, 4, words[i], status);
+        sram.write(2, 15 * 16 + i, words[i]);
+      end
+      note_result(0);
+      note_result(1);
+
+      for (int step = 0; step <= steps; step += 2) begin
+        real delay = 3.0 * ring_period + step * clk_period;
+
+        for (int i = 0; i < 3 + step % 5; i++)
+          queue_hit(0, cycle + 1 + i, spc_rules::hit_word(3, 90, 0, i));
+        wait_edges(12);
+        if (station[0].counter[CNT_DISCARDED] == 0)
+          fail("model: no hit discarded before the counter read");
+        reply_trial(1, 3, CNT_DISCARDED, station[0].counter[CNT_DISCARDED], 0, delay, replies, cancels);
+
+        if (step % 8 == 0) begin
+          reply_trial(1, 3, 11, 0, 1, delay, replies, cancels);
+          reg_write(0, 3, sram_address(2, 15, step % 16 / 8));
+          reply_trial(0, 5, 0, words[step % 16 / 8], 0, delay, replies, cancels);
+        end
+      end
+      note($sformatf("rst_n at the reply: %0d replies, %0d cancelled", replies, cancels));
+    endtask
+
     task automatic run_resets();
       logic [31:0] status;
       int          trial = 0;
@@ -2535,6 +2764,8 @@ module spc_tb;
           trial++;
         end
       end
+
+      reply_reset_sweep();
 
       // Hits and candidates after the sweep, with no set selected
       wait_configured();
