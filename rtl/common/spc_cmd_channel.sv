@@ -164,12 +164,11 @@ module spc_cmd_channel #(
     .gated_clk   (reply_clk)
   );
 
-  always_ff @(posedge reply_clk or negedge clk_reset_n) begin
-    if (!clk_reset_n) begin
-      response_hold <= '0;
-    end else begin
-      response_hold <= reply_data;
-    end
+  // No reset, as for the request word. rst_n reaches this end at once but
+  // the ring end only through ring_up, so a reply already announced to the
+  // ring end must stay here until the ring end has loaded it.
+  always_ff @(posedge reply_clk) begin
+    response_hold <= reply_data;
   end
 
   assign response_data = response_hold;

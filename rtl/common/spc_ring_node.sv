@@ -33,22 +33,42 @@ module spc_ring_node (
   logic       access_valid;
   logic [1:0] accepted_op;
 
+  // Frame start
+  // A frame starts only at a byte that follows a cycle with in_frame low
+  // seen out of reset. A node released from reset inside a frame would
+  // otherwise take a later byte as the hop and pass the rest on as a frame.
+  logic idle;
+  logic taken;
+  logic live;
+
+  always_ff @(posedge ring_clk or negedge ring_rst_n) begin
+    if (!ring_rst_n) begin
+      idle  <= 1'b0;
+      taken <= 1'b0;
+    end else begin
+      idle  <= !in_frame;
+      taken <= live;
+    end
+  end
+
+  assign live = in_frame && (idle || taken);
+
   logic at_hop;
   logic at_address;
   logic at_command;
   logic at_data;
   logic at_last;
 
-  assign at_hop     = in_frame && (position == 3'd0);
-  assign at_address = in_frame && (position == 3'd1) && target;
-  assign at_command = in_frame && (position == 3'd2) && target;
-  assign at_data    = in_frame && (position >= 3'd3) && (position <= 3'd6) && target;
-  assign at_last    = in_frame && (position == 3'd6) && target;
+  assign at_hop     = live && (position == 3'd0);
+  assign at_address = live && (position == 3'd1) && target;
+  assign at_command = live && (position == 3'd2) && target;
+  assign at_data    = live && (position >= 3'd3) && (position <= 3'd6) && target;
+  assign at_last    = live && (position == 3'd6) && target;
 
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       position <= 3'd0;
-    end else if (!in_frame) begin
+    end else if (!live) begin
       position <= 3'd0;
     end else if (position != 3'd7) begin
       position <= position + 3'd1;
@@ -91,7 +111,7 @@ module spc_ring_node (
   always_ff @(posedge ring_clk or negedge ring_rst_n) begin
     if (!ring_rst_n) begin
       accepted_op <= 2'd0;
-    end else if (!in_frame) begin
+    end else if (!live) begin
       accepted_op <= 2'd0;
     end else if (at_command) begin
       accepted_op <= (access_valid && !access_refuse) ? in_data[1:0] : 2'd0;
@@ -161,7 +181,7 @@ module spc_ring_node (
       out_frame <= 1'b0;
       out_data  <= 8'd0;
     end else begin
-      out_frame <= in_frame;
+      out_frame <= live;
       out_data  <= next_data;
     end
   end

@@ -85,7 +85,7 @@ module spc_hit_input (
   endfunction
 
   function automatic logic step_dropped_late(input logic signed [12:0] distance);
-    return (distance == 13'sd1) || (distance >= 13'sd1784) || between(distance, -1780, 0);
+    return (distance >= 13'sd1784) || between(distance, -1780, 1) || (distance == -13'sd3563);
   endfunction
 
   // Local tag of bx from the tag of the base crossing. A stored hit lies
