@@ -73,11 +73,11 @@ will move.
 
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ring domain.
 Both assert asynchronously and are released through synchronizers at both
-levels. Each must stay low for at least 400 ns with both clocks running (4
-``ring_clk`` and 33 ``clk`` cycles), so that each side of every handshake
-sees the other's reset and the flops on the SRAM pins are cleared. Either
-reset may be applied alone. The block bounds each reset to one ``clk``
-period (12.475 ns) from its pin and checks no hold on it.
+levels. Each reset must stay low for at least four ``ring_clk`` cycles
+(400 ns at 10 MHz) with both clocks running, so that each side of every
+handshake sees the other's reset and the flops on the SRAM pins are
+cleared. Either reset may be applied alone. The block bounds each reset to
+one ``clk`` period (12.475 ns) from its pin and checks no hold on it.
 
 4 Port budgets
 ==============

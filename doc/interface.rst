@@ -36,7 +36,7 @@ Slots per station (SLOTS)      8
 Templates                      64 per set, 4 per row, 16 rows, 16 sets
 Latency                        38 cycles (limit 40)
 Segments                       up to 2 per station, 4 ranked per crossing
-Minimum reset length           400 ns (4 ``ring_clk`` and 33 ``clk`` cycles)
+Minimum reset length           4 ``ring_clk`` cycles (400 ns at 10 MHz)
 =============================  ==========================================
 
 2 Ports
@@ -210,8 +210,9 @@ A station is *ready* once it has received its configuration after
 ``rst_n`` (section 6.3) and has sampled ``win_close`` at least once since
 ``rst_n``. Let ``t`` be the edge at which a hit is transferred and
 ``N_next`` the oldest crossing whose ``win_close`` the station has not
-sampled at or before edge ``t + 2``. Each transferred hit is handled by the
-first row of the table below that applies.
+sampled at or before edge ``t + 2``. Readiness and CONFIG.enable are judged
+as at edge ``t + 2``. Each transferred hit is handled by the first row of the
+table below that applies.
 
 =====================================================  ==========================  =========
 Condition                                              Action                      Counter
@@ -241,8 +242,9 @@ modulo 3,564. When the station samples a ``win_bx`` that is not the
 successor of the previous one, every stored hit is dropped and counted in
 ``discarded``, and that window is built from an empty buffer.
 
-``hit_ready`` is low while the station's ``rst_n`` is asserted and when the
-buffer cannot be sure of space for the hit. A transferred hit is never lost
+``hit_ready`` is low while the station's ``rst_n`` is asserted, and rises at
+the third ``clk`` edge after ``rst_n`` rises. It is also low when the buffer
+cannot be sure of space for the hit. A transferred hit is never lost
 for lack of space. With hits of on-time crossings at up to one per cycle the
 buffer does not fill and ``hit_ready`` stays high.
 
@@ -354,7 +356,9 @@ edge ``E + 2N + 32 + D``, the last edge of crossing ``N + 15`` delayed by
 ``D`` cycles of link. All four stations close the same crossing at the same
 edge. The first window closed after alignment is the one sampled at edge
 ``E + 2`` or ``E + 3``, whichever fits the formula, so the windows of the
-last crossings of the previous orbit are closed too.
+last crossings of the previous orbit are closed too. A close that the
+previous alignment puts at edge ``E + 1`` is sent when ``D`` is even and
+dropped when ``D`` is odd.
 
 A write of CONTROL.link_delay while aligned takes effect one cycle at a
 time. Lowering ``D`` by ``k`` skips ``k`` crossings without a close, so every
@@ -436,7 +440,8 @@ target sets ``done`` when it executes or takes the command, and ``refused``
 instead when it cannot take it. A read replaces the data bytes with the
 register's value. A read of an unused address returns 0, and a write to a
 read-only or unused address is ignored, both with ``done``. The all-zero
-command is a no-op and is forwarded unchanged.
+command is a no-op and is forwarded unchanged. A no-op with a nonzero
+command byte comes back with ``done`` set.
 
 6.2 Commands to the ``clk`` domain
 ----------------------------------
@@ -449,8 +454,8 @@ busy for up to five ``ring_clk`` cycles after the frame's last byte, so a
 host leaves at least five idle cycles between two command frames to one
 node. A set select stays busy until the set is applied at row 0. A command whose response
 comes back clears STATUS.busy and updates STATUS.error and RDATA. A command
-taken but lost to a reset of either domain sets STATUS.cancelled, which
-stays set until written with a 1.
+taken but lost to ``rst_n`` sets STATUS.cancelled, which stays set until
+written with a 1. ``ring_rst_n`` clears STATUS.
 
 6.3 Configuration copies
 ------------------------
@@ -480,21 +485,30 @@ STATUS.configured is the ``clk`` domain's ready flag for its configuration,
 through a synchronizer.
 
 The station counters are 16 bits, stop at 65,535 and are cleared by
-``rst_n``.
+``rst_n``. A COUNTER command reads the counters at one ``clk`` edge between
+the frame's last byte and its response.
 
-======  ==============  ===============================================
-Number  Name            Counts
-======  ==============  ===============================================
-0       accepted        hits stored in the buffer
-1       corrected       single errors corrected
-2       uncorrectable   hits dropped for a double error
-3       late            hits dropped because their window had closed
-4       out_of_range    hits dropped for ``bx``, ``cell`` or far ahead
-5       discarded       hits discarded while not ready or disabled, or flushed
-6       candidates      candidates given to a slot
-7       lost            candidates with no free slot or a set change
-8       segments        segments sent
-======  ==============  ===============================================
+The station counters are listed below with the edge at which each takes its
+event. ``t`` is the edge at which the hit is transferred, and ``W`` the edge
+at which the station samples ``win_close`` for the candidate's crossing or,
+for a flush, for the crossing that breaks the sequence (section 4.1).
+
+======  ==============  ==================================================  ==========================
+Number  Name            Counts                                              Counted at
+======  ==============  ==================================================  ==========================
+0       accepted        hits stored in the buffer                           ``t + 4``
+1       corrected       single errors corrected                             ``t + 3``
+2       uncorrectable   hits dropped for a double error                     ``t + 4``
+3       late            hits dropped because their window had closed        ``t + 4``
+4       out_of_range    hits dropped for ``bx``, ``cell`` or far ahead      ``t + 4``
+5       discarded       hits discarded while not ready or disabled          ``t + 4``
+5       discarded       hits flushed                                        ``W + 3``
+6       candidates      candidates given to a slot                          ``W + 8``
+7       lost            candidates with no free slot                        ``W + 8``
+7       lost            candidates that see a set change                    ``W + 24``
+8       segments        segments sent                                       ``W + 30`` best, ``W + 31``
+                                                                            second
+======  ==============  ==================================================  ==========================
 
 6.5 Top registers
 -----------------
@@ -523,29 +537,38 @@ is set by a refused SRAM write or an unused counter number and cleared by
 the next command that succeeds. The top counters follow the station
 counters' rules.
 
-======  ==============  ===============================================
-Number  Name            Counts
-======  ==============  ===============================================
-0       realign         ``bc0`` at an unexpected edge
-1       segments        ranked segments sent
-2       mirror          segments dropped as mirrors
-3       overflow        segments past the fourth of a crossing
-4       refused         SRAM writes refused
-======  ==============  ===============================================
+The top counters are listed below with the edge at which each takes its
+event. ``E`` is the edge at which ``bc0`` is sampled high and ``W`` the edge
+at which the stations sample ``win_close`` for the crossing (section 5.1).
+
+======  ==============  ==========================================  ==========================================
+Number  Name            Counts                                      Counted at
+======  ==============  ==========================================  ==========================================
+0       realign         ``bc0`` at an unexpected edge               ``E + 1``
+1       segments        ranked segments sent                        ``W + 33`` ranks 1 and 2, ``W + 34`` ranks
+                                                                    3 and 4
+2       mirror          segments dropped as mirrors                 ``W + 31``
+3       overflow        segments past the fourth of a crossing      ``W + 32``
+4       refused         SRAM writes refused                         the edge at which the write is refused,
+                                                                    between the frame's last byte and its
+                                                                    response
+======  ==============  ==========================================  ==========================================
 
 7 Resets and test mode
 ======================
 
 ``rst_n`` resets the ``clk`` domain and ``ring_rst_n`` the ring domain.
 Both assert asynchronously and are released through a synchronizer at
-every level. Each must stay low for at least 400 ns with both clocks
-running. A reset of one domain alone leaves the other running, but clears
-both ends of every handshake between the domains.
+every level. Each reset must stay low for at least four ``ring_clk`` cycles
+(400 ns at 10 MHz) with both clocks running. A reset of one domain alone
+leaves the other running, but clears both ends of every handshake between
+the domains.
 
 While a domain is in reset its ports accept nothing: ``hit_ready`` is low,
-and a node in ring reset forwards no frame (``ring_out_frame`` low). While
-``rst_n`` alone is asserted the ring keeps running and command frames are
-refused (section 6.2).
+and a node in ring reset forwards no frame (``ring_out_frame`` low). A frame
+whose first byte enters before the fourth ``ring_clk`` edge after
+``ring_rst_n`` rises is dropped whole. While ``rst_n`` alone is asserted the
+ring keeps running and command frames are refused (section 6.2).
 
 In test mode (``test_mode`` = 1) the ring-domain flops run on ``clk`` and
 every reset synchronizer passes its pin straight through. Clock gates have
@@ -558,18 +581,18 @@ top four of its own, so the top has 20 chains.
 The outcome of every meeting of requests on one address or resource is
 listed below.
 
-==================================================  ===================================================
+==================================================  ==========================================================================
 Meeting                                             Outcome
-==================================================  ===================================================
+==================================================  ==========================================================================
 Ring write into the active set                      refused, counted, STATUS.error set, data unchanged
-Ring write while a set select is pending            refused as busy, since the select holds the node
+Command frame while a set select is pending         refused as busy. Register writes are taken.
 Set change while slots run                          slots that see both sets discard their candidate
 Port 0 and port 1 on one address                    only as two reads, which is allowed
 Hit offered to a full buffer                        ``hit_ready`` low, the hit waits
 Hit transferred in the cycle its window closes      joins only windows closing at ``t + 3`` or later
 Two hits of one window in one cell                  the smaller drift time is used
-``rst_n`` during a command in flight                command lost, STATUS.cancelled set
+``rst_n`` during a command in flight                the command completes with its reply, or is lost with STATUS.cancelled set
 ``ring_rst_n`` during a command in flight           command lost, ``clk`` side cleared
 Command frame while busy or in reset                refused, no effect
 Both resets together                                both domains and every handshake cleared
-==================================================  ===================================================
+==================================================  ==========================================================================

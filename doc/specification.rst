@@ -232,8 +232,8 @@ around ``sky130_fd_sc_hd__sdlclkp`` with their test enable on ``scan_en``.
 Both assert asynchronously and are released through reset synchronizers at
 each level. Either reset clears both ends of every handshake. The flops
 that drive SRAM pins are cleared synchronously instead, chip selects first.
-The minimum length of 400 ns covers four ``ring_clk`` cycles, so each side
-of every handshake sees a reset of the other.
+A reset lasts at least four ``ring_clk`` cycles, so each side of every
+handshake sees a reset of the other.
 
 4.3 Scan
 --------

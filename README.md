@@ -155,10 +155,10 @@ and both chip selects of every SRAM are held inactive while `scan_en` or
 and the hit buffer registers the entries that a flush drops and counts
 them a cycle later (commit ddb5918), because run station_23 missed setup
 by 1.3 to 1.5 ns on the count over forty entries into the discarded
-counter. The discarded counter therefore takes a flush one cycle later;
-no document states the counters' lag. The testbench, coverage and mutants
-pass on it (27 of 30 mutants at the top, 28 of 30 at the partition;
-runs/function_mutants). Two changes of the candidate
+counter. The discarded counter therefore takes a flush one cycle later
+(Rapakivi-SPC Interface and Register Manual, section 6.4). The testbench,
+coverage and mutants pass on it (27 of 30 mutants at the top, 28 of 30 at
+the partition; runs/function_mutants). Two changes of the candidate
 search were judged at global route and not taken (runs station_20 and
 station_22). After the freeze an RTL change needs a reason from a report,
 a review or a failing test.
