@@ -91,7 +91,7 @@ the test or run that covers them.
      - serious
      - Either reset clears both ends, each released through its own
        synchronizer. The all-zero command is a no-op, and each reset lasts
-       at least 400 ns.
+       at least four ``ring_clk`` cycles.
      - ``resets``: each reset alone and both together, asserted in every
        cycle of a transfer between clocks, from a random start.
    * - R7
