@@ -159,16 +159,16 @@ exclusive OR of all 32 received bits.
 
 A template is 64 bits. Layer L (0 to 3) occupies bits ``[13L+12:13L]``.
 
-============  =========  ==================================================
-Bits          Field      Meaning
-============  =========  ==================================================
+==============  =======  =======================================================
+Bits            Field    Meaning
+==============  =======  =======================================================
 13L+12..13L+10  offset   signed cell offset of layer L from the anchor, -4 to +3
 13L+9..13L+5    bin      drift bin of layer L
 13L+4..13L      care     care mask of the bin, 1 = compared
 [55:52]         lat      laterality, bit L for layer L (0 left, 1 right)
 [59:56]         slope    slope bin 0 to 15
 [63:60]         quality  quality; 0 marks an empty template
-============  =========  ==================================================
+==============  =======  =======================================================
 
 Template ``T`` (0 to 63) is bits ``[64k+63:64k]`` of row ``r``, with
 ``T = 4r + k``. SRAM ``i`` (0 to 7) holds bits ``[32i+31:32i]`` of every row
