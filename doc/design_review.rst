@@ -1,6 +1,6 @@
-=========================
+==========================
 Rapakivi-SPC Design Review
-=========================
+==========================
 
 1 Scope
 =======
@@ -365,7 +365,7 @@ The findings are listed below with their state.
        that compares crossings without the modulo (52 errors at seed 1).
 
 4 Review of the first full pass
-==============================
+===============================
 
 The routed pair of runs station_18 and top_17 was read against the
 requirements as it stood at the RTL freeze: the README table, the pending
@@ -481,7 +481,7 @@ state.
      - The budgets document and README.
 
 5 Review of the changed plan
-===========================
+============================
 
 The change of the hit buffer, the candidate builder, the slots and the
 winner (F1) and of the SRAM chip selects (F6) was reviewed before its RTL
