@@ -29,6 +29,7 @@ module spc_tb;
   bit checks_on       = 0;
   bit ring_clk_held   = 0;
   bit ring_recovering = 0;
+  bit ring_cut_frame  = 0;
   int errors          = 0;
   int fail_limit      = 30;
 
@@ -134,13 +135,14 @@ module spc_tb;
       else fail($sformatf("hit%0d_ready high while rst_n is asserted", s));
   end
 
-  // Frames are exactly seven bytes long. In test mode the ring takes its bytes on clk.
+  // Frames are exactly seven bytes long. In test mode the ring takes its bytes on clk, and the ring
+  // run sends a six-byte frame on purpose.
   ring_in_not_longer : assert property (@(posedge ring_clk) disable iff (!checks_on || test_mode)
       ring_in_frame && $past(ring_in_frame, 1) && $past(ring_in_frame, 2) && $past(ring_in_frame, 3) &&
       $past(ring_in_frame, 4) && $past(ring_in_frame, 5) && $past(ring_in_frame, 6) |=> !ring_in_frame)
     else fail("ring_in_frame longer than seven bytes");
 
-  ring_in_not_shorter : assert property (@(posedge ring_clk) disable iff (!checks_on || test_mode)
+  ring_in_not_shorter : assert property (@(posedge ring_clk) disable iff (!checks_on || test_mode || ring_cut_frame)
       $fell(ring_in_frame) |-> $past(ring_in_frame, 2) && $past(ring_in_frame, 3) && $past(ring_in_frame, 4) &&
       $past(ring_in_frame, 5) && $past(ring_in_frame, 6) && $past(ring_in_frame, 7))
     else fail("ring_in_frame shorter than seven bytes");
@@ -150,7 +152,8 @@ module spc_tb;
       $past(ring_out_frame, 4) && $past(ring_out_frame, 5) && $past(ring_out_frame, 6) |=> !ring_out_frame)
     else fail("ring_out_frame longer than seven bytes");
 
-  ring_out_not_shorter : assert property (@(posedge ring_clk) disable iff (!checks_on || ring_recovering)
+  ring_out_not_shorter : assert property (@(posedge ring_clk)
+      disable iff (!checks_on || ring_recovering || ring_cut_frame)
       $fell(ring_out_frame) |-> $past(ring_out_frame, 2) && $past(ring_out_frame, 3) && $past(ring_out_frame, 4) &&
       $past(ring_out_frame, 5) && $past(ring_out_frame, 6) && $past(ring_out_frame, 7))
     else fail("ring_out_frame shorter than seven bytes");
@@ -552,7 +555,7 @@ module spc_tb;
         f.start = collect_start;
         ring_returns.push_back(f);
       end else begin
-        if (!ring_recovering)
+        if (!ring_recovering && !ring_cut_frame)
           fail($sformatf("ring_out frame of %0d bytes", collect.size()));
       end
       collect.delete();
@@ -2098,6 +2101,10 @@ module spc_tb;
       if (value != 0)
         fail($sformatf("top unused address reads %h", value));
 
+      // Write frames cut short at the top and a station
+      cut_frame(0, 1, 8, 37);
+      cut_frame(3, 1, 8'h05, 8'hB6);
+
       // Frames past the last node come back untouched
       ring_access(7, 1, 1, 32'hCAFE0001, back_command, value, returned);
       if (!returned || back_command[7:6] != 2'b00 || value != 32'hCAFE0001)
@@ -2162,6 +2169,74 @@ module spc_tb;
         refused_while_busy(node, used, unused);
         refused_while_busy(node, unused, used);
         keeps_result(node);
+      end
+    endtask
+
+    // Six frames to one register, one idle cycle apart: a read, a write whose ring_in_frame falls
+    // in place of its seventh byte, a read, a whole write, a read and a write of the old value.
+    // The short frame is no frame: the register keeps its value, and each node forwards its six
+    // bytes as they come, so they return with the hop lowered by five and nothing appended.
+    task automatic cut_frame(int node, int address, logic [31:0] kept, logic [31:0] value);
+      logic [7:0]  frames[6][7];
+      int          length[6] = '{7, 6, 7, 7, 7, 7};
+      bit          in_frame[$];
+      logic [7:0]  in_data[$];
+      logic [7:0]  back[$];
+      int          high_at[$];
+      int          expected_at[$];
+      int          first;
+
+      make_frame(node, address, 1, 0, frames[0]);
+      make_frame(node, address, 2, value, frames[1]);
+      make_frame(node, address, 1, 0, frames[2]);
+      make_frame(node, address, 2, value, frames[3]);
+      make_frame(node, address, 1, 0, frames[4]);
+      make_frame(node, address, 2, kept, frames[5]);
+      foreach (frames[f]) begin
+        for (int i = 0; i < length[f]; i++) begin
+          expected_at.push_back(in_frame.size() + 6);
+          in_frame.push_back(1);
+          in_data.push_back(frames[f][i]);
+        end
+        in_frame.push_back(0);
+        in_data.push_back(8'h00);
+      end
+
+      // Bytes in and out
+      ring_cut_frame = 1;
+      for (int n = 0; n < in_frame.size() + 8; n++) begin
+        @(negedge ring_clk);
+        if (ring_out_frame === 1'b1) begin
+          back.push_back(ring_out_data);
+          high_at.push_back(n);
+        end
+        ring_in_frame_next = (n < in_frame.size()) ? in_frame[n] : 1'b0; -> pins_changed;
+        ring_in_data_next = (n < in_data.size()) ? in_data[n] : 8'h00; -> pins_changed;
+      end
+      ring_cut_frame = 0;
+
+      if (high_at != expected_at) begin
+        fail($sformatf("node %0d: frames around a six-byte write came back as%s", node, byte_text(back)));
+        return;
+      end
+
+      // Each returned frame
+      first = 0;
+      foreach (frames[f]) begin
+        logic [31:0] data;
+        data = {back[first + 6], back[first + 5], back[first + 4], back[first + 3]};
+        if (back[first] != 8'(frames[f][0] - 5) || back[first + 1] != frames[f][1] ||
+            back[first + 2][5:0] != frames[f][2][5:0] || (f != 1 && back[first + 2][7:6] != 2'b10))
+          fail($sformatf("node %0d: frame %0d around a six-byte write returned as%s", node, f,
+                         byte_text(back[first:first + length[f] - 1])));
+        else if (f == 1 && data[23:0] != {frames[f][5], frames[f][4], frames[f][3]})
+          fail($sformatf("node %0d: six-byte write forwarded as%s", node, byte_text(back[first:first + 5])));
+        else if (f == 2 && data != kept)
+          fail($sformatf("node %0d address %0d changed from %h to %h by a six-byte write frame", node,
+                         address, kept, data));
+        else if ((f == 0 && data != kept) || (f == 4 && data != value))
+          fail($sformatf("node %0d address %0d reads %h in frame %0d", node, address, data, f));
+        first += length[f];
       end
     endtask
 
