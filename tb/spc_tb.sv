@@ -2101,9 +2101,10 @@ module spc_tb;
       if (value != 0)
         fail($sformatf("top unused address reads %h", value));
 
-      // Write frames cut short at the top and a station
+      // Write frames cut short at the top and every station
       cut_frame(0, 1, 8, 37);
-      cut_frame(3, 1, 8'h05, 8'hB6);
+      for (int s = 0; s < 4; s++)
+        cut_frame(s + 1, 1, 8'h05, 8'hB4 + s);
 
       // Frames past the last node come back untouched
       ring_access(7, 1, 1, 32'hCAFE0001, back_command, value, returned);
