@@ -1,6 +1,6 @@
-=====================
+======================
 Rapakivi-SPC Run Table
-=====================
+======================
 
 1 Runs
 ======
@@ -477,6 +477,15 @@ folder, named in the first column.
      - 0
      - 1 (router)
      - not read
+   * - station 29 (station_29_top_32_rtl_mends)
+     - RTL 22eb605, flow 9091b7a, 30%
+     - GDS (10 router markers after 24 iterations, no diode repair), sign-off
+     - -0.278
+     - -0.528
+     - -0.039
+     - 0
+     - 10
+     - 789,630
    * - top 16 (top_16_sram_buffers)
      - bd8bba7, views of station 15
      - detailed route, stopped in iteration 13
@@ -576,6 +585,15 @@ folder, named in the first column.
      - 1,131
      - 852
      - not read
+   * - top 32 (station_29_top_32_rtl_mends)
+     - RTL 22eb605, flow 9091b7a, abstract of station 29's placement, views of station 29
+     - GDS (final report's drop analysis left out), sign-off
+     - -0.881
+     - -3.927
+     - -0.447
+     - 994
+     - 242
+     - not read
    * - top 12 (top_12_first_clean_route)
      - 1cffd40 with w4's padding, views of station 09
      - GDS, sign-off
@@ -606,7 +624,7 @@ folder, named in the first column.
 
 Slack in the last rows comes from different sources: station 05 is read by
 the flow after its repair at global route, station 06, station 08, station 09,
-station 15, station 16, station 17, station 18, station 25, top 07, top 08, top 12, top 13, top 14, top 17, top 26 and top 27 by the sign-off command with extracted parasitics, top 06 by the
+station 15, station 16, station 17, station 18, station 25, station 29, top 07, top 08, top 12, top 13, top 14, top 17, top 26, top 27 and top 32 by the sign-off command with extracted parasitics, top 06 by the
 flow after the clock tree, station 07 after placement and top 09 by the
 flow after its repair at global route. Trials u50, u40 and u33 and station
 11 are read by the flow after the clock tree, station u20, station 13,

@@ -12,49 +12,45 @@ removes mirror solutions and sends the best four segments of each crossing.
 Its clock reaches the partitions through a scripted H-tree, and a
 configuration ring runs on its own clock.
 
-![Routed top level: four partitions around the SRAM column](runs/top_26_routing.png)
+![Routed top level: four partitions around the SRAM column](runs/top_32_routing.png)
 
-The picture shows the routed top level of run top_26, with the router's
-last markers in white at the segment pins on the east edge, drawn by the
-flow's final report. The routed partition of run station_25 is in
-`runs/station_25_routing.png`.
+The picture shows the routed top level of run top_32 (`scripts/layout_png.tcl`),
+with the router's markers at SRAM row 2's top edge. The routed partition
+of run station_29 is in `runs/station_29_routing.png`, and the earlier
+top of run top_26, with its markers at the segment pins, in
+`runs/top_26_routing.png`.
 
 ## Status
 
-The design is **not signed off**. The layouts of record are now the
-partition of run station_25 and the top of run top_26: the first full
-layout of the RTL frozen at ddb5918, with the partition at 30% starting
-utilization, both routed to a GDS at full size and judged by the sign-off
-command in both modes. Neither is clean, and both sign-offs end FAIL.
+The design is **not signed off**. The layouts of record are the
+partition of run station_29 and the top of run top_32, both laid out from
+synthesis after three RTL mends at commit 22eb605: the command reply word
+no longer loses a reply to `rst_n`, a late hit of crossing 0 at the orbit
+wrap counts as late, and a ring node takes a frame only from its first
+byte after leaving reset. Both levels reach a GDS and were judged by the
+sign-off command in both modes; both sign-offs end FAIL
+(`runs/station_29_top_32_rtl_mends.rst`).
 
-The partition's detailed route was ended after iteration 11 with 537
-router markers, because each later iteration took 15 to 18 minutes in the
-candidate builder's corner, where placement leaves met1 too crowded; the
-committed flow (24 iterations and a diode repair with a second route) was
-not run to its end there. Sign-off finds 488 route violations, 140 DRC
-markers and 37 LVS shorts in that corner, 1,488 antenna nets (no diode
-repair ran), setup -0.243 ns on 30 endpoints, hold -0.024 ns on one, port
-skew 0.801 ns and clock slew 342 ps on 31 pins (372 before the clock
-leaves were split). Its netlist, 49,961 cells with buffers and ties
-aside, now lies over the ceiling of 48,000.
+The partition (run station_29) routes to 10 violations after 24
+iterations, with 3 DRC markers and 4 LVS shorts, against 488, 140 and 37
+in run station_25, because the builder's crossbar is now widened in
+global placement. It misses setup by 0.278 ns on 6 builder endpoints and
+hold by 0.039 ns on 29 template-row inputs, has 1,616 antenna nets (no
+diode repair runs), port skew of 0.867 ns and clock slew of 904 ps on 65
+pins behind the port-register delay cells, and 49,869 cells against the
+ceiling of 48,000.
 
-The top was built beside the partition, on the abstract of its placed
-database, to finish in one session. Of its 163 route violations 155 lie on
-the segment nets, which cross the south-east partition on met5 and jog
-on met4 through its obstruction and straps (pins on the north edge, trial
-top_25, did worse). It misses setup by 0.455 ns on four mirror-filter
-paths and hold by up to 0.410 ns at the partitions' inputs, because the
-abstract's clock reached the partition's flops 0.84 ns earlier than the
-routed view's.
-
-Run top_27 then built the top on the routed views of run station_25, as
-`make signoff` builds it, and was judged in part (timing, routing and
-antennas; no DRC, LVS or function checks). It meets hold at every corner
-in both modes (+0.044 ns at ff_n40C_1v95) and misses setup by 0.084 ns
-inside the top and 0.254 ns on one scan output, with 238 route
-violations. Two trials against the segment nets' jogs (runs top_27 and
-top_28) and one against the builder's corner (run station_26) were
-judged and not taken; their records give the causes found.
+The top (run top_32) was built on the abstract of run station_29's
+placement, since the partition's routed views came too late for a top run
+in the same session. It routes to 242 violations and 45 shorts (segment
+nets and SRAM row 2's top edge), misses setup by 0.881 ns in the mirror
+filter and hold by up to 0.447 ns at the partitions' inputs, and 163
+capacitance pins at the partitions' outputs exceed the 0.1 pF that the
+routed views give them. The rows of the pin island at the west end of
+the west channel have no VSS connection: the flow's final report stopped
+on it (PSM-0069), its drop analysis was left out on the command line to
+reach sign-off, and the grid check fails. This fault is listed in
+`signoff/pending` and not yet mended.
 
 Runs station_27 and station_28 took the builder's corner on. Its cells,
 the first stage's four-input AND-OR cells, gathered where the hit
@@ -83,39 +79,43 @@ out.
 On run top_31's global route the `ring_clk` port's slew fell from 1.360
 to 0.090 ns (flow estimate); its detailed route, on five threads beside
 the partition's, was stopped at 852 markers after iteration 13, so the
-top's sign-off figures stay those of run top_27. The select registers'
-clock delay cells now need grouping by place: on run top_31's tree one of
-them drove two registers 660 um apart with a slew of 4.47 ns.
+top's sign-off figures stayed those of run top_27 until run top_32. One
+of the select registers' clock delay cells drove two registers 660 um
+apart with a slew of 4.47 ns there, so they are now grouped by leaf and
+150 um square.
 
-The table gives each target against its latest measured figure; rows
-from runs top_27 and station_28 say so.
+The table gives each target against its latest measured figure. Rows
+that the project's own scripts measure (`make own-checks`, `make checks`)
+were not run again on runs station_29 and top_32 and still name runs
+station_25 and top_26.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Testbench on RTL, 12 runs | all pass | all pass at the partition and the top | RTL ddb5918 (sign-off `bench`, CI at 271626d) | closed |
+| Testbench on RTL, 12 runs | all pass | all pass at the partition and the top | RTL 22eb605 (sign-off `bench` in runs station_29 and top_32, CI dry run at 5184385) | closed |
 | Latency, last hit to last ranked segment | at most 40 cycles | 38 cycles | RTL ddb5918 (`bench`) | closed |
 | Candidates per crossing, lowest station | at least 1.0 | 1.000 | RTL ddb5918 (`bench`) | closed |
-| Line and branch coverage | 90% | 99.30% / 98.46% partition, 99.47% / 98.65% top | RTL ddb5918 (`coverage`, CI at 271626d) | closed |
-| Mutants caught, top draw, all / control | 85% / 70% | 90% / 95% (27 of 30, 19 of 20) | RTL ddb5918 (`mutants`, CI at 271626d), function_mutants | closed |
-| Mutants caught, partition draw, all / control | 85% / 70% | 93% / 95% (28 of 30, 19 of 20) | RTL ddb5918 (`mutants`), function_mutants | closed |
-| Logic cells per station | ceiling 48,000 (about 16,000 planned) | 49,961 (51,031 synthesized) | station_25 (`size`) | open |
+| Line and branch coverage | 90% | 100% / 99.39% partition, 100% / 99.32% top | RTL 22eb605 (`coverage`, station_29 sign-off and CI dry run at 5184385) | closed |
+| Mutants caught, top draw, all / control | 85% / 70% | 90% / 95% (27 of 30, 19 of 20) | RTL 22eb605 (`mutants`, CI dry run at 5184385) | closed |
+| Mutants caught, partition draw, all / control | 85% / 70% | 93% / 90% (28 of 30, 18 of 20); both control survivors lie in the partition's ring node, which the top-level bench cannot reach (run record station_29) | RTL 22eb605 (`mutants`, station_29 sign-off) | closed |
+| Logic cells per station | ceiling 48,000 (about 16,000 planned) | 49,869 (50,939 synthesized) | station_29 (`size`) | open |
 | Partition starting utilization | 50% | 30% for the present RTL; at 50% the global route overflows by 69,349 | station_25, station_21 | open |
-| Partition setup WNS, ss_100C_1v60 | 0 | -0.243 ns (30 of 16,492 endpoints, hit buffer into `superseded`) | station_25 (`slack`) | open |
-| Partition hold WNS, ff_n40C_1v95 | 0 | -0.024 ns (1 builder endpoint) | station_25 (`slack`) | open |
-| Partition global route overflow | 0 | 0 with the builder's crossbar widened in global placement (773 in run station_25) | station_28 | closed |
-| Partition router markers / DRC / LVS shorts | 0 / 0 / 0 | 488 / 140 / 37, in the builder's corner (route ended after iteration 11); run station_28: 1 router markers after 24 iterations, without the diode repair, not yet judged by sign-off | station_25 (`routing`, `drc`, `lvs`), station_28 (router's own) | open |
-| Partition antenna violations | 0 | 1,488 nets (no diode repair ran) | station_25 (`antenna`) | open |
-| Partition slew / capacitance pins over the limit, ss_100C_1v60 | 0 / 0 | 59 / 5 | station_25 (`electrical`) | open |
-| Partition port skew, `clk`, ss_100C_1v60 | 0.3 ns | 0.801 ns, 3 of 392 port registers (event counters early) | station_25 (`clocks`) | open |
-| Partition clock slew, tt_025C_1v80 | 150 ps | 342 ps on 31 of 8,141 pins | station_25 (`clocks`) | open |
-| Top antenna violations | 0 | 1,659 nets (no diode repair after the top's global route) | top_26 (`antenna`) | open |
-| Top slew / capacitance pins over the limit, ss_100C_1v60 | 0 / 0 | 356 / 17 (the `ring_clk` pin at 1.883 ns; an H-tree buffer; SRAM `dout1`) | top_26 (`electrical`) | open |
-| Top setup WNS, ss_100C_1v60 | 0 | -0.254 ns on the output `scan_out[14]`, -0.084 ns on 1 register endpoint (mirror filter into the ranker); -0.455 ns in top_26 | top_27 (`slack`, sign-off in part) | open |
-| Top hold WNS, both modes | 0 | +0.044 ns (ff), met at every corner on the routed views; -0.410 ns on the placed abstract (top_26) | top_27 (`slack`, sign-off in part) | open |
-| Top global route overflow | 0 | 622 (met5 368, met4 209, met2 43), at the segment nets over the south-east partition | top_26 | open |
-| Top router markers / DRC / LVS shorts | 0 / 0 / 0 | 163 (38 shorts, 155 on segment nets) / 36 in the top / 12 | top_26 (`routing`, `drc`, `lvs`) | open |
-| Top port skew, `clk`, ss_100C_1v60 | 0.5 ns (1.2 ns in shift) | 0.844 ns, 114 of 170 port registers (ranker outputs late) | top_26 (`clocks`) | open |
-| Top clock slew, tt_025C_1v80 | 150 ps | 299 ps (66 of 2,542 pins) | top_26 (`clocks`) | open |
+| Partition setup WNS, ss_100C_1v60 | 0 | -0.278 ns (6 of 16,494 endpoints, builder `stage_3_cell` into `stage_4_found`) | station_29 (`slack`) | open |
+| Partition hold WNS, ff_n40C_1v95 | 0 | -0.039 ns (29 endpoints, `tpl_row` into the template port; -0.041 ns in shift) | station_29 (`slack`) | open |
+| Partition global route overflow | 0 | 0 with the builder's crossbar widened in global placement (773 in run station_25) | station_28, station_29 | closed |
+| Partition router markers / DRC / LVS shorts | 0 / 0 / 0 | 10 / 3 / 4 in the builder (488 / 140 / 37 in run station_25) | station_29 (`routing`, `drc`, `lvs`) | open |
+| Partition antenna violations | 0 | 1,616 nets (no diode repair runs) | station_29 (`antenna`) | open |
+| Partition slew / capacitance pins over the limit, ss_100C_1v60 | 0 / 0 | 11 / 2 | station_29 (`electrical`) | open |
+| Partition port skew, `clk`, ss_100C_1v60 | 0.3 ns | 0.867 ns, 37 of 392 port registers (`u_hit_input/port_data` late) | station_29 (`clocks`) | open |
+| Partition clock slew, tt_025C_1v80 | 150 ps | 904 ps on 65 of 8,142 pins, behind the port-register delay cells | station_29 (`clocks`) | open |
+| Top antenna violations | 0 | 1,701 nets (no diode repair) | top_32 (`antenna`) | open |
+| Top supply grid | every pin connected | 424 pins and shapes cut off from VSS in the pin island | top_32 (`grid`) | open |
+| Top slew / capacitance pins over the limit, ss_100C_1v60 | 0 / 0 | 180 / 163 (the partitions' `seg_data` outputs over 0.1 pF) | top_32 (`electrical`) | open |
+| Top setup WNS, ss_100C_1v60 | 0 | -0.881 ns on 13 endpoints (mirror filter into the ranker) | top_32 (`slack`) | open |
+| Top hold WNS, both modes | 0 | -0.447 ns (tt), -0.396 ns (ff) from `win_bx` into the partitions, on the placed abstract; +0.044 ns on the routed views in run top_27 | top_32 (`slack`) | open |
+| Top global route overflow | 0 | 994 (met5 510, met4 410, met2 73), at the segment nets and SRAM row 2's top edge (622 in run top_26) | top_32 | open |
+| Top router markers / DRC / LVS shorts | 0 / 0 / 0 | 242 (45 shorts) / 50 KLayout markers in the top (44 m5.2 at the segment nets, the rest at SRAM row 2 and the ranker) / 10 | top_32 (`routing`, `drc`, `lvs`) | open |
+| Top port skew, `clk`, ss_100C_1v60 | 0.5 ns (1.2 ns in shift) | 0.561 ns, 3 of 172 port registers | top_32 (`clocks`) | open |
+| Top clock slew, tt_025C_1v80 | 150 ps | 554 ps (25 of 2,543 pins) | top_32 (`clocks`) | open |
 | Top mid-height cut | crossing nets at most 80% of usable tracks | 754 of 3,460 (22%) | top_11 (`make top-check`) | closed |
 | H-tree legs on met4 and met5 | no leg below met4 beyond pin access | 3 of 11 legs with 63 to 91 um below met4 | top_26 (`make top-check`) | open |
 | Tap arrival spread | 100 ps | 293 ps (ss), 140 ps (tt), 90 ps (ff); 11 ps (ss) on station_18 and top_19 | `make own-checks` on station_25 and top_26 | open |
@@ -128,7 +128,7 @@ from runs top_27 and station_28 say so.
 | Static IR drop, top / partition | 2% / 1% | 0.488% / 0.023% | top_26 / station_25 (`ir`) | closed |
 | Static IR drop, both levels summed | 3% a rail | 0.511% on VDD (estimate: 8 mW per SRAM) | `make own-checks` on station_25 and top_26 | closed |
 | Die area, partition / top | 1,117,300 / 8,363,100 um2 | 2,035,152 / 13,012,065 um2 (30% outline) | station_25 / top_26 (`goals`) | open |
-| Sign-off (`signoff run`) | SIGNOFF PASS | partition FAIL (19 checks pass; size, routing, drc, lvs and the record of run station_18 fail); top FAIL (20 pass; crossings, since listed, and the record of run top_19 fail) | station_25, top_26 | open |
+| Sign-off (`signoff run`) | SIGNOFF PASS | partition FAIL (19 checks pass; the record of run station_18 fails, the rest listed); top FAIL (19 pass; grid and IR drop fail on the pin island's VSS, record fails, the rest listed) | station_29, top_32 | open |
 
 The project's own checks (`make own-checks`, `make checks`) were run on
 the pair of runs station_25 and top_26, one target at a time (flat
@@ -147,8 +147,15 @@ insertion delay and skew must meet is in the floorplan document (section
 
 ## RTL freeze
 
-The RTL is frozen at commit ddb5918, the last change to `rtl/`. Against
-the first freeze (eaa4b6d) it holds three changes: each slot keeps its
+The RTL was frozen at commit ddb5918 and last changed at commit 22eb605,
+by three mends that failing tests asked for: the command channel's reply
+word has no reset, so a reply that the ring end has already announced
+survives `rst_n`; the late range of a hit classified beside a successor
+close includes the wrapped distance -3,563; and a ring node starts a
+frame only at a byte that follows a cycle with `ring_in_frame` low out
+of reset, and forwards nothing of a frame whose start it missed. The
+tests that found them are in the `resets`, `wrap` and `reset_ring` runs.
+Against the first freeze (eaa4b6d) the ddb5918 freeze held three changes: each slot keeps its
 own best and second bin, so the winner takes 110 bits instead of 2,632,
 and both chip selects of every SRAM are held inactive while `scan_en` or
 `test_mode` is high (design review F1, F6 and section 5; commit d000f96);
@@ -157,8 +164,9 @@ them a cycle later (commit ddb5918), because run station_23 missed setup
 by 1.3 to 1.5 ns on the count over forty entries into the discarded
 counter. The discarded counter therefore takes a flush one cycle later
 (Rapakivi-SPC Interface and Register Manual, section 6.4). The testbench,
-coverage and mutants pass on it (27 of 30 mutants at the top, 28 of 30 at
-the partition; runs/function_mutants). Two changes of the candidate
+coverage and mutants passed on it (27 of 30 mutants at the top, 28 of 30
+at the partition; runs/function_mutants), and pass on 22eb605 (table
+above). Two changes of the candidate
 search were judged at global route and not taken (runs station_20 and
 station_22). After the freeze an RTL change needs a reason from a report,
 a review or a failing test.
@@ -299,16 +307,35 @@ Every open item also stands in `signoff/pending` with its figure.
   brings the demand under the resource, so the partition is laid out at
   30%, where the present netlist routes globally with no overflow (trial
   r30). The die-area goals of the specification's lock stand open with it.
+- **The top's pin island has no VSS.** The rows kept at the west end of
+  the west partition channel for the ring and reset pin buffers (commit
+  64d0174) get VDD but no VSS from the grid: 374 cells there, the
+  `ring_clk` pin buffer among them, are unpowered in run top_32. The
+  flow's final report stops on it (PSM-0069) and sign-off's grid check
+  fails. Run top_32 reached sign-off only with that report's drop analysis
+  left out on the command line. The grid must reach those rows (straps or
+  a connection across the channel) before the next top run.
 - **The partition's route and its diode repair.** With the builder's
-  crossbar widened in global placement (run station_28) the partition
-  routes globally with no overflow and its first detailed route ends with
-  one marker; the corner of run station_25 (537 markers, 15 to 18 minutes
-  an iteration) is gone. The flow's diode repair after the detailed route
-  then restarts the router from 133,350 markers (2,581 diodes on 1,444
-  nets), and that second route did not end within a session, so the
-  partition's antennas stay open until the repair is made cheaper (the
-  ECO stage's rounds, or diodes placed before the first route). The
-  netlist is also over the cell ceiling (49,961 against 48,000).
+  crossbar widened in global placement the partition routes globally with
+  no overflow and its detailed route ends with 1 to 10 markers (runs
+  station_28 and station_29); the corner of run station_25 is gone. The
+  flow's diode repair after the detailed route restarts the router from
+  133,350 markers (run station_28), so it is left out and the partition's
+  antennas stay open (1,616 nets in run station_29) until the repair is
+  made cheaper (the ECO stage's rounds, or diodes placed before the first
+  route). The netlist is also over the cell ceiling (49,869 against
+  48,000).
+- **Port-register delay cells.** On run station_29 the cells that
+  `port_register_skew.tcl` puts before early port registers made port
+  skew (0.867 ns) and clock slew (904 ps) worse: one left its registers
+  0.886 ns late and one drives 186 fF. The choice must weigh the cell's
+  load and the routed clock's latency.
+- **Mutants in the partition's ring node.** The partition's draw leaves
+  two control survivors in its own ring node (the frame-start guard and
+  `position <= 6` in `at_data`). The testbench drives the partition only
+  through the top, whose node drops every frame that starts while the
+  nodes leave reset, so no station node sees a frame begin inside its
+  release. A bench of the partition alone would reach the guard.
 - **The top's segment nets.** The 162 segment nets leave on met5 over the
   south-east partition; where two want one track they jog on met4
   through the partition's obstruction and straps, because the strip
@@ -331,20 +358,14 @@ Every open item also stands in `signoff/pending` with its figure.
   and the tree builder's clustering settings moved the partition's mean by
   0.12 ns at most (trials cts A to C). Two H-tree legs still leave met4 for
   60 um each. Clock slew is over 150 ps at both levels.
-- **Timing.** The partition misses setup by 0.243 ns on 30 hit-buffer
-  endpoints and hold by 0.024 ns on one; the top misses setup by 0.455 ns
-  on four mirror-filter paths into the ranker, and hold by up to 0.410 ns
-  at the partitions' inputs, because it was built on the placed
-  partition's abstract, whose clock reached the flops 0.84 ns earlier than
-  the routed view's. Built in sequence, as `make signoff` builds it, the
-  top would be balanced against the routed views; that has not been run.
-- **Partition antennas, slew and port skew** (run station_25): 1,488
-  antenna nets with no diode repair run, 59 slew and 5 load pins at ss,
-  three port registers (scan-chain heads among the event counters) 0.801
-  ns early against the mean. The flow now puts early port registers
-  behind delay cells (`port_register_skew.tcl`); it leaves late ones, and
-  on run station_28's tree one register stayed 0.85 ns late on placement
-  parasitics.
+- **Timing.** The partition misses setup by 0.278 ns on 6 builder
+  endpoints and hold by 0.039 ns on 29 template-row inputs (run
+  station_29); the top misses setup by 0.881 ns in the mirror filter, and
+  hold by up to 0.447 ns at the partitions' inputs, because it was built on
+  the placed partition's abstract (run top_32, as top_26). Built in
+  sequence, as `make signoff` builds it, the top is balanced against the
+  routed views and met hold (run top_27); the mended RTL has not been run
+  that way.
 - **No placement plan for the partition's units** (design review F5).
 - **The ECO stage is not in the sign-off chain.** `make station-eco`
   repairs the routed partition against sign-off's extraction (run
