@@ -20,8 +20,7 @@ were laid out again from synthesis, with the flow of commit 9091b7a:
   repair after the detailed route (``SKIP_ANTENNA_REPAIR_POST_DRT = 1``).
 * Run top_32: the top from the mended RTL, on the abstract of run
   station_29's placement (``make top-station-abstract``), because the
-  partition's routed views came too late for a top run in the same
-  session. The select registers' clock delay cells are grouped by leaf
+  partition's routed views came too late for a top run built after them. The select registers' clock delay cells are grouped by leaf
   and 150 um square (12 cells for 33 registers).
 
 2 Partition

@@ -42,7 +42,7 @@ ceiling of 48,000.
 
 The top (run top_32) was built on the abstract of run station_29's
 placement, since the partition's routed views came too late for a top run
-in the same session. It routes to 242 violations and 45 shorts (segment
+built after them. It routes to 242 violations and 45 shorts (segment
 nets and SRAM row 2's top edge), misses setup by 0.881 ns in the mirror
 filter and hold by up to 0.447 ns at the partitions' inputs, and 163
 capacitance pins at the partitions' outputs exceed the 0.1 pF that the
