@@ -2455,6 +2455,22 @@ module spc_tb;
       expect_sram_word(5, 13, 5, 32'h7E570005);
     endtask
 
+    // STATUS apart from configured, and RDATA, read 0 at every node
+    task automatic expect_results_clear(bit ring_alone);
+      logic [31:0] status;
+      logic [31:0] value;
+      string       reset_text = ring_alone ? "ring_rst_n" : "both resets";
+      for (int node = 0; node < 5; node++) begin
+        reg_read(node, 2, status);
+        if ((status & ~32'h8) != 0)
+          fail($sformatf("node %0d STATUS after %s is %h, expected 0 apart from configured", node,
+                         reset_text, status));
+        reg_read(node, (node == 0) ? 6 : 4, value);
+        if (value != 0)
+          fail($sformatf("node %0d RDATA after %s is %h, expected 0", node, reset_text, value));
+      end
+    endtask
+
     // -------------------------------------------------------------- reset_ring
     task automatic run_reset_ring();
       logic [31:0] value;
@@ -2475,6 +2491,24 @@ module spc_tb;
       first = current_crossing() + 4;
       traffic(first, 160);
       wait_edges(150);
+
+      // Results for ring_rst_n to clear
+      for (int s = 0; s < 4; s++) begin
+        if (s % 2 == 0) begin
+          command(s + 1, 3, 12, status);
+          if (!status[1])
+            fail($sformatf("station %0d STATUS is %h after counter 12, expected error", s, status));
+        end else begin
+          longint count;
+          read_counter(s + 1, CNT_ACCEPTED, count);
+          if (count == 0)
+            fail($sformatf("station %0d accepted counter reads 0 before ring_rst_n", s));
+        end
+      end
+      reg_write(0, 3, sram_address(0, 13, 0));
+      command(0, 4, 32'h7E570000, status);
+      sram.write(0, 13 * 16, 32'h7E570000);
+      expect_sram_word(0, 13, 0, 32'h7E570000);
 
       // ring_rst_n alone while a frame is on the ring
       fork
@@ -2506,6 +2540,7 @@ module spc_tb;
       reg_read(0, 0, value);
       if (value != 32'h53504354)
         fail("ring not working after ring_rst_n");
+      expect_results_clear(1);
       reg_read(0, 1, value);
       if (value[5:0] != 6'd8)
         fail($sformatf("CONTROL after ring_rst_n is %h", value));
@@ -2821,6 +2856,7 @@ module spc_tb;
         hit_queue[s].delete();
       wait_edges(60);
       wait_configured();
+      expect_results_clear(0);
       wait_edges(40);
       for (int s = 0; s < 4; s++)
         if (offering[s])
