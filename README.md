@@ -91,11 +91,11 @@ station_25 and top_26.
 
 | Target | Limit | Measured | Run | State |
 |---|---|---|---|---|
-| Testbench on RTL, 12 runs | all pass | all pass at the partition and the top | RTL 22eb605 (sign-off `bench` in runs station_29 and top_32, CI dry run at 5184385) | closed |
+| Testbench on RTL, 12 runs | all pass | all pass at the partition and the top; the runs took 70 s in all against the bench's 40 s setting, which the sign-off command notes as slowing gate simulation and mutants | RTL 22eb605 with testbench c64a8d2 (CI dry run at c64a8d2) | closed |
 | Latency, last hit to last ranked segment | at most 40 cycles | 38 cycles | RTL ddb5918 (`bench`) | closed |
 | Candidates per crossing, lowest station | at least 1.0 | 1.000 | RTL ddb5918 (`bench`) | closed |
-| Line and branch coverage | 90% | 100% / 99.39% partition, 100% / 99.32% top | RTL 22eb605 (`coverage`, station_29 sign-off and CI dry run at 5184385) | closed |
-| Mutants caught, top draw, all / control | 85% / 70% | 90% / 95% (27 of 30, 19 of 20) | RTL 22eb605 (`mutants`, CI dry run at 5184385) | closed |
+| Line and branch coverage | 90% | 100% / 99.39% partition, 100% / 99.32% top | RTL 22eb605 (`coverage`, CI dry run at c64a8d2) | closed |
+| Mutants caught, top draw, all / control | 85% / 70% | 90% / 95% (27 of 30, 19 of 20); the four survivors and their reasons are in the run record "Function run: mutants and coverage" | RTL 22eb605 (`mutants`, CI dry run at c64a8d2) | closed |
 | Mutants caught, partition draw, all / control | 85% / 70% | 93% / 90% (28 of 30, 18 of 20); both control survivors lie in the partition's ring node, which the top-level bench cannot reach (run record station_29) | RTL 22eb605 (`mutants`, station_29 sign-off) | closed |
 | Logic cells per station | ceiling 48,000 (about 16,000 planned) | 49,869 (50,939 synthesized) | station_29 (`size`) | open |
 | Partition starting utilization | 50% | 30% for the present RTL; at 50% the global route overflows by 69,349 | station_25, station_21 | open |
